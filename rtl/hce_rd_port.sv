@@ -1,0 +1,90 @@
+// Radio port with its own reset domain, receive FIFO to the core and transmit FIFO from it.
+module hce_rd_port (
+  input  logic       clk,
+  input  logic       core_reset_n,
+  input  logic       rst_n,                   // raw pin reset
+  input  logic       test_mode,
+  input  logic       soft_reset,              // CONTROL[2] pulse
+  input  logic       core_ready,
+
+  // PINS
+  input  logic       rd_rx_clk,
+  input  logic [7:0] rd_rxd,
+  input  logic       rd_rx_dv,
+  output logic [7:0] rd_txd,
+  output logic       rd_tx_en,
+
+  // TO RESTORER
+  output logic       rd_rx_valid,
+  output logic [7:0] rd_rx_data,
+  output logic       rd_rx_last,
+  output logic       rd_rx_error,
+  input  logic       rd_rx_ready,
+
+  // FROM BUILDER
+  input  logic       rd_tx_valid,
+  input  logic [7:0] rd_tx_data,
+  input  logic       rd_tx_last,
+  output logic       rd_tx_ready
+);
+
+  // PORT RESET
+  // The soft reset is masked in test mode so that scan data never reaches an
+  // asynchronous reset.
+  logic port_reset_request_n;
+  logic port_reset_n;
+
+  assign port_reset_request_n = rst_n & ~(soft_reset & ~test_mode);
+
+  hce_reset_sync u_port_reset_sync (
+    .clk       (rd_rx_clk),
+    .rst_n     (port_reset_request_n),
+    .test_mode (test_mode),
+    .reset_n   (port_reset_n)
+  );
+
+  // RECEIVE
+  hce_port_rx #(
+    .DEPTH_LOG2 (6)
+  ) u_rx (
+    .test_mode    (test_mode),
+    .port_clk     (rd_rx_clk),
+    .port_reset_n (port_reset_n),
+    .rxd          (rd_rxd),
+    .rx_dv        (rd_rx_dv),
+    .clk          (clk),
+    .core_reset_n (core_reset_n),
+    .core_ready   (core_ready),
+    .out_valid    (rd_rx_valid),
+    .out_data     (rd_rx_data),
+    .out_last     (rd_rx_last),
+    .out_error    (rd_rx_error),
+    .out_ready    (rd_rx_ready)
+  );
+
+  // TRANSMIT
+  /* verilator lint_off PINCONNECTEMPTY */
+  hce_port_tx #(
+    .DEPTH_LOG2 (5),
+    .GAP         (8),
+    .SHORT_GAP   (8),
+    .WATERMARK   (32),
+    .START_BYTES (16)
+  ) u_tx (
+    .test_mode     (test_mode),
+    .clk           (clk),
+    .core_reset_n  (core_reset_n),
+    .in_valid      (rd_tx_valid),
+    .in_data       (rd_tx_data),
+    .in_last       (rd_tx_last),
+    .in_ready      (rd_tx_ready),
+    .in_free       (),
+    .in_side_ready (),
+    .port_clk      (rd_rx_clk),
+    .port_reset_n  (port_reset_n),
+    .txd           (rd_txd),
+    .tx_en         (rd_tx_en)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

@@ -1,0 +1,994 @@
+// Unit testbench of the restorer with link frames built from the link format.
+`timescale 1ns / 1ps
+
+// Monitors keep bench bookkeeping in blocking assignments and drive the DUT with
+// nonblocking ones, and unused BIST read data stays open.
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off INITIALDLY */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off PINCONNECTEMPTY */
+
+module hce_restorer_tb;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic reset_n = 1'b0;
+  always #3.75 clk = ~clk;
+
+  // DUT SIGNALS
+  logic        rd_rx_valid = 1'b0;
+  logic        rd_rx_ready;
+  logic [7:0]  rd_rx_data = 8'h00;
+  logic        rd_rx_last = 1'b0;
+  logic        rd_rx_error = 1'b0;
+  logic        sw_tx_valid;
+  logic        sw_tx_ready = 1'b0;
+  logic [7:0]  sw_tx_data;
+  logic        sw_tx_last;
+  logic [7:0]  sw_tx_free = 8'd128;
+  logic        sw_tx_side_ready = 1'b1;
+  logic        ack_out_valid;
+  logic        ack_out_ready = 1'b0;
+  logic        ack_out_nack;
+  logic [7:0]  ack_out_index;
+  logic [2:0]  ack_out_gen;
+  logic [15:0] ack_out_check;
+  logic        ack_in_valid;
+  logic        ack_in_ready = 1'b0;
+  logic        ack_in_nack;
+  logic [7:0]  ack_in_index;
+  logic [2:0]  ack_in_gen;
+  logic [15:0] ack_in_check;
+  logic        rx_hold = 1'b0;
+  logic        restorer_idle;
+  logic        ack_flush = 1'b0;
+  logic        ack_queues_empty;
+  logic        rst_clear_start = 1'b0;
+  logic        rst_clear_done;
+  logic        ev_link_in;
+  logic        ev_crc_error;
+  logic        ev_restored;
+  logic        ev_room_drop;
+  logic        ev_context_drop;
+  logic        ev_nack_sent;
+
+  hce_restorer dut (
+    .clk                          (clk),
+    .reset_n                      (reset_n),
+    .rd_rx_valid                  (rd_rx_valid),
+    .rd_rx_ready                  (rd_rx_ready),
+    .rd_rx_data                   (rd_rx_data),
+    .rd_rx_last                   (rd_rx_last),
+    .rd_rx_error                  (rd_rx_error),
+    .sw_tx_valid                  (sw_tx_valid),
+    .sw_tx_ready                  (sw_tx_ready),
+    .sw_tx_data                   (sw_tx_data),
+    .sw_tx_last                   (sw_tx_last),
+    .sw_tx_free                   (sw_tx_free),
+    .sw_tx_side_ready             (sw_tx_side_ready),
+    .ack_out_valid                (ack_out_valid),
+    .ack_out_ready                (ack_out_ready),
+    .ack_out_nack                 (ack_out_nack),
+    .ack_out_index                (ack_out_index),
+    .ack_out_gen                  (ack_out_gen),
+    .ack_out_check                (ack_out_check),
+    .ack_in_valid                 (ack_in_valid),
+    .ack_in_ready                 (ack_in_ready),
+    .ack_in_nack                  (ack_in_nack),
+    .ack_in_index                 (ack_in_index),
+    .ack_in_gen                   (ack_in_gen),
+    .ack_in_check                 (ack_in_check),
+    .rx_hold                      (rx_hold),
+    .restorer_idle                (restorer_idle),
+    .ack_flush                    (ack_flush),
+    .ack_queues_empty             (ack_queues_empty),
+    .rst_clear_start              (rst_clear_start),
+    .rst_clear_done               (rst_clear_done),
+    .ev_link_in                   (ev_link_in),
+    .ev_crc_error                 (ev_crc_error),
+    .ev_restored                  (ev_restored),
+    .ev_room_drop                 (ev_room_drop),
+    .ev_context_drop              (ev_context_drop),
+    .ev_nack_sent                 (ev_nack_sent),
+    .bist_enable_rst_state        (1'b0),
+    .bist_memory_enable_rst_state (1'b0),
+    .bist_write_rst_state         (1'b0),
+    .bist_read_rst_state          (1'b0),
+    .bist_address_rst_state       (8'd0),
+    .bist_write_data_rst_state    (16'd0),
+    .bist_read_data_rst_state     (),
+    .bist_enable_rst_tmpl0        (1'b0),
+    .bist_memory_enable_rst_tmpl0 (1'b0),
+    .bist_write_rst_tmpl0         (1'b0),
+    .bist_read_rst_tmpl0          (1'b0),
+    .bist_address_rst_tmpl0       (8'd0),
+    .bist_write_data_rst_tmpl0    (64'd0),
+    .bist_read_data_rst_tmpl0     (),
+    .bist_enable_rst_tmpl1        (1'b0),
+    .bist_memory_enable_rst_tmpl1 (1'b0),
+    .bist_write_rst_tmpl1         (1'b0),
+    .bist_read_rst_tmpl1          (1'b0),
+    .bist_address_rst_tmpl1       (8'd0),
+    .bist_write_data_rst_tmpl1    (64'd0),
+    .bist_read_data_rst_tmpl1     (),
+    .bist_enable_rst_tmpl2        (1'b0),
+    .bist_memory_enable_rst_tmpl2 (1'b0),
+    .bist_write_rst_tmpl2         (1'b0),
+    .bist_read_rst_tmpl2          (1'b0),
+    .bist_address_rst_tmpl2       (8'd0),
+    .bist_write_data_rst_tmpl2    (64'd0),
+    .bist_read_data_rst_tmpl2     (),
+    .bist_enable_rst_tmpl3        (1'b0),
+    .bist_memory_enable_rst_tmpl3 (1'b0),
+    .bist_write_rst_tmpl3         (1'b0),
+    .bist_read_rst_tmpl3          (1'b0),
+    .bist_address_rst_tmpl3       (8'd0),
+    .bist_write_data_rst_tmpl3    (64'd0),
+    .bist_read_data_rst_tmpl3     ()
+  );
+
+  // BENCH STATE
+  typedef logic [7:0] byte_queue_t [$];
+
+  localparam int CLASS_I = 0;
+  localparam int CLASS_S = 1;
+  localparam int CLASS_C = 2;
+  localparam int CLASS_K = 3;
+
+  int errors = 0;
+  int link_sequence = 0;                // link frames queued so far
+  int link_done = 0;                    // link frames whose last byte was taken
+  logic [9:0]  link_stream [$];         // {error, last, data}
+  logic [8:0]  expected_out [$];        // {last, data}
+  logic [27:0] expected_ack_out [$];    // {nack, index, gen, check}
+  logic [27:0] expected_ack_in [$];
+  int          expected_ack_in_frame [$];
+  int          ready_percent = 80;
+  int          valid_percent = 85;
+  int          ack_out_percent = 70;
+
+  int count_link_in = 0;
+  int count_crc_error = 0;
+  int count_restored = 0;
+  int count_room_drop = 0;
+  int count_context_drop = 0;
+  int count_nack_sent = 0;
+  int want_link_in = 0;
+  int want_crc_error = 0;
+  int want_restored = 0;
+  int want_room_drop = 0;
+  int want_context_drop = 0;
+  int want_nack_sent = 0;
+  int frames_checked = 0;
+
+  // bytes and classes of the frame built last
+  logic [7:0] frame_bytes [$];
+  int         frame_classes [$];
+
+  // REFERENCE CRCS
+  function automatic logic [31:0] crc32_update(logic [31:0] crc, logic [7:0] data);
+    logic [31:0] value;
+    value = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++) begin
+      value = value[0] ? ((value >> 1) ^ 32'hEDB88320) : (value >> 1);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] crc16_update(logic [15:0] crc, logic [7:0] data);
+    logic [15:0] value;
+    value = crc ^ {data, 8'd0};
+    for (int i = 0; i < 8; i++) begin
+      value = value[15] ? ((value << 1) ^ 16'h1021) : (value << 1);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] crc32_of(byte_queue_t bytes);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    foreach (bytes[i]) begin
+      crc = crc32_update(crc, bytes[i]);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [7:0] random_byte();
+    return 8'($urandom());
+  endfunction
+
+  // FRAME BUILDER
+  // Each field is appended with its class, written from the profile table in
+  // the link format description rather than from the package functions.
+  task automatic put(logic [7:0] value, int byte_class);
+    frame_bytes.push_back(value);
+    frame_classes.push_back(byte_class);
+  endtask
+
+  task automatic put_word(logic [15:0] value, int byte_class);
+    put(value[15:8], byte_class);
+    put(value[7:0], byte_class);
+  endtask
+
+  task automatic build_frame(input int tags, input int l4, input int payload_length, input int pad_to);
+    logic [7:0]  ip [20];
+    logic [15:0] total_length;
+    logic [31:0] sum;
+    int          ip_start;
+    int          l4_header;
+    int          dscp_class;
+    frame_bytes.delete();
+    frame_classes.delete();
+
+    // ethernet
+    for (int i = 0; i < 12; i++) begin
+      put(random_byte(), CLASS_S);
+    end
+    if (tags == 1) begin
+      put_word(16'h8100, CLASS_I);
+      put_word(16'($urandom()), CLASS_S);
+    end
+    if (tags == 2) begin
+      put_word(16'h88A8, CLASS_I);
+      put_word(16'($urandom()), CLASS_S);
+      put_word(16'h8100, CLASS_I);
+      put_word(16'($urandom()), CLASS_S);
+    end
+    put_word(16'h0800, CLASS_I);
+
+    // ipv4
+    l4_header = (l4 == 2) ? 20 : ((l4 == 3) ? 16 : 8);
+    total_length = 16'(20 + l4_header + payload_length);
+    dscp_class = (tags == 2) ? CLASS_C : CLASS_S;
+    ip[0] = 8'h45;
+    ip[1] = random_byte();
+    ip[2] = total_length[15:8];
+    ip[3] = total_length[7:0];
+    ip[4] = random_byte();
+    ip[5] = random_byte();
+    ip[6] = ($urandom() % 2 == 0) ? 8'h40 : 8'h00;
+    ip[7] = 8'h00;
+    ip[8] = random_byte();
+    ip[9] = (l4 == 2) ? 8'd6 : 8'd17;
+    ip[10] = 8'h00;
+    ip[11] = 8'h00;
+    for (int i = 12; i < 20; i++) begin
+      ip[i] = random_byte();
+    end
+    sum = 0;
+    for (int i = 0; i < 20; i += 2) begin
+      sum += 32'({ip[i], ip[i + 1]});
+    end
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    ip[10] = ~sum[15:8];
+    ip[11] = ~sum[7:0];
+    ip_start = frame_bytes.size();
+    put(ip[0], CLASS_I);
+    put(ip[1], dscp_class);
+    put(ip[2], CLASS_C);
+    put(ip[3], CLASS_C);
+    put(ip[4], CLASS_C);
+    put(ip[5], CLASS_C);
+    put(ip[6], CLASS_S);
+    put(ip[7], CLASS_S);
+    put(ip[8], dscp_class);
+    put(ip[9], CLASS_I);
+    put(ip[10], CLASS_K);
+    put(ip[11], CLASS_K);
+    for (int i = 12; i < 20; i++) begin
+      put(ip[i], CLASS_S);
+    end
+
+    // transport
+    if (l4 == 2) begin
+      for (int i = 0; i < 4; i++) begin
+        put(random_byte(), CLASS_S);
+      end
+      for (int i = 0; i < 8; i++) begin
+        put(random_byte(), CLASS_C);
+      end
+      put(8'h50, CLASS_C);
+      put(random_byte(), CLASS_C);
+      for (int i = 0; i < 6; i++) begin
+        put(random_byte(), CLASS_C);
+      end
+    end
+    else begin
+      put_word(16'($urandom()), CLASS_S);
+      if (l4 == 3) begin
+        put_word(16'd2152, CLASS_I);
+      end
+      else begin
+        put_word(16'($urandom()), CLASS_S);
+      end
+      put_word(total_length - 16'd20, CLASS_K);
+      put_word(16'($urandom()), CLASS_C);
+      if (l4 == 3) begin
+        put(8'h30, CLASS_I);
+        put(8'hFF, CLASS_I);
+        put_word(total_length - 16'd36, CLASS_K);
+        for (int i = 0; i < 4; i++) begin
+          put(random_byte(), CLASS_S);
+        end
+      end
+    end
+    if (frame_bytes.size() - ip_start != 20 + l4_header) begin
+      $display("ERROR bench header length %0d", frame_bytes.size() - ip_start);
+      errors++;
+    end
+
+    // payload and ethernet padding
+    for (int i = 0; i < payload_length; i++) begin
+      put(random_byte(), CLASS_C);
+    end
+    while (frame_bytes.size() < pad_to) begin
+      put(8'h00, CLASS_C);
+    end
+  endtask
+
+  task automatic build_raw_frame(input int length);
+    frame_bytes.delete();
+    frame_classes.delete();
+    for (int i = 0; i < length; i++) begin
+      put(random_byte(), CLASS_C);
+    end
+  endtask
+
+  function automatic int header_bytes(int tags, int l4);
+    return 14 + 4 * tags + 20 + ((l4 == 2) ? 20 : ((l4 == 3) ? 16 : 8));
+  endfunction
+
+  // template and check of the frame built last
+  task automatic frame_context(input logic [3:0] profile, input int header_length, output logic [15:0] check);
+    logic [7:0] template_bytes [32];
+    int         stored;
+    stored = 0;
+    for (int i = 0; i < 32; i++) begin
+      template_bytes[i] = 8'h00;
+    end
+    for (int i = 0; i < header_length; i++) begin
+      if (frame_classes[i] == CLASS_S) begin
+        template_bytes[stored] = frame_bytes[i];
+        stored++;
+      end
+    end
+    check = crc16_update(16'hFFFF, {4'd0, profile});
+    for (int i = 0; i < 32; i++) begin
+      check = crc16_update(check, template_bytes[i]);
+    end
+  endtask
+
+  // LINK FRAME BUILDER
+  task automatic send_link(input logic [7:0] type_byte, input logic [27:0] ack, input int kind, input logic [7:0] index,
+                           input logic [7:0] profile_byte, input byte_queue_t body, input bit corrupt_crc,
+                           input bit error_flag);
+    byte_queue_t link;
+    logic [31:0] crc;
+    link.push_back(type_byte);
+    if (type_byte[2]) begin
+      link.push_back({ack[27], 4'd0, ack[18:16]});
+      link.push_back(ack[26:19]);
+      link.push_back(ack[15:8]);
+      link.push_back(ack[7:0]);
+    end
+    if (kind == 1 || kind == 2) begin
+      link.push_back(index);
+      link.push_back(profile_byte);
+    end
+    foreach (body[i]) begin
+      link.push_back(body[i]);
+    end
+    crc = ~crc32_of(link);
+    if (corrupt_crc) begin
+      crc = crc ^ 32'h00010000;
+    end
+    for (int i = 0; i < 4; i++) begin
+      link.push_back(crc[8 * i +: 8]);
+    end
+    foreach (link[i]) begin
+      link_stream.push_back({(i == link.size() - 1) && error_flag, i == link.size() - 1, link[i]});
+    end
+    link_sequence++;
+    want_link_in++;
+  endtask
+
+  task automatic expect_frame(input byte_queue_t bytes, input bit inverted);
+    logic [31:0] fcs;
+    fcs = ~crc32_of(bytes);
+    if (inverted) begin
+      fcs = ~fcs;
+    end
+    foreach (bytes[i]) begin
+      expected_out.push_back({1'b0, bytes[i]});
+    end
+    for (int i = 0; i < 4; i++) begin
+      expected_out.push_back({i == 3, fcs[8 * i +: 8]});
+    end
+    want_restored++;
+  endtask
+
+  function automatic logic [27:0] ack_word(logic nack, logic [7:0] index, logic [2:0] gen, logic [15:0] check);
+    return {nack, index, gen, check};
+  endfunction
+
+  task automatic wait_quiet();
+    int quiet;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      if (link_stream.size() == 0 && restorer_idle && !sw_tx_valid && !ack_out_valid && !ack_in_valid) begin
+        quiet++;
+      end
+      else begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  // DRIVERS AND MONITORS
+  always @(posedge clk) begin
+    if (rd_rx_valid && rd_rx_ready) begin
+      if (rd_rx_last) begin
+        link_done++;
+      end
+      void'(link_stream.pop_front());
+    end
+    if (link_stream.size() != 0 && ($urandom() % 100) < valid_percent) begin
+      rd_rx_valid <= 1'b1;
+      rd_rx_error <= link_stream[0][9];
+      rd_rx_last <= link_stream[0][8];
+      rd_rx_data <= link_stream[0][7:0];
+    end
+    else begin
+      rd_rx_valid <= 1'b0;
+    end
+  end
+
+  // Restored bytes are compared one by one against the expected stream.
+  int delivered_in_frame = 0;
+  logic cut_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!sw_tx_side_ready && !cut_seen && delivered_in_frame != 0) begin
+      while (expected_out.size() != 0 && !expected_out[0][8]) begin
+        void'(expected_out.pop_front());
+      end
+      void'(expected_out.pop_front());
+      delivered_in_frame = 0;
+    end
+    cut_seen <= !sw_tx_side_ready;
+    if (sw_tx_valid && sw_tx_ready && sw_tx_side_ready) begin
+      delivered_in_frame = sw_tx_last ? 0 : delivered_in_frame + 1;
+      if (expected_out.size() == 0) begin
+        $display("ERROR unexpected sw_tx byte %02x last %0d at %0t", sw_tx_data, sw_tx_last, $time);
+        errors++;
+      end
+      else begin
+        if (expected_out[0] != {sw_tx_last, sw_tx_data}) begin
+          $display("ERROR sw_tx byte %02x last %0d, expected %02x last %0d at %0t", sw_tx_data, sw_tx_last,
+                   expected_out[0][7:0], expected_out[0][8], $time);
+          errors++;
+        end
+        if (sw_tx_last) begin
+          frames_checked++;
+        end
+        void'(expected_out.pop_front());
+      end
+    end
+    sw_tx_ready <= ($urandom() % 100) < ready_percent;
+  end
+
+  always @(posedge clk) begin
+    if (ack_out_valid && ack_out_ready) begin
+      if (expected_ack_out.size() == 0) begin
+        $display("ERROR unexpected ack_out nack %0d index %0d gen %0d check %04x", ack_out_nack, ack_out_index,
+                 ack_out_gen, ack_out_check);
+        errors++;
+      end
+      else begin
+        if (expected_ack_out[0] != ack_word(ack_out_nack, ack_out_index, ack_out_gen, ack_out_check)) begin
+          $display("ERROR ack_out %07x expected %07x", ack_word(ack_out_nack, ack_out_index, ack_out_gen,
+                   ack_out_check), expected_ack_out[0]);
+          errors++;
+        end
+        void'(expected_ack_out.pop_front());
+      end
+    end
+    ack_out_ready <= ($urandom() % 100) < ack_out_percent;
+  end
+
+  // A received acknowledgment must not appear before the last byte of its link frame was taken.
+  always @(posedge clk) begin
+    if (ack_in_valid && ack_in_ready) begin
+      if (expected_ack_in.size() == 0) begin
+        $display("ERROR unexpected ack_in nack %0d index %0d gen %0d check %04x", ack_in_nack, ack_in_index,
+                 ack_in_gen, ack_in_check);
+        errors++;
+      end
+      else begin
+        if (expected_ack_in[0] != ack_word(ack_in_nack, ack_in_index, ack_in_gen, ack_in_check)) begin
+          $display("ERROR ack_in %07x expected %07x", ack_word(ack_in_nack, ack_in_index, ack_in_gen, ack_in_check),
+                   expected_ack_in[0]);
+          errors++;
+        end
+        if (link_done < expected_ack_in_frame[0]) begin
+          $display("ERROR ack_in delivered before its link frame %0d ended", expected_ack_in_frame[0]);
+          errors++;
+        end
+        void'(expected_ack_in.pop_front());
+        void'(expected_ack_in_frame.pop_front());
+      end
+    end
+    ack_in_ready <= ($urandom() % 100) < 60;
+  end
+
+  // Once idle has been reported under hold, no link frame may start until the hold drops.
+  logic held_idle_seen = 1'b0;
+  always @(posedge clk) begin
+    if (held_idle_seen && ev_link_in) begin
+      $display("ERROR link frame started after restorer_idle under rx_hold at %0t", $time);
+      errors++;
+    end
+    held_idle_seen <= rx_hold && (held_idle_seen || restorer_idle);
+  end
+
+  always @(posedge clk) begin
+    count_link_in += int'(ev_link_in);
+    count_crc_error += int'(ev_crc_error);
+    count_restored += int'(ev_restored);
+    count_room_drop += int'(ev_room_drop);
+    count_context_drop += int'(ev_context_drop);
+    count_nack_sent += int'(ev_nack_sent);
+  end
+
+  // SCENARIOS
+  logic [15:0] context_check;
+  logic [3:0]  profiles [9];
+  logic [2:0]  gens [9];
+  byte_queue_t originals [9];
+  logic [15:0] checks [9];
+  byte_queue_t body;
+  byte_queue_t original;
+
+  task automatic queue_ack_in(input logic [27:0] ack);
+    expected_ack_in.push_back(ack);
+    expected_ack_in_frame.push_back(link_sequence);
+  endtask
+
+  // new frame of a learned flow: fresh dynamic fields, stored bytes from the flow's first frame
+  task automatic build_variant(input int tags, input int l4, input byte_queue_t base, input int payload_length,
+                               input int pad_to);
+    int          ip_start;
+    logic [31:0] sum;
+    build_frame(tags, l4, payload_length, pad_to);
+    for (int i = 0; i < header_bytes(tags, l4); i++) begin
+      if (frame_classes[i] == CLASS_S) begin
+        frame_bytes[i] = base[i];
+      end
+    end
+    ip_start = 14 + 4 * tags;
+    frame_bytes[ip_start + 10] = 8'h00;
+    frame_bytes[ip_start + 11] = 8'h00;
+    sum = 0;
+    for (int i = 0; i < 20; i += 2) begin
+      sum += 32'({frame_bytes[ip_start + i], frame_bytes[ip_start + i + 1]});
+    end
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    frame_bytes[ip_start + 10] = ~sum[15:8];
+    frame_bytes[ip_start + 11] = ~sum[7:0];
+  endtask
+
+  // compressed body of the frame built last: carried header bytes, then the rest
+  function automatic byte_queue_t compressed_body(int header_length);
+    byte_queue_t result;
+    foreach (frame_bytes[i]) begin
+      if (i >= header_length || frame_classes[i] == CLASS_C) begin
+        result.push_back(frame_bytes[i]);
+      end
+    end
+    return result;
+  endfunction
+
+  initial begin
+    int tags;
+    int l4;
+    int header_length;
+    logic [7:0] index;
+    logic [27:0] piggy;
+
+    // reset and clearing sweep
+    repeat (3) @(posedge clk);
+    reset_n <= 1'b1;
+    @(posedge clk);
+    if (rst_clear_done) begin
+      $display("ERROR rst_clear_done high during the sweep");
+      errors++;
+    end
+    repeat (300) @(posedge clk);
+    if (!rst_clear_done) begin
+      $display("ERROR rst_clear_done low after 300 cycles");
+      errors++;
+    end
+
+    // raw frame
+    build_raw_frame(64);
+    original = frame_bytes;
+    send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    expect_frame(original, 1'b0);
+    wait_quiet();
+    $display("raw frame done");
+
+    // setup then compressed for all nine profiles
+    profiles = '{4'h1, 4'h2, 4'h3, 4'h5, 4'h6, 4'h7, 4'h9, 4'hA, 4'hB};
+    for (int p = 0; p < 9; p++) begin
+      tags = int'(profiles[p][3:2]);
+      l4 = int'(profiles[p][1:0]);
+      header_length = header_bytes(tags, l4);
+      index = 8'(17 * p + 3);
+      gens[p] = 3'(p + 1);
+
+      build_frame(tags, l4, 30, 0);
+      frame_context(profiles[p], header_length, context_check);
+      original = frame_bytes;
+      originals[p] = frame_bytes;
+      checks[p] = context_check;
+      send_link(8'h01, '0, 1, index, {profiles[p], 1'b0, gens[p]}, frame_bytes, 1'b0, 1'b0);
+      expect_frame(original, 1'b0);
+      expected_ack_out.push_back(ack_word(1'b0, index, gens[p], context_check));
+
+      // same flow, new dynamic fields, with an acknowledgment riding along
+      for (int variant = 0; variant < 3; variant++) begin
+        build_variant(tags, l4, original, (variant == 2) ? 0 : 10 + 97 * variant, (variant == 2) ? 60 : 0);
+        body = compressed_body(header_length);
+        piggy = ack_word(variant == 1, 8'(p * 5 + variant), 3'(variant), 16'($urandom()));
+        send_link((variant == 0) ? 8'h02 : 8'h06, piggy, 2, index, {profiles[p], 1'b0, gens[p]}, body, 1'b0, 1'b0);
+        if (variant != 0) begin
+          queue_ack_in(piggy);
+        end
+        expect_frame(frame_bytes, 1'b0);
+      end
+      wait_quiet();
+      $display("profile %0h done", profiles[p]);
+    end
+
+    // random mix of raw, setup and compressed frames back to back, some with bad CRCs
+    for (int n = 0; n < 150; n++) begin
+      int p;
+      int choice;
+      bit corrupt;
+      logic [7:0] type_byte;
+      p = int'($urandom() % 9);
+      tags = int'(profiles[p][3:2]);
+      l4 = int'(profiles[p][1:0]);
+      header_length = header_bytes(tags, l4);
+      index = 8'(17 * p + 3);
+      choice = int'($urandom() % 4);
+      corrupt = ($urandom() % 10) == 0;
+      piggy = ack_word(1'($urandom()), random_byte(), 3'($urandom()), 16'($urandom()));
+      type_byte = {5'd0, 1'($urandom()), 2'd0};
+      if (choice == 0) begin
+        build_raw_frame(20 + int'($urandom() % 180));
+        send_link(type_byte, piggy, 0, 8'd0, 8'd0, frame_bytes, corrupt, 1'b0);
+        expect_frame(frame_bytes, corrupt);
+      end
+      else if (choice == 1) begin
+        build_variant(tags, l4, originals[p], int'($urandom() % 120), 0);
+        type_byte[1:0] = 2'd1;
+        send_link(type_byte, piggy, 1, index, {profiles[p], 1'b0, gens[p]}, frame_bytes, corrupt, 1'b0);
+        expect_frame(frame_bytes, corrupt);
+        if (!corrupt) begin
+          expected_ack_out.push_back(ack_word(1'b0, index, gens[p], checks[p]));
+        end
+      end
+      else begin
+        build_variant(tags, l4, originals[p], int'($urandom() % 120), ($urandom() % 2 == 0) ? 60 : 0);
+        type_byte[1:0] = 2'd2;
+        send_link(type_byte, piggy, 2, index, {profiles[p], 1'b0, gens[p]}, compressed_body(header_length), corrupt,
+                  1'b0);
+        expect_frame(frame_bytes, corrupt);
+      end
+      if (corrupt) begin
+        want_crc_error++;
+      end
+      else if (type_byte[2]) begin
+        queue_ack_in(piggy);
+      end
+    end
+    wait_quiet();
+    $display("random mix done");
+
+    // bad link CRC on a setup frame with an acknowledgment
+    build_frame(0, 1, 20, 0);
+    original = frame_bytes;
+    piggy = ack_word(1'b0, 8'd200, 3'd5, 16'h1234);
+    send_link(8'h05, piggy, 1, 8'd250, {4'h1, 1'b0, 3'd2}, frame_bytes, 1'b1, 1'b0);
+    expect_frame(original, 1'b1);
+    want_crc_error++;
+    wait_quiet();
+    // nothing stored, so a compressed frame for that slot is dropped with a nack
+    build_frame(0, 1, 20, 0);
+    send_link(8'h02, '0, 2, 8'd250, {4'h1, 1'b0, 3'd2}, compressed_body(42), 1'b0, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b1, 8'd250, 3'd2, 16'h0000));
+    want_context_drop++;
+    want_nack_sent++;
+    wait_quiet();
+    $display("bad setup CRC done");
+
+    // wrong generation on a learned slot
+    build_frame(0, 1, 20, 0);
+    send_link(8'h02, '0, 2, 8'd3, {4'h1, 1'b0, 3'd6}, compressed_body(42), 1'b0, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b1, 8'd3, 3'd6, 16'h0000));
+    want_context_drop++;
+    want_nack_sent++;
+    // wrong profile on a learned slot
+    build_frame(0, 2, 20, 0);
+    send_link(8'h02, '0, 2, 8'd3, {4'h2, 1'b0, 3'd1}, compressed_body(54), 1'b0, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b1, 8'd3, 3'd1, 16'h0000));
+    want_context_drop++;
+    want_nack_sent++;
+    wait_quiet();
+    $display("context drops done");
+
+    // admission: whole frame dropped below 80 free entries, its acknowledgment still taken
+    sw_tx_free <= 8'd79;
+    build_raw_frame(70);
+    piggy = ack_word(1'b0, 8'd9, 3'd3, 16'hBEEF);
+    send_link(8'h04, piggy, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    queue_ack_in(piggy);
+    want_room_drop++;
+    wait_quiet();
+    sw_tx_free <= 8'd80;
+    build_raw_frame(61);
+    original = frame_bytes;
+    send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    expect_frame(original, 1'b0);
+    wait_quiet();
+    sw_tx_free <= 8'd128;
+    $display("admission done");
+
+    // acknowledgment-only frames, good and bad
+    body.delete();
+    piggy = ack_word(1'b1, 8'd77, 3'd7, 16'h0000);
+    send_link(8'h07, piggy, 3, 8'd0, 8'd0, body, 1'b0, 1'b0);
+    queue_ack_in(piggy);
+    piggy = ack_word(1'b0, 8'd78, 3'd1, 16'h5555);
+    send_link(8'h07, piggy, 3, 8'd0, 8'd0, body, 1'b1, 1'b0);
+    want_crc_error++;
+    wait_quiet();
+    $display("ack-only done");
+
+    // reserved type bits, dropped and counted as CRC errors
+    build_raw_frame(64);
+    send_link(8'h40, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    want_crc_error++;
+    piggy = ack_word(1'b0, 8'd79, 3'd1, 16'h6666);
+    send_link(8'h0C, piggy, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    want_crc_error++;
+    wait_quiet();
+    $display("reserved bits done");
+
+    // receive error flag on a raw frame
+    build_raw_frame(64);
+    original = frame_bytes;
+    send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b1);
+    expect_frame(original, 1'b1);
+    want_crc_error++;
+    wait_quiet();
+    $display("receive error done");
+
+    // setup with an invalid profile is restored raw and stores nothing
+    build_frame(0, 1, 20, 0);
+    original = frame_bytes;
+    send_link(8'h01, '0, 1, 8'd120, {4'h4, 1'b0, 3'd1}, frame_bytes, 1'b0, 1'b0);
+    expect_frame(original, 1'b0);
+    build_frame(0, 1, 20, 0);
+    send_link(8'h02, '0, 2, 8'd120, {4'h4, 1'b0, 3'd1}, compressed_body(42), 1'b0, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b1, 8'd120, 3'd1, 16'h0000));
+    want_context_drop++;
+    want_nack_sent++;
+    wait_quiet();
+    $display("invalid profile done");
+
+    // bad CRC on a compressed frame of a live context
+    build_frame(1, 3, 40, 0);
+    frame_context(4'h7, header_bytes(1, 3), context_check);
+    original = frame_bytes;
+    send_link(8'h01, '0, 1, 8'd60, {4'h7, 1'b0, 3'd4}, frame_bytes, 1'b0, 1'b0);
+    expect_frame(original, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b0, 8'd60, 3'd4, context_check));
+    send_link(8'h02, '0, 2, 8'd60, {4'h7, 1'b0, 3'd4}, compressed_body(header_bytes(1, 3)), 1'b1, 1'b0);
+    expect_frame(original, 1'b1);
+    want_crc_error++;
+    wait_quiet();
+    $display("bad compressed CRC done");
+
+    // back-to-back bursts, each 64-byte frame must fit the 112-cycle frame slot
+    valid_percent = 100;
+    ready_percent = 100;
+    for (int i = 0; i < 8; i++) begin
+      send_link(8'h02, '0, 2, 8'd60, {4'h7, 1'b0, 3'd4}, compressed_body(header_bytes(1, 3)), 1'b0, 1'b0);
+      expect_frame(original, 1'b0);
+    end
+    wait_quiet();
+
+    build_frame(0, 1, 18, 0);
+    frame_context(4'h1, 42, context_check);
+    original = frame_bytes;
+    send_link(8'h01, '0, 1, 8'd61, {4'h1, 1'b0, 3'd3}, frame_bytes, 1'b0, 1'b0);
+    expect_frame(original, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b0, 8'd61, 3'd3, context_check));
+    wait_quiet();
+    for (int kind = 0; kind < 2; kind++) begin
+      int start_frames;
+      time start_time;
+      start_frames = frames_checked;
+      for (int i = 0; i < 16; i++) begin
+        if (kind == 0) begin
+          send_link(8'h00, '0, 0, 8'd0, 8'd0, original, 1'b0, 1'b0);
+        end
+        else begin
+          send_link(8'h02, '0, 2, 8'd61, {4'h1, 1'b0, 3'd3}, compressed_body(42), 1'b0, 1'b0);
+        end
+        expect_frame(original, 1'b0);
+      end
+      // measured between the ends of the first and the last restored frame
+      while (frames_checked == start_frames) begin
+        @(posedge clk);
+      end
+      start_time = $time;
+      while (frames_checked != start_frames + 16) begin
+        @(posedge clk);
+      end
+      $display("%0s 64-byte frames: %0d core cycles each", (kind == 0) ? "raw" : "compressed",
+               int'(($time - start_time) / 7.5ns) / 15);
+      if (($time - start_time) / 7.5ns > 15 * 112) begin
+        $display("ERROR restorer slower than one 64-byte frame per 112 core cycles");
+        errors++;
+      end
+    end
+    wait_quiet();
+    valid_percent = 85;
+    ready_percent = 80;
+    $display("burst done");
+
+    // receive hold: no new frame is accepted until it drops
+    rx_hold <= 1'b1;
+    @(posedge clk);
+    build_raw_frame(64);
+    original = frame_bytes;
+    send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    expect_frame(original, 1'b0);
+    repeat (200) @(posedge clk);
+    if (link_done != link_sequence - 1) begin
+      $display("ERROR frame accepted while rx_hold was asserted");
+      errors++;
+    end
+    rx_hold <= 1'b0;
+    wait_quiet();
+
+    // hold raised around a frame start, idle must only be reported with no frame open
+    for (int delay = 0; delay < 4; delay++) begin
+      build_raw_frame(64);
+      original = frame_bytes;
+      send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+      expect_frame(original, 1'b0);
+      // the type byte reaches the restorer's head register at this handshake
+      @(posedge clk);
+      while (!(rd_rx_valid && rd_rx_ready)) begin
+        @(posedge clk);
+      end
+      repeat (delay) @(posedge clk);
+      rx_hold <= 1'b1;
+      @(posedge clk);
+      while (!restorer_idle) begin
+        @(posedge clk);
+      end
+      repeat (30) @(posedge clk);
+      rx_hold <= 1'b0;
+      wait_quiet();
+    end
+    $display("receive hold done");
+
+    // switch port reset in the middle of a restored frame
+    ready_percent = 100;
+    build_raw_frame(400);
+    send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    expect_frame(frame_bytes, 1'b0);
+    while (delivered_in_frame < 100) begin
+      @(posedge clk);
+    end
+    sw_tx_side_ready <= 1'b0;
+    repeat (6) @(posedge clk);
+    sw_tx_side_ready <= 1'b1;
+    build_raw_frame(64);
+    original = frame_bytes;
+    send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    expect_frame(original, 1'b0);
+    wait_quiet();
+    ready_percent = 80;
+    $display("switch port cut done");
+
+    // flush of queued acknowledgments
+    ack_out_percent = 0;
+    for (int i = 0; i < 2; i++) begin
+      build_frame(0, 2, 20, 0);
+      original = frame_bytes;
+      send_link(8'h01, '0, 1, 8'(90 + i), {4'h2, 1'b0, 3'd1}, frame_bytes, 1'b0, 1'b0);
+      expect_frame(original, 1'b0);
+    end
+    while (link_stream.size() != 0 || !restorer_idle || expected_out.size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
+    if (ack_queues_empty || !ack_out_valid) begin
+      $display("ERROR acknowledgments not queued before the flush");
+      errors++;
+    end
+    ack_flush <= 1'b1;
+    @(posedge clk);
+    ack_flush <= 1'b0;
+    @(posedge clk);
+    if (!ack_queues_empty || ack_out_valid) begin
+      $display("ERROR acknowledgment queues not empty after the flush");
+      errors++;
+    end
+    ack_out_percent = 70;
+    wait_quiet();
+    $display("ack flush done");
+
+    // clearing sweep on request
+    rst_clear_start <= 1'b1;
+    @(posedge clk);
+    rst_clear_start <= 1'b0;
+    @(posedge clk);
+    if (rst_clear_done) begin
+      $display("ERROR rst_clear_done high after a sweep request");
+      errors++;
+    end
+    repeat (260) @(posedge clk);
+    if (!rst_clear_done) begin
+      $display("ERROR sweep did not finish");
+      errors++;
+    end
+    send_link(8'h02, '0, 2, 8'd60, {4'h7, 1'b0, 3'd4}, compressed_body(header_bytes(1, 3)), 1'b0, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b1, 8'd60, 3'd4, 16'h0000));
+    want_context_drop++;
+    want_nack_sent++;
+    wait_quiet();
+    $display("sweep done");
+
+    // FINAL CHECKS
+    if (expected_out.size() != 0 || expected_ack_out.size() != 0 || expected_ack_in.size() != 0) begin
+      $display("ERROR left over: %0d bytes, %0d ack_out, %0d ack_in", expected_out.size(), expected_ack_out.size(),
+               expected_ack_in.size());
+      errors++;
+    end
+    if (count_link_in != want_link_in || count_crc_error != want_crc_error || count_restored != want_restored
+        || count_room_drop != want_room_drop || count_context_drop != want_context_drop
+        || count_nack_sent != want_nack_sent) begin
+      $display("ERROR events link_in %0d/%0d crc_error %0d/%0d restored %0d/%0d room_drop %0d/%0d context_drop %0d/%0d nack_sent %0d/%0d",
+               count_link_in, want_link_in, count_crc_error, want_crc_error, count_restored, want_restored,
+               count_room_drop, want_room_drop, count_context_drop, want_context_drop, count_nack_sent,
+               want_nack_sent);
+      errors++;
+    end
+    $display("frames checked %0d, link frames %0d", frames_checked, link_sequence);
+    if (errors == 0) begin
+      $display("PASS hce_restorer_tb");
+    end
+    else begin
+      $display("FAIL hce_restorer_tb with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #5ms;
+    $display("FAIL hce_restorer_tb timeout");
+    $finish;
+  end
+
+endmodule
