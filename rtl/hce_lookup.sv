@@ -34,6 +34,7 @@ module hce_lookup
   // CONTROL
   input  logic [15:0]  aging_interval,
   input  logic [3:0]   aging_limit,
+  input  logic [23:0]  quiet_cycles,
   input  logic         cmp_clear_start,
   output logic         cmp_clear_done,
   input  logic         lookup_hold,
@@ -119,6 +120,8 @@ module hce_lookup
   logic        issue_request;
   logic        issue_lookup;
   logic        issue_raw;
+  logic [23:0] quiet_remaining;
+  logic        quiet_active;
   logic        issue_ack;
   logic        issue_age;
   logic        issue_read;
@@ -225,8 +228,8 @@ module hce_lookup
   assign ack_in_ready = accepting && port_free && !other_in_flight && !(lk_req_valid && request_can_issue);
 
   assign issue_request = lk_req_valid && request_can_issue;
-  assign issue_lookup = issue_request && lk_req_profile != 4'd0;
-  assign issue_raw = issue_request && lk_req_profile == 4'd0;
+  assign issue_lookup = issue_request && lk_req_profile != 4'd0 && !quiet_active;
+  assign issue_raw = issue_request && (lk_req_profile == 4'd0 || quiet_active);
   assign issue_ack = ack_in_valid && ack_in_ready;
   assign issue_age = aging_pending && ack_in_ready && !ack_in_valid;
   assign issue_read = issue_lookup || issue_ack || issue_age;
@@ -637,6 +640,22 @@ module hce_lookup
   end
 
   assign cmp_clear_done = !sweep_active && !sweep_pending;
+
+  // QUIET TIME
+  // Generations restart from 0 after every sweep, so nothing is learned until an
+  // acknowledgment sent before the sweep can no longer be on the link.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_remaining <= '0;
+      quiet_active <= 1'b0;
+    end else if (sweep_active && sweep_index == 8'd255) begin
+      quiet_remaining <= quiet_cycles;
+      quiet_active <= quiet_cycles != 24'd0;
+    end else if (quiet_active) begin
+      quiet_remaining <= quiet_remaining - 24'd1;
+      quiet_active <= quiet_remaining != 24'd1;
+    end
+  end
   assign lookup_idle = lookup_hold && !s1_valid && !s2_valid && cmp_clear_done;
 
 endmodule

@@ -23,6 +23,7 @@ module hce_regs (
   // CONTROLS
   output logic [15:0] aging_interval,
   output logic [3:0]  aging_limit,
+  output logic [23:0] quiet_cycles,
   output logic        soft_reset_core,
   output logic        soft_reset_switch,
   output logic        soft_reset_radio
@@ -50,7 +51,7 @@ module hce_regs (
     .write_data      (write_data)
   );
 
-  // CONTROL AND AGING
+  // CONTROL, AGING AND QUIET TIME
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       soft_reset_core <= 1'b0;
@@ -58,6 +59,7 @@ module hce_regs (
       soft_reset_radio <= 1'b0;
       aging_interval <= hce_pkg::AGING_RESET[15:0];
       aging_limit <= hce_pkg::AGING_RESET[19:16];
+      quiet_cycles <= hce_pkg::QUIET_RESET;
     end else begin
       soft_reset_core <= write_strobe & (address == hce_pkg::REG_CONTROL) & write_data[0];
       soft_reset_switch <= write_strobe & (address == hce_pkg::REG_CONTROL) & write_data[1];
@@ -65,6 +67,9 @@ module hce_regs (
       if (write_strobe && address == hce_pkg::REG_AGING) begin
         aging_interval <= write_data[15:0];
         aging_limit <= write_data[19:16];
+      end
+      if (write_strobe && address == hce_pkg::REG_QUIET) begin
+        quiet_cycles <= write_data[23:0];
       end
     end
   end
@@ -111,6 +116,7 @@ module hce_regs (
         hce_pkg::REG_ID:      read_data = hce_pkg::CHIP_ID;
         hce_pkg::REG_AGING:   read_data = {12'h000, aging_limit, aging_interval};
         hce_pkg::REG_STATUS:  read_data = {18'h00000, bist_fail_map, bist_fail, bist_done, bist_running, core_ready};
+        hce_pkg::REG_QUIET:   read_data = {8'h00, quiet_cycles};
         default:     read_data = '0;
       endcase
     end

@@ -342,10 +342,10 @@ module hce_restorer
       head <= spare;
     end
     else if (take && (consume || !head_valid)) begin
-      head <= '{error: rd_rx_error, last: rd_rx_last, data: rd_rx_data};
+      head <= {rd_rx_error, rd_rx_last, rd_rx_data};
     end
     if (take && head_valid && !consume) begin
-      spare <= '{error: rd_rx_error, last: rd_rx_last, data: rd_rx_data};
+      spare <= {rd_rx_error, rd_rx_last, rd_rx_data};
     end
   end
 
@@ -560,7 +560,12 @@ module hce_restorer
             learning <= (link_kind == KIND_SETUP) && head_profile_ok;
             descriptor_restart <= 1'b1;
             if (!head.last) begin
-              state <= (link_kind == KIND_SETUP) ? STATE_PASS : STATE_CONTEXT_READ;
+              if (link_kind == KIND_SETUP) begin
+                state <= STATE_PASS;
+              end
+              else begin
+                state <= STATE_CONTEXT_READ;
+              end
             end
           end
         end
@@ -609,7 +614,12 @@ module hce_restorer
             ev_context_drop <= context_drop && link_good;
             ev_nack_sent <= context_drop && link_good && out_ack_accepted;
             ev_restored <= emitted_any;
-            state <= emitted_any ? STATE_FCS : STATE_IDLE;
+            if (emitted_any) begin
+              state <= STATE_FCS;
+            end
+            else begin
+              state <= STATE_IDLE;
+            end
           end
         end
 

@@ -77,7 +77,7 @@ module hce_restorer_ack_queue #(
   // STORAGE
   always_ff @(posedge clk) begin
     if (push_accepted) begin
-      storage[write_pointer] <= '{nack: push_nack, index: push_index, gen: push_gen, check: push_check};
+      storage[write_pointer] <= {push_nack, push_index, push_gen, push_check};
     end
   end
 

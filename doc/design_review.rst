@@ -1,0 +1,201 @@
+=========================
+Casarca-HCE design review
+=========================
+
+The plan was reviewed against the requirements in three passes: ordinary
+operation, then limits, errors and mode changes, then budgets. Each finding
+below was shown with a concrete failing case, and the plan was fixed before
+design work. The second table holds six cases that the fixed plan had to
+settle. Runs marked planned have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Two GTP-U tunnels that differ only in TEID share one template (38
+       static bytes against 32) and are restored with the wrong TEID.
+     - serious
+     - Implied bytes are not stored, at most 32 bytes are stored, the rest is
+       carried.
+     - test=profiles, planned
+   * - 2
+     - After a core reset a stale ACK(7,1) of flow X acknowledges flow Y on
+       the same slot and generation, and Y is restored with X's header and a
+       good FCS.
+     - serious
+     - Acks carry a 16-bit check of the stored template. A core reset empties
+       the ack queues and sweeps both state banks.
+     - message model (pass, counterexample 3 without the check), test=resets,
+       planned
+   * - 3
+     - With the reverse direction idle, acks never leave and the far flow
+       stays in setup frames.
+     - serious
+     - One ack per setup frame received. Ack-only frame after 112 core cycles
+       without a carrier.
+     - test=workload (one-way), planned
+   * - 4
+     - A compressed frame behind a longer setup frame waits for the link and
+       leaves at 192.5 ns (232.5 ns for two-tag TCP).
+     - serious
+     - Latency counts from the later of the last header byte and the end of
+       the previous link frame's gap. Pads and arbitration are in the 145 ns
+       budget.
+     - test=workload, FIGURE compress_latency_ns, planned
+   * - 5
+     - An ack reads at e and aging at e+1, so a lookup ready at e+2 reads at
+       e+4.
+     - minor
+     - At most one non-lookup operation in flight.
+     - pipeline model (pass, counterexample 7 without the rule), test=review,
+       planned
+   * - 6
+     - A frame arriving 56 cycles after a core reset waits about 200 cycles
+       for the clearing sweep.
+     - serious
+     - The sweep is part of the core reset, and no receive path accepts a
+       frame until it ends.
+     - test=resets, planned
+   * - 7
+     - ``tdo`` launched on the falling TCK edge has 3.7 ns but needs about
+       5.2 ns.
+     - serious
+     - None within the requirement. Fastest pad, flop at the pad, kept as a
+       listed miss with its figure.
+     - tap-mode STA, planned
+   * - 8
+     - A burst of compressed frames every 36 radio cycles overflows the
+       switch-bound FIFO in the middle of the third frame.
+     - serious
+     - Average radio rate stated. The restorer drops whole frames at the type
+       byte when room is short, never part of a frame.
+     - test=bursts, planned
+   * - 9
+     - A frame with a bad input FCS is restored with a fresh good FCS at the
+       far end.
+     - serious
+     - Link CRC inverted on a bad input FCS, output FCS inverted on a bad link
+       CRC, nothing stored or acknowledged from a bad link frame.
+     - test=errors, planned
+   * - 10
+     - ``A_BIST_EN`` changes while lookups access the macros, loading
+       BIST_STATUS drops the request, and BIST leaves contexts overwritten.
+     - serious
+     - Request synchronized, lookups and aging stopped, enables held low two
+       cycles around each change, result held, both sweeps after BIST.
+     - test=bist, bist-mode STA, planned
+   * - 11
+     - The IPv4 total length is unknown at the frame start, so a padded TCP
+       ACK gets the wrong length, and a 1518-byte frame would need about
+       11,800 flops of buffer.
+     - serious
+     - Total length always carried, lengths and checksum derived at the frame
+       start, padding passed through.
+     - test=profiles, planned
+   * - 12
+     - With the two switches 200 ppm apart, back-to-back frames back up a
+       whole frame after about 5,000 frames.
+     - serious
+     - The switch transmitter shortens its gap to 16 cycles above a FIFO
+       watermark.
+     - test=offset, planned
+   * - 13
+     - Output setup slack is about 1 ns, not several, once hold delay is
+       added at the fast corner.
+     - minor
+     - Plan corrected, output delay comes from fast-corner hold repair only.
+     - func-mode STA, planned
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Case
+     - Severity
+     - Rule
+     - Covered by
+   * - 14
+     - Recomputed length and checksum fields would change legal frames (IPv4
+       fragments, UDP length not equal to total length - 20, bad IPv4
+       checksum).
+     - serious
+     - The parser sends such frames raw.
+     - test=profiles, planned
+   * - 15
+     - A room check against the whole frame length would drop every long
+       frame.
+     - serious
+     - Admission by worst growth: free space of at least 80 bytes at the type
+       byte (53 bytes of growth, 20 of gap, 7 of margin).
+     - test=bursts, planned
+   * - 16
+     - Two flows that differ only in profile share a context.
+     - serious
+     - The profile is in the signature, in the check and in the lookup
+       compare.
+     - message model (pass, counterexamples 4 and 5 without it),
+       test=profiles, planned
+   * - 17
+     - A reset of one clock domain alone leaves the FIFO halves out of step.
+     - serious
+     - Both FIFO halves reset together, released when both sides are ready,
+       and traffic resumes at a frame start.
+     - test=resets, planned
+   * - 18
+     - An ack-only frame started during a switch frame delays its compressed
+       frame past 170 ns.
+     - serious
+     - No ack-only frame starts while a switch frame is being received. Any
+       remaining wait counts inside 170 ns.
+     - test=workload, planned
+   * - 19
+     - BIST_RUN during traffic cuts frames and leaves stale acks.
+     - serious
+     - BIST closes both receive paths at frame boundaries, drains, empties
+       the ack queues and reopens after both sweeps.
+     - test=bist, planned
+
+The protocol models then found two more cases, which changed the
+architecture and were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - Two core resets inside one link round trip: a stale ack acknowledges a
+       relearned context while a setup frame of another flow on the same slot
+       and generation is still on the link, and frames are restored with the
+       wrong header.
+     - serious
+     - Quiet time (QUIET register) after each clearing sweep, during which
+       every frame is raw.
+     - message model (pass, counterexample 1 without it), test=resets,
+       planned
+   * - 21
+     - A slot's generation wraps while an old ack is still on the link, with
+       the same result.
+     - serious
+     - Aging time rule: 8 x (AGING.limit - 1) x 256 x AGING.interval core
+       cycles above the link round trip, AGING.limit at least 2.
+     - message model (pass, counterexample 2 without it), test=aging,
+       planned
+   * - 22
+     - A radio transmit start threshold of 16 bytes holds UDP and GTP-U
+       compressed frames until about 178 ns after the last header byte.
+     - serious
+     - The radio transmitter starts on the first byte. Every link frame has
+       at least 9 bytes ready ahead of its payload, so it cannot underrun.
+     - test=workload, FIGURE compress_latency_ns, planned

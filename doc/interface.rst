@@ -1,0 +1,392 @@
+=============================
+Casarca-HCE interface
+=============================
+
+Ports
+=====
+
+Both ports carry frames from the destination address to the FCS, with no
+preamble, framed by the valid pin. Data is one byte per cycle of the port
+clock. Each transmit clock is the buffered receive clock of the same port, and
+output data is launched on its rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``sw_rx_clk``
+     - in
+     - 
+     - switch port clock, 100 MHz
+   * - ``sw_rxd[7:0]``, ``sw_rx_dv``
+     - in
+     - ``sw_rx_clk``
+     - frames from the switch
+   * - ``sw_tx_clk``
+     - out
+     - 
+     - forwarded ``sw_rx_clk``
+   * - ``sw_txd[7:0]``, ``sw_tx_en``
+     - out
+     - ``sw_tx_clk``
+     - restored frames to the switch
+   * - ``rd_rx_clk``
+     - in
+     - 
+     - radio port clock, 100 MHz
+   * - ``rd_rxd[7:0]``, ``rd_rx_dv``
+     - in
+     - ``rd_rx_clk``
+     - link frames from the radio
+   * - ``rd_tx_clk``
+     - out
+     - 
+     - forwarded ``rd_rx_clk``
+   * - ``rd_txd[7:0]``, ``rd_tx_en``
+     - out
+     - ``rd_tx_clk``
+     - link frames to the radio
+   * - ``clk``
+     - in
+     - 
+     - core clock, 133.33 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - sampled by ``clk``
+     - SPI slave, mode 0, at most 10 MHz
+   * - ``spi_miso``
+     - out
+     - 
+     - tri-state, driven while ``spi_cs_n`` is low
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - ``tck``
+     - IEEE 1149.1 TAP, 25 MHz
+   * - ``tdo``
+     - out
+     - ``tck`` falling
+     - tri-state, driven in Shift-IR and Shift-DR
+
+Port timing
+-----------
+
+Budgets are at the pins. Input delays are measured from the receive clock edge,
+output delays from the forwarded clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+   * - ``sw_rxd``, ``sw_rx_dv``
+     - valid from 4.0 ns after the edge (max) until 1.0 ns after the next edge
+       (min)
+   * - ``rd_rxd``, ``rd_rx_dv``
+     - valid from 5.0 ns after the edge (max) until 1.0 ns after the next edge
+       (min)
+   * - ``sw_txd``, ``sw_tx_en``, ``rd_txd``, ``rd_tx_en``
+     - valid 4.5 ns before the next forwarded edge, held 1.0 ns after it, into
+       8 pF
+   * - ``spi_*``, ``rst_n``
+     - 40% of the core clock period (3.0 ns)
+   * - ``tms``, ``tdi``, ``trst_n``
+     - 40% of the TCK period (16 ns)
+   * - ``tdo``
+     - 40% of TCK after the falling edge, a known miss (needs about 5.2 ns
+       against 3.7 ns)
+   * - all pins in shift mode
+     - 40% of the 40 ns shift clock
+
+Frame gaps
+----------
+
+- The switch keeps at least 20 idle cycles between frames. Back-to-back
+  64-byte frames arrive every 84 cycles.
+- ``sw_tx`` keeps at least 20 idle cycles between frames, or 16 while its FIFO
+  holds more than 64 bytes. It starts a frame once the FIFO holds the frame's
+  first 16 bytes or its last byte.
+- ``rd_tx`` keeps at least 8 idle cycles between link frames and starts a link
+  frame as soon as its first byte is present.
+- The radio may deliver link frames with 8 idle cycles between them. On
+  average it delivers at most one link frame per 84 cycles.
+- A frame that starts at a receive port while the path is not accepting is
+  ignored to its end.
+
+Link frames
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Bytes in order
+   * - raw (0)
+     - type, [ack], frame without FCS, CRC
+   * - setup (1)
+     - type, [ack], index, ``{profile[3:0], 0, gen[2:0]}``, frame without FCS,
+       CRC
+   * - compressed (2)
+     - type, [ack], index, ``{profile[3:0], 0, gen[2:0]}``, carried header
+       bytes in header order, payload, CRC
+   * - ack-only (3)
+     - type, ack, CRC
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+   * - type
+     - [1:0] kind, [2] ack present, [7:3] zero
+   * - ack byte 0
+     - ``{nack, 4'b0, gen[2:0]}``
+   * - ack byte 1
+     - index
+   * - ack byte 2
+     - check[15:8]
+   * - ack byte 3
+     - check[7:0]
+
+The CRC is the Ethernet CRC-32 (reflected, polynomial 0xEDB88320, initial value
+all ones, complement sent least significant byte first) over every byte from
+the type byte to the last payload byte. It is inverted when the input frame had
+a bad FCS. A link frame with any of type bits [7:3] set is dropped and counted
+as a CRC error. Restored frames on ``sw_tx`` end with a fresh FCS, inverted
+when the link CRC was bad. Which header bytes are carried is given by the
+profile table in the specification.
+
+SPI
+===
+
+SPI runs in mode 0, MSB first. A transaction starts with ``spi_cs_n`` low and
+a command byte, bit 7 set for a read and clear for a write, with the register
+address in bits [6:0]. Thirty-two data bits follow.
+
+- Read. The register is captured when the eighth command bit is received. Bit
+  31 appears on ``spi_miso`` within 4 core cycles after the eighth falling edge
+  of ``spi_sclk``, and each further bit after the next falling edge.
+- Write. The write takes effect when the 32nd data bit is received.
+- Unmapped addresses read 0 and ignore writes.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xCA5C0001
+     - 
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x00000000
+     - [0] core soft reset, [1] switch port reset, [2] radio port reset.
+       Writing 1 gives a pulse, and the bits read 0
+   * - 0x02
+     - AGING
+     - RW
+     - 0x00041000
+     - [15:0] core cycles between slot visits, 0 turns aging off. [19:16]
+       limit in visits. The limit must be at least 2
+   * - 0x03
+     - STATUS
+     - RO
+     - 
+     - [0] core_ready, [1] bist_running, [2] bist_done, [3] bist_fail, [13:4]
+       fail map
+   * - 0x04
+     - QUIET
+     - RW
+     - 0x00020000
+     - [23:0] core cycles after a clearing sweep during which every frame is
+       sent raw
+   * - 0x10 to 0x1F
+     - counters
+     - RW, a write clears
+     - 0
+     - 32 bits, wrapping
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+   * - 0x10
+     - switch frames in
+   * - 0x11
+     - input FCS errors
+   * - 0x12
+     - raw frames sent
+   * - 0x13
+     - setup frames sent
+   * - 0x14
+     - compressed frames sent
+   * - 0x15
+     - ack-only frames sent
+   * - 0x16
+     - link frames in
+   * - 0x17
+     - link CRC errors
+   * - 0x18
+     - frames restored
+   * - 0x19
+     - room drops
+   * - 0x1A
+     - context drops
+   * - 0x1B
+     - acks accepted
+   * - 0x1C
+     - nacks accepted
+   * - 0x1D
+     - contexts aged
+   * - 0x1E
+     - contexts learned
+   * - 0x1F
+     - nacks sent
+
+A core reset (``rst_n`` or CONTROL[0]) clears every counter. Port resets and
+BIST leave them alone.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit IR. Capture-IR loads 0001. ``tdo``
+changes on the falling TCK edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - Instruction
+     - Data register
+   * - 0001
+     - IDCODE, selected after reset
+     - 32 bits, 0x1CA5C001 (version 1, part 0xCA5C)
+   * - 0010
+     - SCAN
+     - bypass. ``test_mode`` is 1 while SCAN is the current instruction
+   * - 0011
+     - BIST_RUN
+     - bypass. The BIST request is 1 while BIST_RUN is current, and a run
+       starts on its synchronized rise
+   * - 0100
+     - BIST_STATUS
+     - 16 bits captured in Capture-DR: [15] done, [14] fail, [13] running,
+       [12:10] zero, [9:0] fail map
+   * - 1111 and all others
+     - BYPASS
+     - 1 bit
+
+The fail map has one bit per macro: bit 0 ``u_cmp_state``, bits 1 to 4
+``u_cmp_tmpl0`` to ``u_cmp_tmpl3``, bits 5 to 8 ``u_rst_tmpl0`` to
+``u_rst_tmpl3``, bit 9 ``u_rst_state``. The status bits cross into TCK through
+two-flop synchronizers. ``trst_n`` or Test-Logic-Reset selects IDCODE and
+clears ``test_mode`` and the BIST request.
+
+Test mode
+=========
+
+``test_mode`` is 1 while SCAN is the current TAP instruction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Test-mode function
+   * - ``sw_rx_dv``
+     - ``scan_en``
+   * - ``sw_rxd[3:0]``
+     - scan in, chains 0 to 3
+   * - ``rd_rxd[3:0]``
+     - scan in, chains 4 to 7
+   * - ``sw_txd[3:0]``
+     - scan out, chains 0 to 3
+   * - ``rd_txd[3:0]``
+     - scan out, chains 4 to 7
+   * - ``sw_tx_en``, ``rd_tx_en``
+     - held 0
+   * - ``sw_txd[7:4]``, ``rd_txd[7:4]``
+     - functional values
+   * - ``rst_n``
+     - drives every asynchronous reset directly (synchronizers bypassed)
+
+TAP flops are not on the chains.
+
+Concurrent requests
+===================
+
+Lookup, ack and aging on one slot
+---------------------------------
+
+The state bank applies operations one at a time in the order they issue, with
+the same result as if each ran alone. Lookups issue first, then acks and nacks,
+then aging visits. A lookup waits at most one cycle.
+
+- A lookup that learns a slot and an ack for the new generation that issues in
+  the next cycle: the ack sees the learned context and acknowledges it.
+- An ack or nack and an aging visit on one slot: the order is free. The result
+  is one of the two serial outcomes (for example an ack that comes after the
+  visit that frees the slot is ignored).
+- A lookup hit and an aging visit on one slot: the order is free. A hit after
+  the visit restarts the age at 0, and a visit after the hit leaves it at 1.
+- An ack waiting while lookups arrive back to back is not starved, because
+  lookups are at least 64 cycles apart.
+
+Counter read while it increments
+--------------------------------
+
+A read returns every increment up to and including the core cycle in which the
+command byte completes. Later increments show in the next read. A write clears
+the counter when the 32nd data bit is received, and an increment in that same
+cycle is lost.
+
+Soft reset during a transfer
+----------------------------
+
+- The SPI slave is not reset by CONTROL[0], so the transaction that wrote it
+  completes normally, and the next transaction is accepted at once.
+- A frame on ``sw_tx`` during a switch port reset is cut. A switch frame not
+  yet complete in the core leaves as a link frame with an inverted CRC.
+- A link frame being restored during a radio port reset ends with an inverted
+  FCS. A link frame on ``rd_tx`` is cut.
+- During a core reset both receive paths ignore frames until the clearing sweep
+  ends, and a frame already in progress at that time is ignored to its end.
+  Frames sent in the quiet time that follows are raw.
+
+Setup and compressed frame on one index
+---------------------------------------
+
+The restorer handles link frames one at a time. A setup frame stores its
+context when its CRC is found good, before the next link frame's index byte is
+read. A compressed frame for the same index that follows it is restored from
+the context just stored. If the setup frame's CRC is bad, the compressed frame
+is checked against the older context.
+
+At the compressor, the ack for a setup frame changes only later frames. A frame
+whose lookup has issued keeps its result (setup or compressed).
+
+BIST_RUN during traffic
+-----------------------
+
+Both receive paths close at frame boundaries. Frames already started complete,
+and frames that start later are ignored to their end. Accepted frames drain,
+both ack queues are emptied and both state banks are swept after the test, so
+every flow learns again after the quiet time. Counters keep their values. The
+receive paths reopen at a frame start. Loading BIST_STATUS or any other
+instruction during the run does not stop it, and the result stays readable
+until the next run or a core reset.

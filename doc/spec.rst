@@ -1,0 +1,1220 @@
+==========================
+Casarca-HCE specification
+==========================
+
+Design
+======
+
+Casarca-HCE compresses Ethernet headers on a microwave backhaul link. It sits
+between an Ethernet switch (west) and a radio modem (east), and the far end of
+the radio link is another Casarca-HCE. Frames from the switch are compressed
+towards the radio, and link frames from the radio are restored towards the
+switch.
+
+The compressor learns the static fields of each flow (Ethernet, up to two VLAN
+tags, IPv4 without options, UDP or TCP, GTP-U over UDP) into a context of 256
+slots. Once the far restorer has acknowledged a context, frames of that flow go
+out as an 8-bit index, a generation and the bytes that change. The restorer
+rebuilds the header, recomputes the IPv4 checksum and the UDP and GTP-U lengths,
+and appends a fresh FCS. Anything else is sent raw.
+
+The chip is built and signed off as one flat level named ``casarca`` in IHP
+SG13G2: pad ring, seal ring, fill and a flat core holding all logic and ten
+SRAM macros. ``casarca`` holds the pads and instantiates ``hce_core``.
+
+``HDR_BYTES``, the longest header the parser captures, is 64 for now (legal
+range 48 to 96). It is set after the first synthesis so that the instance count
+comes nearest 30,000. Every other size in the design is fixed.
+
+Clocks and modes
+================
+
+All four source clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC)
+     - Pin
+     - Period
+     - Logic
+   * - ``clk_core``
+     - ``clk``
+     - 7.5 ns
+     - parser, lookup, builder, restorer, SPI and registers, BIST
+   * - ``clk_sw``
+     - ``sw_rx_clk``
+     - 10 ns
+     - switch port receive and transmit halves
+   * - ``clk_rd``
+     - ``rd_rx_clk``
+     - 10 ns
+     - radio port receive and transmit halves
+   * - ``clk_tck``
+     - ``tck``
+     - 40 ns
+     - TAP controller and its data registers
+   * - ``clk_sw_tx``, ``clk_rd_tx``
+     - ``sw_tx_clk``, ``rd_tx_clk``
+     - 10 ns
+     - generated, forwarded copies of ``clk_sw`` and ``clk_rd``
+
+The core clock is 4/3 of the port byte clock, so one 64-byte frame slot of 84
+port cycles is 112 core cycles. Setup uncertainty is 0.25 ns on ``clk_core``
+and 0.3 ns on the other clocks. Hold uncertainty is 50 ps. Setup is closed at
+the slow corner (1.08 V, 125 C) and hold at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - all at their periods
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_en`` = 0
+   * - ``shift``
+     - the four source clocks at 40 ns, in phase from the tester
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``capture``
+     - all at their functional periods (launch on capture)
+     - ``test_mode`` = 1, ``scan_en`` = 0
+   * - ``bist``
+     - ``clk_core`` 7.5 ns, ``clk_tck`` 40 ns
+     - ``bist_en`` = 1 (SRAM BIST ports selected)
+   * - ``tap``
+     - ``clk_tck`` 40 ns with the core running
+     - ``test_mode`` = 0
+
+Pins
+====
+
+Pin timing, register map, TAP and test-mode map are given in the interface
+specification. The pins are placed by side as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pins
+     - Supply pads
+     - Pads
+   * - west (switch)
+     - ``sw_rx_clk``, ``sw_rxd[7:0]``, ``sw_rx_dv`` in. ``sw_tx_clk``,
+       ``sw_txd[7:0]``, ``sw_tx_en`` out
+     - one core pair, one IO pair
+     - 24
+   * - east (radio)
+     - ``rd_rx_clk``, ``rd_rxd[7:0]``, ``rd_rx_dv`` in. ``rd_tx_clk``,
+       ``rd_txd[7:0]``, ``rd_tx_en`` out
+     - one core pair, one IO pair
+     - 24
+   * - north
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` in, ``spi_miso`` out.
+       ``tck``, ``tms``, ``tdi``, ``trst_n`` in, ``tdo`` out. ``rst_n`` in
+     - one core pair, one IO pair
+     - 14
+   * - south
+     - ``clk`` at the south-west corner
+     - two core pairs, one IO pair
+     - 7
+
+That is 51 signal pads, five ``VDD`` and five ``VSS`` core pads and four IO
+supply pairs, 69 pads in all. Inputs use ``sg13g2_IOPadIn``, the port outputs
+``sg13g2_IOPadOut30mA``, and ``spi_miso`` and ``tdo`` use
+``sg13g2_IOPadTriOut30mA``.
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+     - Planned instances
+   * - ``hce_sw_port``, ``hce_rd_port``
+     - port
+     - GMII registers at the pads, async FIFOs to and from the core,
+       forwarded clock
+     - 4,000
+   * - ``hce_parser``
+     - core
+     - header capture up to ``HDR_BYTES``, byte classes, 256-bit template,
+       signature and check, input FCS check, frame buffer
+     - 6,000
+   * - ``hce_lookup``
+     - core
+     - state bank pipeline, four compare slices, learning, aging, acks and nacks
+     - 4,000
+   * - ``hce_builder``
+     - core
+     - raw, setup, compressed and ack-only link frames, link CRC-32
+     - 4,000
+   * - ``hce_restorer``
+     - core
+     - link CRC check, room check, context read and learning, header merge,
+       checksum and lengths, Ethernet FCS
+     - 6,000
+   * - ``hce_regs``, ``hce_spi_slave``
+     - core
+     - SPI slave sampled by ``clk_core``, control, soft resets, counters
+     - 3,000
+   * - ``hce_tap``, ``hce_bist``
+     - TCK, core
+     - IEEE 1149.1 TAP, March C- engine for the ten macros
+     - 2,000
+   * - wrappers
+     - all
+     - reset synchronizers, clock gates, SRAM wrappers
+     - 1,000
+
+Compress direction. The switch port registers ``sw_rxd`` at the pad and writes
+``{error, last, byte}`` into a 16-entry async FIFO. The parser classifies each
+header byte as it arrives, writes the frame into a 128-entry frame buffer
+without its FCS, and issues one lookup per frame (at the header end for a
+compressible frame, at byte ``HDR_BYTES`` or the frame end for a raw one). The
+lookup returns raw, setup or compressed through a 4-entry result FIFO. The
+builder turns the result and the buffered bytes into a link frame, inserts a
+waiting acknowledgment, appends the link CRC and writes the 32-entry radio
+transmit FIFO.
+
+Restore direction. The radio port writes link bytes into a 64-entry async FIFO.
+The restorer checks the link CRC, decides admission at the type byte, reads the
+context for setup and compressed frames, rebuilds the frame and writes the
+128-entry switch transmit FIFO. Acks and nacks carried by a good link frame go
+to the lookup. Acks the restorer owes the far compressor go into a 4-entry
+outgoing queue that the builder drains.
+
+Profiles
+========
+
+A profile is ``{tags[1:0], l4[1:0]}`` with 0 to 2 VLAN tags and ``l4`` 1 for
+UDP, 2 for TCP and 3 for GTP-U over UDP. Profile 0 means raw. The same
+classifier (``hce_classifier``) serves parser and restorer. Each header byte is
+in one of four classes:
+
+- I, implied: a constant given by the profile.
+- S, stored: kept in the 32-byte template.
+- C, carried: sent in every compressed frame, in header order.
+- K, computed: rebuilt by the restorer.
+
+Offsets below count from the first byte of the destination address. With
+``t`` tags the IPv4 header starts at ``L = 14 + 4t`` and the UDP or TCP header
+at ``U = L + 20``. Where the class depends on the tag count it is given as
+"S, C with two tags".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Field
+     - UDP
+     - TCP
+     - GTP-U
+   * - 0 to 5
+     - destination address
+     - S
+     - S
+     - S
+   * - 6 to 11
+     - source address
+     - S
+     - S
+     - S
+   * - 12 to 13 (t >= 1)
+     - TPID, 0x8100 with one tag, 0x88A8 outer with two
+     - I
+     - I
+     - I
+   * - 14 to 15 (t >= 1)
+     - TCI
+     - S
+     - S
+     - S
+   * - 16 to 17 (t = 2)
+     - inner TPID 0x8100
+     - I
+     - I
+     - I
+   * - 18 to 19 (t = 2)
+     - inner TCI
+     - S
+     - S
+     - S
+   * - L-2 to L-1
+     - EtherType 0x0800
+     - I
+     - I
+     - I
+   * - L
+     - version and IHL, 0x45
+     - I
+     - I
+     - I
+   * - L+1
+     - DSCP and ECN
+     - S, C with two tags
+     - S, C with two tags
+     - S, C with two tags
+   * - L+2 to L+3
+     - total length
+     - C
+     - C
+     - C
+   * - L+4 to L+5
+     - identification
+     - C
+     - C
+     - C
+   * - L+6 to L+7
+     - flags and fragment offset
+     - S
+     - S
+     - S
+   * - L+8
+     - TTL
+     - S, C with two tags
+     - S, C with two tags
+     - S, C with two tags
+   * - L+9
+     - protocol, 17 or 6
+     - I
+     - I
+     - I
+   * - L+10 to L+11
+     - header checksum
+     - K
+     - K
+     - K
+   * - L+12 to L+19
+     - source and destination address
+     - S
+     - S
+     - S
+   * - U to U+1
+     - source port
+     - S
+     - S
+     - S
+   * - U+2 to U+3
+     - destination port
+     - S
+     - S
+     - I (2152)
+   * - U+4 to U+5
+     - UDP length, TCP sequence high half
+     - K
+     - C
+     - K
+   * - U+6 to U+7
+     - UDP checksum, TCP sequence low half
+     - C
+     - C
+     - C
+   * - U+8
+     - GTP-U flags 0x30, TCP acknowledgment
+     - 
+     - C
+     - I
+   * - U+9
+     - GTP-U type 0xFF, TCP acknowledgment
+     - 
+     - C
+     - I
+   * - U+10 to U+11
+     - GTP-U length, TCP acknowledgment
+     - 
+     - C
+     - K
+   * - U+12 to U+15
+     - GTP-U TEID, TCP offset, flags and window
+     - 
+     - C
+     - S
+   * - U+16 to U+19
+     - TCP checksum and urgent pointer
+     - 
+     - C
+     - 
+
+Template byte ``k`` is the ``k``-th stored byte in header order, and template
+bytes past the stored count are zero. The signature (CRC-32) and the check
+(CRC-16/CCITT-FALSE) both run over the profile byte ``{4'b0, profile}`` and the
+32 template bytes. The slot index is signature bits [7:0], and the tag is
+signature bits [31:8].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Profile
+     - Tags
+     - L4
+     - Header
+     - I
+     - S
+     - C
+     - K
+   * - 0x1
+     - 0
+     - UDP
+     - 42
+     - 4
+     - 28
+     - 6
+     - 4
+   * - 0x2
+     - 0
+     - TCP
+     - 54
+     - 4
+     - 28
+     - 20
+     - 2
+   * - 0x3
+     - 0
+     - GTP-U
+     - 50
+     - 8
+     - 30
+     - 6
+     - 6
+   * - 0x5
+     - 1
+     - UDP
+     - 46
+     - 6
+     - 30
+     - 6
+     - 4
+   * - 0x6
+     - 1
+     - TCP
+     - 58
+     - 6
+     - 30
+     - 20
+     - 2
+   * - 0x7
+     - 1
+     - GTP-U
+     - 54
+     - 10
+     - 32
+     - 6
+     - 6
+   * - 0x9
+     - 2
+     - UDP
+     - 50
+     - 8
+     - 30
+     - 8
+     - 4
+   * - 0xA
+     - 2
+     - TCP
+     - 62
+     - 8
+     - 30
+     - 22
+     - 2
+   * - 0xB
+     - 2
+     - GTP-U
+     - 58
+     - 12
+     - 32
+     - 8
+     - 6
+
+Compressible frames
+-------------------
+
+The restorer recomputes the IPv4 checksum, the UDP length (total length - 20)
+and the GTP-U length (total length - 36), and it derives the frame length from
+the carried total length. A frame for which any of these would differ from the
+received bytes is therefore sent raw, so that restoring never changes a legal
+frame. A frame is compressible only if all of the following hold:
+
+- TPIDs and EtherType are as in the table, and version and IHL is 0x45.
+- MF is 0 and the fragment offset is 0 (no IPv4 fragments).
+- The IPv4 header checksum is correct.
+- The protocol is 17 or 6. For UDP the length equals total length - 20.
+- With UDP destination port 2152 the frame is GTP-U: flags 0x30, type 0xFF and
+  GTP-U length equal to total length - 36.
+- For TCP the data offset is 5.
+- The header length is at most ``HDR_BYTES``.
+- The frame holds the whole IPv4 packet (``14 + 4t + total length <= frame
+  length - 4``) and the total length is at least the IPv4 and L4 header size.
+
+Bytes after the IPv4 packet (Ethernet padding) are sent as payload and pass
+through unchanged. Frames shorter than 18 bytes, or that arrive with the port's
+error flag, are raw.
+
+Link frames
+===========
+
+The link frame kinds are raw, setup, compressed and ack-only. Their byte layout
+is given in the interface specification. Every kind starts with a type byte,
+may carry one ack of four bytes, and ends with the link CRC.
+
+Byte budget at line rate
+------------------------
+
+Back-to-back 64-byte frames arrive every 84 port cycles (64 bytes and at least
+20 idle). A link frame of ``n`` bytes takes ``n + 8`` radio cycles with its
+minimum gap, so every kind must stay within 76 bytes to keep up. Without
+payload, a two-tag TCP frame is at least 66 bytes long and has a slot of 86
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link frame (64-byte input)
+     - Bytes
+     - With ack
+     - Cycles with gap and ack
+     - Spare of 84
+   * - raw
+     - 65
+     - 69
+     - 77
+     - 7
+   * - setup
+     - 67
+     - 71
+     - 79
+     - 5
+   * - compressed 0x1
+     - 31
+     - 35
+     - 43
+     - 41
+   * - compressed 0x2
+     - 33
+     - 37
+     - 45
+     - 39
+   * - compressed 0x3
+     - 23
+     - 27
+     - 35
+     - 49
+   * - compressed 0x5
+     - 27
+     - 31
+     - 39
+     - 45
+   * - compressed 0x6
+     - 29
+     - 33
+     - 41
+     - 43
+   * - compressed 0x7
+     - 19
+     - 23
+     - 31
+     - 53
+   * - compressed 0x9
+     - 25
+     - 29
+     - 37
+     - 47
+   * - compressed 0xA (66-byte input)
+     - 29
+     - 33
+     - 41
+     - 45 of 86
+   * - compressed 0xB
+     - 17
+     - 21
+     - 29
+     - 55
+   * - ack-only
+     - 9
+     - 9
+     - 17
+     - 
+
+The setup frame with an ack is the tightest case, with 5 cycles of 84 to spare.
+An ack-only frame takes 17 cycles and does not fit in that space, which is why
+acks ride in traffic frames under load (see Acknowledgment timing). A 1518-byte
+frame grows by at most 7 bytes (setup with ack) and keeps the same 5 spare
+cycles of its 1538-cycle slot.
+
+Context handshake
+=================
+
+Our compressor talks to the far restorer, and the far compressor to our
+restorer. The link keeps order and can lose frames.
+
+Compressor contexts
+-------------------
+
+The state bank ``u_cmp_state`` holds one 64-bit word per slot. The template
+banks ``u_cmp_tmpl0`` to ``u_cmp_tmpl3`` hold template bits [63:0], [127:64],
+[191:128] and [255:192].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63]
+     - valid
+   * - [62:61]
+     - state: 0 free, 1 pending, 2 acknowledged
+   * - [60:58]
+     - generation
+   * - [57:54]
+     - age
+   * - [53:50]
+     - profile
+   * - [49:26]
+     - tag, signature[31:8]
+   * - [25:10]
+     - check
+   * - [9:0]
+     - zero
+
+A lookup hits when the word is valid and tag, profile and all four template
+slices are equal. The profile takes part in the signature, in the check and in
+the compare, so two flows that differ only in profile never share a context
+(they can share a slot only by taking turns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Condition
+     - Result
+   * - lookup
+     - profile 0
+     - raw, no memory access
+   * - lookup
+     - quiet time running
+     - raw, no memory access
+   * - lookup
+     - hit, acknowledged
+     - compressed (index, gen), age = 0
+   * - lookup
+     - hit, pending
+     - setup (index, gen), age = 0
+   * - lookup
+     - miss, slot not valid
+     - learn: valid, pending, gen + 1 (mod 8), age 0, profile, tag, check and
+       template written; setup (index, new gen)
+   * - lookup
+     - miss, slot valid
+     - raw
+   * - ack (index, gen, check)
+     - valid, pending, gen and check equal
+     - acknowledged
+   * - ack
+     - any other
+     - no change
+   * - nack (index, gen)
+     - valid, gen equal
+     - pending
+   * - nack
+     - any other
+     - no change
+   * - aging visit
+     - valid
+     - age + 1, freed (valid = 0, generation kept) when the new age reaches
+       AGING.limit
+
+Every frame of a pending flow goes out as a setup frame, which also provides the
+repetition. Aging visits one slot every AGING.interval core cycles, round robin,
+and is off when the interval is 0.
+
+Restorer contexts
+-----------------
+
+``u_rst_state`` holds ``{valid, gen[2:0], profile[3:0], 8'b0}`` per slot, and
+``u_rst_tmpl0`` to ``u_rst_tmpl3`` hold the far compressor's templates.
+
+- A setup frame with a good link CRC stores template, generation and profile
+  and pushes exactly one ack (index, gen, check of what was stored) into the
+  outgoing queue. If the queue is full the new ack is dropped. A setup frame
+  with an invalid profile byte is restored as raw and stores nothing.
+- A compressed frame is restored only if the slot is valid and generation and
+  profile are equal. Otherwise the frame is dropped to its end and one nack
+  (index, gen) is queued.
+- Acks and nacks carried by a link frame reach the lookup only after that
+  frame's CRC is found good.
+
+Acknowledgment timing
+---------------------
+
+One waiting ack rides in the next link frame. An ack that has waited 112 core
+cycles goes out in an ack-only frame, but only while no link frame is being
+built and no switch frame is being received (``sw_frame_active``, high from a
+frame's first byte at the parser until its lookup result is taken). An ack-only
+frame therefore never starts under a frame whose header is still arriving.
+
+The ack-only frame costs a following compressed frame nothing. The latest start
+is just before a frame's first byte reaches the parser, 32.5 ns after it was at
+the pins. The ack-only frame and its gap hold the radio pins for 17 cycles
+(170 ns), and its first byte is at the pins 52.5 ns after the builder starts
+it, so the link is free again at most 255 ns after the frame's first byte was at
+the pins. The shortest compressible header ends 410 ns after its first byte, so
+155 ns are left over. Any wait that remains behind an ack-only frame still
+counts inside the 170 ns latency and is not excused.
+
+Generation reuse
+----------------
+
+A slot and generation must not be learned again while a frame or ack carrying
+the old pair can still be on the link. The check in the ack does not protect
+against this on its own (see Protocol model). Two rules enforce it:
+
+- Quiet time. After a core reset or a BIST run the generations restart from 0.
+  For QUIET core cycles after the clearing sweep (register 0x04), every lookup
+  answers raw and nothing is learned. QUIET must exceed the link round trip,
+  including frames held in the far modem and the 112-cycle ack wait. The reset
+  value, 131,072 cycles (983 us), is an estimate and is set per installation.
+- Aging time. A context is freed at the earliest (AGING.limit - 1) x 256 x
+  AGING.interval cycles after it was learned, and a generation comes back after
+  8 learnings. Software must keep 8 x (AGING.limit - 1) x 256 x AGING.interval
+  core cycles above the link round trip, which also means AGING.limit must be at
+  least 2. The reset values (interval 4,096, limit 4) give 25.2 million cycles
+  (189 ms).
+
+Resets
+======
+
+``rst_n`` feeds one two-flop reset synchronizer per domain (bypassed in test
+mode). Soft resets are write-1 pulses in CONTROL. A reset of one domain alone
+behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core (``rst_n`` or CONTROL[0])
+     - Resets all core logic. ``rst_n`` also resets the SPI slave and the
+       register file, the soft reset does not. Both halves of all four async
+       FIFOs are reset, both ack queues are emptied and all counters cleared.
+       Both state banks are swept (256 cycles, valid = 0). Neither receive path
+       accepts a frame until the sweep ends (``core_ready`` = 1), and then only
+       from a frame start (``rx_dv`` low, then rising). The quiet time starts
+       when the sweep ends.
+   * - switch port (CONTROL[1])
+     - Resets ``clk_sw`` logic and both halves of the two switch FIFOs. A frame
+       on ``sw_tx`` is cut (``sw_tx_en`` drops). The restorer discards the rest
+       of the frame it was writing and resumes at the next link frame start. A
+       switch frame not yet complete in the core is ended by the parser with a
+       bad FCS, so its link CRC is inverted.
+   * - radio port (CONTROL[2])
+     - Resets ``clk_rd`` logic and both halves of the two radio FIFOs. A link
+       frame being restored is ended with an inverted FCS on ``sw_tx``. A link
+       frame on ``rd_tx`` is cut.
+   * - TAP (``trst_n`` or Test-Logic-Reset)
+     - IR = IDCODE, ``test_mode`` = 0, BIST request = 0. A BIST run already
+       started completes and its result is held.
+
+A FIFO reset from either side is applied to both sides (asynchronous assert,
+synchronous release in each), and each side's ``ready`` rises only when both
+sides are out of reset. While not ready, writes are dropped and reads return
+nothing, so no port accepts a transfer while the logic behind it is in reset.
+
+Drops and errors
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - bad input FCS
+     - frame sent as its class, link CRC inverted
+     - input FCS errors
+   * - switch frame starts while the path is not accepting
+     - ignored to its end
+     - none
+   * - switch receive FIFO full mid-frame
+     - truncated, ended with the error flag, link CRC inverted
+     - input FCS errors
+   * - bad link CRC
+     - nothing stored or acknowledged, restored frame ends with an inverted FCS
+     - link CRC errors
+   * - reserved type bits set
+     - dropped to its end
+     - link CRC errors
+   * - radio receive error flag (overrun or port reset)
+     - treated as a bad link CRC
+     - link CRC errors
+   * - switch transmit FIFO free below 80 at the type byte
+     - whole link frame dropped
+     - room drops
+   * - compressed frame without a matching context
+     - dropped, one nack queued
+     - context drops, nacks sent
+   * - outgoing ack queue full
+     - new ack dropped
+     - none
+
+Room check
+----------
+
+The restorer decides at each link frame's type byte (ack-only frames excepted)
+whether the whole restored frame will fit, so a partial frame never reaches
+``sw_tx``. It does not compare against the frame length, which is not known at
+the type byte and would refuse every long frame. It uses the worst growth
+instead. Payload passes one for one, so a restored frame outgrows its link
+frame only by its header:
+
+``growth = header - carried - 3``
+
+(the type, index and generation bytes are not restored, and FCS and CRC cancel).
+The largest value is 47 bytes, for two-tag GTP-U (0xB). The bound used, 53
+bytes, pairs the longest header (62) with the fewest carried bytes (6) and
+covers any profile table change. While ``sw_tx`` sits in its inter-frame gap it
+drains nothing for up to 20 cycles, while the radio side keeps delivering, which
+adds 20 bytes. That gives 73 bytes, and the threshold of 80 leaves 7 bytes for
+clock offset and the pointer synchronizer. The free count seen in the core lags
+by the synchronizer and can only be too small, which makes the check safe. A
+100 ppm offset costs 0.15 bytes over a 1518-byte frame.
+
+Memories and the lookup pipeline
+================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content
+   * - ``u_cmp_state``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - compressor state word
+   * - ``u_cmp_tmpl0`` to ``u_cmp_tmpl3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - template bytes 0 to 7, 8 to 15, 16 to 23, 24 to 31
+   * - ``u_rst_tmpl0`` to ``u_rst_tmpl3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - far compressor's templates
+   * - ``u_rst_state``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - restorer state word
+
+Every macro sits behind ``hce_sram_256x64`` or ``hce_sram_256x16``. ``A_DLY``
+is tied high, ``A_BM`` and ``A_BIST_BM`` are all ones, and ``A_CLK`` and
+``A_BIST_CLK`` share one clock leaf.
+
+SRAM read path
+--------------
+
+Read data leaves the macro 5.15 to 5.45 ns after the clock at the slow corner.
+Of the 7.5 ns period, 0.25 ns go to uncertainty, leaving 1.8 ns, and after flop
+setup and derate about 1.4 ns remain (estimate, from the macro Liberty and
+typical flop setup). Read data therefore goes straight into a register placed at
+the macro pins, and all compare logic runs in the next cycle.
+
+State bank pipeline
+-------------------
+
+The state bank has one port used by lookups, acks, nacks, aging visits and
+the clearing sweep.
+
+- An operation reads at edge e, its data is registered at e+1, it compares and
+  decides in the following cycle, and it writes at e+2.
+- A read may issue at any edge that is not a write edge, so two operations
+  overlap.
+- The one bypass: an operation that read at e+1 takes the write data of the
+  operation writing at e+2 when the indexes are equal.
+- At most one operation other than a lookup is in flight. Lookups have priority
+  over acks and nacks, and these over aging visits.
+- A lookup therefore waits at most one cycle. Lookups are at least 64 cycles
+  apart, so template banks are written only by learning lookups and need no
+  bypass.
+- The clearing sweep writes one slot per cycle after a core reset and after
+  BIST. Lookups, acks and aging wait for ``cmp_clear_done``.
+- ``lookup_hold`` lets operations in flight finish, accepts no new ones and
+  then raises ``lookup_idle``.
+
+Results leave the lookup in request order.
+
+Latency
+=======
+
+Compressor latency runs from the later of the last header byte at the pins and
+the end of the previous link frame's minimum gap, to the first link byte at the
+pins. The radio port is no faster than the switch port, so a frame that follows
+a longer link frame waits for the link. The testbench checks every frame against
+170 ns plus its measured wait and reports the largest compressor latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - receive register and async FIFO into the core
+     - 10 + 3 x 7.5 = 32.5 ns
+   * - last byte classified, signature final
+     - 2 x 7.5 = 15 ns
+   * - lookup read, register, decide
+     - 3 x 7.5 = 22.5 ns
+   * - builder emits the type byte
+     - 2 x 7.5 = 15 ns
+   * - async FIFO into ``clk_rd``, read and output registers
+     - 7.5 + 4 x 10 = 47.5 ns
+   * - arbitration wait, input and output pads
+     - 7.5 + 5 = 12.5 ns
+   * - total
+     - 145 ns, 25 ns spare
+
+The figures are cycle counts with pad delays estimated from typical data. The
+radio transmitter starts a link frame once two of its bytes are in the FIFO
+(or its last byte). A start threshold of 16 bytes would hold a UDP or GTP-U
+compressed frame (3 header-derived bytes plus 6 carried) until its seventh
+payload byte had arrived from the switch, about 178 ns after the last header
+byte. The builder writes the head of a link frame at the core rate, so the
+second byte costs at most one core cycle. Starting early cannot underrun: every link frame has at least 9 bytes ready
+before its first payload byte is needed, and that head start is worth at least
+125 ns against a payload arriving at the same byte rate, while 200 ppm of clock
+offset costs 0.3 bytes over a 1518-byte frame.
+
+BIST
+====
+
+The TAP's BIST_RUN instruction raises the BIST request, which is synchronized
+into ``clk_core``. The engine then works in steps:
+
+1. It closes both receive paths at frame boundaries (``rx_hold``), lets
+   accepted frames drain, stops lookups and aging (``lookup_hold``) and empties
+   both ack queues.
+2. It holds MEN and BIST_MEN of every macro low for two cycles, raises
+   ``A_BIST_EN`` and waits two more idle cycles.
+3. It runs March C- on all ten macros in parallel: up(w0), up(r0,w1),
+   up(r1,w0), down(r0,w1), down(r1,w0), up(r0). The data background is all
+   zeros or all ones, and each read is compared one cycle later.
+4. It waits two idle cycles, drops ``A_BIST_EN`` and waits two more.
+5. It runs both clearing sweeps.
+6. It reopens the receive paths at a frame start and starts the quiet time.
+
+The result (done, fail, fail map) is held until the next run, and any reset
+that resets the engine clears it. Fail map bit 0 is ``u_cmp_state``, bits 1 to
+4 ``u_cmp_tmpl0`` to ``u_cmp_tmpl3``, bits 5 to 8 ``u_rst_tmpl0`` to
+``u_rst_tmpl3`` and bit 9 ``u_rst_state``.
+
+March C- takes 10N operations, 2,560 cycles for N = 256. On an idle chip a run
+takes about 3 (synchronizer) + 4 + 2,561 + 4 + 256 = 2,828 cycles. Under
+traffic the drain adds at most one 1518-byte frame received and one link frame
+sent, about 4,100 cycles, for about 6,900 in all. Both are estimates and far
+below the limit of 30,000 cycles.
+
+Floorplan and clocking
+======================
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - nine 256x64 macros, 784.48 x 118.78 um
+     - 838,625 um2
+   * - one 256x16 macro, 236.8 x 118.78 um
+     - 28,127 um2
+   * - standard cells after scan, clock tree and repair (estimate)
+     - 600,000 um2
+   * - total
+     - 1,466,752 um2
+
+At 52% utilization the core is 2.82 mm2. Portrait at 1 wide to 1.3 high gives
+1,473 x 1,915 um, which we round to a 1,470 x 1,910 um core. The outline is
+fixed from the measured cell area at RTL freeze.
+
+Each of the west and east sides needs 24 pads of 80 um, 1,920 um of pad row,
+against 1,910 um of core height. The row also spans the two gaps between core
+and ring, of which it uses 5 um at each end. If the pad rows ever need more, the
+ring grows and the core keeps its 52%. Corner cells are 180 x 180 um.
+
+Placement
+---------
+
+- The compressor's five macros form a stack in the centre of the north half,
+  flush with the north core edge. The restorer's five mirror it in the south
+  half.
+- Each stack is built from face-to-face pairs sharing one pin channel (about
+  80 um), with the state bank in the middle. Back-to-back macros keep a 20 um
+  gap. Macros are placed R0 or MX only.
+- Each template bank's compare slice, read register and template slice sit in
+  that bank's channel. Only four match bits travel to the decision logic next
+  to the state bank.
+- The west strip holds the switch port, the parser (north) and the restorer's
+  output stage (south). The east strip holds the builder and radio transmit
+  (north) and radio receive and the restorer front end (south). The band
+  between the stacks holds the BIST engine and the ack queues. Registers and
+  TAP sit at the north edge.
+- ``sw_rx*`` pads are on the upper west side, ``sw_tx*`` on the lower west,
+  ``rd_tx*`` on the upper east and ``rd_rx*`` on the lower east. Each port
+  clock pad is at the middle of its side, and ``tdo`` is next to ``tck``.
+
+Clock
+-----
+
+The core clock enters at the south-west corner and runs on a buffered trunk
+with a double-width rule to the core centre, where it is balanced. Insertion
+must stay under 3.5 ns from the pad and skew under 0.6 ns in each domain. The
+forwarded port clocks are taken from the port clock roots. Output data is
+launched on the rising edge, so the 1.0 ns hold window after the forwarded edge
+is met with 1.1 to 1.5 ns of delay on the data at the fast corner, added by
+hold repair only. That leaves about 1 ns of setup slack at the slow corner
+(estimate).
+
+Power
+-----
+
+A core ring on TopMetal1 and TopMetal2 is fed by the ten core supply pads. The
+mesh uses TopMetal2 horizontal and TopMetal1 vertical straps, with Metal5
+straps crossing the macros' Metal4 supply pins. Signals route on Metal1 to
+TopMetal1.
+
+The static drop limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the worst
+workload, so the drop at the unscaled workload must stay under 19.2 mV (1.6%).
+The candidates are line rate with minimum frames, BIST on all ten macros and
+scan shift. BIST is expected to be the worst: about 55 pJ per access per 256x64
+macro gives 10 x 55 pJ x 133.3 MHz = 73 mW, or 61 mA, about 12 mA per VDD pad
+(estimate, typical Liberty).
+
+Scan
+----
+
+Eight chains enter on ``sw_rxd[3:0]`` and ``rd_rxd[3:0]`` and leave on
+``sw_txd[3:0]`` and ``rd_txd[3:0]``. With F scan flops each chain holds
+ceil(F / 8) flops, and the longest and shortest chain may differ by at most 2%
+of the longest. For an estimated 7,000 flops (frame buffer 1,408, FIFOs 2,240,
+counters 512, template, pipeline and control registers) a chain is 875 flops
+long, the allowed spread is 17 flops and one load at 25 MHz takes 35 us. Chains
+are ordered by placement, with lockup latches where a chain changes domain, and
+TAP flops are not scanned.
+
+Budgets summary
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Derived value
+     - Limit
+   * - compressor latency
+     - 145 ns
+     - 170 ns
+   * - worst link frame with gap
+     - 79 cycles
+     - 84 cycles
+   * - SRAM read to register
+     - about 1.4 ns slack (estimate)
+     - positive
+   * - room threshold
+     - 73 bytes needed
+     - 80 bytes
+   * - BIST run
+     - 2,828 cycles idle, about 6,900 under traffic (estimate)
+     - 30,000 cycles
+   * - static IR drop at the unscaled workload
+     - to be measured
+     - 1.6%
+   * - ``tdo`` at 40% of TCK
+     - needs about 5.2 ns
+     - 3.7 ns, a listed miss by 1.5 ns
+
+Protocol model
+==============
+
+The handshake and the lookup pipeline are model-checked in Murphi with rumur
+(``make model``, under five minutes on four threads). The message model has two
+slots, a 2-bit generation, a lossy in-order link of two entries each way,
+setup, compressed, ack and nack messages, aging (limit 2), and resets of either
+end. The 16-bit check is abstracted as the exact pair of template and profile.
+Flows 0 and 1 differ only in profile and are given colliding tags, and flow 2
+has another template with the profile of flow 0. All three share slot 0. A
+second run moves flow 2 to slot 1 with a 1-bit generation to keep within the
+time limit. A message that a state does not expect is an error.
+
+It checks these properties:
+
+- Ownership: an acknowledged compressor context and a valid far restorer
+  context on the same slot have the same generation, template and profile.
+- Data: a compressed frame is restored only from its own flow's template and
+  profile.
+- Order: while a context is acknowledged, no setup frame for its slot and
+  generation with another flow is still on the link.
+- Deadlock freedom: from every state, every flow can still reach acknowledged
+  once the link stops losing.
+
+The pipeline model runs the state bank cycle by cycle with two slots, lookups,
+acks, nacks, aging visits, the clearing sweep, BIST hold, the one bypass and the
+one stall. Every write is compared with a shadow bank to which each operation is
+applied whole in write order, and every lookup's wait is bounded to one cycle.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design change
+     - Result
+   * - message
+     - none
+     - pass, 749,076 states
+   * - message_two_slot
+     - flow 2 on slot 1, 1-bit generation
+     - pass, 2,628,180 states
+   * - message_one_reset
+     - no generation guard, no aging, one compressor reset
+     - pass, 3,296 states
+   * - message_no_guard
+     - no generation guard, no aging
+     - order or ownership fails (counterexample 1)
+   * - message_no_guard_data
+     - as above, data check only
+     - data fails (counterexample 1)
+   * - message_wrap
+     - no generation guard, no resets
+     - order or ownership fails (counterexample 2)
+   * - message_wrap_data
+     - as above, data check only
+     - data fails (counterexample 2)
+   * - message_no_check
+     - ack without check, one reset, no aging
+     - order or ownership fails (counterexample 3)
+   * - message_check_no_profile
+     - check without profile, one reset, no aging
+     - order or ownership fails (counterexample 4)
+   * - message_lookup_no_profile
+     - lookup compare without profile
+     - data fails (counterexample 5)
+   * - pipeline
+     - none
+     - pass, 3,421,818 states
+   * - pipeline_no_bypass
+     - no bypass
+     - lost update (counterexample 6)
+   * - pipeline_two_in_flight
+     - two non-lookup operations in flight
+     - lookup waits two cycles (counterexample 7)
+
+With four threads the first property to fail in a protocol run can change
+from run to run, so these runs accept either. The runs marked data check only
+remove order and ownership and must end in a wrong restoration.
+
+Findings
+--------
+
+- The check in the ack covers one compressor reset, but not two inside one link
+  round trip (counterexample 1). Generations restart at 0 after each reset, so
+  a stale ack from the first incarnation of a context can acknowledge an equal
+  context learned after the second reset, while a setup frame of another flow
+  sent between the resets is still on its way and overwrites the far context.
+  The following compressed frames are restored with the wrong header and a good
+  FCS. The quiet time fixes this.
+- The same happens without any reset when a slot's generation wraps while an
+  old ack is still in flight (counterexample 2). The aging-time rule fixes this.
+- With the generation guard in place, the model passes even without the check.
+  We keep the check because it covers a reset whose quiet time was set shorter
+  than the real round trip, as the one-reset run shows.
+- The profile must take part in the check (counterexample 4) and in the lookup
+  compare (counterexample 5). The restorer's profile compare alone only turns a
+  mismatch into drops and nacks.
+- Every message is handled in every state, and no state of either model is a
+  deadlock.
+
+Decisions
+---------
+
+- Messages on the link survive a reset of either end, because a frame on the
+  air cannot be recalled. Frames lost from the reset chip's FIFOs are covered
+  by the loss rule.
+- A duplicate ack for an acknowledged context, and a nack for a pending one,
+  change nothing.
+- A restorer stores every good setup frame, whatever it held before.
+- BIST leaves the state bank in any state, and only the sweep is relied on.
+
+Left out
+--------
+
+- The message model abstracts link CRC errors, room drops and a full ack queue
+  as losses, and has no raw frames or reverse-direction data.
+- CRC-16 collisions are not modelled (the check is exact). Tag collisions are
+  assumed only for flows 0 and 1.
+- Time is not modelled. The quiet time and the aging-time rule appear as one
+  condition: a slot does not learn a generation while a message with that slot
+  and generation is still in flight.
+- Generations are 2 bits (1 bit in the two-slot run and the pipeline model)
+  instead of 3, with link queues of two entries and an aging limit of 2.
+- The pipeline model leaves out the template banks, the result FIFO and its
+  back-pressure, the aging timer and round-robin pointer (any slot may be
+  visited), and spaces lookups by letting a new one arrive only after the last
+  has left.
+
+Verification
+============
+
+The testbench runs as ``test=workload``, ``test=bist``, ``test=resets``,
+``test=profiles``, ``test=errors``, ``test=bursts``, ``test=aging``,
+``test=tap_spi``, ``test=review`` and ``test=offset``. It prints
+``FIGURE line_rate_mbps`` (the smaller delivered rate of the two directions with
+back-to-back 64-byte frames on both ports), ``FIGURE compress_latency_ns`` and
+``FIGURE bist_cycles``. Every frame is checked against 170 ns plus its measured
+wait for the link.
+
+Cases from the model counterexamples
+------------------------------------
+
+The loopback must hold link frames for a programmable delay to build cases 1
+and 2.
+
+1. Two core resets inside one link round trip (``test=resets``). Flow Y learns
+   slot i and its setup frame is delayed on the link. Reset, flow X learns
+   (i, 1) and the far end stores it and acks. Reset again, flow Y learns (i, 1)
+   again and the stale ack acknowledges it while X's setup frame is still on
+   the link. With QUIET above the delay, every frame is raw until the link has
+   drained and Y's frames restore correctly. With QUIET set below the delay the
+   testbench must see the failure, which shows the case is built right.
+2. Generation wrap (``test=aging``). One slot is relearned 8 times by
+   alternating flows while an ack is held on the link. With the aging-time rule
+   met, no compressed frame is restored with a wrong header. With AGING.limit 1
+   and a small interval the testbench must see the failure.
+3. Stale ack after a reset (``test=resets``). Core reset with a context
+   pending, a new flow learns the same slot and generation, and its setup frame
+   is dropped. The old ack arrives and must not acknowledge the new flow.
+4. Two flows on one slot that differ only in profile (``test=profiles``). The
+   second never hits the first's context, and a stale ack of the first never
+   acknowledges the second.
+5. Same as case 4 with the first context acknowledged. Frames of the second
+   flow go raw, never compressed under the first's profile.
+6. A learning lookup on slot i followed one cycle later by an ack for (i, new
+   gen) (``test=review``). The ack must see the learned word and acknowledge.
+7. Back-to-back ack and aging visit, then a lookup ready two cycles after the
+   ack (``test=review``). The lookup must read one cycle later at most.
+
+Cases for the six rules
+-----------------------
+
+- Recomputed fields: IPv4 fragments, UDP length not equal to total length - 20,
+  GTP-U length mismatch and a bad IPv4 checksum, each sent raw and restored byte
+  for byte (``test=profiles``).
+- Room check: a burst of 32 compressed frames at 8 idle cycles, whole-frame
+  drops only and counted, and 1518-byte frames through an acknowledged context
+  admitted whenever the FIFO has 80 free (``test=bursts``).
+- Profile in signature, check and compare: cases 4 and 5 above.
+- Each reset alone in mid-traffic, and a frame in the first cycle after each
+  reset ends (``test=resets``).
+- An ack waiting while switch frames arrive back to back rides in traffic, no
+  ack-only frame starts while ``sw_frame_active`` is high, and latency stays
+  within 170 ns (``test=workload``).
+- BIST_RUN during traffic: both receive paths close at frame boundaries, drain,
+  ack queues empty, and the paths reopen after both sweeps (``test=bist``).
