@@ -1,0 +1,385 @@
+// Unit testbench of the link frame builder.
+module hce_builder_tb;
+
+  logic clk = 1'b0;
+  logic reset_n = 1'b0;
+  int   cycle = 0;
+  always #1 clk = !clk;
+
+  // DUT SIGNALS
+  logic        lk_res_valid = 1'b0;
+  logic        lk_res_ready;
+  logic [1:0]  lk_res_kind = '0;
+  logic [7:0]  lk_res_index = '0;
+  logic [2:0]  lk_res_gen = '0;
+  logic [3:0]  lk_res_profile = '0;
+  logic        fb_read_valid = 1'b0;
+  logic [10:0] fb_read_data = '0;
+  logic        fb_read_ready;
+  logic        ack_out_valid = 1'b0;
+  logic        ack_out_ready;
+  logic        ack_out_nack = 1'b0;
+  logic [7:0]  ack_out_index = '0;
+  logic [2:0]  ack_out_gen = '0;
+  logic [15:0] ack_out_check = '0;
+  logic        sw_frame_active = 1'b0;
+  logic        rd_tx_valid;
+  logic [7:0]  rd_tx_data;
+  logic        rd_tx_last;
+  logic        rd_tx_ready = 1'b0;
+  logic        ev_raw_sent;
+  logic        ev_setup_sent;
+  logic        ev_compressed_sent;
+  logic        ev_ack_only_sent;
+
+  hce_builder u_builder (
+    .clk, .reset_n,
+    .lk_res_valid, .lk_res_ready, .lk_res_kind, .lk_res_index, .lk_res_gen, .lk_res_profile,
+    .fb_read_valid, .fb_read_data, .fb_read_ready,
+    .ack_out_valid, .ack_out_ready, .ack_out_nack, .ack_out_index, .ack_out_gen, .ack_out_check,
+    .sw_frame_active,
+    .rd_tx_valid, .rd_tx_data, .rd_tx_last, .rd_tx_ready,
+    .ev_raw_sent, .ev_setup_sent, .ev_compressed_sent, .ev_ack_only_sent
+  );
+
+  function automatic logic [31:0] ref_crc32(logic [31:0] crc, logic [7:0] data);
+    logic [31:0] value = crc;
+    for (int k = 0; k < 8; k++) begin
+      value = ((value ^ {31'd0, data[k]}) & 32'd1) != 0 ? (value >> 1) ^ 32'hEDB88320 : value >> 1;
+    end
+    return value;
+  endfunction
+
+  // SOURCES
+  logic [17:0] result_queue [$];                  // {kind, index, gen, profile, pad}
+  logic [10:0] entry_queue [$];
+  logic [27:0] ack_queue [$];                     // {nack, index, gen, check}
+  int          ack_ready_cycle [$];
+
+  // EXPECTED LINK FRAMES
+  logic [7:0]  expect_bytes [$];                  // frame bytes after the head, before the CRC
+  int          expect_length [$];
+  logic [1:0]  expect_kind [$];
+  logic [14:0] expect_context [$];                // {index, gen, profile}
+  logic        expect_bad [$];
+  logic [27:0] expect_ack [$];
+  int          ack_offered_cycle [$];
+
+  int errors = 0;
+  int frames_seen = 0;
+  int ack_only_seen = 0;
+  int acks_seen = 0;
+  int events [4] = '{0, 0, 0, 0};
+  int entry_gap_percent = 20;
+  int tx_ready_percent = 75;
+  int ack_only_min_wait = 1000000;
+  int ack_only_max_wait = 0;
+
+  // Queues one lookup result with its buffer entries and the frame expected on the link.
+  task automatic add_frame(logic [1:0] kind, int length, logic bad, logic last_carried);
+    logic [7:0] index = 8'($urandom);
+    logic [2:0] gen = 3'($urandom);
+    logic [3:0] profile = (kind == 2'd0) ? 4'd0 : 4'($urandom_range(1, 11));
+    int sent = 0;
+    logic carry;
+    logic [7:0] value;
+    result_queue.push_back({kind, index, gen, profile, 1'b0});
+    for (int k = 0; k < length; k++) begin
+      carry = (k >= 10) || ($urandom_range(1) == 1);
+      if (k == length - 1) begin
+        carry = last_carried;
+      end
+      value = 8'($urandom);
+      entry_queue.push_back({bad && (k == length - 1), k == length - 1, carry, value});
+      if (kind != 2'd2 || carry) begin
+        expect_bytes.push_back(value);
+        sent++;
+      end
+    end
+    expect_length.push_back(sent);
+    expect_kind.push_back(kind);
+    expect_context.push_back({index, gen, profile});
+    expect_bad.push_back(bad);
+  endtask
+
+  task automatic add_ack(logic nack);
+    logic [27:0] ack = {nack, 8'($urandom), 3'($urandom), 16'($urandom)};
+    ack_queue.push_back(ack);
+    expect_ack.push_back(ack);
+  endtask
+
+  // RESULT AND ACK SOURCES
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (lk_res_valid && lk_res_ready) begin
+      void'(result_queue.pop_front());
+    end
+    lk_res_valid <= (result_queue.size() > 0);
+    if (result_queue.size() > 0) begin
+      {lk_res_kind, lk_res_index, lk_res_gen, lk_res_profile} <= result_queue[0][17:1];
+    end
+    if (ack_out_valid && ack_out_ready) begin
+      void'(ack_queue.pop_front());
+    end
+    ack_out_valid <= (ack_queue.size() > 0);
+    if (ack_queue.size() > 0) begin
+      {ack_out_nack, ack_out_index, ack_out_gen, ack_out_check} <= ack_queue[0];
+    end
+  end
+
+  // The cycle each acknowledgment first appears at the head of the queue.
+  logic ack_valid_previous = 1'b0;
+  logic ack_taken_previous = 1'b0;
+
+  always @(posedge clk) begin
+    ack_valid_previous <= ack_out_valid;
+    ack_taken_previous <= ack_out_valid && ack_out_ready;
+    if (ack_out_valid && (!ack_valid_previous || ack_taken_previous)) begin
+      ack_offered_cycle.push_back(cycle);
+    end
+  end
+
+  // BUFFER SOURCE
+  always @(posedge clk) begin
+    if (fb_read_valid && fb_read_ready) begin
+      void'(entry_queue.pop_front());
+    end
+    if (!(fb_read_valid && !fb_read_ready)) begin
+      fb_read_valid <= (entry_queue.size() > 0) && ($urandom_range(99) >= entry_gap_percent);
+      if (entry_queue.size() > 0) begin
+        fb_read_data <= entry_queue[0];
+      end
+    end
+  end
+
+  // LINK MONITOR
+  logic [7:0] link [$];
+  int         link_start_cycle = 0;
+  logic       suppress_violation = 1'b0;
+
+  task automatic check_link_frame();
+    logic [31:0] crc = 32'hFFFFFFFF;
+    logic [31:0] fcs;
+    logic [1:0] kind;
+    logic ack_present;
+    int position;
+    int length;
+    logic [27:0] ack;
+    logic [14:0] frame_context;
+    logic bad;
+
+    frames_seen++;
+    for (int k = 0; k < link.size() - 4; k++) begin
+      crc = ref_crc32(crc, link[k]);
+    end
+    fcs = {link[link.size() - 1], link[link.size() - 2], link[link.size() - 3], link[link.size() - 4]};
+    kind = link[0][1:0];
+    ack_present = link[0][2];
+    if (link[0][7:3] != 5'd0) begin
+      $display("ERROR: frame %0d type byte %h has reserved bits set", frames_seen, link[0]);
+      errors++;
+    end
+    position = 1;
+    if (ack_present) begin
+      acks_seen++;
+      ack = {link[1][7], link[2], link[1][2:0], link[3], link[4]};
+      if (expect_ack.size() == 0 || ack != expect_ack[0] || link[1][6:3] != 4'd0) begin
+        $display("ERROR: frame %0d ack bytes %h %h %h %h unexpected", frames_seen, link[1], link[2], link[3], link[4]);
+        errors++;
+      end
+      if (expect_ack.size() > 0) begin
+        void'(expect_ack.pop_front());
+      end
+      if (ack_offered_cycle.size() > 0) begin
+        if (kind == 2'd3) begin
+          if (link_start_cycle - ack_offered_cycle[0] < ack_only_min_wait) begin
+            ack_only_min_wait = link_start_cycle - ack_offered_cycle[0];
+          end
+          if (link_start_cycle - ack_offered_cycle[0] > ack_only_max_wait) begin
+            ack_only_max_wait = link_start_cycle - ack_offered_cycle[0];
+          end
+        end
+        void'(ack_offered_cycle.pop_front());
+      end
+      position = 5;
+    end
+    if (kind == 2'd3) begin
+      ack_only_seen++;
+      if (!ack_present || link.size() != 9) begin
+        $display("ERROR: ack-only frame %0d malformed (%0d bytes)", frames_seen, link.size());
+        errors++;
+      end
+      if (fcs != ~crc) begin
+        $display("ERROR: ack-only frame %0d CRC %h, expected %h", frames_seen, fcs, ~crc);
+        errors++;
+      end
+      return;
+    end
+    if (expect_kind.size() == 0) begin
+      $display("ERROR: unexpected link frame %0d", frames_seen);
+      errors++;
+      return;
+    end
+    if (kind != expect_kind[0]) begin
+      $display("ERROR: frame %0d kind %0d, expected %0d", frames_seen, kind, expect_kind[0]);
+      errors++;
+    end
+    if (kind != 2'd0) begin
+      frame_context = {link[position], link[position + 1][2:0], link[position + 1][7:4]};
+      if (frame_context != expect_context[0] || link[position + 1][3]) begin
+        $display("ERROR: frame %0d context bytes %h %h, expected %h", frames_seen, link[position], link[position + 1], expect_context[0]);
+        errors++;
+      end
+      position += 2;
+    end
+    length = link.size() - 4 - position;
+    if (length != expect_length[0]) begin
+      $display("ERROR: frame %0d carries %0d bytes, expected %0d", frames_seen, length, expect_length[0]);
+      errors++;
+    end
+    for (int k = 0; k < expect_length[0]; k++) begin
+      if (k < length && link[position + k] != expect_bytes[0]) begin
+        $display("ERROR: frame %0d byte %0d is %h, expected %h", frames_seen, k, link[position + k], expect_bytes[0]);
+        errors++;
+      end
+      void'(expect_bytes.pop_front());
+    end
+    bad = expect_bad[0];
+    if (fcs != (bad ? crc : ~crc)) begin
+      $display("ERROR: frame %0d CRC %h, expected %h", frames_seen, fcs, bad ? crc : ~crc);
+      errors++;
+    end
+    void'(expect_length.pop_front());
+    void'(expect_kind.pop_front());
+    void'(expect_context.pop_front());
+    void'(expect_bad.pop_front());
+  endtask
+
+  always @(posedge clk) begin
+    rd_tx_ready <= ($urandom_range(99) < tx_ready_percent);
+    if (reset_n && rd_tx_valid && rd_tx_ready) begin
+      if (link.size() == 0) begin
+        link_start_cycle = cycle;
+        if (rd_tx_data[1:0] == 2'd3 && sw_frame_active) begin
+          suppress_violation = 1'b1;
+        end
+      end
+      link.push_back(rd_tx_data);
+      if (rd_tx_last) begin
+        check_link_frame();
+        link.delete();
+      end
+    end
+    if (ev_raw_sent) events[0]++;
+    if (ev_setup_sent) events[1]++;
+    if (ev_compressed_sent) events[2]++;
+    if (ev_ack_only_sent) events[3]++;
+  end
+
+  task automatic wait_drained();
+    int limit = 0;
+    while ((result_queue.size() > 0 || entry_queue.size() > 0 || expect_kind.size() > 0 || expect_ack.size() > 0
+            || link.size() > 0) && limit < 50000) begin
+      @(posedge clk);
+      limit++;
+    end
+    repeat (20) @(posedge clk);
+    if (limit >= 50000) begin
+      $display("ERROR: traffic did not drain (%0d results, %0d entries, %0d acks)", result_queue.size(),
+               entry_queue.size(), expect_ack.size());
+      errors++;
+    end
+  endtask
+
+  // TEST SEQUENCE
+  int expected_events [4] = '{0, 0, 0, 0};
+
+  initial begin
+    int frames_before;
+
+    repeat (5) @(posedge clk);
+    reset_n = 1'b1;
+    repeat (2) @(posedge clk);
+
+    // formats without acks, good and bad FCS, compressed ending on a header byte
+    for (int k = 0; k < 30; k++) begin
+      add_frame(2'(k % 3), $urandom_range(20, 120), k % 7 == 3, k % 5 != 4);
+      expected_events[k % 3]++;
+    end
+    wait_drained();
+    $display("formats: %0d frames, errors %0d", frames_seen, errors);
+
+    // acks ride in frames that are waiting
+    for (int k = 0; k < 10; k++) begin
+      add_ack(k % 3 == 0);
+      add_frame(2'(k % 3), $urandom_range(20, 80), 1'b0, 1'b1);
+      expected_events[k % 3]++;
+    end
+    wait_drained();
+    if (ack_only_seen != 0) begin
+      $display("ERROR: ack-only frame sent while frames were waiting");
+      errors++;
+    end
+    $display("piggyback: %0d frames, %0d acks, errors %0d", frames_seen, acks_seen, errors);
+
+    // acks without frames leave in ack-only frames after the wait
+    for (int k = 0; k < 4; k++) begin
+      add_ack(k == 2);
+      expected_events[3]++;
+      repeat (200) @(posedge clk);
+    end
+    wait_drained();
+    if (ack_only_seen != 4 || ack_only_min_wait < 112 || ack_only_max_wait > 120) begin
+      $display("ERROR: %0d ack-only frames, waits %0d to %0d cycles", ack_only_seen, ack_only_min_wait, ack_only_max_wait);
+      errors++;
+    end
+    $display("ack-only: %0d frames, waits %0d to %0d cycles, errors %0d", ack_only_seen, ack_only_min_wait, ack_only_max_wait, errors);
+
+    // a switch frame in progress holds the ack back, then the ack rides in that frame
+    frames_before = ack_only_seen;
+    sw_frame_active = 1'b1;
+    add_ack(1'b0);
+    repeat (400) @(posedge clk);
+    if (ack_only_seen != frames_before || expect_ack.size() != 1) begin
+      $display("ERROR: ack-only frame sent while a switch frame was active");
+      errors++;
+    end
+    add_frame(2'd2, 60, 1'b0, 1'b1);
+    expected_events[2]++;
+    wait_drained();
+    sw_frame_active = 1'b0;
+    if (ack_only_seen != frames_before || suppress_violation) begin
+      $display("ERROR: held ack did not ride in the next frame");
+      errors++;
+    end
+    $display("suppression: %0d frames, errors %0d", frames_seen, errors);
+
+    // random mix under back-pressure
+    entry_gap_percent = 40;
+    tx_ready_percent = 40;
+    for (int k = 0; k < 60; k++) begin
+      if ($urandom_range(3) == 0) begin
+        add_ack($urandom_range(1) == 1);
+      end
+      add_frame(2'($urandom_range(2)), $urandom_range(1, 150), $urandom_range(9) == 0, $urandom_range(3) != 0);
+      expected_events[expect_kind[expect_kind.size() - 1]]++;
+    end
+    wait_drained();
+    expected_events[3] = ack_only_seen;
+    $display("mix: %0d frames, %0d acks, errors %0d", frames_seen, acks_seen, errors);
+
+    foreach (events[k]) begin
+      if (events[k] != expected_events[k]) begin
+        $display("ERROR: event %0d pulsed %0d times, expected %0d", k, events[k], expected_events[k]);
+        errors++;
+      end
+    end
+    if (errors == 0) begin
+      $display("PASS hce_builder_tb");
+    end else begin
+      $display("FAIL hce_builder_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
