@@ -214,7 +214,7 @@ Registers
      - RW
      - 0x00020000
      - [23:0] core cycles after a clearing sweep during which every frame is
-       sent raw
+       sent raw. A write also restarts the quiet time with the new value
    * - 0x10 to 0x1F
      - counters
      - RW, a write clears

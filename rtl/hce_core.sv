@@ -238,6 +238,7 @@ module hce_core
   logic [15:0] aging_interval;
   logic [3:0]  aging_limit;
   logic [23:0] quiet_cycles;
+  logic        quiet_restart;
   logic        clear_start;
   logic        lookup_hold;
   logic        lookup_idle;
@@ -270,6 +271,7 @@ module hce_core
     .aging_interval               (aging_interval),
     .aging_limit                  (aging_limit),
     .quiet_cycles                 (quiet_cycles),
+    .quiet_restart                (quiet_restart),
     .cmp_clear_start              (clear_start),
     .cmp_clear_done               (cmp_clear_done),
     .lookup_hold                  (lookup_hold),
@@ -473,6 +475,7 @@ module hce_core
     .aging_interval    (aging_interval),
     .aging_limit       (aging_limit),
     .quiet_cycles      (quiet_cycles),
+    .quiet_restart     (quiet_restart),
     .soft_reset_core   (soft_reset_core),
     .soft_reset_switch (soft_reset_switch),
     .soft_reset_radio  (soft_reset_radio)

@@ -35,6 +35,7 @@ module hce_lookup
   input  logic [15:0]  aging_interval,
   input  logic [3:0]   aging_limit,
   input  logic [23:0]  quiet_cycles,
+  input  logic         quiet_restart,
   input  logic         cmp_clear_start,
   output logic         cmp_clear_done,
   input  logic         lookup_hold,
@@ -643,12 +644,13 @@ module hce_lookup
 
   // QUIET TIME
   // Generations restart from 0 after every sweep, so nothing is learned until an
-  // acknowledgment sent before the sweep can no longer be on the link.
+  // acknowledgment sent before the sweep can no longer be on the link. A write
+  // of QUIET restarts the time with the new value.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       quiet_remaining <= '0;
       quiet_active <= 1'b0;
-    end else if (sweep_active && sweep_index == 8'd255) begin
+    end else if ((sweep_active && sweep_index == 8'd255) || quiet_restart) begin
       quiet_remaining <= quiet_cycles;
       quiet_active <= quiet_cycles != 24'd0;
     end else if (quiet_active) begin

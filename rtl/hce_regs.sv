@@ -24,6 +24,7 @@ module hce_regs (
   output logic [15:0] aging_interval,
   output logic [3:0]  aging_limit,
   output logic [23:0] quiet_cycles,
+  output logic        quiet_restart,
   output logic        soft_reset_core,
   output logic        soft_reset_switch,
   output logic        soft_reset_radio
@@ -60,7 +61,9 @@ module hce_regs (
       aging_interval <= hce_pkg::AGING_RESET[15:0];
       aging_limit <= hce_pkg::AGING_RESET[19:16];
       quiet_cycles <= hce_pkg::QUIET_RESET;
+      quiet_restart <= 1'b0;
     end else begin
+      quiet_restart <= write_strobe & (address == hce_pkg::REG_QUIET);
       soft_reset_core <= write_strobe & (address == hce_pkg::REG_CONTROL) & write_data[0];
       soft_reset_switch <= write_strobe & (address == hce_pkg::REG_CONTROL) & write_data[1];
       soft_reset_radio <= write_strobe & (address == hce_pkg::REG_CONTROL) & write_data[2];

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/xcheck.sh [netlist.v]   (RTL from design.json when no netlist is given)
+# Usage: scripts/xcheck.sh [source files]   (the RTL of design.json when none are given)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +8,7 @@ mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 if [ $# -ge 1 ]; then
-    sources=("$1")
+    sources=("$@")
 else
     mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 fi
