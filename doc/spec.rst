@@ -781,6 +781,20 @@ clock offset and the pointer synchronizer. The free count seen in the core lags
 by the synchronizer and can only be too small, which makes the check safe. A
 100 ppm offset costs 0.15 bytes over a 1518-byte frame.
 
+The same decision also looks at the radio receive FIFO. A burst of compressed
+frames (one every 36 radio cycles) arrives faster than the restorer can expand
+them, because it writes at most one byte per core cycle and stops pulling link
+bytes while it emits implied, stored and computed header bytes. A frame is
+therefore admitted only while at most 16 bytes wait behind its type byte in the
+64-entry FIFO (its own fill count, which leaves out the type byte and the
+restorer's two input registers). An admitted two-tag GTP-U frame stops pulling
+for 57 core cycles (50 header bytes that are not carried, 4 cycles of context
+read and 3 of checksum), in which 43 radio bytes can arrive. The fill seen in
+the core lags the writes by up to 4 bytes, so the worst case is 16 + 4 + 43 = 63
+of 64 entries. The margin is small. A limit of 20 overran in the unit bench. A
+refused frame is consumed at one byte per core cycle, faster than it arrives, so
+the backlog falls again. Both refusals count as room drops (counter 0x19).
+
 Memories and the lookup pipeline
 ================================
 

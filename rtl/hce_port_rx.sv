@@ -18,7 +18,8 @@ module hce_port_rx #(
   output logic [7:0] out_data,
   output logic       out_last,
   output logic       out_error,
-  input  logic       out_ready
+  input  logic       out_ready,
+  output logic [DEPTH_LOG2:0] out_fill        // stored entries seen in the core
 );
 
   // INPUT REGISTERS
@@ -66,7 +67,7 @@ module hce_port_rx #(
     .rd_valid       (fifo_rd_valid),
     .rd_data        (fifo_rd_data),
     .rd_ready       (fifo_rd_ready),
-    .rd_fill        (),
+    .rd_fill        (out_fill),
     .rd_side_ready  (fifo_rd_side_ready),
     .rd_peek_offset ('0),
     .rd_peek        ()

@@ -20,6 +20,7 @@ module hce_rd_port (
   output logic       rd_rx_last,
   output logic       rd_rx_error,
   input  logic       rd_rx_ready,
+  output logic [6:0] rd_rx_fill,
 
   // FROM BUILDER
   input  logic       rd_tx_valid,
@@ -59,7 +60,8 @@ module hce_rd_port (
     .out_data     (rd_rx_data),
     .out_last     (rd_rx_last),
     .out_error    (rd_rx_error),
-    .out_ready    (rd_rx_ready)
+    .out_ready    (rd_rx_ready),
+    .out_fill     (rd_rx_fill)
   );
 
   // TRANSMIT

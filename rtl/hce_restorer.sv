@@ -11,6 +11,7 @@ module hce_restorer
   input  logic [7:0]  rd_rx_data,
   input  logic        rd_rx_last,
   input  logic        rd_rx_error,
+  input  logic [6:0]  rd_rx_fill,
 
   // SWITCH TRANSMIT FIFO
   output logic        sw_tx_valid,
@@ -101,6 +102,14 @@ module hce_restorer
   // TYPES AND CONSTANTS
   // Admission needs room for the worst header growth, the transmit gap ahead and clock offset.
   localparam logic [7:0] ROOM_THRESHOLD = 8'd80;
+
+  // Frames are also refused while more than 16 entries wait in the 64-entry radio
+  // FIFO, so that header expansion cannot overrun it. An admitted frame stops
+  // reading for at most 57 core cycles (two tags with GTP-U: 50 header bytes not
+  // carried, 4 context cycles, 3 for the checksum), in which 43 radio bytes can
+  // arrive. rd_rx_fill lags the writes by two synchronizer flops and its own
+  // register, so 4 more bytes are allowed for. The peak is 16 + 4 + 43 = 63 of 64.
+  localparam logic [6:0] BACKLOG_LIMIT = 7'd16;
 
   localparam logic [1:0] FIELD_CHECKSUM = 2'd0;
   localparam logic [1:0] FIELD_UDP_LENGTH = 2'd1;
@@ -353,7 +362,7 @@ module hce_restorer
   assign type_kind = head.data[1:0];
   assign type_ack = head.data[TYPE_ACK_BIT];
   assign type_malformed = (head.data[7:3] != 5'd0) || ((type_kind == KIND_ACK_ONLY) && !type_ack);
-  assign room_ok = (sw_tx_free >= ROOM_THRESHOLD);
+  assign room_ok = (sw_tx_free >= ROOM_THRESHOLD) && (rd_rx_fill <= BACKLOG_LIMIT);
   assign type_admitted = !type_malformed && (type_kind != KIND_ACK_ONLY) && room_ok;
   assign head_profile_ok = profile_valid(head.data[7:4]) && !head.data[3];
 

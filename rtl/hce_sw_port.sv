@@ -46,6 +46,7 @@ module hce_sw_port (
   );
 
   // RECEIVE
+  /* verilator lint_off PINCONNECTEMPTY */
   hce_port_rx #(
     .DEPTH_LOG2 (4)
   ) u_rx (
@@ -61,8 +62,10 @@ module hce_sw_port (
     .out_data     (sw_rx_data),
     .out_last     (sw_rx_last),
     .out_error    (sw_rx_error),
-    .out_ready    (sw_rx_ready)
+    .out_ready    (sw_rx_ready),
+    .out_fill     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // TRANSMIT
   hce_port_tx #(

@@ -16,11 +16,12 @@ module hce_restorer_tb;
   always #3.75 clk = ~clk;
 
   // DUT SIGNALS
-  logic        rd_rx_valid = 1'b0;
+  logic        rd_rx_valid;
   logic        rd_rx_ready;
-  logic [7:0]  rd_rx_data = 8'h00;
-  logic        rd_rx_last = 1'b0;
-  logic        rd_rx_error = 1'b0;
+  logic [7:0]  rd_rx_data;
+  logic        rd_rx_last;
+  logic        rd_rx_error;
+  logic [6:0]  rd_rx_fill;
   logic        sw_tx_valid;
   logic        sw_tx_ready = 1'b0;
   logic [7:0]  sw_tx_data;
@@ -60,6 +61,7 @@ module hce_restorer_tb;
     .rd_rx_data                   (rd_rx_data),
     .rd_rx_last                   (rd_rx_last),
     .rd_rx_error                  (rd_rx_error),
+    .rd_rx_fill                   (rd_rx_fill),
     .sw_tx_valid                  (sw_tx_valid),
     .sw_tx_ready                  (sw_tx_ready),
     .sw_tx_data                   (sw_tx_data),
@@ -417,7 +419,8 @@ module hce_restorer_tb;
     quiet = 0;
     while (quiet < 40) begin
       @(posedge clk);
-      if (link_stream.size() == 0 && restorer_idle && !sw_tx_valid && !ack_out_valid && !ack_in_valid) begin
+      if (link_stream.size() == 0 && burst_stream.size() == 0 && fifo_storage.size() == 0 && restorer_idle
+          && !sw_tx_valid && !ack_out_valid && !ack_in_valid) begin
         quiet++;
       end
       else begin
@@ -427,23 +430,127 @@ module hce_restorer_tb;
   endtask
 
   // DRIVERS AND MONITORS
+  // Link bytes come straight from the bench with no backlog, or in burst mode
+  // through the radio receive FIFO model.
+  bit         burst_mode = 1'b0;
+  logic       bench_valid = 1'b0;
+  logic [9:0] bench_entry = '0;
+  logic       fifo_valid;
+  logic [9:0] fifo_head = '0;
+  logic [6:0] fifo_fill = '0;
+
+  assign rd_rx_valid = burst_mode ? fifo_valid : bench_valid;
+  assign rd_rx_error = burst_mode ? fifo_head[9] : bench_entry[9];
+  assign rd_rx_last = burst_mode ? fifo_head[8] : bench_entry[8];
+  assign rd_rx_data = burst_mode ? fifo_head[7:0] : bench_entry[7:0];
+  assign rd_rx_fill = burst_mode ? fifo_fill : 7'd0;
+
   always @(posedge clk) begin
-    if (rd_rx_valid && rd_rx_ready) begin
+    if (!burst_mode && rd_rx_valid && rd_rx_ready) begin
       if (rd_rx_last) begin
         link_done++;
       end
       void'(link_stream.pop_front());
     end
     if (link_stream.size() != 0 && ($urandom() % 100) < valid_percent) begin
-      rd_rx_valid <= 1'b1;
-      rd_rx_error <= link_stream[0][9];
-      rd_rx_last <= link_stream[0][8];
-      rd_rx_data <= link_stream[0][7:0];
+      bench_valid <= 1'b1;
+      bench_entry <= link_stream[0];
     end
     else begin
-      rd_rx_valid <= 1'b0;
+      bench_valid <= 1'b0;
     end
   end
+
+  // RADIO RECEIVE FIFO MODEL
+  // The 64-entry FIFO is written at the radio rate. Each side sees the other
+  // side's count through three flops, one more than the RTL synchronizers, to
+  // cover a first flop that resolves late.
+  localparam int FIFO_DEPTH = 64;
+  localparam int SYNC_STAGES = 3;
+
+  logic       rd_clk = 1'b0;
+  always #5 rd_clk = ~rd_clk;
+
+  logic [9:0] burst_stream [$];         // one radio cycle each: {idle, last, data}
+  logic [9:0] fifo_storage [$];         // {error, last, data}
+  int         fifo_written = 0;
+  int         fifo_read = 0;
+  int         fifo_free = FIFO_DEPTH;
+  int         fifo_peak = 0;
+  int         fifo_overruns = 0;
+  int         read_sync [SYNC_STAGES];
+  int         write_sync [SYNC_STAGES];
+  bit         fifo_discarding = 1'b0;
+  bit         fifo_error_pending = 1'b0;
+
+  initial begin
+    for (int i = 0; i < SYNC_STAGES; i++) begin
+      read_sync[i] = 0;
+      write_sync[i] = 0;
+    end
+  end
+
+  // An overrun ends the frame with an error entry and drops its remaining bytes,
+  // as the port does.
+  always @(posedge rd_clk) begin
+    logic [9:0] entry;
+    bit         write;
+    write = 1'b0;
+    if (burst_stream.size() != 0) begin
+      entry = burst_stream.pop_front();
+      if (!entry[9]) begin
+        if (fifo_discarding) begin
+          fifo_discarding = !entry[8];
+        end
+        else if (fifo_error_pending || fifo_free == 0) begin
+          if (!fifo_error_pending) begin
+            $display("ERROR radio receive FIFO overrun at %0t", $time);
+            errors++;
+            fifo_overruns++;
+            fifo_error_pending = 1'b1;
+          end
+          fifo_discarding = !entry[8];
+        end
+        else begin
+          fifo_storage.push_back({1'b0, entry[8:0]});
+          write = 1'b1;
+        end
+      end
+    end
+    if (!write && fifo_error_pending && fifo_free != 0) begin
+      fifo_storage.push_back(10'b11_0000_0000);
+      fifo_error_pending = 1'b0;
+      write = 1'b1;
+    end
+    if (write) begin
+      fifo_written++;
+    end
+    if (fifo_storage.size() > fifo_peak) begin
+      fifo_peak = fifo_storage.size();
+    end
+    fifo_free = FIFO_DEPTH - (fifo_written - read_sync[SYNC_STAGES - 1]);
+    for (int i = SYNC_STAGES - 1; i > 0; i--) begin
+      read_sync[i] = read_sync[i - 1];
+    end
+    read_sync[0] = fifo_read;
+  end
+
+  always @(posedge clk) begin
+    if (burst_mode && rd_rx_valid && rd_rx_ready) begin
+      void'(fifo_storage.pop_front());
+      fifo_read++;
+    end
+    fifo_fill <= 7'(write_sync[SYNC_STAGES - 1] - fifo_read);
+    for (int i = SYNC_STAGES - 1; i > 0; i--) begin
+      write_sync[i] = write_sync[i - 1];
+    end
+    write_sync[0] = fifo_written;
+    if (fifo_storage.size() != 0) begin
+      fifo_head <= fifo_storage[0];
+    end
+  end
+
+  assign fifo_valid = (fifo_fill != 7'd0);
 
   // Restored bytes are compared one by one against the expected stream.
   int delivered_in_frame = 0;
@@ -458,7 +565,7 @@ module hce_restorer_tb;
       delivered_in_frame = 0;
     end
     cut_seen <= !sw_tx_side_ready;
-    if (sw_tx_valid && sw_tx_ready && sw_tx_side_ready) begin
+    if (!burst_mode && sw_tx_valid && sw_tx_ready && sw_tx_side_ready) begin
       delivered_in_frame = sw_tx_last ? 0 : delivered_in_frame + 1;
       if (expected_out.size() == 0) begin
         $display("ERROR unexpected sw_tx byte %02x last %0d at %0t", sw_tx_data, sw_tx_last, $time);
@@ -542,6 +649,51 @@ module hce_restorer_tb;
     count_nack_sent += int'(ev_nack_sent);
   end
 
+  // BURST MONITOR
+  // Frames may be dropped in a burst, so each restored frame is matched against
+  // the offered frames from the last match on. A partial frame matches none.
+  byte_queue_t burst_expected [$];      // restored frame with FCS, one per link frame
+  byte_queue_t burst_collected;
+  int          burst_next = 0;
+  int          burst_restored = 0;
+
+  function automatic bit same_bytes(byte_queue_t left, byte_queue_t right);
+    if (left.size() != right.size()) begin
+      return 1'b0;
+    end
+    foreach (left[i]) begin
+      if (left[i] != right[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    int found;
+    if (burst_mode && sw_tx_valid && sw_tx_ready && sw_tx_side_ready) begin
+      burst_collected.push_back(sw_tx_data);
+      if (sw_tx_last) begin
+        found = -1;
+        for (int j = burst_next; j < burst_expected.size() && found < 0; j++) begin
+          if (same_bytes(burst_collected, burst_expected[j])) begin
+            found = j;
+          end
+        end
+        if (found < 0) begin
+          $display("ERROR burst frame of %0d bytes is not a whole offered frame at %0t", burst_collected.size(),
+                   $time);
+          errors++;
+        end
+        else begin
+          burst_next = found + 1;
+          burst_restored++;
+        end
+        burst_collected.delete();
+      end
+    end
+  end
+
   // SCENARIOS
   logic [15:0] context_check;
   logic [3:0]  profiles [9];
@@ -590,6 +742,97 @@ module hce_restorer_tb;
     end
     return result;
   endfunction
+
+  // compressed link frame of the frame built last into the radio stream, then the gap
+  task automatic send_burst_link(input logic [7:0] index, input logic [7:0] profile_byte, input int header_length,
+                                 input int gap);
+    byte_queue_t link;
+    byte_queue_t restored;
+    logic [31:0] crc;
+    link = compressed_body(header_length);
+    link.push_front(profile_byte);
+    link.push_front(index);
+    link.push_front(8'h02);
+    crc = ~crc32_of(link);
+    for (int i = 0; i < 4; i++) begin
+      link.push_back(crc[8 * i +: 8]);
+    end
+    foreach (link[i]) begin
+      burst_stream.push_back({1'b0, i == link.size() - 1, link[i]});
+    end
+    repeat (gap) burst_stream.push_back(10'b10_0000_0000);
+
+    restored = frame_bytes;
+    crc = ~crc32_of(frame_bytes);
+    for (int i = 0; i < 4; i++) begin
+      restored.push_back(crc[8 * i +: 8]);
+    end
+    burst_expected.push_back(restored);
+  endtask
+
+  // 32 compressed frames at the radio rate, checked for overrun, whole frames and drop counts
+  task automatic run_burst(input string name, input int profile_choice, input int payload_limit,
+                           input bit short_frames);
+    int start_link_in;
+    int start_room_drop;
+    int start_crc_error;
+    int start_restored;
+    int dropped;
+    int p;
+    int tags;
+    int l4;
+    int header_length;
+    int payload_length;
+    burst_expected.delete();
+    burst_next = 0;
+    burst_restored = 0;
+    fifo_peak = 0;
+    fifo_overruns = 0;
+    start_link_in = count_link_in;
+    start_room_drop = count_room_drop;
+    start_crc_error = count_crc_error;
+    start_restored = count_restored;
+    burst_mode = 1'b1;
+
+    for (int i = 0; i < 32; i++) begin
+      p = (profile_choice < 0) ? int'($urandom() % 9) : profile_choice;
+      tags = int'(profiles[p][3:2]);
+      l4 = int'(profiles[p][1:0]);
+      header_length = header_bytes(tags, l4);
+      if (short_frames) begin
+        payload_length = 60 - header_length;
+      end
+      else begin
+        payload_length = int'($urandom() % (payload_limit + 1));
+      end
+      build_variant(tags, l4, originals[p], payload_length, 60);
+      send_burst_link(8'(17 * p + 3), {profiles[p], 1'b0, gens[p]}, header_length, 8);
+    end
+    wait_quiet();
+
+    dropped = count_room_drop - start_room_drop;
+    $display("%0s burst: %0d restored, %0d room drops, FIFO peak %0d of %0d, %0d overruns", name, burst_restored,
+             dropped, fifo_peak, FIFO_DEPTH, fifo_overruns);
+    if (count_link_in - start_link_in != 32 || burst_restored + dropped != 32
+        || count_restored - start_restored != burst_restored) begin
+      $display("ERROR %0s burst: %0d link frames, %0d restored, %0d room drops, %0d restore events", name,
+               count_link_in - start_link_in, burst_restored, dropped, count_restored - start_restored);
+      errors++;
+    end
+    if (count_crc_error != start_crc_error) begin
+      $display("ERROR %0s burst: %0d CRC errors", name, count_crc_error - start_crc_error);
+      errors++;
+    end
+    if (burst_restored == 0) begin
+      $display("ERROR %0s burst: no frame restored", name);
+      errors++;
+    end
+    want_link_in += count_link_in - start_link_in;
+    want_room_drop += dropped;
+    want_restored += burst_restored;
+    want_crc_error += count_crc_error - start_crc_error;
+    burst_mode = 1'b0;
+  endtask
 
   initial begin
     int tags;
@@ -852,6 +1095,14 @@ module hce_restorer_tb;
     valid_percent = 85;
     ready_percent = 80;
     $display("burst done");
+
+    // radio bursts with 8 idle cycles between link frames
+    ready_percent = 100;
+    run_burst("64-byte one-tag UDP", 3, 0, 1'b1);
+    run_burst("two-tag GTP-U", 8, 300, 1'b0);
+    run_burst("mixed", -1, 120, 1'b0);
+    ready_percent = 80;
+    $display("radio burst done");
 
     // receive hold: no new frame is accepted until it drops
     rx_hold <= 1'b1;
