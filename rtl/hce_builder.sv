@@ -2,46 +2,53 @@
 module hce_builder
   import hce_pkg::*;
 (
-  input  logic        clk,
-  input  logic        reset_n,
+  input  logic                               clk,
+  input  logic                               reset_n,
 
   // LOOKUP RESULTS
-  input  logic        lk_res_valid,
-  output logic        lk_res_ready,
-  input  logic [1:0]  lk_res_kind,
-  input  logic [7:0]  lk_res_index,
-  input  logic [2:0]  lk_res_gen,
-  input  logic [3:0]  lk_res_profile,
+  input  logic                               lk_res_valid,
+  output logic                               lk_res_ready,
+  input  logic [1:0]                         lk_res_kind,
+  input  logic [7:0]                         lk_res_index,
+  input  logic [2:0]                         lk_res_gen,
+  input  logic [3:0]                         lk_res_profile,
 
   // FRAME BUFFER
-  input  logic        fb_read_valid,
-  input  logic [10:0] fb_read_data,               // {fcs_bad, last, carry, byte}
-  output logic        fb_read_ready,
+  output logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_read_offset,
+  input  logic [7:0]                         fb_read_data,
+  input  logic [FRAME_BUFFER_DEPTH_LOG2:0]   fb_read_fill,
+  input  logic                               fb_end_valid,
+  input  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_end_offset,
+  input  logic                               fb_end_bad,
+  output logic                               fb_pop_valid,
+  output logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_pop_count,
+  output logic                               fb_pop_frame,
 
   // OUTGOING ACKNOWLEDGMENTS
-  input  logic        ack_out_valid,
-  output logic        ack_out_ready,
-  input  logic        ack_out_nack,
-  input  logic [7:0]  ack_out_index,
-  input  logic [2:0]  ack_out_gen,
-  input  logic [15:0] ack_out_check,
+  input  logic                               ack_out_valid,
+  output logic                               ack_out_ready,
+  input  logic                               ack_out_nack,
+  input  logic [7:0]                         ack_out_index,
+  input  logic [2:0]                         ack_out_gen,
+  input  logic [15:0]                        ack_out_check,
 
-  input  logic        sw_frame_active,
+  input  logic                               sw_frame_active,
 
   // RADIO TRANSMIT FIFO
-  output logic        rd_tx_valid,
-  output logic [7:0]  rd_tx_data,
-  output logic        rd_tx_last,
-  input  logic        rd_tx_ready,
+  output logic                               rd_tx_valid,
+  output logic [7:0]                         rd_tx_data,
+  output logic                               rd_tx_last,
+  input  logic                               rd_tx_ready,
 
   // EVENTS
-  output logic        ev_raw_sent,
-  output logic        ev_setup_sent,
-  output logic        ev_compressed_sent,
-  output logic        ev_ack_only_sent
+  output logic                               ev_raw_sent,
+  output logic                               ev_setup_sent,
+  output logic                               ev_compressed_sent,
+  output logic                               ev_ack_only_sent
 );
 
   localparam int ACK_WAIT_LIMIT = 112;
+  localparam int OFFSET_BITS = FRAME_BUFFER_DEPTH_LOG2;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -63,21 +70,64 @@ module hce_builder
   logic [3:0]  context_profile;
   logic        fcs_bad;
   logic [31:0] crc;
+  logic        crc_pending;                       // rd_tx_data not yet in the CRC
   logic [6:0]  ack_wait;
+
+  logic [OFFSET_BITS-1:0] read_offset;            // entry sent next, from the buffer head
+  logic [OFFSET_BITS-1:0] next_offset;            // entry after it, from the same head
+  logic [OFFSET_BITS-1:0] header_end;
+  logic                   in_header;              // on the carried bytes of a compressed header
 
   logic        output_free;
   logic        start_frame;
   logic        start_ack_only;
+  logic        start_compressed;
+  logic [6:0]  start_offset;
   logic        load;
   logic [7:0]  load_byte;
   logic        load_last;
-  logic        body_skip;
+  logic        load_crc;
+  logic        entry_ready;
+  logic        frame_final;
+  logic        frame_gone;
   logic        body_send;
+  logic        body_close;
   logic [7:0]  head_byte;
   logic [2:0]  head_next;
   logic        head_done;
   logic        context_bytes;
+  logic        frame_bad;
+  logic [31:0] crc_next;
   logic [31:0] link_fcs;
+
+  // CARRIED HEADER RUNS
+  // The L4 run of GTP-U ends at the UDP checksum, so its payload follows a gap of eight bytes.
+  function automatic logic [6:0] first_carried(logic [3:0] profile);
+    return ip_offset(profile) + ((profile[3:2] == 2'd2) ? 7'd1 : 7'd2);
+  endfunction
+
+  function automatic logic [6:0] carried_after(logic [3:0] profile, logic [6:0] offset);
+    logic       two_tags;
+    logic [6:0] ip_start;
+    logic [6:0] l4_first;
+    logic [6:0] l4_last;
+    logic [6:0] next;
+    two_tags = (profile[3:2] == 2'd2);
+    ip_start = ip_offset(profile);
+    l4_first = l4_offset(profile) + ((profile[1:0] == L4_TCP) ? 7'd4 : 7'd6);
+    l4_last = l4_offset(profile) + ((profile[1:0] == L4_TCP) ? 7'd19 : 7'd7);
+    next = offset + 7'd1;
+    if (offset == ip_start + 7'd5) begin
+      next = two_tags ? ip_start + 7'd8 : l4_first;
+    end
+    if (two_tags && (offset == ip_start + 7'd8)) begin
+      next = l4_first;
+    end
+    if (offset == l4_last) begin
+      next = header_length(profile);
+    end
+    return next;
+  endfunction
 
   assign output_free = !rd_tx_valid || rd_tx_ready;
 
@@ -85,6 +135,8 @@ module hce_builder
   assign start_frame = (state == IDLE) && lk_res_valid;
   assign start_ack_only = (state == IDLE) && !lk_res_valid && ack_out_valid
                        && (ack_wait == 7'(ACK_WAIT_LIMIT)) && !sw_frame_active;
+  assign start_compressed = (lk_res_kind == KIND_COMPRESSED) && profile_valid(lk_res_profile);
+  assign start_offset = first_carried(lk_res_profile);
 
   assign lk_res_ready = start_frame;
   assign ack_out_ready = start_frame || start_ack_only;
@@ -132,26 +184,42 @@ module hce_builder
   end
 
   // BODY BYTES
-  // Header bytes that a compressed frame leaves out are drained from the buffer without a slot
-  // on the link.
-  assign body_skip = (state == BODY) && fb_read_valid && (kind == KIND_COMPRESSED) && !fb_read_data[8];
-  assign body_send = (state == BODY) && fb_read_valid && !body_skip && output_free;
-  assign fb_read_ready = body_skip || body_send;
+  // A frame cut inside its header can end in a gap between carried runs. Its first CRC byte is
+  // then loaded in the cycle that finds the end, in place of a body byte.
+  assign entry_ready = ({1'b0, read_offset} < fb_read_fill);
+  assign frame_final = fb_end_valid && (fb_end_offset < next_offset);
+  assign frame_gone = fb_end_valid && (fb_end_offset < read_offset);
+
+  assign body_send = (state == BODY) && output_free && entry_ready && !frame_gone;
+  assign body_close = (state == BODY) && output_free && frame_gone;
+
+  // Carried header bytes stay in the buffer. The first payload byte pops the header with it.
+  assign fb_read_offset = read_offset;
+  assign fb_pop_count = read_offset + 1'b1;
+  assign fb_pop_frame = body_close || (body_send && frame_final);
+  assign fb_pop_valid = body_send && !frame_final && !in_header;
 
   // LINK CRC
-  assign link_fcs = fcs_bad ? crc : ~crc;
+  // The CRC takes each byte from the output register one cycle after it is loaded, to keep the
+  // buffer read mux out of the CRC path. The trailer uses the updated value directly.
+  assign crc_next = crc_pending ? crc32_byte(crc, rd_tx_data) : crc;
+  assign frame_bad = (state == BODY) ? fb_end_bad : fcs_bad;
+  assign link_fcs = frame_bad ? crc_next : ~crc_next;
 
   always_comb begin
     load = 1'b0;
     load_byte = head_byte;
     load_last = 1'b0;
+    load_crc = 1'b0;
     case (state)
       HEAD: begin
         load = output_free;
+        load_crc = 1'b1;
       end
       BODY: begin
-        load = body_send;
-        load_byte = fb_read_data[7:0];
+        load = body_send || body_close;
+        load_byte = body_close ? link_fcs[7:0] : fb_read_data;
+        load_crc = body_send;
       end
       TRAILER: begin
         load = output_free;
@@ -162,6 +230,20 @@ module hce_builder
         load = 1'b0;
       end
     endcase
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      crc <= CRC32_INIT;
+      crc_pending <= 1'b0;
+    end else begin
+      crc_pending <= load && load_crc;
+      if (state == IDLE) begin
+        crc <= CRC32_INIT;
+      end else begin
+        crc <= crc_next;
+      end
+    end
   end
 
   // CONTROL
@@ -179,12 +261,14 @@ module hce_builder
       context_gen <= '0;
       context_profile <= '0;
       fcs_bad <= 1'b0;
-      crc <= CRC32_INIT;
+      read_offset <= '0;
+      next_offset <= '0;
+      header_end <= '0;
+      in_header <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           position <= '0;
-          crc <= CRC32_INIT;
           fcs_bad <= 1'b0;
           if (start_frame || start_ack_only) begin
             state <= HEAD;
@@ -197,11 +281,20 @@ module hce_builder
             context_index <= lk_res_index;
             context_gen <= lk_res_gen;
             context_profile <= lk_res_profile;
+            header_end <= OFFSET_BITS'(header_length(lk_res_profile));
+            if (start_compressed) begin
+              in_header <= 1'b1;
+              read_offset <= OFFSET_BITS'(start_offset);
+              next_offset <= OFFSET_BITS'(start_offset + 7'd1);
+            end else begin
+              in_header <= 1'b0;
+              read_offset <= '0;
+              next_offset <= OFFSET_BITS'(1);
+            end
           end
         end
         HEAD: begin
           if (load) begin
-            crc <= crc32_byte(crc, load_byte);
             position <= head_next;
             if (head_done) begin
               if (kind == KIND_ACK_ONLY) begin
@@ -214,12 +307,27 @@ module hce_builder
           end
         end
         BODY: begin
-          if (load) begin
-            crc <= crc32_byte(crc, load_byte);
-          end
-          if (fb_read_valid && fb_read_ready && fb_read_data[9]) begin
-            fcs_bad <= fb_read_data[10];
+          if (body_close) begin
             state <= TRAILER;
+            position <= 3'd1;
+            fcs_bad <= fb_end_bad;
+          end else if (body_send) begin
+            if (frame_final) begin
+              state <= TRAILER;
+              position <= '0;
+              fcs_bad <= fb_end_bad;
+            end else if (in_header) begin
+              read_offset <= next_offset;
+              if (next_offset == header_end) begin
+                next_offset <= header_end + 1'b1;
+                in_header <= 1'b0;
+              end else begin
+                next_offset <= OFFSET_BITS'(carried_after(context_profile, 7'(next_offset)));
+              end
+            end else begin
+              read_offset <= '0;
+              next_offset <= OFFSET_BITS'(1);
+            end
           end
         end
         default: begin

@@ -119,6 +119,7 @@ module hce_core
   logic       rd_rx_last;
   logic       rd_rx_error;
   logic       rd_rx_ready;
+  logic [6:0] rd_rx_fill;
   logic       rd_tx_valid;
   logic [7:0] rd_tx_data;
   logic       rd_tx_last;
@@ -141,6 +142,7 @@ module hce_core
     .rd_rx_last   (rd_rx_last),
     .rd_rx_error  (rd_rx_error),
     .rd_rx_ready  (rd_rx_ready),
+    .rd_rx_fill   (rd_rx_fill),
     .rd_tx_valid  (rd_tx_valid),
     .rd_tx_data   (rd_tx_data),
     .rd_tx_last   (rd_tx_last),
@@ -151,9 +153,15 @@ module hce_core
   logic                              fb_write_valid;
   logic [10:0]                       fb_write_data;
   logic [FRAME_BUFFER_DEPTH_LOG2:0]  fb_free;
-  logic                              fb_read_valid;
-  logic [10:0]                       fb_read_data;
-  logic                              fb_read_ready;
+  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_read_offset;
+  logic [7:0]                        fb_read_data;
+  logic [FRAME_BUFFER_DEPTH_LOG2:0]  fb_read_fill;
+  logic                              fb_end_valid;
+  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_end_offset;
+  logic                              fb_end_bad;
+  logic                              fb_pop_valid;
+  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_pop_count;
+  logic                              fb_pop_frame;
   logic                              lk_req_valid;
   logic [3:0]                        lk_req_profile;
   logic [TEMPLATE_BITS-1:0]          lk_req_template;
@@ -196,19 +204,22 @@ module hce_core
     .ev_fcs_error     (ev_fcs_error)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   hce_frame_buffer u_frame_buffer (
     .clk         (clk),
     .reset_n     (core_reset_n),
     .write_valid (fb_write_valid),
     .write_data  (fb_write_data),
     .free        (fb_free),
-    .read_valid  (fb_read_valid),
+    .read_offset (fb_read_offset),
     .read_data   (fb_read_data),
-    .read_ready  (fb_read_ready),
-    .empty       ()
+    .read_fill   (fb_read_fill),
+    .end_valid   (fb_end_valid),
+    .end_offset  (fb_end_offset),
+    .end_bad     (fb_end_bad),
+    .pop_valid   (fb_pop_valid),
+    .pop_count   (fb_pop_count),
+    .pop_frame   (fb_pop_frame)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // BIST PORTS OF THE TEN MACROS
   logic        bist_enable;
@@ -338,9 +349,15 @@ module hce_core
     .lk_res_index       (lk_res_index),
     .lk_res_gen         (lk_res_gen),
     .lk_res_profile     (lk_res_profile),
-    .fb_read_valid      (fb_read_valid),
+    .fb_read_offset     (fb_read_offset),
     .fb_read_data       (fb_read_data),
-    .fb_read_ready      (fb_read_ready),
+    .fb_read_fill       (fb_read_fill),
+    .fb_end_valid       (fb_end_valid),
+    .fb_end_offset      (fb_end_offset),
+    .fb_end_bad         (fb_end_bad),
+    .fb_pop_valid       (fb_pop_valid),
+    .fb_pop_count       (fb_pop_count),
+    .fb_pop_frame       (fb_pop_frame),
     .ack_out_valid      (ack_out_valid),
     .ack_out_ready      (ack_out_ready),
     .ack_out_nack       (ack_out_nack),
@@ -377,6 +394,7 @@ module hce_core
     .rd_rx_data                   (rd_rx_data),
     .rd_rx_last                   (rd_rx_last),
     .rd_rx_error                  (rd_rx_error),
+    .rd_rx_fill                   (rd_rx_fill),
     .sw_tx_valid                  (sw_tx_valid),
     .sw_tx_ready                  (sw_tx_ready),
     .sw_tx_data                   (sw_tx_data),

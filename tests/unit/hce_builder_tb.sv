@@ -1,5 +1,9 @@
-// Unit testbench of the link frame builder.
+// Unit testbench of the link frame builder with its frame buffer.
 module hce_builder_tb;
+  import hce_pkg::*;
+
+  localparam int POINTER_BITS = FRAME_BUFFER_DEPTH_LOG2;
+  localparam int FRAMES = 8;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
@@ -7,35 +11,61 @@ module hce_builder_tb;
   always #1 clk = !clk;
 
   // DUT SIGNALS
-  logic        lk_res_valid = 1'b0;
-  logic        lk_res_ready;
-  logic [1:0]  lk_res_kind = '0;
-  logic [7:0]  lk_res_index = '0;
-  logic [2:0]  lk_res_gen = '0;
-  logic [3:0]  lk_res_profile = '0;
-  logic        fb_read_valid = 1'b0;
-  logic [10:0] fb_read_data = '0;
-  logic        fb_read_ready;
-  logic        ack_out_valid = 1'b0;
-  logic        ack_out_ready;
-  logic        ack_out_nack = 1'b0;
-  logic [7:0]  ack_out_index = '0;
-  logic [2:0]  ack_out_gen = '0;
-  logic [15:0] ack_out_check = '0;
-  logic        sw_frame_active = 1'b0;
-  logic        rd_tx_valid;
-  logic [7:0]  rd_tx_data;
-  logic        rd_tx_last;
-  logic        rd_tx_ready = 1'b0;
-  logic        ev_raw_sent;
-  logic        ev_setup_sent;
-  logic        ev_compressed_sent;
-  logic        ev_ack_only_sent;
+  logic                    lk_res_valid = 1'b0;
+  logic                    lk_res_ready;
+  logic [1:0]              lk_res_kind = '0;
+  logic [7:0]              lk_res_index = '0;
+  logic [2:0]              lk_res_gen = '0;
+  logic [3:0]              lk_res_profile = '0;
+  logic                    fb_write_valid = 1'b0;
+  logic [10:0]             fb_write_data = '0;
+  logic [POINTER_BITS:0]   fb_free;
+  logic [POINTER_BITS-1:0] fb_read_offset;
+  logic [7:0]              fb_read_data;
+  logic [POINTER_BITS:0]   fb_read_fill;
+  logic                    fb_end_valid;
+  logic [POINTER_BITS-1:0] fb_end_offset;
+  logic                    fb_end_bad;
+  logic                    fb_pop_valid;
+  logic [POINTER_BITS-1:0] fb_pop_count;
+  logic                    fb_pop_frame;
+  logic                    ack_out_valid = 1'b0;
+  logic                    ack_out_ready;
+  logic                    ack_out_nack = 1'b0;
+  logic [7:0]              ack_out_index = '0;
+  logic [2:0]              ack_out_gen = '0;
+  logic [15:0]             ack_out_check = '0;
+  logic                    sw_frame_active = 1'b0;
+  logic                    rd_tx_valid;
+  logic [7:0]              rd_tx_data;
+  logic                    rd_tx_last;
+  logic                    rd_tx_ready = 1'b0;
+  logic                    ev_raw_sent;
+  logic                    ev_setup_sent;
+  logic                    ev_compressed_sent;
+  logic                    ev_ack_only_sent;
+
+  hce_frame_buffer #(.FRAMES(FRAMES)) u_frame_buffer (
+    .clk, .reset_n,
+    .write_valid (fb_write_valid),
+    .write_data  (fb_write_data),
+    .free        (fb_free),
+    .read_offset (fb_read_offset),
+    .read_data   (fb_read_data),
+    .read_fill   (fb_read_fill),
+    .end_valid   (fb_end_valid),
+    .end_offset  (fb_end_offset),
+    .end_bad     (fb_end_bad),
+    .pop_valid   (fb_pop_valid),
+    .pop_count   (fb_pop_count),
+    .pop_frame   (fb_pop_frame)
+  );
 
   hce_builder u_builder (
     .clk, .reset_n,
     .lk_res_valid, .lk_res_ready, .lk_res_kind, .lk_res_index, .lk_res_gen, .lk_res_profile,
-    .fb_read_valid, .fb_read_data, .fb_read_ready,
+    .fb_read_offset, .fb_read_data, .fb_read_fill, .fb_end_valid, .fb_end_offset, .fb_end_bad,
+    .fb_pop_valid, .fb_pop_count, .fb_pop_frame,
     .ack_out_valid, .ack_out_ready, .ack_out_nack, .ack_out_index, .ack_out_gen, .ack_out_check,
     .sw_frame_active,
     .rd_tx_valid, .rd_tx_data, .rd_tx_last, .rd_tx_ready,
@@ -50,15 +80,20 @@ module hce_builder_tb;
     return value;
   endfunction
 
+  // Valid profiles in code order, so a loop can cover all nine.
+  localparam logic [3:0] PROFILES [9] = '{4'h1, 4'h2, 4'h3, 4'h5, 4'h6, 4'h7, 4'h9, 4'hA, 4'hB};
+
   // SOURCES
   logic [17:0] result_queue [$];                  // {kind, index, gen, profile, pad}
   logic [10:0] entry_queue [$];
   logic [27:0] ack_queue [$];                     // {nack, index, gen, check}
-  int          ack_ready_cycle [$];
+  int          entries_queued = 0;                // entries ever queued, used as entry numbers
 
   // EXPECTED LINK FRAMES
   logic [7:0]  expect_bytes [$];                  // frame bytes after the head, before the CRC
+  int          expect_source [$];                 // entry number of each of those bytes
   int          expect_length [$];
+  int          expect_end [$];                    // entry number of the frame's last entry
   logic [1:0]  expect_kind [$];
   logic [14:0] expect_context [$];                // {index, gen, profile}
   logic        expect_bad [$];
@@ -74,32 +109,55 @@ module hce_builder_tb;
   int tx_ready_percent = 75;
   int ack_only_min_wait = 1000000;
   int ack_only_max_wait = 0;
+  int rate_violations = 0;
+  int rate_checked = 0;
+  int compressed_per_profile [16];
+  int end_records_max = 0;
 
-  // Queues one lookup result with its buffer entries and the frame expected on the link.
-  task automatic add_frame(logic [1:0] kind, int length, logic bad, logic last_carried);
+  // Queues one lookup result with its buffer entries and the frame expected on the link. Compressed
+  // entries carry the class of the profile table, as the parser writes them.
+  task automatic add_frame(logic [1:0] kind, logic [3:0] profile, int length, logic bad);
     logic [7:0] index = 8'($urandom);
     logic [2:0] gen = 3'($urandom);
-    logic [3:0] profile = (kind == 2'd0) ? 4'd0 : 4'($urandom_range(1, 11));
+    int header = header_length(profile);
     int sent = 0;
     logic carry;
     logic [7:0] value;
+    if (kind == KIND_RAW) begin
+      profile = PROFILE_RAW;
+    end
     result_queue.push_back({kind, index, gen, profile, 1'b0});
     for (int k = 0; k < length; k++) begin
-      carry = (k >= 10) || ($urandom_range(1) == 1);
-      if (k == length - 1) begin
-        carry = last_carried;
-      end
+      carry = (k >= header) || (header_class(profile, 7'(k)) == CLASS_CARRIED);
       value = 8'($urandom);
       entry_queue.push_back({bad && (k == length - 1), k == length - 1, carry, value});
-      if (kind != 2'd2 || carry) begin
+      if (kind != KIND_COMPRESSED || carry) begin
         expect_bytes.push_back(value);
+        expect_source.push_back(entries_queued + k);
         sent++;
       end
     end
+    entries_queued += length;
     expect_length.push_back(sent);
+    expect_end.push_back(entries_queued - 1);
     expect_kind.push_back(kind);
     expect_context.push_back({index, gen, profile});
     expect_bad.push_back(bad);
+    if (kind == KIND_COMPRESSED) begin
+      compressed_per_profile[profile]++;
+    end
+  endtask
+
+  // A compressed frame either holds its whole header or is cut inside it and marked bad.
+  task automatic add_random_frame(int max_payload, int cut_percent, int bad_percent);
+    logic [1:0] kind = 2'($urandom_range(2));
+    logic [3:0] profile = PROFILES[$urandom_range(8)];
+    int header = header_length(profile);
+    if (kind == KIND_COMPRESSED && $urandom_range(99) < cut_percent) begin
+      add_frame(kind, profile, $urandom_range(1, header - 1), 1'b1);
+    end else begin
+      add_frame(kind, profile, header + $urandom_range(max_payload), $urandom_range(99) < bad_percent);
+    end
   endtask
 
   task automatic add_ack(logic nack);
@@ -139,16 +197,15 @@ module hce_builder_tb;
     end
   end
 
-  // BUFFER SOURCE
+  // BUFFER WRITER
+  // Free is sampled one cycle before the write lands, so two free entries are required.
   always @(posedge clk) begin
-    if (fb_read_valid && fb_read_ready) begin
+    if (fb_write_valid) begin
       void'(entry_queue.pop_front());
     end
-    if (!(fb_read_valid && !fb_read_ready)) begin
-      fb_read_valid <= (entry_queue.size() > 0) && ($urandom_range(99) >= entry_gap_percent);
-      if (entry_queue.size() > 0) begin
-        fb_read_data <= entry_queue[0];
-      end
+    fb_write_valid <= (entry_queue.size() > 0) && (fb_free >= 2) && ($urandom_range(99) >= entry_gap_percent);
+    if (entry_queue.size() > 0) begin
+      fb_write_data <= entry_queue[0];
     end
   end
 
@@ -156,6 +213,8 @@ module hce_builder_tb;
   logic [7:0] link [$];
   int         link_start_cycle = 0;
   logic       suppress_violation = 1'b0;
+  int         written = 0;                        // entries written up to the last edge
+  int         written_before = 0;                 // entries written up to the edge before that
 
   task automatic check_link_frame();
     logic [31:0] crc = 32'hFFFFFFFF;
@@ -191,7 +250,7 @@ module hce_builder_tb;
         void'(expect_ack.pop_front());
       end
       if (ack_offered_cycle.size() > 0) begin
-        if (kind == 2'd3) begin
+        if (kind == KIND_ACK_ONLY) begin
           if (link_start_cycle - ack_offered_cycle[0] < ack_only_min_wait) begin
             ack_only_min_wait = link_start_cycle - ack_offered_cycle[0];
           end
@@ -203,7 +262,7 @@ module hce_builder_tb;
       end
       position = 5;
     end
-    if (kind == 2'd3) begin
+    if (kind == KIND_ACK_ONLY) begin
       ack_only_seen++;
       if (!ack_present || link.size() != 9) begin
         $display("ERROR: ack-only frame %0d malformed (%0d bytes)", frames_seen, link.size());
@@ -224,7 +283,7 @@ module hce_builder_tb;
       $display("ERROR: frame %0d kind %0d, expected %0d", frames_seen, kind, expect_kind[0]);
       errors++;
     end
-    if (kind != 2'd0) begin
+    if (kind != KIND_RAW) begin
       frame_context = {link[position], link[position + 1][2:0], link[position + 1][7:4]};
       if (frame_context != expect_context[0] || link[position + 1][3]) begin
         $display("ERROR: frame %0d context bytes %h %h, expected %h", frames_seen, link[position], link[position + 1], expect_context[0]);
@@ -243,6 +302,7 @@ module hce_builder_tb;
         errors++;
       end
       void'(expect_bytes.pop_front());
+      void'(expect_source.pop_front());
     end
     bad = expect_bad[0];
     if (fcs != (bad ? crc : ~crc)) begin
@@ -250,17 +310,60 @@ module hce_builder_tb;
       errors++;
     end
     void'(expect_length.pop_front());
+    void'(expect_end.pop_front());
     void'(expect_kind.pop_front());
     void'(expect_context.pop_front());
     void'(expect_bad.pop_front());
   endtask
 
+  // Entry number the next link byte of the frame in progress comes from, or -1 for a byte the
+  // builder makes itself.
+  function automatic int next_byte_source();
+    int head;
+    int body;
+    if (link[0][1:0] == KIND_ACK_ONLY || expect_kind.size() == 0) begin
+      return -1;
+    end
+    head = 1 + (link[0][2] ? 4 : 0) + ((link[0][1:0] != KIND_RAW) ? 2 : 0);
+    body = link.size() - head;
+    if (body < 0 || body > expect_length[0]) begin
+      return -1;
+    end
+    if (body == expect_length[0]) begin
+      return expect_end[0];
+    end
+    return expect_source[body];
+  endfunction
+
+  // RATE CHECK AND LINK CAPTURE
+  // After a byte of a link frame is taken, the next one must be offered in the following cycle.
+  // The only excuse is an entry it needs that was not yet written two edges back, which is the
+  // last edge whose write the builder could see before loading the byte. The check runs before
+  // the capture in the same process, so it sees the bytes taken at earlier edges only.
   always @(posedge clk) begin
+    int source;
+    if (reset_n && link.size() > 0 && !rd_tx_valid) begin
+      source = next_byte_source();
+      rate_checked++;
+      if (source < 0 || source < written_before) begin
+        rate_violations++;
+        if (rate_violations <= 10) begin
+          $display("ERROR: cycle %0d link frame %0d stalls before byte %0d (entry %0d, %0d entries written)",
+                   cycle, frames_seen + 1, link.size(), source, written_before);
+        end
+        errors++;
+      end
+    end
+    written_before = written;
+    if (fb_write_valid) begin
+      written++;
+    end
+
     rd_tx_ready <= ($urandom_range(99) < tx_ready_percent);
     if (reset_n && rd_tx_valid && rd_tx_ready) begin
       if (link.size() == 0) begin
         link_start_cycle = cycle;
-        if (rd_tx_data[1:0] == 2'd3 && sw_frame_active) begin
+        if (rd_tx_data[1:0] == KIND_ACK_ONLY && sw_frame_active) begin
           suppress_violation = 1'b1;
         end
       end
@@ -270,10 +373,23 @@ module hce_builder_tb;
         link.delete();
       end
     end
-    if (ev_raw_sent) events[0]++;
-    if (ev_setup_sent) events[1]++;
-    if (ev_compressed_sent) events[2]++;
-    if (ev_ack_only_sent) events[3]++;
+    if (reset_n) begin
+      if (ev_raw_sent) events[0]++;
+      if (ev_setup_sent) events[1]++;
+      if (ev_compressed_sent) events[2]++;
+      if (ev_ack_only_sent) events[3]++;
+    end
+  end
+
+  // FRAME BUFFER RECORDS
+  always @(posedge clk) begin
+    if (reset_n && u_frame_buffer.end_count > end_records_max) begin
+      end_records_max = u_frame_buffer.end_count;
+    end
+    if (reset_n && u_frame_buffer.end_count > FRAMES) begin
+      $display("ERROR: %0d frame end records held", u_frame_buffer.end_count);
+      errors++;
+    end
   end
 
   task automatic wait_drained();
@@ -289,6 +405,10 @@ module hce_builder_tb;
                entry_queue.size(), expect_ack.size());
       errors++;
     end
+    if (fb_read_fill != 0 || fb_end_valid) begin
+      $display("ERROR: frame buffer holds %0d entries after the traffic", fb_read_fill);
+      errors++;
+    end
   endtask
 
   // TEST SEQUENCE
@@ -301,9 +421,13 @@ module hce_builder_tb;
     reset_n = 1'b1;
     repeat (2) @(posedge clk);
 
-    // formats without acks, good and bad FCS, compressed ending on a header byte
+    // formats without acks, good and bad FCS, compressed frames cut inside the header
     for (int k = 0; k < 30; k++) begin
-      add_frame(2'(k % 3), $urandom_range(20, 120), k % 7 == 3, k % 5 != 4);
+      if (k % 3 == 2 && k % 5 == 4) begin
+        add_frame(KIND_COMPRESSED, PROFILES[k % 9], $urandom_range(1, header_length(PROFILES[k % 9]) - 1), 1'b1);
+      end else begin
+        add_frame(2'(k % 3), PROFILES[k % 9], header_length(PROFILES[k % 9]) + $urandom_range(60), k % 7 == 3);
+      end
       expected_events[k % 3]++;
     end
     wait_drained();
@@ -312,7 +436,7 @@ module hce_builder_tb;
     // acks ride in frames that are waiting
     for (int k = 0; k < 10; k++) begin
       add_ack(k % 3 == 0);
-      add_frame(2'(k % 3), $urandom_range(20, 80), 1'b0, 1'b1);
+      add_frame(2'(k % 3), PROFILES[k % 9], header_length(PROFILES[k % 9]) + $urandom_range(30), 1'b0);
       expected_events[k % 3]++;
     end
     wait_drained();
@@ -344,7 +468,7 @@ module hce_builder_tb;
       $display("ERROR: ack-only frame sent while a switch frame was active");
       errors++;
     end
-    add_frame(2'd2, 60, 1'b0, 1'b1);
+    add_frame(KIND_COMPRESSED, PROFILE_UDP, 60, 1'b0);
     expected_events[2]++;
     wait_drained();
     sw_frame_active = 1'b0;
@@ -354,26 +478,64 @@ module hce_builder_tb;
     end
     $display("suppression: %0d frames, errors %0d", frames_seen, errors);
 
-    // random mix under back-pressure
+    // every profile at the port rate into an open radio FIFO, result ahead of the entries
+    entry_gap_percent = 25;
+    tx_ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      foreach (PROFILES[p]) begin
+        if (round == 1) begin
+          add_ack(1'b0);
+        end
+        add_frame(KIND_COMPRESSED, PROFILES[p], header_length(PROFILES[p]) + $urandom_range(80), round == 2);
+        expected_events[2]++;
+        add_frame(round == 3 ? KIND_RAW : KIND_SETUP, PROFILES[p], header_length(PROFILES[p]) + $urandom_range(40), 1'b0);
+        expected_events[round == 3 ? 0 : 1]++;
+        wait_drained();
+      end
+    end
+    foreach (PROFILES[p]) begin
+      if (compressed_per_profile[PROFILES[p]] < 4) begin
+        $display("ERROR: profile %h sent in %0d compressed frames", PROFILES[p], compressed_per_profile[PROFILES[p]]);
+        errors++;
+      end
+    end
+    $display("profiles: %0d frames, %0d stalls checked, errors %0d", frames_seen, rate_checked, errors);
+
+    // random mix under back-pressure, with frames queued behind each other
     entry_gap_percent = 40;
     tx_ready_percent = 40;
-    for (int k = 0; k < 60; k++) begin
+    for (int k = 0; k < 80; k++) begin
       if ($urandom_range(3) == 0) begin
         add_ack($urandom_range(1) == 1);
       end
-      add_frame(2'($urandom_range(2)), $urandom_range(1, 150), $urandom_range(9) == 0, $urandom_range(3) != 0);
+      add_random_frame(100, 15, 10);
       expected_events[expect_kind[expect_kind.size() - 1]]++;
     end
     wait_drained();
-    expected_events[3] = ack_only_seen;
     $display("mix: %0d frames, %0d acks, errors %0d", frames_seen, acks_seen, errors);
 
+    // short frames fill the frame end records before the entries
+    entry_gap_percent = 0;
+    tx_ready_percent = 10;
+    for (int k = 0; k < 40; k++) begin
+      add_frame(KIND_RAW, PROFILE_RAW, $urandom_range(1, 4), $urandom_range(3) == 0);
+      expected_events[0]++;
+    end
+    wait_drained();
+    if (end_records_max < FRAMES - 1) begin
+      $display("ERROR: frame end records reached only %0d", end_records_max);
+      errors++;
+    end
+    $display("short frames: %0d frames, %0d end records at most, errors %0d", frames_seen, end_records_max, errors);
+
+    expected_events[3] = ack_only_seen;
     foreach (events[k]) begin
       if (events[k] != expected_events[k]) begin
         $display("ERROR: event %0d pulsed %0d times, expected %0d", k, events[k], expected_events[k]);
         errors++;
       end
     end
+    $display("rate: %0d stalls inside link frames checked, %0d violations", rate_checked, rate_violations);
     if (errors == 0) begin
       $display("PASS hce_builder_tb");
     end else begin
