@@ -41,10 +41,10 @@ module hce_parser_tb;
   logic                fb_write_valid;
   logic [10:0]         fb_write_data;
   logic [FRAME_BUFFER_DEPTH_LOG2:0] fb_free;
-  logic                fb_read_valid;
-  logic [10:0]         fb_read_data;
-  logic                fb_read_ready = 1'b0;
-  logic                fb_empty;
+  logic [FRAME_BUFFER_DEPTH_LOG2:0] fb_read_fill;
+  logic                fb_end_valid;
+  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_end_offset;
+  logic                fb_drain = 1'b0;
   logic                lk_req_valid;
   logic [3:0]          lk_req_profile;
   logic [255:0]        lk_req_template;
@@ -70,7 +70,11 @@ module hce_parser_tb;
   hce_frame_buffer u_frame_buffer (
     .clk, .reset_n,
     .write_valid(fb_write_valid), .write_data(fb_write_data), .free(fb_free),
-    .read_valid(fb_read_valid), .read_data(fb_read_data), .read_ready(fb_read_ready), .empty(fb_empty)
+    .read_offset('0), .read_data(), .read_fill(fb_read_fill),
+    .end_valid(fb_end_valid), .end_offset(fb_end_offset), .end_bad(),
+    .pop_valid(fb_drain && (fb_read_fill != 0) && !(fb_end_valid && fb_end_offset == 0)),
+    .pop_count(FRAME_BUFFER_DEPTH_LOG2'(1)),
+    .pop_frame(fb_drain && fb_end_valid && fb_end_offset == 0)
   );
 
   // REFERENCE CRCS
@@ -404,20 +408,21 @@ module hce_parser_tb;
   end
 
   // BUILDER SIDE
+  // Entries are checked as the parser writes them, and the buffer is drained one entry at a time.
   int entries_seen = 0;
   int read_percent = 80;
 
   always @(posedge clk) begin
-    fb_read_ready <= ($urandom_range(99) < read_percent);
-    if (reset_n && fb_read_valid && fb_read_ready) begin
+    fb_drain <= ($urandom_range(99) < read_percent);
+    if (reset_n && fb_write_valid) begin
       entries_seen++;
       if (expect_entry.size() == 0) begin
-        $display("ERROR: unexpected buffer entry %h", fb_read_data);
+        $display("ERROR: unexpected buffer entry %h", fb_write_data);
         errors++;
       end else begin
-        if ((fb_read_data & (expect_carry_checked[0] ? 11'h7FF : 11'h6FF))
+        if ((fb_write_data & (expect_carry_checked[0] ? 11'h7FF : 11'h6FF))
             != (expect_entry[0] & (expect_carry_checked[0] ? 11'h7FF : 11'h6FF))) begin
-          $display("ERROR: buffer entry %0d is %h, expected %h", entries_seen, fb_read_data, expect_entry[0]);
+          $display("ERROR: buffer entry %0d is %h, expected %h", entries_seen, fb_write_data, expect_entry[0]);
           errors++;
         end
         void'(expect_entry.pop_front());
@@ -535,7 +540,7 @@ module hce_parser_tb;
     wait_drained();
 
     // results
-    if (sw_frame_active || !parser_idle || !fb_empty) begin
+    if (sw_frame_active || !parser_idle || fb_read_fill != 0) begin
       $display("ERROR: not idle at the end (active %0d idle %0d)", sw_frame_active, parser_idle);
       errors++;
     end
