@@ -781,6 +781,13 @@ clock offset and the pointer synchronizer. The free count seen in the core lags
 by the synchronizer and can only be too small, which makes the check safe. A
 100 ppm offset costs 0.15 bytes over a 1518-byte frame.
 
+The switch transmitter shortens its gap from 20 to 16 idle cycles while more
+than 32 bytes wait in its 128-byte FIFO. The watermark must lie below the fill
+at which the room check starts refusing frames (48 bytes, 80 free), otherwise a
+far switch running faster than ours fills the FIFO until frames are dropped
+before any short gap is sent. A watermark of 64 did exactly that in the bench's
+offset run (6 room drops in 400 frames and no short gap).
+
 The same decision also looks at the radio receive FIFO. A burst of compressed
 frames (one every 36 radio cycles) arrives faster than the restorer can expand
 them, because it writes at most one byte per core cycle and stops pulling link
@@ -884,14 +891,16 @@ a longer link frame waits for the link. The testbench checks every frame against
      - 145 ns, 25 ns spare
 
 The figures are cycle counts with pad delays estimated from typical data. The
-radio transmitter starts a link frame once two of its bytes are in the FIFO
-(or its last byte). A start threshold of 16 bytes would hold a UDP or GTP-U
-compressed frame (3 header-derived bytes plus 6 carried) until its seventh
-payload byte had arrived from the switch, about 178 ns after the last header
-byte. The builder writes the head of a link frame at the core rate, so the
-second byte costs at most one core cycle. Starting early cannot underrun: every link frame has at least 9 bytes ready
-before its first payload byte is needed, and that head start is worth at least
-125 ns against a payload arriving at the same byte rate, while 200 ppm of clock
+radio transmitter starts a link frame as soon as its first byte is in the FIFO.
+A start threshold of 16 bytes would hold a UDP or GTP-U compressed frame (3
+header-derived bytes plus 6 carried) until its seventh payload byte had arrived
+from the switch, about 178 ns after the last header byte, and a threshold of two
+bytes cost one more core cycle, which the bench measured at 171.8 ns for
+untagged GTP-U. Starting on the first byte cannot underrun, because the builder
+writes every byte of a link frame in consecutive core cycles while the frame
+buffer holds it. Every link frame has at least 9 bytes ready before its first
+payload byte is needed, and that head start is worth at least 125 ns against a
+payload arriving at the same byte rate, while 200 ppm of clock
 offset costs 0.3 bytes over a 1518-byte frame.
 
 BIST

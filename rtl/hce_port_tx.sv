@@ -27,7 +27,7 @@ module hce_port_tx #(
 );
 
   localparam int GAP_WIDTH = $clog2(GAP + 1);
-  localparam int SCAN_WIDTH = $clog2(START_BYTES);
+  localparam int SCAN_WIDTH = (START_BYTES > 2) ? $clog2(START_BYTES) : 1;
 
   // FIFO
   logic                  fifo_wr_valid;

@@ -71,7 +71,7 @@ module hce_rd_port (
     .GAP         (8),
     .SHORT_GAP   (8),
     .WATERMARK   (32),
-    .START_BYTES (2)
+    .START_BYTES (1)
   ) u_tx (
     .test_mode     (test_mode),
     .clk           (clk),

@@ -72,7 +72,7 @@ module hce_sw_port (
     .DEPTH_LOG2 (7),
     .GAP         (20),
     .SHORT_GAP   (16),
-    .WATERMARK   (64),
+    .WATERMARK   (32),
     .START_BYTES (16),
     .CUT_DISCARD (1'b0)
   ) u_tx (

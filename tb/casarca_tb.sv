@@ -1,0 +1,2829 @@
+`timescale 1ns / 1ps
+
+module casarca_tb #(
+  parameter real LATENCY_LIMIT_NS = 170.0
+);
+
+  import hce_reference::*;
+  import hce_pkg::HDR_BYTES;
+
+  // SETTINGS
+  string test_name = "workload";
+  string fault_macro = "";
+  real core_period = 7.5;
+  real sw_period = 10.0;
+  real rd_period = 10.0;
+  real tck_period = 40.0;
+  real far_switch_period = 10.0;
+  real watchdog_ns = 1_500_000.0;
+
+  // PINS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic sw_rx_clk = 1'b0;
+  logic [7:0] sw_rxd = 8'h00;
+  logic sw_rx_dv = 1'b0;
+  logic rd_rx_clk = 1'b0;
+  logic [7:0] rd_rxd = 8'h00;
+  logic rd_rx_dv = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic trst_n = 1'b0;
+  wire sw_tx_clk;
+  wire [7:0] sw_txd;
+  wire sw_tx_en;
+  wire rd_tx_clk;
+  wire [7:0] rd_txd;
+  wire rd_tx_en;
+  wire spi_miso;
+  wire tdo;
+
+  casarca dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sw_rx_clk(sw_rx_clk),
+    .sw_rxd(sw_rxd),
+    .sw_rx_dv(sw_rx_dv),
+    .rd_rx_clk(rd_rx_clk),
+    .rd_rxd(rd_rxd),
+    .rd_rx_dv(rd_rx_dv),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .sw_tx_clk(sw_tx_clk),
+    .sw_txd(sw_txd),
+    .sw_tx_en(sw_tx_en),
+    .rd_tx_clk(rd_tx_clk),
+    .rd_txd(rd_txd),
+    .rd_tx_en(rd_tx_en),
+    .spi_miso(spi_miso),
+    .tdo(tdo)
+  );
+
+  // REGISTER MAP
+  localparam int REG_ID = 'h00;
+  localparam int REG_CONTROL = 'h01;
+  localparam int REG_AGING = 'h02;
+  localparam int REG_STATUS = 'h03;
+  localparam int REG_QUIET = 'h04;
+  localparam logic [31:0] QUIET_RESET = 32'h00020000;
+  localparam logic [31:0] QUIET_BENCH = 32'h00000040;
+  localparam int REG_SW_IN = 'h10;
+  localparam int REG_FCS_ERRORS = 'h11;
+  localparam int REG_RAW_SENT = 'h12;
+  localparam int REG_SETUP_SENT = 'h13;
+  localparam int REG_COMPRESSED_SENT = 'h14;
+  localparam int REG_ACK_ONLY_SENT = 'h15;
+  localparam int REG_LINK_IN = 'h16;
+  localparam int REG_CRC_ERRORS = 'h17;
+  localparam int REG_RESTORED = 'h18;
+  localparam int REG_ROOM_DROPS = 'h19;
+  localparam int REG_CONTEXT_DROPS = 'h1A;
+  localparam int REG_ACKS_ACCEPTED = 'h1B;
+  localparam int REG_NACKS_ACCEPTED = 'h1C;
+  localparam int REG_AGED = 'h1D;
+  localparam int REG_LEARNED = 'h1E;
+  localparam int REG_NACKS_SENT = 'h1F;
+
+  localparam logic [31:0] CHIP_ID = 32'hCA5C0001;
+  localparam logic [31:0] IDCODE = 32'h1CA5C001;
+  localparam logic [31:0] AGING_RESET = 32'h00041000;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SCAN = 4'b0010;
+  localparam logic [3:0] IR_BIST_RUN = 4'b0011;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0100;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // disturbance kinds
+  localparam int DISTURB_CORE = 0;
+  localparam int DISTURB_SWITCH = 1;
+  localparam int DISTURB_RADIO = 2;
+  localparam int DISTURB_BIST = 3;
+
+  // loopback fault actions
+  localparam int FAULT_DROP = 0;
+  localparam int FAULT_CORRUPT = 1;
+  localparam int FAULT_SET_GEN = 2;
+  localparam int MATCH_ACK_PRESENT = 4;
+
+  // REPORTING
+  int error_count = 0;
+  bit monitors_on = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 60)
+      $display("[%0.1f ns] BENCH ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic string bytes_text(byte_queue_t data, int first, int count);
+    /*verilator no_inline_task*/
+    string text;
+    text = "";
+    for (int i = first; i < first + count && i < data.size(); i++)
+      text = {text, $sformatf("%02x ", data[i])};
+    return text;
+  endfunction
+
+  function automatic int first_difference(byte_queue_t seen, byte_queue_t expected);
+    /*verilator no_inline_task*/
+    int length;
+    length = (seen.size() < expected.size()) ? seen.size() : expected.size();
+    for (int i = 0; i < length; i++)
+      if (seen[i] != expected[i])
+        return i;
+    if (seen.size() != expected.size())
+      return length;
+    return -1;
+  endfunction
+
+  function automatic bit is_prefix(byte_queue_t part, byte_queue_t whole, int part_length);
+    /*verilator no_inline_task*/
+    if (part_length > whole.size() || part_length > part.size())
+      return 0;
+    for (int i = 0; i < part_length; i++)
+      if (part[i] != whole[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // FRAME BUILDING
+  typedef struct {
+    int tags;
+    int l4;
+    logic [47:0] da;
+    logic [47:0] sa;
+    logic [15:0] tci_outer;
+    logic [15:0] tci_inner;
+    logic [7:0] dscp;
+    logic [7:0] ttl;
+    logic [31:0] source;
+    logic [31:0] destination;
+    logic [15:0] source_port;
+    logic [15:0] destination_port;
+    logic [31:0] teid;
+    int padding;
+  } flow_spec_t;
+
+  int spec_number = 1;
+  bit index_used[256];
+
+  function automatic flow_spec_t basic_spec(int number, int tags, int l4);
+    /*verilator no_inline_task*/
+    flow_spec_t spec;
+    spec.tags = tags;
+    spec.l4 = l4;
+    spec.da = 48'h02_1C_A5_00_00_00 + 48'(number * 17);
+    spec.sa = 48'h02_1C_A5_80_00_00 + 48'(number * 29);
+    spec.tci_outer = 16'h0064 + 16'(number);
+    spec.tci_inner = 16'h2200 + 16'(number);
+    spec.dscp = 8'h28;
+    spec.ttl = 8'd63;
+    spec.source = 32'h0A01_0000 + 32'(number * 3);
+    spec.destination = 32'hC0A8_0000 + 32'(number * 5);
+    spec.source_port = 16'd4000 + 16'(number);
+    spec.destination_port = (l4 == L4_GTPU) ? 16'(GTPU_PORT) : 16'd6000 + 16'(number);
+    spec.teid = 32'h5100_0000 + 32'(number * 11);
+    spec.padding = 0;
+    return spec;
+  endfunction
+
+  function automatic void put16(ref byte_queue_t data, input logic [15:0] value);
+    /*verilator no_inline_task*/
+    data.push_back(value[15:8]);
+    data.push_back(value[7:0]);
+  endfunction
+
+  function automatic void put32(ref byte_queue_t data, input logic [31:0] value);
+    /*verilator no_inline_task*/
+    put16(data, value[31:16]);
+    put16(data, value[15:0]);
+  endfunction
+
+  function automatic int spec_header_length(flow_spec_t spec);
+    /*verilator no_inline_task*/
+    return 14 + 4 * spec.tags + 20 + l4_length(spec.l4);
+  endfunction
+
+  function automatic void set_ip_checksum(ref byte_queue_t frame, input int ip);
+    /*verilator no_inline_task*/
+    logic [15:0] sum;
+    sum = ipv4_checksum(frame, ip);
+    frame[ip+10] = sum[15:8];
+    frame[ip+11] = sum[7:0];
+  endfunction
+
+  function automatic byte_queue_t refresh_fcs(byte_queue_t frame);
+    /*verilator no_inline_task*/
+    byte_queue_t body;
+    body = frame[0:frame.size()-5];
+    return append_fcs(body, 0);
+  endfunction
+
+  // Whole frame with FCS, frame_length counts the FCS
+  function automatic byte_queue_t make_frame(flow_spec_t spec, int frame_length, int serial);
+    /*verilator no_inline_task*/
+    byte_queue_t frame;
+    int ip;
+    int total_length;
+    int payload;
+    ip = 14 + 4 * spec.tags;
+    total_length = frame_length - 4 - ip - spec.padding;
+    payload = total_length - 20 - l4_length(spec.l4);
+    if (payload < 0)
+      return frame;
+
+    // Ethernet and tags
+    put32(frame, spec.da[47:16]);
+    put16(frame, spec.da[15:0]);
+    put32(frame, spec.sa[47:16]);
+    put16(frame, spec.sa[15:0]);
+    if (spec.tags == 1) begin
+      put16(frame, 16'h8100);
+      put16(frame, spec.tci_outer);
+    end
+    if (spec.tags == 2) begin
+      put16(frame, 16'h88A8);
+      put16(frame, spec.tci_outer);
+      put16(frame, 16'h8100);
+      put16(frame, spec.tci_inner);
+    end
+    put16(frame, 16'h0800);
+
+    // IPv4
+    frame.push_back(8'h45);
+    frame.push_back(spec.dscp);
+    put16(frame, 16'(total_length));
+    put16(frame, 16'(serial * 7 + 1));
+    put16(frame, 16'h4000);
+    frame.push_back(spec.ttl);
+    frame.push_back((spec.l4 == L4_TCP) ? 8'd6 : 8'd17);
+    put16(frame, 16'h0000);
+    put32(frame, spec.source);
+    put32(frame, spec.destination);
+    set_ip_checksum(frame, ip);
+
+    // transport
+    if (spec.l4 == L4_TCP) begin
+      put16(frame, spec.source_port);
+      put16(frame, spec.destination_port);
+      put32(frame, 32'h1000_0000 + 32'(serial * 1460));
+      put32(frame, 32'h2000_0000 + 32'(serial * 3));
+      put16(frame, 16'h5018);
+      put16(frame, 16'h4000 + 16'(serial));
+      put16(frame, 16'hC000 ^ 16'(serial * 13));
+      put16(frame, 16'(serial & 3));
+    end else begin
+      put16(frame, spec.source_port);
+      put16(frame, spec.destination_port);
+      put16(frame, 16'(total_length - 20));
+      put16(frame, 16'hA000 ^ 16'(serial * 5));
+      if (spec.l4 == L4_GTPU) begin
+        frame.push_back(8'h30);
+        frame.push_back(8'hFF);
+        put16(frame, 16'(total_length - 36));
+        put32(frame, spec.teid);
+      end
+    end
+
+    // payload and padding
+    for (int i = 0; i < payload; i++)
+      frame.push_back(8'(serial * 3 + i * 7 + 1));
+    for (int i = 0; i < spec.padding; i++)
+      frame.push_back(8'h00);
+    return append_fcs(frame, 0);
+  endfunction
+
+  // Pick spec numbers until the flow lands on an unused index
+  function automatic flow_spec_t unique_spec(int tags, int l4);
+    flow_spec_t spec;
+    flow_t flow;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      spec = basic_spec(spec_number, tags, l4);
+      spec_number++;
+      flow = classify(make_frame(spec, spec_header_length(spec) + 4 + 8, 0));
+      if (flow.profile == 0) begin
+        fail($sformatf("bench flow spec tags %0d l4 %0d is not compressible", tags, l4));
+        return spec;
+      end
+      if (!index_used[flow.index]) begin
+        index_used[flow.index] = 1'b1;
+        return spec;
+      end
+    end
+    fail("no free index for a bench flow");
+    return spec;
+  endfunction
+
+  function automatic int spec_index(flow_spec_t spec);
+    flow_t flow;
+    flow = classify(make_frame(spec, spec_header_length(spec) + 4 + 8, 0));
+    return flow.index;
+  endfunction
+
+  // SWITCH FRAMES
+  class switch_frame;
+    int id;
+    byte_queue_t bytes;
+    bit fcs_bad;
+    flow_t flow;
+    int header_bytes;
+    int gap;
+    bit started;
+    realtime t_first;
+    realtime t_header;
+    realtime t_end;
+    bit optional;
+    bit cut_ok;
+    bit must_vanish;
+    int kind_seen;
+    realtime t_link;
+    realtime t_restored;
+    bit restored;
+  endclass
+
+  int next_frame_id = 0;
+  switch_frame sw_pending[$];
+  switch_frame sw_inflight[$];
+  switch_frame frames_by_id[int];
+
+  function automatic switch_frame new_switch_frame(byte_queue_t bytes, int gap);
+    switch_frame frame;
+    if (bytes.size() == 0)
+      fail("bench frame is too short for its header");
+    frame = new();
+    frame.id = next_frame_id;
+    next_frame_id++;
+    frame.bytes = bytes;
+    frame.fcs_bad = (fcs_status(bytes) != 1);
+    frame.flow = classify(bytes);
+    if (frame.flow.profile != 0)
+      frame.header_bytes = frame.flow.header_length;
+    else
+      frame.header_bytes = (bytes.size() < HDR_BYTES) ? bytes.size() : HDR_BYTES;
+    frame.gap = gap;
+    frame.kind_seen = -1;
+    frame.t_restored = 0;
+    frame.restored = 0;
+    frames_by_id[frame.id] = frame;
+    return frame;
+  endfunction
+
+  function automatic switch_frame queue_frame(byte_queue_t bytes, int gap = 20);
+    switch_frame frame;
+    frame = new_switch_frame(bytes, gap);
+    sw_pending.push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic byte_queue_t with_bad_fcs(byte_queue_t frame);
+    /*verilator no_inline_task*/
+    byte_queue_t result;
+    result = frame;
+    result[result.size()-1] = result[result.size()-1] ^ 8'h5A;
+    return result;
+  endfunction
+
+  // DISTURBANCE WINDOWS
+  class window_t;
+    realtime from_time;
+    realtime to_time;
+    bit cut;
+  endclass
+
+  window_t windows[$];
+  bit tallies_exact = 1'b1;
+
+  // 0 clear of every window, 1 inside one, 2 inside one that may cut
+  function automatic int window_overlap(realtime start_time, realtime end_time);
+    int result;
+    result = 0;
+    foreach (windows[i]) begin
+      if (end_time >= windows[i].from_time && start_time <= windows[i].to_time) begin
+        if (windows[i].cut)
+          result = 2;
+        else if (result == 0)
+          result = 1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic window_t open_window(realtime from_time, realtime to_time, bit cut);
+    window_t window;
+    window = new();
+    window.from_time = from_time;
+    window.to_time = to_time;
+    window.cut = cut;
+    windows.push_back(window);
+    return window;
+  endfunction
+
+  // COMPRESSOR TRACKER
+  bit slot_valid[256];
+  bit slot_acked[256];
+  int slot_gen[256];
+  int slot_profile[256];
+  logic [255:0] slot_template[256];
+  logic [15:0] slot_check[256];
+  bit slot_maybe_ack[256];
+  bit slot_maybe_nack[256];
+  bit slot_uncertain[256];
+  realtime slot_last_use[256];
+  realtime tracker_clear_time = 0;
+  int aging_interval = 'h1000;
+  int aging_limit = 4;
+  int quiet_cycles = 'h20000;
+  realtime quiet_sure_until = 1.0e12;    // lookups before this must answer raw
+  realtime quiet_maybe_until = 1.0e12;   // and up to this they may
+
+  function automatic void tracker_clear();
+    for (int i = 0; i < 256; i++) begin
+      slot_valid[i] = 0;
+      slot_acked[i] = 0;
+      slot_gen[i] = 0;
+      slot_profile[i] = 0;
+      slot_template[i] = '0;
+      slot_check[i] = '0;
+      slot_maybe_ack[i] = 0;
+      slot_maybe_nack[i] = 0;
+      slot_uncertain[i] = 0;
+      slot_last_use[i] = $realtime;
+    end
+    tracker_clear_time = $realtime;
+  endfunction
+
+  function automatic bit may_have_aged(int index, realtime lookup_time);
+    real sweep;
+    int visits;
+    if (aging_interval == 0)
+      return 0;
+    sweep = 256.0 * aging_interval * core_period;
+    visits = (aging_limit > 0) ? aging_limit - 1 : 0;
+    return (lookup_time - slot_last_use[index]) >= visits * sweep - 300.0;
+  endfunction
+
+  // link decision tallies
+  int tally_learned = 0;
+  int tally_ack_transitions = 0;
+  int tally_sw_in = 0;
+  int tally_fcs_errors = 0;
+  int tally_kind[4] = '{0, 0, 0, 0};
+  int tally_link_in = 0;
+  int tally_crc_errors = 0;
+  int tally_restored = 0;
+  int tally_context_drops = 0;
+  int tally_nacks_possible = 0;
+  int tally_nacks_sent = 0;
+  int tally_room_missing = 0;
+
+  function automatic void clear_tallies();
+    tally_learned = 0;
+    tally_ack_transitions = 0;
+    tally_sw_in = 0;
+    tally_fcs_errors = 0;
+    tally_kind = '{0, 0, 0, 0};
+    tally_link_in = 0;
+    tally_crc_errors = 0;
+    tally_restored = 0;
+    tally_context_drops = 0;
+    tally_nacks_possible = 0;
+    tally_nacks_sent = 0;
+    tally_room_missing = 0;
+    tallies_exact = 1'b1;
+  endfunction
+
+  function automatic void learn_slot(int index, int gen, flow_t flow, realtime lookup_time);
+    slot_valid[index] = 1;
+    slot_acked[index] = 0;
+    slot_gen[index] = gen;
+    slot_profile[index] = flow.profile;
+    slot_template[index] = flow.template_bits;
+    slot_check[index] = flow.check;
+    slot_maybe_ack[index] = 0;
+    slot_maybe_nack[index] = 0;
+    slot_uncertain[index] = 0;
+    slot_last_use[index] = lookup_time;
+    tally_learned++;
+  endfunction
+
+  // Judge one lookup decision against the tracked compressor state
+  function automatic void check_decision(switch_frame frame, int kind, int index, int gen, int profile);
+    flow_t flow;
+    int slot;
+    bit same;
+    string who;
+    flow = frame.flow;
+    who = $sformatf("switch frame %0d (profile %0d index %0d)", frame.id, flow.profile, flow.index);
+    if (flow.profile == 0) begin
+      if (kind != KIND_RAW)
+        fail($sformatf("%s is not compressible but went out as kind %0d", who, kind));
+      return;
+    end
+    slot = flow.index;
+    if (frame.t_header < quiet_sure_until) begin
+      if (kind != KIND_RAW)
+        fail($sformatf("%s went out as kind %0d during the quiet time", who, kind));
+      return;
+    end
+    if (kind == KIND_RAW && frame.t_header < quiet_maybe_until)
+      return;
+    if (kind != KIND_RAW && (index != slot || profile != flow.profile)) begin
+      fail($sformatf("%s went out with index %0d profile %0d", who, index, profile));
+      return;
+    end
+    same = slot_valid[slot] && slot_profile[slot] == flow.profile && slot_template[slot] == flow.template_bits;
+
+    // slot state unknown after a skipped frame
+    if (slot_uncertain[slot]) begin
+      if (kind != KIND_RAW) begin
+        slot_valid[slot] = 1;
+        slot_acked[slot] = (kind == KIND_COMPRESSED);
+        slot_gen[slot] = gen;
+        slot_profile[slot] = flow.profile;
+        slot_template[slot] = flow.template_bits;
+        slot_check[slot] = flow.check;
+        slot_maybe_ack[slot] = 0;
+        slot_maybe_nack[slot] = 0;
+        slot_uncertain[slot] = 0;
+        slot_last_use[slot] = frame.t_header;
+      end
+      return;
+    end
+
+    if (kind == KIND_RAW) begin
+      if (!slot_valid[slot])
+        fail($sformatf("%s went out raw on a free slot", who));
+      else if (same)
+        fail($sformatf("%s went out raw although its context is live", who));
+      return;
+    end
+
+    if (!slot_valid[slot] || (!same && may_have_aged(slot, frame.t_header))
+        || (same && kind == KIND_SETUP && gen != slot_gen[slot] && may_have_aged(slot, frame.t_header))) begin
+      if (kind == KIND_SETUP && gen == ((slot_gen[slot] + 1) % 8)) begin
+        learn_slot(slot, gen, flow, frame.t_header);
+        return;
+      end
+      if (!slot_valid[slot]) begin
+        fail($sformatf("%s on a free slot went out as kind %0d gen %0d, expected setup gen %0d", who, kind,
+                       gen, (slot_gen[slot] + 1) % 8));
+        return;
+      end
+    end
+
+    if (!same) begin
+      fail($sformatf("%s collides with a live context but went out as kind %0d", who, kind));
+      return;
+    end
+    if (gen != slot_gen[slot]) begin
+      fail($sformatf("%s went out with gen %0d, context has gen %0d", who, gen, slot_gen[slot]));
+      return;
+    end
+    if (kind == KIND_SETUP && slot_acked[slot]) begin
+      if (slot_maybe_nack[slot]) begin
+        slot_acked[slot] = 0;
+        slot_maybe_nack[slot] = 0;
+      end else begin
+        fail($sformatf("%s went out as setup although its context was acknowledged", who));
+      end
+    end
+    if (kind == KIND_COMPRESSED && !slot_acked[slot]) begin
+      if (slot_maybe_ack[slot]) begin
+        slot_acked[slot] = 1;
+        slot_maybe_ack[slot] = 0;
+        tally_ack_transitions++;
+      end else begin
+        fail($sformatf("%s went out compressed without a matching acknowledgment", who));
+      end
+    end
+    slot_last_use[slot] = frame.t_header;
+  endfunction
+
+  // An ack or nack reached the lookup inside a good link frame
+  function automatic void ack_delivered(ack_t ack);
+    int slot;
+    slot = ack.index;
+    if (slot_uncertain[slot])
+      return;
+    if (ack.nack) begin
+      if (slot_valid[slot] && slot_gen[slot] == ack.gen) begin
+        slot_maybe_nack[slot] = 1;
+        slot_maybe_ack[slot] = 0;
+        tally_nacks_possible++;
+      end
+      return;
+    end
+    if (slot_valid[slot] && slot_gen[slot] == ack.gen && slot_check[slot] == ack.check) begin
+      slot_maybe_ack[slot] = 1;
+      slot_maybe_nack[slot] = 0;
+    end
+  endfunction
+
+  // EXPECTED ACKNOWLEDGMENTS
+  class ack_expect;
+    ack_t ack;
+    bit optional;
+    real idle_ns;
+    bit reported;
+  endclass
+
+  ack_expect acks_expected[$];
+
+  // The outgoing queue holds four acks and drops new ones when full, so an ack behind three others may vanish.
+  function automatic void expect_ack(ack_t ack, bit optional);
+    ack_expect entry;
+    int waiting;
+    waiting = 0;
+    foreach (acks_expected[i])
+      if (!acks_expected[i].optional)
+        waiting++;
+    entry = new();
+    entry.ack = ack;
+    entry.optional = optional || waiting >= 3;
+    entry.idle_ns = 0;
+    entry.reported = 0;
+    acks_expected.push_back(entry);
+  endfunction
+
+  function automatic bit same_ack(ack_t seen, ack_t expected);
+    /*verilator no_inline_task*/
+    if (seen.nack != expected.nack || seen.index != expected.index || seen.gen != expected.gen)
+      return 0;
+    return seen.nack || seen.check == expected.check;
+  endfunction
+
+  // FAR END
+  context_table near_table = new();
+  context_table far_table = new();
+  bit near_uncertain[256];
+  bit far_mode = 1'b0;
+  bit rd_hold = 1'b0;
+
+  // far compressor state, driven by acks seen on rd_tx
+  bit far_valid[256];
+  bit far_acked[256];
+  int far_gen[256];
+  logic [255:0] far_template[256];
+  int far_profile[256];
+  logic [15:0] far_check[256];
+  ack_t far_acks[$];
+
+  class link_item;
+    byte_queue_t bytes;
+    realtime not_before;
+    int gap;
+    int origin;            // switch frame id, or -1 for a far or injected frame
+    byte_queue_t original; // far frame the far compressor sent
+    real spacing;          // least time from the previous delivery start
+  endclass
+
+  realtime last_capture_start = -1.0;
+  realtime last_delivery_start = -1.0e6;
+
+  link_item link_queue[$];
+  int deliveries = 0;
+
+  class fault_rule;
+    int match;             // link kind, or MATCH_ACK_PRESENT
+    int action;
+    int count;
+    int value;
+  endclass
+
+  fault_rule fault_rules[$];
+
+  function automatic void add_fault(int match, int action, int count, int value = 0);
+    fault_rule rule;
+    rule = new();
+    rule.match = match;
+    rule.action = action;
+    rule.count = count;
+    rule.value = value;
+    fault_rules.push_back(rule);
+  endfunction
+
+  function automatic void queue_link(byte_queue_t bytes, int origin, int gap = 8, realtime not_before = 0);
+    link_item item;
+    item = new();
+    item.bytes = bytes;
+    item.origin = origin;
+    item.gap = gap;
+    item.not_before = not_before;
+    item.spacing = 0.0;
+    link_queue.push_back(item);
+  endfunction
+
+  function automatic void far_snoop_ack(ack_t ack);
+    if (ack.nack || !far_valid[ack.index])
+      return;
+    if (far_gen[ack.index] == ack.gen && far_check[ack.index] == ack.check)
+      far_acked[ack.index] = 1;
+  endfunction
+
+  // Far compressor: link frame for one far switch frame
+  function automatic byte_queue_t far_compress(byte_queue_t frame, output int kind);
+    flow_t flow;
+    ack_t ack;
+    int slot;
+    flow = classify(frame);
+    ack = no_ack();
+    if (far_acks.size() > 0)
+      ack = far_acks.pop_front();
+    if (flow.profile == 0) begin
+      kind = KIND_RAW;
+      return build_link(KIND_RAW, 0, 0, 0, ack, frame, 0);
+    end
+    slot = flow.index;
+    if (!far_valid[slot] || far_template[slot] != flow.template_bits || far_profile[slot] != flow.profile) begin
+      far_valid[slot] = 1;
+      far_acked[slot] = 0;
+      far_gen[slot] = (far_gen[slot] + 1) % 8;
+      far_template[slot] = flow.template_bits;
+      far_profile[slot] = flow.profile;
+      far_check[slot] = flow.check;
+    end
+    kind = far_acked[slot] ? KIND_COMPRESSED : KIND_SETUP;
+    return build_link(kind, slot, far_gen[slot], flow.profile, ack, frame, 0);
+  endfunction
+
+  // EXPECTED SWITCH OUTPUT
+  class output_expect;
+    byte_queue_t bytes;
+    bit bad_fcs;
+    bit optional;
+    bit cut_ok;
+    bit room_drop_ok;
+    int origin;
+  endclass
+
+  output_expect outputs_expected[$];
+
+  function automatic void expect_output(byte_queue_t bytes, bit bad_fcs, bit optional, bit cut_ok, int origin);
+    output_expect entry;
+    entry = new();
+    entry.bytes = bytes;
+    entry.bad_fcs = bad_fcs;
+    entry.optional = optional;
+    entry.cut_ok = cut_ok;
+    entry.room_drop_ok = 0;
+    entry.origin = origin;
+    outputs_expected.push_back(entry);
+  endfunction
+
+  bit allow_room_drops = 1'b0;
+
+  // A link frame has been fully delivered on rd_rx
+  function automatic void link_delivered(link_item item, realtime start_time, realtime end_time);
+    restore_result result;
+    int overlap;
+    bit uncertain;
+    bit context_uncertain;
+    overlap = window_overlap(start_time, end_time);
+    uncertain = (overlap != 0);
+    context_uncertain = 0;
+    if (item.bytes.size() >= 7 && (item.bytes[0] & 8'hFB) == KIND_COMPRESSED) begin
+      if (item.bytes[0][2])
+        context_uncertain = near_uncertain[item.bytes[5]];
+      else
+        context_uncertain = near_uncertain[item.bytes[1]];
+    end
+    result = near_table.restore(item.bytes);
+    if (!uncertain) begin
+      tally_link_in++;
+      if (result.crc != 1)
+        tally_crc_errors++;
+    end
+    if (result.ack_in.present)
+      ack_delivered(result.ack_in);
+    if (result.store)
+      near_uncertain[result.index] = uncertain;
+
+    case (result.action)
+      ACTION_OUTPUT: begin
+        expect_output(result.frame, result.frame_bad, uncertain || context_uncertain || allow_room_drops,
+                      overlap == 2, item.origin);
+        if (allow_room_drops)
+          outputs_expected[$].room_drop_ok = 1;
+        if (!uncertain && !context_uncertain && item.original.size() > 0 && result.crc == 1
+            && result.frame != item.original)
+          fail($sformatf("reference restore of a far frame differs from the frame at byte %0d",
+                         first_difference(result.frame, item.original)));
+        if (context_uncertain)
+          expect_ack(result.ack_out.present ? result.ack_out : no_ack(), 1);
+      end
+      ACTION_CONTEXT: begin
+        if (!uncertain && !context_uncertain && !allow_room_drops) begin
+          tally_context_drops++;
+          tally_nacks_sent++;
+        end
+        expect_ack(result.ack_out, uncertain || context_uncertain || allow_room_drops);
+      end
+      default: ;
+    endcase
+    if (result.store || (result.kind == KIND_SETUP && uncertain && result.ack_out.present))
+      expect_ack(result.ack_out, uncertain || allow_room_drops);
+  endfunction
+
+  // Far restorer: our link frame arrives at the far end
+  function automatic void far_receive(byte_queue_t link, switch_frame frame);
+    restore_result result;
+    result = far_table.restore(link);
+    if (result.ack_in.present)
+      far_snoop_ack(result.ack_in);
+    if (result.store)
+      far_acks.push_back(result.ack_out);
+    if (result.action == ACTION_CONTEXT)
+      fail($sformatf("far end has no context for compressed link frame of switch frame %0d",
+                     frame == null ? -1 : frame.id));
+    if (result.action == ACTION_OUTPUT && frame != null && !frame.fcs_bad && result.frame != frame.bytes)
+      fail($sformatf("far end restores switch frame %0d wrongly at byte %0d", frame.id,
+                     first_difference(result.frame, frame.bytes)));
+  endfunction
+
+  // Looped frames keep the spacing they had on rd_tx, so that store and forward adds no bursts of its own.
+  function automatic void forward_link(byte_queue_t link, switch_frame frame, int kind, realtime first_time);
+    byte_queue_t bytes;
+    int position;
+    real spacing;
+    bytes = link;
+    if (far_mode) begin
+      far_receive(bytes, frame);
+      return;
+    end
+    spacing = (last_capture_start < 0.0) ? 0.0 : first_time - last_capture_start;
+    last_capture_start = first_time;
+    foreach (fault_rules[i]) begin
+      if (fault_rules[i].count == 0)
+        continue;
+      if (fault_rules[i].match == MATCH_ACK_PRESENT ? !bytes[0][2] : fault_rules[i].match != kind)
+        continue;
+      fault_rules[i].count--;
+      case (fault_rules[i].action)
+        FAULT_DROP: begin
+          note($sformatf("far end drops a kind %0d link frame (switch frame %0d)", kind,
+                         frame == null ? -1 : frame.id));
+          return;
+        end
+        FAULT_CORRUPT: begin
+          bytes[bytes.size()-5] = bytes[bytes.size()-5] ^ 8'h10;
+          note($sformatf("far end corrupts a kind %0d link frame (switch frame %0d)", kind,
+                         frame == null ? -1 : frame.id));
+        end
+        FAULT_SET_GEN: begin
+          position = bytes[0][2] ? 6 : 2;
+          bytes = bytes[0:bytes.size()-5];
+          bytes[position] = (bytes[position] & 8'hF8) | 8'(fault_rules[i].value & 7);
+          bytes = append_fcs(bytes, 0);
+          note($sformatf("far end rewrites the gen of switch frame %0d to %0d", frame == null ? -1 : frame.id,
+                         fault_rules[i].value & 7));
+        end
+        default: ;
+      endcase
+      break;
+    end
+    queue_link(bytes, frame == null ? -1 : frame.id);
+    link_queue[$].spacing = spacing;
+  endfunction
+
+  // LINK FRAME CHECK
+  realtime previous_data_last = -1000.0;
+  real latency_max = 0.0;
+  int latency_frame = -1;
+  int link_frames_seen = 0;
+
+  function automatic bit link_matches(switch_frame frame, byte_queue_t link, int kind, int crc_state,
+                                      int index, int gen, int profile, ack_t ack);
+    byte_queue_t expected;
+    expected = build_link(kind, index, gen, profile, ack, frame.bytes, frame.fcs_bad);
+    if (link == expected)
+      return 1;
+    if (frame.cut_ok && crc_state == 2)
+      return is_prefix(link, expected, link.size() - 4);
+    return 0;
+  endfunction
+
+  function automatic void check_ack_field(ack_t ack, bit tolerant);
+    int match;
+    match = -1;
+    for (int i = 0; i < acks_expected.size(); i++) begin
+      if (same_ack(ack, acks_expected[i].ack)) begin
+        match = i;
+        break;
+      end
+      if (!acks_expected[i].optional)
+        break;
+    end
+    if (match < 0) begin
+      if (!tolerant)
+        fail($sformatf("unexpected %s (index %0d gen %0d check %04x) on rd_tx, next expected %s",
+                       ack.nack ? "nack" : "ack", ack.index, ack.gen, ack.check,
+                       acks_expected.size() ? $sformatf("%s index %0d gen %0d check %04x",
+                         acks_expected[0].ack.nack ? "nack" : "ack", acks_expected[0].ack.index,
+                         acks_expected[0].ack.gen, acks_expected[0].ack.check) : "none"));
+      return;
+    end
+    for (int i = 0; i <= match; i++)
+      void'(acks_expected.pop_front());
+    far_snoop_ack(ack);
+  endfunction
+
+  function automatic void check_link_frame(byte_queue_t link, realtime first_time, realtime last_time);
+    int crc_state;
+    int kind;
+    int index;
+    int gen;
+    int profile;
+    int position;
+    int overlap;
+    bit tolerant;
+    ack_t ack;
+    switch_frame frame;
+    int skipped;
+    real reference;
+    real latency;
+
+    link_frames_seen++;
+    overlap = window_overlap(first_time, last_time);
+    tolerant = (overlap != 0);
+    crc_state = fcs_status(link);
+    if (link.size() < 5 || crc_state == 0 || (link[0] & 8'hF8) != 0) begin
+      if (!tolerant)
+        fail($sformatf("link frame of %0d bytes on rd_tx has a bad CRC or type: %s", link.size(),
+                       bytes_text(link, 0, 16)));
+      return;
+    end
+    kind = link[0] & 3;
+    ack = no_ack();
+    position = 1;
+    if (link[0][2]) begin
+      if (link.size() < 9) begin
+        fail("link frame too short for its ack field");
+        return;
+      end
+      ack.present = 1;
+      ack.nack = link[1][7];
+      ack.gen = link[1] & 7;
+      ack.index = link[2];
+      ack.check = {link[3], link[4]};
+      if ((link[1] & 8'h78) != 0)
+        fail($sformatf("ack field byte 0 has reserved bits set: %02x", link[1]));
+      position = 5;
+      check_ack_field(ack, tolerant);
+    end
+
+    // ack-only
+    if (kind == KIND_ACK_ONLY) begin
+      if (!ack.present || link.size() != 9 || crc_state != 1)
+        fail($sformatf("malformed ack-only frame: %s", bytes_text(link, 0, link.size())));
+      tally_kind[KIND_ACK_ONLY]++;
+      forward_link(link, null, kind, first_time);
+      return;
+    end
+
+    index = 0;
+    gen = 0;
+    profile = 0;
+    if (kind != KIND_RAW) begin
+      if (link.size() < position + 6) begin
+        fail("link frame too short for index and profile");
+        return;
+      end
+      index = link[position];
+      profile = link[position+1] >> 4;
+      gen = link[position+1] & 7;
+      if (link[position+1][3])
+        fail($sformatf("profile byte %02x has bit 3 set", link[position+1]));
+    end
+
+    // find the switch frame it carries
+    frame = null;
+    skipped = 0;
+    for (int i = 0, mandatory = 0; i < sw_inflight.size() && mandatory < 16; i++) begin
+      if (!sw_inflight[i].started)
+        break;
+      if (!sw_inflight[i].optional)
+        mandatory++;
+      if (link_matches(sw_inflight[i], link, kind, crc_state, index, gen, profile, ack)) begin
+        frame = sw_inflight[i];
+        skipped = i;
+        break;
+      end
+    end
+    if (frame == null) begin
+      if (!tolerant) begin
+        if (sw_inflight.size() > 0) begin
+          byte_queue_t expected;
+          expected = build_link(kind, index, gen, profile, ack, sw_inflight[0].bytes, sw_inflight[0].fcs_bad);
+          fail($sformatf("kind %0d link frame (%0d bytes) matches no switch frame; against frame %0d it differs at byte %0d: seen %s expected %s",
+                         kind, link.size(), sw_inflight[0].id, first_difference(link, expected),
+                         bytes_text(link, first_difference(link, expected), 6),
+                         bytes_text(expected, first_difference(link, expected), 6)));
+        end else begin
+          fail($sformatf("kind %0d link frame (%0d bytes) with no switch frame in flight", kind, link.size()));
+        end
+      end
+      return;
+    end
+    for (int i = 0; i < skipped; i++) begin
+      switch_frame lost;
+      lost = sw_inflight.pop_front();
+      if (!lost.optional)
+        fail($sformatf("switch frame %0d never reached the link", lost.id));
+      if (lost.flow.profile != 0)
+        slot_uncertain[lost.flow.index] = 1;
+    end
+    void'(sw_inflight.pop_front());
+    if (frame.must_vanish)
+      fail($sformatf("switch frame %0d started before the receive path was ready but reached the link", frame.id));
+    frame.kind_seen = kind;
+    frame.t_link = first_time;
+
+    // tallies and decision
+    tally_kind[kind]++;
+    tally_sw_in++;
+    if (crc_state == 2)
+      tally_fcs_errors++;
+    if (crc_state == 2 && !frame.fcs_bad && !frame.cut_ok)
+      fail($sformatf("switch frame %0d had a good FCS but its link CRC is inverted", frame.id));
+    if (first_time >= tracker_clear_time && !tolerant && !frame.optional)
+      check_decision(frame, kind, index, gen, profile);
+    else if (frame.flow.profile != 0)
+      slot_uncertain[frame.flow.index] = 1;
+
+    // latency from the later of header end and the end of the previous gap
+    reference = frame.t_header;
+    if (previous_data_last + 9.0 * rd_period > reference)
+      reference = previous_data_last + 9.0 * rd_period;
+    latency = first_time - reference;
+    if (!frame.optional && !tolerant) begin
+      if (latency > LATENCY_LIMIT_NS)
+        fail($sformatf("switch frame %0d (kind %0d, profile %0d, %0d bytes) latency %0.1f ns exceeds %0.0f ns",
+                       frame.id, kind, frame.flow.profile, frame.bytes.size(), latency, LATENCY_LIMIT_NS));
+      if (latency > latency_max) begin
+        latency_max = latency;
+        latency_frame = frame.id;
+      end
+    end
+    previous_data_last = last_time;
+    forward_link(link, frame, kind, first_time);
+  endfunction
+
+  // ack-only frames may not start while a switch frame is arriving
+  function automatic void check_ack_only_start(realtime first_time);
+    foreach (sw_inflight[i]) begin
+      if (!sw_inflight[i].started)
+        break;
+      if (sw_inflight[i].optional)
+        continue;
+      if (first_time > sw_inflight[i].t_first + 250.0 && first_time < sw_inflight[i].t_end + 1000.0)
+        fail($sformatf("ack-only frame starts %0.1f ns after switch frame %0d began to arrive",
+                       first_time - sw_inflight[i].t_first, sw_inflight[i].id));
+      break;
+    end
+  endfunction
+
+  // SWITCH OUTPUT CHECK
+  function automatic void check_switch_output(byte_queue_t frame, realtime first_time);
+    int match;
+    bit cut;
+    match = -1;
+    cut = 0;
+    for (int i = 0; i < outputs_expected.size(); i++) begin
+      output_expect entry;
+      entry = outputs_expected[i];
+      if (frame == entry.bytes) begin
+        match = i;
+        break;
+      end
+      if (entry.cut_ok && frame.size() < entry.bytes.size()) begin
+        if (is_prefix(frame, entry.bytes, frame.size())
+            || (frame.size() > 4 && fcs_status(frame) != 1 && is_prefix(frame, entry.bytes, frame.size() - 4))) begin
+          match = i;
+          cut = 1;
+          break;
+        end
+      end
+      if (!entry.optional)
+        break;
+    end
+    if (match < 0) begin
+      for (int i = 0; i < outputs_expected.size() && i < 40; i++)
+        if (frame == outputs_expected[i].bytes) begin
+          match = i;
+          break;
+        end
+      for (int i = 0; i < match; i++)
+        if (!outputs_expected[i].optional)
+          fail($sformatf("restored frame (%0d bytes, from %s) is missing on sw_tx", outputs_expected[i].bytes.size(),
+                         outputs_expected[i].origin >= 0 ? $sformatf("switch frame %0d", outputs_expected[i].origin)
+                                                         : "a far-end link frame"));
+    end
+    if (match < 0) begin
+      if (window_overlap(first_time, $realtime) == 2 && fcs_status(frame) != 1)
+        return;
+      if (outputs_expected.size() > 0)
+        fail($sformatf("frame of %0d bytes (FCS %s) on sw_tx is not the next expected one (%0d bytes, from frame %0d), first difference at byte %0d: seen %s expected %s",
+                       frame.size(), fcs_status(frame) == 1 ? "good" : "bad", outputs_expected[0].bytes.size(),
+                       outputs_expected[0].origin,
+                       first_difference(frame, outputs_expected[0].bytes),
+                       bytes_text(frame, first_difference(frame, outputs_expected[0].bytes), 6),
+                       bytes_text(outputs_expected[0].bytes, first_difference(frame, outputs_expected[0].bytes), 6)));
+      else
+        fail($sformatf("unexpected frame of %0d bytes on sw_tx (%0d link frames delivered so far): %s", frame.size(),
+                       deliveries, bytes_text(frame, 0, 16)));
+      return;
+    end
+    for (int i = 0; i < match; i++) begin
+      output_expect skipped;
+      skipped = outputs_expected.pop_front();
+      if (skipped.room_drop_ok)
+        tally_room_missing++;
+    end
+    begin
+      output_expect entry;
+      entry = outputs_expected.pop_front();
+      tally_restored++;
+      if (entry.origin >= 0 && frames_by_id.exists(entry.origin) && !cut) begin
+        frames_by_id[entry.origin].restored = 1;
+        frames_by_id[entry.origin].t_restored = first_time;
+        if (!entry.bad_fcs && frame != frames_by_id[entry.origin].bytes && !frames_by_id[entry.origin].fcs_bad)
+          fail($sformatf("switch frame %0d comes back different at byte %0d", entry.origin,
+                         first_difference(frame, frames_by_id[entry.origin].bytes)));
+      end
+    end
+  endfunction
+
+  // MONITORS
+  byte_queue_t rd_tx_bytes;
+  bit rd_tx_active = 1'b0;
+  realtime rd_tx_first = 0;
+  realtime rd_tx_last = 0;
+  int rd_tx_idle = 1000;
+  realtime last_activity = 0;
+
+  always @(negedge rd_tx_clk) begin
+    if (monitors_on && rd_tx_en === 1'b1) begin
+      if (!rd_tx_active) begin
+        if (rd_tx_idle < 8 && window_overlap($realtime - 100.0, $realtime) == 0)
+          fail($sformatf("only %0d idle cycles between link frames on rd_tx", rd_tx_idle));
+        rd_tx_active = 1'b1;
+        rd_tx_bytes = {};
+        rd_tx_first = $realtime - rd_period / 2.0;
+        if ((rd_txd & 8'h03) == KIND_ACK_ONLY)
+          check_ack_only_start(rd_tx_first);
+      end
+      rd_tx_bytes.push_back(rd_txd);
+      rd_tx_last = $realtime - rd_period / 2.0;
+      rd_tx_idle = 0;
+      last_activity = $realtime;
+    end else if (monitors_on) begin
+      if (rd_tx_active) begin
+        rd_tx_active = 1'b0;
+        check_link_frame(rd_tx_bytes, rd_tx_first, rd_tx_last);
+      end
+      rd_tx_idle++;
+      foreach (acks_expected[i]) begin
+        if (acks_expected[i].optional)
+          continue;
+        acks_expected[i].idle_ns += rd_period;
+        if (acks_expected[i].idle_ns > 2500.0 && !acks_expected[i].reported) begin
+          acks_expected[i].reported = 1;
+          fail($sformatf("%s index %0d gen %0d waited 2500 ns of idle link without leaving on rd_tx",
+                         acks_expected[i].ack.nack ? "nack" : "ack", acks_expected[i].ack.index,
+                         acks_expected[i].ack.gen));
+        end
+        break;
+      end
+    end
+  end
+
+  byte_queue_t sw_tx_bytes;
+  bit sw_tx_active = 1'b0;
+  realtime sw_tx_first = 0;
+  int sw_tx_idle = 1000;
+  int sw_tx_short_gaps = 0;
+
+  always @(negedge sw_tx_clk) begin
+    if (monitors_on && sw_tx_en === 1'b1) begin
+      if (!sw_tx_active) begin
+        if (sw_tx_idle < 16 && window_overlap($realtime - 200.0, $realtime) == 0)
+          fail($sformatf("only %0d idle cycles between frames on sw_tx", sw_tx_idle));
+        if (sw_tx_idle < 20)
+          sw_tx_short_gaps++;
+        sw_tx_active = 1'b1;
+        sw_tx_bytes = {};
+        sw_tx_first = $realtime - sw_period / 2.0;
+      end
+      sw_tx_bytes.push_back(sw_txd);
+      sw_tx_idle = 0;
+      last_activity = $realtime;
+    end else if (monitors_on) begin
+      if (sw_tx_active) begin
+        sw_tx_active = 1'b0;
+        check_switch_output(sw_tx_bytes, sw_tx_first);
+      end
+      sw_tx_idle++;
+    end
+  end
+
+  // SWITCH DRIVER
+  bit sw_driver_busy = 1'b0;
+  int sw_idle = 1000;
+
+  task automatic switch_driver();
+    switch_frame frame;
+    int overlap;
+    forever begin
+      @(negedge sw_rx_clk);
+      if (sw_pending.size() > 0 && sw_idle >= sw_pending[0].gap) begin
+        frame = sw_pending.pop_front();
+        sw_driver_busy = 1'b1;
+        frame.started = 1'b1;
+        frame.t_first = $realtime + sw_period / 2.0;
+        frame.t_header = frame.t_first + (frame.header_bytes - 1) * sw_period;
+        frame.t_end = frame.t_first + (frame.bytes.size() - 1) * sw_period;
+        overlap = window_overlap(frame.t_first - 50.0, frame.t_end + 50.0);
+        if (overlap != 0)
+          frame.optional = 1'b1;
+        if (overlap == 2)
+          frame.cut_ok = 1'b1;
+        sw_inflight.push_back(frame);
+        for (int i = 0; i < frame.bytes.size(); i++) begin
+          if (i > 0)
+            @(negedge sw_rx_clk);
+          sw_rx_dv = 1'b1;
+          sw_rxd = frame.bytes[i];
+        end
+        last_activity = $realtime;
+        @(negedge sw_rx_clk);
+        sw_rx_dv = 1'b0;
+        sw_rxd = 8'h00;
+        sw_idle = 1;
+        sw_driver_busy = 1'b0;
+      end else begin
+        sw_rx_dv = 1'b0;
+        sw_rxd = 8'h00;
+        sw_idle++;
+      end
+    end
+  endtask
+
+  // RADIO DRIVER
+  bit rd_driver_busy = 1'b0;
+  int rd_idle = 1000;
+
+  task automatic radio_driver();
+    link_item item;
+    realtime start_time;
+    forever begin
+      @(negedge rd_rx_clk);
+      if (!rd_hold && link_queue.size() > 0 && rd_idle >= link_queue[0].gap
+          && $realtime >= link_queue[0].not_before
+          && $realtime + rd_period / 2.0 >= last_delivery_start + link_queue[0].spacing - 1.0) begin
+        item = link_queue.pop_front();
+        rd_driver_busy = 1'b1;
+        start_time = $realtime + rd_period / 2.0;
+        last_delivery_start = start_time;
+        for (int i = 0; i < item.bytes.size(); i++) begin
+          if (i > 0)
+            @(negedge rd_rx_clk);
+          rd_rx_dv = 1'b1;
+          rd_rxd = item.bytes[i];
+        end
+        last_activity = $realtime;
+        @(negedge rd_rx_clk);
+        rd_rx_dv = 1'b0;
+        rd_rxd = 8'h00;
+        rd_idle = 1;
+        deliveries++;
+        link_delivered(item, start_time, $realtime);
+        rd_driver_busy = 1'b0;
+      end else begin
+        rd_rx_dv = 1'b0;
+        rd_rxd = 8'h00;
+        rd_idle++;
+      end
+    end
+  endtask
+
+  // SPI MASTER
+  // Every transaction runs in one server process, so the bit loop is compiled once and not at every call.
+  bit spi_busy = 1'b0;
+  bit spi_go = 1'b0;
+  bit spi_go_read = 1'b0;
+  int spi_go_address = 0;
+  logic [31:0] spi_go_data = '0;
+  logic [31:0] spi_result = '0;
+  realtime spi_command_time = 0;
+
+  task automatic spi_server();
+    logic [7:0] command;
+    logic early;
+    forever begin
+      wait (spi_go);
+      command = {spi_go_read, 7'(spi_go_address)};
+      spi_result = '0;
+      spi_cs_n = 1'b0;
+      for (int i = 7; i >= 0; i--) begin
+        spi_mosi = command[i];
+        #(50.0);
+        spi_sclk = 1'b1;
+        if (i == 0)
+          spi_command_time = $realtime;
+        #(50.0);
+        spi_sclk = 1'b0;
+      end
+      for (int i = 31; i >= 0; i--) begin
+        spi_mosi = spi_go_data[i];
+        #(4.0 * core_period + 2.0);
+        early = spi_miso;
+        #(48.0 - 4.0 * core_period);
+        spi_sclk = 1'b1;
+        spi_result[i] = spi_miso;
+        if (spi_go_read && early !== spi_miso)
+          fail($sformatf("spi_miso bit %0d of register %02x not settled 4 core cycles after the falling edge", i,
+                         spi_go_address));
+        #(50.0);
+        if (i > 0)
+          spi_sclk = 1'b0;
+      end
+      #(20.0);
+      spi_sclk = 1'b0;
+      #(30.0);
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      #(100.0);
+      spi_go = 1'b0;
+    end
+  endtask
+
+  task automatic spi_transfer(input bit read, input int address, input logic [31:0] write_data,
+                              output logic [31:0] read_data);
+    while (spi_busy)
+      #(10.0);
+    spi_busy = 1'b1;
+    spi_go_read = read;
+    spi_go_address = address;
+    spi_go_data = write_data;
+    spi_go = 1'b1;
+    wait (!spi_go);
+    read_data = spi_result;
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic spi_read(input int address, output logic [31:0] value);
+    spi_transfer(1'b1, address, 32'h0, value);
+  endtask
+
+  task automatic spi_write(input int address, input logic [31:0] value);
+    logic [31:0] unused;
+    spi_transfer(1'b0, address, value, unused);
+  endtask
+
+  task automatic spi_expect(input int address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    spi_read(address, value);
+    if (value !== expected)
+      fail($sformatf("SPI register %02x (%s) reads %08x, expected %08x", address, what, value, expected));
+  endtask
+
+  task automatic set_quiet(input logic [31:0] value);
+    spi_write(REG_QUIET, value);
+    quiet_cycles = value;
+    quiet_sure_until = $realtime - 200.0;
+    quiet_maybe_until = $realtime + value * core_period + 100.0;
+  endtask
+
+  task automatic set_aging(input int interval, input int limit);
+    spi_write(REG_AGING, {12'h0, 4'(limit), 16'(interval)});
+    aging_interval = interval;
+    aging_limit = limit;
+  endtask
+
+  // TAP MASTER
+  // TMS and TDI change on the falling TCK edge, TDO is sampled on the rising one.
+  localparam int TAP_IDLE = 0;
+  localparam int TAP_RESET = 1;
+  localparam int TAP_INSTRUCTION = 2;
+  localparam int TAP_DATA = 3;
+
+  bit tap_go = 1'b0;
+  int tap_go_kind = TAP_IDLE;
+  int tap_go_length = 0;
+  logic [63:0] tap_go_data = '0;
+  logic [63:0] tap_result = '0;
+  realtime tap_update_time = 0;
+  realtime tap_capture_time = 0;
+
+  task automatic tap_server();
+    logic sampled;
+    int steps;
+    logic [7:0] path;
+    forever begin
+      wait (tap_go);
+      tap_result = '0;
+
+      // walk from Run-Test/Idle to Shift
+      case (tap_go_kind)
+        TAP_IDLE: begin
+          path = 8'b0;
+          steps = tap_go_length;
+        end
+        TAP_RESET: begin
+          path = 8'b0011_1111;
+          steps = 7;
+        end
+        TAP_INSTRUCTION: begin
+          path = 8'b0000_0011;
+          steps = 4;
+        end
+        default: begin
+          path = 8'b0000_0001;
+          steps = 3;
+        end
+      endcase
+      for (int i = 0; i < steps; i++) begin
+        @(negedge tck);
+        tms = (i < 8) ? path[i] : 1'b0;
+        tdi = 1'b0;
+        @(posedge tck);
+        if (i == steps - 1 && tap_go_kind >= TAP_INSTRUCTION)
+          tap_capture_time = $realtime;
+      end
+
+      // shift, then Exit1, Update and back to Run-Test/Idle
+      if (tap_go_kind >= TAP_INSTRUCTION) begin
+        for (int i = 0; i < tap_go_length; i++) begin
+          @(negedge tck);
+          tms = (i == tap_go_length - 1);
+          tdi = tap_go_data[i];
+          #(tck_period / 2.0 - 1.0);
+          sampled = tdo;
+          @(posedge tck);
+          tap_result[i] = tdo;
+          #(1.0);
+          if (sampled !== tap_result[i] || tdo !== tap_result[i])
+            fail($sformatf("tdo not stable around the rising TCK edge in bit %0d of a %0d-bit scan", i, tap_go_length));
+        end
+        @(negedge tck);
+        tms = 1'b1;
+        tdi = 1'b0;
+        @(posedge tck);
+        tap_update_time = $realtime + tck_period / 2.0;
+        @(negedge tck);
+        tms = 1'b0;
+        @(posedge tck);
+      end
+      tap_go = 1'b0;
+    end
+  endtask
+
+  task automatic tap_request(input int kind, input int length, input logic [63:0] data_in,
+                             output logic [63:0] data_out);
+    tap_go_kind = kind;
+    tap_go_length = length;
+    tap_go_data = data_in;
+    tap_go = 1'b1;
+    wait (!tap_go);
+    data_out = tap_result;
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    logic [63:0] unused;
+    tap_request(TAP_IDLE, cycles, 64'h0, unused);
+  endtask
+
+  task automatic tap_logic_reset();
+    logic [63:0] unused;
+    tap_request(TAP_RESET, 0, 64'h0, unused);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [63:0] captured;
+    tap_request(TAP_INSTRUCTION, 4, {60'h0, instruction}, captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("IR capture reads %04b, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_request(TAP_DATA, length, data_in, data_out);
+  endtask
+
+  task automatic tap_expect_idcode(input string when);
+    logic [63:0] value;
+    tap_data(32, 64'h0, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE %s reads %08x", when, value[31:0]));
+  endtask
+
+  // RUN CONTROL
+  task automatic wait_ns(input real duration);
+    #(duration);
+  endtask
+
+  task automatic wait_sent();
+    while (sw_pending.size() > 0 || sw_driver_busy)
+      @(negedge sw_rx_clk);
+  endtask
+
+  // Everything sent, delivered and quiet for the given time
+  task automatic wait_quiet(input real quiet_ns, input real limit_ns = 400000.0);
+    realtime start;
+    start = $realtime;
+    forever begin
+      @(posedge clk);
+      if (sw_pending.size() == 0 && !sw_driver_busy && link_queue.size() == 0 && !rd_driver_busy
+          && !rd_tx_active && !sw_tx_active && $realtime - last_activity > quiet_ns)
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("traffic did not settle within %0.0f ns", limit_ns));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready(input real limit_ns = 20000.0);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      spi_read(REG_STATUS, status);
+      if (status[0])
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail("STATUS.core_ready never rose");
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tracker_clear();
+    near_table.clear();
+    far_table.clear();
+    #(200.0);
+    @(posedge tck);
+    #(3.0);
+    trst_n = 1'b1;
+    #(37.0);
+    rst_n = 1'b1;
+    #(50.0);
+    monitors_on = 1'b1;
+    tap_idle(3);
+    wait_core_ready();
+    // The default quiet time after reset is about 1 ms of raw frames, so the
+    // bench shortens it to reach compression within a short run.
+    set_quiet(QUIET_BENCH);
+  endtask
+
+  // Mark everything the disturbance may have touched as optional
+  function automatic window_t disturb(int kind, real lead_time, real after);
+    bit cut;
+    window_t window;
+    cut = (kind != DISTURB_BIST);
+    window = open_window($realtime - lead_time, $realtime + after, cut);
+    tallies_exact = 1'b0;
+    foreach (sw_inflight[i]) begin
+      sw_inflight[i].optional = 1'b1;
+      if (cut)
+        sw_inflight[i].cut_ok = 1'b1;
+    end
+    if (cut) begin
+      foreach (outputs_expected[i]) begin
+        outputs_expected[i].optional = 1'b1;
+        outputs_expected[i].cut_ok = 1'b1;
+      end
+    end
+    if (kind != DISTURB_SWITCH)
+      foreach (acks_expected[i])
+        acks_expected[i].optional = 1'b1;
+    if (kind == DISTURB_CORE) begin
+      quiet_sure_until = 0;
+      quiet_maybe_until = $realtime + (400.0 + quiet_cycles) * core_period;
+      tracker_clear();
+      near_table.clear();
+      for (int i = 0; i < 256; i++)
+        near_uncertain[i] = 0;
+    end
+    return window;
+  endfunction
+
+  // CHECKS AT THE END
+  task automatic check_counters(input bit exact);
+    logic [31:0] value[32];
+    int maybe_acks;
+    for (int address = REG_SW_IN; address <= REG_NACKS_SENT; address++)
+      spi_read(address, value[address]);
+    note($sformatf("counters: in %0d fcs %0d raw %0d setup %0d comp %0d ackonly %0d linkin %0d crc %0d restored %0d room %0d ctx %0d ack %0d nack %0d aged %0d learned %0d nacksent %0d",
+                   value[16], value[17], value[18], value[19], value[20], value[21], value[22], value[23],
+                   value[24], value[25], value[26], value[27], value[28], value[29], value[30], value[31]));
+    if (!exact)
+      return;
+    maybe_acks = 0;
+    for (int i = 0; i < 256; i++)
+      if (slot_maybe_ack[i])
+        maybe_acks++;
+    check_counter(value[REG_SW_IN], tally_sw_in, "switch frames in");
+    check_counter(value[REG_FCS_ERRORS], tally_fcs_errors, "input FCS errors");
+    check_counter(value[REG_RAW_SENT], tally_kind[KIND_RAW], "raw sent");
+    check_counter(value[REG_SETUP_SENT], tally_kind[KIND_SETUP], "setup sent");
+    check_counter(value[REG_COMPRESSED_SENT], tally_kind[KIND_COMPRESSED], "compressed sent");
+    check_counter(value[REG_ACK_ONLY_SENT], tally_kind[KIND_ACK_ONLY], "ack-only sent");
+    check_counter(value[REG_LINK_IN], tally_link_in, "link frames in");
+    check_counter(value[REG_CRC_ERRORS], tally_crc_errors, "link CRC errors");
+    check_counter(value[REG_RESTORED], tally_restored, "frames restored");
+    check_counter(value[REG_ROOM_DROPS], tally_room_missing, "room drops");
+    check_counter(value[REG_CONTEXT_DROPS], tally_context_drops, "context drops");
+    check_counter(value[REG_LEARNED], tally_learned, "contexts learned");
+    check_counter(value[REG_NACKS_SENT], tally_nacks_sent, "nacks sent");
+    if (value[REG_ACKS_ACCEPTED] < tally_ack_transitions || value[REG_ACKS_ACCEPTED] > tally_ack_transitions + maybe_acks)
+      fail($sformatf("counter acks accepted is %0d, expected %0d to %0d", value[REG_ACKS_ACCEPTED],
+                     tally_ack_transitions, tally_ack_transitions + maybe_acks));
+    if (value[REG_NACKS_ACCEPTED] > tally_nacks_possible)
+      fail($sformatf("counter nacks accepted is %0d, at most %0d nacks matched a context", value[REG_NACKS_ACCEPTED],
+                     tally_nacks_possible));
+  endtask
+
+  function automatic void check_counter(logic [31:0] seen, int expected, string what);
+    if (seen != 32'(expected))
+      fail($sformatf("counter %s is %0d, expected %0d", what, seen, expected));
+  endfunction
+
+  task automatic clear_counters();
+    for (int address = REG_SW_IN; address <= REG_NACKS_SENT; address++)
+      spi_write(address, 32'h0);
+    clear_tallies();
+  endtask
+
+  function automatic void check_leftovers();
+    foreach (sw_inflight[i])
+      if (!sw_inflight[i].optional)
+        fail($sformatf("switch frame %0d never reached the link", sw_inflight[i].id));
+    foreach (outputs_expected[i])
+      if (!outputs_expected[i].optional)
+        fail($sformatf("restored frame from switch frame %0d never left on sw_tx (%0d bytes)",
+                       outputs_expected[i].origin, outputs_expected[i].bytes.size()));
+    foreach (outputs_expected[i])
+      if (outputs_expected[i].room_drop_ok)
+        tally_room_missing++;
+    foreach (acks_expected[i])
+      if (!acks_expected[i].optional)
+        fail($sformatf("%s index %0d gen %0d never left on rd_tx", acks_expected[i].ack.nack ? "nack" : "ack",
+                       acks_expected[i].ack.index, acks_expected[i].ack.gen));
+    if (sw_pending.size() > 0)
+      fail($sformatf("%0d switch frames were never sent", sw_pending.size()));
+  endfunction
+
+  function automatic void finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  // TRAFFIC HELPERS
+  function automatic void queue_round(flow_spec_t specs[$], int rounds, int frame_length, ref int serial,
+                                      input int gap = 20);
+    for (int round = 0; round < rounds; round++)
+      foreach (specs[i]) begin
+        void'(queue_frame(make_frame(specs[i], frame_length, serial), gap));
+        serial++;
+      end
+  endfunction
+
+  // Setup, ack, then compressed: every flow must end up compressed
+  function automatic void check_flow_compressed(flow_spec_t spec, string what);
+    int index;
+    int last_kind;
+    index = spec_index(spec);
+    last_kind = -1;
+    foreach (frames_by_id[id])
+      if (frames_by_id[id].flow.profile != 0 && frames_by_id[id].flow.index == index && frames_by_id[id].kind_seen >= 0)
+        last_kind = frames_by_id[id].kind_seen;
+    if (last_kind != KIND_COMPRESSED)
+      fail($sformatf("flow %s (index %0d) never reached compressed frames, last kind %0d", what, index, last_kind));
+  endfunction
+
+  // TESTS
+  // WORKLOAD
+  task automatic test_workload();
+    flow_spec_t specs[$];
+    int serial;
+    int first_id;
+    int window_first;
+    int window_count;
+    int link_count;
+    int switch_count;
+    int not_compressed;
+    realtime link_first;
+    realtime link_last;
+    realtime switch_first;
+    realtime switch_last;
+    real link_rate;
+    real switch_rate;
+    real rate;
+    real offered;
+    real input_span;
+    serial = 0;
+    specs.push_back(unique_spec(0, L4_UDP));
+    specs.push_back(unique_spec(1, L4_UDP));
+    specs.push_back(unique_spec(2, L4_UDP));
+    specs.push_back(unique_spec(0, L4_GTPU));
+    specs.push_back(unique_spec(1, L4_TCP));
+    specs.push_back(unique_spec(0, L4_TCP));
+    first_id = next_frame_id;
+    queue_round(specs, 60, 64, serial);
+    wait_quiet(3000.0);
+
+    // measurement window after every context is acknowledged
+    window_first = first_id + 120;
+    window_count = next_frame_id - window_first;
+    link_count = 0;
+    switch_count = 0;
+    not_compressed = 0;
+    link_first = 0;
+    link_last = 0;
+    switch_first = 0;
+    switch_last = 0;
+    for (int id = window_first; id < next_frame_id; id++) begin
+      switch_frame frame;
+      frame = frames_by_id[id];
+      if (frame.kind_seen >= 0) begin
+        if (link_count == 0)
+          link_first = frame.t_link;
+        link_last = frame.t_link;
+        link_count++;
+      end
+      if (frame.kind_seen != KIND_COMPRESSED)
+        not_compressed++;
+      if (frame.restored) begin
+        if (switch_count == 0)
+          switch_first = frame.t_restored;
+        switch_last = frame.t_restored;
+        switch_count++;
+      end
+    end
+    if (not_compressed > 0)
+      fail($sformatf("%0d frames of the measurement window did not go out compressed", not_compressed));
+
+    // delivered rate, and a backlog would show as output spread wider than input
+    offered = 672.0 / (84.0 * sw_period) * 1000.0;
+    link_rate = offered * link_count / window_count;
+    switch_rate = offered * switch_count / window_count;
+    rate = (link_rate < switch_rate) ? link_rate : switch_rate;
+    input_span = frames_by_id[next_frame_id - 1].t_first - frames_by_id[window_first].t_first;
+    if (link_last - link_first > input_span + 2000.0)
+      fail($sformatf("link output spreads over %0.0f ns for %0.0f ns of input", link_last - link_first, input_span));
+    if (switch_last - switch_first > input_span + 2000.0)
+      fail($sformatf("switch output spreads over %0.0f ns for %0.0f ns of input", switch_last - switch_first,
+                     input_span));
+    note($sformatf("window of %0d frames: %0d on the link (%0.1f Mb/s), %0d restored (%0.1f Mb/s), %0d short sw_tx gaps",
+                   window_count, link_count, link_rate, switch_count, switch_rate, sw_tx_short_gaps));
+    note($sformatf("largest compressor latency %0.1f ns (switch frame %0d)", latency_max, latency_frame));
+    $display("FIGURE line_rate_mbps %0d", int'($floor(rate + 0.001)));
+    $display("FIGURE compress_latency_ns %0d", int'($ceil(latency_max)));
+    if (link_count != window_count || switch_count != window_count)
+      fail($sformatf("%0d of %0d frames crossed the link and %0d came back", link_count, window_count, switch_count));
+    check_counters(tallies_exact);
+  endtask
+
+  // BIST
+  function automatic bit name_contains(string name, string part);
+    /*verilator no_inline_task*/
+    if (part.len() == 0 || part.len() > name.len())
+      return 0;
+    for (int i = 0; i + part.len() <= name.len(); i++)
+      if (name.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [9:0] expected_fail_map();
+    string names[10];
+    logic [9:0] map;
+    names = '{"u_cmp_state", "u_cmp_tmpl0", "u_cmp_tmpl1", "u_cmp_tmpl2", "u_cmp_tmpl3",
+              "u_rst_tmpl0", "u_rst_tmpl1", "u_rst_tmpl2", "u_rst_tmpl3", "u_rst_state"};
+    map = '0;
+    for (int i = 0; i < 10; i++)
+      map[i] = name_contains(names[i], fault_macro);
+    return map;
+  endfunction
+
+  task automatic run_bist(input bit reset_tap, input string when, output int cycles);
+    logic [63:0] status;
+    logic [31:0] register;
+    logic [9:0] map;
+    realtime start;
+    bit running_seen;
+    map = expected_fail_map();
+    running_seen = 0;
+    tap_instruction(IR_BIST_RUN);
+    start = tap_update_time;
+    if (reset_tap) begin
+      @(negedge tck);
+      trst_n = 1'b0;
+      #(100.0);
+      trst_n = 1'b1;
+      tap_idle(3);
+      forever begin
+        spi_read(REG_STATUS, register);
+        if (register[1])
+          running_seen = 1;
+        if (register[2])
+          break;
+        if ($realtime - start > 400000.0) begin
+          fail("BIST did not finish after the TAP reset");
+          break;
+        end
+      end
+      tap_expect_idcode("after a TAP reset during BIST");
+      tap_instruction(IR_BIST_STATUS);
+      tap_data(16, 64'h0, status);
+    end else begin
+      tap_instruction(IR_BIST_STATUS);
+      forever begin
+        tap_data(16, 64'h0, status);
+        if (status[13])
+          running_seen = 1;
+        if (status[15])
+          break;
+        if ($realtime - start > 400000.0) begin
+          fail("BIST_STATUS never showed done");
+          break;
+        end
+      end
+    end
+    cycles = int'((tap_capture_time - start) / core_period);
+    note($sformatf("BIST %s: status %04x after %0d core cycles", when, status[15:0], cycles));
+    if (!running_seen)
+      fail($sformatf("BIST %s: running was never seen", when));
+    if (status[14] !== (map != 0) || status[9:0] !== map || status[13] !== 1'b0 || status[12:10] !== 3'b000)
+      fail($sformatf("BIST %s: BIST_STATUS %04x, expected done with fail %0d and map %03x", when, status[15:0],
+                     map != 0, map));
+    spi_read(REG_STATUS, register);
+    if (register[3:0] !== {map != 0, 1'b1, 1'b0, 1'b1} || register[13:4] !== map || register[31:14] !== '0)
+      fail($sformatf("BIST %s: STATUS register %08x, expected map %03x", when, register, map));
+    if (cycles >= 30000)
+      fail($sformatf("BIST %s took %0d core cycles", when, cycles));
+  endtask
+
+  task automatic test_bist();
+    flow_spec_t specs[$];
+    int serial;
+    int cycles;
+    window_t window;
+    logic [63:0] status;
+    serial = 0;
+
+    // quiet run, status before and after
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(16, 64'h0, status);
+    if (status[15:0] !== 16'h0000)
+      fail($sformatf("BIST_STATUS before any run reads %04x", status[15:0]));
+    run_bist(1'b0, "on an idle chip", cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    tracker_clear();
+    near_table.clear();
+    quiet_sure_until = 0;
+    quiet_maybe_until = $realtime + (400.0 + quiet_cycles) * core_period;
+    if (fault_macro.len() > 0) begin
+      note($sformatf("fault injected in %s, expected map %03x", fault_macro, expected_fail_map()));
+      return;
+    end
+
+    // the result is held and the contexts start over
+    specs.push_back(unique_spec(0, L4_UDP));
+    specs.push_back(unique_spec(1, L4_TCP));
+    specs.push_back(unique_spec(0, L4_GTPU));
+    queue_round(specs, 1, 80, serial);
+    wait_quiet(2000.0);
+    queue_round(specs, 3, 80, serial);
+    wait_quiet(2000.0);
+    tap_data(16, 64'h0, status);
+    if (status[15:0] !== 16'h8000)
+      fail($sformatf("BIST_STATUS after traffic reads %04x, expected the held 8000", status[15:0]));
+
+    // TAP reset during a run
+    run_bist(1'b1, "with a TAP reset while it runs", cycles);
+    tracker_clear();
+    near_table.clear();
+    quiet_sure_until = 0;
+    quiet_maybe_until = $realtime + (400.0 + quiet_cycles) * core_period;
+
+    // during traffic
+    queue_round(specs, 40, 80, serial);
+    wait_ns(15000.0);
+    window = disturb(DISTURB_BIST, 0.0, 500000.0);
+    run_bist(1'b0, "during traffic", cycles);
+    tracker_clear();
+    near_table.clear();
+    quiet_sure_until = 0;
+    quiet_maybe_until = $realtime + (400.0 + quiet_cycles) * core_period;
+    for (int i = 0; i < 256; i++)
+      near_uncertain[i] = 0;
+    window.to_time = $realtime + 3000.0;
+    wait_quiet(3000.0);
+    queue_round(specs, 4, 80, serial);
+    wait_quiet(3000.0);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], $sformatf("%0d after BIST", i));
+    check_counters(0);
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    flow_spec_t specs[$];
+    int serial;
+    switch_frame frame;
+    window_t window;
+    serial = 0;
+
+    // rst_n in mid-traffic, then a frame and an SPI access in the first cycle
+    set_aging('h0100, 3);
+    specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_UDP), unique_spec(0, L4_TCP)};
+    queue_round(specs, 12, 64, serial);
+    wait_ns(14000.0);
+    sw_pending.delete();
+    while (!sw_driver_busy)
+      @(negedge sw_rx_clk);
+    repeat (20)
+      @(negedge sw_rx_clk);
+    note("rst_n asserted");
+    window = disturb(DISTURB_CORE, 300.0, 5000.0);
+    rst_n = 1'b0;
+    quiet_cycles = 'h20000;
+    quiet_sure_until = 1.0e12;
+    quiet_maybe_until = 1.0e12;
+    wait_sent();
+    #(100.0);
+    @(posedge sw_rx_clk);
+    #(sw_period / 2.0 - 1.0);
+    rst_n = 1'b1;
+    specs = {unique_spec(0, L4_UDP), unique_spec(2, L4_UDP), unique_spec(1, L4_GTPU)};
+    frame = new_switch_frame(make_frame(specs[0], 64, serial), 0);
+    serial++;
+    frame.optional = 1'b1;
+    frame.must_vanish = 1'b1;
+    sw_pending.push_front(frame);
+    spi_expect(REG_ID, CHIP_ID, "first access after rst_n");
+    aging_interval = 'h1000;
+    aging_limit = 4;
+    spi_expect(REG_AGING, AGING_RESET, "after rst_n");
+    spi_expect(REG_QUIET, QUIET_RESET, "after rst_n");
+    wait_core_ready();
+    spi_expect(REG_SW_IN, 32'h0, "switch frames in after rst_n");
+    frame = queue_frame(make_frame(specs[1], 64, serial++));
+    wait_quiet(2500.0);
+    if (frame.kind_seen != KIND_RAW)
+      fail($sformatf("frame in the quiet time after rst_n went out as kind %0d", frame.kind_seen));
+    set_quiet(QUIET_BENCH);
+    clear_tallies();
+    queue_round(specs, 10, 64, serial);
+    wait_quiet(3000.0);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "after rst_n");
+
+    // core soft reset
+    queue_round(specs, 14, 64, serial);
+    wait_ns(6000.0);
+    window = open_window($realtime, $realtime + 10000.0, 1'b1);
+    spi_write(REG_CONTROL, 32'h1);
+    note("core soft reset written");
+    window = disturb(DISTURB_CORE, 400.0, 5000.0);
+    fork
+      spi_expect(REG_ID, CHIP_ID, "first access after the core soft reset");
+      begin
+        frame = new_switch_frame(make_frame(specs[1], 64, serial), 0);
+        serial++;
+        sw_pending.push_front(frame);
+      end
+    join
+    wait_quiet(3000.0);
+    spi_expect(REG_CONTROL, 32'h0, "CONTROL after the core soft reset");
+    specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_UDP), unique_spec(0, L4_TCP)};
+    queue_round(specs, 10, 64, serial);
+    wait_quiet(3000.0);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "after the core soft reset");
+
+    // switch port reset
+    queue_round(specs, 14, 64, serial);
+    wait_ns(6000.0);
+    window = open_window($realtime, $realtime + 10000.0, 1'b1);
+    spi_write(REG_CONTROL, 32'h2);
+    note("switch port reset written");
+    window = disturb(DISTURB_SWITCH, 400.0, 3000.0);
+    fork
+      spi_expect(REG_ID, CHIP_ID, "first access after the switch port reset");
+      begin
+        frame = new_switch_frame(make_frame(specs[2], 64, serial), 0);
+        serial++;
+        sw_pending.push_front(frame);
+      end
+    join
+    wait_quiet(3000.0);
+    queue_round(specs, 6, 64, serial);
+    wait_quiet(3000.0);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "after the switch port reset");
+
+    // radio port reset
+    queue_round(specs, 14, 64, serial);
+    wait_ns(6000.0);
+    window = open_window($realtime, $realtime + 10000.0, 1'b1);
+    spi_write(REG_CONTROL, 32'h4);
+    note("radio port reset written");
+    window = disturb(DISTURB_RADIO, 400.0, 3000.0);
+    fork
+      spi_expect(REG_ID, CHIP_ID, "first access after the radio port reset");
+      begin
+        link_item item;
+        item = new();
+        item.bytes = build_link(KIND_RAW, 0, 0, 0, no_ack(), make_frame(specs[0], 72, 999), 0);
+        item.gap = 0;
+        item.origin = -1;
+        item.not_before = 0;
+        link_queue.push_front(item);
+      end
+    join
+    wait_quiet(3000.0);
+    specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_UDP), unique_spec(2, L4_UDP)};
+    queue_round(specs, 8, 64, serial);
+    wait_quiet(3000.0);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "after the radio port reset");
+
+    // TAP reset leaves traffic alone
+    tap_instruction(IR_BYPASS);
+    clear_counters();
+    queue_round(specs, 12, 64, serial);
+    wait_ns(5000.0);
+    @(negedge tck);
+    note("trst_n asserted");
+    trst_n = 1'b0;
+    #(90.0);
+    @(posedge tck);
+    #(tck_period / 2.0 - 1.0);
+    trst_n = 1'b1;
+    tap_idle(3);
+    tap_expect_idcode("first access after trst_n");
+    wait_quiet(3000.0);
+    check_counters(tallies_exact);
+  endtask
+
+  // PROFILES
+  function automatic byte_queue_t edit_frame(byte_queue_t frame, int offset, byte unsigned value);
+    /*verilator no_inline_task*/
+    byte_queue_t result;
+    result = frame;
+    result[offset] = value;
+    return result;
+  endfunction
+
+  function automatic byte_queue_t fix_checksum(byte_queue_t frame, int ip);
+    /*verilator no_inline_task*/
+    byte_queue_t result;
+    result = frame;
+    set_ip_checksum(result, ip);
+    return refresh_fcs(result);
+  endfunction
+
+  task automatic test_profiles();
+    flow_spec_t specs[$];
+    flow_spec_t tunnel;
+    flow_spec_t other_tunnel;
+    flow_spec_t ack_spec;
+    flow_spec_t long_spec;
+    flow_spec_t base;
+    byte_queue_t raw_frames[$];
+    byte_queue_t frame;
+    byte_queue_t arp;
+    int serial;
+    serial = 0;
+
+    // one flow of each profile
+    for (int tags = 0; tags < 3; tags++)
+      for (int l4 = 1; l4 < 4; l4++)
+        specs.push_back(unique_spec(tags, l4));
+
+    // two tunnels apart only in TEID
+    tunnel = unique_spec(0, L4_GTPU);
+    other_tunnel = tunnel;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      other_tunnel.teid = tunnel.teid + 32'(attempt + 1);
+      if (!index_used[spec_index(other_tunnel)])
+        break;
+    end
+    index_used[spec_index(other_tunnel)] = 1'b1;
+    specs.push_back(tunnel);
+    specs.push_back(other_tunnel);
+
+    // padded TCP ACK and a full-size frame
+    ack_spec = unique_spec(0, L4_TCP);
+    ack_spec.padding = 6;
+    long_spec = unique_spec(0, L4_UDP);
+
+    foreach (specs[i]) begin
+      void'(queue_frame(make_frame(specs[i], spec_header_length(specs[i]) + 4 + 20 + 3 * i, serial)));
+      serial++;
+    end
+    void'(queue_frame(make_frame(ack_spec, 64, serial)));
+    void'(queue_frame(make_frame(long_spec, 1518, serial)));
+    serial++;
+    wait_quiet(3000.0);
+
+    // raw cases
+    base = basic_spec(900, 0, L4_UDP);
+    frame = make_frame(base, 80, 1);
+    raw_frames.push_back(refresh_fcs(edit_frame(edit_frame(frame, 12, 8'h86), 13, 8'hDD)));
+    arp = {};
+    for (int i = 0; i < 6; i++)
+      arp.push_back(8'hFF);
+    for (int i = 6; i < 12; i++)
+      arp.push_back(frame[i]);
+    arp.push_back(8'h08);
+    arp.push_back(8'h06);
+    for (int i = 0; i < 46; i++)
+      arp.push_back(8'(i * 5));
+    raw_frames.push_back(append_fcs(arp, 0));
+    raw_frames.push_back(fix_checksum(edit_frame(frame, 20, 8'h20), 14));
+    raw_frames.push_back(fix_checksum(edit_frame(edit_frame(frame, 20, 8'h00), 21, 8'hB9), 14));
+    raw_frames.push_back(refresh_fcs(edit_frame(frame, 25, frame[25] ^ 8'h01)));
+    raw_frames.push_back(refresh_fcs(edit_frame(frame, 39, frame[39] + 8'd1)));
+    raw_frames.push_back(fix_checksum(edit_frame(frame, 23, 8'd1), 14));
+    raw_frames.push_back(fix_checksum(edit_frame(frame, 14, 8'h46), 14));
+    raw_frames.push_back(refresh_fcs(edit_frame(edit_frame(make_frame(basic_spec(901, 1, L4_UDP), 80, 1), 16, 8'h86), 17, 8'hDD)));
+    raw_frames.push_back(refresh_fcs(edit_frame(make_frame(basic_spec(902, 2, L4_UDP), 80, 1), 16, 8'h91)));
+    raw_frames.push_back(refresh_fcs(edit_frame(make_frame(basic_spec(903, 0, L4_TCP), 90, 1), 46, 8'h60)));
+    raw_frames.push_back(refresh_fcs(edit_frame(make_frame(basic_spec(904, 0, L4_GTPU), 90, 1), 42, 8'h32)));
+    raw_frames.push_back(append_fcs(frame[0:11], 0));
+    foreach (raw_frames[i]) begin
+      if (classify(raw_frames[i]).profile != 0)
+        fail($sformatf("raw case %0d is compressible in the reference model", i));
+      void'(queue_frame(raw_frames[i]));
+      void'(queue_frame(raw_frames[i]));
+    end
+    wait_quiet(3000.0);
+
+    // the flows again, now through acknowledged contexts
+    for (int round = 0; round < 3; round++) begin
+      foreach (specs[i]) begin
+        void'(queue_frame(make_frame(specs[i], spec_header_length(specs[i]) + 4 + 20 + 3 * i + round, serial)));
+        serial++;
+      end
+      void'(queue_frame(make_frame(ack_spec, 64, serial)));
+      void'(queue_frame(make_frame(long_spec, 1518 - round, serial)));
+      serial++;
+    end
+    wait_quiet(3000.0);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], $sformatf("profile %0d", classify(make_frame(specs[i], 100, 0)).profile));
+    check_flow_compressed(ack_spec, "padded TCP ACK");
+    check_flow_compressed(long_spec, "1518-byte frames");
+    check_counters(tallies_exact);
+  endtask
+
+  // ERRORS
+  task automatic inject_link(byte_queue_t bytes);
+    int count;
+    count = deliveries;
+    queue_link(bytes, -1);
+    while (deliveries == count)
+      @(negedge rd_rx_clk);
+  endtask
+
+  task automatic test_errors();
+    flow_spec_t first;
+    flow_spec_t second;
+    flow_spec_t third;
+    flow_spec_t fourth;
+    byte_queue_t frame;
+    byte_queue_t link;
+    byte_queue_t nothing;
+    ack_t ack;
+    int serial;
+    int index;
+    serial = 1;
+    first = unique_spec(0, L4_UDP);
+    second = unique_spec(1, L4_UDP);
+    third = unique_spec(0, L4_TCP);
+    fourth = unique_spec(0, L4_GTPU);
+    index = spec_index(first);
+
+    // a flow to work with
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+
+    // bad input FCS: raw, setup, compressed
+    frame = make_frame(basic_spec(910, 0, L4_UDP), 80, 1);
+    void'(queue_frame(with_bad_fcs(edit_frame(frame, 12, 8'h86))));
+    void'(queue_frame(with_bad_fcs(make_frame(second, 80, serial++))));
+    wait_quiet(3000.0);
+    void'(queue_frame(make_frame(second, 80, serial++)));
+    wait_quiet(2500.0);
+    void'(queue_frame(make_frame(second, 80, serial++)));
+    void'(queue_frame(with_bad_fcs(make_frame(first, 80, serial++))));
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+
+    // bad link CRC: raw, setup, compressed
+    add_fault(KIND_RAW, FAULT_CORRUPT, 1);
+    void'(queue_frame(refresh_fcs(edit_frame(frame, 12, 8'h86))));
+    wait_quiet(2500.0);
+    add_fault(KIND_SETUP, FAULT_CORRUPT, 1);
+    void'(queue_frame(make_frame(third, 80, serial++)));
+    wait_quiet(3000.0);
+    void'(queue_frame(make_frame(third, 80, serial++)));
+    wait_quiet(2500.0);
+    add_fault(KIND_COMPRESSED, FAULT_CORRUPT, 1);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    void'(queue_frame(make_frame(third, 80, serial++)));
+    wait_quiet(2500.0);
+
+    // link loss of setup, ack and compressed frames
+    add_fault(KIND_SETUP, FAULT_DROP, 1);
+    void'(queue_frame(make_frame(fourth, 80, serial++)));
+    wait_quiet(3000.0);
+    add_fault(MATCH_ACK_PRESENT, FAULT_DROP, 1);
+    void'(queue_frame(make_frame(fourth, 80, serial++)));
+    wait_quiet(3000.0);
+    void'(queue_frame(make_frame(fourth, 80, serial++)));
+    wait_quiet(2500.0);
+    add_fault(KIND_COMPRESSED, FAULT_DROP, 1);
+    void'(queue_frame(make_frame(fourth, 80, serial++)));
+    void'(queue_frame(make_frame(fourth, 80, serial++)));
+    wait_quiet(2500.0);
+
+    // corrupted generation: the restorer drops and sends a nack
+    add_fault(KIND_COMPRESSED, FAULT_SET_GEN, 1, slot_gen[index] + 3);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+
+    // a nack for a live context sends the flow back to setup frames
+    ack = no_ack();
+    ack.present = 1;
+    ack.nack = 1;
+    ack.index = index;
+    ack.gen = slot_gen[index];
+    inject_link(build_link(KIND_ACK_ONLY, 0, 0, 0, ack, nothing, 0));
+    wait_quiet(1000.0);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+
+    // reserved type bits
+    link = build_link(KIND_RAW, 0, 0, 0, no_ack(), frame, 0);
+    link = link[0:link.size()-5];
+    link[0] = 8'h08;
+    inject_link(append_fcs(link, 0));
+    wait_quiet(2500.0);
+    foreach (fault_rules[i])
+      if (fault_rules[i].count != 0)
+        fail($sformatf("fault rule %0d was never applied", i));
+    check_flow_compressed(first, "first");
+    check_flow_compressed(second, "second");
+    check_flow_compressed(third, "third");
+    check_flow_compressed(fourth, "fourth");
+    check_counters(tallies_exact);
+  endtask
+
+  // BURSTS
+  task automatic test_bursts();
+    flow_spec_t spec;
+    flow_spec_t local_specs[$];
+    byte_queue_t frame;
+    link_item item;
+    logic [31:0] drops;
+    int kind;
+    int serial;
+    int index;
+    int restored_before;
+    int received;
+    serial = 0;
+    spec = unique_spec(0, L4_UDP);
+    index = spec_index(spec);
+
+    // far flow set up and acknowledged
+    frame = make_frame(spec, 64, serial++);
+    item = new();
+    item.bytes = far_compress(frame, kind);
+    item.original = frame;
+    item.gap = 8;
+    item.origin = -1;
+    link_queue.push_back(item);
+    wait_quiet(3000.0);
+    if (!far_acked[index])
+      fail("the far flow was never acknowledged");
+
+    // 32 compressed frames at 8 idle cycles
+    restored_before = tally_restored;
+    allow_room_drops = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      frame = make_frame(spec, 64, serial++);
+      item = new();
+      item.bytes = far_compress(frame, kind);
+      item.original = frame;
+      item.gap = 8;
+      item.origin = -1;
+      if (kind != KIND_COMPRESSED)
+        fail("far burst frame is not compressed");
+      link_queue.push_back(item);
+    end
+    wait_quiet(3000.0);
+    allow_room_drops = 1'b0;
+    for (int i = outputs_expected.size() - 1; i >= 0; i--)
+      if (outputs_expected[i].room_drop_ok) begin
+        tally_room_missing++;
+        outputs_expected.delete(i);
+      end
+    received = tally_restored - restored_before;
+    spi_read(REG_ROOM_DROPS, drops);
+    note($sformatf("burst of 32: %0d restored, %0d missing, room drop counter %0d", received, tally_room_missing, drops));
+    if (drops != 32'(tally_room_missing))
+      fail($sformatf("room drop counter %0d, but %0d burst frames never left", drops, tally_room_missing));
+    if (received + tally_room_missing != 32)
+      fail($sformatf("%0d restored plus %0d dropped is not 32", received, tally_room_missing));
+    if (received < 2)
+      fail($sformatf("only %0d frames of the burst were restored", received));
+
+    // normal traffic afterwards
+    local_specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_TCP)};
+    queue_round(local_specs, 1, 64, serial);
+    wait_quiet(2500.0);
+    queue_round(local_specs, 8, 64, serial);
+    wait_quiet(3000.0);
+    foreach (local_specs[i])
+      check_flow_compressed(local_specs[i], "after the burst");
+    check_counters(tallies_exact);
+  endtask
+
+  // AGING
+  bit keep_busy = 1'b0;
+
+  task automatic test_aging();
+    flow_spec_t idle_flow;
+    flow_spec_t busy_flow;
+    switch_frame frame;
+    logic [31:0] aged;
+    int serial;
+    int index;
+    int old_gen;
+    int busy_index;
+    bit busy_compressed;
+    real sweep;
+    serial = 0;
+    set_aging(4, 2);
+    spi_expect(REG_AGING, 32'h00020004, "after writing AGING");
+    sweep = 256.0 * 4 * core_period;
+    idle_flow = unique_spec(0, L4_UDP);
+    busy_flow = unique_spec(1, L4_TCP);
+    index = spec_index(idle_flow);
+    busy_index = spec_index(busy_flow);
+
+    void'(queue_frame(make_frame(idle_flow, 80, serial++)));
+    void'(queue_frame(make_frame(busy_flow, 80, serial++)));
+    wait_quiet(2500.0);
+    void'(queue_frame(make_frame(idle_flow, 80, serial++)));
+    wait_quiet(1000.0);
+    old_gen = slot_gen[index];
+    check_flow_compressed(idle_flow, "idle flow before aging");
+
+    // A frame of the busy flow every 3000 ns keeps it well inside one sweep of 7680 ns.
+    keep_busy = 1'b1;
+    fork
+      while (keep_busy) begin
+        void'(queue_frame(make_frame(busy_flow, 80, 1000 + serial++)));
+        wait_ns(3000.0);
+      end
+    join_none
+
+    // the idle flow ages out after two visits
+    wait_ns(sweep * 4.5);
+    spi_read(REG_AGED, aged);
+    if (aged != 1)
+      fail($sformatf("contexts aged counter is %0d, expected 1", aged));
+    frame = queue_frame(make_frame(idle_flow, 80, serial++));
+    wait_ns(4000.0);
+    if (frame.kind_seen != KIND_SETUP || slot_gen[index] != (old_gen + 1) % 8)
+      fail($sformatf("aged flow came back as kind %0d gen %0d, expected setup gen %0d", frame.kind_seen,
+                     slot_gen[index], (old_gen + 1) % 8));
+    for (int i = 0; i < 2; i++) begin
+      void'(queue_frame(make_frame(idle_flow, 80, serial++)));
+      wait_ns(4000.0);
+    end
+    check_flow_compressed(idle_flow, "idle flow after aging");
+
+    // interval 0 stops aging
+    set_aging(0, 2);
+    keep_busy = 1'b0;
+    wait_ns(sweep * 4);
+    spi_read(REG_AGED, aged);
+    if (aged != 1)
+      fail($sformatf("contexts aged counter is %0d with aging off, expected 1", aged));
+    void'(queue_frame(make_frame(idle_flow, 80, serial++)));
+    void'(queue_frame(make_frame(busy_flow, 80, serial++)));
+    wait_quiet(1000.0);
+    check_flow_compressed(idle_flow, "idle flow with aging off");
+    check_flow_compressed(busy_flow, "busy flow with aging off");
+
+    // once acknowledged, the busy flow never fell back to setup frames
+    busy_compressed = 0;
+    foreach (frames_by_id[id])
+      if (frames_by_id[id].flow.profile != 0 && frames_by_id[id].flow.index == busy_index) begin
+        if (frames_by_id[id].kind_seen == KIND_COMPRESSED)
+          busy_compressed = 1;
+        else if (busy_compressed)
+          fail($sformatf("busy flow frame %0d went out as kind %0d after its context was acknowledged", id,
+                         frames_by_id[id].kind_seen));
+      end
+    check_counters(tallies_exact);
+  endtask
+
+  // TAP AND SPI
+  task automatic check_bypass(input string what);
+    logic [63:0] value;
+    logic [15:0] pattern;
+    pattern = 16'hB4E1;
+    tap_data(16, {48'h0, pattern}, value);
+    if (value[0] !== 1'b0 || value[15:1] !== pattern[14:0])
+      fail($sformatf("%s: 16-bit scan through the bypass returned %04x for %04x", what, value[15:0], pattern));
+  endtask
+
+  task automatic test_tap_spi();
+    flow_spec_t specs[$];
+    logic [63:0] value;
+    logic [31:0] register;
+    logic [31:0] previous;
+    realtime clear_time;
+    int serial;
+    int lower;
+    int upper;
+    int unmapped[6];
+    serial = 0;
+    unmapped = '{6, 5, 15, 32, 63, 127};
+
+    // TAP instructions
+    tap_logic_reset();
+    tap_expect_idcode("after Test-Logic-Reset");
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode("after loading IDCODE");
+    tap_instruction(IR_BYPASS);
+    check_bypass("BYPASS");
+    tap_instruction(4'b0101);
+    check_bypass("unused code 0101");
+    tap_instruction(4'b1000);
+    check_bypass("unused code 1000");
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(16, 64'h0, value);
+    if (value[15:0] !== 16'h0)
+      fail($sformatf("BIST_STATUS before any run reads %04x", value[15:0]));
+    tap_logic_reset();
+    tap_expect_idcode("after Test-Logic-Reset from BIST_STATUS");
+
+    // trst_n, then an access in the first cycle
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    trst_n = 1'b0;
+    #(100.0);
+    @(posedge tck);
+    #(tck_period / 2.0 - 1.0);
+    trst_n = 1'b1;
+    tap_idle(3);
+    tap_expect_idcode("first access after trst_n");
+
+    // SCAN holds both transmitters off
+    tap_instruction(IR_SCAN);
+    repeat (150) begin
+      @(posedge clk);
+      if (sw_tx_en !== 1'b0 || rd_tx_en !== 1'b0 || sw_txd[3:0] !== 4'h0 || rd_txd[3:0] !== 4'h0)
+        fail($sformatf("test mode: sw_tx_en %b rd_tx_en %b sw_txd %02x rd_txd %02x", sw_tx_en, rd_tx_en, sw_txd, rd_txd));
+    end
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode("after SCAN");
+
+    // register reset values
+    spi_expect(REG_ID, CHIP_ID, "ID");
+    spi_expect(REG_CONTROL, 32'h0, "CONTROL");
+    spi_expect(REG_AGING, AGING_RESET, "AGING");
+    spi_expect(REG_STATUS, 32'h1, "STATUS");
+    for (int address = REG_SW_IN; address <= REG_NACKS_SENT; address++)
+      spi_expect(address, 32'h0, "counter");
+    foreach (unmapped[i])
+      spi_expect(unmapped[i], 32'h0, "unmapped");
+    spi_expect(REG_QUIET, QUIET_BENCH, "QUIET as the bench set it");
+
+    // writes
+    spi_write(REG_AGING, 32'h000A0123);
+    spi_expect(REG_AGING, 32'h000A0123, "AGING after a write");
+    spi_write(REG_AGING, AGING_RESET);
+    spi_expect(REG_AGING, AGING_RESET, "AGING written back");
+    spi_write(REG_ID, 32'h12345678);
+    spi_expect(REG_ID, CHIP_ID, "ID after a write");
+    spi_write(REG_STATUS, 32'hFFFFFFFF);
+    spi_expect(REG_STATUS, 32'h1, "STATUS after a write");
+    spi_write(5, 32'hFFFFFFFF);
+    spi_expect(5, 32'h0, "unmapped after a write");
+    spi_write(REG_CONTROL, 32'h0);
+    spi_expect(REG_CONTROL, 32'h0, "CONTROL after writing 0");
+
+    // counter read while it counts
+    specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_UDP)};
+    queue_round(specs, 20, 64, serial);
+    previous = 0;
+    for (int i = 0; i < 5; i++) begin
+      wait_ns(4000.0);
+      spi_read(REG_SW_IN, register);
+      lower = 0;
+      upper = 0;
+      foreach (frames_by_id[id]) begin
+        if (frames_by_id[id].started && frames_by_id[id].t_end + 600.0 < spi_command_time)
+          lower++;
+        if (frames_by_id[id].started && frames_by_id[id].t_first < spi_command_time)
+          upper++;
+      end
+      if (register < lower || register > upper || register < previous)
+        fail($sformatf("switch frames in reads %0d while counting, expected %0d to %0d", register, lower, upper));
+      previous = register;
+    end
+
+    // write-clear while it counts
+    spi_write(REG_SW_IN, 32'h0);
+    clear_time = $realtime - 180.0;
+    spi_read(REG_SW_IN, register);
+    lower = 0;
+    upper = 0;
+    foreach (frames_by_id[id]) begin
+      if (frames_by_id[id].started && frames_by_id[id].t_first > clear_time && frames_by_id[id].t_end + 600.0 < spi_command_time)
+        lower++;
+      if (frames_by_id[id].started && frames_by_id[id].t_end > clear_time - 600.0 && frames_by_id[id].t_first < spi_command_time)
+        upper++;
+    end
+    if (register < lower || register > upper)
+      fail($sformatf("switch frames in reads %0d after a clear, expected %0d to %0d", register, lower, upper));
+    wait_quiet(3000.0);
+
+    // counters exact over a clean stretch
+    clear_counters();
+    queue_round(specs, 6, 64, serial);
+    wait_quiet(3000.0);
+    check_counters(1);
+  endtask
+
+  // REVIEW CASES
+  task automatic test_review();
+    flow_spec_t first;
+    flow_spec_t second;
+    flow_spec_t udp;
+    flow_spec_t tcp;
+    flow_spec_t long_flow;
+    flow_spec_t specs[$];
+    switch_frame frames[$];
+    byte_queue_t link;
+    byte_queue_t frame;
+    byte_queue_t nothing;
+    ack_t stale;
+    int serial;
+    int index;
+    int number;
+    serial = 0;
+
+    // stale ack after a core reset, next setup frame lost
+    first = unique_spec(0, L4_UDP);
+    index = spec_index(first);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+    void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(1000.0);
+    stale = no_ack();
+    stale.present = 1;
+    stale.index = index;
+    stale.gen = slot_gen[index];
+    stale.check = slot_check[index];
+    if (stale.gen != 1)
+      fail($sformatf("first flow learned gen %0d, expected 1", stale.gen));
+    void'(disturb(DISTURB_CORE, 300.0, 3000.0));
+    rst_n = 1'b0;
+    quiet_cycles = 'h20000;
+    quiet_sure_until = 1.0e12;
+    quiet_maybe_until = 1.0e12;
+    #(200.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    set_quiet(QUIET_BENCH);
+    number = 5000;
+    do begin
+      second = basic_spec(number, 0, L4_UDP);
+      number++;
+    end while (spec_index(second) != index && number < 20000);
+    if (spec_index(second) != index)
+      fail("no second flow on the same index");
+    add_fault(KIND_SETUP, FAULT_DROP, 2);
+    frames.push_back(queue_frame(make_frame(second, 80, serial++)));
+    wait_quiet(500.0);
+    inject_link(build_link(KIND_ACK_ONLY, 0, 0, 0, stale, nothing, 0));
+    wait_quiet(1500.0);
+    frames.push_back(queue_frame(make_frame(second, 80, serial++)));
+    wait_quiet(2500.0);
+    frames.push_back(queue_frame(make_frame(second, 80, serial++)));
+    wait_quiet(2500.0);
+    frames.push_back(queue_frame(make_frame(second, 80, serial++)));
+    frames.push_back(queue_frame(make_frame(second, 80, serial++)));
+    wait_quiet(2500.0);
+    for (int i = 0; i < 3; i++)
+      if (frames[i].kind_seen != KIND_SETUP)
+        fail($sformatf("stale ack case: frame %0d of the new flow went out as kind %0d", i, frames[i].kind_seen));
+    check_flow_compressed(second, "new flow after the stale ack");
+
+    // UDP and TCP flows on the same addresses and ports
+    do begin
+      udp = unique_spec(0, L4_UDP);
+      tcp = udp;
+      tcp.l4 = L4_TCP;
+    end while (index_used[spec_index(tcp)]);
+    index_used[spec_index(tcp)] = 1'b1;
+    void'(queue_frame(make_frame(udp, 80, serial++)));
+    void'(queue_frame(make_frame(tcp, 80, serial++)));
+    wait_quiet(2500.0);
+    for (int i = 0; i < 3; i++) begin
+      void'(queue_frame(make_frame(udp, 80, serial++)));
+      void'(queue_frame(make_frame(tcp, 80, serial++)));
+    end
+    wait_quiet(2500.0);
+    check_flow_compressed(udp, "UDP twin");
+    check_flow_compressed(tcp, "TCP twin");
+    index = spec_index(udp);
+    frame = make_frame(tcp, 80, serial++);
+    inject_link(build_link(KIND_COMPRESSED, index, slot_gen[index], classify(frame).profile, no_ack(), frame, 0));
+    wait_quiet(2500.0);
+    for (int i = 0; i < 3; i++) begin
+      void'(queue_frame(make_frame(udp, 80, serial++)));
+      wait_quiet(2500.0);
+    end
+    check_flow_compressed(udp, "UDP twin after a wrong-profile frame");
+
+    // acks and aging back to back with lookups
+    set_aging(1, 15);
+    specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_UDP), unique_spec(0, L4_GTPU), unique_spec(2, L4_UDP)};
+    queue_round(specs, 25, 64, serial);
+    wait_quiet(2500.0);
+    set_aging('h1000, 4);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "with aging every cycle");
+
+    // ack-only frame held back while a switch frame arrives
+    long_flow = unique_spec(0, L4_UDP);
+    void'(queue_frame(make_frame(long_flow, 300, serial++)));
+    wait_quiet(2500.0);
+    for (int trial = 0; trial < 10; trial++) begin
+      flow_spec_t far_spec;
+      int far_index;
+      far_spec = unique_spec(trial % 3, L4_UDP);
+      far_index = spec_index(far_spec);
+      frame = make_frame(far_spec, 64, trial);
+      inject_link(build_link(KIND_SETUP, far_index, 1, classify(frame).profile, no_ack(), frame, 0));
+      wait_ns(300.0 + 80.0 * trial);
+      void'(queue_frame(make_frame(long_flow, 300, serial++)));
+      wait_quiet(2500.0);
+    end
+    check_flow_compressed(long_flow, "long flow");
+  endtask
+
+  // CLOCK OFFSET
+  task automatic test_offset();
+    flow_spec_t local_specs[$];
+    flow_spec_t far_specs[$];
+    logic [31:0] drops;
+    realtime start;
+    int serial;
+    int far_frames;
+    serial = 0;
+    far_frames = 400;
+    far_mode = 1'b1;
+    local_specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_TCP), unique_spec(0, L4_GTPU)};
+    far_specs = {unique_spec(0, L4_UDP), unique_spec(2, L4_UDP), unique_spec(0, L4_TCP)};
+    queue_round(local_specs, far_frames / 3, 64, serial);
+    start = $realtime + 1000.0;
+    for (int i = 0; i < far_frames; i++) begin
+      byte_queue_t frame;
+      link_item item;
+      int kind;
+      while ($realtime < start + i * 84.0 * far_switch_period)
+        @(negedge rd_rx_clk);
+      frame = make_frame(far_specs[i % 3], 64, i);
+      item = new();
+      item.bytes = far_compress(frame, kind);
+      item.original = frame;
+      item.gap = 8;
+      item.origin = -1;
+      link_queue.push_back(item);
+    end
+    wait_quiet(3000.0);
+    spi_read(REG_ROOM_DROPS, drops);
+    note($sformatf("%0d far frames, %0d restored, %0d room drops, %0d short sw_tx gaps", far_frames, tally_restored,
+                   drops, sw_tx_short_gaps));
+    if (drops != 0)
+      fail($sformatf("%0d room drops with the far switch running fast", drops));
+    foreach (local_specs[i])
+      check_flow_compressed(local_specs[i], "local flow");
+    check_counters(tallies_exact);
+  endtask
+
+  // MAIN
+  initial begin
+    string text;
+    for (int i = 0; i < 256; i++) begin
+      index_used[i] = 1'b0;
+      near_uncertain[i] = 1'b0;
+      far_valid[i] = 1'b0;
+      far_acked[i] = 1'b0;
+      far_gen[i] = 0;
+      far_template[i] = '0;
+      far_profile[i] = 0;
+      far_check[i] = '0;
+    end
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    if ($value$plusargs("fault_macro=%s", text))
+      fault_macro = text;
+    // The port clocks drift slowly against the core clock in the workload, so every phase occurs once and the
+    // latency figure is a worst case. The offset run makes the far switch 1% fast to reach a backlog quickly.
+    if (test_name == "workload") begin
+      sw_period = 9.999;
+      rd_period = 10.001;
+    end
+    if (test_name == "offset") begin
+      sw_period = 9.99;
+      far_switch_period = 9.9;
+    end
+    note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
+
+    fork
+      forever #(core_period / 2.0) clk = ~clk;
+      begin
+        #(1.3);
+        forever #(sw_period / 2.0) sw_rx_clk = ~sw_rx_clk;
+      end
+      begin
+        #(3.1);
+        forever #(rd_period / 2.0) rd_rx_clk = ~rd_rx_clk;
+      end
+      begin
+        #(0.7);
+        forever #(tck_period / 2.0) tck = ~tck;
+      end
+      switch_driver();
+      radio_driver();
+      spi_server();
+      tap_server();
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "bist": test_bist();
+      "resets": test_resets();
+      "profiles": test_profiles();
+      "errors": test_errors();
+      "bursts": test_bursts();
+      "aging": test_aging();
+      "tap_spi": test_tap_spi();
+      "review": test_review();
+      "offset": test_offset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_leftovers();
+    finish_run();
+  end
+
+endmodule
