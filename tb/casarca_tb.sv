@@ -1698,7 +1698,7 @@ module casarca_tb #(
     $finish;
   endfunction
 
-  // TRAFFIC HELPERS
+  // TRAFFIC
   function automatic void queue_round(flow_spec_t specs[$], int rounds, int frame_length, ref int serial,
                                       input int gap = 20);
     for (int round = 0; round < rounds; round++)
@@ -2214,6 +2214,8 @@ module casarca_tb #(
     flow_spec_t second;
     flow_spec_t third;
     flow_spec_t fourth;
+    flow_spec_t spare;
+    int spare_index;
     byte_queue_t frame;
     byte_queue_t link;
     byte_queue_t nothing;
@@ -2293,6 +2295,15 @@ module casarca_tb #(
     wait_quiet(2500.0);
     void'(queue_frame(make_frame(first, 80, serial++)));
     void'(queue_frame(make_frame(first, 80, serial++)));
+    wait_quiet(2500.0);
+
+    // a setup frame with an invalid profile is restored raw and stores nothing
+    spare = unique_spec(0, L4_UDP);
+    spare_index = spec_index(spare);
+    link = make_frame(spare, 80, serial++);
+    inject_link(build_link(KIND_SETUP, spare_index, 1, 4, no_ack(), link, 0));
+    wait_quiet(2500.0);
+    inject_link(build_link(KIND_COMPRESSED, spare_index, 1, 4, no_ack(), link, 0));
     wait_quiet(2500.0);
 
     // reserved type bits
