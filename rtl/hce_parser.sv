@@ -534,7 +534,13 @@ module hce_parser
 
   always_ff @(posedge clk) begin
     if (append_valid) begin
-      template_bytes[8*stream_count[4:0] +: 8] <= append_byte;
+      // Every byte slot is decoded on its own. Yosys writes a variable part-select
+      // as a shift by a negative amount, which Verilator evaluates to zero.
+      for (int slot = 0; slot < TEMPLATE_BYTES; slot++) begin
+        if (stream_count[4:0] == slot[4:0]) begin
+          template_bytes[8*slot +: 8] <= append_byte;
+        end
+      end
     end
   end
 

@@ -726,7 +726,13 @@ module hce_restorer
       template_bytes <= '0;
     end
     else if (stored_gather) begin
-      template_bytes[8*stored_total[4:0] +: 8] <= delay_line[3];
+      // Every byte slot is decoded on its own. Yosys writes a variable part-select
+      // as a shift by a negative amount, which Verilator evaluates to zero.
+      for (int slot = 0; slot < TEMPLATE_BYTES; slot++) begin
+        if (stored_total[4:0] == slot[4:0]) begin
+          template_bytes[8*slot +: 8] <= delay_line[3];
+        end
+      end
     end
 
     if (stored_gather) begin
