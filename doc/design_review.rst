@@ -6,7 +6,8 @@ The plan was reviewed against the requirements in three passes: ordinary
 operation, then limits, errors and mode changes, then budgets. Each finding
 below was shown with a concrete failing case, and the plan was fixed before
 design work. The second table holds six cases that the fixed plan had to
-settle. Runs marked planned have not been run yet.
+settle. Bench results are from commit faa04b7 (all eleven runs pass). Runs
+marked planned have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ settle. Runs marked planned have not been run yet.
      - serious
      - Implied bytes are not stored, at most 32 bytes are stored, the rest is
        carried.
-     - test=profiles, planned
+     - test=profiles (pass)
    * - 2
      - After a core reset a stale ACK(7,1) of flow X acknowledges flow Y on
        the same slot and generation, and Y is restored with X's header and a
@@ -31,15 +32,15 @@ settle. Runs marked planned have not been run yet.
      - serious
      - Acks carry a 16-bit check of the stored template. A core reset empties
        the ack queues and sweeps both state banks.
-     - message model (pass, counterexample 3 without the check), test=resets,
-       planned
+     - message model (pass, counterexample 3 without the check), test=review
+       stale-ack case (pass)
    * - 3
      - With the reverse direction idle, acks never leave and the far flow
        stays in setup frames.
      - serious
      - One ack per setup frame received. Ack-only frame after 112 core cycles
        without a carrier.
-     - test=workload (one-way), planned
+     - test=workload (one-way) (pass)
    * - 4
      - A compressed frame behind a longer setup frame waits for the link and
        leaves at 192.5 ns (232.5 ns for two-tag TCP).
@@ -47,49 +48,49 @@ settle. Runs marked planned have not been run yet.
      - Latency counts from the later of the last header byte and the end of
        the previous link frame's gap. Pads and arbitration are in the 145 ns
        budget.
-     - test=workload, FIGURE compress_latency_ns, planned
+     - test=workload, FIGURE compress_latency_ns (pass)
    * - 5
      - An ack reads at e and aging at e+1, so a lookup ready at e+2 reads at
        e+4.
      - minor
      - At most one non-lookup operation in flight.
-     - pipeline model (pass, counterexample 7 without the rule), test=review,
-       planned
+     - pipeline model (pass, counterexample 7 without the rule), test=review
+       (pass), lookup unit bench
    * - 6
      - A frame arriving 56 cycles after a core reset waits about 200 cycles
        for the clearing sweep.
      - serious
      - The sweep is part of the core reset, and no receive path accepts a
        frame until it ends.
-     - test=resets, planned
+     - test=resets (pass)
    * - 7
      - ``tdo`` launched on the falling TCK edge has 3.7 ns but needs about
        5.2 ns.
      - serious
      - None within the requirement. Fastest pad, flop at the pad, kept as a
        listed miss with its figure.
-     - tap-mode STA, planned
+     - tap-mode STA at placement: tdo misses by 1.74 ns (runs/index.rst)
    * - 8
      - A burst of compressed frames every 36 radio cycles overflows the
        switch-bound FIFO in the middle of the third frame.
      - serious
      - Average radio rate stated. The restorer drops whole frames at the type
        byte when room is short, never part of a frame.
-     - test=bursts, planned
+     - test=bursts (pass)
    * - 9
      - A frame with a bad input FCS is restored with a fresh good FCS at the
        far end.
      - serious
      - Link CRC inverted on a bad input FCS, output FCS inverted on a bad link
        CRC, nothing stored or acknowledged from a bad link frame.
-     - test=errors, planned
+     - test=errors (pass)
    * - 10
      - ``A_BIST_EN`` changes while lookups access the macros, loading
        BIST_STATUS drops the request, and BIST leaves contexts overwritten.
      - serious
      - Request synchronized, lookups and aging stopped, enables held low two
        cycles around each change, result held, both sweeps after BIST.
-     - test=bist, bist-mode STA, planned
+     - test=bist (pass), bist-mode STA planned
    * - 11
      - The IPv4 total length is unknown at the frame start, so a padded TCP
        ACK gets the wrong length, and a 1518-byte frame would need about
@@ -97,20 +98,20 @@ settle. Runs marked planned have not been run yet.
      - serious
      - Total length always carried, lengths and checksum derived at the frame
        start, padding passed through.
-     - test=profiles, planned
+     - test=profiles (pass)
    * - 12
      - With the two switches 200 ppm apart, back-to-back frames back up a
        whole frame after about 5,000 frames.
      - serious
      - The switch transmitter shortens its gap to 16 cycles above a FIFO
        watermark.
-     - test=offset, planned
+     - test=offset (pass)
    * - 13
      - Output setup slack is about 1 ns, not several, once hold delay is
        added at the fast corner.
      - minor
      - Plan corrected, output delay comes from fast-corner hold repair only.
-     - func-mode STA, planned
+     - func-mode STA at both corners, planned
 
 .. list-table::
    :header-rows: 1
@@ -127,40 +128,40 @@ settle. Runs marked planned have not been run yet.
        checksum).
      - serious
      - The parser sends such frames raw.
-     - test=profiles, planned
+     - test=profiles (pass)
    * - 15
      - A room check against the whole frame length would drop every long
        frame.
      - serious
      - Admission by worst growth: free space of at least 80 bytes at the type
        byte (53 bytes of growth, 20 of gap, 7 of margin).
-     - test=bursts, planned
+     - test=bursts (pass)
    * - 16
      - Two flows that differ only in profile share a context.
      - serious
      - The profile is in the signature, in the check and in the lookup
        compare.
      - message model (pass, counterexamples 4 and 5 without it),
-       test=profiles, planned
+       test=profiles (pass)
    * - 17
      - A reset of one clock domain alone leaves the FIFO halves out of step.
      - serious
      - Both FIFO halves reset together, released when both sides are ready,
        and traffic resumes at a frame start.
-     - test=resets, planned
+     - test=resets (pass)
    * - 18
      - An ack-only frame started during a switch frame delays its compressed
        frame past 170 ns.
      - serious
      - No ack-only frame starts while a switch frame is being received. Any
        remaining wait counts inside 170 ns.
-     - test=workload, planned
+     - test=workload (pass)
    * - 19
      - BIST_RUN during traffic cuts frames and leaves stale acks.
      - serious
      - BIST closes both receive paths at frame boundaries, drains, empties
        the ack queues and reopens after both sweeps.
-     - test=bist, planned
+     - test=bist (pass)
 
 The protocol models then found two more cases, which changed the
 architecture and were reviewed the same way.
@@ -182,20 +183,37 @@ architecture and were reviewed the same way.
      - serious
      - Quiet time (QUIET register) after each clearing sweep, during which
        every frame is raw.
-     - message model (pass, counterexample 1 without it), test=resets,
-       planned
+     - message model (pass, counterexample 1 without it), test=resets
+       (pass)
    * - 21
      - A slot's generation wraps while an old ack is still on the link, with
        the same result.
      - serious
      - Aging time rule: 8 x (AGING.limit - 1) x 256 x AGING.interval core
        cycles above the link round trip, AGING.limit at least 2.
-     - message model (pass, counterexample 2 without it), test=aging,
-       planned
+     - message model (pass, counterexample 2 without it), test=aging
+       (pass)
    * - 22
      - A radio transmit start threshold of 16 bytes holds UDP and GTP-U
        compressed frames until about 178 ns after the last header byte.
      - serious
-     - The radio transmitter starts on the first byte. Every link frame has
-       at least 9 bytes ready ahead of its payload, so it cannot underrun.
-     - test=workload, FIGURE compress_latency_ns, planned
+     - The radio transmitter starts on the first byte. The builder writes
+       every byte of a link frame in consecutive core cycles, reading only
+       the carried runs of a compressed header, so it cannot underrun.
+     - test=workload, FIGURE compress_latency_ns (pass)
+   * - 23
+     - A burst of compressed frames arrives faster than the restorer expands
+       them, and the 64-entry radio receive FIFO overruns in the middle of a
+       frame, so partial frames with a bad FCS reach ``sw_tx``.
+     - serious
+     - A link frame is admitted only with at most 16 bytes waiting behind its
+       type byte, besides the 80 free bytes on the switch side. The worst
+       case is 63 of 64 entries.
+     - test=bursts (pass), unit bench of the restorer
+   * - 24
+     - The switch transmitter shortened its gap only above a fill of 64,
+       but the room check refuses frames above a fill of 48, so a fast far
+       switch loses frames before any short gap is sent.
+     - serious
+     - Watermark at a fill of 32.
+     - test=offset (pass, 0 room drops in 400 frames)
