@@ -1,0 +1,88 @@
+include flow/config.mk
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+FLOW_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_SDC) flow/sdc/common.sdc
+
+.PHONY: synth floorplan global_place place cts route finish ci-flow report snapshot early clean-flow
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+global_place: $(BUILD_DIR)/global_place.odb
+place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(FLOW_DIR)/synth.tcl
+	mkdir -p $(BUILD_DIR)
+	yosys -c $(FLOW_DIR)/synth.tcl -l $(BUILD_DIR)/synth.log > /dev/null
+	awk '/sg13g2_buf_/ {buffers += $$1} /cells$$/ && !total {total = $$1} END {print "cells", total, "without buffers", total - buffers}' $(BUILD_DIR)/synth_stat.txt
+	grep "Chip area" $(BUILD_DIR)/synth_stat.txt
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pads.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(FLOW_TCL)
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_TCL)
+	$(OPENROAD) -log $(BUILD_DIR)/global_place.log $(FLOW_DIR)/place.tcl
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_TCL)
+	$(OPENROAD) -log $(BUILD_DIR)/place.log $(FLOW_DIR)/detail_place.tcl
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_TCL)
+	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW_DIR)/cts.tcl
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_TCL)
+	$(OPENROAD) -log $(BUILD_DIR)/route.log $(FLOW_DIR)/route.tcl
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	$(PLATFORM_DIR)/lef/bondpad_70x70.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+	$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
+
+# The layer file names its LEFs relative to the DEF's folder, or the GDS loses its vias.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_TCL)
+	$(OPENROAD) -log $(BUILD_DIR)/finish.log $(FLOW_DIR)/finish.tcl
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+
+# CHECKS
+ci-flow: global_place
+	$(OPENROAD) -log $(BUILD_DIR)/ci_flow.log $(FLOW_DIR)/checks.tcl
+
+# Placed timing, one corner a session: setup at the slow corner in func and tap (where
+# tdo is judged), hold at the fast corner in func.
+REPORT_STAGE ?= place
+report: $(BUILD_DIR)/$(REPORT_STAGE).odb
+	for run in func:slow tap:slow func:fast; do \
+	    REPORT_MODE=$${run%:*} FLOW_CORNERS=$${run#*:} REPORT_STAGE=$(REPORT_STAGE) \
+	        $(OPENROAD) -log $(BUILD_DIR)/report_$${run%:*}_$${run#*:}.log $(FLOW_DIR)/report.tcl || exit 1; \
+	done
+
+# Pad ring and grid of the floorplan, and the placed core, as pictures.
+SNAPSHOT_DIR ?= build/flow
+
+snapshot: floorplan
+	mkdir -p $(SNAPSHOT_DIR)
+	for stage in floorplan place; do \
+	    test -f $(BUILD_DIR)/$$stage.odb || continue; \
+	    echo "read_db $(BUILD_DIR)/$$stage.odb; write_def $(BUILD_DIR)/$$stage.def" | $(OPENROAD) > /dev/null || exit 1; \
+	done
+	klayout -zz -r $(FLOW_DIR)/snapshot.py -rd source=$(BUILD_DIR)/floorplan.def -rd lefs="$(LEF_FILES)" \
+	    -rd layers="TopMetal2 TopMetal1 Metal5" -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_floorplan.png
+	test ! -f $(BUILD_DIR)/place.def || klayout -zz -r $(FLOW_DIR)/snapshot.py -rd source=$(BUILD_DIR)/place.def \
+	    -rd lefs="$(LEF_FILES)" -rd layers="Metal1" -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_place.png
+
+early: place
+	signoff run signoff/casarca.toml --early $(BUILD_DIR)/place.odb
+
+clean-flow:
+	rm -f $(BUILD_DIR)/*.odb $(BUILD_DIR)/synth.v
+
+-include model/model.mk

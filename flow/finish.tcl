@@ -1,0 +1,7 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage route
+
+# VIEWS
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v

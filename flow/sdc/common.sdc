@@ -1,0 +1,109 @@
+# The mode file that sources this one sets sdc_mode.
+set shift [expr {$sdc_mode eq "shift"}]
+
+# CLOCKS
+# In scan shift the tester drives all four source clocks at 40 ns, in phase.
+set core_period [expr {$shift ? 40.0 : 7.5}]
+set port_period [expr {$shift ? 40.0 : 10.0}]
+set tck_period 40.0
+create_clock -name clk_core -period $core_period [get_ports clk]
+create_clock -name clk_sw -period $port_period [get_ports sw_rx_clk]
+create_clock -name clk_rd -period $port_period [get_ports rd_rx_clk]
+create_clock -name clk_tck -period $tck_period [get_ports tck]
+
+# The forwarded clocks are buffered copies of the port clocks and leave on their own pads.
+create_generated_clock -name clk_sw_tx -source [get_ports sw_rx_clk] -divide_by 1 [get_ports sw_tx_clk]
+create_generated_clock -name clk_rd_tx -source [get_ports rd_rx_clk] -divide_by 1 [get_ports rd_tx_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.3 [get_clocks {clk_sw clk_rd clk_tck clk_sw_tx clk_rd_tx}]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# BOARD
+# Inputs arrive with a 1 ns board edge, and every output drives 8 pF.
+set_input_transition 1.0 [all_inputs]
+set_load 8.0 [all_outputs]
+
+# LIMITS
+# The SRAM Liberty states its read data load limit in farads where the file's unit is
+# pF, so those pins are held to this design limit instead.
+set_max_capacitance 0.5 [current_design]
+
+# SWITCH PORT
+# Budgets count at the pins. Outputs are timed against the forwarded clock on sw_tx_clk.
+set switch_inputs [get_ports {sw_rxd[*] sw_rx_dv}]
+set switch_outputs [get_ports {sw_txd[*] sw_tx_en}]
+if {$shift} {
+    set_input_delay -clock clk_sw -max 16.0 $switch_inputs
+    set_input_delay -clock clk_sw -min 0.0 $switch_inputs
+    set_output_delay -clock clk_sw_tx -max 16.0 $switch_outputs
+    set_output_delay -clock clk_sw_tx -min 0.0 $switch_outputs
+} else {
+    set_input_delay -clock clk_sw -max 4.0 $switch_inputs
+    set_input_delay -clock clk_sw -min 1.0 $switch_inputs
+    set_output_delay -clock clk_sw_tx -max 4.5 $switch_outputs
+    set_output_delay -clock clk_sw_tx -min -1.0 $switch_outputs
+}
+
+# RADIO PORT
+set radio_inputs [get_ports {rd_rxd[*] rd_rx_dv}]
+set radio_outputs [get_ports {rd_txd[*] rd_tx_en}]
+if {$shift} {
+    set_input_delay -clock clk_rd -max 16.0 $radio_inputs
+    set_input_delay -clock clk_rd -min 0.0 $radio_inputs
+    set_output_delay -clock clk_rd_tx -max 16.0 $radio_outputs
+    set_output_delay -clock clk_rd_tx -min 0.0 $radio_outputs
+} else {
+    set_input_delay -clock clk_rd -max 5.0 $radio_inputs
+    set_input_delay -clock clk_rd -min 1.0 $radio_inputs
+    set_output_delay -clock clk_rd_tx -max 4.5 $radio_outputs
+    set_output_delay -clock clk_rd_tx -min -1.0 $radio_outputs
+}
+
+# SPI AND RESET
+# These pins are sampled by clk_core and take 40% of its period.
+set core_inputs [get_ports {spi_sclk spi_cs_n spi_mosi rst_n}]
+set_input_delay -clock clk_core -max [expr {0.4 * $core_period}] $core_inputs
+set_input_delay -clock clk_core -min 0.0 $core_inputs
+set_output_delay -clock clk_core -max [expr {0.4 * $core_period}] [get_ports spi_miso]
+set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
+
+# The SPI slave holds spi_miso for at least four core cycles after each change (an
+# assertion in the register block checks it), and the master samples it half an SCK
+# period later at 10 MHz at most, so the path is a multicycle of four.
+if {!$shift} {
+    set_multicycle_path -setup 4 -to [get_ports spi_miso]
+    set_multicycle_path -hold 3 -to [get_ports spi_miso]
+}
+
+# TAP
+# tdo is launched on the falling TCK edge by the TAP itself.
+set tap_inputs [get_ports {tms tdi trst_n}]
+set_input_delay -clock clk_tck -max [expr {0.4 * $tck_period}] $tap_inputs
+set_input_delay -clock clk_tck -min 0.0 $tap_inputs
+set_output_delay -clock clk_tck -max [expr {0.4 * $tck_period}] [get_ports tdo]
+set_output_delay -clock clk_tck -min 0.0 [get_ports tdo]
+
+# CLOCK CROSSINGS
+# The four clock families are asynchronous outside scan shift. Every crossing passes a
+# synchronizer, a Gray-coded FIFO pointer or a FIFO word held behind one, so its delay
+# is bounded by the faster period of the pair without clock latency, and hold is not
+# checked across it.
+if {!$shift} {
+    set families {{clk_core} {clk_sw clk_sw_tx} {clk_rd clk_rd_tx} {clk_tck}}
+    foreach launch $families {
+        foreach capture $families {
+            if {$launch eq $capture} continue
+            set bound [expr {min([get_property [get_clocks [lindex $launch 0]] period], [get_property [get_clocks [lindex $capture 0]] period])}]
+            set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+            set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+}

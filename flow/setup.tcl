@@ -1,0 +1,72 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set build $::env(BUILD_DIR)
+set flow_sdc $::env(FLOW_SDC)
+
+set_thread_count $::env(NUM_CORES)
+
+# Macro views come from the platform where it ships them, else from the kit,
+# which is the order the sign-off reads them in.
+proc macro_view {master pattern} {
+    foreach folder [list $::platform $::sram_kit] {
+        set found [glob -nocomplain $folder/$pattern]
+        if {[llength $found]} { return [lindex $found 0] }
+    }
+    error "no view $pattern for $master"
+}
+
+proc read_physical {} {
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
+    read_lef $::platform/lef/sg13g2_io.lef
+    read_lef $::platform/lef/bondpad_70x70.lef
+    foreach master $::sram_masters {
+        read_lef [macro_view $master lef/$master.lef]
+    }
+}
+
+# CORNERS
+# Reports on the forwarded clocks load one corner at a time, because a session with
+# both mixes the corners in a generated clock's latency.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+set corner_views {
+    slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+    fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $corner_views $corner stdcell].lib
+    read_liberty -corner $corner $platform/lib/sg13g2_io_[dict get $corner_views $corner io].lib
+}
+
+# The 256x64 Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which the
+# resizer takes as zero and stops on. The flow reads a copy holding the 0.064 pF at
+# which the macro's delay tables end.
+proc macro_liberty {master corner} {
+    set source [macro_view $master lib/${master}_${corner}.lib]
+    set handle [open $source]
+    set text [read $handle]
+    close $handle
+    file mkdir $::build/views
+    set copy $::build/views/[file tail $source]
+    set handle [open $copy w]
+    puts -nonewline $handle [regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064}]
+    close $handle
+    return $copy
+}
+foreach master $sram_masters {
+    foreach corner $corners {
+        read_liberty -corner $corner [macro_liberty $master [dict get $corner_views $corner sram]]
+    }
+}
+
+# Pads are placed by hand, and the latch gates only where RTL instantiates them.
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc load_stage {name} {
+    read_db $::build/$name.odb
+    source $::flow_sdc
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}
