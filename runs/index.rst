@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner for
+setup and the fast corner for hold, in func unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - `01 <01-protocol-models.rst>`_ protocol models
+     - 650a8b4
+     - model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `02 <02-chip-bench-first-runs.rst>`_ chip bench
+     - 23f8cd1
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `03 <03-reset-xcheck.rst>`_ four-state reset check
+     - 48b795a
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `04 <04-first-placement.rst>`_ first placement
+     - RTL between 9dd331c and ef424d1, flow 068f4f2
+     - clock tree
+     - -2.559 ns
+     - -291.1 ns
+     - -0.86 ns
+     - not routed
+     - not run
+     - 723,821 um2 (synthesis)
