@@ -14,9 +14,13 @@ module hce_builder
   input  logic [3:0]                         lk_res_profile,
 
   // FRAME BUFFER
-  output logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_read_offset,
+  output logic                               fb_read_seek,
+  output logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_read_seek_offset,
+  output logic                               fb_read_step,
+  output logic                               fb_read_enable,
   input  logic [7:0]                         fb_read_data,
   input  logic [FRAME_BUFFER_DEPTH_LOG2:0]   fb_read_fill,
+  input  logic                               fb_read_arriving,
   input  logic                               fb_end_valid,
   input  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_end_offset,
   input  logic                               fb_end_bad,
@@ -75,19 +79,26 @@ module hce_builder
 
   logic [OFFSET_BITS-1:0] read_offset;            // entry sent next, from the buffer head
   logic [OFFSET_BITS-1:0] next_offset;            // entry after it, from the same head
+  logic [OFFSET_BITS-1:0] later_offset;           // carried entry after next_offset
   logic [OFFSET_BITS-1:0] header_end;
   logic                   in_header;              // on the carried bytes of a compressed header
+  logic                   fetched;                // fb_read_data holds the entry at read_offset
+  logic                   fetch_aimed;            // buffer address is on the entry to fetch next
 
   logic        output_free;
   logic        start_frame;
   logic        start_ack_only;
   logic        start_compressed;
   logic [6:0]  start_offset;
+  logic        in_frame;
+  logic [OFFSET_BITS-1:0] fetch_offset;
+  logic        fetch_ready;
+  logic        fetch_issue;
+  logic        fetch_jump;
   logic        load;
   logic [7:0]  load_byte;
   logic        load_last;
   logic        load_crc;
-  logic        entry_ready;
   logic        frame_final;
   logic        frame_gone;
   logic        body_send;
@@ -186,18 +197,58 @@ module hce_builder
   // BODY BYTES
   // A frame cut inside its header can end in a gap between carried runs. Its first CRC byte is
   // then loaded in the cycle that finds the end, in place of a body byte.
-  assign entry_ready = ({1'b0, read_offset} < fb_read_fill);
   assign frame_final = fb_end_valid && (fb_end_offset < next_offset);
   assign frame_gone = fb_end_valid && (fb_end_offset < read_offset);
 
-  assign body_send = (state == BODY) && output_free && entry_ready && !frame_gone;
+  assign body_send = (state == BODY) && output_free && fetched && !frame_gone;
   assign body_close = (state == BODY) && output_free && frame_gone;
 
   // Carried header bytes stay in the buffer. The first payload byte pops the header with it.
-  assign fb_read_offset = read_offset;
   assign fb_pop_count = read_offset + 1'b1;
   assign fb_pop_frame = body_close || (body_send && frame_final);
   assign fb_pop_valid = body_send && !frame_final && !in_header;
+
+  // BUFFER FETCH
+  // Read data is registered in the buffer, so every entry is fetched a cycle before it is sent.
+  // While an entry is held the address waits on the one after it, which is fetched in the cycle
+  // the held entry leaves. An entry written at the fetch edge counts as ready.
+  assign in_frame = (state == HEAD) || (state == BODY);
+  assign fetch_offset = fetched ? next_offset : read_offset;
+  assign fetch_ready = ({1'b0, fetch_offset} < fb_read_fill)
+                    || (fb_read_arriving && ({1'b0, fetch_offset} == fb_read_fill));
+  assign fetch_issue = in_frame && fetch_aimed && fetch_ready && (!fetched || body_send);
+  assign fetch_jump = in_header && (!fetched || (next_offset != header_end));
+
+  // Outside a frame the address rests on the buffer head, ready for a raw or setup frame.
+  // A compressed frame moves it to its first carried byte in its first head cycle.
+  assign fb_read_enable = fetch_issue;
+  assign fb_read_seek = !in_frame || !fetch_aimed || (fetch_issue && fetch_jump);
+  assign fb_read_step = fetch_issue && !fetch_jump;
+
+  always_comb begin
+    if (!in_frame) begin
+      fb_read_seek_offset = '0;
+    end else if (!fetch_aimed) begin
+      fb_read_seek_offset = read_offset;
+    end else if (fetched) begin
+      fb_read_seek_offset = later_offset;
+    end else begin
+      fb_read_seek_offset = next_offset;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fetched <= 1'b0;
+      fetch_aimed <= 1'b0;
+    end else if (!in_frame) begin
+      fetched <= 1'b0;
+      fetch_aimed <= start_frame && !start_compressed;
+    end else begin
+      fetched <= fetch_issue || (fetched && !body_send);
+      fetch_aimed <= 1'b1;
+    end
+  end
 
   // LINK CRC
   // The CRC takes each byte from the output register one cycle after it is loaded, to keep the
@@ -263,6 +314,7 @@ module hce_builder
       fcs_bad <= 1'b0;
       read_offset <= '0;
       next_offset <= '0;
+      later_offset <= '0;
       header_end <= '0;
       in_header <= 1'b0;
     end else begin
@@ -282,14 +334,19 @@ module hce_builder
             context_gen <= lk_res_gen;
             context_profile <= lk_res_profile;
             header_end <= OFFSET_BITS'(header_length(lk_res_profile));
+            // The first three carried bytes are adjacent in every profile (DSCP and total length
+            // with two tags, otherwise total length and identification), so the next two offsets
+            // need no table lookup.
             if (start_compressed) begin
               in_header <= 1'b1;
               read_offset <= OFFSET_BITS'(start_offset);
               next_offset <= OFFSET_BITS'(start_offset + 7'd1);
+              later_offset <= OFFSET_BITS'(start_offset + 7'd2);
             end else begin
               in_header <= 1'b0;
               read_offset <= '0;
               next_offset <= OFFSET_BITS'(1);
+              later_offset <= OFFSET_BITS'(2);
             end
           end
         end
@@ -322,7 +379,8 @@ module hce_builder
                 next_offset <= header_end + 1'b1;
                 in_header <= 1'b0;
               end else begin
-                next_offset <= OFFSET_BITS'(carried_after(context_profile, 7'(next_offset)));
+                next_offset <= later_offset;
+                later_offset <= OFFSET_BITS'(carried_after(context_profile, 7'(later_offset)));
               end
             end else begin
               read_offset <= '0;

@@ -73,7 +73,15 @@ module hce_core
   logic rx_hold;
   logic core_ready;
 
-  assign core_ready = cmp_clear_done & rst_clear_done & ~rx_hold;
+  // Registered so that the port synchronizers see one clean clk_core signal
+  // rather than a gate output that can glitch while its inputs change.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= cmp_clear_done & rst_clear_done & ~rx_hold;
+    end
+  end
 
   // SWITCH PORT
   logic       sw_rx_valid;
@@ -153,9 +161,13 @@ module hce_core
   logic                              fb_write_valid;
   logic [10:0]                       fb_write_data;
   logic [FRAME_BUFFER_DEPTH_LOG2:0]  fb_free;
-  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_read_offset;
+  logic                              fb_read_seek;
+  logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_read_seek_offset;
+  logic                              fb_read_step;
+  logic                              fb_read_enable;
   logic [7:0]                        fb_read_data;
   logic [FRAME_BUFFER_DEPTH_LOG2:0]  fb_read_fill;
+  logic                              fb_read_arriving;
   logic                              fb_end_valid;
   logic [FRAME_BUFFER_DEPTH_LOG2-1:0] fb_end_offset;
   logic                              fb_end_bad;
@@ -205,20 +217,24 @@ module hce_core
   );
 
   hce_frame_buffer u_frame_buffer (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .write_valid (fb_write_valid),
-    .write_data  (fb_write_data),
-    .free        (fb_free),
-    .read_offset (fb_read_offset),
-    .read_data   (fb_read_data),
-    .read_fill   (fb_read_fill),
-    .end_valid   (fb_end_valid),
-    .end_offset  (fb_end_offset),
-    .end_bad     (fb_end_bad),
-    .pop_valid   (fb_pop_valid),
-    .pop_count   (fb_pop_count),
-    .pop_frame   (fb_pop_frame)
+    .clk              (clk),
+    .reset_n          (core_reset_n),
+    .write_valid      (fb_write_valid),
+    .write_data       (fb_write_data),
+    .free             (fb_free),
+    .read_seek        (fb_read_seek),
+    .read_seek_offset (fb_read_seek_offset),
+    .read_step        (fb_read_step),
+    .read_enable      (fb_read_enable),
+    .read_data        (fb_read_data),
+    .read_fill        (fb_read_fill),
+    .read_arriving    (fb_read_arriving),
+    .end_valid        (fb_end_valid),
+    .end_offset       (fb_end_offset),
+    .end_bad          (fb_end_bad),
+    .pop_valid        (fb_pop_valid),
+    .pop_count        (fb_pop_count),
+    .pop_frame        (fb_pop_frame)
   );
 
   // BIST PORTS OF THE TEN MACROS
@@ -341,38 +357,42 @@ module hce_core
   logic        ev_ack_only_sent;
 
   hce_builder u_builder (
-    .clk                (clk),
-    .reset_n            (core_reset_n),
-    .lk_res_valid       (lk_res_valid),
-    .lk_res_ready       (lk_res_ready),
-    .lk_res_kind        (lk_res_kind),
-    .lk_res_index       (lk_res_index),
-    .lk_res_gen         (lk_res_gen),
-    .lk_res_profile     (lk_res_profile),
-    .fb_read_offset     (fb_read_offset),
-    .fb_read_data       (fb_read_data),
-    .fb_read_fill       (fb_read_fill),
-    .fb_end_valid       (fb_end_valid),
-    .fb_end_offset      (fb_end_offset),
-    .fb_end_bad         (fb_end_bad),
-    .fb_pop_valid       (fb_pop_valid),
-    .fb_pop_count       (fb_pop_count),
-    .fb_pop_frame       (fb_pop_frame),
-    .ack_out_valid      (ack_out_valid),
-    .ack_out_ready      (ack_out_ready),
-    .ack_out_nack       (ack_out_nack),
-    .ack_out_index      (ack_out_index),
-    .ack_out_gen        (ack_out_gen),
-    .ack_out_check      (ack_out_check),
-    .sw_frame_active    (sw_frame_active),
-    .rd_tx_valid        (rd_tx_valid),
-    .rd_tx_data         (rd_tx_data),
-    .rd_tx_last         (rd_tx_last),
-    .rd_tx_ready        (rd_tx_ready),
-    .ev_raw_sent        (ev_raw_sent),
-    .ev_setup_sent      (ev_setup_sent),
-    .ev_compressed_sent (ev_compressed_sent),
-    .ev_ack_only_sent   (ev_ack_only_sent)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .lk_res_valid        (lk_res_valid),
+    .lk_res_ready        (lk_res_ready),
+    .lk_res_kind         (lk_res_kind),
+    .lk_res_index        (lk_res_index),
+    .lk_res_gen          (lk_res_gen),
+    .lk_res_profile      (lk_res_profile),
+    .fb_read_seek        (fb_read_seek),
+    .fb_read_seek_offset (fb_read_seek_offset),
+    .fb_read_step        (fb_read_step),
+    .fb_read_enable      (fb_read_enable),
+    .fb_read_data        (fb_read_data),
+    .fb_read_fill        (fb_read_fill),
+    .fb_read_arriving    (fb_read_arriving),
+    .fb_end_valid        (fb_end_valid),
+    .fb_end_offset       (fb_end_offset),
+    .fb_end_bad          (fb_end_bad),
+    .fb_pop_valid        (fb_pop_valid),
+    .fb_pop_count        (fb_pop_count),
+    .fb_pop_frame        (fb_pop_frame),
+    .ack_out_valid       (ack_out_valid),
+    .ack_out_ready       (ack_out_ready),
+    .ack_out_nack        (ack_out_nack),
+    .ack_out_index       (ack_out_index),
+    .ack_out_gen         (ack_out_gen),
+    .ack_out_check       (ack_out_check),
+    .sw_frame_active     (sw_frame_active),
+    .rd_tx_valid         (rd_tx_valid),
+    .rd_tx_data          (rd_tx_data),
+    .rd_tx_last          (rd_tx_last),
+    .rd_tx_ready         (rd_tx_ready),
+    .ev_raw_sent         (ev_raw_sent),
+    .ev_setup_sent       (ev_setup_sent),
+    .ev_compressed_sent  (ev_compressed_sent),
+    .ev_ack_only_sent    (ev_ack_only_sent)
   );
 
   // RESTORER

@@ -1,4 +1,4 @@
-// Byte store for parsed frames, read by the builder at an offset from its head.
+// Byte store for parsed frames, read by the builder one registered entry at a time.
 module hce_frame_buffer
   import hce_pkg::*;
 #(
@@ -14,9 +14,13 @@ module hce_frame_buffer
   output logic [$clog2(DEPTH):0]     free,
 
   // READ SIDE
-  input  logic [$clog2(DEPTH)-1:0]   read_offset,
+  input  logic                       read_seek,    // address := read pointer + read_seek_offset
+  input  logic [$clog2(DEPTH)-1:0]   read_seek_offset,
+  input  logic                       read_step,    // address := address + 1
+  input  logic                       read_enable,  // read_data := entry at the address
   output logic [7:0]                 read_data,
   output logic [$clog2(DEPTH):0]     read_fill,
+  output logic                       read_arriving, // entry at offset read_fill written at this edge
 
   // END OF THE HEAD FRAME
   output logic                       end_valid,
@@ -31,13 +35,22 @@ module hce_frame_buffer
 
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int FRAME_BITS = $clog2(FRAMES);
+  localparam int GROUP_BITS = 4;
+  localparam int GROUP_SIZE = 1 << GROUP_BITS;
+  localparam int GROUPS = DEPTH / GROUP_SIZE;
 
   logic [7:0]              storage [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   fill;
   logic                    storage_write;
-  logic [POINTER_BITS-1:0] read_address;
+
+  logic [POINTER_BITS-1:0] read_address;         // group select, bypass compare and step
+  logic [POINTER_BITS-1:0] read_address_next;
+  logic [POINTER_BITS-1:0] seek_address;
+  logic [7:0]              group_data [GROUPS];
+  logic [7:0]              read_word;
+  logic                    read_bypass;
 
   logic [POINTER_BITS-1:0] end_pointer [FRAMES];
   logic                    end_flag [FRAMES];
@@ -78,10 +91,64 @@ module hce_frame_buffer
     end
   end
 
-  // RANDOM READ
-  assign read_address = read_pointer + read_offset;
-  assign read_data = storage[read_address];
+  // READ ADDRESS
+  // The sum and the step are formed a cycle ahead, so the address registers drive the read mux
+  // directly.
+  assign seek_address = read_pointer + read_seek_offset;
+
+  always_comb begin
+    read_address_next = read_address;
+    if (read_seek) begin
+      read_address_next = seek_address;
+    end else if (read_step) begin
+      read_address_next = read_address + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_address <= '0;
+    end else begin
+      read_address <= read_address_next;
+    end
+  end
+
+  // REGISTERED READ
+  // Each nibble of each group of 16 entries has its own copy of the low address bits, to keep
+  // the select fanout of every register near 32 loads. Every copy steps from its own value,
+  // because copies that share one next-state net are merged back into one register by synthesis.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    for (genvar n = 0; n < 2; n++) begin : gen_nibble
+      logic [GROUP_BITS-1:0] entry_select;
+
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          entry_select <= '0;
+        end else if (read_seek) begin
+          entry_select <= seek_address[GROUP_BITS-1:0];
+        end else if (read_step) begin
+          entry_select <= entry_select + 1'b1;
+        end
+      end
+
+      assign group_data[g][4 * n +: 4] = storage[g * GROUP_SIZE + int'(entry_select)][4 * n +: 4];
+    end
+  end
+
+  assign read_word = group_data[read_address[POINTER_BITS-1:GROUP_BITS]];
+
+  // An entry written at the read edge is taken from the write port, so a byte can leave in the
+  // cycle after it is written.
+  assign read_bypass = storage_write && (write_pointer == read_address);
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_data <= read_bypass ? write_data[7:0] : read_word;
+    end
+  end
+
   assign read_fill = fill;
+  assign read_arriving = storage_write;
 
   // FRAME ENDS
   // One record per frame, pushed with its last entry. The writer can have one more last entry in

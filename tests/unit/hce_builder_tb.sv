@@ -20,9 +20,13 @@ module hce_builder_tb;
   logic                    fb_write_valid = 1'b0;
   logic [10:0]             fb_write_data = '0;
   logic [POINTER_BITS:0]   fb_free;
-  logic [POINTER_BITS-1:0] fb_read_offset;
+  logic                    fb_read_seek;
+  logic [POINTER_BITS-1:0] fb_read_seek_offset;
+  logic                    fb_read_step;
+  logic                    fb_read_enable;
   logic [7:0]              fb_read_data;
   logic [POINTER_BITS:0]   fb_read_fill;
+  logic                    fb_read_arriving;
   logic                    fb_end_valid;
   logic [POINTER_BITS-1:0] fb_end_offset;
   logic                    fb_end_bad;
@@ -47,24 +51,29 @@ module hce_builder_tb;
 
   hce_frame_buffer #(.FRAMES(FRAMES)) u_frame_buffer (
     .clk, .reset_n,
-    .write_valid (fb_write_valid),
-    .write_data  (fb_write_data),
-    .free        (fb_free),
-    .read_offset (fb_read_offset),
-    .read_data   (fb_read_data),
-    .read_fill   (fb_read_fill),
-    .end_valid   (fb_end_valid),
-    .end_offset  (fb_end_offset),
-    .end_bad     (fb_end_bad),
-    .pop_valid   (fb_pop_valid),
-    .pop_count   (fb_pop_count),
-    .pop_frame   (fb_pop_frame)
+    .write_valid      (fb_write_valid),
+    .write_data       (fb_write_data),
+    .free             (fb_free),
+    .read_seek        (fb_read_seek),
+    .read_seek_offset (fb_read_seek_offset),
+    .read_step        (fb_read_step),
+    .read_enable      (fb_read_enable),
+    .read_data        (fb_read_data),
+    .read_fill        (fb_read_fill),
+    .read_arriving    (fb_read_arriving),
+    .end_valid        (fb_end_valid),
+    .end_offset       (fb_end_offset),
+    .end_bad          (fb_end_bad),
+    .pop_valid        (fb_pop_valid),
+    .pop_count        (fb_pop_count),
+    .pop_frame        (fb_pop_frame)
   );
 
   hce_builder u_builder (
     .clk, .reset_n,
     .lk_res_valid, .lk_res_ready, .lk_res_kind, .lk_res_index, .lk_res_gen, .lk_res_profile,
-    .fb_read_offset, .fb_read_data, .fb_read_fill, .fb_end_valid, .fb_end_offset, .fb_end_bad,
+    .fb_read_seek, .fb_read_seek_offset, .fb_read_step, .fb_read_enable, .fb_read_data, .fb_read_fill,
+    .fb_read_arriving, .fb_end_valid, .fb_end_offset, .fb_end_bad,
     .fb_pop_valid, .fb_pop_count, .fb_pop_frame,
     .ack_out_valid, .ack_out_ready, .ack_out_nack, .ack_out_index, .ack_out_gen, .ack_out_check,
     .sw_frame_active,
@@ -88,6 +97,7 @@ module hce_builder_tb;
   logic [10:0] entry_queue [$];
   logic [27:0] ack_queue [$];                     // {nack, index, gen, check}
   int          entries_queued = 0;                // entries ever queued, used as entry numbers
+  logic        result_hold = 1'b0;
 
   // EXPECTED LINK FRAMES
   logic [7:0]  expect_bytes [$];                  // frame bytes after the head, before the CRC
@@ -172,7 +182,7 @@ module hce_builder_tb;
     if (lk_res_valid && lk_res_ready) begin
       void'(result_queue.pop_front());
     end
-    lk_res_valid <= (result_queue.size() > 0);
+    lk_res_valid <= (result_queue.size() > 0) && !result_hold;
     if (result_queue.size() > 0) begin
       {lk_res_kind, lk_res_index, lk_res_gen, lk_res_profile} <= result_queue[0][17:1];
     end
@@ -392,6 +402,37 @@ module hce_builder_tb;
     end
   end
 
+  // FIRST BYTE LATENCY
+  // Cycles from the cycle of the result handshake to the first cycle each byte is offered. The
+  // type byte must be offered two cycles later, and the first buffer byte right after the head.
+  localparam int FIRST_BYTE_CYCLES = 2;
+
+  int result_taken_cycle = -1;
+  int head_bytes = 0;
+  int bytes_taken = 0;
+  int first_byte_latency = -1;
+  int first_entry_latency = -1;
+
+  always @(posedge clk) begin
+    if (reset_n && lk_res_valid && lk_res_ready) begin
+      result_taken_cycle = cycle;
+      head_bytes = 1 + (ack_out_valid ? 4 : 0) + ((lk_res_kind != KIND_RAW) ? 2 : 0);
+      bytes_taken = 0;
+      first_byte_latency = -1;
+      first_entry_latency = -1;
+    end else if (reset_n && result_taken_cycle >= 0 && rd_tx_valid) begin
+      if (first_byte_latency < 0) begin
+        first_byte_latency = cycle - result_taken_cycle;
+      end
+      if (bytes_taken == head_bytes && first_entry_latency < 0) begin
+        first_entry_latency = cycle - result_taken_cycle;
+      end
+      if (rd_tx_ready) begin
+        bytes_taken++;
+      end
+    end
+  end
+
   task automatic wait_drained();
     int limit = 0;
     while ((result_queue.size() > 0 || entry_queue.size() > 0 || expect_kind.size() > 0 || expect_ack.size() > 0
@@ -500,6 +541,52 @@ module hce_builder_tb;
       end
     end
     $display("profiles: %0d frames, %0d stalls checked, errors %0d", frames_seen, rate_checked, errors);
+
+    // first byte latency of every kind and profile, with and without an ack, entries in place
+    entry_gap_percent = 0;
+    tx_ready_percent = 100;
+    for (int kind = KIND_RAW; kind <= KIND_COMPRESSED; kind++) begin
+      for (int ack = 0; ack < 2; ack++) begin
+        int byte_min;
+        int byte_max;
+        int entry_min;
+        int entry_max;
+        int limit;
+        byte_min = 1000;
+        byte_max = 0;
+        entry_min = 1000;
+        entry_max = 0;
+        foreach (PROFILES[p]) begin
+          result_hold = 1'b1;
+          add_frame(2'(kind), PROFILES[p], header_length(PROFILES[p]) + 20, 1'b0);
+          expected_events[kind]++;
+          while (entry_queue.size() > 0) begin
+            @(posedge clk);
+          end
+          if (ack == 1) begin
+            add_ack(1'b0);
+          end
+          repeat (3) @(posedge clk);
+          result_taken_cycle = -1;
+          result_hold = 1'b0;
+          wait_drained();
+          limit = FIRST_BYTE_CYCLES + 1 + 4 * ack + ((kind != KIND_RAW) ? 2 : 0);
+          if (first_byte_latency < 0 || first_byte_latency > FIRST_BYTE_CYCLES || first_entry_latency < 0
+              || first_entry_latency > limit) begin
+            $display("ERROR: kind %0d profile %h ack %0d: first byte after %0d cycles, first buffer byte after %0d, limits %0d and %0d",
+                     kind, PROFILES[p], ack, first_byte_latency, first_entry_latency, FIRST_BYTE_CYCLES, limit);
+            errors++;
+          end
+          byte_min = (first_byte_latency < byte_min) ? first_byte_latency : byte_min;
+          byte_max = (first_byte_latency > byte_max) ? first_byte_latency : byte_max;
+          entry_min = (first_entry_latency < entry_min) ? first_entry_latency : entry_min;
+          entry_max = (first_entry_latency > entry_max) ? first_entry_latency : entry_max;
+        end
+        $display("latency: kind %0d ack %0d, first byte %0d to %0d cycles, first buffer byte %0d to %0d cycles",
+                 kind, ack, byte_min, byte_max, entry_min, entry_max);
+      end
+    end
+    $display("latency: %0d frames, errors %0d", frames_seen, errors);
 
     // random mix under back-pressure, with frames queued behind each other
     entry_gap_percent = 40;

@@ -70,7 +70,7 @@ module hce_parser_tb;
   hce_frame_buffer u_frame_buffer (
     .clk, .reset_n,
     .write_valid(fb_write_valid), .write_data(fb_write_data), .free(fb_free),
-    .read_offset('0), .read_data(), .read_fill(fb_read_fill),
+    .read_seek(1'b0), .read_seek_offset('0), .read_step(1'b0), .read_enable(1'b0), .read_data(), .read_fill(fb_read_fill), .read_arriving(),
     .end_valid(fb_end_valid), .end_offset(fb_end_offset), .end_bad(),
     .pop_valid(fb_drain && (fb_read_fill != 0) && !(fb_end_valid && fb_end_offset == 0)),
     .pop_count(FRAME_BUFFER_DEPTH_LOG2'(1)),
