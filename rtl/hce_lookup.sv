@@ -173,7 +173,6 @@ module hce_lookup
   logic        nack_match;
   logic        slot_aged;
   logic [4:0]  next_age;
-  logic        state_write;
   logic [1:0]  result_kind;
   logic [2:0]  result_gen;
   logic [3:0]  result_profile;
@@ -294,7 +293,7 @@ module hce_lookup
       s2_nack <= s1_nack;
       s2_age <= s1_age;
       s2_same_index <= s1_memory && s2_memory && s1_index == s2_index;
-      bypass_write <= s2_memory && state_write;
+      bypass_write <= s2_memory;
     end
   end
 
@@ -324,14 +323,12 @@ module hce_lookup
   always_comb begin
     next_word = stored_word;
     next_word.zero = '0;
-    state_write = 1'b0;
     result_kind = KIND_RAW;
     result_gen = '0;
     result_profile = '0;
 
     if (s2_lookup && hit) begin
       next_word.age = '0;
-      state_write = 1'b1;
       result_gen = stored_word.gen;
       result_profile = s2_profile;
       if (stored_word.state == STATE_ACKED) begin
@@ -349,7 +346,6 @@ module hce_lookup
       next_word.profile = s2_profile;
       next_word.tag = s2_tag;
       next_word.check = s2_check;
-      state_write = 1'b1;
       result_kind = KIND_SETUP;
       result_gen = stored_word.gen + 3'd1;
       result_profile = s2_profile;
@@ -357,18 +353,15 @@ module hce_lookup
 
     if (s2_ack && ack_match) begin
       next_word.state = STATE_ACKED;
-      state_write = 1'b1;
     end
 
     if (s2_nack && nack_match) begin
       next_word.state = STATE_PENDING;
-      state_write = 1'b1;
     end
 
     // Aging frees a slot by clearing valid only. The generation is kept so that
     // the next flow learned on the slot moves on to a new one.
     if (s2_age && stored_word.valid) begin
-      state_write = 1'b1;
       if (slot_aged) begin
         next_word.valid = 1'b0;
         next_word.state = STATE_FREE;
@@ -404,7 +397,10 @@ module hce_lookup
       state_address = sweep_index;
       state_write_data = '0;
     end else if (s2_memory) begin
-      state_enable = state_write;
+      // Every operation in the decide stage writes its word back, changed or not.
+      // The enable then needs no compare result, which would miss the macro's
+      // enable setup; the data pins take the result almost a nanosecond later.
+      state_enable = 1'b1;
       state_write_enable = 1'b1;
       state_address = s2_index;
       state_write_data = next_word;
