@@ -22,9 +22,16 @@ The chip is built and signed off as one flat level named ``casarca`` in IHP
 SG13G2: pad ring, seal ring, fill and a flat core holding all logic and ten
 SRAM macros. ``casarca`` holds the pads and instantiates ``hce_core``.
 
-``HDR_BYTES``, the longest header the parser captures, is 64 for now (legal
-range 48 to 96). It is set after the first synthesis so that the instance count
-comes nearest 30,000. Every other size in the design is fixed.
+``HDR_BYTES``, the longest header the parser captures, is 64 (legal range 48
+to 96). It only sizes the frame buffer, whose depth is twice ``HDR_BYTES``
+rounded up to a power of two, so every setting from 48 to 64 gives the same 128
+entries and every setting from 65 to 96 gives 256. The first full synthesis
+(flow at commit 068f4f2) counted 49,753 cells, 37,178 without buffers, at 64.
+The count nearest 30,000 therefore comes from 48 to 64, and we keep 64 because
+the longest header in the profile table (two tags and TCP) is 62 bytes, and a
+lower setting would send that profile raw. The design is about a quarter above
+the 30,000 estimate, mostly because every FIFO is built from flops (about
+3,400 bits).
 
 Clocks and modes
 ================
@@ -178,7 +185,12 @@ compressible frame, at byte ``HDR_BYTES`` or the frame end for a raw one). The
 lookup returns raw, setup or compressed through a 4-entry result FIFO. The
 builder turns the result and the buffered bytes into a link frame, inserts a
 waiting acknowledgment, appends the link CRC and writes the 32-entry radio
-transmit FIFO.
+transmit FIFO. Once a link frame has started, the builder writes one byte in
+every core cycle while the buffer holds it. For a compressed frame it reads
+only the carried runs of the header at their offsets and then the payload. The
+frame buffer read is registered: the next address is computed a cycle ahead
+and the builder fetches each byte a cycle before it sends it, which the three
+head bytes from the lookup result hide.
 
 Restore direction. The radio port writes link bytes into a 64-entry async FIFO.
 The restorer checks the link CRC, decides admission at the type byte, reads the
@@ -844,7 +856,10 @@ The state bank has one port used by lookups, acks, nacks, aging visits and
 the clearing sweep.
 
 - An operation reads at edge e, its data is registered at e+1, it compares and
-  decides in the following cycle, and it writes at e+2.
+  decides in the following cycle, and it writes at e+2. Every operation writes
+  its word back at e+2, changed or not, so the macro's enable (0.32 ns setup at
+  the slow corner) never waits for the 256-bit compare, whose result only
+  reaches the data pins (0.9 ns hold-side margin, setup -0.9 ns).
 - A read may issue at any edge that is not a write edge, so two operations
   overlap.
 - The one bypass: an operation that read at e+1 takes the write data of the
