@@ -859,7 +859,7 @@ the clearing sweep.
   decides in the following cycle, and it writes at e+2. Every operation writes
   its word back at e+2, changed or not, so the macro's enable (0.32 ns setup at
   the slow corner) never waits for the 256-bit compare, whose result only
-  reaches the data pins (0.9 ns hold-side margin, setup -0.9 ns).
+  reaches the data pins, whose setup time is -0.9 ns.
 - A read may issue at any edge that is not a write edge, so two operations
   overlap.
 - The one bypass: an operation that read at e+1 takes the write data of the
