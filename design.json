@@ -52,7 +52,8 @@
       "+test=aging",
       "+test=tap_spi",
       "+test=review",
-      "+test=offset"
+      "+test=offset",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

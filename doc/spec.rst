@@ -445,24 +445,27 @@ Compressible frames
 -------------------
 
 The restorer recomputes the IPv4 checksum, the UDP length (total length - 20)
-and the GTP-U length (total length - 36), and it derives the frame length from
-the carried total length. A frame for which any of these would differ from the
-received bytes is therefore sent raw, so that restoring never changes a legal
-frame. A frame is compressible only if all of the following hold:
+and the GTP-U length (total length - 36). A frame for which any of these would
+differ from the received bytes is therefore sent raw, so that restoring never
+changes a legal frame. A frame is compressible only if all of the following
+hold:
 
 - TPIDs and EtherType are as in the table, and version and IHL is 0x45.
 - MF is 0 and the fragment offset is 0 (no IPv4 fragments).
-- The IPv4 header checksum is correct.
+- The IPv4 header checksum is correct, and its field is not 0xFFFF (that value
+  passes the sum check where 0x0000 is computed, and the restorer writes
+  0x0000).
 - The protocol is 17 or 6. For UDP the length equals total length - 20.
 - With UDP destination port 2152 the frame is GTP-U: flags 0x30, type 0xFF and
   GTP-U length equal to total length - 36.
 - For TCP the data offset is 5.
 - The header length is at most ``HDR_BYTES``.
-- The frame holds the whole IPv4 packet (``14 + 4t + total length <= frame
-  length - 4``) and the total length is at least the IPv4 and L4 header size.
+- The total length is at least the IPv4 and L4 header size.
 
-Bytes after the IPv4 packet (Ethernet padding) are sent as payload and pass
-through unchanged. Frames shorter than 18 bytes, or that arrive with the port's
+Payload bytes pass through unchanged whatever the total length says, so
+Ethernet padding after the IPv4 packet is kept, and a frame that ends before
+its IPv4 packet does is restored byte for byte as well. Frames of four bytes or
+fewer are dropped by the parser and make no link frame. Frames shorter than 18 bytes, or that arrive with the port's
 error flag, are raw.
 
 Link frames

@@ -344,8 +344,6 @@ package hce_reference;
     profile = 4 * tags + l4;
     if (header_length(profile) > HDR_BYTES)
       return raw_flow();
-    if (ip + total_length > length)
-      return raw_flow();
     if (total_length < 20 + l4_length(l4))
       return raw_flow();
     return flow_of(profile, frame);

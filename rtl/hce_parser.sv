@@ -128,9 +128,6 @@ module hce_parser
   logic [15:0] total_length;
   logic [15:0] udp_length_expected;
   logic [15:0] gtpu_length_expected;
-  logic [16:0] packet_last;                   // frame offset of the last FCS byte the packet needs
-  logic        packet_end_valid;
-  logic        packet_covered;
   logic        length_short_udp;
   logic        length_short_tcp;
   logic        length_short_gtpu;
@@ -144,10 +141,6 @@ module hce_parser
   logic [3:0]  checksum_step;
   logic        checksum_done;                 // folded sum valid until the next frame
   logic        checksum_good;
-  logic [15:0] frame_length;
-  logic        packet_reached;
-  logic        frame_short;
-  logic        force_bad;
 
   // TEMPLATE STREAM
   logic [7:0]  port_held;
@@ -326,9 +319,6 @@ module hce_parser
   end
 
   // FIELD CHECKS
-  // The length counter steps through every value, so an equality per byte replaces a wide compare.
-  assign packet_reached = packet_covered || ({1'b0, frame_length} == packet_last);
-  assign frame_short = packet_end_valid && !packet_reached;
 
   always_comb begin
     case (l4)
@@ -354,6 +344,11 @@ module hce_parser
       if (dec_in_ip && (dec_ip_rel == 5'd7) && (dec_byte != 8'd0)) begin
         raw_next = 1'b1;
       end
+      // A checksum of 0xFFFF passes the sum check wherever 0x0000 is the computed
+      // value, and the restorer would write 0x0000, so such a header goes raw.
+      if (dec_in_ip && (dec_ip_rel == 5'd11) && ({field_high, dec_byte} == 16'hFFFF)) begin
+        raw_next = 1'b1;
+      end
       if (dec_in_l4 && (l4 != L4_TCP) && (dec_l4_rel == 5'd5) && ({field_high, dec_byte} != udp_length_expected)) begin
         raw_next = 1'b1;
       end
@@ -369,7 +364,7 @@ module hce_parser
           raw_next = 1'b1;
         end
       end
-      if (dec_last && (!header_done || frame_short)) begin
+      if (dec_last && !header_done) begin
         raw_next = 1'b1;
       end
     end
@@ -400,12 +395,7 @@ module hce_parser
       length_short_udp <= 1'b0;
       length_short_tcp <= 1'b0;
       length_short_gtpu <= 1'b0;
-      packet_last <= '0;
-      packet_end_valid <= 1'b0;
     end else begin
-      if (frame_reset) begin
-        packet_end_valid <= 1'b0;
-      end
       if (dec_valid) begin
         field_high <= dec_byte;
         if (dec_in_ip && (dec_ip_rel == 5'd3)) begin
@@ -417,8 +407,6 @@ module hce_parser
           length_short_udp <= total_length < 16'd28;
           length_short_tcp <= total_length < 16'd40;
           length_short_gtpu <= total_length < 16'd36;
-          packet_last <= {10'd0, ip_start} + {1'b0, total_length} + 17'd3;
-          packet_end_valid <= 1'b1;
         end
       end
     end
@@ -460,24 +448,6 @@ module hce_parser
   end
 
   assign checksum_good = (checksum_final == 16'hFFFF);
-
-  // FRAME LENGTH
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      frame_length <= '0;
-      packet_covered <= 1'b0;
-    end else if (frame_reset) begin
-      frame_length <= '0;
-      packet_covered <= 1'b0;
-    end else if (dec_valid) begin
-      if (frame_length != 16'hFFFF) begin
-        frame_length <= frame_length + 16'd1;
-      end
-      if (packet_end_valid && packet_reached) begin
-        packet_covered <= 1'b1;
-      end
-    end
-  end
 
   // TEMPLATE STREAM
   // The UDP destination port is stored for UDP but implied for GTP-U, so both port bytes are held
@@ -547,7 +517,6 @@ module hce_parser
   // FRAME BUFFER WRITE
   // Bytes wait four places in the delay line, so the FCS is known when the frame ends and never
   // reaches the buffer. A frame of four bytes or fewer leaves nothing and requests nothing.
-  assign force_bad = request_sent && (lk_req_profile != PROFILE_RAW) && frame_short;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -557,7 +526,7 @@ module hce_parser
       fb_write_data <= '0;
     end else begin
       fb_write_valid <= dec_valid && (delay_count == 3'd4);
-      fb_write_data <= {dec_last && (dec_error || !dec_fcs_good || force_bad), dec_last, delay_carry[3], delay_byte[3]};
+      fb_write_data <= {dec_last && (dec_error || !dec_fcs_good), dec_last, delay_carry[3], delay_byte[3]};
       if (dec_valid) begin
         delay_carry <= {delay_carry[2:0], dec_class == CLASS_CARRIED};
         if (dec_last) begin

@@ -905,6 +905,14 @@ module casarca_tb #(
   int latency_frame = -1;
   int link_frames_seen = 0;
 
+  // every frame seen on rd_tx and sw_tx, as length and FCS state
+  int link_log_length[$];
+  int link_log_crc[$];
+  int switch_log_length[$];
+  int switch_log_crc[$];
+  bit keep_switch_frames = 1'b0;
+  output_expect switch_frames_kept[$];
+
   function automatic bit link_matches(switch_frame frame, byte_queue_t link, int kind, int crc_state,
                                       int index, int gen, int profile, ack_t ack);
     byte_queue_t expected;
@@ -957,6 +965,8 @@ module casarca_tb #(
     real latency;
 
     link_frames_seen++;
+    link_log_length.push_back(link.size());
+    link_log_crc.push_back(fcs_status(link));
     overlap = window_overlap(first_time, last_time);
     tolerant = (overlap != 0);
     crc_state = fcs_status(link);
@@ -1102,6 +1112,14 @@ module casarca_tb #(
     bit cut;
     match = -1;
     cut = 0;
+    switch_log_length.push_back(frame.size());
+    switch_log_crc.push_back(fcs_status(frame));
+    if (keep_switch_frames) begin
+      output_expect kept;
+      kept = new();
+      kept.bytes = frame;
+      switch_frames_kept.push_back(kept);
+    end
     for (int i = 0; i < outputs_expected.size(); i++) begin
       output_expect entry;
       entry = outputs_expected[i];
@@ -2763,6 +2781,346 @@ module casarca_tb #(
     check_counters(tallies_exact);
   endtask
 
+  // CORNER CASES
+  function automatic void check_outputs_left(string what);
+    for (int i = outputs_expected.size() - 1; i >= 0; i--)
+      if (!outputs_expected[i].optional) begin
+        fail($sformatf("%s: restored frame of %0d bytes never left on sw_tx", what, outputs_expected[i].bytes.size()));
+        outputs_expected.delete(i);
+      end
+  endfunction
+
+  // Long frame that is never compressible (EtherType 0x88B5)
+  function automatic byte_queue_t plain_frame(int length, int serial);
+    byte_queue_t frame;
+    frame = make_frame(basic_spec(930 + serial, 0, L4_UDP), length, serial);
+    frame[12] = 8'h88;
+    frame[13] = 8'hB5;
+    return refresh_fcs(frame);
+  endfunction
+
+  // Total length beyond the end of the frame, with lengths and checksum made consistent
+  function automatic byte_queue_t truncated_packet(flow_spec_t spec, int frame_length, int missing, int serial);
+    byte_queue_t frame;
+    int ip;
+    logic [15:0] total_length;
+    frame = make_frame(spec, frame_length, serial);
+    ip = 14 + 4 * spec.tags;
+    total_length = {frame[ip+2], frame[ip+3]} + 16'(missing);
+    frame[ip+2] = total_length[15:8];
+    frame[ip+3] = total_length[7:0];
+    frame[ip+24] = 8'((total_length - 16'd20) >> 8);
+    frame[ip+25] = 8'(total_length - 16'd20);
+    if (spec.l4 == L4_GTPU) begin
+      frame[ip+30] = 8'((total_length - 16'd36) >> 8);
+      frame[ip+31] = 8'(total_length - 16'd36);
+    end
+    set_ip_checksum(frame, ip);
+    return refresh_fcs(frame);
+  endfunction
+
+  // Same signature as the given flow, but template byte 28 (high byte of the
+  // one-tag UDP destination port) differs in bit 5. The source address takes
+  // up the CRC difference, solved over GF(2) since the CRC is affine.
+  function automatic flow_spec_t colliding_spec(flow_spec_t spec);
+    flow_spec_t other;
+    flow_spec_t trial;
+    logic [31:0] base;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] basis_value[32];
+    logic [31:0] basis_mask[32];
+    bit basis_set[32];
+    other = spec;
+    other.destination_port[13] = ~other.destination_port[13];
+    base = classify(make_frame(other, 80, 0)).signature;
+    for (int i = 0; i < 32; i++)
+      basis_set[i] = 0;
+
+    // basis of the source bit columns
+    for (int column = 0; column < 32; column++) begin
+      trial = other;
+      trial.source[column] = ~trial.source[column];
+      value = classify(make_frame(trial, 80, 0)).signature ^ base;
+      mask = 32'h1 << column;
+      for (int pivot = 31; pivot >= 0; pivot--) begin
+        if (!value[pivot])
+          continue;
+        if (!basis_set[pivot]) begin
+          basis_set[pivot] = 1;
+          basis_value[pivot] = value;
+          basis_mask[pivot] = mask;
+          break;
+        end
+        value ^= basis_value[pivot];
+        mask ^= basis_mask[pivot];
+      end
+    end
+
+    // source bits that cancel the difference
+    value = classify(make_frame(spec, 80, 0)).signature ^ base;
+    mask = 0;
+    for (int pivot = 31; pivot >= 0; pivot--) begin
+      if (!value[pivot])
+        continue;
+      if (!basis_set[pivot]) begin
+        fail("no source address gives a colliding signature");
+        return other;
+      end
+      value ^= basis_value[pivot];
+      mask ^= basis_mask[pivot];
+    end
+    other.source ^= mask;
+    return other;
+  endfunction
+
+  task automatic test_corners();
+    flow_spec_t specs[$];
+    flow_spec_t spec;
+    flow_spec_t far_spec;
+    flow_spec_t other;
+    flow_t first_flow;
+    flow_t second_flow;
+    logic [255:0] difference;
+    switch_frame colliding[$];
+    switch_frame frame;
+    switch_frame follow;
+    window_t window;
+    byte_queue_t body;
+    byte_queue_t bytes;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int addresses[6];
+    int serial;
+    int links;
+    int outputs;
+    int cycles;
+    int far_index;
+    serial = 0;
+    specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_TCP), unique_spec(2, L4_GTPU)};
+    queue_round(specs, 3, 80, serial);
+    wait_quiet(2500.0);
+
+    // signature collision with a live context
+    spec = unique_spec(1, L4_UDP);
+    other = colliding_spec(spec);
+    first_flow = classify(make_frame(spec, 80, 0));
+    second_flow = classify(make_frame(other, 80, 0));
+    difference = second_flow.template_bits ^ first_flow.template_bits;
+    if (second_flow.profile != first_flow.profile || second_flow.signature != first_flow.signature
+        || difference[8*28 +: 8] != 8'h20)
+      fail("colliding flow does not match the first flow's signature");
+    for (int k = 0; k < TEMPLATE_BYTES; k++)
+      if (difference[8*k +: 8] != 0 && k != 28 && (k < 18 || k > 21))
+        fail($sformatf("colliding flow differs in template byte %0d", k));
+    void'(queue_frame(make_frame(spec, 80, serial++)));
+    wait_quiet(2500.0);
+    void'(queue_frame(make_frame(spec, 80, serial++)));
+    wait_quiet(1500.0);
+    colliding = {};
+    for (int i = 0; i < 4; i++) begin
+      colliding.push_back(queue_frame(make_frame(other, 80, serial++)));
+      void'(queue_frame(make_frame(spec, 80, serial++)));
+    end
+    wait_quiet(2500.0);
+    foreach (colliding[i])
+      if (colliding[i].kind_seen != KIND_RAW)
+        fail($sformatf("frame %0d of a flow colliding with a live context went out as kind %0d", i,
+                       colliding[i].kind_seen));
+    check_flow_compressed(spec, "holding the collided slot");
+
+    // restored frames shorter than the sw_tx start threshold
+    for (int length = 1; length <= 13; length += 3) begin
+      body = {};
+      for (int i = 0; i < length; i++)
+        body.push_back(8'(i * 37 + length));
+      inject_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), append_fcs(body, 0), 0));
+      wait_quiet(1500.0);
+      check_outputs_left($sformatf("raw link frame with %0d bytes", length));
+    end
+
+    // switch frames of one to six bytes, each followed by a normal frame
+    for (int length = 1; length <= 6; length++) begin
+      bytes = {};
+      for (int i = 0; i < length; i++)
+        bytes.push_back(8'(8'h5A + i * 19));
+      frame = queue_frame(bytes);
+      frame.optional = 1'b1;
+      void'(queue_frame(make_frame(specs[length % 3], 72, serial++)));
+    end
+    wait_quiet(2500.0);
+
+    // IPv4 packets longer than their frames
+    // Lengths and checksum agree with the header, so the frame is compressed
+    // like any other and must come back byte for byte.
+    for (int missing = 1; missing <= 12; missing++) begin
+      spec = basic_spec(940 + missing, missing % 3, (missing % 2) ? L4_UDP : L4_GTPU);
+      bytes = truncated_packet(spec, 70 + missing, (missing > 6) ? missing * 5 : missing, missing);
+      if (classify(bytes).profile == 0)
+        fail($sformatf("truncated packet case %0d is raw in the reference model", missing));
+      for (int copy = 0; copy < 2; copy++)
+        void'(queue_frame(bytes));
+    end
+    wait_quiet(2500.0);
+
+    // CONTROL bits written to other addresses reset nothing
+    clear_counters();
+    addresses = '{REG_ID, REG_STATUS, 'h05, 'h0F, 'h21, 'h41};
+    for (int i = 0; i < 12; i++) begin
+      void'(queue_frame(plain_frame(200 + 10 * i, i)));
+      void'(queue_frame(make_frame(specs[i % 3], 90, serial++)));
+    end
+    while (!sw_driver_busy)
+      @(negedge sw_rx_clk);
+    foreach (addresses[i])
+      spi_write(addresses[i], 32'h7);
+    wait_quiet(3000.0);
+    check_outputs_left("writes to other addresses");
+    spi_expect(REG_CONTROL, 32'h0, "CONTROL after writes elsewhere");
+    check_counters(tallies_exact);
+
+    // switch port reset while a frame arrives
+    spi_read(REG_SW_IN, count_before);
+    links = link_frames_seen;
+    frame = queue_frame(plain_frame(1200, 20));
+    while (!sw_driver_busy)
+      @(negedge sw_rx_clk);
+    repeat (30)
+      @(negedge sw_rx_clk);
+    window = disturb(DISTURB_SWITCH, 100.0, 30000.0);
+    spi_write(REG_CONTROL, 32'h2);
+    note("switch port reset written during a 1200-byte frame");
+    wait_quiet(3000.0);
+    window.to_time = $realtime;
+    if (link_frames_seen != links + 1)
+      fail($sformatf("%0d link frames for one switch frame cut by the switch port reset", link_frames_seen - links));
+    else if (link_log_crc[$] != 2 || link_log_length[$] >= 1197)
+      fail($sformatf("switch frame cut by the port reset left as %0d link bytes with CRC state %0d", link_log_length[$],
+                     link_log_crc[$]));
+    spi_read(REG_SW_IN, count_after);
+    if (count_after < count_before)
+      fail($sformatf("switch frames in went from %0d to %0d over a switch port reset", count_before, count_after));
+    follow = queue_frame(make_frame(specs[0], 80, serial++));
+    void'(queue_frame(plain_frame(300, 21)));
+    wait_quiet(2500.0);
+    if (follow.kind_seen < 0)
+      fail("first switch frame after the switch port reset never reached the link");
+
+    // radio port reset while link frames leave and arrive
+    spi_read(REG_SW_IN, count_before);
+    links = link_frames_seen;
+    outputs = switch_log_length.size();
+    frame = queue_frame(plain_frame(1200, 22));
+    while (!rd_tx_active)
+      @(negedge rd_tx_clk);
+    queue_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), plain_frame(1000, 23), 0), -1);
+    while (!rd_driver_busy)
+      @(negedge rd_rx_clk);
+    window = disturb(DISTURB_RADIO, 100.0, 30000.0);
+    spi_write(REG_CONTROL, 32'h4);
+    note("radio port reset written during link frames both ways");
+    wait_quiet(3000.0);
+    window.to_time = $realtime;
+    if (link_frames_seen != links + 1)
+      fail($sformatf("%0d frames on rd_tx around the radio port reset, expected the cut one alone",
+                     link_frames_seen - links));
+    else if (link_log_crc[$] == 1 || link_log_length[$] >= 1197)
+      fail($sformatf("link frame on rd_tx was not cut by the radio port reset (%0d bytes, CRC state %0d)",
+                     link_log_length[$], link_log_crc[$]));
+    if (switch_log_length.size() != outputs + 1)
+      fail($sformatf("%0d frames on sw_tx around the radio port reset, expected one", switch_log_length.size() - outputs));
+    else if (switch_log_crc[$] != 2 || switch_log_length[$] >= 1000)
+      fail($sformatf("frame restored across the radio port reset has %0d bytes and FCS state %0d", switch_log_length[$],
+                     switch_log_crc[$]));
+    spi_read(REG_SW_IN, count_after);
+    if (count_after < count_before)
+      fail($sformatf("switch frames in went from %0d to %0d over a radio port reset", count_before, count_after));
+    follow = queue_frame(make_frame(specs[1], 80, serial++));
+    wait_quiet(2500.0);
+    inject_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), plain_frame(120, 24), 0));
+    wait_quiet(2500.0);
+    check_outputs_left("after the radio port reset");
+    if (follow.kind_seen < 0)
+      fail("first switch frame after the radio port reset never reached the link");
+
+    // BIST while an ack waits for the link: the ack queues are emptied
+    far_spec = unique_spec(0, L4_UDP);
+    far_index = spec_index(far_spec);
+    bytes = make_frame(far_spec, 400, 1);
+    links = link_frames_seen;
+    queue_link(build_link(KIND_SETUP, far_index, 1, classify(bytes).profile, no_ack(), bytes, 0), -1);
+    while (!rd_driver_busy)
+      @(negedge rd_rx_clk);
+    window = disturb(DISTURB_BIST, 100.0, 30000.0);
+    run_bist(1'b0, "with an ack waiting", cycles);
+    tracker_clear();
+    near_table.clear();
+    quiet_sure_until = 0;
+    quiet_maybe_until = $realtime + (400.0 + quiet_cycles) * core_period;
+    for (int i = 0; i < 256; i++)
+      near_uncertain[i] = 0;
+    wait_quiet(3000.0);
+    window.to_time = $realtime;
+    if (link_frames_seen != links)
+      fail($sformatf("%0d link frames left on rd_tx although BIST empties the ack queues", link_frames_seen - links));
+
+    // everything compresses again
+    queue_round(specs, 1, 80, serial);
+    wait_quiet(3000.0);
+    queue_round(specs, 3, 80, serial);
+    wait_quiet(3000.0);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], $sformatf("%0d after the corner cases", i));
+
+    // sw_tx slower than the link, so that its FIFO fills within one frame
+    // An 800-byte frame gains 160 bytes at this ratio, which fills the 128
+    // entries and stalls the restorer without overrunning the radio FIFO.
+    sw_period = 12.5;
+    for (int i = 0; i < 3; i++) begin
+      inject_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), plain_frame(800 + 7 * i, 30 + i), 0));
+      wait_quiet(3000.0);
+    end
+    check_outputs_left("sw_tx slower than the link");
+
+    // a setup frame and a raw one close behind it while the restorer stalls
+    far_spec = unique_spec(0, L4_UDP);
+    far_index = spec_index(far_spec);
+    bytes = make_frame(far_spec, 800, 2);
+    allow_room_drops = 1'b1;
+    queue_link(build_link(KIND_SETUP, far_index, 1, classify(bytes).profile, no_ack(), bytes, 0), -1);
+    queue_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), plain_frame(200, 33), 0), -1);
+    wait_quiet(3000.0);
+    allow_room_drops = 1'b0;
+    for (int i = outputs_expected.size() - 1; i >= 0; i--)
+      if (outputs_expected[i].room_drop_ok)
+        outputs_expected.delete(i);
+    inject_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), plain_frame(120, 34), 0));
+    wait_quiet(2000.0);
+    check_outputs_left("after the restorer stalled on a full sw_tx FIFO");
+    sw_period = 10.0;
+
+    // link slower than sw_tx, so that a restored frame runs dry on the wire
+    // The frame is then cut and its rest dropped, so only a prefix may leave.
+    rd_period = 12.5;
+    window = open_window($realtime, $realtime + 1.0e6, 1'b1);
+    keep_switch_frames = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      bytes = plain_frame(300 + 9 * i, 40 + i);
+      switch_frames_kept = {};
+      inject_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), bytes, 0));
+      wait_quiet(2000.0);
+      if (switch_frames_kept.size() != 1)
+        fail($sformatf("%0d frames on sw_tx for one link frame that ran dry", switch_frames_kept.size()));
+      foreach (switch_frames_kept[k])
+        if (!is_prefix(switch_frames_kept[k].bytes, bytes, switch_frames_kept[k].bytes.size()))
+          fail($sformatf("frame that ran dry on sw_tx differs from the restored one at byte %0d",
+                         first_difference(switch_frames_kept[k].bytes, bytes)));
+    end
+    keep_switch_frames = 1'b0;
+    window.to_time = $realtime;
+    rd_period = 10.0;
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -2831,6 +3189,7 @@ module casarca_tb #(
       "tap_spi": test_tap_spi();
       "review": test_review();
       "offset": test_offset();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_leftovers();

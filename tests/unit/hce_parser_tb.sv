@@ -274,7 +274,9 @@ module hce_parser_tb;
 
     // Expected outcome
     compressible = (fault == F_NONE) || (fault == F_FCS) || (fault == F_PACKET_CUT) || (fault == F_PORT_ERROR);
-    fcs_bad = (fault == F_FCS) || (fault == F_PACKET_CUT) || (fault == F_PORT_ERROR) || (fault == F_RUNT);
+    // A frame that ends before its IPv4 packet does is compressed as usual, since the
+    // restorer rebuilds it byte for byte from the carried length.
+    fcs_bad = (fault == F_FCS) || (fault == F_PORT_ERROR) || (fault == F_RUNT);
     request = (fault != F_RUNT);
     profile = compressible ? 4'(tags * 4 + l4) : 4'd0;
     stored = 0;
@@ -313,7 +315,7 @@ module hce_parser_tb;
       stimulus_header_end.push_back((compressible && k == header_length - 1) ? 1 : 0);
     end
     frames_sent++;
-    if (fcs_bad && (fault != F_PACKET_CUT)) begin
+    if (fcs_bad) begin
       fcs_errors_sent++;
     end
   endtask
