@@ -1,9 +1,11 @@
 include flow/config.mk
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
-FLOW_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_SDC) flow/sdc/common.sdc
+STAGE_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_DIR)/sdc/common.sdc
+STAMP = $(FLOW_DIR)/stamp.sh
 
-.PHONY: synth floorplan global_place place cts route finish ci-flow report snapshot early clean-flow
+.PHONY: synth floorplan global_place place cts route finish ci ci-function ci-flow ci-early ci-targets \
+	signoff report snapshot early clean-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -13,25 +15,52 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(FLOW_DIR)/synth.tcl
+# STAGE STAMPS
+# Each stamp holds a hash of its stage's scripts, inputs and settings and is rewritten
+# only when that hash changes. Stages depend on stamps instead of source dates, so a
+# fresh checkout over an intact build/ rebuilds only what changed in content.
+$(BUILD_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ "$(DESIGN_TOP)" design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl
+
+$(BUILD_DIR)/floorplan.stamp: FORCE
+	@$(STAMP) $@ "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pads.tcl \
+	    $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/global_place.stamp: FORCE
+	@$(STAMP) $@ "$(PLACE_DENSITY)" $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/place.stamp: FORCE
+	@$(STAMP) $@ "" $(FLOW_DIR)/detail_place.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/cts.stamp: FORCE
+	@$(STAMP) $@ "" $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/route.stamp: FORCE
+	@$(STAMP) $@ "" $(FLOW_DIR)/route.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/finish.stamp: FORCE
+	@$(STAMP) $@ "$(LEF_FILES) $(GDS_FILES)" $(FLOW_DIR)/finish.tcl $(STAGE_TCL)
+
+# STAGES
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	mkdir -p $(BUILD_DIR)
 	yosys -c $(FLOW_DIR)/synth.tcl -l $(BUILD_DIR)/synth.log > /dev/null
 	awk '/sg13g2_buf_/ {buffers += $$1} /cells$$/ && !total {total = $$1} END {print "cells", total, "without buffers", total - buffers}' $(BUILD_DIR)/synth_stat.txt
 	grep "Chip area" $(BUILD_DIR)/synth_stat.txt
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pads.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(FLOW_TCL)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(BUILD_DIR)/floorplan.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log $(FLOW_DIR)/floorplan.tcl
 
-$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_TCL)
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global_place.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/global_place.log $(FLOW_DIR)/place.tcl
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_TCL)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/place.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/place.log $(FLOW_DIR)/detail_place.tcl
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_TCL)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/cts.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW_DIR)/cts.tcl
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_TCL)
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/route.log $(FLOW_DIR)/route.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -43,7 +72,7 @@ GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io
 	$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
 
 # The layer file names its LEFs relative to the DEF's folder, or the GDS loses its vias.
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_TCL)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/finish.log $(FLOW_DIR)/finish.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR) \
@@ -52,37 +81,73 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_TCL
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
-# CHECKS
+# CI
+# The function checks do not touch the layout, so they run beside the flow. The flow
+# keeps NUM_CORES threads and signoff gets the rest of a 15-core machine.
+SIGNOFF_CORES ?= 6
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci_function
+
+ci-layout: ci-flow
+	$(MAKE) ci-early
+	$(MAKE) ci-targets
+
 ci-flow: global_place
 	$(OPENROAD) -log $(BUILD_DIR)/ci_flow.log $(FLOW_DIR)/checks.tcl
 
-# Placed timing, one corner a session: setup at the slow corner in func and tap (where
-# tdo is judged), hold at the fast corner in func.
+ci-early:
+	signoff run signoff/$(DESIGN_TOP).toml -j $(NUM_CORES) --early $(BUILD_DIR)/global_place.odb --out build/ci_early
+
+ci-targets:
+	DB=$(BUILD_DIR)/global_place.odb CHAINS=$(BUILD_DIR)/scan_chains.txt $(OPENROAD) scripts/check_targets.tcl
+
+# SIGN-OFF
+# Every stage the flow reaches, the whole sign-off run and the project's own checks on
+# the final database. Each check runs even when an earlier one fails, and the target
+# fails if any did.
+signoff: finish
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(NUM_CORES) --out build/signoff_full || status=1; \
+	scripts/xcheck.sh || status=1; \
+	DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt scripts/scan_shift.sh || status=1; \
+	DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	exit $$status
+
+# REPORTS
+# Timing of one stage, one corner a session: setup at the slow corner in func and tap
+# (where tdo is judged), hold at the fast corner in func. Reports and pictures read the
+# databases as they are and never start a rebuild, so they have no prerequisites.
 REPORT_STAGE ?= place
-report: $(BUILD_DIR)/$(REPORT_STAGE).odb
+report:
 	for run in func:slow tap:slow func:fast; do \
 	    REPORT_MODE=$${run%:*} FLOW_CORNERS=$${run#*:} REPORT_STAGE=$(REPORT_STAGE) \
 	        $(OPENROAD) -log $(BUILD_DIR)/report_$${run%:*}_$${run#*:}.log $(FLOW_DIR)/report.tcl || exit 1; \
 	done
 
-# Pad ring and grid of the floorplan, and the placed core, as pictures.
-SNAPSHOT_DIR ?= build/flow
+# Pad ring and grid of the floorplan, and the placed chip, as pictures about as wide as
+# the die is, 900 pixels high.
+SNAPSHOT_DIR ?= build/flow2
+SNAPSHOT_SIZE = -rd width=760 -rd height=900
 
-snapshot: floorplan
+snapshot:
 	mkdir -p $(SNAPSHOT_DIR)
 	for stage in floorplan place; do \
 	    test -f $(BUILD_DIR)/$$stage.odb || continue; \
 	    echo "read_db $(BUILD_DIR)/$$stage.odb; write_def $(BUILD_DIR)/$$stage.def" | $(OPENROAD) > /dev/null || exit 1; \
 	done
 	klayout -zz -r $(FLOW_DIR)/snapshot.py -rd source=$(BUILD_DIR)/floorplan.def -rd lefs="$(LEF_FILES)" \
-	    -rd layers="TopMetal2 TopMetal1 Metal5" -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_floorplan.png
+	    -rd layers="TopMetal2 TopMetal1 Metal5" $(SNAPSHOT_SIZE) -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_floorplan.png
 	test ! -f $(BUILD_DIR)/place.def || klayout -zz -r $(FLOW_DIR)/snapshot.py -rd source=$(BUILD_DIR)/place.def \
-	    -rd lefs="$(LEF_FILES)" -rd layers="Metal1" -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_place.png
+	    -rd lefs="$(LEF_FILES)" -rd layers="Metal1" $(SNAPSHOT_SIZE) -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_place.png
 
 early: place
-	signoff run signoff/casarca.toml --early $(BUILD_DIR)/place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD_DIR)/place.odb
 
 clean-flow:
-	rm -f $(BUILD_DIR)/*.odb $(BUILD_DIR)/synth.v
+	rm -f $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.stamp $(BUILD_DIR)/synth.v
 
 -include model/model.mk

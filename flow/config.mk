@@ -8,11 +8,14 @@ NUM_CORES ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*_pkg.sv rtl/*.sv | awk '!seen[$$0]++')
 
 # FLOORPLAN
-# Sized from the first placed netlist: 0.85 mm2 of cells after scan and repair, about
-# 0.93 mm2 once the tree and hold repair are in, plus 0.867 mm2 of SRAM, at 52% of the
-# core and 1.3 times as high as wide. The margin takes the core ring and pad escapes.
-CORE_WIDTH ?= 1632
-CORE_HEIGHT ?= 2120
+# Placement holds about 0.835 mm2 of cells (0.728 mm2 from synthesis, grown by the
+# scan flops, repair buffers and ties) and 0.867 mm2 of SRAM. At 52% that needs
+# 3.27 mm2 of core, which at 1.3 times as high as wide is 1587 x 2063 um. The die is
+# then 2775 um high, and each of the west and east pad rows (2135 um between the
+# corner cells) takes its 24 pads of 80 um (1920 um). The margin takes the core
+# supply ring and the pad escapes.
+CORE_WIDTH ?= 1587
+CORE_HEIGHT ?= 2063
 CORE_MARGIN ?= 35
 
 # PLACEMENT

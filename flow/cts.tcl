@@ -1,5 +1,23 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage place
+source $::env(FLOW_DIR)/scan.tcl
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder gives macro clock pins a short tree of their own, which clocked the
+# SRAMs far ahead of their registers. Their clock pins leave the clock net here and are
+# hung on the register tree once it is built.
+set core_clock [[pad_net clk p2c] getName]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $core_clock} { error "[$inst getName]/$pin is not on $core_clock" }
+        dict lappend sram_clock_pins [$inst getName] $pin
+        $iterm disconnect
+    }
+}
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold eight sinks.
@@ -7,11 +25,159 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -apply_ndr none
 
+# The register tree's root buffer sits at the clock pad and drives the 1.8 mm trunk to
+# the core centre unbuffered. Clock wires over the resizer's optimum length (about
+# 1.5 mm) get a buffer, which took 0.3 ns off the mean insertion. Shorter limits also
+# buffer the H-tree's own branches and made the latest register later.
+repair_clock_nets
+
+# SRAM LEAVES
+# Each SRAM gets a leaf buffer of its own, a twin of the leaf that clocks the wrapper's
+# read register nearest its clock pin, driven from the same branch and placed beside
+# that leaf. The macro then sees about the same insertion delay as its registers.
+set dbu [$block getDbUnitsPerMicron]
+set read_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp {^(.*)\.read_data} [$inst getName] -> wrapper]} {
+        dict lappend read_registers $wrapper $inst
+    }
+}
+
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+set index 0
+dict for {name pins} $sram_clock_pins {
+    set macro [$block findInst $name]
+    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+    if {![dict exists $read_registers $wrapper]} { error "no read register beside $name" }
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest [lindex [lsort -integer -index 1 [lmap register [dict get $read_registers $wrapper] {
+        list $register [distance $register $pin_x $pin_y]
+    }]] 0 0]
+    set leaf [[driver_of [[$nearest findITerm CLK] getNet]] getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} { error "$name: read register clock comes from [$leaf getName]" }
+    set branch [[$leaf findITerm A] getNet]
+    if {[llength [$branch getITerms]] > 8} { error "$name: branch [$branch getName] is already at the fanout limit" }
+
+    set twin [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect $branch
+    [$twin findITerm X] connect $net
+    foreach pin $pins { [$macro findITerm $pin] connect $net }
+    $twin setLocation {*}[$leaf getLocation]
+    $twin setPlacementStatus PLACED
+    puts "SRAM clock: $name on [$twin getName], twin of [$leaf getName]"
+    incr index
+}
+
+# CLOCK GATES
+# The tree builder also puts the two clock gates on the short tree it keeps for
+# non-register sinks, so the counter bank and the BIST engine were clocked about 1 ns
+# early at the slow corner. Each gate moves to the register tree net whose arrival,
+# plus the delay through the gate and its own subtree, meets the mean arrival at the
+# ungated registers.
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+source $flow_sdc
+estimate_parasitics -placement
+
+proc arrival {iterm} {
+    get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+set gates {}
+set tree_nets {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} { lappend gates $inst }
+    if {[string match clkbuf_* [$inst getName]] && [string match *_clk_core_regs [$inst getName]]} { lappend tree_nets [[$inst findITerm X] getNet] }
+}
+
+set total 0.0
+set count 0
+foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            set total [expr {$total + [arrival $iterm]}]
+            incr count
+        }
+    }
+}
+if {!$count} { error "no register on the core clock tree" }
+set target [expr {$total / $count}]
+puts [format "core clock: mean register arrival %.3f ns over %d registers" $target $count]
+
+set old_nets {}
+foreach gate $gates {
+    set gate_clock [$gate findITerm CLK]
+    set gated {}
+    set frontier [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                if {[[$cell getMaster] isSequential]} {
+                    lappend gated [arrival $iterm]
+                    continue
+                }
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {![llength $gated]} { error "clock gate [$gate getName] clocks no register" }
+    set below [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - [arrival $gate_clock]}]
+    set wanted [expr {$target - $below}]
+
+    # The nearest net within 50 ps of the wanted arrival wins, else the closest in time.
+    lassign [$gate getLocation] gate_x gate_y
+    set best {}
+    set best_cost inf
+    foreach net $tree_nets {
+        if {[llength [$net getITerms]] > 8} continue
+        set driver [driver_of $net]
+        set error [expr {abs([arrival $driver] - $wanted)}]
+        set cost [expr {$error <= 0.05 ? [distance [$driver getInst] $gate_x $gate_y] / $dbu : 1e6 + $error}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "no tree net for clock gate [$gate getName]" }
+    lappend old_nets [$gate_clock getNet]
+    $gate_clock disconnect
+    $gate_clock connect $best
+    puts [format "clock gate: %s on %s, %.3f ns wanted, %.3f ns below the gate" [$gate getName] [$best getName] $wanted $below]
+}
+
+# Buffers of the old short tree that now drive nothing go.
+set frontier [lsort -unique $old_nets]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        if {[llength [$net getITerms]] != 1} continue
+        set buffer [[driver_of $net] getInst]
+        if {![string match clkbuf_* [$buffer getName]]} continue
+        lappend next [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    set frontier [lsort -unique $next]
+}
+
 # TDO CLOCK
 # tdo has only the low half of the TCK period for its pad, so its registers take TCK
 # straight from the pad through one inverter of their own, ahead of the tree.
-source $::env(FLOW_DIR)/scan.tcl
-set block [ord::get_db_block]
 set tdo_pad [pad_instance tdo]
 set tck_root [pad_net tck p2c]
 set inverter [odb::dbInst_create $block [master_named sg13g2_inv_4] tdo_clock_inv]

@@ -221,8 +221,10 @@ foreach port {tdo} {
             if {[$load isInputSignal] && $cell ne $pad && ![[$cell getMaster] isSequential]} { lappend cells $cell }
         }
         foreach cell $cells {
+            # setOrient turns a cell about its origin, which drops a mirrored cell into
+            # the row below; setLocationOrient keeps it in the row.
             $cell setLocation [expr {round($x * $dbu)}] [[$top_row getBBox] yMin]
-            $cell setOrient [$top_row getOrient]
+            $cell setLocationOrient [$top_row getOrient]
             $cell setPlacementStatus FIRM
             set x [expr {$x + ceil([ord::dbu_to_microns [[$cell getMaster] getWidth]] / $site_width + 2) * $site_width}]
         }

@@ -21,3 +21,12 @@ report_checks -path_delay $check -group_path_count 1 -fields {slew cap fanout} -
 if {$mode eq "tap" && $check eq "max"} {
     report_checks -path_delay max -to [get_ports tdo] -format full_clock_expanded -digits 3 >> $out
 }
+
+# CLOCKS
+# Insertion from the clock pins and skew at this corner, with the derates taken off so
+# that early and late arrivals compare.
+if {$stage ni {floorplan global_place place}} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    report_clock_latency -digits 3 >> $out
+}

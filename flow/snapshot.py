@@ -31,4 +31,6 @@ while not properties.at_end():
     properties.next()
 
 view.zoom_fit()
-view.save_image(png, 1400, 1600)
+width = int(globals().get("width", 1400))
+height = int(globals().get("height", 1600))
+view.save_image(png, width, height)

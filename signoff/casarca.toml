@@ -129,5 +129,5 @@ reason = "a reset from either side of a FIFO, or a soft reset from the register 
 # Feed points are the ring straps at the core supply pads, where the pad ring's rail
 # joins the core ring (flow/power_sources.tcl lists them from the floorplan).
 [power]
-sources.VDD = [["TopMetal2", 1203.99, 2544.34], ["TopMetal2", 1492.49, 284.17], ["TopMetal2", 1664.49, 284.17], ["TopMetal2", 1714.49, 284.17], ["TopMetal2", 2055.34, 1249.99], ["TopMetal2", 2055.34, 1429.99], ["TopMetal2", 286.67, 1519.99], ["TopMetal2", 286.67, 1699.99], ["TopMetal2", 604.50, 284.17], ["TopMetal2", 776.50, 284.17], ["TopMetal2", 826.50, 284.17], ["TopMetal2", 968.00, 2544.34]]
-sources.VSS = [["TopMetal2", 1015.15, 304.17], ["TopMetal2", 1065.15, 304.17], ["TopMetal2", 1096.00, 2521.00], ["TopMetal2", 1157.65, 2529.34], ["TopMetal2", 1230.65, 2524.34], ["TopMetal2", 1275.65, 2529.34], ["TopMetal2", 1348.65, 2524.34], ["TopMetal2", 1731.15, 304.17], ["TopMetal2", 1763.65, 301.67], ["TopMetal2", 1783.65, 301.67], ["TopMetal2", 1840.65, 306.67], ["TopMetal2", 1903.15, 304.17], ["TopMetal2", 1953.15, 304.17], ["TopMetal2", 2035.34, 1096.65], ["TopMetal2", 2035.34, 1186.65], ["TopMetal2", 2035.34, 1276.65], ["TopMetal2", 306.67, 1366.65], ["TopMetal2", 306.67, 1456.65], ["TopMetal2", 306.67, 1546.65], ["TopMetal2", 843.15, 304.17], ["TopMetal2", 875.65, 301.67], ["TopMetal2", 895.65, 301.67], ["TopMetal2", 952.65, 306.67]]
+sources.VDD = [["TopMetal2", 1179.99, 2487.34], ["TopMetal2", 1467.49, 284.17], ["TopMetal2", 1634.49, 284.17], ["TopMetal2", 1684.49, 284.17], ["TopMetal2", 2010.34, 1227.99], ["TopMetal2", 2010.34, 1403.99], ["TopMetal2", 286.67, 1491.99], ["TopMetal2", 286.67, 1667.99], ["TopMetal2", 599.50, 284.17], ["TopMetal2", 766.50, 284.17], ["TopMetal2", 816.50, 284.17], ["TopMetal2", 950.00, 2487.34]]
+sources.VSS = [["TopMetal2", 1000.15, 304.17], ["TopMetal2", 1050.15, 304.17], ["TopMetal2", 1075.00, 2464.00], ["TopMetal2", 1136.65, 2472.34], ["TopMetal2", 1206.65, 2467.34], ["TopMetal2", 1251.65, 2472.34], ["TopMetal2", 1321.65, 2467.34], ["TopMetal2", 1701.15, 304.17], ["TopMetal2", 1733.65, 301.67], ["TopMetal2", 1805.65, 306.67], ["TopMetal2", 1868.15, 304.17], ["TopMetal2", 1918.15, 304.17], ["TopMetal2", 1990.34, 1078.65], ["TopMetal2", 1990.34, 1166.65], ["TopMetal2", 1990.34, 1254.65], ["TopMetal2", 306.67, 1342.65], ["TopMetal2", 306.67, 1430.65], ["TopMetal2", 306.67, 1518.65], ["TopMetal2", 833.15, 304.17], ["TopMetal2", 865.65, 301.67], ["TopMetal2", 937.65, 306.67]]

@@ -106,4 +106,19 @@ if {!$shift} {
             set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
         }
     }
+
+    # RESET CROSSINGS
+    # A core reset or soft reset asserts the port-side reset synchronizers asynchronously,
+    # and their own two flops release it, so a late arrival only delays the release by one
+    # port cycle. These paths are bounded by the destination period instead of the 7.5 ns
+    # of the pair. Synthesis merges equal synchronizers across the FIFOs, so they are found
+    # by clock rather than by name.
+    foreach clock {clk_sw clk_rd} {
+        set port_side_syncs {}
+        foreach pin [all_registers -clock [get_clocks $clock] -async_pins] {
+            if {[string match *reset_sync.sync_reg_stage* [get_full_name $pin]]} { lappend port_side_syncs $pin }
+        }
+        set_max_delay [get_property [get_clocks $clock] period] -ignore_clock_latency \
+            -from [get_clocks clk_core] -to $port_side_syncs
+    }
 }
