@@ -52,3 +52,12 @@ setup and the fast corner for hold, in func unless noted.
      - not routed
      - not run
      - 723,821 um2 (synthesis)
+   * - `05 <05-placement-at-52.rst>`_ placement at 52%
+     - RTL 7c589da, flow 9532f27
+     - clock tree
+     - -2.481 ns placed, -2.520 ns after the tree (tdo), -1.810 ns core
+     - -382.3 ns placed, -272.9 ns after the tree
+     - -0.883 ns (transmit pins), +0.051 ns core
+     - not routed
+     - not run
+     - 724,330 um2 (synthesis)
