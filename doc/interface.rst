@@ -110,12 +110,15 @@ Frame gaps
 - The switch keeps at least 20 idle cycles between frames. Back-to-back
   64-byte frames arrive every 84 cycles.
 - ``sw_tx`` keeps at least 20 idle cycles between frames, or 16 while its FIFO
-  holds more than 64 bytes. It starts a frame once the FIFO holds the frame's
+  holds more than 32 bytes. It starts a frame once the FIFO holds the frame's
   first 16 bytes or its last byte.
 - ``rd_tx`` keeps at least 8 idle cycles between link frames and starts a link
   frame as soon as its first byte is present.
 - The radio may deliver link frames with 8 idle cycles between them. On
-  average it delivers at most one link frame per 84 cycles.
+  average it delivers at most one link frame per 84 cycles. A link frame other
+  than an ack-only frame is dropped whole, and counted as a room drop, unless
+  at its type byte the switch-bound FIFO has at least 80 bytes free and at most
+  16 bytes wait behind it in the radio receive FIFO.
 - A frame that starts at a receive port while the path is not accepting is
   ignored to its end.
 
