@@ -23,6 +23,8 @@ module hce_regs_tb;
   logic [9:0]  bist_fail_map = '0;
   logic [15:0] aging_interval;
   logic [3:0]  aging_limit;
+  logic [23:0] quiet_cycles;
+  logic        quiet_restart;
   logic        soft_reset_core;
   logic        soft_reset_switch;
   logic        soft_reset_radio;
@@ -33,6 +35,7 @@ module hce_regs_tb;
   );
 
   int errors = 0;
+  int quiet_restarts = 0;
   int checks = 0;
 
   task automatic fail(string message);
@@ -140,7 +143,7 @@ module hce_regs_tb;
   logic [31:0] value;
   logic [31:0] status;
   logic [6:0]  counter_address;
-  logic [6:0]  unmapped [5] = '{7'h04, 7'h0F, 7'h20, 7'h55, 7'h7F};
+  logic [6:0]  unmapped [5] = '{7'h05, 7'h0F, 7'h20, 7'h55, 7'h7F};
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -178,6 +181,21 @@ module hce_regs_tb;
     spi_read(7'h02, value);
     expect_equal("AGING", value, 32'h0002_0030);
     expect_equal("aging outputs", {12'h0, aging_limit, aging_interval}, 32'h0002_0030);
+
+    // QUIET
+    spi_read(7'h04, value);
+    expect_equal("QUIET after reset", value, 32'h0002_0000);
+    fork
+      spi_write(7'h04, 32'hFF00_0123);
+      begin
+        @(posedge quiet_restart);
+        quiet_restarts++;
+      end
+    join
+    spi_read(7'h04, value);
+    expect_equal("QUIET", value, 32'h0000_0123);
+    expect_equal("quiet outputs", {8'h0, quiet_cycles}, 32'h0000_0123);
+    expect_equal("quiet restart pulses", quiet_restarts, 1);
 
     // READ-ONLY AND UNMAPPED
     spi_write(7'h00, 32'h1234_5678);

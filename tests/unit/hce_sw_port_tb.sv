@@ -165,7 +165,7 @@ module hce_sw_port_tb;
       tx_idle++;
     end
     // The fill that the transmitter sees when it decides to start.
-    tx_fill_high = (dut.u_tx.fifo_rd_fill > 64);
+    tx_fill_high = (dut.u_tx.fifo_rd_fill > 32);
   end
 
   // A port reset cuts the frame on the wire and empties the FIFO.
