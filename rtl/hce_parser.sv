@@ -319,7 +319,6 @@ module hce_parser
   end
 
   // FIELD CHECKS
-
   always_comb begin
     case (l4)
       L4_TCP: length_short = length_short_tcp;
@@ -517,7 +516,6 @@ module hce_parser
   // FRAME BUFFER WRITE
   // Bytes wait four places in the delay line, so the FCS is known when the frame ends and never
   // reaches the buffer. A frame of four bytes or fewer leaves nothing and requests nothing.
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       delay_count <= '0;
