@@ -30,10 +30,10 @@ known misses are listed in signoff/pending. RTL freeze has not been declared.
 | BIST on all ten macros | 30,000 cycles | 2,872 cycles, failing macro named | bench test=bist, 7c589da |
 | bench runs | all pass | 12 of 12 (18 of 18 items) | `signoff run --only bench`, 7c589da |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, 7c589da |
-| protocol and pipeline models | no counterexample | pass (13 runs, 7 with a guard removed fail as they must) | runs/01, 650a8b4 |
+| protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
 | core utilization at placement | 52% | 51.7% (55.3% after the tree) | runs/05, 9532f27 |
 | core aspect ratio | 1.3:1 | 1586.88 x 2063.88 um, 1.30 | runs/05, 9532f27 |
-| scan chains | 8, within 2% | 8 chains checked by `scripts/check_targets.tcl`, shift simulation passes | runs/05, 9532f27 |
+| scan chains | 8, within 2% | 926 to 927 flops, 7 lockup latches (`scripts/check_targets.tcl`, CI on 9532f27); shift simulation passed on the placement of 18:04, before 9dd331c, not yet rerun | runs/05 |
 | placed WNS, func, slow corner | within 0.375 ns | -2.48 ns (open) | runs/05 |
 | WNS after the tree, core paths | 0 ns | -1.81 ns (open) | runs/05 |
 | `tdo`, tap mode | 40% of TCK | -2.52 ns (listed miss of the plan) | runs/05 |
