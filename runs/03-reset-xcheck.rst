@@ -24,4 +24,11 @@ The SRAM models report an access next to an ``A_BIST_EN`` change at 11 ns, durin
 reset, when the enable leaves its unknown power-up value. This is a four-state
 artifact of the model and is not counted.
 
-Not run yet: the same check on the final netlist.
+The script first judged a run by its last line, which Icarus sometimes fills
+with its own ``$finish`` message, so a passing run could exit 1. It now looks for
+the PASS line and for no FAIL line. At commit 6a37459 it passes on the RTL and on
+the netlist written from the placed database of run 05 (scan flops, lockup
+latches and test muxes included, the TAP reset into functional mode), and fails
+on the damaged copy as before.
+
+Not run yet: the same check on a routed netlist.

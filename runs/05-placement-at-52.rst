@@ -66,6 +66,10 @@ this one the BIST clock gate went onto too early a net. The choice now takes
 the nearest net within 50 ps of the wanted arrival, which gave 0.649 ns in a
 tree-only trial that has not been through a full run with repair.
 
+On this placement ``scripts/scan_shift.sh`` shifted all eight chains (926 and
+927 flops) with no mismatch, and ``scripts/xcheck.sh`` found no control output
+unknown after reset on the netlist written from it.
+
 Not met: placed WNS within 0.375 ns (the target of this stage), clk_core skew
 within 0.6 ns, ``tdo`` (a listed miss of the plan), transmit-pin hold. Not run:
 routing, GDS and the full sign-off.

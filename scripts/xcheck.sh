@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/xcheck.sh [source files]   (the RTL of design.json when none are given)
+# Usage: scripts/xcheck.sh [source files]   (the RTL of design.json when none are given, or a netlist)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,4 +23,4 @@ iverilog -g2012 -DSYNTHESIS -o "$out/xcheck.vvp" -s casarca_xcheck_tb \
     "${sources[@]}" tests/xcheck/casarca_xcheck_tb.sv 2>&1 | tee "$out/compile.log"
 
 timeout 600 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
-tail -n 1 "$out/run.log" | grep -qx "XCHECK PASS"
+grep -qx "XCHECK PASS" "$out/run.log" && ! grep -q "XCHECK FAIL" "$out/run.log"

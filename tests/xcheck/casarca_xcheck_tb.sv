@@ -83,3 +83,9 @@ module casarca_xcheck_tb;
   end
 
 endmodule
+
+// The placed netlist holds the bond pads, which have no logic.
+module bondpad_70x70 (
+  inout wire pad
+);
+endmodule

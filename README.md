@@ -33,7 +33,7 @@ known misses are listed in signoff/pending. RTL freeze has not been declared.
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
 | core utilization at placement | 52% | 51.7% (55.3% after the tree) | runs/05, 9532f27 |
 | core aspect ratio | 1.3:1 | 1586.88 x 2063.88 um, 1.30 | runs/05, 9532f27 |
-| scan chains | 8, within 2% | 926 to 927 flops, 7 lockup latches (`scripts/check_targets.tcl`, CI on 9532f27); shift simulation passed on the placement of 18:04, before 9dd331c, not yet rerun | runs/05 |
+| scan chains | 8, within 2% | 926 to 927 flops, 7 lockup latches (`scripts/check_targets.tcl`); all eight shift clean in `scripts/scan_shift.sh` | runs/05, 9532f27 |
 | placed WNS, func, slow corner | within 0.375 ns | -2.48 ns (open) | runs/05 |
 | WNS after the tree, core paths | 0 ns | -1.81 ns (open) | runs/05 |
 | `tdo`, tap mode | 40% of TCK | -2.52 ns (listed miss of the plan) | runs/05 |
@@ -57,8 +57,8 @@ the 30,000 estimate, mostly flop-based FIFOs (doc/spec.rst, Design).
 - The radio receive backlog limit leaves one FIFO entry of margin in the worst
   case (63 of 64), as derived in doc/spec.rst.
 - The default quiet time (about 1 ms) is an estimate of the link round trip.
-- The four-state reset check and the scan shift simulation ran on the RTL and on
-  the placed netlist respectively, not yet on a routed netlist.
+- The four-state reset check and the scan shift simulation ran on the RTL and
+  the placed netlist of run 05, not yet on a routed netlist.
 - Unit benches in tests/unit run with `scripts/unit_tests.sh`, outside CI.
 
 ## Using it
