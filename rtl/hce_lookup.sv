@@ -159,7 +159,6 @@ module hce_lookup
 
   // BYPASS
   state_word_t bypass_word;
-  logic        bypass_write;
 
   // DECIDE
   state_word_t stored_word;
@@ -285,7 +284,6 @@ module hce_lookup
       s2_nack <= 1'b0;
       s2_age <= 1'b0;
       s2_same_index <= 1'b0;
-      bypass_write <= 1'b0;
     end else begin
       s2_lookup <= s1_lookup;
       s2_raw <= s1_raw;
@@ -293,7 +291,6 @@ module hce_lookup
       s2_nack <= s1_nack;
       s2_age <= s1_age;
       s2_same_index <= s1_memory && s2_memory && s1_index == s2_index;
-      bypass_write <= s2_memory;
     end
   end
 
@@ -310,7 +307,7 @@ module hce_lookup
   assign s2_memory = s2_lookup || s2_ack || s2_nack || s2_age;
 
   // DECIDE
-  assign stored_word = (s2_same_index && bypass_write) ? bypass_word : state_word_t'(state_read_data);
+  assign stored_word = s2_same_index ? bypass_word : state_word_t'(state_read_data);
 
   assign key_match = stored_word.valid && stored_word.tag == s2_tag && stored_word.profile == s2_profile;
   assign hit = key_match && &template_match;

@@ -306,7 +306,7 @@ module hce_lookup_tb;
       end
 
       // Bypass coverage by the op that used it
-      if (dut.s2_same_index && dut.bypass_write) begin
+      if (dut.s2_same_index) begin
         if (dut.s2_lookup) bypass_count[0]++;
         if (dut.s2_ack) bypass_count[1]++;
         if (dut.s2_nack) bypass_count[2]++;
