@@ -326,7 +326,8 @@ Test mode
    * - ``sw_txd[7:4]``, ``rd_txd[7:4]``
      - functional values
    * - ``rst_n``
-     - drives every asynchronous reset directly (synchronizers bypassed)
+     - drives every asynchronous reset directly (synchronizers bypassed), held
+       high by the tester through shift and capture
 
 TAP flops are not on the chains.
 

@@ -175,22 +175,55 @@ while {[llength $frontier]} {
     set frontier [lsort -unique $next]
 }
 
-# TDO CLOCK
+# FALLING TCK EDGE
 # tdo has only the low half of the TCK period for its pad, so its registers take TCK
-# straight from the pad through one inverter of their own, ahead of the tree.
-set tdo_pad [pad_instance tdo]
+# straight from the pad through one inverter of their own, ahead of the tree. The other
+# falling-edge TAP registers join them, so that the edge keeps one arrival in the TAP.
 set tck_root [pad_net tck p2c]
+set falling {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[clock_domain $inst] eq "tck:1"} { lappend falling $inst }
+}
+set tdo_pad [pad_instance tdo]
+foreach pin {c2p c2p_en} {
+    set register [[driver_of [[$tdo_pad findITerm $pin] getNet]] getInst]
+    if {$register ni $falling} { error "[$register getName] is not clocked by the falling TCK edge" }
+}
+if {[llength $falling] > 8} { error "[llength $falling] falling-edge TCK registers exceed the inverter's fanout of 8" }
+
 set inverter [odb::dbInst_create $block [master_named sg13g2_inv_4] tdo_clock_inv]
 set early [odb::dbNet_create $block tdo_clock]
 [$inverter findITerm A] connect $tck_root
 [$inverter findITerm Y] connect $early
-foreach pin {c2p c2p_en} {
-    set register [[driver_of [[$tdo_pad findITerm $pin] getNet]] getInst]
-    if {[clock_domain $register] ne "tck:1"} { error "[$register getName] is not clocked by the falling TCK edge" }
+set old_nets {}
+set sum_x 0
+set sum_y 0
+foreach register $falling {
+    lappend old_nets [[$register findITerm CLK] getNet]
     connect_pin $register CLK $early
-    $inverter setLocation {*}[$register getLocation]
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
 }
+$inverter setLocation [expr {$sum_x / [llength $falling]}] [expr {$sum_y / [llength $falling]}]
 $inverter setPlacementStatus PLACED
+puts "falling TCK edge: [llength $falling] registers on [$early getName]"
+
+# Tree cells that now drive nothing go.
+set frontier [lsort -unique $old_nets]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        if {[llength [$net getITerms]] != 1} continue
+        set cell [[driver_of $net] getInst]
+        if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} [[$cell getMaster] getName]]} continue
+        lappend next [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    set frontier [lsort -unique $next]
+}
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -202,9 +235,51 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3 > $build/cts_latency.rpt
 
+# MACRO INPUTS
+# An SRAM wants about 0.4 ns of hold on its inputs at the fast corner. Where a macro
+# input shares its net with logic, such as a template register that feeds both the
+# bank's write data and the compare, hold repair delays the whole net and the compare
+# with it. Such macro pins get a buffer of their own first, so the delay lands on
+# their branch alone.
+set macro_loads {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        dict lappend macro_loads [[$iterm getNet] getName] $iterm
+    }
+}
+set isolated 0
+dict for {name iterms} $macro_loads {
+    set sinks 0
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+    }
+    if {$sinks == [llength $iterms]} continue
+    set pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set net_option [expr {[llength $pins] > 1 ? [list -net $name] : {}}]
+    insert_buffer {*}$net_option -load_pins $pins -buffer_cell sg13g2_buf_2 -buffer_name macro_input_$isolated \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr isolated
+}
+puts "macro inputs: $isolated nets split"
+detailed_placement
+
 # TIMING REPAIR
+# A second hold round frees test mode, so that the scan shift paths get their delay.
+# The tester holds rst_n high in test mode, which keeps its bypass to every register's
+# reset out of that round.
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05
+unset_case_analysis $test_mode_pin
+set_case_analysis 1 [get_ports rst_n]
+repair_timing -hold -hold_margin 0.05
+unset_case_analysis [get_ports rst_n]
+set_case_analysis 0 $test_mode_pin
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement
 global_connect

@@ -1,3 +1,5 @@
+# Placement repairs setup alone, so only the slow corner is loaded.
+set ::env(FLOW_CORNERS) slow
 source $::env(FLOW_DIR)/setup.tcl
 load_stage global_place
 

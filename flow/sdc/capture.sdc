@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] mode_pins.sdc]
 set_case_analysis 1 $test_mode_pin
 set_case_analysis 0 [get_ports sw_rx_dv]
 
+# RESET
+# In test mode rst_n drives every asynchronous reset directly, and the tester holds it
+# high through shift and capture.
+set_case_analysis 1 [get_ports rst_n]
+
 # SCAN OUTPUTS
 # In test mode the low four bits of each transmit bus carry the chain ends, which the
 # tester strobes only while shifting at 40 ns, so capture bounds them by that period.
