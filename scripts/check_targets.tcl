@@ -1,25 +1,5 @@
-set failures 0
-
-proc report {target passed figure} {
-    puts [format "%-4s  %-34s %s" [expr {$passed ? "PASS" : "FAIL"}] $target $figure]
-    if {!$passed} { incr ::failures }
-}
-
-# A target whose figure cannot be taken fails with the reason.
-proc measure {target body} {
-    if {[catch {uplevel 1 $body} message]} {
-        report $target 0 "cannot measure: $message"
-    }
-}
-
-proc finish {} {
-    if {$::failures} {
-        puts "check_targets: $::failures targets fail"
-        exit 1
-    }
-    puts "check_targets: every target passes"
-    exit 0
-}
+set checker [file rootname [file tail [info script]]]
+source [file join [file dirname [info script]] target_report.tcl]
 
 foreach variable {DB CHAINS} {
     if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
@@ -417,10 +397,11 @@ measure "scan chain stitching" {
             set previous [$inst findITerm Q]
         }
 
-        # the select sits within a few gates of the output pad
+        # The select sits within a few gates of the output pad. Repair buffers on the
+        # long net from the chain end count as gates too.
         set frontier [list [[[dict get $port_pads "${side}_txd\[$bit\]"] findITerm c2p] getNet]]
         set reached 0
-        for {set depth 0} {$depth < 6 && !$reached && [llength $frontier]} {incr depth} {
+        for {set depth 0} {$depth < 16 && !$reached && [llength $frontier]} {incr depth} {
             set next {}
             foreach net $frontier {
                 set driver [driver_of $net]
