@@ -339,7 +339,8 @@ Lookup, ack and aging on one slot
 
 The state bank applies operations one at a time in the order they issue, with
 the same result as if each ran alone. Lookups issue first, then acks and nacks,
-then aging visits. A lookup waits at most one cycle.
+then aging visits. Acks, nacks and aging visits wait while a header is being
+received, so a lookup never waits behind them.
 
 - A lookup that learns a slot and an ack for the new generation that issues in
   the next cycle: the ack sees the learned context and acknowledges it.

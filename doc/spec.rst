@@ -869,7 +869,13 @@ the clearing sweep.
   operation writing at e+2 when the indexes are equal.
 - At most one operation other than a lookup is in flight. Lookups have priority
   over acks and nacks, and these over aging visits.
-- A lookup therefore waits at most one cycle. Lookups are at least 64 cycles
+- Acks, nacks and aging visits do not issue while the parser has a header open
+  (``lk_req_window``, from a frame's start to its request), so a lookup never
+  waits behind one of them. Without this rule a lookup waited one cycle behind
+  an aging visit in the decide stage, and the bench measured 171.8 ns of
+  latency for an untagged GTP-U frame under aging at the shortest interval.
+- A lookup therefore never waits, and the pipeline model, which still allows
+  the one-cycle wait, bounds it at one cycle. Lookups are at least 64 cycles
   apart, so template banks are written only by learning lookups and need no
   bypass.
 - The clearing sweep writes one slot per cycle after a core reset and after

@@ -179,6 +179,7 @@ module hce_core
   logic [TEMPLATE_BITS-1:0]          lk_req_template;
   logic [31:0]                       lk_req_signature;
   logic [15:0]                       lk_req_check;
+  logic                              lk_req_window;
   logic                              lk_req_ready;
   logic                              lk_res_valid;
   logic                              lk_res_ready;
@@ -208,6 +209,7 @@ module hce_core
     .lk_req_signature (lk_req_signature),
     .lk_req_check     (lk_req_check),
     .lk_req_ready     (lk_req_ready),
+    .lk_req_window    (lk_req_window),
     .lk_res_taken     (lk_res_valid & lk_res_ready),
     .rx_hold          (rx_hold),
     .parser_idle      (parser_idle),
@@ -283,6 +285,7 @@ module hce_core
     .lk_req_template              (lk_req_template),
     .lk_req_signature             (lk_req_signature),
     .lk_req_check                 (lk_req_check),
+    .lk_req_window                (lk_req_window),
     .lk_res_valid                 (lk_res_valid),
     .lk_res_ready                 (lk_res_ready),
     .lk_res_kind                  (lk_res_kind),

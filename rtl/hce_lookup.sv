@@ -14,6 +14,7 @@ module hce_lookup
   input  logic [255:0] lk_req_template,
   input  logic [31:0]  lk_req_signature,
   input  logic [15:0]  lk_req_check,
+  input  logic         lk_req_window,
 
   // LOOKUP RESULT
   output logic         lk_res_valid,
@@ -215,7 +216,9 @@ module hce_lookup
   // A read may not take the edge on which the op in the decide stage writes, so
   // any memory op there blocks the port whether it writes or not. A request never
   // issues on the edge after another request, and at most one other op is in flight.
-  // This keeps the wait of a lookup to one cycle and the template banks free of a bypass.
+  // This keeps the template banks free of a bypass. Acks and aging visits also wait
+  // while the parser has a header open, so a lookup never waits behind one of them.
+  // The one cycle that such a wait cost put the latency 1.8 ns over its limit.
   assign accepting = !lookup_hold && !sweep_active && !sweep_pending;
   assign port_free = !s2_memory;
   assign request_in_flight = s1_lookup || s1_raw;
@@ -224,7 +227,7 @@ module hce_lookup
   assign request_can_issue = accepting && port_free && !request_in_flight && results_reserved < 3'(RESULT_DEPTH);
 
   assign lk_req_ready = request_can_issue;
-  assign ack_in_ready = accepting && port_free && !other_in_flight && !(lk_req_valid && request_can_issue);
+  assign ack_in_ready = accepting && port_free && !other_in_flight && !lk_req_window && !(lk_req_valid && request_can_issue);
 
   assign issue_request = lk_req_valid && request_can_issue;
   assign issue_lookup = issue_request && lk_req_profile != 4'd0 && !quiet_active;

@@ -24,6 +24,7 @@ module hce_parser
   output logic [31:0]                   lk_req_signature,
   output logic [15:0]                   lk_req_check,
   input  logic                          lk_req_ready,
+  output logic                          lk_req_window,   // a request may come before the frame's next one
   input  logic                          lk_res_taken,    // builder takes one lookup result
 
   // CONTROL AND STATUS
@@ -586,6 +587,7 @@ module hce_parser
   end
 
   assign lk_req_template = template_bytes;
+  assign lk_req_window = frame_active && !request_sent;
 
   // FRAME STATUS
   always_ff @(posedge clk or negedge reset_n) begin

@@ -849,7 +849,8 @@ module casarca_tb #(
     if (result.action == ACTION_CONTEXT)
       fail($sformatf("far end has no context for compressed link frame of switch frame %0d",
                      frame == null ? -1 : frame.id));
-    if (result.action == ACTION_OUTPUT && frame != null && !frame.fcs_bad && result.frame != frame.bytes)
+    if (result.action == ACTION_OUTPUT && frame != null && !frame.fcs_bad && !frame.cut_ok
+        && result.frame != frame.bytes)
       fail($sformatf("far end restores switch frame %0d wrongly at byte %0d", frame.id,
                      first_difference(result.frame, frame.bytes)));
   endfunction
@@ -1345,6 +1346,7 @@ module casarca_tb #(
   bit spi_go_read = 1'b0;
   int spi_go_address = 0;
   logic [31:0] spi_go_data = '0;
+  int spi_go_extra = 0;
   logic [31:0] spi_result = '0;
   realtime spi_command_time = 0;
 
@@ -1365,18 +1367,19 @@ module casarca_tb #(
         #(50.0);
         spi_sclk = 1'b0;
       end
-      for (int i = 31; i >= 0; i--) begin
-        spi_mosi = spi_go_data[i];
+      for (int i = 31; i >= -spi_go_extra; i--) begin
+        spi_mosi = (i >= 0) ? spi_go_data[i] : 1'b1;
         #(4.0 * core_period + 2.0);
         early = spi_miso;
         #(48.0 - 4.0 * core_period);
         spi_sclk = 1'b1;
-        spi_result[i] = spi_miso;
-        if (spi_go_read && early !== spi_miso)
+        if (i >= 0)
+          spi_result[i] = spi_miso;
+        if (spi_go_read && i >= 0 && early !== spi_miso)
           fail($sformatf("spi_miso bit %0d of register %02x not settled 4 core cycles after the falling edge", i,
                          spi_go_address));
         #(50.0);
-        if (i > 0)
+        if (i > -spi_go_extra)
           spi_sclk = 1'b0;
       end
       #(20.0);
@@ -1390,13 +1393,14 @@ module casarca_tb #(
   endtask
 
   task automatic spi_transfer(input bit read, input int address, input logic [31:0] write_data,
-                              output logic [31:0] read_data);
+                              output logic [31:0] read_data, input int extra = 0);
     while (spi_busy)
       #(10.0);
     spi_busy = 1'b1;
     spi_go_read = read;
     spi_go_address = address;
     spi_go_data = write_data;
+    spi_go_extra = extra;
     spi_go = 1'b1;
     wait (!spi_go);
     read_data = spi_result;
@@ -1546,6 +1550,65 @@ module casarca_tb #(
     tap_data(32, 64'h0, value);
     if (value[31:0] !== IDCODE)
       fail($sformatf("IDCODE %s reads %08x", when, value[31:0]));
+  endtask
+
+  // TAP WALK
+  // Follows any TMS path from Run-Test/Idle, so that the pause and exit states are visited too.
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic tms_value);
+    case (state)
+      TEST_LOGIC_RESET: return tms_value ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return tms_value ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return tms_value ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms_value ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms_value ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms_value ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms_value ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return tms_value ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms_value ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms_value ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms_value ? UPDATE_IR : SHIFT_IR;
+      default: return tms_value ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // A path must end in Run-Test/Idle. The pad's high impedance reads as 0 in Verilator, so tdo is judged only
+  // while shifting.
+  task automatic tap_walk(input string path, input logic [63:0] data_in, output logic [63:0] data_out,
+                          output int shifted);
+    tap_state_t state;
+    bit in_shift;
+    state = RUN_TEST_IDLE;
+    shifted = 0;
+    data_out = '0;
+    for (int i = 0; i < path.len(); i++) begin
+      @(negedge tck);
+      tms = (path[i] == 8'h31);
+      tdi = (shifted < 64) ? data_in[shifted] : 1'b0;
+      @(posedge tck);
+      in_shift = (state == SHIFT_DR || state == SHIFT_IR);
+      if (in_shift) begin
+        if (tdo !== 1'b0 && tdo !== 1'b1)
+          fail($sformatf("tdo is %b in %s, step %0d of TMS path %s", tdo, state.name(), i, path));
+        if (shifted < 64)
+          data_out[shifted] = tdo;
+        shifted++;
+      end
+      state = tap_next(state, tms);
+    end
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
+    if (state != RUN_TEST_IDLE)
+      fail($sformatf("TMS path %s ends in %s", path, state.name()));
   endtask
 
   // RUN CONTROL
@@ -1938,7 +2001,8 @@ module casarca_tb #(
     if (status[15:0] !== 16'h8000)
       fail($sformatf("BIST_STATUS after traffic reads %04x, expected the held 8000", status[15:0]));
 
-    // TAP reset during a run
+    // TAP reset during a run, then traffic, with aging visits in flight when lookups stop
+    set_aging(1, 15);
     run_bist(1'b1, "with a TAP reset while it runs", cycles);
     tracker_clear();
     near_table.clear();
@@ -1957,6 +2021,7 @@ module casarca_tb #(
     for (int i = 0; i < 256; i++)
       near_uncertain[i] = 0;
     window.to_time = $realtime + 3000.0;
+    set_aging('h1000, 4);
     wait_quiet(3000.0);
     queue_round(specs, 4, 80, serial);
     wait_quiet(3000.0);
@@ -2123,12 +2188,31 @@ module casarca_tb #(
     return refresh_fcs(result);
   endfunction
 
+  // Checksum field 0xFFFF, with the identification chosen so that the other
+  // header words sum to 0xFFFF and the sum check passes.
+  function automatic byte_queue_t negative_zero_checksum(byte_queue_t frame, int ip);
+    /*verilator no_inline_task*/
+    byte_queue_t result;
+    logic [15:0] sum;
+    result = frame;
+    result[ip+4] = 8'h00;
+    result[ip+5] = 8'h00;
+    sum = ipv4_checksum(result, ip);
+    result[ip+4] = sum[15:8];
+    result[ip+5] = sum[7:0];
+    result[ip+10] = 8'hFF;
+    result[ip+11] = 8'hFF;
+    return refresh_fcs(result);
+  endfunction
+
   task automatic test_profiles();
     flow_spec_t specs[$];
     flow_spec_t tunnel;
     flow_spec_t other_tunnel;
     flow_spec_t ack_spec;
     flow_spec_t long_spec;
+    flow_spec_t bare_spec;
+    byte_queue_t tunnel_frame;
     flow_spec_t base;
     byte_queue_t raw_frames[$];
     byte_queue_t frame;
@@ -2153,10 +2237,11 @@ module casarca_tb #(
     specs.push_back(tunnel);
     specs.push_back(other_tunnel);
 
-    // padded TCP ACK and a full-size frame
+    // padded TCP ACK, a full-size frame and a UDP header without payload
     ack_spec = unique_spec(0, L4_TCP);
     ack_spec.padding = 6;
     long_spec = unique_spec(0, L4_UDP);
+    bare_spec = unique_spec(0, L4_UDP);
 
     foreach (specs[i]) begin
       void'(queue_frame(make_frame(specs[i], spec_header_length(specs[i]) + 4 + 20 + 3 * i, serial)));
@@ -2164,6 +2249,7 @@ module casarca_tb #(
     end
     void'(queue_frame(make_frame(ack_spec, 64, serial)));
     void'(queue_frame(make_frame(long_spec, 1518, serial)));
+    void'(queue_frame(make_frame(bare_spec, 46, serial)));
     serial++;
     wait_quiet(3000.0);
 
@@ -2192,6 +2278,10 @@ module casarca_tb #(
     raw_frames.push_back(refresh_fcs(edit_frame(make_frame(basic_spec(903, 0, L4_TCP), 90, 1), 46, 8'h60)));
     raw_frames.push_back(refresh_fcs(edit_frame(make_frame(basic_spec(904, 0, L4_GTPU), 90, 1), 42, 8'h32)));
     raw_frames.push_back(append_fcs(frame[0:11], 0));
+    raw_frames.push_back(negative_zero_checksum(frame, 14));
+    tunnel_frame = make_frame(basic_spec(905, 0, L4_GTPU), 90, 1);
+    raw_frames.push_back(refresh_fcs(edit_frame(tunnel_frame, 45, tunnel_frame[45] + 8'd1)));
+    raw_frames.push_back(fix_checksum(edit_frame(edit_frame(frame, 17, 8'd24), 39, 8'd4), 14));
     foreach (raw_frames[i]) begin
       if (classify(raw_frames[i]).profile != 0)
         fail($sformatf("raw case %0d is compressible in the reference model", i));
@@ -2208,6 +2298,7 @@ module casarca_tb #(
       end
       void'(queue_frame(make_frame(ack_spec, 64, serial)));
       void'(queue_frame(make_frame(long_spec, 1518 - round, serial)));
+      void'(queue_frame(make_frame(bare_spec, 46, serial)));
       serial++;
     end
     wait_quiet(3000.0);
@@ -2215,6 +2306,7 @@ module casarca_tb #(
       check_flow_compressed(specs[i], $sformatf("profile %0d", classify(make_frame(specs[i], 100, 0)).profile));
     check_flow_compressed(ack_spec, "padded TCP ACK");
     check_flow_compressed(long_spec, "1518-byte frames");
+    check_flow_compressed(bare_spec, "UDP header without payload");
     check_counters(tallies_exact);
   endtask
 
@@ -2330,6 +2422,13 @@ module casarca_tb #(
     link[0] = 8'h08;
     inject_link(append_fcs(link, 0));
     wait_quiet(2500.0);
+
+    // link frames that end inside their head bytes restore nothing
+    inject_link({8'h04, 8'h00, 8'h10, 8'h20, 8'h30});
+    inject_link({8'h01, 8'h10});
+    inject_link({8'h01, 8'h10, 8'h10});
+    inject_link({8'h02, 8'h10, 8'h11});
+    wait_quiet(2500.0);
     foreach (fault_rules[i])
       if (fault_rules[i].count != 0)
         fail($sformatf("fault rule %0d was never applied", i));
@@ -2416,6 +2515,7 @@ module casarca_tb #(
   task automatic test_aging();
     flow_spec_t idle_flow;
     flow_spec_t busy_flow;
+
     switch_frame frame;
     logic [31:0] aged;
     int serial;
@@ -2489,6 +2589,7 @@ module casarca_tb #(
           fail($sformatf("busy flow frame %0d went out as kind %0d after its context was acknowledged", id,
                          frames_by_id[id].kind_seen));
       end
+
     check_counters(tallies_exact);
   endtask
 
@@ -2502,8 +2603,18 @@ module casarca_tb #(
       fail($sformatf("%s: 16-bit scan through the bypass returned %04x for %04x", what, value[15:0], pattern));
   endtask
 
+  function automatic string repeat_text(string text, int count);
+    string result;
+    result = "";
+    for (int i = 0; i < count; i++)
+      result = {result, text};
+    return result;
+  endfunction
+
   task automatic test_tap_spi();
     flow_spec_t specs[$];
+    switch_frame frame;
+    byte_queue_t scan_bytes;
     logic [63:0] value;
     logic [31:0] register;
     logic [31:0] previous;
@@ -2511,6 +2622,7 @@ module casarca_tb #(
     int serial;
     int lower;
     int upper;
+    int shifted;
     int unmapped[6];
     serial = 0;
     unmapped = '{6, 5, 15, 32, 63, 127};
@@ -2543,6 +2655,33 @@ module casarca_tb #(
     trst_n = 1'b1;
     tap_idle(3);
     tap_expect_idcode("first access after trst_n");
+
+    // IDCODE paused in mid-shift
+    tap_instruction(IR_IDCODE);
+    tap_walk({"100", repeat_text("0", 9), "1", "0001", "0", repeat_text("0", 21), "1", "10"}, 64'h0, value, shifted);
+    if (shifted != 32 || value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE shifted with a pause reads %08x in %0d bits", value[31:0], shifted));
+
+    // bypass paused after the last bit, then a DR scan of no bits
+    tap_instruction(IR_BYPASS);
+    tap_walk({"100", repeat_text("0", 7), "1", "0110"}, 64'hA5, value, shifted);
+    if (shifted != 8 || value[7:0] !== 8'h4A)
+      fail($sformatf("bypass shifted with a pause returned %02x in %0d bits for a5", value[7:0], shifted));
+    tap_walk("10110", 64'h0, value, shifted);
+    if (shifted != 0)
+      fail($sformatf("DR scan from Capture-DR straight to Exit1-DR shifted %0d bits", shifted));
+    check_bypass("after a DR scan of no bits");
+
+    // IR paused twice, then an IR scan of no bits loads the captured 0001
+    tap_instruction(IR_IDCODE);
+    tap_walk({"1100", "01", "001", "0", "01", "011", "0"}, 64'hF, value, shifted);
+    if (shifted != 4 || value[3:0] !== 4'b0001)
+      fail($sformatf("IR shifted with pauses captured %04b in %0d bits", value[3:0], shifted));
+    check_bypass("BYPASS loaded with pauses");
+    tap_walk("110110", 64'h0, value, shifted);
+    if (shifted != 0)
+      fail($sformatf("IR scan from Capture-IR straight to Exit1-IR shifted %0d bits", shifted));
+    tap_expect_idcode("after an IR scan of no bits");
 
     // SCAN holds both transmitters off
     tap_instruction(IR_SCAN);
@@ -2579,6 +2718,14 @@ module casarca_tb #(
     spi_write(REG_CONTROL, 32'h0);
     spi_expect(REG_CONTROL, 32'h0, "CONTROL after writing 0");
 
+    // clocks after the 32nd data bit change nothing
+    spi_transfer(1'b0, REG_AGING, 32'h00030456, register, 8);
+    spi_expect(REG_AGING, 32'h00030456, "AGING after a write with 8 more clocks");
+    spi_transfer(1'b1, REG_ID, 32'h0, register, 8);
+    if (register !== CHIP_ID)
+      fail($sformatf("ID read with 8 more clocks returns %08x", register));
+    spi_write(REG_AGING, AGING_RESET);
+
     // counter read while it counts
     specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_UDP)};
     queue_round(specs, 20, 64, serial);
@@ -2614,6 +2761,31 @@ module casarca_tb #(
     if (register < lower || register > upper)
       fail($sformatf("switch frames in reads %0d after a clear, expected %0d to %0d", register, lower, upper));
     wait_quiet(3000.0);
+
+    // SCAN holds both transmitters off while scan_en pulses
+    // The pulses are three bytes long, so that a chip left in functional mode
+    // takes them as frames too short to send.
+    tap_instruction(IR_SCAN);
+    scan_bytes = {8'h0F, 8'h05, 8'h0A};
+    for (int i = 0; i < 4; i++) begin
+      frame = queue_frame(scan_bytes);
+      frame.optional = 1'b1;
+    end
+    repeat (150) begin
+      @(posedge clk);
+      if (sw_tx_en !== 1'b0 || rd_tx_en !== 1'b0 || sw_txd[3:0] !== 4'h0 || rd_txd[3:0] !== 4'h0)
+        fail($sformatf("test mode with scan_en pulses: sw_tx_en %b rd_tx_en %b sw_txd %02x rd_txd %02x", sw_tx_en,
+                       rd_tx_en, sw_txd, rd_txd));
+    end
+    if (sw_pending.size() != 0 || sw_driver_busy)
+      fail("scan_en pulses were still going when SCAN ended");
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode("after SCAN with scan_en pulses");
+    for (int i = sw_inflight.size() - 1; i >= 0; i--)
+      if (sw_inflight[i].bytes.size() == 3) begin
+        frames_by_id.delete(sw_inflight[i].id);
+        sw_inflight.delete(i);
+      end
 
     // counters exact over a clean stretch
     clear_counters();
@@ -2883,6 +3055,7 @@ module casarca_tb #(
     flow_t second_flow;
     logic [255:0] difference;
     switch_frame colliding[$];
+    switch_frame queued[$];
     switch_frame frame;
     switch_frame follow;
     window_t window;
@@ -3119,6 +3292,49 @@ module casarca_tb #(
     keep_switch_frames = 1'b0;
     window.to_time = $realtime;
     rd_period = 10.0;
+
+    // link at half the switch rate, so that frames wait in the frame buffer
+    // A long frame holds the link while short ones queue behind it in the
+    // frame buffer. Latency is not judged at this rate.
+    // Link frames go to the far restorer, because restored frames would run
+    // dry on sw_tx at this rate.
+    rd_period = 20.0;
+    far_mode = 1'b1;
+    queued = {};
+    queued.push_back(queue_frame(plain_frame(200, 50)));
+    for (int i = 0; i < 9; i++) begin
+      body = {8'(8'hC0 + i), 8'(8'h3C ^ i)};
+      queued.push_back(queue_frame(append_fcs(body, 0)));
+    end
+    foreach (queued[i])
+      queued[i].optional = 1'b1;
+    wait_quiet(3000.0);
+    foreach (queued[i])
+      if (queued[i].kind_seen != KIND_RAW)
+        fail($sformatf("frame %0d of the queue behind a slow link went out as kind %0d", i, queued[i].kind_seen));
+
+    // a long frame overruns the switch receive FIFO
+    spi_read(REG_FCS_ERRORS, count_before);
+    links = link_frames_seen;
+    frame = queue_frame(plain_frame(1000, 51));
+    frame.optional = 1'b1;
+    frame.cut_ok = 1'b1;
+    wait_quiet(3000.0);
+    if (link_frames_seen != links + 1)
+      fail($sformatf("%0d link frames for one switch frame that overran its FIFO", link_frames_seen - links));
+    else if (link_log_crc[$] != 2 || link_log_length[$] >= 1000)
+      fail($sformatf("switch frame that overran its FIFO left as %0d link bytes with CRC state %0d", link_log_length[$],
+                     link_log_crc[$]));
+    spi_read(REG_FCS_ERRORS, count_after);
+    if (count_after != count_before + 1)
+      fail($sformatf("input FCS errors went from %0d to %0d over a receive FIFO overrun", count_before, count_after));
+    rd_period = 10.0;
+    far_mode = 1'b0;
+    follow = queue_frame(make_frame(specs[2], 80, serial++));
+    wait_quiet(2500.0);
+    if (follow.kind_seen < 0)
+      fail("first switch frame after the receive FIFO overrun never reached the link");
+    check_outputs_left("after the receive FIFO overrun");
   endtask
 
   // MAIN

@@ -23,6 +23,7 @@ module hce_lookup_tb;
   logic [255:0] lk_req_template = '0;
   logic [31:0]  lk_req_signature = '0;
   logic [15:0]  lk_req_check = '0;
+  logic         lk_req_window = 1'b0;
   logic         lk_res_valid;
   logic         lk_res_ready = 1'b1;
   logic [1:0]   lk_res_kind;
@@ -58,6 +59,7 @@ module hce_lookup_tb;
     .lk_req_template              (lk_req_template),
     .lk_req_signature             (lk_req_signature),
     .lk_req_check                 (lk_req_check),
+    .lk_req_window                (lk_req_window),
     .lk_res_valid                 (lk_res_valid),
     .lk_res_ready                 (lk_res_ready),
     .lk_res_kind                  (lk_res_kind),
@@ -239,6 +241,11 @@ module hce_lookup_tb;
              ev_ack_accepted, ev_nack_accepted}) === 1'bx
           || (lk_res_valid && (^{lk_res_kind, lk_res_index, lk_res_gen, lk_res_profile}) === 1'bx)) begin
         $display("ERROR: unknown control output at %0t", $time);
+        errors++;
+      end
+
+      if (lk_req_window && (ack_in_ready || dut.issue_age)) begin
+        $display("ERROR: acknowledgment or aging visit issued while a header is open at %0t", $time);
         errors++;
       end
 
@@ -746,8 +753,10 @@ module hce_lookup_tb;
         while (!done) begin
           @(negedge clk);
           lk_res_ready = ($urandom_range(0, 3) != 0);
+          lk_req_window = ($urandom_range(0, 2) == 0);
         end
         lk_res_ready = 1'b1;
+        lk_req_window = 1'b0;
       end
     join
     @(negedge clk);

@@ -62,7 +62,7 @@ module hce_parser_tb;
     .clk, .reset_n,
     .sw_rx_valid, .sw_rx_data, .sw_rx_last, .sw_rx_error, .sw_rx_ready,
     .fb_write_valid, .fb_write_data, .fb_free,
-    .lk_req_valid, .lk_req_profile, .lk_req_template, .lk_req_signature, .lk_req_check, .lk_req_ready,
+    .lk_req_valid, .lk_req_profile, .lk_req_template, .lk_req_signature, .lk_req_check, .lk_req_ready, .lk_req_window (),
     .lk_res_taken,
     .rx_hold, .parser_idle, .sw_frame_active, .ev_frame_in, .ev_fcs_error
   );
