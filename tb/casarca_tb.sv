@@ -2440,6 +2440,55 @@ module casarca_tb #(
   endtask
 
   // BURSTS
+  task automatic queue_far_frame(input byte_queue_t frame, input int expected_kind, input string what);
+    link_item item;
+    int kind;
+    item = new();
+    item.bytes = far_compress(frame, kind);
+    item.original = frame;
+    item.gap = 8;
+    item.origin = -1;
+    if (kind != expected_kind)
+      fail($sformatf("far %s frame went out as kind %0d", what, kind));
+    link_queue.push_back(item);
+  endtask
+
+  // A compressed frame stops the restorer while it expands the header, so the
+  // setup frame and the long raw frame behind it wait in the radio FIFO. Each
+  // payload byte of the compressed frame shifts the backlog by about a third of a
+  // core cycle. From 36 to 50 bytes the setup frame is admitted and the raw
+  // frame's type byte is taken in the first cycle after the setup frame ends.
+  // The raw frame must store nothing and queue no ack.
+  task automatic check_setup_then_raw(input flow_spec_t expanded, ref int serial);
+    flow_spec_t setup_spec;
+    int restored_before;
+    int complete;
+    complete = 0;
+    allow_room_drops = 1'b1;
+    for (int payload = 32; payload < 56; payload++) begin
+      setup_spec = unique_spec(0, L4_UDP);
+      restored_before = tally_restored;
+      // A looped ack-only frame would otherwise keep its spacing from a capture
+      // long before, and wait that long on rd_rx.
+      last_capture_start = -1.0;
+      queue_far_frame(make_frame(expanded, 46 + payload, serial++), KIND_COMPRESSED, "expanded");
+      queue_far_frame(make_frame(setup_spec, spec_header_length(setup_spec) + 4, serial++), KIND_SETUP, "setup");
+      queue_far_frame(plain_frame(200, serial++), KIND_RAW, "raw");
+      wait_quiet(2500.0);
+      if (tally_restored - restored_before == 3)
+        complete++;
+    end
+    allow_room_drops = 1'b0;
+    for (int i = outputs_expected.size() - 1; i >= 0; i--)
+      if (outputs_expected[i].room_drop_ok) begin
+        tally_room_missing++;
+        outputs_expected.delete(i);
+      end
+    note($sformatf("setup then raw behind a header expansion: %0d of 24 groups restored whole", complete));
+    if (complete < 12)
+      fail($sformatf("only %0d groups of setup then raw frames were restored whole", complete));
+  endtask
+
   task automatic test_bursts();
     flow_spec_t spec;
     flow_spec_t local_specs[$];
@@ -2497,6 +2546,9 @@ module casarca_tb #(
       fail($sformatf("%0d restored plus %0d dropped is not 32", received, tally_room_missing));
     if (received < 2)
       fail($sformatf("only %0d frames of the burst were restored", received));
+
+    // setup and raw frames queued behind a header expansion
+    check_setup_then_raw(spec, serial);
 
     // normal traffic afterwards
     local_specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_TCP)};
