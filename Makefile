@@ -35,11 +35,14 @@ $(BUILD_DIR)/place.stamp: FORCE
 $(BUILD_DIR)/cts.stamp: FORCE
 	@$(STAMP) $@ "" $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(STAGE_TCL)
 
+$(BUILD_DIR)/grt.stamp: FORCE
+	@$(STAMP) $@ "" $(FLOW_DIR)/global_route.tcl $(STAGE_TCL)
+
 $(BUILD_DIR)/route.stamp: FORCE
 	@$(STAMP) $@ "" $(FLOW_DIR)/route.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/finish.stamp: FORCE
-	@$(STAMP) $@ "$(LEF_FILES) $(GDS_FILES)" $(FLOW_DIR)/finish.tcl $(STAGE_TCL)
+	@$(STAMP) $@ "$(LEF_FILES) $(GDS_FILES)" $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py $(STAGE_TCL)
 
 # STAGES
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
@@ -60,7 +63,12 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/place.stamp
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/cts.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW_DIR)/cts.tcl
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.stamp
+# Detailed routing starts from grt.odb, so a failed or changed detailed route
+# does not repeat global routing.
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/grt.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/grt.log $(FLOW_DIR)/global_route.tcl
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/route.log $(FLOW_DIR)/route.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -72,14 +80,23 @@ GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io
 	$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
 
 # The layer file names its LEFs relative to the DEF's folder, or the GDS loses its vias.
+# The SRAM LEFs name bit cell kit cells that have no layout of their own, which the
+# stream step would count as errors. The seal ring cell's width runs along y, so the
+# die height goes in as its width.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/finish.log $(FLOW_DIR)/finish.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR) \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
-	klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" \
-	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.*" klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD_DIR)/final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(BUILD_DIR)/routed.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' $(BUILD_DIR)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$${die#* } -rd height=$${die% *} -rd input=$(BUILD_DIR)/routed.gds -rd output=$(BUILD_DIR)/sealed.gds
+	klayout -zz -rd design_name=$(DESIGN_TOP) -rd input=$(BUILD_DIR)/sealed.gds -rd output=$@ -r $(FLOW_DIR)/fill.py
 
 # CI
 # The function checks do not touch the layout, so they run beside the flow. The flow
@@ -90,7 +107,7 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci_function
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci_function
 
 ci-layout: ci-flow
 	$(MAKE) ci-early
@@ -112,9 +129,11 @@ ci-targets:
 signoff: finish
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(NUM_CORES) --out build/signoff_full || status=1; \
-	scripts/xcheck.sh || status=1; \
+	scripts/xcheck.sh $(BUILD_DIR)/final.v || status=1; \
 	DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt scripts/scan_shift.sh || status=1; \
+	NETLIST=$(BUILD_DIR)/final.v scripts/bist_gate.sh || status=1; \
 	DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt $(OPENROAD) scripts/layout_targets.tcl || status=1; \
 	exit $$status
 
 # REPORTS

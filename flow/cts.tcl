@@ -177,8 +177,9 @@ while {[llength $frontier]} {
 
 # FALLING TCK EDGE
 # tdo has only the low half of the TCK period for its pad, so its registers take TCK
-# straight from the pad through one inverter of their own, ahead of the tree. The other
-# falling-edge TAP registers join them, so that the edge keeps one arrival in the TAP.
+# straight from the pad through an inverter of their own, ahead of the tree. The other
+# falling-edge TAP registers take a second inverter from the same pad net, so that the
+# edge keeps one arrival in the TAP while the tdo pair drives a light load.
 set tck_root [pad_net tck p2c]
 set falling {}
 foreach inst [$block getInsts] {
@@ -186,29 +187,35 @@ foreach inst [$block getInsts] {
     if {[clock_domain $inst] eq "tck:1"} { lappend falling $inst }
 }
 set tdo_pad [pad_instance tdo]
+set tdo_registers {}
 foreach pin {c2p c2p_en} {
     set register [[driver_of [[$tdo_pad findITerm $pin] getNet]] getInst]
     if {$register ni $falling} { error "[$register getName] is not clocked by the falling TCK edge" }
+    lappend tdo_registers $register
 }
-if {[llength $falling] > 8} { error "[llength $falling] falling-edge TCK registers exceed the inverter's fanout of 8" }
+set other_registers [lmap register $falling { expr {$register in $tdo_registers ? [continue] : $register} }]
+if {[llength $other_registers] > 8} { error "[llength $other_registers] falling-edge TCK registers exceed an inverter's fanout of 8" }
 
-set inverter [odb::dbInst_create $block [master_named sg13g2_inv_4] tdo_clock_inv]
-set early [odb::dbNet_create $block tdo_clock]
-[$inverter findITerm A] connect $tck_root
-[$inverter findITerm Y] connect $early
 set old_nets {}
-set sum_x 0
-set sum_y 0
-foreach register $falling {
-    lappend old_nets [[$register findITerm CLK] getNet]
-    connect_pin $register CLK $early
-    lassign [$register getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+foreach {name registers} [list tdo_clock $tdo_registers tap_fall_clock $other_registers] {
+    if {![llength $registers]} continue
+    set inverter [odb::dbInst_create $block [master_named sg13g2_inv_4] ${name}_inv]
+    set early [odb::dbNet_create $block $name]
+    [$inverter findITerm A] connect $tck_root
+    [$inverter findITerm Y] connect $early
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        lappend old_nets [[$register findITerm CLK] getNet]
+        connect_pin $register CLK $early
+        lassign [$register getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inverter setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $inverter setPlacementStatus PLACED
+    puts "falling TCK edge: [llength $registers] registers on $name"
 }
-$inverter setLocation [expr {$sum_x / [llength $falling]}] [expr {$sum_y / [llength $falling]}]
-$inverter setPlacementStatus PLACED
-puts "falling TCK edge: [llength $falling] registers on [$early getName]"
 
 # Tree cells that now drive nothing go.
 set frontier [lsort -unique $old_nets]

@@ -54,6 +54,12 @@ source $::env(FLOW_DIR)/pads.tcl
 set macro_height 118.78
 set channel 80.0
 set gap 20.0
+
+# The compressor's two channels carry the compare slices, every bank's read data
+# to the BIST engine and, in the second, the lookup's decide logic. At 80 um their
+# west mouths overflowed in global routing on Metal3 and Metal5, so they are 40 um
+# taller than the restorer's.
+set wide_channel 120.0
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -73,7 +79,7 @@ proc find_macro {name} {
 proc snap {value} { expr {round($value * 200) / 200.0} }
 
 # Compressor stack from the north edge down, restorer stack from the south edge up.
-set north_stack {u_cmp_tmpl0 R0 0 u_cmp_tmpl1 MX channel u_cmp_state R0 gap u_cmp_tmpl2 MX channel u_cmp_tmpl3 R0 gap}
+set north_stack {u_cmp_tmpl0 R0 0 u_cmp_tmpl1 MX wide_channel u_cmp_state R0 gap u_cmp_tmpl2 MX wide_channel u_cmp_tmpl3 R0 gap}
 set south_stack {u_rst_tmpl0 MX 0 u_rst_tmpl1 R0 channel u_rst_state MX gap u_rst_tmpl2 R0 channel u_rst_tmpl3 MX gap}
 
 set edge $core_top
@@ -97,7 +103,10 @@ foreach {name orient space} $south_stack {
 }
 
 # ROWS
-cut_rows -halo_width_x 2 -halo_width_y 2
+# The rail of a row that ends within a few microns of a macro's top or bottom edge gets
+# no via to the TopMetal straps beside the macro grid, and fed only from the ends of
+# the stack it dropped over 60 mV in BIST. The row next to each such edge is cut.
+cut_rows -halo_width_x 2 -halo_width_y 6
 
 # BLOCKAGES
 # The back-to-back gaps are only reachable from their ends, so nothing is placed
@@ -182,25 +191,22 @@ proc driver_cell {net} {
 }
 
 set inset 4.0
-foreach {slice bank upper lower} {
-    0 u_cmp_tmpl0 u_cmp_tmpl0 u_cmp_tmpl1
-    1 u_cmp_tmpl1 u_cmp_tmpl0 u_cmp_tmpl1
-    2 u_cmp_tmpl2 u_cmp_state u_cmp_tmpl2
-    3 u_cmp_tmpl3 u_cmp_tmpl3 band
+foreach {name banks upper lower} {
+    cmp_slice01 {0 u_cmp_tmpl0 1 u_cmp_tmpl1} u_cmp_tmpl0 u_cmp_tmpl1
+    cmp_slice2  {2 u_cmp_tmpl2}               u_cmp_state u_cmp_tmpl2
+    cmp_slice3  {3 u_cmp_tmpl3}               u_cmp_tmpl3 band
 } {
     lassign $place($upper) x y width
     set top [expr {$y - $inset}]
     set bottom [expr {$lower eq "band" ? $y - $channel + $inset : [lindex $place($lower) 1] + $macro_height + $inset}]
-    lassign $place($bank) x _ width
-    set patterns [list "*u_cmp_slice$slice.*" "*$bank.read_data*"]
-    if {$slice < 2} {
-        # Two slices share the first channel, each taking its own half of the width.
-        set half [expr {$width / 2}]
-        set left [expr {$x + $slice * $half + $inset}]
-        fence cmp_slice$slice $left $bottom [expr {$left + $half - 2 * $inset}] $top $patterns
-    } else {
-        fence cmp_slice$slice [expr {$x + $inset}] $bottom [expr {$x + $width - $inset}] $top $patterns
+    set patterns {}
+    foreach {slice bank} $banks {
+        lappend patterns "*u_cmp_slice$slice.*" "*$bank.read_data*"
     }
+
+    # The two slices of the first channel share its whole width. Each in a half of
+    # it, every bit of the far half crossed the channel, which overflowed.
+    fence $name [expr {$x + $inset}] $bottom [expr {$x + $width - $inset}] $top $patterns
 }
 
 # PAD REGISTERS

@@ -12,8 +12,13 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -skip_i
 stitch_scan_chains $build/scan_chains.txt
 
 # ELECTRICAL REPAIR
+# Test mode is freed here, because repair leaves a net that case analysis holds
+# constant unbuffered, and scan_en then reached 7,417 pins from one gate.
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/sdc/mode_pins.sdc
+unset_case_analysis $test_mode_pin
 repair_design
+set_case_analysis 0 $test_mode_pin
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 global_connect

@@ -1,28 +1,46 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage cts
+load_stage grt
 set ::clock_tree_built 1
 source $flow_sdc
 
-# LAYERS
-# Signals and clocks use Metal2 to TopMetal1. The lower layers are derated most,
-# because crowding Metal2 slows detailed routing far more than it helps.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+proc timed {step body} {
+    set start [clock milliseconds]
+    uplevel 1 $body
+    puts [format "step time %s: %.1f min" $step [expr {([clock milliseconds] - $start) / 60000.0}]]
+}
 
-# GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt
-repair_antennas -iterations 5 -ratio_margin 20
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 
 # DETAILED ROUTE
-# Fill goes in ahead of the router, which then keeps Metal1 clean around it. The
-# kit's decap cells stay out of the fill list.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas
+# The router takes its layers from the session, not from the database.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set route_args [list -verbose 1]
+timed "detailed route" {
+    detailed_route -output_drc $build/route_drc.rpt {*}$route_args
+}
+
+# ANTENNAS
+# One more round of diodes if the routed wires still break the rule. Fill is taken
+# out for it, since the diodes need free sites. Each round reruns the router, so a
+# second miss stops the stage instead.
+timed "antenna check" {
+    set antenna_nets [check_antennas -report_file $build/route_antennas.rpt]
+}
+if {$antenna_nets} {
+    timed "antenna repair and reroute" {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $build/route_drc.rpt {*}$route_args
+        set antenna_nets [check_antennas -report_file $build/route_antennas.rpt]
+    }
+}
+
+# RESULT
+# A route that is not clean still goes on to the GDS, where sign-off's drc and
+# antenna checks fail on what is left, so every run gives the whole picture.
+set violations [drt::detailed_route_num_drvs]
+set routed [design_is_routed]
+puts "detailed route: $violations violations, $antenna_nets antenna nets, [expr {$routed ? "every net routed" : "nets left open"}]"
 write_db $build/route.odb

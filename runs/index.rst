@@ -61,3 +61,21 @@ setup and the fast corner for hold, in func unless noted.
      - not routed
      - not run
      - 724,330 um2 (synthesis)
+   * - `06 <06-placement-repair.rst>`_ placement repair (runs 06, 07)
+     - RTL 48514e4, flow 08962ff
+     - clock tree
+     - +0.011 ns registers, -2.641 ns ``tdo``
+     - -2.641 ns
+     - +0.026 ns registers, -1.025 ns transmit pins
+     - not routed
+     - not run
+     - 721,829 um2 (synthesis)
+   * - `07 <07-grid-and-hub-channel.rst>`_ grid and channels (runs 08 to 14)
+     - RTL b8faf2a
+     - global route
+     - -2.468 ns (global route, flow SDC)
+     - -131.1 ns
+     - -0.091 ns (global route)
+     - 0 (run 14), 239 (run 13)
+     - not run
+     - 722,940 um2 (synthesis)

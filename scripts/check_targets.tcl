@@ -284,13 +284,6 @@ measure "core supply pads" {
 
 # SCAN
 # Buffers and inverter pairs that repair puts on a chain or clock net are looked through.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
 proc source_of {iterm} {
     set inverted 0
     set net [$iterm getNet]

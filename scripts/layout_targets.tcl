@@ -39,13 +39,6 @@ set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : [file join $root buil
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
 # Signal nets that carry routed wires. A database from global routing alone has none.
 proc routed_nets {block} {
     set count 0
@@ -97,7 +90,10 @@ proc load_parasitics {block} {
 # CLOCKS
 # Insertion is counted from the clock port, so it includes the input pad. A flop or an
 # SRAM counts at the edge that clocks it. A latch counts at the edge that closes it,
-# which for a lockup latch is the edge of the flop that launches into it.
+# which for a lockup latch is the edge of the flop that launches into it. Skew is the
+# spread among sinks of one port edge. Between the edges the input pad's rise and fall
+# delays differ by about a nanosecond, which is duty-cycle distortion of a half-cycle
+# path that the timer checks, so that spread is printed but not held to the limit.
 proc clock_sinks {clock} {
     set waveform [lmap time [sta::Clock_waveform [sta::find_clock $clock]] {sta::time_sta_ui $time}]
     set latches [all_registers -clock $clock -level_sensitive -clock_pins]
@@ -116,6 +112,7 @@ proc clock_sinks {clock} {
             set arrival [get_property $pin arrival_max_$transition]
             if {![string is double -strict $arrival]} { error "no arrival at $name" }
             dict set sinks $name [expr {$arrival - $time}]
+            dict set ::sink_edge $name $time
             set inst [get_cells -of_objects $pin]
             if {[get_property $inst ref_name] in $::macro_masters} { dict set macro_edge [get_full_name $inst] $time }
         }
@@ -131,6 +128,7 @@ proc clock_sinks {clock} {
             set arrival [get_property [get_pins $name] arrival_max_rise]
             if {![string is double -strict $arrival]} { error "no arrival at $name" }
             dict set sinks $name [expr {$arrival - $time}]
+            dict set ::sink_edge $name $time
         }
     }
     if {![dict size $sinks]} { error "no register, latch or SRAM on $clock" }
@@ -148,14 +146,26 @@ if {$session in {slow fast}} {
 
     foreach {clock port} {clk_core clk clk_sw sw_rx_clk clk_rd rd_rx_clk clk_tck tck} {
         measure "$clock insertion[expr {$session eq "fast" ? ", fast corner" : ""}]" {
+            set ::sink_edge {}
             set sinks [clock_sinks $clock]
             set order [lsort -real -stride 2 -index 1 $sinks]
-            lassign [lrange $order 0 1] earliest_pin earliest
             lassign [lrange $order end-1 end] latest_pin latest
-            set skew [expr {$latest - $earliest}]
+            set skew -1.0
+            foreach edge [lsort -unique [dict values $::sink_edge]] {
+                set group [dict filter $sinks script {name arrival} {expr {[dict get $::sink_edge $name] == $edge}}]
+                set group_order [lsort -real -stride 2 -index 1 $group]
+                lassign [lrange $group_order 0 1] first_pin first
+                lassign [lrange $group_order end-1 end] last_pin last
+                if {$last - $first > $skew} {
+                    set skew [expr {$last - $first}]
+                    set skew_figure [format "%.3f ns, %.3f ns at %s to %.3f ns at %s (%d sinks of the %s edge)" \
+                        $skew $first $first_pin $last $last_pin [dict size $group] [expr {$edge == 0 ? "rising" : "falling"}]]
+                }
+            }
+            set spread [expr {$latest - [lindex $order 1]}]
+            if {$spread > $skew + 0.001} { append skew_figure [format ", %.3f ns across both edges" $spread] }
             set where "[dict size $sinks] sinks, $session corner, $parasitics"
             set insertion_figure [format "%.3f ns from %s at %s (%s)" $latest $port $latest_pin $where]
-            set skew_figure [format "%.3f ns, %.3f ns at %s to %.3f ns at %s" $skew $earliest $earliest_pin $latest $latest_pin]
             if {$session eq "slow"} {
                 report "$clock insertion" [expr {$latest <= [dict get $limits insertion_ns]}] \
                     "$insertion_figure, limit [dict get $limits insertion_ns] ns"

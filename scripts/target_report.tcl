@@ -24,3 +24,10 @@ proc finish {} {
     puts "$::checker: every target passes"
     exit 0
 }
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}

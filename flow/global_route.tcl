@@ -1,0 +1,167 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage cts
+set ::clock_tree_built 1
+source $flow_sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc timed {step body} {
+    set start [clock milliseconds]
+    uplevel 1 $body
+    puts [format "step time %s: %.1f min" $step [expr {([clock milliseconds] - $start) / 60000.0}]]
+}
+
+proc master_named {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no master $name" }
+    return $master
+}
+
+# TRACKS
+# Metal1 to Metal5 are laid again on the cells' grid (0.48 across, 0.42 along the
+# rows), whatever an older floorplan wrote, because the router takes far longer
+# with tracks that miss the pins.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    if {$grid ne "NULL"} { odb::dbTrackGrid_destroy $grid }
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# PORT PINS
+# Bond pad placement leaves a second pin on TopMetal2 for each signal port, and
+# the detailed router stops on a port with two pins (DRT-0302). The TopMetal1
+# pin over the pad cell's own pad pin is kept.
+set removed_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [lmap bpin [$bterm getBPins] {
+        list $bpin [tcl::mathfunc::min {*}[lmap box [$bpin getBoxes] {[$box getTechLayer] getRoutingLevel}]]
+    }]
+    foreach entry [lrange [lsort -integer -index 1 $pins] 1 end] {
+        odb::dbBPin_destroy [lindex $entry 0]
+        incr removed_pins
+    }
+}
+puts "port pins removed: $removed_pins"
+
+# LAYERS
+# Signals and clocks use Metal2 to TopMetal1. The lower layers are derated most,
+# because crowding Metal2 slows detailed routing far more than it helps. Metal5
+# keeps its full capacity, since it is the only horizontal layer across the SRAM
+# stacks.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
+
+# SRAM ANTENNA CELLS
+# The router's antenna check trusts the macro abstract, while the strict deck
+# counts a gate whose only driver joins it on a higher metal. Every SRAM input
+# gets a diode just outside the macro edge nearest its pin, and every gate that
+# an SRAM output drives gets one beside it.
+set antenna_master [master_named sg13g2_antennanp]
+set antenna_count 0
+set halo [expr {round(2.5 * $dbu)}]
+set row_height [expr {round(3.78 * $dbu)}]
+set antenna_width [$antenna_master getWidth]
+
+proc add_antenna {net x y} {
+    set inst [odb::dbInst_create $::block $::antenna_master antenna_sram_$::antenna_count]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ::antenna_count
+}
+
+timed "SRAM antenna cells" {
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                set pin [$iterm getBBox]
+                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                set edges [list \
+                    [list [expr {$y - [$box yMin]}] [expr {$x - $antenna_width / 2}] [expr {[$box yMin] - $halo - $row_height}]] \
+                    [list [expr {[$box yMax] - $y}] [expr {$x - $antenna_width / 2}] [expr {[$box yMax] + $halo}]] \
+                    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $halo - $antenna_width}] [expr {$y - $row_height / 2}]] \
+                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $halo}] [expr {$y - $row_height / 2}]]]
+                lassign [lindex [lsort -integer -index 0 $edges] 0] -> place_x place_y
+                add_antenna $net $place_x $place_y
+            } elseif {[$iterm isOutputSignal]} {
+                foreach sink [$net getITerms] {
+                    if {![$sink isInputSignal] || [$sink getInst] eq $macro} continue
+                    add_antenna $net {*}[[$sink getInst] getLocation]
+                }
+            }
+        }
+    }
+    puts "SRAM antenna cells: $antenna_count"
+    if {!$antenna_count} { error "no SRAM pin found for antenna cells" }
+
+    global_connect
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    check_placement
+}
+
+# GLOBAL ROUTE
+# Overflow that ten rounds leave is written to the congestion report and carried
+# into detailed routing, which usually clears a few dozen gcells. More rounds took
+# a minute each and left as much.
+timed "pin access" {
+    pin_access
+}
+timed "global route" {
+    global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/congestion.rpt -verbose
+}
+
+# ANTENNA REPAIR
+timed "antenna repair" {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
+    check_placement
+    check_antennas -report_file $build/grt_antennas.rpt
+}
+
+# TIMING AT GLOBAL ROUTE
+timed "parasitics and timing" {
+    estimate_parasitics -global_routing
+    puts [format "global route setup (slow): WNS %.3f ns, TNS %.3f ns" \
+        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+    puts [format "global route hold (fast): WNS %.3f ns, TNS %.3f ns" \
+        [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+}
+
+# Hold buffers are the resizer's hold* instances, counted against all logic
+# without fill, diodes and macros.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
+    if {![$master isCore]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+puts [format "hold buffers: %d, %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+
+# FILL
+# Fill goes in ahead of the router, which then keeps Metal1 clean around it. The
+# kit's decap cells stay out of the list, because they break M1.b.
+timed "filler placement" {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+}
+
+write_db $build/grt.odb
