@@ -126,9 +126,12 @@ ci-targets:
 # Every stage the flow reaches, the whole sign-off run and the project's own checks on
 # the final database. Each check runs even when an earlier one fails, and the target
 # fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(NUM_CORES) --out build/signoff_full || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	scripts/xcheck.sh $(BUILD_DIR)/final.v || status=1; \
 	DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt scripts/scan_shift.sh || status=1; \
 	NETLIST=$(BUILD_DIR)/final.v scripts/bist_gate.sh || status=1; \
@@ -147,8 +150,8 @@ report:
 	        $(OPENROAD) -log $(BUILD_DIR)/report_$${run%:*}_$${run#*:}.log $(FLOW_DIR)/report.tcl || exit 1; \
 	done
 
-# Pad ring and grid of the floorplan, and the placed chip, as pictures about as wide as
-# the die is, 900 pixels high.
+# Pad ring and grid of the floorplan, the placed chip and the routed chip, as pictures
+# about as wide as the die is, 900 pixels high.
 SNAPSHOT_DIR ?= build/flow2
 SNAPSHOT_SIZE = -rd width=760 -rd height=900
 
@@ -162,6 +165,9 @@ snapshot:
 	    -rd layers="TopMetal2 TopMetal1 Metal5" $(SNAPSHOT_SIZE) -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_floorplan.png
 	test ! -f $(BUILD_DIR)/place.def || klayout -zz -r $(FLOW_DIR)/snapshot.py -rd source=$(BUILD_DIR)/place.def \
 	    -rd lefs="$(LEF_FILES)" -rd layers="Metal1" $(SNAPSHOT_SIZE) -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_place.png
+	test ! -f $(BUILD_DIR)/final.def || klayout -zz -r $(FLOW_DIR)/snapshot.py -rd source=$(BUILD_DIR)/final.def \
+	    -rd lefs="$(LEF_FILES)" -rd layers="Metal2 Metal3 Metal4 Metal5" $(SNAPSHOT_SIZE) \
+	    -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_route.png
 
 early: place
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD_DIR)/place.odb
