@@ -12,9 +12,10 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Placed chip](runs/casarca_place.png)
 
-The picture is the placed chip of run 05 (commit 9532f27): the pad ring, the
-compressor's five macros in the north half, the restorer's five in the south
-half, and the logic between and beside the stacks.
+The picture is the placed chip of run 14 (RTL b8faf2a, flow 1d894d7): the pad
+ring, the compressor's five macros in the north half with their two 120 um
+channels, the restorer's five in the south half, and the logic between and beside
+the stacks.
 
 ## Status
 
