@@ -12,11 +12,11 @@ foreach corner {slow fast} {
 # LAYERS
 # Layer limits and adjustments live in the session only, so they are set again
 # as at global route.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 # REPAIR
 remove_fillers

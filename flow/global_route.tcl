@@ -46,15 +46,17 @@ foreach bterm [$block getBTerms] {
 puts "port pins removed: $removed_pins"
 
 # LAYERS
-# Signals and clocks use Metal2 to TopMetal1. The lower layers are derated most,
-# because crowding Metal2 slows detailed routing far more than it helps. Metal5
-# keeps its full capacity, since it is the only horizontal layer across the SRAM
-# stacks.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# Signals and clocks use Metal2 to Metal5. Detailed routing left about a thousand
+# spacing and short markers on TopMetal1 beside the 10 um straps through every
+# round, while global routing had used under 9% of its tracks. The lower layers
+# are derated most, because crowding Metal2 slows detailed routing far more than it
+# helps. Metal5 keeps its full capacity, since it is the only horizontal layer
+# across the SRAM stacks.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 # SRAM ANTENNA CELLS
 # The router's antenna check trusts the macro abstract, while the strict deck
