@@ -69,7 +69,8 @@ marked planned have not been run yet.
      - serious
      - None within the requirement. Fastest pad, flop at the pad, kept as a
        listed miss with its figure.
-     - tap-mode STA at placement: tdo misses by 1.74 ns (runs/index.rst)
+     - sign-off of the routed chip: tdo misses by 2.56 ns at the slow corner
+       (runs/08)
    * - 8
      - A burst of compressed frames every 36 radio cycles overflows the
        switch-bound FIFO in the middle of the third frame.
@@ -90,7 +91,9 @@ marked planned have not been run yet.
      - serious
      - Request synchronized, lookups and aging stopped, enables held low two
        cycles around each change, result held, both sweeps after BIST.
-     - test=bist (pass), bist-mode STA planned
+     - test=bist (pass), ``scripts/bist_gate.sh`` on the clock-tree netlist
+       (pass), bist-mode sign-off of the routed chip (setup fails on the lookup
+       compare, as in func, runs/08)
    * - 11
      - The IPv4 total length is unknown at the frame start, so a padded TCP
        ACK gets the wrong length, and a 1518-byte frame would need about
@@ -111,7 +114,8 @@ marked planned have not been run yet.
        added at the fast corner.
      - minor
      - Plan corrected, output delay comes from fast-corner hold repair only.
-     - func-mode STA at both corners, planned
+     - func-mode sign-off of the routed chip at all three corners: transmit
+       pins meet setup and miss hold by 1.1 ns at the fast corner (runs/08)
 
 .. list-table::
    :header-rows: 1

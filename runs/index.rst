@@ -79,3 +79,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0 (run 14), 239 (run 13)
      - not run
      - 722,940 um2 (synthesis)
+   * - `08 <08-first-full-pass.rst>`_ first full pass (run 15)
+     - RTL b8faf2a, flow 0f4fbf7
+     - sealed, filled GDS and ``signoff run``
+     - -6.456 ns (func, slow, extracted)
+     - 838 endpoints
+     - -0.111 ns registers, -1.103 ns transmit pins (fast)
+     - 3 gcells at global route
+     - 14 router markers; kit deck see the record
+     - 973,302 um2 of standard cells (routed)

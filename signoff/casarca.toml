@@ -60,10 +60,10 @@ reason = "output pads drive the 8 pF board load, above the 0.7 to 2.6 pF that th
 
 # SCAN
 [[inserted]]
-hold = { "u_core.u_tap.test_mode*/Q" = 0 }
+hold = { "*/SCE" = 0, "u_core.u_tap.test_mode$_DFFE_NN0P_/RESET_B" = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after synthesis, and test mode off selects the functional path at every scan mux"
+reason = "scan flops, chains and lockup latches are added after synthesis. Functional mode holds every scan enable low, and holds the TAP's test-mode register in reset, so that every test-mode mux selects its functional input"
 
 [[allow]]
 what = "latch"
@@ -88,6 +88,11 @@ reason = "the BIST request enters clk_core, and the BIST status, held until the 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.core_ready"]
+reason = "the core tells each port's receiver that it is out of reset and swept, through a two-flop synchronizer in the port's domain"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "SPI pins are sampled by clk_core through a two-flop synchronizer, since SCK is no clock of the chip"
 
@@ -101,12 +106,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist", "tap"]
 reason = "the reset pin is asserted asynchronously and released through a two-flop reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["capture"]
-reason = "in test mode the reset synchronizers are bypassed and rst_n drives every asynchronous reset directly, under tester control"
 
 [[crossing]]
 scheme = "other"
