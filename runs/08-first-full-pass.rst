@@ -48,6 +48,12 @@ still running when this record was written. Verdicts so far::
    FAIL  routing          4 of 6
    FAIL  lvs              25 of 26
 
+The kit's decks that had finished by then found TopVia1 markers (TV1.a 24, TV1.b
+34), Metal5 spacing (M5.b 6) and 13 fill-rule markers (M2Fil.h 7, M3Fil.h 4,
+M4Fil.h 1, M2.j 1), besides the Pad.fR markers at the bond pads that sign-off
+notes and does not count. The TopVia1 markers are likely in the via arrays between
+the 10 um TopMetal1 straps and the TopMetal2 straps or the macro grid.
+
 Worst slack per mode and corner, from the sign-off's own timing tables
 (``timing/MODE/CORNER/sta.tsv``):
 
@@ -162,5 +168,8 @@ Failures by class and the planned fix
   wrappers, so that scan shift never reaches the arrays.
 - Static drop at 1.25 times the BIST power (estimate 2.9%). Feed the rail ends beside
   the macro column, where the estimate is worst.
+- DRC. Find the TopVia1 and Metal5 markers in the grid's via arrays (likely from
+  the wider straps) and thin the Metal2 to Metal4 fill where it breaks the fill
+  rules.
 - Configuration. ``[[inserted]]`` and ``[[crossing]]`` corrected (equiv and
   crossings pass on the rerun); rtl still differs on 265 registers, not yet read.
