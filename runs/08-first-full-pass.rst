@@ -34,11 +34,12 @@ and fills Activ, GatPoly and Metal1 to TopMetal2 in tiles (about 8 minutes).
 Sign-off
 --------
 
-The run needed about 40 minutes for everything but drc and mutants, which were
-still running when this record was written. Verdicts so far::
+The run needed about 40 minutes for everything but drc and mutants. Mutants
+passed (29 of 30, 18 of 20) after 46 minutes, and two extra-rule DRC decks were
+still running after 75 minutes, when this record was written. Verdicts so far::
 
    PASS  lock design size structure placement bench antenna grid coverage macros
-         power ir parasitics corners sdc constrained
+         power ir parasitics corners sdc constrained mutants
    FAIL  gatesim          23 of 24, test=tap_spi on the final netlist (see below)
    ERROR equiv rtl        [[inserted]] named an output pin (see below)
    FAIL  crossings        13 of 18, core_ready unlisted (see below)
@@ -48,7 +49,8 @@ still running when this record was written. Verdicts so far::
    FAIL  routing          4 of 6
    FAIL  lvs              25 of 26
 
-The kit's decks that had finished by then found TopVia1 markers (TV1.a 24, TV1.b
+The kit's main deck finished with the front-end and well rules clean, and four of
+its six extra-rule decks clean. The back-end and density decks found TopVia1 markers (TV1.a 24, TV1.b
 34), Metal5 spacing (M5.b 6) and 13 fill-rule markers (M2Fil.h 7, M3Fil.h 4,
 M4Fil.h 1, M2.j 1), besides the Pad.fR markers at the bond pads that sign-off
 notes and does not count. The TopVia1 markers are likely in the via arrays between

@@ -86,5 +86,5 @@ setup and the fast corner for hold, in func unless noted.
      - 838 endpoints
      - -0.111 ns registers, -1.103 ns transmit pins (fast)
      - 3 gcells at global route
-     - 14 router markers; kit decks 64 back-end and 13 fill markers (main deck unfinished)
+     - 14 router markers; kit decks 64 back-end and 13 fill markers (two extra decks unfinished)
      - 973,302 um2 of standard cells (routed)

@@ -22,7 +22,8 @@ the stacks.
 The design is **not signed off**. The first full pass (runs/08, commit 0f4fbf7)
 took the chip from synthesis to a sealed, filled GDS, ran `signoff run` with every
 check in all five modes at the slow, typical and fast corners, and ran the
-project's own checks. The kit's DRC deck was still running when this was written. What
+project's own checks. Two of the kit's extra-rule DRC decks were still running when
+this was written. What
 failed is listed by class in runs/08 and, with figures, in signoff/pending.
 
 RTL freeze is not declared yet. This pass calls for two RTL changes: the SRAMs must
@@ -56,7 +57,7 @@ b8faf2a.
 | static IR drop at the workload | 1.6% per rail | pass | `signoff run`, runs/08 |
 | static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 2.94% on VDD and 2.44% on VSS (open), shift 0.64% and 0.54%, estimates from set activities | `scripts/layout_targets.tcl`, runs/08 |
 | LVS and routing | clean | 2 shorts (open) | `signoff run`, runs/08 |
-| DRC | clean | back-end deck: TV1.a 24, TV1.b 34, M5.b 6 (and Pad.fR at the bond pads, which sign-off does not count); density deck: 13 fill-rule markers; the main and extra decks were still running at this commit (open) | `signoff run`, runs/08 |
+| DRC | clean | back-end deck: TV1.a 24, TV1.b 34, M5.b 6 (and Pad.fR at the bond pads, which sign-off does not count); density deck: 13 fill-rule markers; front-end and well rules clean; two of the six extra-rule decks were still running at this commit (open) | `signoff run`, runs/08 |
 | gate-level bench | all runs pass | 23 of 24: test=tap_spi fails on the final netlist, where scan shift reaches the SRAMs (open) | `signoff run`, runs/08 |
 | BIST through the TAP, final netlist | 30,000 cycles, faulted macro named | 2,872 cycles, pass with good macros, fail map 008 and 200 with u_cmp_tmpl2 and u_rst_state faulted | `scripts/bist_gate.sh`, runs/08 |
 | four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, runs/08 |
