@@ -25,8 +25,10 @@ routing had left TopMetal1 under 9% used::
 Five of the ten macros (``u_cmp_state``, ``u_cmp_tmpl0``, ``u_cmp_tmpl3``,
 ``u_rst_tmpl0``, ``u_rst_tmpl1``) have 155 pins each off the routing grid
 (DRT-0418), because the floorplan snaps macro origins to 5 nm and not to the track
-pitch. The 14 markers left are on Metal4 and are likely at those pins; the next
-floorplan puts each macro on the track grid.
+pitch. The two shorts that sign-off found are Metal4 signal wires on a macro's
+supply pins near (1266, 1801) um, by ``u_cmp_tmpl2``, which is not one of the five.
+Where the other markers sit was not checked. The next floorplan puts each macro on
+the track grid, and detailed routing gets more rounds.
 
 The finish stage streams the DEF with the kit's cells, adds the kit's seal ring,
 and fills Activ, GatPoly and Metal1 to TopMetal2 in tiles (about 8 minutes).

@@ -69,8 +69,9 @@ estimate, mostly flop-based FIFOs (doc/spec.rst, Design).
 
 ## Known weaknesses
 
-- Detailed routing stops after four rounds and leaves 14 markers on Metal4, probably
-  at the pins of the five macros whose origins are off the track grid (runs/08).
+- Detailed routing stops after four rounds and leaves 14 markers on Metal4, two of
+  them shorts to a macro's supply pins, and five macros have their pins off the
+  track grid (runs/08).
 - The transmit pins miss hold at the fast corner by about 1 ns against the
   forwarded clocks, while their setup at the slow corner has about 2 ns to spare.
   A delay cell costs about 2.4 times as much at the slow corner, so the slow-corner
