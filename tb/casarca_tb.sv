@@ -2440,17 +2440,21 @@ module casarca_tb #(
   endtask
 
   // BURSTS
-  task automatic queue_far_frame(input byte_queue_t frame, input int expected_kind, input string what);
+  task automatic queue_far_frame(input byte_queue_t frame, output int kind);
     link_item item;
-    int kind;
     item = new();
     item.bytes = far_compress(frame, kind);
     item.original = frame;
     item.gap = 8;
     item.origin = -1;
+    link_queue.push_back(item);
+  endtask
+
+  task automatic queue_far_frame_as(input byte_queue_t frame, input int expected_kind, input string what);
+    int kind;
+    queue_far_frame(frame, kind);
     if (kind != expected_kind)
       fail($sformatf("far %s frame went out as kind %0d", what, kind));
-    link_queue.push_back(item);
   endtask
 
   // A compressed frame stops the restorer while it expands the header, so the
@@ -2471,9 +2475,9 @@ module casarca_tb #(
       // A looped ack-only frame would otherwise keep its spacing from a capture
       // long before, and wait that long on rd_rx.
       last_capture_start = -1.0;
-      queue_far_frame(make_frame(expanded, 46 + payload, serial++), KIND_COMPRESSED, "expanded");
-      queue_far_frame(make_frame(setup_spec, spec_header_length(setup_spec) + 4, serial++), KIND_SETUP, "setup");
-      queue_far_frame(plain_frame(200, serial++), KIND_RAW, "raw");
+      queue_far_frame_as(make_frame(expanded, 46 + payload, serial++), KIND_COMPRESSED, "expanded");
+      queue_far_frame_as(make_frame(setup_spec, spec_header_length(setup_spec) + 4, serial++), KIND_SETUP, "setup");
+      queue_far_frame_as(plain_frame(200, serial++), KIND_RAW, "raw");
       wait_quiet(2500.0);
       if (tally_restored - restored_before == 3)
         complete++;
@@ -2492,8 +2496,6 @@ module casarca_tb #(
   task automatic test_bursts();
     flow_spec_t spec;
     flow_spec_t local_specs[$];
-    byte_queue_t frame;
-    link_item item;
     logic [31:0] drops;
     int kind;
     int serial;
@@ -2505,13 +2507,7 @@ module casarca_tb #(
     index = spec_index(spec);
 
     // far flow set up and acknowledged
-    frame = make_frame(spec, 64, serial++);
-    item = new();
-    item.bytes = far_compress(frame, kind);
-    item.original = frame;
-    item.gap = 8;
-    item.origin = -1;
-    link_queue.push_back(item);
+    queue_far_frame(make_frame(spec, 64, serial++), kind);
     wait_quiet(3000.0);
     if (!far_acked[index])
       fail("the far flow was never acknowledged");
@@ -2520,15 +2516,9 @@ module casarca_tb #(
     restored_before = tally_restored;
     allow_room_drops = 1'b1;
     for (int i = 0; i < 32; i++) begin
-      frame = make_frame(spec, 64, serial++);
-      item = new();
-      item.bytes = far_compress(frame, kind);
-      item.original = frame;
-      item.gap = 8;
-      item.origin = -1;
+      queue_far_frame(make_frame(spec, 64, serial++), kind);
       if (kind != KIND_COMPRESSED)
         fail("far burst frame is not compressed");
-      link_queue.push_back(item);
     end
     wait_quiet(3000.0);
     allow_room_drops = 1'b0;
@@ -2981,18 +2971,10 @@ module casarca_tb #(
     queue_round(local_specs, far_frames / 3, 64, serial);
     start = $realtime + 1000.0;
     for (int i = 0; i < far_frames; i++) begin
-      byte_queue_t frame;
-      link_item item;
       int kind;
       while ($realtime < start + i * 84.0 * far_switch_period)
         @(negedge rd_rx_clk);
-      frame = make_frame(far_specs[i % 3], 64, i);
-      item = new();
-      item.bytes = far_compress(frame, kind);
-      item.original = frame;
-      item.gap = 8;
-      item.origin = -1;
-      link_queue.push_back(item);
+      queue_far_frame(make_frame(far_specs[i % 3], 64, i), kind);
     end
     wait_quiet(3000.0);
     spi_read(REG_ROOM_DROPS, drops);
