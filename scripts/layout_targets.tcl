@@ -94,6 +94,7 @@ proc load_parasitics {block} {
 # spread among sinks of one port edge. Between the edges the input pad's rise and fall
 # delays differ by about a nanosecond, which is duty-cycle distortion of a half-cycle
 # path that the timer checks, so that spread is printed but not held to the limit.
+# The sinks come back grouped by the port edge that clocks them.
 proc clock_sinks {clock} {
     set waveform [lmap time [sta::Clock_waveform [sta::find_clock $clock]] {sta::time_sta_ui $time}]
     set latches [all_registers -clock $clock -level_sensitive -clock_pins]
@@ -111,8 +112,7 @@ proc clock_sinks {clock} {
             }
             set arrival [get_property $pin arrival_max_$transition]
             if {![string is double -strict $arrival]} { error "no arrival at $name" }
-            dict set sinks $name [expr {$arrival - $time}]
-            dict set ::sink_edge $name $time
+            dict set sinks $time $name [expr {$arrival - $time}]
             set inst [get_cells -of_objects $pin]
             if {[get_property $inst ref_name] in $::macro_masters} { dict set macro_edge [get_full_name $inst] $time }
         }
@@ -124,11 +124,10 @@ proc clock_sinks {clock} {
         foreach mterm [[[ord::get_db] findMaster [get_property [get_cells $inst] ref_name]] getMTerms] {
             if {[$mterm getSigType] ne "CLOCK"} continue
             set name $inst/[$mterm getName]
-            if {[dict exists $sinks $name]} continue
+            if {[dict exists $sinks $time $name]} continue
             set arrival [get_property [get_pins $name] arrival_max_rise]
             if {![string is double -strict $arrival]} { error "no arrival at $name" }
-            dict set sinks $name [expr {$arrival - $time}]
-            dict set ::sink_edge $name $time
+            dict set sinks $time $name [expr {$arrival - $time}]
         }
     }
     if {![dict size $sinks]} { error "no register, latch or SRAM on $clock" }
@@ -146,13 +145,12 @@ if {$session in {slow fast}} {
 
     foreach {clock port} {clk_core clk clk_sw sw_rx_clk clk_rd rd_rx_clk clk_tck tck} {
         measure "$clock insertion[expr {$session eq "fast" ? ", fast corner" : ""}]" {
-            set ::sink_edge {}
-            set sinks [clock_sinks $clock]
+            set edges [clock_sinks $clock]
+            set sinks [dict merge {*}[dict values $edges]]
             set order [lsort -real -stride 2 -index 1 $sinks]
             lassign [lrange $order end-1 end] latest_pin latest
             set skew -1.0
-            foreach edge [lsort -unique [dict values $::sink_edge]] {
-                set group [dict filter $sinks script {name arrival} {expr {[dict get $::sink_edge $name] == $edge}}]
+            dict for {edge group} $edges {
                 set group_order [lsort -real -stride 2 -index 1 $group]
                 lassign [lrange $group_order 0 1] first_pin first
                 lassign [lrange $group_order end-1 end] last_pin last
