@@ -6,18 +6,6 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-proc timed {step body} {
-    set start [clock milliseconds]
-    uplevel 1 $body
-    puts [format "step time %s: %.1f min" $step [expr {([clock milliseconds] - $start) / 60000.0}]]
-}
-
-proc master_named {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} { error "no master $name" }
-    return $master
-}
-
 # TRACKS
 # Metal1 to Metal5 are laid again on the cells' grid (0.48 across, 0.42 along the
 # rows), whatever an older floorplan wrote, because the router takes far longer
@@ -138,24 +126,6 @@ timed "parasitics and timing" {
     puts [format "global route hold (fast): WNS %.3f ns, TNS %.3f ns" \
         [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 }
-
-# Hold buffers are the resizer's hold* instances, counted against all logic
-# without fill, diodes and macros.
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
-    if {![$master isCore]} continue
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
-        set hold_area [expr {$hold_area + $area}]
-        incr hold_count
-    }
-}
-puts [format "hold buffers: %d, %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 
 # FILL
 # Fill goes in ahead of the router, which then keeps Metal1 clean around it. The

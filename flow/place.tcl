@@ -15,7 +15,6 @@ stitch_scan_chains $build/scan_chains.txt
 # Test mode is freed here, because repair leaves a net that case analysis holds
 # constant unbuffered, and scan_en then reached 7,417 pins from one gate.
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/sdc/mode_pins.sdc
 unset_case_analysis $test_mode_pin
 repair_design
 set_case_analysis 0 $test_mode_pin

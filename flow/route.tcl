@@ -3,12 +3,6 @@ load_stage grt
 set ::clock_tree_built 1
 source $flow_sdc
 
-proc timed {step body} {
-    set start [clock milliseconds]
-    uplevel 1 $body
-    puts [format "step time %s: %.1f min" $step [expr {([clock milliseconds] - $start) / 60000.0}]]
-}
-
 if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 
 # DETAILED ROUTE

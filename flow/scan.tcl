@@ -8,12 +8,6 @@ set scan_chains 8
 # TAP registers hold the test mode itself, so they stay out of the chains.
 set scan_exclude {*u_tap.*}
 
-proc master_named {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} { error "no master $name" }
-    return $master
-}
-
 proc connect_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }

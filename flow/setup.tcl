@@ -64,9 +64,23 @@ foreach master $sram_masters {
 # Pads are placed by hand, and the latch gates only where RTL instantiates them.
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The SDC is read at the top level, so that the mode pins it names stay visible to
+# the stage scripts.
 proc load_stage {name} {
     read_db $::build/$name.odb
-    source $::flow_sdc
+    uplevel #0 [list source $::flow_sdc]
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
+}
+
+proc master_named {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no master $name" }
+    return $master
+}
+
+proc timed {step body} {
+    set start [clock milliseconds]
+    uplevel 1 $body
+    puts [format "step time %s: %.1f min" $step [expr {([clock milliseconds] - $start) / 60000.0}]]
 }
