@@ -329,7 +329,17 @@ Test mode
      - drives every asynchronous reset directly (synchronizers bypassed), held
        high by the tester through shift and capture
 
-TAP flops are not on the chains.
+TAP flops are not on the chains. Every SRAM keeps both of its ports idle while
+``test_mode`` is 1, so shift and capture leave the arrays as they were.
+
+Shift and capture leave every other register with arbitrary contents, including
+the state machines behind the ports. The chip is therefore reset before it is
+used again: ``rst_n`` is taken low while SCAN is still the current instruction,
+the next instruction is loaded with ``rst_n`` still low, and ``rst_n`` is then
+released. In test mode ``rst_n`` resets every register at once, and the
+synchronizers hold the reset after SCAN ends, so ``sw_tx_en`` and ``rd_tx_en``
+stay low throughout. The core then runs its clearing sweep as after any reset,
+and no port accepts a transfer until it ends.
 
 Concurrent requests
 ===================

@@ -279,6 +279,7 @@ module hce_core
   hce_lookup u_lookup (
     .clk                          (clk),
     .reset_n                      (core_reset_n),
+    .test_mode                    (test_mode),
     .lk_req_valid                 (lk_req_valid),
     .lk_req_ready                 (lk_req_ready),
     .lk_req_profile               (lk_req_profile),
@@ -412,6 +413,7 @@ module hce_core
   hce_restorer u_restorer (
     .clk                          (clk),
     .reset_n                      (core_reset_n),
+    .test_mode                    (test_mode),
     .rd_rx_valid                  (rd_rx_valid),
     .rd_rx_ready                  (rd_rx_ready),
     .rd_rx_data                   (rd_rx_data),

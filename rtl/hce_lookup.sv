@@ -6,6 +6,7 @@ module hce_lookup
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         test_mode,
 
   // LOOKUP REQUEST
   input  logic         lk_req_valid,
@@ -414,6 +415,7 @@ module hce_lookup
 
   hce_sram_256x64 u_cmp_state (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (state_enable),
     .write              (state_write_enable),
     .address            (state_address),
@@ -446,6 +448,7 @@ module hce_lookup
 
   hce_sram_256x64 u_cmp_tmpl0 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (template_write_enable),
     .address            (template_address),
@@ -461,6 +464,7 @@ module hce_lookup
 
   hce_sram_256x64 u_cmp_tmpl1 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (template_write_enable),
     .address            (template_address),
@@ -476,6 +480,7 @@ module hce_lookup
 
   hce_sram_256x64 u_cmp_tmpl2 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (template_write_enable),
     .address            (template_address),
@@ -491,6 +496,7 @@ module hce_lookup
 
   hce_sram_256x64 u_cmp_tmpl3 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (template_write_enable),
     .address            (template_address),

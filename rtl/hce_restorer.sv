@@ -4,6 +4,7 @@ module hce_restorer
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        test_mode,
 
   // RADIO RECEIVE FIFO
   input  logic        rd_rx_valid,
@@ -1010,6 +1011,7 @@ module hce_restorer
 
   hce_sram_256x16 u_rst_state (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (state_enable),
     .write              (state_write),
     .address            (state_address),
@@ -1025,6 +1027,7 @@ module hce_restorer
 
   hce_sram_256x64 u_rst_tmpl0 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (store_write),
     .address            (link_index),
@@ -1040,6 +1043,7 @@ module hce_restorer
 
   hce_sram_256x64 u_rst_tmpl1 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (store_write),
     .address            (link_index),
@@ -1055,6 +1059,7 @@ module hce_restorer
 
   hce_sram_256x64 u_rst_tmpl2 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (store_write),
     .address            (link_index),
@@ -1070,6 +1075,7 @@ module hce_restorer
 
   hce_sram_256x64 u_rst_tmpl3 (
     .clk                (clk),
+    .test_mode          (test_mode),
     .enable             (template_enable),
     .write              (store_write),
     .address            (link_index),

@@ -1,6 +1,7 @@
 // Wrapper for one 256x64 single-port SRAM macro with registered read data.
 module hce_sram_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -15,13 +16,21 @@ module hce_sram_256x64 (
 );
 
   logic [63:0] macro_read_data;
+  logic        port_enable;
+  logic        bist_port_enable;
+
+  // TEST MODE
+  // Scan shift and capture load the enable and BIST select registers with
+  // arbitrary values, so both ports are held idle and the array keeps its contents.
+  assign port_enable = enable & ~test_mode;
+  assign bist_port_enable = bist_memory_enable & ~test_mode;
 
   // MACRO
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (enable & write),
-    .A_REN       (enable & ~write),
+    .A_MEN       (port_enable),
+    .A_WEN       (port_enable & write),
+    .A_REN       (port_enable & ~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
@@ -29,7 +38,7 @@ module hce_sram_256x64 (
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_MEN  (bist_port_enable),
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (bist_read),
     .A_BIST_ADDR (bist_address),

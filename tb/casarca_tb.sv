@@ -2653,6 +2653,67 @@ module casarca_tb #(
     return result;
   endfunction
 
+  // SCAN ENTRY AND EXIT
+  bit tx_off_watch = 1'b0;
+  bit tx_off_reported = 1'b0;
+  string tx_off_phase = "";
+
+  always @(posedge clk)
+    if (tx_off_watch && !tx_off_reported && (sw_tx_en !== 1'b0 || rd_tx_en !== 1'b0)) begin
+      tx_off_reported = 1'b1;
+      fail($sformatf("%s: sw_tx_en %b rd_tx_en %b", tx_off_phase, sw_tx_en, rd_tx_en));
+    end
+
+  function automatic void watch_tx_off(string phase);
+    tx_off_phase = phase;
+    tx_off_reported = 1'b0;
+    tx_off_watch = 1'b1;
+  endfunction
+
+  // The window stays open until the core is ready again after the reset.
+  task automatic enter_scan(output window_t window);
+    window = disturb(DISTURB_CORE, 0.0, 0.0);
+    window.to_time = 1.0e12;
+    tap_instruction(IR_SCAN);
+    watch_tx_off("test mode");
+  endtask
+
+  // Shift and capture leave every core register arbitrary, so the chip is
+  // reset out of SCAN: rst_n falls while SCAN is current, the next instruction
+  // is loaded under reset, and only then does rst_n rise.
+  task automatic leave_scan(input window_t window, input string when);
+    while (link_queue.size() > 0 || rd_driver_busy)
+      @(negedge rd_rx_clk);
+    watch_tx_off($sformatf("rst_n low in test mode (%s)", when));
+    void'(disturb(DISTURB_CORE, 0.0, 0.0));
+    rst_n = 1'b0;
+    quiet_cycles = QUIET_RESET;
+    quiet_sure_until = 1.0e12;
+    quiet_maybe_until = 1.0e12;
+    aging_interval = int'(AGING_RESET[15:0]);
+    aging_limit = int'(AGING_RESET[19:16]);
+    #(100.0);
+    tap_instruction(IR_IDCODE);
+    watch_tx_off($sformatf("rst_n low with IDCODE loaded (%s)", when));
+    #(100.0);
+    rst_n = 1'b1;
+    watch_tx_off($sformatf("clearing sweep (%s)", when));
+    wait_core_ready();
+    tx_off_watch = 1'b0;
+    window.to_time = $realtime;
+
+    // Frames that were in flight are lost to the reset, so they are dropped
+    // here rather than leave their slots uncertain for the checks that follow.
+    // The loop also forgets the spacing of the last frame it forwarded, which
+    // would otherwise delay every later link frame by that frame's length.
+    sw_inflight.delete();
+    last_capture_start = -1.0;
+    tap_expect_idcode(when);
+    spi_expect(REG_QUIET, QUIET_RESET, when);
+    spi_expect(REG_AGING, AGING_RESET, when);
+    set_quiet(QUIET_BENCH);
+  endtask
+
   task automatic test_tap_spi();
     flow_spec_t specs[$];
     switch_frame frame;
@@ -2661,6 +2722,9 @@ module casarca_tb #(
     logic [31:0] register;
     logic [31:0] previous;
     realtime clear_time;
+    window_t scan_window;
+    logic [3:0] sw_upper;
+    logic [3:0] rd_upper;
     int serial;
     int lower;
     int upper;
@@ -2725,15 +2789,19 @@ module casarca_tb #(
       fail($sformatf("IR scan from Capture-IR straight to Exit1-IR shifted %0d bits", shifted));
     tap_expect_idcode("after an IR scan of no bits");
 
-    // SCAN holds both transmitters off
-    tap_instruction(IR_SCAN);
+    // SCAN without shifting, then the reset out of it
+    // With scan_en low every clock is a capture of the idle chip, so the upper
+    // transmit bits keep their functional values. The lower ones are chain ends.
+    sw_upper = sw_txd[7:4];
+    rd_upper = rd_txd[7:4];
+    enter_scan(scan_window);
     repeat (150) begin
       @(posedge clk);
-      if (sw_tx_en !== 1'b0 || rd_tx_en !== 1'b0 || sw_txd[3:0] !== 4'h0 || rd_txd[3:0] !== 4'h0)
-        fail($sformatf("test mode: sw_tx_en %b rd_tx_en %b sw_txd %02x rd_txd %02x", sw_tx_en, rd_tx_en, sw_txd, rd_txd));
+      if (sw_txd[7:4] !== sw_upper || rd_txd[7:4] !== rd_upper)
+        fail($sformatf("test mode: sw_txd[7:4] %01x rd_txd[7:4] %01x, expected %01x and %01x", sw_txd[7:4],
+                       rd_txd[7:4], sw_upper, rd_upper));
     end
-    tap_instruction(IR_IDCODE);
-    tap_expect_idcode("after SCAN");
+    leave_scan(scan_window, "after SCAN");
 
     // register reset values
     spi_expect(REG_ID, CHIP_ID, "ID");
@@ -2804,36 +2872,38 @@ module casarca_tb #(
       fail($sformatf("switch frames in reads %0d after a clear, expected %0d to %0d", register, lower, upper));
     wait_quiet(3000.0);
 
-    // SCAN holds both transmitters off while scan_en pulses
+    // SCAN loaded while both transmitters send
+    // Without shifting, only the test-mode hold at the pads stops the frames,
+    // which are cut when SCAN takes effect.
+    queue_round(specs, 1, 400, serial);
+    for (int cycle = 0; cycle < 4000 && !(sw_tx_en === 1'b1 && rd_tx_en === 1'b1); cycle++)
+      @(posedge clk);
+    if (sw_tx_en !== 1'b1 || rd_tx_en !== 1'b1)
+      fail("sw_tx and rd_tx never sent at the same time before SCAN");
+    enter_scan(scan_window);
+
+    // scan_en pulses, then the reset out of SCAN
     // The pulses are three bytes long, so that a chip left in functional mode
     // takes them as frames too short to send.
-    tap_instruction(IR_SCAN);
     scan_bytes = {8'h0F, 8'h05, 8'h0A};
     for (int i = 0; i < 4; i++) begin
       frame = queue_frame(scan_bytes);
       frame.optional = 1'b1;
     end
-    repeat (150) begin
+    wait_sent();
+    repeat (20)
       @(posedge clk);
-      if (sw_tx_en !== 1'b0 || rd_tx_en !== 1'b0 || sw_txd[3:0] !== 4'h0 || rd_txd[3:0] !== 4'h0)
-        fail($sformatf("test mode with scan_en pulses: sw_tx_en %b rd_tx_en %b sw_txd %02x rd_txd %02x", sw_tx_en,
-                       rd_tx_en, sw_txd, rd_txd));
-    end
-    if (sw_pending.size() != 0 || sw_driver_busy)
-      fail("scan_en pulses were still going when SCAN ended");
-    tap_instruction(IR_IDCODE);
-    tap_expect_idcode("after SCAN with scan_en pulses");
-    for (int i = sw_inflight.size() - 1; i >= 0; i--)
-      if (sw_inflight[i].bytes.size() == 3) begin
-        frames_by_id.delete(sw_inflight[i].id);
-        sw_inflight.delete(i);
-      end
+    leave_scan(scan_window, "after SCAN with scan_en pulses");
 
-    // counters exact over a clean stretch
-    clear_counters();
+    // counters cleared by the reset, then exact over a clean stretch
+    for (int address = REG_SW_IN; address <= REG_NACKS_SENT; address++)
+      spi_expect(address, 32'h0, "counter after the reset out of SCAN");
+    clear_tallies();
     queue_round(specs, 6, 64, serial);
     wait_quiet(3000.0);
     check_counters(1);
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "after the reset out of SCAN");
   endtask
 
   // REVIEW CASES
