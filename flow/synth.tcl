@@ -18,8 +18,14 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 }
 
 # ELABORATION
-read_slang --top $top {*}$::env(RTL_FILES)
+# Each compare slice stays a module of its own through mapping, so that its equality
+# tree ends in its single match bit. Flattened with the rest, ABC merged the four
+# trees with the decision logic, and the fence could not hold the shared gates in
+# the slice's channel.
+read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+setattr -mod -set keep_hierarchy 1 hce_compare_slice$*
+flatten
 
 # The scan outputs are tied low in RTL. Their ties are kept as cells so that the
 # test-mode muxes survive synthesis, and the flow later drives those mux inputs from
@@ -55,6 +61,8 @@ puts $handle "set_load 6.0"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use -constr $constraints -D 7500
 
+setattr -mod -unset keep_hierarchy hce_compare_slice$*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
