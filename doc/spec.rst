@@ -971,19 +971,20 @@ Area and outline
      - 838,625 um2
    * - one 256x16 macro, 236.8 x 118.78 um
      - 28,127 um2
-   * - standard cells after scan, clock tree and repair (estimate)
-     - 600,000 um2
+   * - standard cells on the routed database, with scan, tree, repair and
+       antenna diodes (first routed pass, runs/08)
+     - 974,000 um2
    * - total
-     - 1,466,752 um2
+     - 1,840,752 um2
 
-At 52% utilization the core is 2.82 mm2. Portrait at 1 wide to 1.3 high gives
-1,473 x 1,915 um, which we round to a 1,470 x 1,910 um core. The outline is
-fixed from the measured cell area at RTL freeze.
+The planning estimate for the cells was 600,000 um2. The first routed pass held
+974,000 um2, so at 52% utilization the core is 3.54 mm2. Portrait at 1 wide to
+1.3 high gives 1,650 x 2,145 um, and the flow rounds that to whole sites and rows
+(1,650.24 x 2,143.26 um).
 
 Each of the west and east sides needs 24 pads of 80 um, 1,920 um of pad row,
-against 1,910 um of core height. The row also spans the two gaps between core
-and ring, of which it uses 5 um at each end. If the pad rows ever need more, the
-ring grows and the core keeps its 52%. Corner cells are 180 x 180 um.
+against 2,143 um of core height. If the pad rows ever need more, the ring grows
+and the core keeps its 52%. Corner cells are 180 x 180 um.
 
 Placement
 ---------
@@ -991,8 +992,8 @@ Placement
 - The compressor's five macros form a stack in the centre of the north half,
   flush with the north core edge. The restorer's five mirror it in the south
   half.
-- Each stack is built from face-to-face pairs sharing one pin channel (about
-  80 um), with the state bank in the middle. Back-to-back macros keep a 20 um
+- Each stack is built from face-to-face pairs sharing one pin channel of
+  120 um, with the state bank in the middle. Back-to-back macros keep a 20 um
   gap. Macros are placed R0 or MX only.
 - Each template bank's compare slice, read register and template slice sit in
   that bank's channel. Only four match bits travel to the decision logic next

@@ -8,14 +8,15 @@ NUM_CORES ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*_pkg.sv rtl/*.sv | awk '!seen[$$0]++')
 
 # FLOORPLAN
-# Placement holds about 0.835 mm2 of cells (0.728 mm2 from synthesis, grown by the
-# scan flops, repair buffers and ties) and 0.867 mm2 of SRAM. At 52% that needs
-# 3.27 mm2 of core, which at 1.3 times as high as wide is 1587 x 2063 um. The die is
-# then 2775 um high, and each of the west and east pad rows (2135 um between the
-# corner cells) takes its 24 pads of 80 um (1920 um). The margin takes the core
+# Utilization counts every cell but fill on the routed database, where the tree,
+# the repair buffers and the antenna diodes have been added. The first routed pass
+# held 1.840 mm2 of cells and macros (0.974 mm2 of cells and 0.867 mm2 of SRAM).
+# At 52% that needs 3.54 mm2 of core, which at 1.3 times as high as wide is
+# 1650 x 2145 um. The die is then 2855 um high, and each of the west and east pad
+# rows has room for its 24 pads of 80 um (1920 um). The margin takes the core
 # supply ring and the pad escapes.
-CORE_WIDTH ?= 1587
-CORE_HEIGHT ?= 2063
+CORE_WIDTH ?= 1650
+CORE_HEIGHT ?= 2145
 CORE_MARGIN ?= 35
 
 # PLACEMENT

@@ -23,12 +23,27 @@ BEOL = [
 FILLER = 22
 PIN = 2
 NO_FILL = 23
-SMALL_SQUARE = 2.0                # second pass on Metal1 to Metal5, in what the large squares leave
 EDGE_SEAL = (39, 0)
 SEAL_SPACE = 6.0                  # Seal.b asks 4.9 um between seal ring and Activ
 NO_METAL_FILL = (160, 0)
 TRANS = (26, 0)
 TILE = 250.0
+
+# GAP SQUARES
+# The lattice only fills where a whole lattice cell is free, which leaves most of
+# the room between routes empty. Metal1 to Metal5 get a second pass of smaller
+# squares, each group shifted to fit its own gap. Metal2 gets the widest range of
+# sizes and a 0.5 um spacing (the kit asks 0.42), because routing alone left it
+# below the 35% global and 25% window minimums. Metal3 and Metal4 take a lighter
+# set, and Metal5 keeps its lattice spacing so that it stays well under the 60%
+# global maximum.
+GAP_SQUARES = {
+    "Metal1": ((2.0,), 1.0),
+    "Metal2": ((3.0, 2.0, 1.5, 1.0), 0.5),
+    "Metal3": ((2.0, 1.0), 0.5),
+    "Metal4": ((2.0, 1.0), 1.0),
+    "Metal5": ((2.0,), 1.5),
+}
 
 layout = db.Layout()
 layout.read(input)
@@ -57,6 +72,32 @@ def squares(free, window, size, space):
         for x in range(window.left, window.right - side + 1, pitch):
             grid.insert(db.Box(x, y, x + side, y + side))
     return grid.inside(free)
+
+
+# A square goes where its footprint, the square grown by half the spacing, fits in
+# the room, which is grown by the same amount so that the square keeps at least the
+# full spacing from whatever bounds the room. The growth stops at the keep-out,
+# because more would join the room across a thin wire and put squares on it. The
+# room also stops a spacing short of the tile edge, because the lattice of the next
+# tile may start right at it. The fill cell is placed in a scratch cell and read
+# back as boxes, so the output holds plain shapes like the lattice.
+def gap_squares(room, window, sizes, space, keep_out, layer_index):
+    half = um(space / 2)
+    growth = min(half, um(keep_out))
+    inner = db.Region(window.enlarged(-half, -half))
+    placed = db.Region()
+    for size in sizes:
+        square = db.Box(0, 0, um(size), um(size))
+        pattern = layout.create_cell("gap_square")
+        pattern.shapes(layer_index).insert(square)
+        target = layout.create_cell("gap_target")
+        target.fill_region((room - placed.sized(um(space))).sized(growth) & inner, pattern.cell_index(), square.enlarged(half, half), origin=None)
+        for inst in target.each_inst():
+            for trans in inst.cell_inst.each_trans():
+                placed.insert(square.transformed(trans))
+        layout.delete_cell(target.cell_index())
+        layout.delete_cell(pattern.cell_index())
+    return placed
 
 
 # FILL AREA
@@ -114,8 +155,9 @@ for name, layer, size, space, keep_out in FEOL + BEOL:
                 free -= drawn.sized(um(keep_out))
                 free -= shapes_in(*NO_METAL_FILL, probe) + shapes_in(*TRANS, probe).sized(um(1.0))
             fill = squares(free, window, size, space)
-            if name.startswith("Metal"):
-                fill += squares(free - fill.sized(um(space)), window, SMALL_SQUARE, space)
+            if name in GAP_SQUARES:
+                sizes, gap_space = GAP_SQUARES[name]
+                fill += gap_squares(free - fill.sized(um(gap_space)), window, sizes, gap_space, keep_out, filler)
             top.shapes(filler).insert(fill)
             count += fill.count()
             area += fill.area()

@@ -52,14 +52,14 @@ source $::env(FLOW_DIR)/pads.tcl
 # on one long edge (the south edge in R0), so MX turns them north. Face-to-face
 # pairs share one pin channel, back-to-back neighbours keep a narrow gap.
 set macro_height 118.78
-set channel 80.0
 set gap 20.0
 
-# The compressor's two channels carry the compare slices, every bank's read data
-# to the BIST engine and, in the second, the lookup's decide logic. At 80 um their
-# west mouths overflowed in global routing on Metal3 and Metal5, so they are 40 um
-# taller than the restorer's.
-set wide_channel 120.0
+# Every pin channel is 120 um. The compressor's carry the compare slices, every
+# bank's read data to the BIST engine and, in the second, the lookup's decide logic,
+# and at 80 um their west mouths overflowed in global routing on Metal3 and Metal5.
+# The restorer's first channel overflowed at 80 um once it held the read registers,
+# the write-data hold buffers and the antenna diodes of two banks.
+set channel 120.0
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -78,8 +78,19 @@ proc find_macro {name} {
 
 proc snap {value} { expr {round($value * 200) / 200.0} }
 
+# Macro pins are 0.26 um squares of Metal2 on the pin edge, and the router reaches
+# them from the horizontal tracks at a 0.42 um pitch. An origin that leaves no track
+# across the pins put 155 pins of each such macro off the grid, so each macro's pin
+# edge is moved to the next track away from the stack's own core edge.
+proc on_track {bottom orient direction} {
+    set pin_centre [expr {$orient eq "MX" ? $::macro_height - 0.13 : 0.13}]
+    set track [expr {($bottom + $pin_centre) / 0.42}]
+    set track [expr {$direction eq "down" ? floor($track + 1e-6) : ceil($track - 1e-6)}]
+    snap [expr {$track * 0.42 - $pin_centre}]
+}
+
 # Compressor stack from the north edge down, restorer stack from the south edge up.
-set north_stack {u_cmp_tmpl0 R0 0 u_cmp_tmpl1 MX wide_channel u_cmp_state R0 gap u_cmp_tmpl2 MX wide_channel u_cmp_tmpl3 R0 gap}
+set north_stack {u_cmp_tmpl0 R0 0 u_cmp_tmpl1 MX channel u_cmp_state R0 gap u_cmp_tmpl2 MX channel u_cmp_tmpl3 R0 gap}
 set south_stack {u_rst_tmpl0 MX 0 u_rst_tmpl1 R0 channel u_rst_state MX gap u_rst_tmpl2 R0 channel u_rst_tmpl3 MX gap}
 
 set edge $core_top
@@ -87,18 +98,18 @@ foreach {name orient space} $north_stack {
     set inst [find_macro $name]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set edge [expr {$edge - ($space eq "0" ? 0 : [set $space])}]
-    set bottom [expr {$edge - $macro_height}]
-    place_macro -macro_name [$inst getName] -location [list [snap [expr {$core_middle - $width / 2}]] [snap $bottom]] -orientation $orient
-    set place($name) [list [snap [expr {$core_middle - $width / 2}]] [snap $bottom] $width]
+    set bottom [on_track [expr {$edge - $macro_height}] $orient down]
+    place_macro -macro_name [$inst getName] -location [list [snap [expr {$core_middle - $width / 2}]] $bottom] -orientation $orient
+    set place($name) [list [snap [expr {$core_middle - $width / 2}]] $bottom $width]
     set edge $bottom
 }
 set edge $core_bottom
 foreach {name orient space} $south_stack {
     set inst [find_macro $name]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-    set edge [expr {$edge + ($space eq "0" ? 0 : [set $space])}]
-    place_macro -macro_name [$inst getName] -location [list [snap [expr {$core_middle - $width / 2}]] [snap $edge]] -orientation $orient
-    set place($name) [list [snap [expr {$core_middle - $width / 2}]] [snap $edge] $width]
+    set edge [on_track [expr {$edge + ($space eq "0" ? 0 : [set $space])}] $orient up]
+    place_macro -macro_name [$inst getName] -location [list [snap [expr {$core_middle - $width / 2}]] $edge] -orientation $orient
+    set place($name) [list [snap [expr {$core_middle - $width / 2}]] $edge $width]
     set edge [expr {$edge + $macro_height}]
 }
 

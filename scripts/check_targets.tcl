@@ -28,9 +28,17 @@ set die [$block getDieArea]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 
 # CORE
-# The band is two points either side of 52%, because the outline is fixed at RTL freeze
-# while the tree and hold repair still add about two points after placement. Fillers and
-# decaps are left out, so the figure means the same before and after fill.
+# Utilization is a target of the routed database: every cell but fill and decap, with
+# the tree, the repair buffers and the antenna diodes. Those added 4.3 points in the
+# first routed pass (51.9% placed, 56.2% routed), so a placed database is held to a
+# band that much lower.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 measure "core utilization" {
     set cell_area 0.0
     foreach inst [$block getInsts] {
@@ -42,9 +50,10 @@ measure "core utilization" {
     }
     set core_area [expr {double($core_right - $core_left) * ($core_top - $core_bottom)}]
     set utilization [expr {100.0 * $cell_area / $core_area}]
-    report "core utilization" [expr {$utilization >= 50.0 && $utilization <= 54.0}] \
-        [format "%.2f%% (%.3f mm2 of cells and macros in %.3f mm2), band 50 to 54%%" \
-            $utilization [expr {$cell_area / $dbu / $dbu / 1e6}] [expr {$core_area / $dbu / $dbu / 1e6}]]
+    lassign [expr {$routed ? {50.0 54.0 routed} : {45.5 49.5 placed}}] low high stage
+    report "core utilization" [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.2f%% %s (%.3f mm2 of cells and macros in %.3f mm2), band %.1f to %.1f%%" \
+            $utilization $stage [expr {$cell_area / $dbu / $dbu / 1e6}] [expr {$core_area / $dbu / $dbu / 1e6}] $low $high]
 }
 
 measure "core aspect ratio" {
