@@ -1,7 +1,7 @@
 include flow/config.mk
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
-STAGE_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_DIR)/sdc/common.sdc
+STAGE_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_DIR)/sdc/common.sdc $(FLOW_DIR)/sdc/mode_pins.sdc
 STAMP = $(FLOW_DIR)/stamp.sh
 
 .PHONY: synth floorplan global_place place cts route finish ci ci-function ci-flow ci-early ci-targets \
@@ -33,7 +33,7 @@ $(BUILD_DIR)/place.stamp: FORCE
 	@$(STAMP) $@ "" $(FLOW_DIR)/detail_place.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/cts.stamp: FORCE
-	@$(STAMP) $@ "" $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(STAGE_TCL)
+	@$(STAMP) $@ "" $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/transmit.tcl $(FLOW_DIR)/sdc/func.sdc $(STAGE_TCL)
 
 $(BUILD_DIR)/grt.stamp: FORCE
 	@$(STAMP) $@ "" $(FLOW_DIR)/global_route.tcl $(STAGE_TCL)

@@ -247,7 +247,9 @@ report_clock_latency -digits 3 > $build/cts_latency.rpt
 # input shares its net with logic, such as a template register that feeds both the
 # bank's write data and the compare, hold repair delays the whole net and the compare
 # with it. Such macro pins get a buffer of their own first, so the delay lands on
-# their branch alone.
+# their branch alone. Where that branch reaches several macros, the electrical repair
+# below builds its tree. A buffer for each macro instead put 734 buffers and their
+# hold chains into the pin channels, which then overflowed in global routing.
 set macro_loads {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -272,25 +274,70 @@ dict for {name iterms} $macro_loads {
     incr isolated
 }
 puts "macro inputs: $isolated nets split"
+
+# ELECTRICAL REPAIR
+# The tree and the macro input buffers change loads and wires, so slew, capacitance
+# and fanout are repaired again, with test mode free as at placement.
+unset_case_analysis $test_mode_pin
+repair_design
+set_case_analysis 0 $test_mode_pin
+join_fences
 detailed_placement
 
 # TIMING REPAIR
 # A second hold round frees test mode, so that the scan shift paths get their delay.
 # The tester holds rst_n high in test mode, which keeps its bypass to every register's
 # reset out of that round.
+# The flow's SDC bounds the scan-in pins only against their port clock, and the
+# crossing exceptions leave them untimed for hold into the other domains. Shift holds
+# them at 0 ns from every clock, so that round adds that minimum on the core clock
+# too. Their paths into the first flop of each chain are timed for setup only in
+# shift, at 40 ns, so the flow's 7.5 ns crossing bound on them is lifted. With it, hold
+# repair refused the 2.9 ns that the slow corner needs there.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 unset_case_analysis $test_mode_pin
 set_case_analysis 1 [get_ports rst_n]
+set scan_inputs [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
+set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
+set chain_heads {}
+set handle [open $build/scan_chains.txt]
+foreach line [split [read $handle] \n] {
+    lassign $line chain position inst
+    if {$position eq "0"} { lappend chain_heads [get_pins $inst/SCD] }
+}
+close $handle
+if {[llength $chain_heads] != 8} { error "expected 8 chain heads behind the scan-in pins, found [llength $chain_heads]" }
+set_false_path -setup -from $scan_inputs -to $chain_heads
 repair_timing -hold -hold_margin 0.05
+unset_input_delay -clock clk_core -min $scan_inputs
+
+# The delay in front of each chain head serves shift alone, which the functional
+# setup repair at global route cannot see, and its buffer removal took it out.
+foreach head $chain_heads {
+    set net [[[ord::get_db_block] findITerm [get_full_name $head]] getNet]
+    while {[set driver [driver_of $net]] ne "NULL"} {
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} break
+        $cell setDoNotTouch 1
+        set net [[$cell findITerm A] getNet]
+    }
+}
 unset_case_analysis [get_ports rst_n]
 set_case_analysis 0 $test_mode_pin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# TRANSMIT PINS
+# The flow's SDC leaves the transmit pins out, and their delay chains are chosen from
+# one-corner sessions instead.
+source $::env(FLOW_DIR)/transmit.tcl
+join_fences
 detailed_placement
 check_placement
 global_connect
 
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -4,12 +4,14 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage global_place
 
 # LEGALIZATION
+join_fences
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

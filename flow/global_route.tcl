@@ -111,6 +111,29 @@ timed "global route" {
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/congestion.rpt -verbose
 }
 
+# TIMING REPAIR AT GLOBAL ROUTE
+# Placement parasitics miss the detours around the macro stacks, and long nets that
+# looked short at the tree stage are repaired again on the routed estimate. Each
+# repair is followed by legalization and by routing only the nets that it moved.
+proc reroute_changed {} {
+    global_route -start_incremental
+    join_fences
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::build/congestion.rpt
+}
+
+timed "repair at global route" {
+    estimate_parasitics -global_routing
+    unset_case_analysis $test_mode_pin
+    repair_design
+    set_case_analysis 0 $test_mode_pin
+    reroute_changed
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    reroute_changed
+}
+
 # ANTENNA REPAIR
 timed "antenna repair" {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion

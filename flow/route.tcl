@@ -6,13 +6,13 @@ source $flow_sdc
 if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 
 # DETAILED ROUTE
-# The router takes its layers from the session, not from the database. The route
-# stops after four rounds, which took 20 minutes and left 33 markers on Metal2 to
-# Metal5, and sign-off's drc and routing checks report what is left. With TopMetal1
+# The router takes its layers from the session, not from the database. Four rounds
+# took 20 minutes and left 33 markers on Metal2 to Metal5, and after the antenna
+# round 14 of them stood, so the route now runs up to ten rounds. With TopMetal1
 # open to signals, rounds four to six took seven minutes each and stayed at about
 # 2,600 markers, most of them beside its straps.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set route_args [list -verbose 1 -droute_end_iter 4]
+set route_args [list -verbose 1 -droute_end_iter 10]
 timed "detailed route" {
     detailed_route -output_drc $build/route_drc.rpt {*}$route_args
 }
@@ -27,7 +27,7 @@ timed "antenna check" {
 if {$antenna_nets} {
     timed "antenna repair and reroute" {
         remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         detailed_route -output_drc $build/route_drc.rpt {*}$route_args

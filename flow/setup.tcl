@@ -84,3 +84,32 @@ proc timed {step body} {
     uplevel 1 $body
     puts [format "step time %s: %.1f min" $step [expr {([clock milliseconds] - $start) / 60000.0}]]
 }
+
+# FENCE MEMBERS
+# Buffers that the tree and repair add join no fence, so the legalizer pushed those
+# that serve a compare slice out of its channel and across a macro. A buffer or
+# inverter whose every load lies in one fence joins it, repeated until chains of
+# them have joined.
+proc join_fences {} {
+    set joined 0
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getRegion] ne "NULL" || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]} continue
+            set regions {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} { lappend regions [[$load getInst] getRegion] }
+                }
+            }
+            set regions [lsort -unique $regions]
+            if {[llength $regions] != 1 || $regions eq "NULL"} continue
+            $regions addInst $inst
+            incr joined
+            set grown 1
+        }
+    }
+    puts "fence members added: $joined"
+}
