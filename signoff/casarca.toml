@@ -60,10 +60,10 @@ reason = "output pads drive the 8 pF board load, above the 0.7 to 2.6 pF that th
 
 # SCAN
 [[inserted]]
-hold = { "*/SCE" = 0, "u_core.u_tap.test_mode$_DFFE_NN0P_/RESET_B" = 0 }
-ports = []
+hold = { "sg13g2_sdf*/SCE" = 0 }
+ports = ["sw_txd[0]", "sw_txd[1]", "sw_txd[2]", "sw_txd[3]", "rd_txd[0]", "rd_txd[1]", "rd_txd[2]", "rd_txd[3]"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after synthesis. Functional mode holds every scan enable low, and holds the TAP's test-mode register in reset, so that every test-mode mux selects its functional input"
+reason = "scan flops, eight chains and lockup latches are added after synthesis. Only the scan flops' SCE pins are held low. The TAP can then enter test mode in both designs, and the two clock gates keep the scan enable that the RTL gives them. In test mode the low four bits of each transmit bus carry the chain ends, which the RTL ties low, so those bits are not compared"
 
 [[allow]]
 what = "latch"
