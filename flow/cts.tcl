@@ -301,22 +301,27 @@ unset_case_analysis $test_mode_pin
 set_case_analysis 1 [get_ports rst_n]
 set scan_inputs [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
 set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
+# The chain report keeps the database's escaped names, so its lines are split on tabs
+# and not read as lists.
 set chain_heads {}
+set head_cells {}
 set handle [open $build/scan_chains.txt]
 foreach line [split [read $handle] \n] {
-    lassign $line chain position inst
-    if {$position eq "0"} { lappend chain_heads [get_pins $inst/SCD] }
+    lassign [split $line \t] chain position inst
+    if {$position ne "0"} continue
+    lappend chain_heads [get_pins $inst/SCD]
+    lappend head_cells [$block findInst $inst]
 }
 close $handle
-if {[llength $chain_heads] != 8} { error "expected 8 chain heads behind the scan-in pins, found [llength $chain_heads]" }
+if {[llength $chain_heads] != 8 || "NULL" in $head_cells} { error "expected 8 chain heads in the chain report, found [llength $chain_heads]" }
 set_false_path -setup -from $scan_inputs -to $chain_heads
 repair_timing -hold -hold_margin 0.05
 unset_input_delay -clock clk_core -min $scan_inputs
 
 # The delay in front of each chain head serves shift alone, which the functional
 # setup repair at global route cannot see, and its buffer removal took it out.
-foreach head $chain_heads {
-    set net [[[ord::get_db_block] findITerm [get_full_name $head]] getNet]
+foreach head $head_cells {
+    set net [[$head findITerm SCD] getNet]
     while {[set driver [driver_of $net]] ne "NULL"} {
         set cell [$driver getInst]
         if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} break
