@@ -291,9 +291,7 @@ detailed_placement
 # The flow's SDC bounds the scan-in pins only against their port clock, and the
 # crossing exceptions leave them untimed for hold into the other domains. Shift holds
 # them at 0 ns from every clock, so that round adds that minimum on the core clock
-# too. Their paths into the first flop of each chain are timed for setup only in
-# shift, at 40 ns, so the flow's 7.5 ns crossing bound on them is lifted. With it, hold
-# repair refused the 2.9 ns that the slow corner needs there.
+# too.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -301,25 +299,24 @@ unset_case_analysis $test_mode_pin
 set_case_analysis 1 [get_ports rst_n]
 set scan_inputs [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
 set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
+repair_timing -hold -hold_margin 0.05
+unset_input_delay -clock clk_core -min $scan_inputs
+
+# The delay in front of each chain head serves shift alone, and the functional setup
+# repair at global route took it out as a buffer it did not need, so it is marked
+# don't-touch. global_connect skips such cells, so their supply pins are tied first.
 # The chain report keeps the database's escaped names, so its lines are split on tabs
 # and not read as lists.
-set chain_heads {}
+global_connect
 set head_cells {}
 set handle [open $build/scan_chains.txt]
 foreach line [split [read $handle] \n] {
     lassign [split $line \t] chain position inst
     if {$position ne "0"} continue
-    lappend chain_heads [get_pins $inst/SCD]
     lappend head_cells [$block findInst $inst]
 }
 close $handle
-if {[llength $chain_heads] != 8 || "NULL" in $head_cells} { error "expected 8 chain heads in the chain report, found [llength $chain_heads]" }
-set_false_path -setup -from $scan_inputs -to $chain_heads
-repair_timing -hold -hold_margin 0.05
-unset_input_delay -clock clk_core -min $scan_inputs
-
-# The delay in front of each chain head serves shift alone, which the functional
-# setup repair at global route cannot see, and its buffer removal took it out.
+if {[llength $head_cells] != 8 || "NULL" in $head_cells} { error "expected 8 chain heads in the chain report, found [llength $head_cells]" }
 foreach head $head_cells {
     set net [[$head findITerm SCD] getNet]
     while {[set driver [driver_of $net]] ne "NULL"} {

@@ -107,6 +107,33 @@ if {!$shift} {
         }
     }
 
+    # SCAN INPUTS
+    # Outside shift the scan enable is held low, so no flop samples its scan data input,
+    # but the Liberty times that input whatever the enable. Each scan-in pin reaches the
+    # first flop of its chain there through the delay that shift hold needs (about 3 ns
+    # at the slow corner), which no functional budget has room for. Those eight pins are
+    # found from the pads through buffers and delay cells, and the exception names only
+    # them, so that the scan-in ports keep their functional input budgets.
+    set chain_heads {}
+    foreach pad {u_pad_sw_rxd0 u_pad_sw_rxd1 u_pad_sw_rxd2 u_pad_sw_rxd3 u_pad_rd_rxd0 u_pad_rd_rxd1 u_pad_rd_rxd2 u_pad_rd_rxd3} {
+        set drivers [get_pins $pad/p2c]
+        while {[llength $drivers]} {
+            set next {}
+            foreach load [get_pins -of_objects [get_nets -of_objects $drivers] -filter "direction==input"] {
+                set cell [get_cells -of_objects $load]
+                if {[string match */SCD [get_full_name $load]]} {
+                    lappend chain_heads $load
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction==output"]
+                }
+            }
+            set drivers $next
+        }
+    }
+    if {[llength $chain_heads]} {
+        set_false_path -setup -to $chain_heads
+    }
+
     # RESET CROSSINGS
     # A core reset or soft reset asserts the port-side reset synchronizers asynchronously,
     # and their own two flops release it, so a late arrival only delays the release by one
