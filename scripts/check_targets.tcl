@@ -96,6 +96,9 @@ measure "macro grid" {
         [expr {[llength $off] ? "off the 0.005 um grid: [join $off {, }]" : "every macro corner on the 0.005 um grid"}]
 }
 
+# A stack counts as flush when its outer macro stands less than half a horizontal
+# track pitch (0.21 um) inside the core edge. The floorplan moves each macro's pin
+# edge onto a track, and the macro height leaves a flush pin edge half a pitch off.
 measure "macro stacks" {
     set problems {}
     foreach {pattern half} {*u_cmp_* north *u_rst_* south} {
@@ -114,11 +117,11 @@ measure "macro stacks" {
         } else {
             set gap [microns [expr {[tcl::mathfunc::min {*}$outer] - $core_bottom}]]
         }
-        if {$gap > 0} { lappend problems "$half stack stands $gap um inside the $half core edge" }
+        if {$gap > 0.21 + 1e-6} { lappend problems "$half stack stands $gap um inside the $half core edge" }
         if {$gap < 0} { lappend problems "$half stack reaches [expr {-$gap}] um past the $half core edge" }
     }
     report "macro stacks" [expr {![llength $problems]}] \
-        [expr {[llength $problems] ? [join $problems {; }] : "u_cmp_* in the north half, u_rst_* in the south half, both flush with their core edge"}]
+        [expr {[llength $problems] ? [join $problems {; }] : "u_cmp_* in the north half, u_rst_* in the south half, both flush with their core edge within 0.21 um"}]
 }
 
 # A keep-out is a halo, or rows cut back from the macro. The clearance is the smallest

@@ -78,8 +78,8 @@ reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_*_port.u_tx.u_fifo.wr_alive", "u_core.u_*_port.u_tx.u_fifo.rd_alive"]
-reason = "each side of a FIFO tells the other that it is out of reset, through a two-flop synchronizer"
+from = ["u_core.u_*_port.u_*.u_fifo.wr_alive", "u_core.u_*_port.u_*.u_fifo.rd_alive"]
+reason = "each side of a FIFO tells the other that it is out of reset, through a two-flop synchronizer. A port's two FIFOs share their reset, so synthesis keeps one of their equal alive registers, from either FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
