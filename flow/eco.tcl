@@ -2,11 +2,25 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage route
 set ::clock_tree_built 1
 source $flow_sdc
+set block [ord::get_db_block]
 
 # PARASITICS
-# A round starts from the sign-off extraction, one SPEF per corner.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+# Nets that cross a macro stack must go round its end, since the macros block Metal1
+# to Metal4 and Metal5 runs across them. Their routed wires came out up to twice the
+# global-route estimate, and the lookup's match bits missed setup by 2.1 ns that
+# global route had shown met. The round repairs on parasitics extracted from the
+# routed wires with the kit's rules, read for both corners.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+timed "extraction" {
+    define_process_corner -ext_model_index 0 routed
+    extract_parasitics -ext_model_file $rules
+    write_spef $build/eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/eco.spef
+    }
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
 }
 
 # LAYERS
@@ -18,22 +32,84 @@ set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 
+# The pins that each net reaches and the place of each cell, so that the nets which
+# the repair touches can be found and routed again.
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+
 # REPAIR
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+timed "repair" {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03
+    join_fences
+    detailed_placement
+    check_placement
+}
+
+# TOUCHED NETS
+# A net is routed again when its pins changed or when a cell on it was added,
+# resized or moved.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set touched $name $net }
+}
+# Pad nets are routed again too. The router wrote a non-orthogonal jog where it met
+# the pad pins off the track grid, and it stops on such a wire when it reads it back
+# (DRT-1010).
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# ROUTE
+timed "incremental route" {
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 10
+}
+timed "antenna check" {
+    set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # RESULT
+# As after the first route, a round that is not clean still goes on to the GDS, so
+# that sign-off reports what is left.
 set violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
-puts "eco route: $violations violations, $antenna_nets antenna nets"
-if {$violations || $antenna_nets} {
-    write_db $build/eco_failed.odb
-    error "ECO routing not clean, see eco_drc.rpt and eco_antennas.rpt"
-}
+puts "eco route: $violations violations, $antenna_nets antenna nets, [expr {[design_is_routed] ? "every net routed" : "nets left open"}]"
 write_db $build/eco.odb
