@@ -574,8 +574,10 @@ measure "scan wirelength" {
         set port "${side}_txd\[[expr {$chain % 4}]\]"
         if {![dict exists $port_pads $port]} { error "no pad for $port" }
         set frontier [list [[[dict get $port_pads $port] findITerm c2p] getNet]]
+        # The transmit pin's six delay cells and the test-mode mux lie between the pad
+        # and the chain's last flop.
         set end ""
-        for {set depth 0} {$depth < 6 && $end eq "" && [llength $frontier]} {incr depth} {
+        for {set depth 0} {$depth < 16 && $end eq "" && [llength $frontier]} {incr depth} {
             set next {}
             foreach net $frontier {
                 set driver [driver_of $net]

@@ -128,5 +128,5 @@ reason = "a reset from either side of a FIFO, or a soft reset from the register 
 # Feed points are the ring straps at the core supply pads, where the pad ring's rail
 # joins the core ring (flow/power_sources.tcl lists them from the floorplan).
 [power]
-sources.VDD = [["TopMetal2", 1179.99, 2487.34], ["TopMetal2", 1467.49, 284.17], ["TopMetal2", 1634.49, 284.17], ["TopMetal2", 1684.49, 284.17], ["TopMetal2", 2010.34, 1227.99], ["TopMetal2", 2010.34, 1403.99], ["TopMetal2", 286.67, 1491.99], ["TopMetal2", 286.67, 1667.99], ["TopMetal2", 599.50, 284.17], ["TopMetal2", 766.50, 284.17], ["TopMetal2", 816.50, 284.17], ["TopMetal2", 950.00, 2487.34]]
-sources.VSS = [["TopMetal2", 1000.15, 304.17], ["TopMetal2", 1050.15, 304.17], ["TopMetal2", 1075.00, 2464.00], ["TopMetal2", 1136.65, 2472.34], ["TopMetal2", 1206.65, 2467.34], ["TopMetal2", 1251.65, 2472.34], ["TopMetal2", 1321.65, 2467.34], ["TopMetal2", 1701.15, 304.17], ["TopMetal2", 1733.65, 301.67], ["TopMetal2", 1805.65, 306.67], ["TopMetal2", 1868.15, 304.17], ["TopMetal2", 1918.15, 304.17], ["TopMetal2", 1990.34, 1078.65], ["TopMetal2", 1990.34, 1166.65], ["TopMetal2", 1990.34, 1254.65], ["TopMetal2", 306.67, 1342.65], ["TopMetal2", 306.67, 1430.65], ["TopMetal2", 306.67, 1518.65], ["TopMetal2", 833.15, 304.17], ["TopMetal2", 865.65, 301.67], ["TopMetal2", 937.65, 306.67]]
+sources.VDD = [["TopMetal2", 1219.99, 2566.34], ["TopMetal2", 1507.49, 284.17], ["TopMetal2", 1682.49, 284.17], ["TopMetal2", 1732.49, 284.17], ["TopMetal2", 2073.34, 1260.99], ["TopMetal2", 2073.34, 1442.99], ["TopMetal2", 286.67, 1533.99], ["TopMetal2", 286.67, 1715.99], ["TopMetal2", 607.50, 284.17], ["TopMetal2", 782.50, 284.17], ["TopMetal2", 832.50, 284.17], ["TopMetal2", 980.00, 2566.34]]
+sources.VSS = [["TopMetal2", 1024.15, 304.17], ["TopMetal2", 1074.15, 304.17], ["TopMetal2", 1110.00, 2543.00], ["TopMetal2", 1171.65, 2551.34], ["TopMetal2", 1191.65, 2551.34], ["TopMetal2", 1246.65, 2546.34], ["TopMetal2", 1291.65, 2551.34], ["TopMetal2", 1311.65, 2551.34], ["TopMetal2", 1366.65, 2546.34], ["TopMetal2", 1749.15, 304.17], ["TopMetal2", 1781.65, 301.67], ["TopMetal2", 1801.65, 301.67], ["TopMetal2", 1861.65, 306.67], ["TopMetal2", 1924.15, 304.17], ["TopMetal2", 1974.15, 304.17], ["TopMetal2", 2053.34, 1105.65], ["TopMetal2", 2053.34, 1196.65], ["TopMetal2", 2053.34, 1287.65], ["TopMetal2", 306.67, 1378.65], ["TopMetal2", 306.67, 1469.65], ["TopMetal2", 306.67, 1560.65], ["TopMetal2", 849.15, 304.17], ["TopMetal2", 881.65, 301.67], ["TopMetal2", 901.65, 301.67], ["TopMetal2", 961.65, 306.67]]

@@ -12,87 +12,94 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 15 (commit 0f4fbf7), Metal2 to Metal5: the
-pad ring, the compressor's five macros in the north half with their two 120 um
-channels, the restorer's five in the south half, and the logic between and beside
-the stacks.
+The picture is the routed chip of run 18 (commit ff69d17), Metal2 to Metal5: the
+pad ring, the compressor's five macros in the north half, the restorer's five in
+the south half, each stack with two 120 um pin channels, and the logic between and
+beside the stacks.
 
 ## Status
 
-The design is **not signed off**. The first full pass (runs/08, commit 0f4fbf7)
-took the chip from synthesis to a sealed, filled GDS, ran `signoff run` with every
-check in all five modes at the slow, typical and fast corners, and ran the
-project's own checks. Two of the kit's extra-rule DRC decks were still running when
-this was written. What
-failed is listed by class in runs/08 and, with figures, in signoff/pending.
+The design is **not signed off**. Run 18 (runs/09) rebuilt the chip with
+`make signoff` from a clean checkout of ff69d17, from synthesis to a sealed, filled
+GDS, ran `signoff run` with every check in all five modes at the slow, typical and
+fast corners, and ran the project's own checks. Routing, LVS, gate-level simulation,
+equivalence, the RTL comparison, reset recovery and every kit DRC deck that finished
+are clean. One extra-rule front-end deck had not finished when this README was
+written. What fails is listed by class in runs/09 and, with figures, in
+signoff/pending. Four faults that run 18 found are mended in the commits after it
+(e031572, fffa115 and this commit) and have not been rebuilt through the layout;
+their timing and crossing parts were rerun on run 18's final database.
 
-RTL freeze is not declared yet. This pass calls for two RTL changes: the SRAMs must
-be held idle in test mode (the gate-level bench fails when scan shift reaches them),
-and the lookup's compare misses setup after routing. The RTL of this pass is commit
-b8faf2a.
+**RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
+mode. Later RTL changes need a reason from a report, a review or a failing test.
+
+The measured area on run 18's routed database is 1.844 mm2 of cells and macros
+(977,646 um2 of standard cells with the tree, repair buffers and antenna diodes, and
+866,750 um2 of SRAM) in a 1650.24 x 2143.26 um core, 52.15%.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, f5de726 |
-| compressor latency | 170 ns | 163 ns (a lookup behind an aging visit measured 171.8 ns before b8faf2a) | bench, f5de726 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles, failing macro named, on the RTL and on the clock-tree netlist | bench test=bist, f5de726; `scripts/bist_gate.sh`, runs/08 |
-| bench runs | all pass | 12 of 12 (18 of 18 items) | `make ci`, 1d894d7 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make ci`, 1d894d7 |
-| line and branch coverage | 90% | 99.3% of lines, 98.9% of branches | `make ci`, 1d894d7 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 18, ff69d17 |
+| compressor latency | 170 ns | 163 ns | bench, run 18 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 18 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim passes every run on both netlists, test=tap_spi included | `signoff run`, run 18 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed below) | `signoff run`, run 18 |
+| line and branch coverage | 90% | 99.3% of lines, 98.9% of branches | `signoff run`, run 18 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization at placement | 52% | 51.9% | `make ci`, 1d894d7 |
-| core aspect ratio | 1.3:1 | 1586.88 x 2063.88 um, 1.30 | runs/05 |
-| scan chains | 8, within 2% | 926 to 927 flops, 7 lockup latches; all eight shift clean on the clock-tree netlist | runs/08 |
-| placed WNS, func, slow corner | within 0.375 ns | +0.015 ns on register paths; `tdo` -1.045 ns and transmit pins -0.965 ns against ideal clocks | runs/06 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.04 ns, clk_sw 1.00 ns, clk_rd 1.02 ns, tck 1.36 ns | `scripts/layout_targets.tcl`, runs/08 |
-| clock skew, each domain | 0.6 ns | clk_core 0.19 ns, clk_sw 0.12 ns, clk_rd 0.12 ns, tck 0.02 ns (one edge; 0.83 ns across both) | `scripts/layout_targets.tcl`, runs/08 |
-| global route overflow | none before detailed routing | 3 gcells on Metal5 (0 with TopMetal1 open to signals, which then did not route clean) | runs/07, runs/08 |
-| detailed route | clean | 14 Metal4 markers, 2 shorts to macro supply pins (open) | runs/08 |
-| hold buffers | under 8% of cell area | 2.11% (1,260 cells) | `scripts/layout_targets.tcl`, runs/08 |
-| scan nets | under 5% of routed wirelength | 3.95% | `scripts/layout_targets.tcl`, runs/08 |
-| core utilization | 52% | 51.9% placed, 56.2% routed with about 3,300 antenna diodes and the repair buffers | runs/08 |
-| setup after routing, func, slow corner | 0 ns | -6.456 ns, 838 endpoints, lookup compare into its result FIFO (open) | `signoff run`, runs/08 |
-| `tdo`, all modes | 40% of TCK | -2.561 ns slow (listed miss of the plan) | `signoff run`, runs/08 |
-| hold after routing | 0 ns | -0.111 ns on 26 SRAM write-data pins, transmit pins -1.103 ns, scan-in -2.463 ns in shift (open) | `signoff run`, runs/08 |
-| static IR drop at the workload | 1.6% per rail | pass | `signoff run`, runs/08 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 2.94% on VDD and 2.44% on VSS (open), shift 0.64% and 0.54%, estimates from set activities | `scripts/layout_targets.tcl`, runs/08 |
-| LVS and routing | clean | 2 shorts (open) | `signoff run`, runs/08 |
-| DRC | clean | back-end deck: TV1.a 24, TV1.b 34, M5.b 6 (and Pad.fR at the bond pads, which sign-off does not count); density deck: 13 fill-rule markers; front-end and well rules clean; two of the six extra-rule decks were still running at this commit (open) | `signoff run`, runs/08 |
-| gate-level bench | all runs pass | 23 of 24: test=tap_spi fails on the final netlist, where scan shift reaches the SRAMs (open) | `signoff run`, runs/08 |
-| BIST through the TAP, final netlist | 30,000 cycles, faulted macro named | 2,872 cycles, pass with good macros, fail map 008 and 200 with u_cmp_tmpl2 and u_rst_state faulted | `scripts/bist_gate.sh`, runs/08 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, runs/08 |
-| scan shift, final netlist | every chain shifts | all eight chains shift clean (926 and 927 flops) | `scripts/scan_shift.sh`, runs/08 |
+| core utilization, routed | 52% | 52.15% (47.99% placed) | `scripts/check_targets.tcl`, run 18 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 18 |
+| scan chains | 8, within 2% | 926 to 927 flops, 7 lockup latches, all eight shift clean on the final netlist | `scripts/scan_shift.sh`, run 18 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.04 ns, clk_sw 1.19 ns, clk_rd 1.02 ns, tck 1.36 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 18 |
+| clock skew, each domain | 0.6 ns | clk_core 0.19 ns, clk_sw 0.13 ns, clk_rd 0.12 ns, tck 0.02 ns per edge (0.75 ns across both edges) | `scripts/layout_targets.tcl`, run 18 |
+| global route overflow | none before detailed routing | 0 | run 18 |
+| detailed route, LVS | clean | 0 markers, LVS clean | `signoff run`, run 18 |
+| hold buffers | under 8% of cell area | 2.28% (1,363 cells) | `scripts/layout_targets.tcl`, run 18 |
+| scan nets | under 5% of routed wirelength | 4.55% | `scripts/layout_targets.tcl`, run 18 with the commit after it |
+| setup after routing, slow corner | 0 ns | -2.611 ns on 196 endpoints (func), the match bits that go round the macro stack (open); -3.337 ns in run 18 before the chain-head exception | `signoff run`, run 18 and its timing rerun at e031572 |
+| `tdo`, all modes | 40% of TCK | -2.586 ns slow (listed miss of the plan) | `signoff run`, run 18 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | setup met; hold -0.051 ns at the fast corner on 4 pins (open) | `signoff run`, run 18 |
+| hold after routing | 0 ns | -0.058 ns on 6 state bank write-data pins (fast); -1.274 ns in shift on 74 cross-domain D paths (open) | `signoff run`, run 18 |
+| reset recovery | 0 ns | met | `signoff run`, run 18 |
+| static IR drop at the workload | 1.6% per rail | not measured: the check stopped on 15 cells with no supply net (open, mended in e031572) | `signoff run`, run 18 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 3.89% on VDD (open) and 1.56% on VSS, shift 0.91% and 0.35%, estimates from set activities | `scripts/layout_targets.tcl`, run 18 with this commit's feed points |
+| DRC | clean | front-end, well, back-end and density decks and five of six extra-rule decks clean, Pad.fR at the bond pads aside (not counted by sign-off); one extra-rule deck unfinished | `signoff run`, run 18 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 18 |
 
-
-The cell count at `HDR_BYTES` = 64 is 49,596 after synthesis against the 30,000
-estimate, mostly flop-based FIFOs (doc/spec.rst, Design).
+The cell count after synthesis is 48,772 (36,682 without buffers) against the
+30,000 estimate, mostly flop-based FIFOs (doc/spec.rst, Design).
 
 ## Known weaknesses
 
-- Detailed routing stops after four rounds and leaves 14 markers on Metal4, two of
-  them shorts to a macro's supply pins, and five macros have their pins off the
-  track grid (runs/08).
-- The transmit pins miss hold at the fast corner by about 1 ns against the
-  forwarded clocks, while their setup at the slow corner has about 2 ns to spare.
-  A delay cell costs about 2.4 times as much at the slow corner, so the slow-corner
-  data path must shrink before a delay can close hold (runs/06).
+- Nets that cross a macro stack go round its end, because signals route on Metal2
+  to Metal5 and the macros block Metal1 to Metal4. Their extracted load is up to
+  twice the global-route estimate, which hides the setup miss until after routing.
+  A trial with TopMetal1 open to signals brought the worst of these paths from
+  -2.1 to -1.06 ns and routed with 17 markers (runs/09); it is not in the flow yet.
+- Electrical: 50 SRAM input pins exceed the macro's 0.595 ns slew limit at the slow
+  corner and two nets their capacitance limit; 31 BIST registers see a clock-pin
+  slew of 287 ps at typical against 150 ps; two Metal3 nets break the antenna ratio
+  after the antenna round (runs/09).
+- flow/eco.tcl repairs on extracted parasitics but is not part of `make`: its
+  incremental detailed route stops on jogs that the router wrote at off-grid pins
+  (DRT-1010).
+- The Liberty checks a scan flop's data input whatever its scan enable. The
+  chain heads' scan inputs get a written setup exception outside shift, and the
+  cross-domain D paths still fail hold in shift.
+- The estimated static drop at 1.25 times the BIST power is 3.89% on VDD, worst on
+  the west side of the macro column, with 12 VDD feed points against 25 for VSS.
 - `tdo` misses by about 2.6 ns in tap mode, the plan's listed miss: it launches on
   the falling TCK edge and needs both pads' delays inside 3.7 ns.
-- Setup at global route and after routing is worse than after the tree by more
-  than 2 ns on the lookup's compare into its result FIFO, whose reduction tree
-  spans a 784 um channel. No repair runs after the tree yet, and the ECO stage
-  (flow/eco.tcl, hold only) has never run.
-- The estimated static drop at 1.25 times the BIST power is about 2.1% against 2%,
-  from set activities on the clock-tree database (runs/07).
-- Three mutants survive: a template bit that no CRC-32 match can expose, a restorer
-  hold that a proof would show equivalent, and a one-cycle shift of an aging visit
-  after BIST that the specification leaves free.
+- The rtl check leaves out sw_txd[3:0] and rd_txd[3:0], which carry the chain ends
+  in test mode, so the low nibble of each transmit path is compared only by equiv.
+- Two mutants survive: template bit 37 of slice 3 stuck at 0, which no CRC-32 match
+  in the bench exposes, and an inverted BIST clear condition in the lookup hold.
 - A setup frame whose body ends before its profile's header is complete is stored
   and acknowledged by the reference model, and dropped without an ack by the RTL.
   The specification does not settle it, and our compressor never sends one.
 - Around each reset and BIST run the bench accepts any whole frame for a few
   microseconds, and its far end stores and forwards link frames with their
-  original spacing.
+  original spacing. The bench does not check what the chain ends carry on
+  sw_txd[3:0] and rd_txd[3:0] in test mode.
 - The radio receive backlog limit leaves one FIFO entry of margin in the worst
   case (63 of 64), as derived in doc/spec.rst.
 - The default quiet time (about 1 ms) is an estimate of the link round trip.
