@@ -103,7 +103,7 @@ Worst slack per check:
      - Where
    * - setup, func, slow
      - -6.456 ns, 838 endpoints
-     - -3.337 ns, 198 endpoints
+     - -3.337 ns, 198 endpoints (-2.611 ns with the chain-head bound)
      - chain-head scan inputs (-3.34, -2.85), then the match bits into the
        result FIFO (-2.61)
    * - transmit output hold, fast
@@ -132,9 +132,11 @@ Errors found by this run and mended after it
 
 - The Liberty times a scan flop's SCD input whatever its scan enable, so in every
   mode but shift the chain heads' scan inputs, behind about 3 ns of shift hold delay,
-  missed by up to 3.34 ns. The common SDC now lifts setup on those eight pins alone
-  (e031572). Naming the scan-in ports in the exception instead made them
-  asynchronous inputs for the crossing check, so the pins are found from the pads.
+  missed the 7.5 ns crossing bound by up to 3.34 ns. The common SDC now bounds those
+  eight pins by the 10 ns port period. Naming the scan-in ports in the exception made
+  them asynchronous inputs for the crossing check, and a false path to the pins
+  (e031572) left the crossing unbounded, which the early run of .ci/run rejected, so the
+  pins are found from the pads and given a bound of their own.
 - global_connect skips don't-touch cells, which left the 15 kept delay cells on no
   supply net (grid, and ir could not run). They are now tied before they are marked.
 - Synthesis kept the receive FIFO's alive registers where it had kept the transmit
@@ -153,7 +155,8 @@ changes were checked by rerunning timing and crossings on run 18's final databas
 (``--only timing,crossings``)::
 
    PASS  crossings    18 of 18 items passed
-   FAIL  slack        setup/func/slow -2.6105 ns, u_cmp_tmpl3.read_data[57] to result_gen_fifo[2][0], 196 endpoints
+   PASS  constrained  40 of 40 items passed
+   OPEN  slack        setup/func/slow -2.6105 ns, u_cmp_tmpl3.read_data[57] to result_gen_fifo[2][0], 198 endpoints
 
 The project's own checks
 ------------------------

@@ -91,8 +91,8 @@ setup and the fast corner for hold, in func unless noted.
    * - `09 <09-second-full-pass.rst>`_ second full pass (runs 16 to 18)
      - RTL 3836597, flow ff69d17 (run 18, clean checkout)
      - sealed, filled GDS and ``signoff run``
-     - -3.337 ns (func, slow, extracted); -2.611 ns with the chain-head exception of e031572
-     - 196 endpoints
+     - -3.337 ns (func, slow, extracted); -2.611 ns with the chain-head bound
+     - 198 endpoints
      - -0.058 ns registers, -0.051 ns transmit pins (fast)
      - 0 (254 in run 16)
      - 0 router markers; kit decks clean but Pad.fR at the bond pads, one extra-rule deck unfinished

@@ -110,10 +110,11 @@ if {!$shift} {
     # SCAN INPUTS
     # Outside shift the scan enable is held low, so no flop samples its scan data input,
     # but the Liberty times that input whatever the enable. Each scan-in pin reaches the
-    # first flop of its chain there through the delay that shift hold needs (about 3 ns
-    # at the slow corner), which no functional budget has room for. Those eight pins are
-    # found from the pads through buffers and delay cells, and the exception names only
-    # them, so that the scan-in ports keep their functional input budgets.
+    # first flop of its chain through the delay that shift hold needs (about 3 ns at the
+    # slow corner), which the 7.5 ns bound of a crossing into the core clock has no room
+    # for. Those eight pins are bounded by the port period instead. They are found from
+    # the pads through buffers and delay cells, and the exception names only them, so
+    # that the scan-in ports keep their functional input budgets.
     set chain_heads {}
     foreach pad {u_pad_sw_rxd0 u_pad_sw_rxd1 u_pad_sw_rxd2 u_pad_sw_rxd3 u_pad_rd_rxd0 u_pad_rd_rxd1 u_pad_rd_rxd2 u_pad_rd_rxd3} {
         set drivers [get_pins $pad/p2c]
@@ -131,7 +132,7 @@ if {!$shift} {
         }
     }
     if {[llength $chain_heads]} {
-        set_false_path -setup -to $chain_heads
+        set_max_delay $port_period -ignore_clock_latency -to $chain_heads
     }
 
     # RESET CROSSINGS

@@ -26,9 +26,10 @@ fast corners, and ran the project's own checks. Routing, LVS, gate-level simulat
 equivalence, the RTL comparison, reset recovery and every kit DRC deck that finished
 are clean. One extra-rule front-end deck had not finished when this README was
 written. What fails is listed by class in runs/09 and, with figures, in
-signoff/pending. Four faults that run 18 found are mended in the commits after it
-(e031572, fffa115 and this commit) and have not been rebuilt through the layout;
-their timing and crossing parts were rerun on run 18's final database.
+signoff/pending. The faults of the flow and configuration that run 18 found are mended in the commits after it
+(e031572, fffa115 and the two commits after them) and have not been rebuilt
+through the layout; their timing and crossing parts were rerun on run 18's final
+database.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
@@ -55,7 +56,7 @@ The measured area on run 18's routed database is 1.844 mm2 of cells and macros
 | detailed route, LVS | clean | 0 markers, LVS clean | `signoff run`, run 18 |
 | hold buffers | under 8% of cell area | 2.28% (1,363 cells) | `scripts/layout_targets.tcl`, run 18 |
 | scan nets | under 5% of routed wirelength | 4.55% | `scripts/layout_targets.tcl`, run 18 with the commit after it |
-| setup after routing, slow corner | 0 ns | -2.611 ns on 196 endpoints (func), the match bits that go round the macro stack (open); -3.337 ns in run 18 before the chain-head exception | `signoff run`, run 18 and its timing rerun at e031572 |
+| setup after routing, slow corner | 0 ns | -2.611 ns on 198 endpoints (func), the match bits that go round the macro stack (open); -3.337 ns in run 18 before the chain-head bound | `signoff run`, run 18 and its timing rerun with this commit's SDC |
 | `tdo`, all modes | 40% of TCK | -2.586 ns slow (listed miss of the plan) | `signoff run`, run 18 |
 | transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | setup met; hold -0.051 ns at the fast corner on 4 pins (open) | `signoff run`, run 18 |
 | hold after routing | 0 ns | -0.058 ns on 6 state bank write-data pins (fast); -1.274 ns in shift on 74 cross-domain D paths (open) | `signoff run`, run 18 |
@@ -82,8 +83,8 @@ The cell count after synthesis is 48,772 (36,682 without buffers) against the
 - flow/eco.tcl repairs on extracted parasitics but is not part of `make`: its
   incremental detailed route stops on jogs that the router wrote at off-grid pins
   (DRT-1010).
-- The Liberty checks a scan flop's data input whatever its scan enable. The
-  chain heads' scan inputs get a written setup exception outside shift, and the
+- The Liberty checks a scan flop's scan and data inputs whatever its scan enable.
+  The chain heads' scan inputs get a written 10 ns bound outside shift, and the
   cross-domain D paths still fail hold in shift.
 - The estimated static drop at 1.25 times the BIST power is 3.89% on VDD, worst on
   the west side of the macro column, with 12 VDD feed points against 25 for VSS.
