@@ -1015,16 +1015,22 @@ with a double-width rule to the core centre, where it is balanced. Insertion
 must stay under 3.5 ns from the pad and skew under 0.6 ns in each domain. The
 forwarded port clocks are taken from the port clock roots. Output data is
 launched on the rising edge, so the 1.0 ns hold window after the forwarded edge
-is met with 1.1 to 1.5 ns of delay on the data at the fast corner, added by
-hold repair only. That leaves about 1 ns of setup slack at the slow corner
-(estimate).
+needs 0.8 to 1.25 ns of delay on the data at the fast corner. A data pad falls
+about 0.4 ns ahead of the clock pad's rise there, and a delay cell costs 2.4 to
+2.6 times as much at the slow corner, so the window leaves only about 0.2 ns
+each side. Each transmit pin gets a chain of six delay cells in front of its
+pad, chosen from timing sessions of one corner each for the largest worst
+slack of setup and hold at both corners, with hold counted 0.1 ns short.
 
 Power
 -----
 
 A core ring on TopMetal1 and TopMetal2 is fed by the ten core supply pads. The
 mesh uses TopMetal2 horizontal and TopMetal1 vertical straps, with Metal5
-straps crossing the macros' Metal4 supply pins. Signals route on Metal1 to
+straps crossing the macros' Metal4 supply pins. No TopMetal1 strap may cross
+the east or west halo edge of a macro, because the macro's Metal5 straps are
+then stretched over the rail via stacks outside it, so the strap offset is
+derived from the macro places. Signals route on Metal1 to
 TopMetal1.
 
 The static drop limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the worst

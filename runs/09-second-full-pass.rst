@@ -83,8 +83,18 @@ Verdicts of ``signoff run``::
 The kit's front-end, well, back-end and density decks and five of the six
 extra-rule decks found nothing but the Pad.fR markers at the bond pads, which
 sign-off notes and does not count. The TopVia1, Metal5 and fill markers of run 15
-are gone. The extra-rule front-end deck (well, Activ, Activ fill and gate rules,
-flat, one thread) was still running 60 minutes in when this record was written.
+are gone. The extra-rule front-end deck (well, Activ, fill and gate rules, flat, one
+thread) finished after 94 minutes with 2,879 GFil.j markers: where a GatPoly fill
+square overlaps an Activ fill square it must extend 0.18 um past it, and the two
+fills lie on independent lattices. The whole run took 94 minutes of sign-off::
+
+   SIGNOFF FAIL casarca (not signed off): 17 passed; failed: gatesim, rtl, crossings,
+   grid, routing, antenna, ir, lvs, slack; open: drc, clocks, electrical
+
+The recorded figures are in runs/signoff.csv. The own checks that ``make signoff``
+ran with the scripts of ff69d17 failed the macro stack check (0.21 um) and could not
+measure the scan wirelength or the IR estimate; the results below come from the
+mended scripts.
 
 - gatesim passes every run on both netlists, including test=tap_spi on the final
   netlist.
@@ -192,3 +202,5 @@ Failures by class and the planned fix
 - Electrical: 50 SRAM input pins over the macro's 0.595 ns slew limit and two nets
   over 500 fF, and clock-pin slew of 287 ps at typical on 31 BIST registers.
 - Antenna: two Metal3 nets after the antenna round.
+- DRC: GatPoly fill placed only where it covers an Activ fill square with the end
+  cap, or kept clear of Activ fill.

@@ -95,5 +95,5 @@ setup and the fast corner for hold, in func unless noted.
      - 198 endpoints
      - -0.058 ns registers, -0.051 ns transmit pins (fast)
      - 0 (254 in run 16)
-     - 0 router markers; kit decks clean but Pad.fR at the bond pads, one extra-rule deck unfinished
+     - 0 router markers; kit decks: 2,879 GFil.j fill markers, Pad.fR at the bond pads aside
      - 977,646 um2 of standard cells (routed)

@@ -23,13 +23,13 @@ The design is **not signed off**. Run 18 (runs/09) rebuilt the chip with
 `make signoff` from a clean checkout of ff69d17, from synthesis to a sealed, filled
 GDS, ran `signoff run` with every check in all five modes at the slow, typical and
 fast corners, and ran the project's own checks. Routing, LVS, gate-level simulation,
-equivalence, the RTL comparison, reset recovery and every kit DRC deck that finished
-are clean. One extra-rule front-end deck had not finished when this README was
-written. What fails is listed by class in runs/09 and, with figures, in
-signoff/pending. The faults of the flow and configuration that run 18 found are mended in the commits after it
-(e031572, fffa115 and the two commits after them) and have not been rebuilt
-through the layout; their timing and crossing parts were rerun on run 18's final
-database.
+equivalence, the RTL comparison and reset recovery are clean, and the kit's DRC
+decks find only fill markers (GFil.j). The run's verdict is SIGNOFF FAIL with 17
+checks passed; what fails is listed by class in runs/09 and, with figures, in
+signoff/pending, and the recorded figures are in runs/signoff.csv. The faults of
+the flow and configuration that run 18 found are mended in e031572, fffa115,
+0ad00b3 and 706ee13 and have not been rebuilt through the layout; their timing
+and crossing parts were rerun on run 18's final database.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
@@ -63,7 +63,7 @@ The measured area on run 18's routed database is 1.844 mm2 of cells and macros
 | reset recovery | 0 ns | met | `signoff run`, run 18 |
 | static IR drop at the workload | 1.6% per rail | not measured: the check stopped on 15 cells with no supply net (open, mended in e031572) | `signoff run`, run 18 |
 | static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 3.89% on VDD (open) and 1.56% on VSS, shift 0.91% and 0.35%, estimates from set activities | `scripts/layout_targets.tcl`, run 18 with this commit's feed points |
-| DRC | clean | front-end, well, back-end and density decks and five of six extra-rule decks clean, Pad.fR at the bond pads aside (not counted by sign-off); one extra-rule deck unfinished | `signoff run`, run 18 |
+| DRC | clean | 2,879 GFil.j markers (GatPoly fill over Activ fill without its end cap, open); every other deck clean, Pad.fR at the bond pads aside (not counted by sign-off) | `signoff run`, run 18 |
 | four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 18 |
 
 The cell count after synthesis is 48,772 (36,682 without buffers) against the
@@ -80,6 +80,8 @@ The cell count after synthesis is 48,772 (36,682 without buffers) against the
   corner and two nets their capacitance limit; 31 BIST registers see a clock-pin
   slew of 287 ps at typical against 150 ps; two Metal3 nets break the antenna ratio
   after the antenna round (runs/09).
+- The GatPoly and Activ fills lie on independent lattices, and 2,879 GatPoly squares
+  overlap an Activ square without the 0.18 um end cap (GFil.j).
 - flow/eco.tcl repairs on extracted parasitics but is not part of `make`: its
   incremental detailed route stops on jogs that the router wrote at off-grid pins
   (DRT-1010).
