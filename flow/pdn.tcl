@@ -27,14 +27,18 @@ set sram_halo 2.0
 set strap_width 10.0
 set strap_pitch 75.6
 set strap_step [expr {$strap_pitch / 2}]
-set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-set halo_edges {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} continue
-    lappend halo_edges [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] - $sram_halo}]
-    lappend halo_edges [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $sram_halo}]
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set outlines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} { lappend outlines [$inst getBBox] }
 }
-if {![llength $halo_edges]} { error "no SRAM macro placed before the grid" }
+if {![llength $outlines]} { error "no SRAM macro placed before the grid" }
+set halo_edges {}
+foreach outline $outlines {
+    lappend halo_edges [expr {[ord::dbu_to_microns [$outline xMin]] - $sram_halo}]
+    lappend halo_edges [expr {[ord::dbu_to_microns [$outline xMax]] + $sram_halo}]
+}
 set strap_offset 0.0
 set best_room -inf
 for {set step 0} {$step < round($strap_step * 10)} {incr step} {
@@ -76,12 +80,7 @@ pdngen
 # then lie on those stacks, giving overlapping TopVia1 cuts and Metal5 gaps of a few
 # tens of nanometres. The floorplan stops here if any Metal5 strap leaves its halo,
 # which means that the macro places leave no TopMetal1 offset with room.
-set block [ord::get_db_block]
 set reach [expr {round($sram_halo * [$block getDbUnitsPerMicron])}]
-set outlines {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $sram_masters} { lappend outlines [$inst getBBox] }
-}
 foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
