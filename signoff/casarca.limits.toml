@@ -94,3 +94,11 @@ max = 170
 [[goal]]
 figure = "bench_bist_cycles"
 max = 30000
+
+# OUTLINE
+# Fixed at RTL freeze: 1.844 mm2 of cells and macros at 52% utilization gives a
+# 1650 x 2143 um core (1 wide to 1.3 high), and the pad ring brings the die to
+# 2360.6 x 2853.9 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6740000
