@@ -4,8 +4,8 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_DIR)/sdc/common.sdc $(FLOW_DIR)/sdc/mode_pins.sdc
 STAMP = $(FLOW_DIR)/stamp.sh
 
-.PHONY: synth floorplan global_place place cts route finish ci ci-function ci-flow ci-early ci-targets \
-	signoff report snapshot early clean-flow FORCE
+.PHONY: synth floorplan global_place place cts route eco finish ci ci-function ci-flow ci-early ci-targets \
+	signoff report snapshot drop-maps early clean-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -13,6 +13,7 @@ global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 
 # STAGE STAMPS
@@ -40,6 +41,9 @@ $(BUILD_DIR)/grt.stamp: FORCE
 
 $(BUILD_DIR)/route.stamp: FORCE
 	@$(STAMP) $@ "" $(FLOW_DIR)/route.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/eco.stamp: FORCE
+	@$(STAMP) $@ "" $(FLOW_DIR)/eco.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(LEF_FILES) $(GDS_FILES)" $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py $(STAGE_TCL)
@@ -71,6 +75,11 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/grt.stamp
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/route.log $(FLOW_DIR)/route.tcl
 
+# The ECO round repairs on parasitics extracted from the routed wires and routes
+# again what it changed.
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl
+
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
@@ -85,7 +94,7 @@ GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io
 # die height goes in as its width.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.stamp
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/finish.log $(FLOW_DIR)/finish.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR) \
@@ -169,6 +178,14 @@ snapshot:
 	    -rd lefs="$(LEF_FILES)" -rd layers="Metal2 Metal3 Metal4 Metal5" $(SNAPSHOT_SIZE) \
 	    -rd png=$(SNAPSHOT_DIR)/$(DESIGN_TOP)_route.png
 
+# Static drop maps of the worst scenario for each rail, from the final database.
+drop-maps:
+	for session in bist shift; do \
+	    LAYOUT_SESSION=$$session DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	        WORK=build/checks/layout $(OPENROAD) scripts/layout_targets.tcl; \
+	done
+	python3 scripts/drop_maps.py build/checks/layout build/checks/layout/maps
+
 early: place
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD_DIR)/place.odb
 
@@ -176,3 +193,4 @@ clean-flow:
 	rm -f $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.stamp $(BUILD_DIR)/synth.v
 
 -include model/model.mk
+-include flow/handoff.mk

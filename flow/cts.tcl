@@ -194,6 +194,7 @@ foreach pin {c2p c2p_en} {
     lappend tdo_registers $register
 }
 set other_registers [lmap register $falling { expr {$register in $tdo_registers ? [continue] : $register} }]
+
 if {[llength $other_registers] > 8} { error "[llength $other_registers] falling-edge TCK registers exceed an inverter's fanout of 8" }
 
 set old_nets {}
@@ -231,6 +232,85 @@ while {[llength $frontier]} {
     }
     set frontier [lsort -unique $next]
 }
+# LONG LEAVES
+# The BIST registers sit beside the SRAM pins that they drive, along a whole stack.
+# The tree builder left the leaf buffers of their gated clock beside the gate, up to
+# 420 um from their registers, and one leaf spanned 780 um, so the edges took up to
+# 287 ps at the typical corner. A leaf buffer more than 60 um from the middle of its
+# registers moves there. A leaf whose registers spread over more than 150 um gets a
+# buffer at each group of them within 60 um instead, so every register on it still
+# passes the same number of stages.
+set leaf_span [expr {150 * $dbu}]
+set group_reach [expr {60 * $dbu}]
+set leaf_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+        } else {
+            set driver ""
+            break
+        }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span <= $leaf_span} {
+        set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set leaf [$driver getInst]
+        if {[distance $leaf $middle_x $middle_y] > $group_reach && [regexp {^sg13g2_buf_} [[$leaf getMaster] getName]]} {
+            $leaf setLocation $middle_x $middle_y
+            $leaf setPlacementStatus PLACED
+            puts [format "leaf buffer: %s moved to its %d registers" [$leaf getName] [llength $sinks]]
+        }
+        continue
+    }
+
+    set groups {}
+    foreach sink [lsort -integer -index 2 [lsort -integer -index 1 $sinks]] {
+        lassign $sink iterm x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex [lindex $groups $index] 0] -> first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+                lset groups $index [list {*}[lindex $groups $index] $sink]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $sink] }
+    }
+    if {[llength $groups] > 8} { error "leaf [$net getName] splits into [llength $groups] groups, over the fanout limit" }
+
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block [master_named sg13g2_buf_8] clkbuf_leaf_split_$leaf_index]
+        set branch [odb::dbNet_create $block clknet_leaf_split_$leaf_index]
+        $branch setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $branch
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr leaf_index
+    }
+    puts [format "long leaf: %s over %.0f um, %d registers in %d groups" [$net getName] [expr {double($span) / $dbu}] [llength $sinks] [llength $groups]]
+}
+
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -285,22 +365,10 @@ join_fences
 detailed_placement
 
 # TIMING REPAIR
-# A second hold round frees test mode, so that the scan shift paths get their delay.
-# The tester holds rst_n high in test mode, which keeps its bypass to every register's
-# reset out of that round.
-# The flow's SDC bounds the scan-in pins only against their port clock, and the
-# crossing exceptions leave them untimed for hold into the other domains. Shift holds
-# them at 0 ns from every clock, so that round adds that minimum on the core clock
-# too.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-unset_case_analysis $test_mode_pin
-set_case_analysis 1 [get_ports rst_n]
-set scan_inputs [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
-set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
-repair_timing -hold -hold_margin 0.05
-unset_input_delay -clock clk_core -min $scan_inputs
+shift_hold_round 0.05
 
 # The delay in front of each chain head serves shift alone, and the functional setup
 # repair at global route took it out as a buffer it did not need, so it is marked
@@ -326,8 +394,6 @@ foreach head $head_cells {
         set net [[$cell findITerm A] getNet]
     }
 }
-unset_case_analysis [get_ports rst_n]
-set_case_analysis 0 $test_mode_pin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # TRANSMIT PINS

@@ -26,11 +26,12 @@ timed "extraction" {
 # LAYERS
 # Layer limits and adjustments live in the session only, so they are set again
 # as at global route.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # The pins that each net reaches and the place of each cell, so that the nets which
 # the repair touches can be found and routed again.
@@ -53,12 +54,17 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew and capacitance keep a margin of 10%, and hold one of 50 ps, for the
+# difference between this extraction and the sign-off's own.
 timed "repair" {
     remove_fillers
     global_route -start_incremental
-    repair_design
+    unset_case_analysis $test_mode_pin
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 $test_mode_pin
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.03
+    repair_timing -hold -hold_margin 0.05
+    shift_hold_round 0.05
     join_fences
     detailed_placement
     check_placement
@@ -81,11 +87,13 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set touched $name $net }
 }
-# Pad nets are routed again too. The router wrote a non-orthogonal jog where it met
-# the pad pins off the track grid, and it stops on such a wire when it reads it back
-# (DRT-1010).
+# Pad and macro nets are routed again too. The router meets the pins of the pads and
+# of the SRAMs off the track grid, since the SRAM's pin pitch is no multiple of the
+# 0.48 um Metal2 pitch, and writes a non-orthogonal jog there, on which it stops when
+# it reads the wire back (DRT-1010).
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match sg13g2_IOPad* [$master getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
@@ -97,9 +105,19 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 # ROUTE
+# Should the router still stop on a wire that it cannot read, every signal wire is
+# taken out and the whole chip is routed again along the global routes.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 10]
 timed "incremental route" {
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 10
+    if {[catch {detailed_route {*}$route_args} message]} {
+        puts "eco: incremental route stopped ($message), routing every net again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route {*}$route_args
+    }
 }
 timed "antenna check" {
     set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]

@@ -34,17 +34,29 @@ foreach bterm [$block getBTerms] {
 puts "port pins removed: $removed_pins"
 
 # LAYERS
-# Signals and clocks use Metal2 to Metal5. Detailed routing left about a thousand
-# spacing and short markers on TopMetal1 beside the 10 um straps through every
-# round, while global routing had used under 9% of its tracks. The lower layers
-# are derated most, because crowding Metal2 slows detailed routing far more than it
-# helps. Metal5 keeps its full capacity, since it is the only horizontal layer
-# across the SRAM stacks.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Signals use Metal2 to TopMetal1, so that a net can cross a macro stack on
+# TopMetal1 instead of going round its end. The lower layers are derated most,
+# because crowding Metal2 slows detailed routing far more than it helps. Metal5 keeps
+# its full capacity, since it is the only horizontal layer across the stacks, and
+# TopMetal1 gives half its tracks to the 10 um straps. Clocks stay below TopMetal1.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.5
+
+# MACRO BLOCKAGES
+# The SRAM abstract leaves gaps on Metal4 between its supply pins, and a net that
+# came down from TopMetal1 at a stack end was routed into them, shorting a supply
+# pin. Every macro is blocked on Metal4 over its whole outline. Its signal pins are
+# on Metal2 and are reached from outside the outline.
+set metal4 [$tech findLayer Metal4]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 # SRAM ANTENNA CELLS
 # The router's antenna check trusts the macro abstract, while the strict deck

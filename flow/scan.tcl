@@ -84,7 +84,9 @@ proc scan_enable_net {} {
 # A register's clock is traced back through buffers, inverters and clock gates to
 # the pad it enters by. The count of inversions gives the active edge.
 proc clock_domain {inst} {
-    set net [[$inst findITerm CLK] getNet]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} { set clock [$inst findITerm GATE_N] }
+    set net [$clock getNet]
     set inverted 0
     for {set step 0} {$step < 40} {incr step} {
         set driver [driver_of $net]

@@ -113,3 +113,27 @@ proc join_fences {} {
     }
     puts "fence members added: $joined"
 }
+
+# SHIFT HOLD
+# A second hold round frees test mode, so that the scan shift paths get their delay.
+# The tester holds rst_n high in test mode, which keeps its bypass to every register's
+# reset out of that round. The flow's SDC gives the port inputs their functional
+# minimum of 1 ns against their port clock, and the crossing exceptions leave the
+# scan-in pins untimed for hold into the other domains. Shift holds every port input
+# at 0 ns from its own clock and the scan-in pins at 0 ns from the core clock too.
+proc shift_hold_round {margin} {
+    set switch_inputs [get_ports {sw_rxd[*] sw_rx_dv}]
+    set radio_inputs [get_ports {rd_rxd[*] rd_rx_dv}]
+    set scan_inputs [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
+    unset_case_analysis $::test_mode_pin
+    set_case_analysis 1 [get_ports rst_n]
+    set_input_delay -clock clk_sw -min 0.0 $switch_inputs
+    set_input_delay -clock clk_rd -min 0.0 $radio_inputs
+    set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
+    repair_timing -hold -hold_margin $margin
+    unset_input_delay -clock clk_core -min $scan_inputs
+    set_input_delay -clock clk_sw -min 1.0 $switch_inputs
+    set_input_delay -clock clk_rd -min 1.0 $radio_inputs
+    unset_case_analysis [get_ports rst_n]
+    set_case_analysis 0 $::test_mode_pin
+}
