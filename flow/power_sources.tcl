@@ -8,6 +8,14 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {100 * $dbu}]
 
 foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
+    # The solver takes feed points on the grid's top layer only, so the short
+    # TopMetal1 straps that run onto the pad rail are left out.
+    set top 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} { set top [expr {max($top, [[$wire getTechLayer] getRoutingLevel])}] }
+        }
+    }
     set points {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
@@ -16,6 +24,7 @@ foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
         foreach swire [[$block findNet $net] getSWires] {
             foreach wire [$swire getWires] {
                 if {[$wire isVia] || max([$wire getDX], [$wire getDY]) > $reach} continue
+                if {[[$wire getTechLayer] getRoutingLevel] != $top} continue
                 if {[$wire xMax] <= [$pad xMin] - $reach || [$wire xMin] >= [$pad xMax] + $reach} continue
                 if {[$wire yMax] <= [$pad yMin] - $reach || [$wire yMin] >= [$pad yMax] + $reach} continue
                 # Straps run across the pad row, and the feed point is their end inside it.
