@@ -227,6 +227,7 @@ package hce_reference;
     logic [31:0] signature;
     logic [15:0] check;
     int index;
+    bit fcs_in_header;            // compressible, but the FCS overlaps the header: link CRC inverted
   } flow_t;
 
   // Template, signature and check of a frame read with a given profile
@@ -256,6 +257,7 @@ package hce_reference;
     flow.signature = ~crc;
     flow.check = check;
     flow.index = int'(flow.signature[7:0]);
+    flow.fcs_in_header = 0;
     return flow;
   endfunction
 
@@ -268,10 +270,13 @@ package hce_reference;
     flow.signature = '0;
     flow.check = '0;
     flow.index = 0;
+    flow.fcs_in_header = 0;
     return flow;
   endfunction
 
-  // Frame includes its FCS
+  // Frame includes its FCS. The parser decides at the header end, before it can tell the FCS from
+  // the header, so the header may run into the FCS as long as it ends before the last byte. Such a
+  // frame is classified on those bytes and marked to have its link CRC inverted.
   function automatic flow_t classify(byte_queue_t frame);
     /*verilator no_inline_task*/
     int length;
@@ -283,8 +288,9 @@ package hce_reference;
     int profile;
     logic [15:0] ethertype;
     logic [15:0] sum_check;
-    length = frame.size() - 4;
-    if (length < 14)
+    flow_t flow;
+    length = frame.size() - 1;
+    if (frame.size() < 18)
       return raw_flow();
 
     // tags and EtherType
@@ -346,7 +352,9 @@ package hce_reference;
       return raw_flow();
     if (total_length < 20 + l4_length(l4))
       return raw_flow();
-    return flow_of(profile, frame);
+    flow = flow_of(profile, frame);
+    flow.fcs_in_header = (frame.size() - 4 < flow.header_length);
+    return flow;
   endfunction
 
   // LINK FRAMES
@@ -404,7 +412,7 @@ package hce_reference;
         link.push_back(8'(index));
         link.push_back(profile_gen_byte(profile, gen));
         hlen = header_length(profile);
-        for (int i = 0; i < hlen; i++)
+        for (int i = 0; i < hlen && i < body_length; i++)
           if (header_class(profile, i) == CLASS_CARRIED)
             link.push_back(frame[i]);
         for (int i = hlen; i < body_length; i++)
@@ -603,7 +611,9 @@ package hce_reference;
           end
           count = carried_count(result.profile);
           position += 2;
-          for (int i = 0; i < count && position < end_position; i++) begin
+          // The restorer cannot tell the link CRC from carried bytes until the frame ends, so a
+          // frame cut inside its header takes CRC bytes into the header (its FCS is then bad).
+          for (int i = 0; i < count && position < link.size(); i++) begin
             carried.push_back(link[position]);
             position++;
           end

@@ -126,6 +126,8 @@ module hce_parser
   logic        raw_next;
   logic        header_done;
   logic        header_done_next;
+  logic [1:0]  header_tail;                   // bytes after the last header byte, saturates at 3
+  logic        header_short;                  // the FCS overlaps the header of a compressible frame
   logic [15:0] total_length;
   logic [15:0] udp_length_expected;
   logic [15:0] gtpu_length_expected;
@@ -377,14 +379,25 @@ module hce_parser
     if (!reset_n) begin
       raw <= 1'b0;
       header_done <= 1'b0;
+      header_tail <= '0;
     end else if (frame_reset) begin
       raw <= 1'b0;
       header_done <= 1'b0;
+      header_tail <= '0;
     end else begin
       raw <= raw_next;
       header_done <= header_done_next;
+      if (dec_valid && header_done && (header_tail != 2'd3)) begin
+        header_tail <= header_tail + 2'd1;
+      end
     end
   end
+
+  // SHORT FRAME
+  // The lookup goes out at the header end, before the FCS can be told from the header. A frame
+  // that ends one to three bytes after its last header byte was classified with FCS bytes in its
+  // header, so it is marked bad as for an FCS error and the far restorer stores nothing from it.
+  assign header_short = dec_valid && dec_last && header_done && (header_tail != 2'd3) && !raw;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -525,7 +538,7 @@ module hce_parser
       fb_write_data <= '0;
     end else begin
       fb_write_valid <= dec_valid && (delay_count == 3'd4);
-      fb_write_data <= {dec_last && (dec_error || !dec_fcs_good), dec_last, delay_carry[3], delay_byte[3]};
+      fb_write_data <= {dec_last && (dec_error || !dec_fcs_good || header_short), dec_last, delay_carry[3], delay_byte[3]};
       if (dec_valid) begin
         delay_carry <= {delay_carry[2:0], dec_class == CLASS_CARRIED};
         if (dec_last) begin
@@ -627,7 +640,7 @@ module hce_parser
       ev_fcs_error <= 1'b0;
     end else begin
       ev_frame_in <= dec_valid && dec_last;
-      ev_fcs_error <= dec_valid && dec_last && (dec_error || !dec_fcs_good);
+      ev_fcs_error <= dec_valid && dec_last && (dec_error || !dec_fcs_good || header_short);
     end
   end
 

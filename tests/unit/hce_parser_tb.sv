@@ -26,6 +26,7 @@ module hce_parser_tb;
   localparam int F_HEADER_CUT = 15;
   localparam int F_RUNT = 16;
   localparam int F_OUTER_TPID = 17;
+  localparam int F_FCS_IN_HEADER = 18;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
@@ -147,6 +148,8 @@ module hce_parser_tb;
     logic fcs_bad;
     logic request;
     logic [15:0] word;
+    int header_classes [$];
+    int cut;
 
     frame_bytes.delete();
     frame_class.delete();
@@ -247,6 +250,16 @@ module hce_parser_tb;
         void'(frame_class.pop_back());
       end
     end
+    // The FCS takes the place of the last one to three header bytes, and only bytes that no check
+    // reads, so the frame still classifies as compressible.
+    cut = (l4 == 1) ? 1 + tags % 2 : 1 + tags;
+    if (fault == F_FCS_IN_HEADER) begin
+      header_classes = frame_class;
+      while (frame_bytes.size() > header_length - cut) begin
+        void'(frame_bytes.pop_back());
+        void'(frame_class.pop_back());
+      end
+    end
     if (fault == F_RUNT) begin
       while (frame_bytes.size() > 0) begin
         void'(frame_bytes.pop_back());
@@ -270,13 +283,19 @@ module hce_parser_tb;
       void'(frame_bytes.pop_back());
       void'(frame_class.pop_back());
     end
+    if (fault == F_FCS_IN_HEADER) begin
+      for (int k = header_length - cut; k < header_length; k++) begin
+        frame_class[k] = header_classes[k];
+      end
+    end
     frame_length = frame_bytes.size();
 
     // Expected outcome
-    compressible = (fault == F_NONE) || (fault == F_FCS) || (fault == F_PACKET_CUT) || (fault == F_PORT_ERROR);
+    compressible = (fault == F_NONE) || (fault == F_FCS) || (fault == F_PACKET_CUT) || (fault == F_PORT_ERROR)
+                || (fault == F_FCS_IN_HEADER);
     // A frame that ends before its IPv4 packet does is compressed as usual, since the
     // restorer rebuilds it byte for byte from the carried length.
-    fcs_bad = (fault == F_FCS) || (fault == F_PORT_ERROR) || (fault == F_RUNT);
+    fcs_bad = (fault == F_FCS) || (fault == F_PORT_ERROR) || (fault == F_RUNT) || (fault == F_FCS_IN_HEADER);
     request = (fault != F_RUNT);
     profile = compressible ? 4'(tags * 4 + l4) : 4'd0;
     stored = 0;
@@ -457,8 +476,8 @@ module hce_parser_tb;
 
   task automatic wait_drained();
     int limit = 0;
-    while ((stimulus.size() > 0 || expect_entry.size() > 0 || expect_profile.size() > 0 || taken_due.size() > 0)
-           && limit < 200000) begin
+    while ((stimulus.size() > 0 || expect_entry.size() > 0 || expect_profile.size() > 0 || taken_due.size() > 0
+            || fb_read_fill != 0) && limit < 200000) begin
       @(posedge clk);
       limit++;
     end
@@ -472,9 +491,10 @@ module hce_parser_tb;
 
   // TEST SEQUENCE
   int profiles [9][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 1}, '{1, 2}, '{1, 3}, '{2, 1}, '{2, 2}, '{2, 3}};
-  int fault_list [17] = '{F_INNER_TPID, F_OUTER_TPID, F_MORE_FRAGMENTS, F_FRAGMENT_OFFSET, F_CHECKSUM,
+  int fault_list [18] = '{F_INNER_TPID, F_OUTER_TPID, F_MORE_FRAGMENTS, F_FRAGMENT_OFFSET, F_CHECKSUM,
                           F_UDP_LENGTH, F_TCP_OPTIONS, F_FCS, F_ETHERTYPE, F_PROTOCOL, F_GTPU_FLAGS,
-                          F_GTPU_LENGTH, F_PACKET_CUT, F_TOTAL_LENGTH_SMALL, F_PORT_ERROR, F_HEADER_CUT, F_RUNT};
+                          F_GTPU_LENGTH, F_PACKET_CUT, F_TOTAL_LENGTH_SMALL, F_PORT_ERROR, F_HEADER_CUT, F_RUNT,
+                          F_FCS_IN_HEADER};
 
   initial begin
     int tags;
