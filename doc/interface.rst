@@ -7,8 +7,9 @@ Ports
 
 Both ports carry frames from the destination address to the FCS, with no
 preamble, framed by the valid pin. Data is one byte per cycle of the port
-clock. Each transmit clock is the buffered receive clock of the same port, and
-output data is launched on its rising edge.
+clock. Each transmit clock is the receive clock of the same port, inverted.
+Output data is launched on the receive clock's rising edge, so it changes near
+the transmit clock's falling edge and is sampled on its rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ output data is launched on its rising edge.
    * - ``sw_tx_clk``
      - out
      - 
-     - forwarded ``sw_rx_clk``
+     - forwarded ``sw_rx_clk``, inverted
    * - ``sw_txd[7:0]``, ``sw_tx_en``
      - out
      - ``sw_tx_clk``
@@ -44,7 +45,7 @@ output data is launched on its rising edge.
    * - ``rd_tx_clk``
      - out
      - 
-     - forwarded ``rd_rx_clk``
+     - forwarded ``rd_rx_clk``, inverted
    * - ``rd_txd[7:0]``, ``rd_tx_en``
      - out
      - ``rd_tx_clk``
@@ -78,7 +79,7 @@ Port timing
 -----------
 
 Budgets are at the pins. Input delays are measured from the receive clock edge,
-output delays from the forwarded clock edge.
+output delays from the forwarded clock's rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,8 @@ output delays from the forwarded clock edge.
      - valid from 5.0 ns after the edge (max) until 1.0 ns after the next edge
        (min)
    * - ``sw_txd``, ``sw_tx_en``, ``rd_txd``, ``rd_tx_en``
-     - valid 4.5 ns before the next forwarded edge, held 1.0 ns after it, into
-       8 pF
+     - valid 4.5 ns before the next forwarded rising edge, held 1.0 ns after
+       it, into 8 pF
    * - ``spi_*``, ``rst_n``
      - 40% of the core clock period (3.0 ns)
    * - ``tms``, ``tdi``, ``trst_n``
@@ -103,6 +104,30 @@ output delays from the forwarded clock edge.
        against 3.7 ns)
    * - all pins in shift mode
      - 40% of the 40 ns shift clock
+
+``sw_tx_clk`` and ``rd_tx_clk`` are the receive clocks, inverted and delayed on
+chip, so the receiver's rising edge falls near the middle of each byte. At the
+pins, data changes no earlier than 1.0 ns after one forwarded rising edge and no
+later than 4.5 ns before the next. The margins the chip keeps inside that
+window are derived in the specification (Floorplan and clocking, Clock).
+Because the forwarded edge is taken from the receive clock's falling edge, the
+window depends on the receive clocks, which must meet these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receive clock (``sw_rx_clk``, ``rd_rx_clk``, and the shift clock)
+     - Limit
+   * - high time
+     - half the period, within 0.3 ns (47% to 53% at 100 MHz)
+   * - edge time at the pin
+     - 0.8 to 1.2 ns
+
+When the receive clock stops low, the transmit clock idles high, and its first
+edge after the clock starts is a fall. In
+shift mode the scan outputs on ``sw_txd[3:0]`` and ``rd_txd[3:0]`` are timed
+against the forwarded rising edge as well, which then comes 20 ns after the
+launching edge.
 
 Frame gaps
 ----------

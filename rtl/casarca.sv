@@ -94,8 +94,10 @@ module casarca (
   wire sw_tx_clk_core;
   wire rd_tx_clk_core;
 
-  sg13g2_buf_8 u_sw_tx_clk_buf (.A(sw_rx_clk_core), .X(sw_tx_clk_core));
-  sg13g2_buf_8 u_rd_tx_clk_buf (.A(rd_rx_clk_core), .X(rd_tx_clk_core));
+  // The forwarded clocks leave inverted, so that the receiver's rising edge falls in
+  // the middle of the data launched on the port clock's rising edge.
+  sg13g2_inv_8 u_sw_tx_clk_inv (.A(sw_rx_clk_core), .Y(sw_tx_clk_core));
+  sg13g2_inv_8 u_rd_tx_clk_inv (.A(rd_rx_clk_core), .Y(rd_tx_clk_core));
 
   // CORE
   wire [7:0] core_sw_txd;

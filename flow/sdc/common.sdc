@@ -11,13 +11,23 @@ create_clock -name clk_sw -period $port_period [get_ports sw_rx_clk]
 create_clock -name clk_rd -period $port_period [get_ports rd_rx_clk]
 create_clock -name clk_tck -period $tck_period [get_ports tck]
 
-# The forwarded clocks are buffered copies of the port clocks and leave on their own pads.
-create_generated_clock -name clk_sw_tx -source [get_ports sw_rx_clk] -divide_by 1 [get_ports sw_tx_clk]
-create_generated_clock -name clk_rd_tx -source [get_ports rd_rx_clk] -divide_by 1 [get_ports rd_tx_clk]
+# The forwarded clocks leave inverted on their own pads, rising on the port clock's fall.
+create_generated_clock -name clk_sw_tx -source [get_ports sw_rx_clk] -divide_by 1 -invert [get_ports sw_tx_clk]
+create_generated_clock -name clk_rd_tx -source [get_ports rd_rx_clk] -divide_by 1 -invert [get_ports rd_tx_clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk_sw clk_rd clk_tck clk_sw_tx clk_rd_tx}]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The forwarded edge comes from the port clock's fall and the data from its rise, so
+# the port clock's high time counts against the transmit window. The interface allows
+# 0.3 ns either side of half the period, which is added to the checks from each port
+# clock to its forwarded clock. The fall also passes the input pad, whose delay follows
+# the board edge, held to 0.8 to 1.2 ns on the clock pins.
+set_clock_uncertainty -setup 0.6 -from [get_clocks clk_sw] -to [get_clocks clk_sw_tx]
+set_clock_uncertainty -setup 0.6 -from [get_clocks clk_rd] -to [get_clocks clk_rd_tx]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk_sw] -to [get_clocks clk_sw_tx]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk_rd] -to [get_clocks clk_rd_tx]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -29,6 +39,8 @@ set_timing_derate -late 1.05
 # BOARD
 # Inputs arrive with a 1 ns board edge, and every output drives 8 pF.
 set_input_transition 1.0 [all_inputs]
+set_input_transition -min 0.8 [get_ports {sw_rx_clk rd_rx_clk}]
+set_input_transition -max 1.2 [get_ports {sw_rx_clk rd_rx_clk}]
 set_load 8.0 [all_outputs]
 
 # LIMITS
@@ -110,11 +122,13 @@ if {!$shift} {
     # SCAN INPUTS
     # Outside shift the scan enable is held low, so no flop samples its scan data input,
     # but the Liberty times that input whatever the enable. Each scan-in pin reaches the
-    # first flop of its chain through the delay that shift hold needs (about 3 ns at the
-    # slow corner), which the 7.5 ns bound of a crossing into the core clock has no room
-    # for. Those eight pins are bounded by the port period instead. They are found from
-    # the pads through buffers and delay cells, and the exception names only them, so
-    # that the scan-in ports keep their functional input budgets.
+    # first flop of its chain through the delay that shift hold needs (about 4 ns at the
+    # slow corner), which neither the 7.5 ns bound of a crossing into the core clock nor
+    # the port period has room for after a 5 ns input budget. A crossing must keep a
+    # bound, so those eight pins are bounded by the 40 ns shift period, the only mode in
+    # which they are sampled. They are found from the pads through buffers and delay
+    # cells, and the exception names only them, so that the scan-in ports keep their
+    # functional input budgets.
     set chain_heads {}
     foreach pad {u_pad_sw_rxd0 u_pad_sw_rxd1 u_pad_sw_rxd2 u_pad_sw_rxd3 u_pad_rd_rxd0 u_pad_rd_rxd1 u_pad_rd_rxd2 u_pad_rd_rxd3} {
         set drivers [get_pins $pad/p2c]
@@ -132,7 +146,7 @@ if {!$shift} {
         }
     }
     if {[llength $chain_heads]} {
-        set_max_delay $port_period -ignore_clock_latency -to $chain_heads
+        set_max_delay 40.0 -ignore_clock_latency -to $chain_heads
     }
 
     # RESET CROSSINGS
