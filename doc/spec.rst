@@ -64,7 +64,7 @@ All four source clocks are asynchronous to each other.
    * - ``clk_sw_tx``, ``clk_rd_tx``
      - ``sw_tx_clk``, ``rd_tx_clk``
      - 10 ns
-     - generated, forwarded copies of ``clk_sw`` and ``clk_rd``
+     - generated, inverted forwarded copies of ``clk_sw`` and ``clk_rd``
 
 The core clock is 4/3 of the port byte clock, so one 64-byte frame slot of 84
 port cycles is 112 core cycles. Setup uncertainty is 0.25 ns on ``clk_core``
@@ -468,6 +468,27 @@ its IPv4 packet does is restored byte for byte as well. Frames of four bytes or
 fewer are dropped by the parser and make no link frame. Frames shorter than 18 bytes, or that arrive with the port's
 error flag, are raw.
 
+The header itself must end before the FCS. The parser requests the lookup at the
+last header byte, when it cannot yet tell the FCS from the header. Waiting for
+four more bytes would add 40 ns to the compressor latency, which has 25 ns to
+spare. A frame that ends one to three bytes after its header's last byte (its
+FCS overlaps the end of the header) is therefore classified with those FCS bytes
+read as header bytes, and a frame that ends on its last header byte or earlier
+is raw. If the overlapped bytes pass every check, the frame is handled as one
+with a bad FCS:
+
+- Its link frame goes out as its class with the link CRC inverted, and it counts
+  as an input FCS error.
+- The far restorer stores and acknowledges nothing and ends the restored frame
+  with an inverted FCS, so the far switch drops it. No far context is set up or
+  changed, and a compressed link frame for it carries only the carried bytes
+  before its end.
+- The lookup has already been made, so a learning lookup leaves a pending
+  context at the compressor that this frame never gets acknowledged. It is the
+  flow's own context, and the next complete frame of the flow sends its setup
+  frame under the same generation, unless FCS bytes fell on stored bytes (the
+  GTP-U TEID). Such a context is freed by aging.
+
 Link frames
 ===========
 
@@ -737,6 +758,18 @@ synchronous release in each), and each side's ``ready`` rises only when both
 sides are out of reset. While not ready, writes are dropped and reads return
 nothing, so no port accepts a transfer while the logic behind it is in reset.
 
+A reset of the core or of a port may lose only the frames that are in flight
+when it is asserted, which are those that have started at ``sw_rx`` or ``rd_rx``
+and have not yet fully left ``rd_tx`` or ``sw_tx``. Beyond these, frames that
+start while a receive path is closed are ignored to their end (see Drops and
+errors), and after a core reset the compressed link frames of contexts learned
+before it are dropped with a nack until the far compressor has set them up
+again. Every other frame leaves byte for byte. A lost frame is either missing at
+the output or leaves cut, as a correct prefix of the frame that is shorter than
+the frame and does not end in a good FCS or link CRC, so the receiving MAC
+discards it. A frame never leaves with altered bytes under a good FCS or CRC.
+The TAP reset loses no frame.
+
 Drops and errors
 ================
 
@@ -747,6 +780,9 @@ Drops and errors
      - Outcome
      - Counter
    * - bad input FCS
+     - frame sent as its class, link CRC inverted
+     - input FCS errors
+   * - FCS overlaps the header of a compressible frame (see Compressible frames)
      - frame sent as its class, link CRC inverted
      - input FCS errors
    * - switch frame starts while the path is not accepting
@@ -945,6 +981,12 @@ into ``clk_core``. The engine then works in steps:
 5. It runs both clearing sweeps.
 6. It reopens the receive paths at a frame start and starts the quiet time.
 
+A BIST run cuts no frame, and the frames in flight when it starts leave byte for
+byte. Frames that start at ``sw_rx`` or ``rd_rx`` between the closing in step 1
+and the reopening in step 6 are ignored to their end, the acks waiting in both
+queues are lost, and after the sweeps the compressed link frames of earlier
+contexts are dropped with a nack, as after a core reset. No other frame is lost.
+
 The result (done, fail, fail map) is held until the next run, and any reset
 that resets the engine clears it. Fail map bit 0 is ``u_cmp_state``, bits 1 to
 4 ``u_cmp_tmpl0`` to ``u_cmp_tmpl3``, bits 5 to 8 ``u_rst_tmpl0`` to
@@ -1007,20 +1049,59 @@ Placement
   ``rd_tx*`` on the upper east and ``rd_rx*`` on the lower east. Each port
   clock pad is at the middle of its side, and ``tdo`` is next to ``tck``.
 
+The picture shows the cells of run 18's final database coloured by unit, with
+the macros outlined (``make floorplan-picture``).
+
+.. image:: casarca_units.png
+
 Clock
 -----
 
 The core clock enters at the south-west corner and runs on a buffered trunk
 with a double-width rule to the core centre, where it is balanced. Insertion
-must stay under 3.5 ns from the pad and skew under 0.6 ns in each domain. The
-forwarded port clocks are taken from the port clock roots. Output data is
-launched on the rising edge, so the 1.0 ns hold window after the forwarded edge
-needs 0.8 to 1.25 ns of delay on the data at the fast corner. A data pad falls
-about 0.4 ns ahead of the clock pad's rise there, and a delay cell costs 2.4 to
-2.6 times as much at the slow corner, so the window leaves only about 0.2 ns
-each side. Each transmit pin gets a chain of six delay cells in front of its
-pad, chosen from timing sessions of one corner each for the largest worst
-slack of setup and hold at both corners, with hold counted 0.1 ns short.
+must stay under 3.5 ns from the pad and skew under 0.6 ns in each domain.
+
+The forwarded port clocks are taken from the port clock trees through an
+inverter (``u_sw_tx_clk_inv``, ``u_rd_tx_clk_inv``), so their rising edge comes
+half a port period after the rising edge that launches the output data. We
+write D for the data arrival at its pin after the launching edge, and C for the
+forwarded clock's arrival at its pin after the port clock's falling edge. The
+output budgets and the uncertainties then give a 4.15 ns window:
+
+- setup: D - C <= 5.0 - 4.5 - 0.3 = 0.2 ns
+- hold: D - C >= -5.0 + 1.0 + 0.05 = -3.95 ns
+
+Without added delay, D - C spans -0.33 to 2.24 ns at the slow corner and -0.74
+to 0.67 ns at the fast corner (run 18's database after CTS, with its data delay
+chains removed and the inverters in place). Bits 0 to 3 are the latest,
+because they pass the test-mode mux and its repeaters. The input pad's fall is
+1.07 ns (slow) and 0.83 ns (fast) slower than its rise, and that lands on the
+clock, which helps. The rest of the delay is a chain of six cells in front of
+each inverter. The inverter drives the pad itself, because a weak edge makes
+the 8 pF pad about 0.7 ns slower.
+
+With those figures the chain's delay X must meet the window at both corners,
+with the early derate on setup and the late one on hold:
+
+- slow: 2.15 ns <= X <= 3.45 ns
+- fast: 0.50 ns <= X <= 3.06 ns
+
+The delay cells are 2.37 (``sg13g2_dlygate4sd3_1``) to 2.5 (``sg13g2_buf_1``)
+times slower at the slow corner, so the slow range binds. About 2.8 ns at the
+slow corner (1.2 ns at the fast one) leaves about 0.65 ns for slow setup, slow
+hold and fast setup alike, and 2 ns for fast hold. Fast setup therefore counts
+on these pins, unlike elsewhere.
+
+The chain is chosen from timing sessions of one corner each, for the largest
+worst slack over the nine pins of its port at both corners, with hold counted
+0.1 ns short. The chains and inverters are don't-touch afterwards. In the
+current flow both ports take chain 011233 (``sg13g2_dlygate4sd3_1``, two
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` and two ``sg13g2_buf_1``),
+1.74 ns at the slow corner and 0.74 ns at the fast one. That is less than the
+estimate above, because before the chain D - C is about 1.1 ns smaller at the
+slow corner than in run 18, 0.5 ns of it from a longer tree in front of the
+inverters. After CTS the worst transmit slack is 0.70 ns (``sw_txd[0]``, slow
+setup), where run 18 had 0.10 ns at the same stage.
 
 Power
 -----
