@@ -3,13 +3,12 @@ import klayout.db as db
 
 # LAYERS
 # Each filled layer: drawn layer, square size, spacing between squares and
-# keep-out from drawn shapes, in um. Activ and GatPoly are filled only outside
-# every cell outline, so no device layer lies over a cell. Metal3 to Metal5 get
-# a sparser pattern, because the SRAMs and pads alone bring them to about 30%
-# and the dense one took them to the 60% limit before routing.
+# keep-out from drawn shapes, in um. Activ is filled only outside every cell
+# outline, so no device layer lies over a cell. Metal3 to Metal5 get a sparser
+# pattern, because the SRAMs and pads alone bring them to about 30% and the
+# dense one took them to the 60% limit before routing.
 FEOL = [
     ("Activ", (1, 0), 4.6, 1.2, 1.5),
-    ("GatPoly", (5, 0), 4.8, 0.9, 1.5),
 ]
 BEOL = [
     ("Metal1", (8, 0), 4.0, 1.0, 0.5),
@@ -147,7 +146,7 @@ for name, layer, size, space, keep_out in FEOL + BEOL:
             free = frame & db.Region(window)
             if free.is_empty():
                 continue
-            if name in ("Activ", "GatPoly"):
+            if name == "Activ":
                 free -= (outlines & db.Region(probe)).sized(um(keep_out))
             else:
                 drawn = shapes_in(*layer, probe) + shapes_in(layer[0], PIN, probe) + shapes_in(layer[0], NO_FILL, probe)
@@ -162,5 +161,18 @@ for name, layer, size, space, keep_out in FEOL + BEOL:
             count += fill.count()
             area += fill.area()
     print(f"fill {name}: {count} squares, {area * dbu * dbu / 1e6:.3f} mm2, {time.time() - start:.0f} s")
+
+# GATPOLY OVER ACTIV
+# GatPoly fill is one square centered on each Activ fill square and larger by the
+# end cap on all four sides. A separate GatPoly lattice overlapped the Activ squares
+# at all offsets and broke GFil.j (0.18 um end cap of GatPoly fill over Activ fill).
+# The cap of 0.19 makes the squares 4.98 um wide, under the 5.0 um of GFil.a, and
+# 0.82 um apart, over the 0.8 um of GFil.c. Their keep-out from the cell outlines
+# drops to 1.31 um, which still clears the 1.1 um of GFil.d and GFil.e.
+END_CAP = 0.19
+start = time.time()
+gate_fill = db.Region(top.shapes(layout.layer(1, FILLER))).sized(um(END_CAP))
+top.shapes(layout.layer(5, FILLER)).insert(gate_fill)
+print(f"fill GatPoly: {gate_fill.count()} squares, {gate_fill.area() * dbu * dbu / 1e6:.3f} mm2, {time.time() - start:.0f} s")
 
 layout.write(output)
