@@ -5,11 +5,9 @@ source $flow_sdc
 set block [ord::get_db_block]
 
 # PARASITICS
-# Nets that cross a macro stack must go round its end, since the macros block Metal1
-# to Metal4 and Metal5 runs across them. Their routed wires came out up to twice the
-# global-route estimate, and the lookup's match bits missed setup by 2.1 ns that
-# global route had shown met. The round repairs on parasitics extracted from the
-# routed wires with the kit's rules, read for both corners.
+# Global route estimates the wires, and setup slack read 0.9 ns worse once the routed
+# chip was extracted. The round repairs on parasitics extracted from the routed wires
+# with the kit's rules, read for both corners.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 timed "extraction" {
     define_process_corner -ext_model_index 0 routed
@@ -33,26 +31,6 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.5
 
-# The pins that each net reaches and the place of each cell, so that the nets which
-# the repair touches can be found and routed again.
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-}
-
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-
-set pins_before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-
 # REPAIR
 # Slew and capacitance keep a margin of 10%, and hold one of 50 ps, for the
 # difference between this extraction and the sign-off's own.
@@ -70,57 +48,34 @@ timed "repair" {
     check_placement
 }
 
-# TOUCHED NETS
-# A net is routed again when its pins changed or when a cell on it was added,
-# resized or moved.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set touched $name $net }
-}
-# Pad and macro nets are routed again too. The router meets the pins of the pads and
-# of the SRAMs off the track grid, since the SRAM's pin pitch is no multiple of the
-# 0.48 um Metal2 pitch, and writes a non-orthogonal jog there, on which it stops when
-# it reads the wire back (DRT-1010).
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![string match sg13g2_IOPad* [$master getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $touched] nets to route again"
-
 # ROUTE
-# Should the router still stop on a wire that it cannot read, every signal wire is
-# taken out and the whole chip is routed again along the global routes.
+# Routing only the changed nets, with every other wire read back, left the router
+# about 200,000 markers to clear after a repair of this size, and it stops on the
+# off-grid jogs that it wrote at the SRAM and pad pins (DRT-1010). Every signal wire
+# is therefore taken out and the chip is routed again along the global routes, which
+# the repair has only updated.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 10]
-timed "incremental route" {
+timed "route" {
     global_route -end_incremental -allow_congestion
-    if {[catch {detailed_route {*}$route_args} message]} {
-        puts "eco: incremental route stopped ($message), routing every net again"
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        detailed_route {*}$route_args
-    }
+    detailed_route {*}$route_args
 }
+
+# ANTENNAS
 timed "antenna check" {
     set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+}
+if {$antenna_nets} {
+    timed "antenna repair and reroute" {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        detailed_placement
+        global_connect
+        detailed_route {*}$route_args
+        set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+    }
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
