@@ -221,3 +221,74 @@ architecture and were reviewed the same way.
      - serious
      - Watermark at a fill of 32.
      - test=offset (pass, 0 room drops in 400 frames)
+
+The transmit window of the routed chip (run 18) led to a changed plan: the
+forwarded clocks leave inverted, with their delay on the clock. The plan and its
+arithmetic were reviewed against the requirements by one reviewer who had no part
+in it, before it was built. The verdict was to accept it with changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 25
+     - The forwarded edge now comes from the port clock's fall, so every
+       nanosecond of high-time error moves setup and hold margin by a
+       nanosecond in opposite directions, and no duty cycle is stated.
+     - blocking
+     - The interface allows a high time within 0.3 ns of half the period.
+       The constraints add 0.3 ns to the setup and hold uncertainty from
+       each port clock to its forwarded clock.
+     - run 20 transmit pins at both corners (runs/10)
+   * - 26
+     - The input pad's fall delay grows by about 0.53 ns per ns of board
+       edge, which no longer cancels between data and clock.
+     - blocking
+     - The interface holds the port clock edges to 0.8 to 1.2 ns, and the
+       constraints time the clock pins with that range.
+     - run 20 transmit pins at both corners (runs/10)
+   * - 27
+     - The forwarded clock's own high time falls to about 38% of the period.
+     - should fix
+     - Stated in the interface. Far-end pulse width is for the board team to
+       confirm.
+     - doc/interface.rst (Port timing)
+   * - 28
+     - The slow-corner margin is set by the data spread, of which bits 0 to
+       3 behind the test-mode mux are the latest, not by the chain ratio.
+     - should fix
+     - Not done in this release: moving the mux ahead of the output register
+       is an RTL change of the port units. Listed as a weakness.
+     - README (Known weaknesses)
+   * - 29
+     - Falling-edge launch was rejected on today's spread, which registers at
+       the pads would shrink.
+     - should fix
+     - The comparison rests on cost alone now: the inverted clock needs two
+       cells and no half-cycle path or falling-edge scan flops.
+     - runs/10 (Transmit window)
+   * - 30
+     - In shift the scan outputs are timed against the inverted forwarded
+       clock's edge at 20 ns, and the tester is not told where to strobe.
+     - should fix
+     - The interface states that the scan outputs are timed against the
+       forwarded rising edge in shift as well.
+     - run 20 shift-mode output timing (runs/10)
+   * - 31
+     - The margins are placement estimates, and routing is where run 18 lost
+       its hold margin.
+     - should fix
+     - The 0.1 ns hold allowance of the chain choice is kept. The routed
+       figures come from the sign-off run.
+     - run 20 (runs/10)
+   * - 32
+     - When the receive clock stops low the transmit clock idles high, and
+       its first edge is a fall.
+     - note
+     - Stated in the interface.
+     - doc/interface.rst (Port timing)

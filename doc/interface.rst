@@ -123,8 +123,10 @@ window depends on the receive clocks, which must meet these limits:
    * - edge time at the pin
      - 0.8 to 1.2 ns
 
-When the receive clock stops low, the transmit clock idles high, and its first
-edge after the clock starts is a fall. In
+The transmit clocks' high time at the pins is about 3.8 ns (38% of the period),
+because the input pad passes the receive clock's fall about 1 ns later than its
+rise. When the receive clock stops low, the transmit clock idles high, and its
+first edge after the clock starts is a fall. In
 shift mode the scan outputs on ``sw_txd[3:0]`` and ``rd_txd[3:0]`` are timed
 against the forwarded rising edge as well, which then comes 20 ns after the
 launching edge.
