@@ -368,8 +368,8 @@ module casarca_tb #(
     frame.id = next_frame_id;
     next_frame_id++;
     frame.bytes = bytes;
-    frame.fcs_bad = (fcs_status(bytes) != 1);
     frame.flow = classify(bytes);
+    frame.fcs_bad = (fcs_status(bytes) != 1) || frame.flow.fcs_in_header;
     if (frame.flow.profile != 0)
       frame.header_bytes = frame.flow.header_length;
     else
@@ -398,6 +398,15 @@ module casarca_tb #(
   endfunction
 
   // DISTURBANCE WINDOWS
+  // A window covers the frames that a reset or BIST run may lose. It closes when the receive paths
+  // accept frames again: after the sweep and the ready synchronizers for the core, and after the FIFO
+  // release for a port. A BIST window stays open for BIST_READ_NS after the bench reads done, because
+  // done is seen up to a TAP poll after the paths reopen, and only then does the bench clear its
+  // context model.
+  localparam real SWEEP_NS = 2500.0;         // 256 sweep cycles and the synchronizers
+  localparam real PORT_RESET_NS = 500.0;
+  localparam real BIST_READ_NS = 3000.0;
+
   class window_t;
     realtime from_time;
     realtime to_time;
@@ -442,6 +451,8 @@ module casarca_tb #(
   bit slot_maybe_ack[256];
   bit slot_maybe_nack[256];
   bit slot_uncertain[256];
+  bit slot_early_ack[256];
+  ack_t early_ack[256];
   realtime slot_last_use[256];
   realtime tracker_clear_time = 0;
   int aging_interval = 'h1000;
@@ -461,6 +472,7 @@ module casarca_tb #(
       slot_maybe_ack[i] = 0;
       slot_maybe_nack[i] = 0;
       slot_uncertain[i] = 0;
+      slot_early_ack[i] = 0;
       slot_last_use[i] = $realtime;
     end
     tracker_clear_time = $realtime;
@@ -517,6 +529,9 @@ module casarca_tb #(
     slot_maybe_nack[index] = 0;
     slot_uncertain[index] = 0;
     slot_last_use[index] = lookup_time;
+    if (slot_early_ack[index] && early_ack[index].gen == gen && early_ack[index].check == flow.check)
+      slot_maybe_ack[index] = 1;
+    slot_early_ack[index] = 0;
     tally_learned++;
   endfunction
 
@@ -556,9 +571,11 @@ module casarca_tb #(
         slot_profile[slot] = flow.profile;
         slot_template[slot] = flow.template_bits;
         slot_check[slot] = flow.check;
-        slot_maybe_ack[slot] = 0;
+        slot_maybe_ack[slot] = kind == KIND_SETUP && slot_early_ack[slot] && early_ack[slot].gen == gen
+                               && early_ack[slot].check == flow.check;
         slot_maybe_nack[slot] = 0;
         slot_uncertain[slot] = 0;
+        slot_early_ack[slot] = 0;
         slot_last_use[slot] = frame.t_header;
       end
       return;
@@ -613,12 +630,19 @@ module casarca_tb #(
     slot_last_use[slot] = frame.t_header;
   endfunction
 
-  // An ack or nack reached the lookup inside a good link frame
+  // An ack or nack reached the lookup inside a good link frame. An ack can reach the chip after it has
+  // learned the slot again but before the bench has seen that setup frame leave, or while the bench is
+  // unsure of the slot after a reset, so it is kept for the setup frame that follows.
   function automatic void ack_delivered(ack_t ack);
     int slot;
     slot = ack.index;
-    if (slot_uncertain[slot])
+    if (slot_uncertain[slot]) begin
+      if (!ack.nack) begin
+        slot_early_ack[slot] = 1;
+        early_ack[slot] = ack;
+      end
       return;
+    end
     if (ack.nack) begin
       if (slot_valid[slot] && slot_gen[slot] == ack.gen) begin
         slot_maybe_nack[slot] = 1;
@@ -630,6 +654,10 @@ module casarca_tb #(
     if (slot_valid[slot] && slot_gen[slot] == ack.gen && slot_check[slot] == ack.check) begin
       slot_maybe_ack[slot] = 1;
       slot_maybe_nack[slot] = 0;
+    end
+    if (!slot_valid[slot]) begin
+      slot_early_ack[slot] = 1;
+      early_ack[slot] = ack;
     end
   endfunction
 
@@ -696,6 +724,9 @@ module casarca_tb #(
 
   link_item link_queue[$];
   int deliveries = 0;
+  bit delivering = 1'b0;
+  bit delivering_cut_seen = 1'b0;
+  byte_queue_t delivering_frame;
 
   class fault_rule;
     int match;             // link kind, or MATCH_ACK_PRESENT
@@ -814,10 +845,12 @@ module casarca_tb #(
 
     case (result.action)
       ACTION_OUTPUT: begin
-        expect_output(result.frame, result.frame_bad, uncertain || context_uncertain || allow_room_drops,
-                      overlap == 2, item.origin);
-        if (allow_room_drops)
-          outputs_expected[$].room_drop_ok = 1;
+        if (!delivering_cut_seen) begin
+          expect_output(result.frame, result.frame_bad, uncertain || context_uncertain || allow_room_drops,
+                        overlap == 2, item.origin);
+          if (allow_room_drops)
+            outputs_expected[$].room_drop_ok = 1;
+        end
         if (!uncertain && !context_uncertain && item.original.size() > 0 && result.crc == 1
             && result.frame != item.original)
           fail($sformatf("reference restore of a far frame differs from the frame at byte %0d",
@@ -925,6 +958,48 @@ module casarca_tb #(
     return 0;
   endfunction
 
+  // A link frame cut by a reset carries a correct prefix of what its switch frame would have made,
+  // and then either no CRC at all or an inverted one. Only frames exposed to a cutting window qualify.
+  function automatic int cut_fragment_of(byte_queue_t link, int crc_state);
+    byte_queue_t head;
+    byte_queue_t expected;
+    ack_t ack;
+    int position;
+    int index;
+    int gen;
+    int profile;
+    head = link;
+    while (head.size() < 12)
+      head.push_back(8'h00);
+    ack = no_ack();
+    position = 1;
+    if (head[0][2]) begin
+      ack.present = 1;
+      ack.nack = head[1][7];
+      ack.gen = head[1] & 7;
+      ack.index = head[2];
+      ack.check = {head[3], head[4]};
+      position = 5;
+    end
+    index = head[position];
+    profile = head[position+1] >> 4;
+    gen = head[position+1] & 7;
+    for (int i = 0, mandatory = 0; i < sw_inflight.size() && mandatory < 16; i++) begin
+      if (!sw_inflight[i].started)
+        break;
+      if (!sw_inflight[i].optional)
+        mandatory++;
+      if (!sw_inflight[i].cut_ok)
+        continue;
+      expected = build_link(head[0] & 3, index, gen, profile, ack, sw_inflight[i].bytes, sw_inflight[i].fcs_bad);
+      if (link.size() < expected.size() && crc_state != 1 && is_prefix(link, expected, link.size()))
+        return i;
+      if (link.size() > 4 && crc_state == 2 && is_prefix(link, expected, link.size() - 4))
+        return i;
+    end
+    return -1;
+  endfunction
+
   function automatic void check_ack_field(ack_t ack, bit tolerant);
     int match;
     match = -1;
@@ -972,9 +1047,23 @@ module casarca_tb #(
     tolerant = (overlap != 0);
     crc_state = fcs_status(link);
     if (link.size() < 5 || crc_state == 0 || (link[0] & 8'hF8) != 0) begin
-      if (!tolerant)
-        fail($sformatf("link frame of %0d bytes on rd_tx has a bad CRC or type: %s", link.size(),
-                       bytes_text(link, 0, 16)));
+      // a cut ack-only frame loses an ack and no frame
+      if (overlap == 2 && link.size() < 9 && crc_state != 1 && link[0] == {5'b0, 1'b1, 2'(KIND_ACK_ONLY)})
+        return;
+      skipped = cut_fragment_of(link, crc_state);
+      if (skipped < 0) begin
+        fail($sformatf("link frame of %0d bytes on rd_tx has a bad CRC or type and is no cut switch frame: %s",
+                       link.size(), bytes_text(link, 0, 16)));
+        return;
+      end
+      for (int i = 0; i <= skipped; i++) begin
+        switch_frame lost;
+        lost = sw_inflight.pop_front();
+        if (!lost.optional)
+          fail($sformatf("switch frame %0d never reached the link", lost.id));
+        if (lost.flow.profile != 0)
+          slot_uncertain[lost.flow.index] = 1;
+      end
       return;
     end
     kind = link[0] & 3;
@@ -1035,17 +1124,15 @@ module casarca_tb #(
       end
     end
     if (frame == null) begin
-      if (!tolerant) begin
-        if (sw_inflight.size() > 0) begin
-          byte_queue_t expected;
-          expected = build_link(kind, index, gen, profile, ack, sw_inflight[0].bytes, sw_inflight[0].fcs_bad);
-          fail($sformatf("kind %0d link frame (%0d bytes) matches no switch frame; against frame %0d it differs at byte %0d: seen %s expected %s",
-                         kind, link.size(), sw_inflight[0].id, first_difference(link, expected),
-                         bytes_text(link, first_difference(link, expected), 6),
-                         bytes_text(expected, first_difference(link, expected), 6)));
-        end else begin
-          fail($sformatf("kind %0d link frame (%0d bytes) with no switch frame in flight", kind, link.size()));
-        end
+      if (sw_inflight.size() > 0) begin
+        byte_queue_t expected;
+        expected = build_link(kind, index, gen, profile, ack, sw_inflight[0].bytes, sw_inflight[0].fcs_bad);
+        fail($sformatf("kind %0d link frame (%0d bytes) matches no switch frame; against frame %0d it differs at byte %0d: seen %s expected %s",
+                       kind, link.size(), sw_inflight[0].id, first_difference(link, expected),
+                       bytes_text(link, first_difference(link, expected), 6),
+                       bytes_text(expected, first_difference(link, expected), 6)));
+      end else begin
+        fail($sformatf("kind %0d link frame (%0d bytes) with no switch frame in flight", kind, link.size()));
       end
       return;
     end
@@ -1108,6 +1195,19 @@ module casarca_tb #(
   endfunction
 
   // SWITCH OUTPUT CHECK
+  // The restorer starts sw_tx before its link frame has fully arrived, so a frame cut by a reset or
+  // run dry on a slow link can end before the bench has its expected copy. Such a frame is judged
+  // against a preview restore of the link frame in delivery.
+  function automatic bit cut_from_delivery(byte_queue_t frame);
+    if (!delivering || delivering_cut_seen || fcs_status(frame) == 1 || frame.size() >= delivering_frame.size())
+      return 0;
+    if (!is_prefix(frame, delivering_frame, frame.size())
+        && !(frame.size() > 4 && is_prefix(frame, delivering_frame, frame.size() - 4)))
+      return 0;
+    delivering_cut_seen = 1'b1;
+    return 1;
+  endfunction
+
   function automatic void check_switch_output(byte_queue_t frame, realtime first_time);
     int match;
     bit cut;
@@ -1128,9 +1228,9 @@ module casarca_tb #(
         match = i;
         break;
       end
-      if (entry.cut_ok && frame.size() < entry.bytes.size()) begin
+      if (entry.cut_ok && frame.size() < entry.bytes.size() && fcs_status(frame) != 1) begin
         if (is_prefix(frame, entry.bytes, frame.size())
-            || (frame.size() > 4 && fcs_status(frame) != 1 && is_prefix(frame, entry.bytes, frame.size() - 4))) begin
+            || (frame.size() > 4 && is_prefix(frame, entry.bytes, frame.size() - 4))) begin
           match = i;
           cut = 1;
           break;
@@ -1152,7 +1252,7 @@ module casarca_tb #(
                                                          : "a far-end link frame"));
     end
     if (match < 0) begin
-      if (window_overlap(first_time, $realtime) == 2 && fcs_status(frame) != 1)
+      if (window_overlap(first_time, $realtime) == 2 && cut_from_delivery(frame))
         return;
       if (outputs_expected.size() > 0)
         fail($sformatf("frame of %0d bytes (FCS %s) on sw_tx is not the next expected one (%0d bytes, from frame %0d), first difference at byte %0d: seen %s expected %s",
@@ -1187,6 +1287,12 @@ module casarca_tb #(
   endfunction
 
   // MONITORS
+  // With +corrupt_in_window the monitors flip one byte of the first frame that each sees inside a
+  // disturbance window, before judging it. The run must then fail, which shows that frames around
+  // resets and BIST are checked byte for byte.
+  bit corrupt_in_window = 1'b0;
+  bit link_corrupted = 1'b0;
+  bit switch_corrupted = 1'b0;
   byte_queue_t rd_tx_bytes;
   bit rd_tx_active = 1'b0;
   realtime rd_tx_first = 0;
@@ -1194,7 +1300,7 @@ module casarca_tb #(
   int rd_tx_idle = 1000;
   realtime last_activity = 0;
 
-  always @(negedge rd_tx_clk) begin
+  always @(posedge rd_tx_clk) begin
     if (monitors_on && rd_tx_en === 1'b1) begin
       if (!rd_tx_active) begin
         if (rd_tx_idle < 8 && window_overlap($realtime - 100.0, $realtime) == 0)
@@ -1212,6 +1318,13 @@ module casarca_tb #(
     end else if (monitors_on) begin
       if (rd_tx_active) begin
         rd_tx_active = 1'b0;
+        if (corrupt_in_window && !link_corrupted && rd_tx_bytes.size() > 20
+            && window_overlap(rd_tx_first, rd_tx_last) != 0) begin
+          link_corrupted = 1'b1;
+          rd_tx_bytes[rd_tx_bytes.size() / 2] ^= 8'h01;
+          note($sformatf("self-test: byte %0d of a %0d-byte link frame flipped", rd_tx_bytes.size() / 2,
+                         rd_tx_bytes.size()));
+        end
         check_link_frame(rd_tx_bytes, rd_tx_first, rd_tx_last);
       end
       rd_tx_idle++;
@@ -1236,7 +1349,7 @@ module casarca_tb #(
   int sw_tx_idle = 1000;
   int sw_tx_short_gaps = 0;
 
-  always @(negedge sw_tx_clk) begin
+  always @(posedge sw_tx_clk) begin
     if (monitors_on && sw_tx_en === 1'b1) begin
       if (!sw_tx_active) begin
         if (sw_tx_idle < 16 && window_overlap($realtime - 200.0, $realtime) == 0)
@@ -1253,10 +1366,63 @@ module casarca_tb #(
     end else if (monitors_on) begin
       if (sw_tx_active) begin
         sw_tx_active = 1'b0;
+        if (corrupt_in_window && !switch_corrupted && sw_tx_bytes.size() > 20
+            && window_overlap(sw_tx_first, $realtime) == 2) begin
+          switch_corrupted = 1'b1;
+          sw_tx_bytes[sw_tx_bytes.size() / 2] ^= 8'h01;
+          note($sformatf("self-test: byte %0d of a %0d-byte frame on sw_tx flipped", sw_tx_bytes.size() / 2,
+                         sw_tx_bytes.size()));
+        end
         check_switch_output(sw_tx_bytes, sw_tx_first);
       end
       sw_tx_idle++;
     end
+  end
+
+  // TRANSMIT TIMING
+  // The receivers sample on the rising edge of the forwarded clock, half a port cycle after the
+  // launch edge, so txd and tx_en must hold still for TX_WINDOW_NS on each side of it. Resets assert
+  // asynchronously and test mode puts chain ends on txd[3:0], so windows that may cut are skipped.
+  localparam real TX_WINDOW_NS = 2.0;
+  realtime sw_tx_changed = -1.0e6;
+  realtime sw_tx_rose = -1.0e6;
+  realtime rd_tx_changed = -1.0e6;
+  realtime rd_tx_rose = -1.0e6;
+  int tx_edge_errors = 0;
+
+  function automatic bit tx_edge_judged();
+    return monitors_on && rst_n === 1'b1 && window_overlap($realtime - 100.0, $realtime) != 2;
+  endfunction
+
+  function automatic void tx_edge_fail(string port, real distance);
+    tx_edge_errors++;
+    if (tx_edge_errors <= 5)
+      fail($sformatf("%s_txd or %s_tx_en changes %0.2f ns from the rising edge of %s_tx_clk", port, port, distance,
+                     port));
+  endfunction
+
+  always @(sw_txd or sw_tx_en) begin
+    sw_tx_changed = $realtime;
+    if (tx_edge_judged() && $realtime - sw_tx_rose < TX_WINDOW_NS)
+      tx_edge_fail("sw", $realtime - sw_tx_rose);
+  end
+
+  always @(posedge sw_tx_clk) begin
+    sw_tx_rose = $realtime;
+    if (tx_edge_judged() && $realtime - sw_tx_changed < TX_WINDOW_NS)
+      tx_edge_fail("sw", sw_tx_changed - $realtime);
+  end
+
+  always @(rd_txd or rd_tx_en) begin
+    rd_tx_changed = $realtime;
+    if (tx_edge_judged() && $realtime - rd_tx_rose < TX_WINDOW_NS)
+      tx_edge_fail("rd", $realtime - rd_tx_rose);
+  end
+
+  always @(posedge rd_tx_clk) begin
+    rd_tx_rose = $realtime;
+    if (tx_edge_judged() && $realtime - rd_tx_changed < TX_WINDOW_NS)
+      tx_edge_fail("rd", rd_tx_changed - $realtime);
   end
 
   // SWITCH DRIVER
@@ -1302,6 +1468,21 @@ module casarca_tb #(
   endtask
 
   // RADIO DRIVER
+  // The restore is previewed when delivery starts, before a reset during the frame clears the
+  // reference contexts that the chip was still restoring from.
+  function automatic void preview_delivery(link_item item);
+    context_table preview;
+    restore_result result;
+    preview = new();
+    preview.entry = near_table.entry;
+    result = preview.restore(item.bytes);
+    delivering = 1'b1;
+    delivering_cut_seen = 1'b0;
+    delivering_frame = {};
+    if (result.action == ACTION_OUTPUT)
+      delivering_frame = result.frame;
+  endfunction
+
   bit rd_driver_busy = 1'b0;
   int rd_idle = 1000;
 
@@ -1315,6 +1496,7 @@ module casarca_tb #(
           && $realtime + rd_period / 2.0 >= last_delivery_start + link_queue[0].spacing - 1.0) begin
         item = link_queue.pop_front();
         rd_driver_busy = 1'b1;
+        preview_delivery(item);
         start_time = $realtime + rd_period / 2.0;
         last_delivery_start = start_time;
         for (int i = 0; i < item.bytes.size(); i++) begin
@@ -1330,6 +1512,7 @@ module casarca_tb #(
         rd_idle = 1;
         deliveries++;
         link_delivered(item, start_time, $realtime);
+        delivering = 1'b0;
         rd_driver_busy = 1'b0;
       end else begin
         rd_rx_dv = 1'b0;
@@ -1349,6 +1532,7 @@ module casarca_tb #(
   int spi_go_extra = 0;
   logic [31:0] spi_result = '0;
   realtime spi_command_time = 0;
+  bit spi_data_done = 1'b0;
 
   task automatic spi_server();
     logic [7:0] command;
@@ -1373,6 +1557,8 @@ module casarca_tb #(
         early = spi_miso;
         #(48.0 - 4.0 * core_period);
         spi_sclk = 1'b1;
+        if (i == 0)
+          spi_data_done = 1'b1;
         if (i >= 0)
           spi_result[i] = spi_miso;
         if (spi_go_read && i >= 0 && early !== spi_miso)
@@ -1401,6 +1587,7 @@ module casarca_tb #(
     spi_go_address = address;
     spi_go_data = write_data;
     spi_go_extra = extra;
+    spi_data_done = 1'b0;
     spi_go = 1'b1;
     wait (!spi_go);
     read_data = spi_result;
@@ -1673,19 +1860,19 @@ module casarca_tb #(
     set_quiet(QUIET_BENCH);
   endtask
 
-  // Mark everything the disturbance may have touched as optional
+  // Mark everything the disturbance may lose as optional, and what it may cut as cut_ok
   function automatic window_t disturb(int kind, real lead_time, real after);
     bit cut;
     window_t window;
     cut = (kind != DISTURB_BIST);
     window = open_window($realtime - lead_time, $realtime + after, cut);
     tallies_exact = 1'b0;
-    foreach (sw_inflight[i]) begin
-      sw_inflight[i].optional = 1'b1;
-      if (cut)
-        sw_inflight[i].cut_ok = 1'b1;
-    end
+    // BIST lets the frames that have started drain, so only frames that start later may be missing.
     if (cut) begin
+      foreach (sw_inflight[i]) begin
+        sw_inflight[i].optional = 1'b1;
+        sw_inflight[i].cut_ok = 1'b1;
+      end
       foreach (outputs_expected[i]) begin
         outputs_expected[i].optional = 1'b1;
         outputs_expected[i].cut_ok = 1'b1;
@@ -1704,6 +1891,18 @@ module casarca_tb #(
     end
     return window;
   endfunction
+
+  // A soft reset takes effect a few core cycles after the 32nd data edge of its write, so the window
+  // opens at that edge and closes once the paths behind the reset accept frames again.
+  task automatic soft_reset(input logic [31:0] bits, input int kind, input real after, output window_t window);
+    fork
+      spi_write(REG_CONTROL, bits);
+    join_none
+    wait (spi_go);
+    wait (spi_data_done);
+    window = disturb(kind, 0.0, after);
+    wait (!spi_busy);
+  endtask
 
   // CHECKS AT THE END
   task automatic check_counters(input bit exact);
@@ -2020,7 +2219,7 @@ module casarca_tb #(
     quiet_maybe_until = $realtime + (400.0 + quiet_cycles) * core_period;
     for (int i = 0; i < 256; i++)
       near_uncertain[i] = 0;
-    window.to_time = $realtime + 3000.0;
+    window.to_time = $realtime + BIST_READ_NS;
     set_aging('h1000, 4);
     wait_quiet(3000.0);
     queue_round(specs, 4, 80, serial);
@@ -2049,7 +2248,7 @@ module casarca_tb #(
     repeat (20)
       @(negedge sw_rx_clk);
     note("rst_n asserted");
-    window = disturb(DISTURB_CORE, 300.0, 5000.0);
+    window = disturb(DISTURB_CORE, 0.0, 1.0e6);
     rst_n = 1'b0;
     quiet_cycles = 'h20000;
     quiet_sure_until = 1.0e12;
@@ -2059,6 +2258,7 @@ module casarca_tb #(
     @(posedge sw_rx_clk);
     #(sw_period / 2.0 - 1.0);
     rst_n = 1'b1;
+    window.to_time = $realtime + SWEEP_NS;
     specs = {unique_spec(0, L4_UDP), unique_spec(2, L4_UDP), unique_spec(1, L4_GTPU)};
     frame = new_switch_frame(make_frame(specs[0], 64, serial), 0);
     serial++;
@@ -2086,10 +2286,8 @@ module casarca_tb #(
     // core soft reset
     queue_round(specs, 14, 64, serial);
     wait_ns(6000.0);
-    window = open_window($realtime, $realtime + 10000.0, 1'b1);
-    spi_write(REG_CONTROL, 32'h1);
+    soft_reset(32'h1, DISTURB_CORE, SWEEP_NS, window);
     note("core soft reset written");
-    window = disturb(DISTURB_CORE, 400.0, 5000.0);
     fork
       spi_expect(REG_ID, CHIP_ID, "first access after the core soft reset");
       begin
@@ -2109,10 +2307,8 @@ module casarca_tb #(
     // switch port reset
     queue_round(specs, 14, 64, serial);
     wait_ns(6000.0);
-    window = open_window($realtime, $realtime + 10000.0, 1'b1);
-    spi_write(REG_CONTROL, 32'h2);
+    soft_reset(32'h2, DISTURB_SWITCH, PORT_RESET_NS, window);
     note("switch port reset written");
-    window = disturb(DISTURB_SWITCH, 400.0, 3000.0);
     fork
       spi_expect(REG_ID, CHIP_ID, "first access after the switch port reset");
       begin
@@ -2130,10 +2326,8 @@ module casarca_tb #(
     // radio port reset
     queue_round(specs, 14, 64, serial);
     wait_ns(6000.0);
-    window = open_window($realtime, $realtime + 10000.0, 1'b1);
-    spi_write(REG_CONTROL, 32'h4);
+    soft_reset(32'h4, DISTURB_RADIO, PORT_RESET_NS, window);
     note("radio port reset written");
-    window = disturb(DISTURB_RADIO, 400.0, 3000.0);
     fork
       spi_expect(REG_ID, CHIP_ID, "first access after the radio port reset");
       begin
@@ -2319,7 +2513,21 @@ module casarca_tb #(
       @(negedge rd_rx_clk);
   endtask
 
+  // Ends tail bytes after the last header byte, with a good FCS over what is left
+  function automatic byte_queue_t short_frame(flow_spec_t spec, int tail, int serial);
+    byte_queue_t frame;
+    int length;
+    length = spec_header_length(spec) + tail;
+    frame = make_frame(spec, spec_header_length(spec) + 4, serial);
+    return append_fcs(frame[0:length-5], 0);
+  endfunction
+
   task automatic test_errors();
+    flow_spec_t short_flow;
+    flow_spec_t short_tunnel;
+    switch_frame short_frames[$];
+    byte_queue_t short_bytes;
+    flow_t short_class;
     flow_spec_t first;
     flow_spec_t second;
     flow_spec_t third;
@@ -2357,6 +2565,46 @@ module casarca_tb #(
     void'(queue_frame(with_bad_fcs(make_frame(first, 80, serial++))));
     void'(queue_frame(make_frame(first, 80, serial++)));
     wait_quiet(2500.0);
+
+    // setup frames whose FCS overlaps the end of the header
+    // Overlapped UDP checksum bytes pass every check, so the flow learns its own context, which the
+    // far end neither stores nor acknowledges. Overlapped TEID bytes learn a foreign template.
+    short_flow = unique_spec(0, L4_UDP);
+    short_tunnel = unique_spec(1, L4_GTPU);
+    for (int tail = 3; tail >= 0; tail--) begin
+      short_bytes = short_frame(short_flow, tail, serial++);
+      short_class = classify(short_bytes);
+      if ((tail == 0 && short_class.profile != 0) || (tail >= 2 && !short_class.fcs_in_header))
+        fail($sformatf("UDP frame ending %0d bytes after its header is profile %0d, FCS in header %0d", tail,
+                       short_class.profile, short_class.fcs_in_header));
+      short_frames.push_back(queue_frame(short_bytes));
+      short_bytes = short_frame(short_tunnel, tail, serial++);
+      short_class = classify(short_bytes);
+      if (short_class.profile == 0 || !index_used[short_class.index]) begin
+        if (short_class.profile != 0)
+          index_used[short_class.index] = 1'b1;
+        void'(queue_frame(short_bytes));
+      end
+      wait_quiet(2500.0);
+    end
+    if (short_frames[0].kind_seen != KIND_SETUP)
+      fail($sformatf("first frame of a flow with its FCS in the header went out as kind %0d, expected setup",
+                     short_frames[0].kind_seen));
+    for (int round = 0; round < 3; round++) begin
+      void'(queue_frame(make_frame(short_flow, 80, serial++)));
+      void'(queue_frame(make_frame(short_tunnel, 90, serial++)));
+      wait_quiet(2500.0);
+    end
+    check_flow_compressed(short_flow, "after a setup frame with its FCS in the header");
+    check_flow_compressed(short_tunnel, "tunnel after frames with the FCS in the TEID");
+    short_frames.push_back(queue_frame(short_frame(short_flow, 3, serial++)));
+    wait_quiet(2500.0);
+    if (short_frames[$].kind_seen != KIND_COMPRESSED)
+      fail($sformatf("acknowledged flow's frame with its FCS in the header went out as kind %0d",
+                     short_frames[$].kind_seen));
+    void'(queue_frame(make_frame(short_flow, 80, serial++)));
+    wait_quiet(2500.0);
+    check_flow_compressed(short_flow, "after a compressed frame with its FCS in the header");
 
     // bad link CRC: raw, setup, compressed
     add_fault(KIND_RAW, FAULT_CORRUPT, 1);
@@ -2938,7 +3186,7 @@ module casarca_tb #(
     stale.check = slot_check[index];
     if (stale.gen != 1)
       fail($sformatf("first flow learned gen %0d, expected 1", stale.gen));
-    void'(disturb(DISTURB_CORE, 300.0, 3000.0));
+    void'(disturb(DISTURB_CORE, 0.0, 200.0 + SWEEP_NS));
     rst_n = 1'b0;
     quiet_cycles = 'h20000;
     quiet_sure_until = 1.0e12;
@@ -3264,11 +3512,9 @@ module casarca_tb #(
       @(negedge sw_rx_clk);
     repeat (30)
       @(negedge sw_rx_clk);
-    window = disturb(DISTURB_SWITCH, 100.0, 30000.0);
-    spi_write(REG_CONTROL, 32'h2);
+    soft_reset(32'h2, DISTURB_SWITCH, PORT_RESET_NS, window);
     note("switch port reset written during a 1200-byte frame");
     wait_quiet(3000.0);
-    window.to_time = $realtime;
     if (link_frames_seen != links + 1)
       fail($sformatf("%0d link frames for one switch frame cut by the switch port reset", link_frames_seen - links));
     else if (link_log_crc[$] != 2 || link_log_length[$] >= 1197)
@@ -3289,15 +3535,13 @@ module casarca_tb #(
     outputs = switch_log_length.size();
     frame = queue_frame(plain_frame(1200, 22));
     while (!rd_tx_active)
-      @(negedge rd_tx_clk);
+      @(posedge rd_tx_clk);
     queue_link(build_link(KIND_RAW, 0, 0, 0, no_ack(), plain_frame(1000, 23), 0), -1);
     while (!rd_driver_busy)
       @(negedge rd_rx_clk);
-    window = disturb(DISTURB_RADIO, 100.0, 30000.0);
-    spi_write(REG_CONTROL, 32'h4);
+    soft_reset(32'h4, DISTURB_RADIO, PORT_RESET_NS, window);
     note("radio port reset written during link frames both ways");
     wait_quiet(3000.0);
-    window.to_time = $realtime;
     if (link_frames_seen != links + 1)
       fail($sformatf("%0d frames on rd_tx around the radio port reset, expected the cut one alone",
                      link_frames_seen - links));
@@ -3328,8 +3572,9 @@ module casarca_tb #(
     queue_link(build_link(KIND_SETUP, far_index, 1, classify(bytes).profile, no_ack(), bytes, 0), -1);
     while (!rd_driver_busy)
       @(negedge rd_rx_clk);
-    window = disturb(DISTURB_BIST, 100.0, 30000.0);
+    window = disturb(DISTURB_BIST, 0.0, 1.0e6);
     run_bist(1'b0, "with an ack waiting", cycles);
+    window.to_time = $realtime + BIST_READ_NS;
     tracker_clear();
     near_table.clear();
     quiet_sure_until = 0;
@@ -3337,7 +3582,6 @@ module casarca_tb #(
     for (int i = 0; i < 256; i++)
       near_uncertain[i] = 0;
     wait_quiet(3000.0);
-    window.to_time = $realtime;
     if (link_frames_seen != links)
       fail($sformatf("%0d link frames left on rd_tx although BIST empties the ack queues", link_frames_seen - links));
 
@@ -3460,6 +3704,7 @@ module casarca_tb #(
       core_period = text.atoreal();
     if ($value$plusargs("fault_macro=%s", text))
       fault_macro = text;
+    corrupt_in_window = $test$plusargs("corrupt_in_window");
     // The port clocks drift slowly against the core clock in the workload, so every phase occurs once and the
     // latency figure is a worst case. The offset run makes the far switch 1% fast to reach a backlog quickly.
     if (test_name == "workload") begin
