@@ -36,7 +36,6 @@ set_global_routing_layer_adjustment TopMetal1 0.5
 # difference between this extraction and the sign-off's own.
 timed "repair" {
     remove_fillers
-    global_route -start_incremental
     unset_case_analysis $test_mode_pin
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 $test_mode_pin
@@ -50,17 +49,22 @@ timed "repair" {
 
 # ROUTE
 # Routing only the changed nets, with every other wire read back, left the router
-# about 200,000 markers to clear after a repair of this size, and it stops on the
-# off-grid jogs that it wrote at the SRAM and pad pins (DRT-1010). Every signal wire
-# is therefore taken out and the chip is routed again along the global routes, which
-# the repair has only updated.
+# about 200,000 markers after a repair of this size, and it stops on the off-grid
+# jogs that it wrote at the SRAM and pad pins (DRT-1010). An incremental global route
+# of the changed nets followed by a detailed route of the whole chip still left 286
+# markers after ten rounds, most of them on TopMetal1. Every signal wire is therefore
+# taken out, and the chip is routed again from pin access and global routing, as the
+# first route was.
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 10]
 timed "route" {
-    global_route -end_incremental -allow_congestion
+    pin_access
+    global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/eco_congestion.rpt
     detailed_route {*}$route_args
 }
 
@@ -70,19 +74,29 @@ timed "antenna check" {
 }
 if {$antenna_nets} {
     timed "antenna repair and reroute" {
+        remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-        detailed_placement
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         detailed_route {*}$route_args
         set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
     }
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 
 # RESULT
-# As after the first route, a round that is not clean still goes on to the GDS, so
-# that sign-off reports what is left.
+# A round that leaves more router markers than the first route is not taken. The
+# routed database from before the round goes on to the GDS instead, and this one is
+# kept for a look.
+set handle [open $build/route_drc.rpt]
+set route_violations [regexp -all {violation type} [read $handle]]
+close $handle
 set violations [drt::detailed_route_num_drvs]
-puts "eco route: $violations violations, $antenna_nets antenna nets, [expr {[design_is_routed] ? "every net routed" : "nets left open"}]"
-write_db $build/eco.odb
+set routed [design_is_routed]
+puts "eco route: $violations violations (first route $route_violations), $antenna_nets antenna nets, [expr {$routed ? "every net routed" : "nets left open"}]"
+if {$violations <= $route_violations && $routed} {
+    write_db $build/eco.odb
+} else {
+    write_db $build/eco_rejected.odb
+    file copy -force $build/route.odb $build/eco.odb
+    puts "eco: round not taken, the routed database goes on unchanged"
+}
