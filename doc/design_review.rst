@@ -292,3 +292,132 @@ in it, before it was built. The verdict was to accept it with changes.
      - note
      - Stated in the interface.
      - doc/interface.rst (Port timing)
+
+The second full pass (run 18) and the work after it gave the findings below. Each
+has its fix or reason for none, and the run or test that covers it. Run 20 is the
+closure pass from a clean checkout (runs/10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 33
+     - Nets that cross a macro stack go round its end, because signals route
+       on Metal2 to Metal5, and the match bits miss setup by 2.6 ns.
+     - serious
+     - Signals route on Metal2 to TopMetal1, with Metal4 blocked over every
+       SRAM so that no net drops into the gaps between its supply pins.
+     - run 19 (0 router markers), run 20 setup (runs/10)
+   * - 34
+     - The ECO round's incremental route stops on non-orthogonal jogs at the
+       SRAM and pad pins (DRT-1010), which no macro placement can avoid
+       because the SRAM pin pitch is no multiple of the Metal2 pitch.
+     - serious
+     - The round routes the whole chip again from global routing and is a
+       stage of ``make``. A round that routes worse than the first route is
+       not taken.
+     - run 19 (extracted setup -0.928 to -0.097 ns by the repair), run 20
+   * - 35
+     - The global-route estimate gives long nets only 0.74 of their
+       extracted capacitance and short nets up to twice theirs.
+     - serious
+     - No uniform scale fits (x 1.35 reads -1.59 ns where extraction reads
+       -0.93 ns). The ECO round repairs on extraction. A per-layer fit is
+       left open.
+     - runs/10 (Global-route parasitics against extraction)
+   * - 36
+     - In shift the Liberty checks hold at D of scan flops that load SCD, and
+       74 cross-domain paths miss it.
+     - serious
+     - Shift mode cuts hold from registers to D of the flops whose SCE it
+       holds at 1. The ports keep their hold checks, and the flow repairs
+       them against the 0 ns shift minimum.
+     - scripts/shift_case.tcl (7,414 pins, fails on a bad copy), run 20
+       shift hold
+   * - 37
+     - The chain heads' scan inputs miss their 10 ns bound outside shift by
+       0.35 to 0.84 ns, because a 5 ns input budget and the shift hold delay
+       do not fit in the port period.
+     - minor
+     - Those eight pins are bounded by the 40 ns shift period, the only mode
+       that samples them.
+     - run 20 setup, path delay group
+   * - 38
+     - 50 SRAM inputs exceed the macro's 0.595 ns slew limit, and two nets
+       their capacitance limit, after routing.
+     - serious
+     - The ECO round repairs slew and capacitance on extracted parasitics
+       with a 10% margin, against the macro's own limits.
+     - run 20 electrical
+   * - 39
+     - 31 BIST registers see a clock-pin slew of 287 ps at typical, because
+       their leaf buffers stayed beside the clock gate, up to 420 um away.
+     - serious
+     - Leaf buffers move to their registers, and leaves over 150 um are
+       split.
+     - run 20 clocks
+   * - 40
+     - 15 don't-touch cells had no supply net, so grid and ir could not run.
+     - serious
+     - Their supply pins are tied before they are marked don't-touch.
+     - run 20 grid and ir
+   * - 41
+     - Static drop at 1.25 x BIST is 3.89% on VDD: rail ends beside the macro
+       column fed from one side, and north and south VDD pad straps short of
+       the ring.
+     - serious
+     - Edge straps on TopMetal1, patches to the ring, VSS stubs onto the pad
+       rail.
+     - own estimate 1.45% on run 18's cells, run 20 ir and
+       scripts/layout_targets.tcl
+   * - 42
+     - GatPoly fill crosses Activ fill without its end cap (2,879 GFil.j).
+     - serious
+     - GatPoly fill only over Activ fill, with the cap.
+     - kit fill rules on run 18's GDS (0), run 20 drc
+   * - 43
+     - Two mutants survive: template bit 37 of slice 3 stuck at 0, and the
+       inverted BIST clear condition in the lookup hold.
+     - minor
+     - No test can kill the first: the bit feeds both the stored template and
+       the compare, and two templates that differ only there never share a
+       CRC-32 signature. The second only moves one aging visit by a cycle
+       while the receive paths are closed. Both stay listed.
+     - signoff mutants (29 of 30, 19 of 20)
+   * - 44
+     - The model and the RTL disagree on a compressible frame whose FCS
+       overlaps the end of its header.
+     - serious
+     - Such a frame is handled as one with a bad FCS in the parser and the
+       model (doc/spec.rst, Compressible frames).
+     - test=errors (pass), parser unit bench (fails on the old parser)
+   * - 45
+     - Around each reset and BIST run the bench accepts any whole frame for a
+       few microseconds.
+     - serious
+     - The specification states which frames may be lost (Resets, BIST). The
+       bench compares every other frame byte for byte, and a lost frame may
+       only be missing or a correct prefix without a good FCS or CRC.
+     - test=resets, bist, corners, tap_spi (pass; fail with
+       +corrupt_in_window)
+   * - 46
+     - The rtl check compares no bit of sw_txd[3:0] and rd_txd[3:0].
+     - minor
+     - No hold of the sign-off's [[inserted]] entry can keep test mode off in
+       both designs without also keeping the TAP from loading BIST_RUN, since
+       the test-mode register has no name in the RTL as read. Listed as a
+       weakness.
+     - README (Known weaknesses)
+   * - 47
+     - ``tdo`` misses by about 2.6 ns, because the 30 mA pad alone takes 3.95
+       to 4.2 ns into 8 pF at the slow corner against the 3.7 ns that a
+       falling-edge launch leaves inside 40% of TCK.
+     - minor
+     - The TAP's output registers sit on the first row inside the pad on a
+       short TCK branch, and tck and tdo are adjacent. It stays a listed miss.
+     - run 20 tap mode

@@ -1071,6 +1071,13 @@ output budgets and the uncertainties then give a 4.15 ns window:
 - setup: D - C <= 5.0 - 4.5 - 0.3 = 0.2 ns
 - hold: D - C >= -5.0 + 1.0 + 0.05 = -3.95 ns
 
+The port clock's high time may differ from half the period by 0.3 ns
+(doc/interface.rst, Port timing), and that moves C against D one for one. The
+constraints add it to the uncertainty of each check from a port clock to its
+forwarded clock, which leaves a 3.55 ns window (D - C from -3.65 to -0.1 ns).
+The clock pins are also timed with board edges of 0.8 to 1.2 ns, since the input
+pad's fall delay follows the edge.
+
 Without added delay, D - C spans -0.33 to 2.24 ns at the slow corner and -0.74
 to 0.67 ns at the fast corner (run 18's database after CTS, with its data delay
 chains removed and the inverters in place). Bits 0 to 3 are the latest,
@@ -1089,8 +1096,9 @@ with the early derate on setup and the late one on hold:
 The delay cells are 2.37 (``sg13g2_dlygate4sd3_1``) to 2.5 (``sg13g2_buf_1``)
 times slower at the slow corner, so the slow range binds. About 2.8 ns at the
 slow corner (1.2 ns at the fast one) leaves about 0.65 ns for slow setup, slow
-hold and fast setup alike, and 2 ns for fast hold. Fast setup therefore counts
-on these pins, unlike elsewhere.
+hold and fast setup alike, and 2 ns for fast hold, before the 0.3 ns of high-time
+tolerance on each side. Fast setup therefore counts on these pins, unlike
+elsewhere.
 
 The chain is chosen from timing sessions of one corner each, for the largest
 worst slack over the nine pins of its port at both corners, with hold counted

@@ -118,15 +118,20 @@ with its slang frontend, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
 |---|---|
 | `make ci` | The test command (what `.ci/run` calls): the lock, design, bench, mutant and coverage checks of `signoff`, the flow through global placement with its own checks, `signoff run --early` and the floorplan and scan target check |
 | `make cts` | Synthesis, floorplan with pad ring and power grid, scan insertion, placement and clock tree into `build/casarca/` |
-| `make route` | Global route (with SRAM antenna diodes and fill cells) and detailed route |
+| `make route` | Global route (with SRAM antenna diodes and fill cells) and detailed route, signals on Metal2 to TopMetal1 |
+| `make eco` | Repair on extracted parasitics and a second route of the whole chip, taken only if it routes no worse than the first |
 | `make finish` | Final database, DEF and netlist, GDS with seal ring and metal and active fill |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks below |
+| `make handoff` | The hand-off views from the final database and sign-off folder, each read back by another tool (doc/integration.rst) |
+| `make drop-maps` | Static drop maps of the worst scenario for each rail (`scripts/drop_maps.py`) |
+| `make floorplan-picture` | The placed chip coloured by unit (doc/casarca_units.png) |
 | `make report` | Timing of a stage (`REPORT_STAGE`), setup at the slow corner in func and tap, hold at the fast corner |
 | `scripts/xcheck.sh` | Four-state reset simulation in Icarus: no control output unknown after reset |
 | `scripts/scan_shift.sh` | Shift simulation through all eight chains of a netlist |
 | `scripts/bist_gate.sh` | BIST through the TAP on a netlist, with good macros and with one faulted macro |
 | `scripts/check_targets.tcl` | Floorplan and scan targets on a placed or routed database |
 | `scripts/layout_targets.tcl` | Insertion and skew per clock, scan share of wirelength, hold-buffer share of cell area, static drop at 1.25 times the BIST and shift power |
+| `scripts/shift_case.tcl` | Proof of the shift-mode hold exception: every named D pin's SCE is constant 1 under the shift case analysis |
 | `scripts/unit_tests.sh` | The unit benches in tests/unit |
 | `make model` | The two Murphi models (outside CI) |
 
@@ -137,5 +142,6 @@ committed.
 
 - doc/spec.rst: the specification, with floorplan, clocking and the derived sizes
 - doc/interface.rst: pins, frame formats, registers, TAP and the test-mode map
+- doc/integration.rst: notes for the team that takes the chip: views, pinout, board timing, timing per mode, power, test procedures
 - doc/design_review.rst: the review findings and the test or run for each
 - runs/: the run table and a record of each run that decided something
