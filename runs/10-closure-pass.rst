@@ -1,0 +1,227 @@
+Closure pass from a clean checkout
+==================================
+
+Run 20 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone with
+``build/`` an empty cache folder. Run 19 was a trial from synthesis on the working
+tree of the same flow before the RTL changes of this pass, and decided the routing
+and ECO changes. Trials on run 18's database decided the grid, fill, shift and
+transmit changes. Figures come from run 20 unless a line names another run.
+
+What changed since run 18
+-------------------------
+
+- RTL: the forwarded clocks leave through an inverter (rtl/casarca.sv), and the
+  parser marks a compressible frame whose FCS overlaps its header as bad
+  (rtl/hce_parser.sv). Both changes have a report or a failing case as their
+  reason, given below.
+- Routing: signals use Metal2 to TopMetal1, with Metal4 blocked over every SRAM.
+- ECO: a stage of ``make`` after routing repairs on extracted parasitics and routes
+  the chip again.
+- Clock tree: leaf buffers more than 60 um from their registers move to them, and
+  leaves whose registers spread over more than 150 um are split.
+- Hold: the shift hold round gives every port input its 0 ns shift minimum, and
+  shift mode cuts hold from registers to D of the scan flops whose SCE it holds at 1.
+- Grid: TopMetal1 edge straps beside the macro column, TopMetal2 patches that join
+  the north and south VDD pad straps to the ring, and VSS stubs onto the pad rail.
+- Fill: GatPoly squares are placed only over Activ squares, with the end cap.
+- Hand-off: ``make handoff`` writes and reads back every view.
+
+Routing on TopMetal1 (run 19)
+-----------------------------
+
+Run 18's trial with TopMetal1 open to signals had ended with 17 router markers,
+all on Metal4 and Metal5 at the pin edges of flipped macros, where nets coming down
+from TopMetal1 were routed into the gaps between the SRAM's Metal4 supply pins and
+shorted them::
+
+   violation type: Short
+     srcs: net:net1983 net:VDD
+     bbox = (1194.1400, 2251.1000) - (1194.3400, 2253.8650) on Layer Metal4
+
+The SRAM's signal pins are all on Metal2 at one edge, so the flow now blocks Metal4
+over each macro's whole outline. Run 19 (synthesis to ECO on the working tree)
+routed globally without overflow, TopMetal1 carrying 7.5% of its tracks, and
+detailed routing ended with 0 markers after 23 minutes (12,587, 1,991, 100 and 0
+markers by round). After the antenna round 3 markers stood.
+
+The ECO stage
+-------------
+
+Extracted, run 19's routed chip read -0.928 ns of setup at the slow corner on 54
+endpoints, the lookup's result FIFO the worst, where global route had shown
++0.020 ns. The ECO round repaired on the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (run 19)
+     - Setup WNS (slow)
+     - Endpoints
+     - Hold WNS (fast)
+   * - routed, extracted
+     - -0.928 ns
+     - 54
+     - -0.064 ns
+   * - after design repair (63 resized, 53 buffers) and timing repair
+     - -0.097 ns
+     - 4
+     - +0.051 ns
+
+Routing only the changed nets with every other wire read back left the router
+about 200,000 markers in its first pass, so the round now takes out every signal
+wire and routes along the updated global routes. The SRAM pins' pitch is no
+multiple of the 0.48 um Metal2 pitch (their offsets to the track grid spread over
+the whole pitch), so no macro placement puts them all on tracks, and the jogs that
+stopped the incremental route of run 18's trial (DRT-1010) cannot be avoided at
+their cause.
+
+Global-route parasitics against extraction
+------------------------------------------
+
+We compared the global-route estimate with OpenRCX on run 19's routed chip, net by
+net (46,135 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted wire capacitance
+     - Nets
+     - Estimate over extraction
+     - Same with every layer's capacitance x 1.35
+   * - under 10 fF
+     - 34,897
+     - 1.80
+     - 2.43
+   * - 10 to 30 fF
+     - 8,667
+     - 1.30
+     - 1.75
+   * - 30 to 100 fF
+     - 2,042
+     - 1.05
+     - 1.42
+   * - 100 to 300 fF
+     - 512
+     - 0.76
+     - 1.02
+   * - over 300 fF
+     - 17
+     - 0.73
+     - 0.98
+
+A uniform scale fits the long nets but makes the short ones far too heavy: with
+x 1.35 the estimate read -1.594 ns of setup (TNS -442 ns) against -0.928 ns (TNS
+-22 ns) extracted. The flow keeps the platform's values, and the ECO round repairs
+on extraction. A per-layer fit is left open.
+
+Shift hold
+----------
+
+In shift the flops load SCD, and run 18 missed hold in shift on 74 cross-domain
+paths into D, which the Liberty checks whatever SCE is. shift.sdc now cuts hold from
+register clock pins to the D pins of the scan flops whose SCE its case analysis
+holds at 1, found from the netlist as read. scripts/shift_case.tcl reads the
+constraints as the timer does and checks each named pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input (run 18's database)
+     - Result
+   * - flow/sdc/shift.sdc
+     - pass, 7,414 D pins named, each with SCE at constant 1
+   * - a copy that names the inputs as the exception's sources
+     - fail
+   * - earlier copies: a TAP flop without SCE, scan_en at 0, no case analysis, no exception
+     - fail
+
+An earlier form cut every path into those D pins. The early run then failed
+``constrained``, because rd_rx_dv and the SPI pins reach only D pins and lost
+their last hold check, so ports keep theirs. On run 18's netlist the earlier form
+took shift hold from 74 misses (-1.274 ns) to 6 at the slow corner, all on the
+chain heads' SCD pins, which the flow's shift hold round now covers with the 0 ns
+shift minimum on every clock.
+
+Power grid
+----------
+
+The drop at 1.25 times the BIST power was broken down on run 18's cells by solving
+with the ring and then the TopMetal2 mesh made ideal (own estimate, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the drop at the worst point
+     - VDD run 18
+     - VDD new grid
+     - VSS run 18
+     - VSS new grid
+   * - pad and pad straps to the ring
+     - 8.1 mV
+     - 3.3 mV
+     - 6.3 mV
+     - 2.7 mV
+   * - ring to the TopMetal2 mesh
+     - 3.0 mV
+     - 3.5 mV
+     - 1.9 mV
+     - 2.1 mV
+   * - below TopMetal2
+     - 35.6 mV
+     - 10.6 mV
+     - 10.5 mV
+     - 8.3 mV
+   * - total (1.25 x BIST)
+     - 3.89%
+     - 1.45%
+     - 1.56%
+     - 1.09%
+
+Most of run 18's drop came from rows between the macro halo and the nearest VDD
+strap, about 54 um of rail fed from one end. The north and south VDD pad straps
+also stopped 2 um short of the ring. VDD did have 12 feed points against 25 for VSS,
+but only because the grid draws more and wider pad straps for VSS; each supply pad
+sits next to its pair. Only 9 to 10 of the 28 VDD TopMetal2 straps per side reach
+the west and east ring, which is left as it is (about 3 mV).
+
+Fill
+----
+
+Run 18's 2,879 GFil.j markers came from GatPoly squares crossing Activ squares
+without the 0.18 um end cap. The fill now places GatPoly only over Activ squares,
+with the cap, and the kit's fill rules (AFil.a, a1, b, i and GFil.a, b, c, f, j)
+find no marker on run 18's sealed GDS with the new fill.
+
+Transmit window
+---------------
+
+Run 18 kept about 0.2 ns each side of the transmit window and lost fast hold on
+four pins after routing (-0.051 ns). The forwarded clocks now leave inverted, with
+one delay chain on each clock. The plan was checked before it was built, against
+run 18's database after the tree with the data chains taken out:
+
+- setup needs D - C <= 5.0 - 4.5 - 0.3 = 0.2 ns and hold D - C >= -3.95 ns, where
+  D is the data arrival after the launching edge and C the forwarded clock's after
+  the port clock's fall
+- without added delay D - C spans -0.33 to 2.24 ns (slow) and -0.74 to 0.67 ns
+  (fast), and the chain cells scale 2.36 to 2.52 times between the corners
+- a chain of about 2.84 ns (slow) or 1.20 ns (fast) leaves about 0.65 ns each side
+
+The review of the plan (doc/design_review.rst, findings 25 to 29) found that the
+inverted clock makes the window depend on the port clocks' high time and on their
+fall time at the pad, which the plan had not stated. The interface now allows a high
+time within 0.3 ns of half the period and 0.8 to 1.2 ns edges, and the constraints
+add both to the transmit checks, which takes about 0.3 ns from each side. At the tree
+stage of a trial build every transmit pin kept at least 0.70 ns at both corners
+before those terms.
+
+Setup frame with its FCS in the header
+--------------------------------------
+
+The reference model made a compressible frame that ends one to three bytes after
+its header's last byte raw, while the parser sent a setup frame with a good link
+CRC and learned a context. A chip bench case with a 56-byte TCP frame showed it (8
+errors). Sending the frame raw would need four more bytes before the lookup
+request, 40 ns against 25 ns of latency to spare, so the parser and the model now
+treat it as a frame with a bad FCS. The parser's unit bench fails on the old parser
+with the new fault (9 entries without the bad bit) and passes on the new one.

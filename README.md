@@ -19,20 +19,23 @@ beside the stacks.
 
 ## Status
 
-The design is **not signed off**. Run 18 (runs/09) rebuilt the chip with
-`make signoff` from a clean checkout of ff69d17, from synthesis to a sealed, filled
-GDS, ran `signoff run` with every check in all five modes at the slow, typical and
-fast corners, and ran the project's own checks. Routing, LVS, gate-level simulation,
-equivalence, the RTL comparison and reset recovery are clean, and the kit's DRC
-decks find only fill markers (GFil.j). The run's verdict is SIGNOFF FAIL with 17
-checks passed; what fails is listed by class in runs/09 and, with figures, in
-signoff/pending, and the recorded figures are in runs/signoff.csv. The faults of
-the flow and configuration that run 18 found are mended in e031572, fffa115,
-0ad00b3 and 706ee13 and have not been rebuilt through the layout; their timing
-and crossing parts were rerun on run 18's final database.
+The design is **not signed off**. The last complete sign-off is run 18 (runs/09,
+commit ff69d17), which ended SIGNOFF FAIL with 17 checks passed; the table below
+gives its figures where no later run is named. This pass (runs/10) changed the
+routing, the ECO stage, the clock tree leaves, the grid, the fill, the shift
+constraints, the forwarded clocks and the parser, and run 20 rebuilds the chip
+from a clean checkout of 72e3ec7 with `make signoff`. Until its record lands in
+runs/10, the figures of this pass come from run 19, a trial from synthesis on the
+same flow before the RTL changes, and from trials on run 18's database, each named
+in the table. signoff/pending lists every open item with its figure and cause.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
+Two have been made since: the forwarded clocks leave inverted (rtl/casarca.sv,
+7a4e5d8), because run 18 kept only about 0.2 ns each side of the transmit window
+and the reviewed plan centres it, and the parser marks a compressible frame whose
+FCS overlaps its header as bad (rtl/hce_parser.sv, 8e668ed), because the model and
+the RTL disagreed on it.
 
 The measured area on run 18's routed database is 1.844 mm2 of cells and macros
 (977,646 um2 of standard cells with the tree, repair buffers and antenna diodes, and
@@ -53,17 +56,17 @@ The measured area on run 18's routed database is 1.844 mm2 of cells and macros
 | clock insertion, each clock pad | 3.5 ns | clk_core 2.04 ns, clk_sw 1.19 ns, clk_rd 1.02 ns, tck 1.36 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 18 |
 | clock skew, each domain | 0.6 ns | clk_core 0.19 ns, clk_sw 0.13 ns, clk_rd 0.12 ns, tck 0.02 ns per edge (0.75 ns across both edges) | `scripts/layout_targets.tcl`, run 18 |
 | global route overflow | none before detailed routing | 0 | run 18 |
-| detailed route, LVS | clean | 0 markers, LVS clean | `signoff run`, run 18 |
+| detailed route, LVS | clean | run 18: 0 markers, LVS clean. Run 19: 0 markers with signals on TopMetal1 (3 after the antenna round), 0 after the ECO's second route. Run 20: 1 marker after the first route | `signoff run`, run 18; flow logs of runs 19 and 20 |
 | hold buffers | under 8% of cell area | 2.28% (1,363 cells) | `scripts/layout_targets.tcl`, run 18 |
 | scan nets | under 5% of routed wirelength | 4.55% | `scripts/layout_targets.tcl`, run 18 with the commit after it |
-| setup after routing, slow corner | 0 ns | -2.611 ns on 198 endpoints (func), the match bits that go round the macro stack (open); -3.337 ns in run 18 before the chain-head bound | `signoff run`, run 18 and its timing rerun with this commit's SDC |
+| setup after routing, slow corner | 0 ns | run 18: -2.611 ns on 198 endpoints (func). Run 19: -0.928 ns extracted after the first route with signals on TopMetal1, -0.097 ns after the ECO repair (flow extraction, before its second route). Run 20: -0.981 ns after the first route, -0.143 ns after the ECO repair (open until run 20 signs off) | `signoff run`, run 18; flow logs of runs 19 and 20 |
 | `tdo`, all modes | 40% of TCK | -2.586 ns slow (listed miss of the plan) | `signoff run`, run 18 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | setup met; hold -0.051 ns at the fast corner on 4 pins (open) | `signoff run`, run 18 |
-| hold after routing | 0 ns | -0.058 ns on 6 state bank write-data pins (fast); -1.274 ns in shift on 74 cross-domain D paths (open) | `signoff run`, run 18 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | run 18: hold -0.051 ns at the fast corner on 4 pins. Run 20 after the tree, inverted forwarded clocks with the 0.3 ns high-time tolerance: worst 0.266 ns (slow setup), hold at least 0.341 ns (placement estimate) | `signoff run`, run 18; run 20 flow log |
+| hold after routing | 0 ns | run 18: -0.058 ns on 6 state bank write-data pins (fast), -1.274 ns in shift on 74 cross-domain D paths. Shift exception on run 18: 74 misses to 6, all on chain-head SCD pins, which the flow now repairs. Run 20: +0.004 ns (fast, flow extraction, first route) | `signoff run`, run 18; scripts/shift_case.tcl; run 20 flow log |
 | reset recovery | 0 ns | met | `signoff run`, run 18 |
 | static IR drop at the workload | 1.6% per rail | not measured: the check stopped on 15 cells with no supply net (open, mended in e031572) | `signoff run`, run 18 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 3.89% on VDD (open) and 1.56% on VSS, shift 0.91% and 0.35%, estimates from set activities | `scripts/layout_targets.tcl`, run 18 with this commit's feed points |
-| DRC | clean | 2,879 GFil.j markers (GatPoly fill over Activ fill without its end cap, open); every other deck clean, Pad.fR at the bond pads aside (not counted by sign-off) | `signoff run`, run 18 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | run 18: BIST 3.89% on VDD and 1.56% on VSS. New grid on run 18's cells: BIST 1.45% and 1.09%, shift 0.32% and 0.27%, workload 1.35% and 1.07% (estimates from set activities) | `scripts/layout_targets.tcl`, run 18 and its grid trial |
+| DRC | clean | run 18: 2,879 GFil.j markers. New fill on run 18's GDS: 0 markers in the fill rules and the whole front-end part of the extra-rule deck, density met; Pad.fR at the bond pads aside (not counted by sign-off) | `signoff run`, run 18; kit decks on the fill trial |
 | four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 18 |
 
 The cell count after synthesis is 48,772 (36,682 without buffers) against the
@@ -71,38 +74,46 @@ The cell count after synthesis is 48,772 (36,682 without buffers) against the
 
 ## Known weaknesses
 
-- Nets that cross a macro stack go round its end, because signals route on Metal2
-  to Metal5 and the macros block Metal1 to Metal4. Their extracted load is up to
-  twice the global-route estimate, which hides the setup miss until after routing.
-  A trial with TopMetal1 open to signals brought the worst of these paths from
-  -2.1 to -1.06 ns and routed with 17 markers (runs/09); it is not in the flow yet.
-- Electrical: 50 SRAM input pins exceed the macro's 0.595 ns slew limit at the slow
-  corner and two nets their capacitance limit; 31 BIST registers see a clock-pin
-  slew of 287 ps at typical against 150 ps; two Metal3 nets break the antenna ratio
-  after the antenna round (runs/09).
-- The GatPoly and Activ fills lie on independent lattices, and 2,879 GatPoly squares
-  overlap an Activ square without the 0.18 um end cap (GFil.j).
-- flow/eco.tcl repairs on extracted parasitics but is not part of `make`: its
-  incremental detailed route stops on jogs that the router wrote at off-grid pins
-  (DRT-1010).
-- The Liberty checks a scan flop's scan and data inputs whatever its scan enable.
-  The chain heads' scan inputs get a written 10 ns bound outside shift, and the
-  cross-domain D paths still fail hold in shift.
-- The estimated static drop at 1.25 times the BIST power is 3.89% on VDD, worst on
-  the west side of the macro column, with 12 VDD feed points against 25 for VSS.
-- `tdo` misses by about 2.6 ns in tap mode, the plan's listed miss: it launches on
-  the falling TCK edge and needs both pads' delays inside 3.7 ns.
+- The ECO round repairs on extracted parasitics, but a net that the resizer creates
+  or joins has no extracted wires and is seen without any (EST-0027). In run 20's
+  ECO round design repair still ran, and on run 19 it drove a 600 um SRAM address
+  net from a single buf_1 (3.2 ns edge). The flow now repairs setup there by sizing
+  and pin swaps only; that form was tried on run 19 only (runs/10).
+- The ECO round routes the whole chip a second time (about 40 minutes with the
+  antenna round), because an incremental route of the changed nets left the router
+  about 200,000 markers, or 286 with every net rerouted on the old global routes.
+- The global-route estimate gives long nets about 0.74 of their extracted
+  capacitance and short nets up to twice theirs; no uniform scale fits, so repair
+  before routing misses about 0.9 ns that the ECO round has to find.
+- The lookup's result FIFO path (match bits into the decision logic) stays the worst
+  setup path after the ECO repair (-0.1 to -0.15 ns in runs 19 and 20). The decision
+  logic is not placed where the match bits meet.
+- The transmit window now depends on the port clocks: their high time must stay
+  within 0.3 ns of half the period and their edges within 0.8 to 1.2 ns
+  (doc/interface.rst). Bits 0 to 3 pass the test-mode mux after their register and
+  are the latest, which sets the slow-corner margin.
+- The shift-mode exception and its proof both read the case-analysis value from the
+  timer (sta::pin_sim_logic_value), so they are not independent.
+- `tdo` misses by about 2.6 ns in tap mode, the plan's listed miss: its 30 mA pad
+  takes 3.95 to 4.2 ns into 8 pF at the slow corner against the 3.7 ns that a
+  falling-edge launch leaves inside 40% of TCK.
 - The rtl check leaves out sw_txd[3:0] and rd_txd[3:0], which carry the chain ends
-  in test mode, so the low nibble of each transmit path is compared only by equiv.
-- Two mutants survive: template bit 37 of slice 3 stuck at 0, which no CRC-32 match
-  in the bench exposes, and an inverted BIST clear condition in the lookup hold.
-- A setup frame whose body ends before its profile's header is complete is stored
-  and acknowledged by the reference model, and dropped without an ack by the RTL.
-  The specification does not settle it, and our compressor never sends one.
-- Around each reset and BIST run the bench accepts any whole frame for a few
-  microseconds, and its far end stores and forwards link frames with their
-  original spacing. The bench does not check what the chain ends carry on
-  sw_txd[3:0] and rd_txd[3:0] in test mode.
+  in test mode. No hold of its [[inserted]] entry can keep test mode off in both
+  designs without also keeping the TAP from loading BIST_RUN, so the low nibble of
+  each transmit path is compared only by equiv.
+- Two mutants survive, and no bench test can kill them: template bit 37 of slice 3
+  stuck at 0 (the bit feeds both the stored template and the compare, and two
+  templates that differ only there never share a CRC-32 signature), and an
+  inverted BIST clear condition in the lookup hold (it moves one aging visit by a
+  cycle while the receive paths are closed).
+- A short frame of a new GTP-U flow whose FCS lands in the TEID learns an unrelated
+  pending context, which only aging frees (doc/spec.rst, Compressible frames).
+- Around resets and BIST, frames that start between the reopening of the receive
+  paths and the end of the bench's window (about 0.4 us after a core reset, up to
+  3 us after BIST done is read) may still be missing without a failure.
+- Only 9 to 10 of the 28 VDD TopMetal2 straps per side reach the west and east ring.
+- The GatPoly fill covers each Activ fill square whole, with 0.01 to 0.02 um of
+  margin on the end cap, width and spacing rules.
 - The radio receive backlog limit leaves one FIFO entry of margin in the worst
   case (63 of 64), as derived in doc/spec.rst.
 - The default quiet time (about 1 ms) is an estimate of the link round trip.
