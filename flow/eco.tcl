@@ -32,19 +32,23 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.5
 
 # REPAIR
-# Slew and capacitance keep a margin of 10%, and hold one of 50 ps, for the
-# difference between this extraction and the sign-off's own.
+# A net that the resizer creates or joins has no extracted wires, and the resizer
+# then sees it without any (EST-0027; estimating first and reading the extraction
+# over it stops on EST-0104). Design repair so drove a 600 um SRAM address net from a
+# single buf_1 and left a 3.2 ns edge. Setup is therefore repaired by sizing and pin
+# swaps alone, which keep every net's extracted wires, and hold by buffers beside
+# their loads. Hold keeps a margin of 50 ps for the difference between this
+# extraction and the sign-off's own.
 timed "repair" {
     remove_fillers
-    unset_case_analysis $test_mode_pin
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 $test_mode_pin
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin 0.05
     shift_hold_round 0.05
     join_fences
     detailed_placement
     check_placement
+    global_route -end_incremental -allow_congestion
 }
 
 # ROUTE
