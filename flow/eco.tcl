@@ -44,7 +44,18 @@ timed "repair" {
     global_route -start_incremental
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin 0.05
-    shift_hold_round 0.05
+
+    # On the routed chip the resizer can find no place for a buffer at a scan-in
+    # pad, whose loads sit behind the don't-touch chain-head delay (RSZ-3009). The
+    # shift round then ends there, and its constraints are set back here.
+    if {[catch {shift_hold_round 0.05} message]} {
+        puts "eco: shift hold round stopped: $message"
+        unset_input_delay -clock clk_core -min [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
+        set_input_delay -clock clk_sw -min 1.0 [get_ports {sw_rxd[*] sw_rx_dv}]
+        set_input_delay -clock clk_rd -min 1.0 [get_ports {rd_rxd[*] rd_rx_dv}]
+        unset_case_analysis [get_ports rst_n]
+        set_case_analysis 0 $test_mode_pin
+    }
     join_fences
     detailed_placement
     check_placement

@@ -130,12 +130,7 @@ proc shift_hold_round {margin} {
     set_input_delay -clock clk_sw -min 0.0 $switch_inputs
     set_input_delay -clock clk_rd -min 0.0 $radio_inputs
     set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
-    # On a routed chip the resizer can find no place for a buffer at a scan-in pad,
-    # whose loads are behind the don't-touch chain-head delay (RSZ-3009). The round
-    # then ends there and the constraints are set back all the same.
-    if {[catch {repair_timing -hold -hold_margin $margin} message]} {
-        puts "shift hold round stopped: $message"
-    }
+    repair_timing -hold -hold_margin $margin
     unset_input_delay -clock clk_core -min $scan_inputs
     set_input_delay -clock clk_sw -min 1.0 $switch_inputs
     set_input_delay -clock clk_rd -min 1.0 $radio_inputs
