@@ -1,10 +1,12 @@
 Closure pass from a clean checkout
 ==================================
 
-Run 20 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone with
-``build/`` an empty cache folder. Run 19 was a trial from synthesis on the working
-tree of the same flow before the RTL changes of this pass, and decided the routing
-and ECO changes. Trials on run 18's database decided the grid, fill, shift and
+Run 20 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+72e3ec7 with ``build/`` an empty cache folder. Its ECO stage stopped, and the ECO
+stage, the GDS and the sign-off were run again in the same build folder at 09fa6e6,
+which changes only flow/eco.tcl and documents, so every earlier stage kept its
+stamp. Run 19 was a trial from synthesis on the working tree of the same flow before
+the RTL changes of this pass, and decided the routing and ECO changes. Trials on run 18's database decided the grid, fill, shift and
 transmit changes. Figures come from run 20 unless a line names another run.
 
 What changed since run 18
@@ -225,3 +227,34 @@ errors). Sending the frame raw would need four more bytes before the lookup
 request, 40 ns against 25 ns of latency to spare, so the parser and the model now
 treat it as a frame with a bad FCS. The parser's unit bench fails on the old parser
 with the new fault (9 entries without the bad bit) and passes on the new one.
+
+Run 20
+------
+
+Synthesis to the first route ran from the clean clone in 62 minutes. The tree
+stage chose chain 011233 for both forwarded clocks, and with the 0.3 ns high-time
+tolerance the worst transmit slack after the tree was 0.266 ns (``sw_txd[0]``, slow
+setup), with at least 0.341 ns of hold. Global routing had no overflow (setup
+-0.004 ns, hold +0.050 ns on its estimate), and detailed routing ended with 1
+marker and no antenna net after the antenna round.
+
+The ECO stage extracted -0.981 ns of setup (TNS -33 ns, 68 endpoints) and +0.004 ns
+of hold, and its design and timing repair reached -0.143 ns. It then stopped in the
+shift hold round::
+
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_pad_sw_rxd0/p2c'.
+
+The scan-in pad's loads sit behind the don't-touch chain-head delay, so the resizer
+had nowhere to put the buffer. The ECO round now catches that stop and sets the
+shift constraints back. Run 19 had shown that design repair in the
+round gives the nets it creates no wires (EST-0027): one 600 um SRAM address net
+was left on a buf_1 with a 3.2 ns edge, and its second route then read -0.392 ns
+instead of the -0.097 ns that the repair had reported. The round now repairs setup
+by sizing and pin swaps only (-0.928 to -0.185 ns on run 19) and hold by buffers
+beside their loads. That form was not routed on run 19 before run 20 took it.
+
+The continued run (ECO stage onward at 09fa6e6) extracted -0.981 ns before its
+repair and -0.085 ns after it on 12 endpoints of the result FIFO path, and its
+second route ended with 0 markers in 15.6 minutes. The machine then stopped during
+the antenna check, and the run did not finish: run 20 gave no GDS and no sign-off.
+Run 21 repeats the whole build from a fresh clone.
