@@ -31,18 +31,142 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.5
 
+# DRIVE STRENGTH
+# Extracted, long nets that global routing underestimated break the slew and
+# capacitance limits. Their drivers are sized up, which keeps every extracted wire,
+# a step at a time until the limits hold or the cell has no stronger size.
+proc limit_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            if {[string first / $name] < 0} { continue }
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc stronger_cell {master} {
+    if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> base size]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}*] {
+        set name [get_name $cell]
+        if {[regexp "^${base}(\[0-9\]+)\$" $name -> other] && $other > $size} {
+            if {$best eq "" || $other < $best} { set best $other }
+        }
+    }
+    return [expr {$best eq "" ? "" : "$base$best"}]
+}
+
+proc size_for_limits {rounds} {
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set drivers [dict create]
+        set pins [limit_violators]
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} { continue }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} { continue }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+            }
+        }
+        set sized 0
+        dict for {inst master} $drivers {
+            if {[string match sg13g2_IOPad* $master] || ![string match sg13g2_* $master]} { continue }
+            set target [stronger_cell $master]
+            if {$target eq ""} { continue }
+            set db_inst [sta::sta_to_db_inst [get_cells $inst]]
+            if {[$db_inst isDoNotTouch]} { continue }
+            replace_cell [get_cells $inst] $target
+            incr sized
+        }
+        puts "size_for_limits round $round: [llength $pins] pins over a limit, $sized drivers sized up"
+        incr total $sized
+        if {!$sized} { break }
+    }
+    puts "size_for_limits: [llength [limit_violators]] pins over a limit after $total sizings"
+}
+
+# USEFUL SKEW
+# Where sizing leaves a register's setup short, and the paths that it launches and
+# the hold checks on its D have room, its clock pin is moved behind one buffer on its
+# leaf net, placed among the registers that it serves. The launch and capture of a
+# register's own feedback move together. Registers on a port path keep their clock,
+# since port budgets count from the mean arrival. Hold on the scan input is repaired
+# afterwards, which adds no delay to the functional path.
+proc on_port_path {d cell} {
+    if {[llength [find_timing_paths -from [all_inputs] -to $d -path_delay max]]} { return 1 }
+    if {[llength [find_timing_paths -from $cell -to [all_outputs] -path_delay max]]} { return 1 }
+    return 0
+}
+
+proc skew_round {margin cell} {
+    set block [ord::get_db_block]
+    set chosen [dict create]
+    foreach pin [get_pins -hierarchical */D] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF" || $slack >= $margin} { continue }
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        set clk [get_pins -quiet $name/CLK]
+        if {![llength $clk]} { continue }
+        set out [get_property [get_pins -quiet $name/Q] slack_max]
+        set hold [get_property $pin slack_min]
+        if {$hold eq "INF"} { set hold 1e9 }
+        set need [expr {$margin - $slack}]
+        if {$out eq "INF"} { set out 1e9 }
+        if {$out < $need + 0.3 || $hold < 0.1 + $margin} {
+            puts [format "skew: %s needs %.3f ns, launch slack %.3f, hold slack %.3f: left" $name $need $out $hold]
+            continue
+        }
+        if {[on_port_path $pin $inst]} {
+            puts [format "skew: %s needs %.3f ns, on a port path: left" $name $need]
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $clk]]
+        dict lappend chosen $net [get_full_name $clk]
+        puts [format "skew: %s needs %.3f ns, launch slack %.3f, hold slack %.3f: moved" $name $need $out $hold]
+    }
+    set index 0
+    dict for {net pins} $chosen {
+        set x 0; set y 0
+        foreach pin $pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+            set box [$inst getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set n [llength $pins]
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]]
+        insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell \
+            -location $location -buffer_name skew_$index -net_name skew_net_$index
+        incr index
+    }
+    puts "skew: $index leaf buffers"
+    return $index
+}
+
 # REPAIR
 # A net that the resizer creates or joins has no extracted wires, and the resizer
 # then sees it without any (EST-0027; estimating first and reading the extraction
 # over it stops on EST-0104). Design repair so drove a 600 um SRAM address net from a
 # single buf_1 and left a 3.2 ns edge. Setup is therefore repaired by sizing and pin
 # swaps alone, which keep every net's extracted wires, and hold by buffers beside
-# their loads. Hold keeps a margin of 50 ps for the difference between this
-# extraction and the sign-off's own.
+# their loads. Drivers of nets over a slew or capacitance limit are sized up first,
+# and registers still short of setup get their clock later where that has room.
+# Hold keeps a margin of 50 ps for the difference between this extraction and the
+# sign-off's own.
 timed "repair" {
     remove_fillers
     global_route -start_incremental
+    size_for_limits 4
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    skew_round 0.1 sg13g2_buf_1
     repair_timing -hold -hold_margin 0.05
 
     # On the routed chip the resizer can find no place for a buffer at a scan-in
@@ -87,8 +211,12 @@ timed "route" {
 timed "antenna check" {
     set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
 }
-if {$antenna_nets} {
-    timed "antenna repair and reroute" {
+# Each repair moves wires, and rerouted long nets can break the rule again: run 21's
+# round went from 79 nets to 5 in one repair. Up to three rounds are run.
+set antenna_round 0
+while {$antenna_nets && $antenna_round < 3} {
+    incr antenna_round
+    timed "antenna repair and reroute $antenna_round" {
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
