@@ -7,15 +7,31 @@ set block [ord::get_db_block]
 # PARASITICS
 # Global route estimates the wires, and setup slack read 0.9 ns worse once the routed
 # chip was extracted. The round repairs on parasitics extracted from the routed wires
-# with the kit's rules, read for both corners.
+# with the kit's rules. The sign-off times the slow corner at the rules' maximum
+# capacitance and the fast one at their minimum, 1.12 and 0.88 times the nominal
+# extraction: run 21's sign-off read 1.144 ns of setup miss where this extraction,
+# nominal at both corners, read 0.671 ns. Each corner reads a copy of the extraction
+# with its capacitance unit scaled so.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_spread {slow 1.12 fast 0.88}
+proc read_spread_spef {} {
+    set handle [open $::build/eco.spef]
+    set text [read $handle]
+    close $handle
+    foreach corner $::corners {
+        set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_spread $corner] PF"]
+        if {$scaled eq $text} { error "eco.spef has no capacitance unit of 1 PF to scale" }
+        set handle [open $::build/eco_$corner.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+        read_spef -corner $corner $::build/eco_$corner.spef
+    }
+}
 timed "extraction" {
     define_process_corner -ext_model_index 0 routed
     extract_parasitics -ext_model_file $rules
     write_spef $build/eco.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build/eco.spef
-    }
+    read_spread_spef
     report_worst_slack -max -digits 3
     report_tns -digits 3
     report_worst_slack -min -digits 3
@@ -91,13 +107,58 @@ proc size_for_limits {rounds} {
     puts "size_for_limits: [llength [limit_violators]] pins over a limit after $total sizings"
 }
 
+# CLOCK PIN SLEW
+# The sign-off holds register clock pins to 150 ps at the typical corner. Run 21 had
+# 17 over, up to 402 ps: registers hung on a 670 um branch net of the tree, and BIST
+# registers behind their clock gate. A register clock pin over the limit at the slow
+# corner gets its net's driver sized up, or, where the driver has no stronger size,
+# a buffer beside the registers that it serves on that net.
+proc clock_slew_round {limit cell} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew <= $limit} { continue }
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    set sized 0
+    set inserted 0
+    dict for {net pins} $groups {
+        set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+        if {[llength $driver] == 1} {
+            set cell_name [get_full_name [get_cells -of_objects $driver]]
+            set target [stronger_cell [get_property [get_cells $cell_name] ref_name]]
+            if {$target ne "" && ![[sta::sta_to_db_inst [get_cells $cell_name]] isDoNotTouch]} {
+                replace_cell [get_cells $cell_name] $target
+                incr sized
+                continue
+            }
+        }
+        set x 0; set y 0
+        foreach pin $pins {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+        insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell -location $location \
+            -buffer_name clock_slew_$inserted -net_name clock_slew_net_$inserted
+        incr inserted
+    }
+    puts "clock_slew_round: [dict size $groups] nets with clock pins over $limit ns, $sized drivers sized up, $inserted buffers"
+}
+
 # USEFUL SKEW
 # Where sizing leaves a register's setup short, and the paths that it launches and
 # the hold checks on its D have room, its clock pin is moved behind one buffer on its
 # leaf net, placed among the registers that it serves. The launch and capture of a
 # register's own feedback move together. Registers on a port path keep their clock,
 # since port budgets count from the mean arrival. Hold on the scan input is repaired
-# afterwards, which adds no delay to the functional path.
+# afterwards, which adds no delay to the functional path. One buf_1 moves a clock by
+# about 0.15 to 0.2 ns at the slow corner, which keeps the 0.6 ns skew target of the
+# domain in reach, and D needs 0.15 ns of hold for its fast-corner delay and the
+# hold margin.
 proc on_port_path {d cell} {
     if {[llength [find_timing_paths -from [all_inputs] -to $d -path_delay max]]} { return 1 }
     if {[llength [find_timing_paths -from $cell -to [all_outputs] -path_delay max]]} { return 1 }
@@ -119,7 +180,7 @@ proc skew_round {margin cell} {
         if {$hold eq "INF"} { set hold 1e9 }
         set need [expr {$margin - $slack}]
         if {$out eq "INF"} { set out 1e9 }
-        if {$out < $need + 0.3 || $hold < 0.1 + $margin} {
+        if {$out < $need + 0.3 || $hold < 0.15} {
             puts [format "skew: %s needs %.3f ns, launch slack %.3f, hold slack %.3f: left" $name $need $out $hold]
             continue
         }
@@ -165,8 +226,9 @@ timed "repair" {
     remove_fillers
     global_route -start_incremental
     size_for_limits 4
+    clock_slew_round 0.16 sg13g2_buf_4
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    skew_round 0.1 sg13g2_buf_1
+    skew_round 0.2 sg13g2_buf_1
     repair_timing -hold -hold_margin 0.05
 
     # On the routed chip the resizer can find no place for a buffer at a scan-in
