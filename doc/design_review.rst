@@ -244,14 +244,14 @@ in it, before it was built. The verdict was to accept it with changes.
      - The interface allows a high time within 0.3 ns of half the period.
        The constraints add 0.3 ns to the setup and hold uncertainty from
        each port clock to its forwarded clock.
-     - run 20 transmit pins at both corners (runs/10)
+     - run 21 transmit pins at both corners (pass, runs/10)
    * - 26
      - The input pad's fall delay grows by about 0.53 ns per ns of board
        edge, which no longer cancels between data and clock.
      - blocking
      - The interface holds the port clock edges to 0.8 to 1.2 ns, and the
        constraints time the clock pins with that range.
-     - run 20 transmit pins at both corners (runs/10)
+     - run 21 transmit pins at both corners (pass, runs/10)
    * - 27
      - The forwarded clock's own high time falls to about 38% of the period.
      - should fix
@@ -278,14 +278,14 @@ in it, before it was built. The verdict was to accept it with changes.
      - should fix
      - The interface states that the scan outputs are timed against the
        forwarded rising edge in shift as well.
-     - run 20 shift-mode output timing (runs/10)
+     - run 21 shift-mode output timing (runs/10)
    * - 31
      - The margins are placement estimates, and routing is where run 18 lost
        its hold margin.
      - should fix
      - The 0.1 ns hold allowance of the chain choice is kept. The routed
        figures come from the sign-off run.
-     - run 20 (runs/10)
+     - run 21 (runs/10)
    * - 32
      - When the receive clock stops low the transmit clock idles high, and
        its first edge is a fall.
@@ -294,8 +294,9 @@ in it, before it was built. The verdict was to accept it with changes.
      - doc/interface.rst (Port timing)
 
 The second full pass (run 18) and the work after it gave the findings below. Each
-has its fix or reason for none, and the run or test that covers it. Run 20 is the
-closure pass from a clean checkout (runs/10).
+has its fix or reason for none, and the run or test that covers it. Run 21 is the
+closure pass from a clean checkout, and run 23 its ECO stage again with the fixes
+that run 21 showed (runs/10).
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +313,7 @@ closure pass from a clean checkout (runs/10).
      - serious
      - Signals route on Metal2 to TopMetal1, with Metal4 blocked over every
        SRAM so that no net drops into the gaps between its supply pins.
-     - run 19 (0 router markers), run 20 setup (runs/10)
+     - run 19 (0 router markers), run 21 setup (-1.144 ns, runs/10)
    * - 34
      - The ECO round's incremental route stops on non-orthogonal jogs at the
        SRAM and pad pins (DRT-1010), which no macro placement can avoid
@@ -321,7 +322,8 @@ closure pass from a clean checkout (runs/10).
      - The round routes the whole chip again from global routing and is a
        stage of ``make``. A round that routes worse than the first route is
        not taken.
-     - run 19 (extracted setup -0.928 to -0.097 ns by the repair), run 20
+     - run 19 (extracted setup -0.928 to -0.097 ns by the repair), run 21 (0
+       markers after the second route)
    * - 35
      - The global-route estimate gives long nets only 0.74 of their
        extracted capacitance and short nets up to twice theirs.
@@ -337,8 +339,8 @@ closure pass from a clean checkout (runs/10).
      - Shift mode cuts hold from registers to D of the flops whose SCE it
        holds at 1. The ports keep their hold checks, and the flow repairs
        them against the 0 ns shift minimum.
-     - scripts/shift_case.tcl (7,414 pins, fails on a bad copy), run 20
-       shift hold
+     - scripts/shift_case.tcl (7,414 pins, fails on a bad copy), run 21
+       shift hold (one chain-head SCD pin at -0.003 ns)
    * - 37
      - The chain heads' scan inputs miss their 10 ns bound outside shift by
        0.35 to 0.84 ns, because a 5 ns input budget and the shift hold delay
@@ -346,26 +348,26 @@ closure pass from a clean checkout (runs/10).
      - minor
      - Those eight pins are bounded by the 40 ns shift period, the only mode
        that samples them.
-     - run 20 setup, path delay group
+     - run 21 setup, path delay group (pass)
    * - 38
      - 50 SRAM inputs exceed the macro's 0.595 ns slew limit, and two nets
        their capacitance limit, after routing.
      - serious
-     - The ECO round repairs slew and capacitance on extracted parasitics
-       with a 10% margin, against the macro's own limits.
-     - run 20 electrical
+     - The ECO round sizes up the drivers of nets over a limit on extracted
+       parasitics (entry 48).
+     - run 21 electrical (33 pins, 4 nets), run 23 electrical
    * - 39
      - 31 BIST registers see a clock-pin slew of 287 ps at typical, because
        their leaf buffers stayed beside the clock gate, up to 420 um away.
      - serious
      - Leaf buffers move to their registers, and leaves over 150 um are
        split.
-     - run 20 clocks
+     - run 21 clocks (17 pins, up to 402 ps; entry 51)
    * - 40
      - 15 don't-touch cells had no supply net, so grid and ir could not run.
      - serious
      - Their supply pins are tied before they are marked don't-touch.
-     - run 20 grid and ir
+     - run 21 grid and ir (pass)
    * - 41
      - Static drop at 1.25 x BIST is 3.89% on VDD: rail ends beside the macro
        column fed from one side, and north and south VDD pad straps short of
@@ -373,13 +375,13 @@ closure pass from a clean checkout (runs/10).
      - serious
      - Edge straps on TopMetal1, patches to the ring, VSS stubs onto the pad
        rail.
-     - own estimate 1.45% on run 18's cells, run 20 ir and
-       scripts/layout_targets.tcl
+     - run 21 ir (0.39% VDD, 0.36% VSS at the workload) and
+       scripts/layout_targets.tcl (1.28% and 1.10% at 1.25 x BIST, estimates)
    * - 42
      - GatPoly fill crosses Activ fill without its end cap (2,879 GFil.j).
      - serious
      - GatPoly fill only over Activ fill, with the cap.
-     - kit fill rules on run 18's GDS (0), run 20 drc
+     - kit fill rules on run 18's GDS (0), run 21 drc
    * - 43
      - Two mutants survive: template bit 37 of slice 3 stuck at 0, and the
        inverted BIST clear condition in the lookup hold.
@@ -420,4 +422,50 @@ closure pass from a clean checkout (runs/10).
      - minor
      - The TAP's output registers sit on the first row inside the pad on a
        short TCK branch, and tck and tdo are adjacent. It stays a listed miss.
-     - run 20 tap mode
+     - run 21 tap mode (-2.578 ns slow, -0.476 ns typical)
+   * - 48
+     - The south stack's BIST enable and read nets (670 um each) were left on
+       single buf_1 drivers: 3.70 ns at the macro pins against 0.595 ns, and
+       two nets over capacitance.
+     - serious
+     - The ECO round sizes up the driver of every net over a slew or
+       capacitance limit on the extracted wires, a step at a time.
+     - run 21 electrical (fail); run 23 electrical
+   * - 49
+     - The ECO round read the extraction nominal at both corners, where the
+       sign-off reads 1.12 times the capacitance at the slow corner and 0.88
+       times at the fast one: -0.671 ns against the sign-off's -1.144 ns.
+     - serious
+     - The round reads a copy of its extraction for each corner with the
+       capacitance scaled so.
+     - run 21 (both figures), run 23 ECO log
+   * - 50
+     - The ECO round's second route, from scratch, made the worst path 0.41 ns
+       slower than its repaired form on the first route's wires.
+     - serious
+     - Registers of the lookup's result FIFOs, whose launched paths have over
+       2.9 ns to spare, get their clock up to one buffer later (useful skew);
+       the structural fix (decision logic placed where the match bits meet, and
+       buffering of the weak gates on the stack crossings before routing) is
+       not made.
+     - run 23 setup
+   * - 51
+     - 17 register clock pins over 150 ps at typical, up to 402 ps, on a
+       670 um branch net of the tree and behind the BIST clock gate.
+     - serious
+     - The ECO round buffers register clock pins over 160 ps at the slow
+       corner beside the registers.
+     - run 21 clocks (fail); run 23 clocks
+   * - 52
+     - One antenna round in the ECO stage left 5 nets over the ratio.
+     - serious
+     - Up to three rounds of repair and reroute.
+     - run 21 antenna (fail); run 23 antenna
+   * - 53
+     - Recovery at the core reset's register ``core_ready`` misses by
+       0.071 ns: the reset fans out through a chain of buf_1 cells.
+     - serious
+     - Not fixed at its cause; the ECO round's timing repair reaches recovery
+       endpoints by sizing only.
+     - run 21 slack (fail); run 23 slack
+

@@ -258,3 +258,65 @@ repair and -0.085 ns after it on 12 endpoints of the result FIFO path, and its
 second route ended with 0 markers in 15.6 minutes. The machine then stopped during
 the antenna check, and the run did not finish: run 20 gave no GDS and no sign-off.
 Run 21 repeats the whole build from a fresh clone.
+
+Run 21
+------
+
+Run 21 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+8962fcb with ``build/`` an empty cache folder. Every stage to the first route gave
+the same figures as run 20 (the runs repeat at a fixed thread count), and the ECO
+round the same -0.981 ns before and -0.085 ns after its repair. Its second route
+ended with 0 markers and 5 antenna nets after one antenna round. The ``make``
+process was stopped by mistake while the sign-off ran its decks; the sign-off
+itself ran on to its end, and the project's own scripts were then run by hand in
+the same folder with the commands of the ``signoff`` target.
+
+.. list-table:: Run 21, ``signoff run`` (checks that did not pass)
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup func slow -1.144 ns, 150 of 16,302 endpoints; recovery -0.071 ns
+       on 5 endpoints; ``tdo`` -2.578 ns (listed miss); the transmit pins and
+       hold pass at every corner
+     - the result FIFO path (match bits to the decision logic); the core
+       reset's fan-out chain of buf_1 cells to ``core_ready``
+   * - electrical
+     - 33 pins over the slew limit at the slow corner, worst the south stack's
+       ``A_BIST_REN`` at 3.70 ns against 0.595 ns; 4 nets over capacitance
+     - the south stack's BIST enable and read nets, 670 um each, on single
+       buf_1 drivers that the global-route estimate had passed
+   * - clocks
+     - 17 register clock pins over 150 ps at typical, worst 402 ps
+     - registers on a 670 um branch net of the tree, and BIST registers behind
+       their clock gate
+   * - antenna
+     - 5 nets over the ratio (210 to 589 against 200)
+     - one antenna round in the ECO stage
+   * - grid, ir, slack
+     - pending rows with nothing under them
+     - the grid and IR rows, and the transmit hold row, now pass: IR at the
+       workload 0.39% on VDD and 0.36% on VSS
+
+Every other check passed: lock, design, size, structure, equiv, placement, bench
+(18 of 18), crossings, coverage, power, routing, macros, parasitics, corners,
+gatesim, exceptions, constrained, sdc, rtl, LVS and mutants (29 of 30, 19 of 20,
+the survivors as before). The own scripts all passed: xcheck, the shift of all
+eight chains, BIST on the final netlist (good macros, and faulted cmp_tmpl2 and
+rst_state named in the fail map), check_targets and layout_targets, with 1.28% on
+VDD and 1.10% on VSS at 1.25 times the BIST power against 2% (estimates from set
+activities), clk_core skew 0.237 ns and insertion 2.143 ns.
+
+Two causes of the setup miss came out of run 21:
+
+- The sign-off reads the kit's nominal extraction at 1.12 times its capacitance at
+  the slow corner and 0.88 times at the fast one. The ECO round read it nominal at
+  both: on the same routed layout it read -0.671 ns where the sign-off read
+  -1.144 ns, about 11% more capacitance on every net of the path.
+- The ECO round routes the whole chip again, and the worst path came back 0.41 ns
+  slower than its repaired form on the first route's wires (-0.085 to -0.508 ns in
+  the flow's nominal extraction), its nets 10 to 100% longer: an xnor2_1 and a
+  nand2_2 that have no stronger size drive 70 fF and 67 fF across the stack.
+
