@@ -93,8 +93,9 @@ A read-back was seen to fail on a broken view: a LEF cut inside a pin made the
 KLayout read-back stop with ``Unexpected end of file (inside MACRO/PIN/PORT)``,
 and an SDC that does not exist or names a pin the netlist lacks made the
 OpenSTA read-back exit with an error. On run 18's database the supply netlist
-fails its read-back, because 15 hold cells there are on no supply net (the
-fault that the sign-off's grid check also reports).
+failed its read-back, because 15 hold cells there were on no supply net (the
+fault that the sign-off's grid check also reported). On run 21's database every
+view reads back (``HANDOFF PASS``).
 
 Pinout
 ======
@@ -213,7 +214,7 @@ its IO supply from IOVDD and its core side from VDD. Input pads are
      - ``sg13g2_IOPadOut30mA``
      - out
      - IOVDD, VDD
-     - forwarded ``sw_rx_clk``
+     - forwarded ``sw_rx_clk``, inverted
      - as functional
      - 105.000, 1372.000
    * - west 13
@@ -413,7 +414,7 @@ its IO supply from IOVDD and its core side from VDD. Input pads are
      - ``sg13g2_IOPadOut30mA``
      - out
      - IOVDD, VDD
-     - forwarded ``rd_rx_clk``
+     - forwarded ``rd_rx_clk``, inverted
      - as functional
      - 2255.000, 1463.000
    * - east 14
@@ -792,11 +793,11 @@ and hold each count internal and output paths, and a miss is an endpoint with
 negative slack. The tables of this section and of the next are filled from a
 sign-off folder by ``make integration-tables TABLE_RUN=<run>
 TABLE_COMMIT=<commit>``, which the release run repeats. The figures below are
-run 18's, and its timing was read with the constraints of that commit.
+run 21's, and its timing was read with the constraints of that commit.
 
 .. begin timing, written by flow/handoff/integration_tables.py
 
-Figures of run 18 at commit ff69d17, sign-off folder signoff_full, verdict FAIL.
+Figures of run 21 at commit 8962fcb, sign-off folder signoff_full, verdict FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -810,109 +811,109 @@ Figures of run 18 at commit ff69d17, sign-off folder signoff_full, verdict FAIL.
      - Hold misses
    * - ``func``
      - ``slow_1p08V_125C``
-     - -3.337
-     - -144.886
-     - 199
-     - 0.112
+     - -2.578
+     - -71.538
+     - 151
+     - 0.133
      - 0
    * - ``func``
      - ``typ_1p20V_25C``
-     - -1.358
-     - -2.903
-     - 3
-     - 0.036
+     - -0.476
+     - -0.475
+     - 1
+     - 0.074
      - 0
    * - ``func``
      - ``fast_1p32V_m40C``
-     - -0.252
-     - -0.309
-     - 2
-     - -0.058
-     - 10
-   * - ``shift``
-     - ``slow_1p08V_125C``
-     - -2.586
-     - -2.586
-     - 1
-     - -1.274
-     - 74
-   * - ``shift``
-     - ``typ_1p20V_25C``
-     - -0.485
-     - -0.485
-     - 1
-     - -0.888
-     - 82
-   * - ``shift``
-     - ``fast_1p32V_m40C``
-     - 0.568
+     - 0.451
      - 0.000
      - 0
-     - -0.675
-     - 85
+     - 0.018
+     - 0
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - -2.578
+     - -2.578
+     - 1
+     - 0.087
+     - 0
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - -0.476
+     - -0.475
+     - 1
+     - 0.029
+     - 0
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - 0.571
+     - 0.000
+     - 0
+     - -0.003
+     - 1
    * - ``capture``
      - ``slow_1p08V_125C``
-     - -3.337
-     - -135.286
-     - 174
-     - 0.112
+     - -2.578
+     - -69.458
+     - 146
+     - 0.205
      - 0
    * - ``capture``
      - ``typ_1p20V_25C``
-     - -1.358
-     - -2.903
-     - 3
-     - 0.059
+     - -0.476
+     - -0.475
+     - 1
+     - 0.111
      - 0
    * - ``capture``
      - ``fast_1p32V_m40C``
-     - -0.252
-     - -0.309
-     - 2
-     - -0.030
-     - 2
+     - 0.571
+     - 0.000
+     - 0
+     - 0.043
+     - 0
    * - ``bist``
      - ``slow_1p08V_125C``
-     - -3.337
-     - -144.886
-     - 199
-     - 0.112
+     - -2.578
+     - -71.538
+     - 151
+     - 0.133
      - 0
    * - ``bist``
      - ``typ_1p20V_25C``
-     - -1.358
-     - -2.903
-     - 3
-     - 0.036
+     - -0.476
+     - -0.475
+     - 1
+     - 0.074
      - 0
    * - ``bist``
      - ``fast_1p32V_m40C``
-     - -0.252
-     - -0.309
-     - 2
-     - -0.058
-     - 10
+     - 0.451
+     - 0.000
+     - 0
+     - 0.018
+     - 0
    * - ``tap``
      - ``slow_1p08V_125C``
-     - -3.337
-     - -144.886
-     - 199
-     - 0.112
+     - -2.578
+     - -71.538
+     - 151
+     - 0.133
      - 0
    * - ``tap``
      - ``typ_1p20V_25C``
-     - -1.358
-     - -2.903
-     - 3
-     - 0.036
+     - -0.476
+     - -0.475
+     - 1
+     - 0.074
      - 0
    * - ``tap``
      - ``fast_1p32V_m40C``
-     - -0.252
-     - -0.309
-     - 2
-     - -0.058
-     - 10
+     - 0.451
+     - 0.000
+     - 0
+     - 0.018
+     - 0
 
 .. end timing
 
@@ -922,14 +923,14 @@ Worst setup path of each mode at the slow corner:
 
 ``func``, slow_1p08V_125C::
 
-   Startpoint: rd_rxd[1] (input port clocked by clk_rd)
-   Endpoint: u_core.u_restorer.check_crc[14]$_DFFE_PP_
-             (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: path delay
+   Startpoint: u_core.u_tap.tdo$_DFFE_NN0P_
+               (rising edge-triggered flip-flop clocked by clk_tck')
+   Endpoint: tdo (output port clocked by clk_tck)
+   Path Group: clk_tck
    Path Type: max
-                                          10.4011   data arrival time
-                                           7.0646   data required time
-                                          -3.3365   slack (VIOLATED)
+                                          26.2777   data arrival time
+                                          23.7000   data required time
+                                          -2.5777   slack (VIOLATED)
 
 ``shift``, slow_1p08V_125C::
 
@@ -938,42 +939,42 @@ Worst setup path of each mode at the slow corner:
    Endpoint: tdo (output port clocked by clk_tck)
    Path Group: clk_tck
    Path Type: max
-                                          26.2859   data arrival time
+                                          26.2777   data arrival time
                                           23.7000   data required time
-                                          -2.5859   slack (VIOLATED)
+                                          -2.5777   slack (VIOLATED)
 
 ``capture``, slow_1p08V_125C::
 
-   Startpoint: rd_rxd[1] (input port clocked by clk_rd)
-   Endpoint: u_core.u_restorer.check_crc[14]$_DFFE_PP_
-             (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: path delay
+   Startpoint: u_core.u_tap.tdo$_DFFE_NN0P_
+               (rising edge-triggered flip-flop clocked by clk_tck')
+   Endpoint: tdo (output port clocked by clk_tck)
+   Path Group: clk_tck
    Path Type: max
-                                          10.4011   data arrival time
-                                           7.0646   data required time
-                                          -3.3365   slack (VIOLATED)
+                                          26.2777   data arrival time
+                                          23.7000   data required time
+                                          -2.5777   slack (VIOLATED)
 
 ``bist``, slow_1p08V_125C::
 
-   Startpoint: rd_rxd[1] (input port clocked by clk_rd)
-   Endpoint: u_core.u_restorer.check_crc[14]$_DFFE_PP_
-             (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: path delay
+   Startpoint: u_core.u_tap.tdo$_DFFE_NN0P_
+               (rising edge-triggered flip-flop clocked by clk_tck')
+   Endpoint: tdo (output port clocked by clk_tck)
+   Path Group: clk_tck
    Path Type: max
-                                          10.4011   data arrival time
-                                           7.0646   data required time
-                                          -3.3365   slack (VIOLATED)
+                                          26.2777   data arrival time
+                                          23.7000   data required time
+                                          -2.5777   slack (VIOLATED)
 
 ``tap``, slow_1p08V_125C::
 
-   Startpoint: rd_rxd[1] (input port clocked by clk_rd)
-   Endpoint: u_core.u_restorer.check_crc[14]$_DFFE_PP_
-             (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: path delay
+   Startpoint: u_core.u_tap.tdo$_DFFE_NN0P_
+               (rising edge-triggered flip-flop clocked by clk_tck')
+   Endpoint: tdo (output port clocked by clk_tck)
+   Path Group: clk_tck
    Path Type: max
-                                          10.4011   data arrival time
-                                           7.0646   data required time
-                                          -3.3365   slack (VIOLATED)
+                                          26.2777   data arrival time
+                                          23.7000   data required time
+                                          -2.5777   slack (VIOLATED)
 
 
 .. end paths
@@ -989,7 +990,7 @@ drawing 1.25 times its power. The limit is 2% of 1.2 V per rail.
 
 .. begin power, written by flow/handoff/integration_tables.py
 
-Figures of run 18 at commit ff69d17, sign-off folder signoff_full, and of the
+Figures of run 21 at commit 8962fcb, sign-off folder signoff_full, and of the
 BIST and shift sessions of the layout targets on the same database.
 
 .. list-table::
@@ -1000,17 +1001,17 @@ BIST and shift sessions of the layout targets on the same database.
      - Static drop VDD at 1.25 x
      - Static drop VSS at 1.25 x
    * - workload (bench test=workload), typical
-     - 140.0 mW, 91.2 mW without pads
-     - sign-off ir (error): run: the current of hold14715, hold14719, hold14776 and 12 more cannot be counted, since their supply pins are on no supply net
+     - 138.9 mW, 90.1 mW without pads
+     - sign-off ir (fail): drop/VSS: 0.35692 % (at most 1.6), 4.28 mV at clkbuf_8_181_0_clk_core_regs (1188.72, 1610.67); drop/VDD: 0.39492 % (at most 1.6), 4.74 mV at clkbuf_8_69_0_clk_core_regs (1211.28, 1243.11); pending/*: nothing fails under the pending row casarca:ir: remove the row
      -
    * - BIST on all ten macros, set activities
-     - 186.8 mW without pads
-     - 3.89% (46.7 mV)
-     - 1.56% (18.7 mV)
+     - 186.5 mW without pads
+     - 1.28% (15.4 mV)
+     - 1.10% (13.2 mV)
    * - scan shift, set activities
-     - 40.3 mW without pads
-     - 0.91% (10.9 mV)
-     - 0.35% (4.2 mV)
+     - 40.2 mW without pads
+     - 0.29% (3.5 mV)
+     - 0.31% (3.7 mV)
 
 .. end power
 
@@ -1056,7 +1057,7 @@ Eight chains run from ``sw_rxd[3:0]`` (chains 0 to 3) and ``rd_rxd[3:0]``
 ``sw_rx_dv`` is the scan enable, ``sw_tx_en`` and ``rd_tx_en`` are held low,
 and every SRAM keeps both ports idle, so shift and capture leave the arrays as
 they were. TAP flops are not on the chains. The lengths below are those of the
-chain definition of run 18's final database, traced through the netlist.
+chain definition of run 21's final database, traced through the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1073,23 +1074,17 @@ chain definition of run 18's final database, traced through the netlist.
      - ``sw_rx_clk``, ``clk``
      - 927 each
      - 1 each
-   * - 4, 5
-     - ``rd_rxd[0]``, ``rd_rxd[1]``
-     - ``rd_txd[0]``, ``rd_txd[1]``
+   * - 4 to 6
+     - ``rd_rxd[0]`` to ``rd_rxd[2]``
+     - ``rd_txd[0]`` to ``rd_txd[2]``
      - ``rd_rx_clk``, ``clk``
      - 927 each
      - 1 each
-   * - 6
-     - ``rd_rxd[2]``
-     - ``rd_txd[2]``
-     - ``rd_rx_clk``, ``clk``
-     - 926
-     - 1
    * - 7
      - ``rd_rxd[3]``
      - ``rd_txd[3]``
      - ``clk``
-     - 926
+     - 927
      - 0
 
 Every scan flop is clocked on the rising edge, and no chain has an inversion
@@ -1118,7 +1113,7 @@ bench runs it on the final netlist:
    ``rd_tx_en`` stay low throughout, and the core then runs its clearing
    sweep.
 
-Run 18's final netlist shifted all eight chains clean in simulation (1,854
+Run 21's final netlist shifted all eight chains clean in simulation (1,854
 shifts).
 
 BIST
@@ -1154,7 +1149,7 @@ The fail map has one bit per macro:
    * - 9
      - ``u_rst_state``, the restorer's state bank
 
-On run 18's final netlist the BIST through the TAP read map 0x000 with good
+On run 21's final netlist the BIST through the TAP read map 0x000 with good
 macros, 0x008 with ``u_cmp_tmpl2`` faulted and 0x200 with ``u_rst_state``
 faulted.
 
@@ -1179,17 +1174,45 @@ To run ATPG elsewhere a tester needs:
 Known misses
 ============
 
-To be filled by the lead from the release run, each with its figure, run and
-pending row.
+The tables above come from run 21, the last sign-off of a whole build. Run 23
+repeated the ECO stage, the GDS and the sign-off on run 21's routed database with
+a changed ECO round (runs/10). The misses of the later run stand in the sign-off
+configuration's pending list, each row named below. The chip is not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-     - Run
+     - Run 23
+     - Run 21
      - Pending row
-   * - (release run)
-     -
-     -
-     -
+   * - Setup at the slow corner
+     - -1.006 ns, 96 endpoints (sweep register to a compare SRAM enable);
+       -0.699 ns in capture (result FIFO path)
+     - -1.144 ns, 150 endpoints (result FIFO path)
+     - ``casarca:slack:setup/*``
+   * - Recovery at the core reset's registers
+     - met
+     - -0.071 ns, 5 endpoints
+     - none
+   * - ``tdo`` (listed miss of the plan)
+     - -2.579 ns slow, -0.476 ns typical
+     - -2.578 ns slow, -0.476 ns typical
+     - ``casarca:slack:output_setup/*``
+   * - Hold at the fast corner
+     - -0.013 ns on 3 to 4 scan inputs of BIST registers
+     - -0.003 ns in shift, one chain-head scan input
+     - ``casarca:slack:hold/*``
+   * - Slew and capacitance
+     - 17 pins over slew (1.308 ns against 0.595 ns at the south stack's BIST
+       read enable), 4 nets over capacitance
+     - 33 pins over slew (3.70 ns), 4 nets over capacitance
+     - ``casarca:electrical``
+   * - Register clock-pin slew at typical
+     - 8 pins, up to 161.7 ps
+     - 17 pins, up to 402 ps
+     - ``casarca:clocks``
+   * - Antenna ratio
+     - pass
+     - 5 nets, 210 to 589 against 200
+     - none

@@ -320,3 +320,82 @@ Two causes of the setup miss came out of run 21:
   the flow's nominal extraction), its nets 10 to 100% longer: an xnor2_1 and a
   nand2_2 that have no stronger size drive 70 fF and 67 fF across the stack.
 
+Run 23
+------
+
+Run 23 repeats the ECO stage, the GDS and the sign-off at 61401e7 on run 21's
+routed database: a copy of run 21's build folder up to ``route.odb``, whose stage
+stamps hash the same scripts and inputs, so ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` in a fresh clone of 61401e7 started at the ECO stage. It
+is not a run from an empty build folder. Run 22, the same at 8d28932 without the
+capacitance spread, was stopped during its antenna round once run 21's sign-off
+had shown the spread, and gave no figures.
+
+The ECO round of run 23, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (run 23)
+     - Figure
+   * - routed, extracted at 1.12 times the capacitance (slow) and 0.88 (fast)
+     - setup -1.569 ns, TNS -91.8 ns; hold -0.020 ns
+   * - drive strength
+     - 85 drivers sized up in three rounds; 206 pins still over a limit
+       (against the flow's 1 ns, most of them gates with no stronger size)
+   * - clock-pin slew
+     - 13 nets with register clock pins over 160 ps, 13 buffers
+   * - setup by sizing and pin swaps
+     - 89 resized, 41 pin swaps: -0.573 ns on 40 endpoints
+   * - useful skew
+     - 67 registers on 30 leaf buffers (the lookup's result FIFOs and bypass
+       word, a compare slice's template register, parser request registers)
+   * - hold
+     - 33 buffers, +0.053 ns in the round's view
+   * - second route and antennas
+     - 0 markers; antenna rounds 75 nets, then 0 after two rounds
+
+.. list-table:: Run 23 against run 21, ``signoff run``
+   :header-rows: 1
+
+   * - Check
+     - Run 21
+     - Run 23
+   * - setup, slow
+     - -1.144 ns, 150 endpoints, TNS -68.96 ns (func)
+     - -1.006 ns, 96 endpoints, TNS -22.36 ns (func); -0.699 ns in capture,
+       the result FIFO path
+   * - recovery, slow
+     - -0.071 ns, 5 endpoints
+     - met (+0.295 ns at ``core_ready``)
+   * - hold, fast
+     - shift: -0.003 ns, 1 pin
+     - func, shift, capture: -0.013 ns on 3 to 4 SCD pins of BIST registers
+   * - electrical
+     - 33 pins over slew (3.70 ns), 4 nets over capacitance
+     - 17 pins over slew (1.308 ns), 4 nets over capacitance (576 fF on 500)
+   * - clock-pin slew, typical
+     - 17 pins, up to 402 ps
+     - 8 pins, up to 161.7 ps
+   * - antenna
+     - 5 nets
+     - pass
+   * - ``tdo``
+     - -2.578 ns
+     - -2.579 ns
+
+What run 23 shows:
+
+- The worst setup path in func is now the lookup's sweep register to the
+  enable of a compare SRAM (-1.006 ns). It passes a 0.91 ns hold delay cell
+  (dlygate4sd3_1) on the register's fan-out, and the SRAM asks 1.02 ns of setup.
+- The new hold misses sit behind the clock-pin slew buffers: the BIST registers'
+  clock now passes one buffer before and one after the BIST clock gate, and the
+  round repaired hold while those new clock nets had no extracted wires
+  (EST-0027), so it saw their clock early by about 0.06 ns.
+- Sizing alone cannot hold the south stack's 670 um BIST enable and read nets
+  to the macro's 0.595 ns: their own wire resistance leaves 1.3 ns at the far
+  macro. They need a buffer per macro in the channel.
+- A buf_1 on a clock leaf gives up to 162 ps at typical with a few registers, over
+  the 150 ps limit: the useful-skew buffers need a stronger cell.
+

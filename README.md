@@ -12,22 +12,40 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 18 (commit ff69d17), Metal2 to Metal5: the
+The picture is the routed chip of run 21 (commit 8962fcb), Metal2 to Metal5: the
 pad ring, the compressor's five macros in the north half, the restorer's five in
 the south half, each stack with two 120 um pin channels, and the logic between and
-beside the stacks.
+beside the stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off is run 18 (runs/09,
-commit ff69d17), which ended SIGNOFF FAIL with 17 checks passed; the table below
-gives its figures where no later run is named. This pass (runs/10) changed the
-routing, the ECO stage, the clock tree leaves, the grid, the fill, the shift
-constraints, the forwarded clocks and the parser, and run 20 rebuilds the chip
-from a clean checkout of 72e3ec7 with `make signoff`. Until its record lands in
-runs/10, the figures of this pass come from run 19, a trial from synthesis on the
-same flow before the RTL changes, and from trials on run 18's database, each named
-in the table. signoff/pending lists every open item with its figure and cause.
+The design is **not signed off**, and release 1.0 is not made: the release needs
+`make signoff` and `make handoff` from a fresh clone of the release commit to end
+in a recorded run, and the flow changed after the last such run.
+
+The last complete sign-off is **run 21**, `make signoff` from a fresh clone of
+8962fcb with an empty build folder (runs/10). It ended SIGNOFF FAIL with 22 checks
+passed: setup (-1.144 ns on 150 endpoints), recovery (-0.071 ns on 5), one shift
+hold pin (-0.003 ns), `tdo` (the plan's listed miss), electrical (the south
+stack's BIST enable and read nets), clock-pin slew (17 pins) and 5 antenna nets
+stayed open, and the grid, ir and drc checks failed only because their pending
+rows, which run 21 showed to pass, were still listed. DRC, LVS, the grid, IR at
+the workload and every own script passed.
+
+**Run 23** repeats the ECO stage, the GDS and the sign-off on run 21's routed
+database (the stages before it unchanged in content) at 61401e7, whose ECO round
+reads the extraction at the sign-off's capacitance spread, sizes up the drivers of
+nets over a limit, buffers register clock pins over 160 ps, moves the clock of
+registers short of setup by one buffer where that has room, and runs up to three
+antenna rounds. Against run 21 it meets recovery and the antenna rule, cuts the setup
+miss to -1.006 ns on 96 endpoints (TNS -22.4 ns against -69.0 ns), the slew
+misses to 17 pins and the clock-pin slew misses to 8, and adds hold misses of
+-0.013 ns on 3 to 4 scan inputs behind the new clock buffers (runs/10).
+When this status was written, run 23's sign-off had finished every check but
+drc, lvs, rtl and mutants: grid and ir failed only on the pending rows that run 21
+had already shown to pass (IR 0.40% on VDD and 0.35% on VSS at the workload).
+
+signoff/pending lists every open item with its figure and cause.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
@@ -37,57 +55,67 @@ and the reviewed plan centres it, and the parser marks a compressible frame whos
 FCS overlaps its header as bad (rtl/hce_parser.sv, 8e668ed), because the model and
 the RTL disagreed on it.
 
-The measured area on run 18's routed database is 1.844 mm2 of cells and macros
-(977,646 um2 of standard cells with the tree, repair buffers and antenna diodes, and
-866,750 um2 of SRAM) in a 1650.24 x 2143.26 um core, 52.15%.
+The measured area on run 21's routed database is 1.840 mm2 of cells and macros
+(973,094 um2 of standard cells with the tree, repair buffers and antenna diodes, and
+866,750 um2 of SRAM) in a 1650.24 x 2143.26 um core, 52.02%, in a 2360.64 x
+2853.90 um die (6.737 mm2).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 18, ff69d17 |
-| compressor latency | 170 ns | 163 ns | bench, run 18 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 18 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim passes every run on both netlists, test=tap_spi included | `signoff run`, run 18 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed below) | `signoff run`, run 18 |
-| line and branch coverage | 90% | 99.3% of lines, 98.9% of branches | `signoff run`, run 18 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 21, 8962fcb |
+| compressor latency | 170 ns | 163 ns | bench, run 21 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 21 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim passes every run on both netlists, test=tap_spi included | `signoff run`, run 21 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed below) | `signoff run`, run 21 |
+| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 21 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 52.15% (47.99% placed) | `scripts/check_targets.tcl`, run 18 |
-| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 18 |
-| scan chains | 8, within 2% | 926 to 927 flops, 7 lockup latches, all eight shift clean on the final netlist | `scripts/scan_shift.sh`, run 18 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.04 ns, clk_sw 1.19 ns, clk_rd 1.02 ns, tck 1.36 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 18 |
-| clock skew, each domain | 0.6 ns | clk_core 0.19 ns, clk_sw 0.13 ns, clk_rd 0.12 ns, tck 0.02 ns per edge (0.75 ns across both edges) | `scripts/layout_targets.tcl`, run 18 |
-| global route overflow | none before detailed routing | 0 | run 18 |
-| detailed route, LVS | clean | run 18: 0 markers, LVS clean. Run 19: 0 markers with signals on TopMetal1 (3 after the antenna round), 0 after the ECO's second route. Run 20: 1 marker after the first route | `signoff run`, run 18; flow logs of runs 19 and 20 |
-| hold buffers | under 8% of cell area | 2.28% (1,363 cells) | `scripts/layout_targets.tcl`, run 18 |
-| scan nets | under 5% of routed wirelength | 4.55% | `scripts/layout_targets.tcl`, run 18 with the commit after it |
-| setup after routing, slow corner | 0 ns | run 18: -2.611 ns on 198 endpoints (func). Run 19: -0.928 ns extracted after the first route with signals on TopMetal1, -0.097 ns after the ECO repair (flow extraction, before its second route). Run 20: -0.981 ns after the first route, -0.143 ns after the ECO repair (open until run 20 signs off) | `signoff run`, run 18; flow logs of runs 19 and 20 |
-| `tdo`, all modes | 40% of TCK | -2.586 ns slow (listed miss of the plan) | `signoff run`, run 18 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | run 18: hold -0.051 ns at the fast corner on 4 pins. Run 20 after the tree, inverted forwarded clocks with the 0.3 ns high-time tolerance: worst 0.266 ns (slow setup), hold at least 0.341 ns (placement estimate) | `signoff run`, run 18; run 20 flow log |
-| hold after routing | 0 ns | run 18: -0.058 ns on 6 state bank write-data pins (fast), -1.274 ns in shift on 74 cross-domain D paths. Shift exception on run 18: 74 misses to 6, all on chain-head SCD pins, which the flow now repairs. Run 20: +0.004 ns (fast, flow extraction, first route) | `signoff run`, run 18; scripts/shift_case.tcl; run 20 flow log |
-| reset recovery | 0 ns | met | `signoff run`, run 18 |
-| static IR drop at the workload | 1.6% per rail | not measured: the check stopped on 15 cells with no supply net (open, mended in e031572) | `signoff run`, run 18 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | run 18: BIST 3.89% on VDD and 1.56% on VSS. New grid on run 18's cells: BIST 1.45% and 1.09%, shift 0.32% and 0.27%, workload 1.35% and 1.07% (estimates from set activities) | `scripts/layout_targets.tcl`, run 18 and its grid trial |
-| DRC | clean | run 18: 2,879 GFil.j markers. New fill on run 18's GDS: 0 markers in the fill rules and the whole front-end part of the extra-rule deck, density met; Pad.fR at the bond pads aside (not counted by sign-off) | `signoff run`, run 18; kit decks on the fill trial |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 18 |
+| core utilization, routed | 52% | 52.02% | `scripts/check_targets.tcl`, run 21 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 21 |
+| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 21 |
+| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist | `scripts/scan_shift.sh`, run 21 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.143 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 21 |
+| clock skew, each domain | 0.6 ns | clk_core 0.237 ns, clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 21 |
+| clock-pin slew at typical | 150 ps | run 21: 17 pins over, up to 402 ps. Run 23: 8 pins, up to 161.7 ps, on the useful-skew buf_1 cells | `signoff run` |
+| global route overflow | none before detailed routing | 0 | run 21 |
+| detailed route, DRC, LVS | clean | run 21: 1 marker after the first route, 0 after the ECO's second route; routing, DRC (every deck) and LVS pass | `signoff run`, run 21 |
+| antennas | no net over the ratio | run 21: 5 nets (210 to 589 against 200). Run 23: pass | `signoff run` |
+| slew and capacitance | Liberty and SDC limits | run 21: 33 pins over slew (worst 3.70 ns at an SRAM BIST enable against 0.595 ns), 4 nets over capacitance. Run 23: 17 pins over slew (1.308 ns on the same nets), 4 nets over capacitance (576 fF against 500) | `signoff run` |
+| hold buffers | under 8% of cell area | 2.16% (1,278 cells) | `scripts/layout_targets.tcl`, run 21 |
+| scan nets | under 5% of routed wirelength | 4.58% | `scripts/layout_targets.tcl`, run 21 |
+| setup after routing, slow corner | 0 ns | run 18: -2.611 ns on 198 endpoints. Run 21: -1.144 ns on 150 endpoints (func), the lookup's result FIFO path. Run 23: -1.006 ns on 96 endpoints (func; the sweep register to a compare SRAM enable through a hold delay cell), -0.699 ns in capture on the result FIFO path | `signoff run` |
+| reset recovery | 0 ns | run 21: -0.071 ns on 5 endpoints (core reset fan-out). Run 23: met | `signoff run` |
+| `tdo`, all modes | 40% of TCK | -2.578 ns slow, -0.476 ns typical (listed miss of the plan) | `signoff run`, run 21 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 21 |
+| hold after routing | 0 ns | run 21: every mode and corner met but shift at the fast corner, -0.003 ns on one chain-head SCD pin. Run 23: -0.013 ns on 3 to 4 scan inputs of BIST registers (func, shift, capture), behind the clock-pin slew buffers | `signoff run` |
+| static IR drop at the workload | 1.6% per rail | 0.39% on VDD, 0.36% on VSS (138.9 mW at typical) | `signoff run`, run 21 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 21 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 21 |
 
-The cell count after synthesis is 48,772 (36,682 without buffers) against the
-30,000 estimate, mostly flop-based FIFOs (doc/spec.rst, Design).
+The cell count after synthesis is 48,651 against the 30,000 estimate, mostly
+flop-based FIFOs (doc/spec.rst, Design).
 
 ## Known weaknesses
 
 - The ECO round repairs on extracted parasitics, but a net that the resizer creates
-  or joins has no extracted wires and is seen without any (EST-0027). In run 20's
-  ECO round design repair still ran, and on run 19 it drove a 600 um SRAM address
-  net from a single buf_1 (3.2 ns edge). The flow now repairs setup there by sizing
-  and pin swaps only; that form was tried on run 19 only (runs/10).
+  or joins has no extracted wires and is seen without any (EST-0027). The round
+  therefore repairs setup, slew and capacitance by sizing and pin swaps, and adds
+  buffers only for hold, clock-pin slew and useful skew, each beside its loads.
+  A gate that has no stronger size on a long net stays as it is.
 - The ECO round routes the whole chip a second time (about 40 minutes with the
   antenna round), because an incremental route of the changed nets left the router
   about 200,000 markers, or 286 with every net rerouted on the old global routes.
 - The global-route estimate gives long nets about 0.74 of their extracted
   capacitance and short nets up to twice theirs; no uniform scale fits, so repair
   before routing misses about 0.9 ns that the ECO round has to find.
-- The lookup's result FIFO path (match bits into the decision logic) stays the worst
-  setup path after the ECO repair (-0.1 to -0.15 ns in runs 19 and 20). The decision
-  logic is not placed where the match bits meet.
+- The lookup's result FIFO path (match bits into the decision logic) is the worst
+  setup path: -1.144 ns in run 21. The ECO's second route, from scratch, made it
+  0.41 ns slower than its repaired form on the first route's wires, so a repair
+  that meets timing on one route does not carry over to the next. The decision
+  logic is not placed where the match bits meet, and the weak gates on the stack
+  crossings are not buffered before routing.
+- Placement and global-route repair read the kit's nominal wire model, while the
+  sign-off reads the slow corner at 1.12 times the extracted capacitance; only
+  the ECO round reads that spread.
 - The transmit window now depends on the port clocks: their high time must stay
   within 0.3 ns of half the period and their edges within 0.8 to 1.2 ns
   (doc/interface.rst). Bits 0 to 3 pass the test-mode mux after their register and
