@@ -430,7 +430,8 @@ that run 21 showed (runs/10).
      - serious
      - The ECO round sizes up the driver of every net over a slew or
        capacitance limit on the extracted wires, a step at a time.
-     - run 21 electrical (fail); run 23 electrical
+     - run 21 electrical (fail, 3.70 ns); run 23 electrical (fail, 1.308 ns:
+       sizing alone leaves the wire's own delay)
    * - 49
      - The ECO round read the extraction nominal at both corners, where the
        sign-off reads 1.12 times the capacitance at the slow corner and 0.88
@@ -438,7 +439,8 @@ that run 21 showed (runs/10).
      - serious
      - The round reads a copy of its extraction for each corner with the
        capacitance scaled so.
-     - run 21 (both figures), run 23 ECO log
+     - run 21 (both figures), run 23 ECO log (-1.569 ns extracted at the
+       spread before repair)
    * - 50
      - The ECO round's second route, from scratch, made the worst path 0.41 ns
        slower than its repaired form on the first route's wires.
@@ -448,24 +450,38 @@ that run 21 showed (runs/10).
        the structural fix (decision logic placed where the match bits meet, and
        buffering of the weak gates on the stack crossings before routing) is
        not made.
-     - run 23 setup
+     - run 23 setup (capture, result FIFO path: -1.144 to -0.699 ns)
    * - 51
      - 17 register clock pins over 150 ps at typical, up to 402 ps, on a
        670 um branch net of the tree and behind the BIST clock gate.
      - serious
      - The ECO round buffers register clock pins over 160 ps at the slow
        corner beside the registers.
-     - run 21 clocks (fail); run 23 clocks
+     - run 21 clocks (17 pins, 402 ps); run 23 clocks (8 pins, 161.7 ps, on
+       the useful-skew buf_1 cells)
    * - 52
      - One antenna round in the ECO stage left 5 nets over the ratio.
      - serious
      - Up to three rounds of repair and reroute.
-     - run 21 antenna (fail); run 23 antenna
+     - run 21 antenna (fail); run 23 antenna (pass)
    * - 53
      - Recovery at the core reset's register ``core_ready`` misses by
        0.071 ns: the reset fans out through a chain of buf_1 cells.
      - serious
-     - Not fixed at its cause; the ECO round's timing repair reaches recovery
-       endpoints by sizing only.
-     - run 21 slack (fail); run 23 slack
+     - The ECO round's timing repair sizes up the reset fan-out buffers.
+     - run 21 slack (fail); run 23 slack (met, +0.295 ns, after sizing)
+   * - 54
+     - The ECO round's clock-pin slew buffers moved the BIST registers' clock,
+       and the hold repair that followed saw the new clock nets without wires
+       (EST-0027): -0.013 ns on 3 to 4 scan inputs.
+     - serious
+     - Open. A trial repairs hold with 0.1 ns of margin (runs/10).
+     - run 23 slack (fail)
+   * - 55
+     - The ECO round's hold repair put a 0.91 ns delay cell on the sweep
+       register's fan-out, on a setup path to a compare SRAM enable that then
+       misses by 1.006 ns.
+     - serious
+     - Open.
+     - run 23 setup (func)
 

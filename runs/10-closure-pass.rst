@@ -388,7 +388,8 @@ What run 23 shows:
 
 - The worst setup path in func is now the lookup's sweep register to the
   enable of a compare SRAM (-1.006 ns). It passes a 0.91 ns hold delay cell
-  (dlygate4sd3_1) on the register's fan-out, and the SRAM asks 1.02 ns of setup.
+  (dlygate4sd3_1) on the register's fan-out, which the round's own hold repair
+  inserted (it is not in run 21's netlist), and the SRAM asks 1.02 ns of setup.
 - The new hold misses sit behind the clock-pin slew buffers: the BIST registers'
   clock now passes one buffer before and one after the BIST clock gate, and the
   round repaired hold while those new clock nets had no extracted wires

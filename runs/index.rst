@@ -97,3 +97,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0 (254 in run 16)
      - 0 router markers; kit decks: 2,879 GFil.j fill markers, Pad.fR at the bond pads aside
      - 977,646 um2 of standard cells (routed)
+   * - `10 <10-closure-pass.rst>`_ closure pass (runs 19 to 23)
+     - run 21: 8962fcb, fresh clone; run 23: 61401e7, ECO onward on run 21's routed database
+     - sealed, filled GDS and ``signoff run`` (both)
+     - run 21: -1.144 ns; run 23: -1.006 ns (func, slow, extracted)
+     - run 21: 150 endpoints; run 23: 96 endpoints
+     - run 21: -0.003 ns (shift); run 23: -0.013 ns (BIST scan inputs)
+     - 0
+     - run 21: 0 router markers, every kit deck clean
+     - 973,094 um2 of standard cells (run 21, routed)

@@ -101,6 +101,11 @@ flop-based FIFOs (doc/spec.rst, Design).
   therefore repairs setup, slew and capacitance by sizing and pin swaps, and adds
   buffers only for hold, clock-pin slew and useful skew, each beside its loads.
   A gate that has no stronger size on a long net stays as it is.
+- The ECO round's hold repair sees the clock nets that the round itself adds
+  without wires, and in run 23 left -0.013 ns behind them; it also put a 0.91 ns
+  delay cell on a setup path to a compare SRAM enable (-1.006 ns).
+- Sizing cannot hold the south stack's 670 um BIST enable and read nets to the
+  macro's 0.595 ns: they need a buffer per macro in the channel.
 - The ECO round routes the whole chip a second time (about 40 minutes with the
   antenna round), because an incremental route of the changed nets left the router
   about 200,000 markers, or 286 with every net rerouted on the old global routes.
@@ -158,7 +163,7 @@ with its slang frontend, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
 | `make ci` | The test command (what `.ci/run` calls): the lock, design, bench, mutant and coverage checks of `signoff`, the flow through global placement with its own checks, `signoff run --early` and the floorplan and scan target check |
 | `make cts` | Synthesis, floorplan with pad ring and power grid, scan insertion, placement and clock tree into `build/casarca/` |
 | `make route` | Global route (with SRAM antenna diodes and fill cells) and detailed route, signals on Metal2 to TopMetal1 |
-| `make eco` | Repair on extracted parasitics and a second route of the whole chip, taken only if it routes no worse than the first |
+| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, clock-pin slew buffers, setup by sizing and pin swaps, useful skew, hold), then a second route of the whole chip with up to three antenna rounds, taken only if it routes no worse than the first |
 | `make finish` | Final database, DEF and netlist, GDS with seal ring and metal and active fill |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks below |
 | `make handoff` | The hand-off views from the final database and sign-off folder, each read back by another tool (doc/integration.rst) |
