@@ -400,3 +400,15 @@ What run 23 shows:
 - A buf_1 on a clock leaf gives up to 162 ps at typical with a few registers, over
   the 150 ps limit: the useful-skew buffers need a stronger cell.
 
+Run 23's sign-off ended ``SIGNOFF FAIL casarca (not signed off): 22 passed;
+failed: grid, antenna, ir, drc, slack; open: clocks, electrical``. Grid, ir,
+antenna and drc failed only on rows of its commit's pending list with nothing
+under them: DRC and LVS were clean, IR at the workload 0.40% on VDD and 0.35% on
+VSS. Its xcheck passed; the scan shift, BIST, check_targets and layout_targets
+scripts were still running when this record was written and are not recorded.
+
+A trial ECO round on run 21's routed database (a stronger buffer for useful skew,
+a buffer beside each SRAM input still over its limit, and 0.1 ns of hold margin)
+was started after run 23's timing and had not ended its antenna rounds when this
+record was written; it gave no figures.
+

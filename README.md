@@ -41,11 +41,15 @@ antenna rounds. Against run 21 it meets recovery and the antenna rule, cuts the 
 miss to -1.006 ns on 96 endpoints (TNS -22.4 ns against -69.0 ns), the slew
 misses to 17 pins and the clock-pin slew misses to 8, and adds hold misses of
 -0.013 ns on 3 to 4 scan inputs behind the new clock buffers (runs/10).
-When this status was written, run 23's sign-off had finished every check but
-drc, lvs, rtl and mutants: grid and ir failed only on the pending rows that run 21
-had already shown to pass (IR 0.40% on VDD and 0.35% on VSS at the workload).
+Run 23's sign-off ended SIGNOFF FAIL with 22 checks passed, DRC and LVS clean:
+slack failed (setup, hold, `tdo`), electrical and clocks stayed open, and grid, ir,
+antenna and drc failed only on pending rows of its commit that have nothing under
+them (IR 0.40% on VDD and 0.35% on VSS at the workload). xcheck passed on its
+netlist; its other own scripts had not ended when this status was written.
 
-signoff/pending lists every open item with its figure and cause.
+signoff/pending lists every open item with its figure and cause. `.ci/run`
+passed on a fresh clone of 867b919 with an empty HOME (13.5 minutes); the commits
+after it change documents and the pending list only.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
