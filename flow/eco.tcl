@@ -107,6 +107,22 @@ proc size_for_limits {rounds} {
     puts "size_for_limits: [llength [limit_violators]] pins over a limit after $total sizings"
 }
 
+# A buffer on NET that takes over PINS, placed at the centre of their cells.
+proc buffer_beside_loads {net pins cell name new_net} {
+    set block [ord::get_db_block]
+    set x 0; set y 0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set n [llength $pins]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]]
+    insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell \
+        -location $location -buffer_name $name -net_name $new_net
+}
+
 # CLOCK PIN SLEW
 # The sign-off holds register clock pins to 150 ps at the typical corner. Run 21 had
 # 17 over, up to 402 ps: registers hung on a 670 um branch net of the tree, and BIST
@@ -114,7 +130,6 @@ proc size_for_limits {rounds} {
 # corner gets its net's driver sized up, or, where the driver has no stronger size,
 # a buffer beside the registers that it serves on that net.
 proc clock_slew_round {limit cell} {
-    set block [ord::get_db_block]
     set groups [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         set slew [get_property $pin slew_max]
@@ -134,16 +149,7 @@ proc clock_slew_round {limit cell} {
                 continue
             }
         }
-        set x 0; set y 0
-        foreach pin $pins {
-            set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
-            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        set dbu [$block getDbUnitsPerMicron]
-        set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
-        insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell -location $location \
-            -buffer_name clock_slew_$inserted -net_name clock_slew_net_$inserted
+        buffer_beside_loads $net $pins $cell clock_slew_$inserted clock_slew_net_$inserted
         incr inserted
     }
     puts "clock_slew_round: [dict size $groups] nets with clock pins over $limit ns, $sized drivers sized up, $inserted buffers"
@@ -166,7 +172,6 @@ proc on_port_path {d cell} {
 }
 
 proc skew_round {margin cell} {
-    set block [ord::get_db_block]
     set chosen [dict create]
     foreach pin [get_pins -hierarchical */D] {
         set slack [get_property $pin slack_max]
@@ -194,18 +199,7 @@ proc skew_round {margin cell} {
     }
     set index 0
     dict for {net pins} $chosen {
-        set x 0; set y 0
-        foreach pin $pins {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-            set box [$inst getBBox]
-            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        set n [llength $pins]
-        set dbu [$block getDbUnitsPerMicron]
-        set location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]]
-        insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell \
-            -location $location -buffer_name skew_$index -net_name skew_net_$index
+        buffer_beside_loads $net $pins $cell skew_$index skew_net_$index
         incr index
     }
     puts "skew: $index leaf buffers"
