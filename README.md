@@ -48,8 +48,8 @@ them (IR 0.40% on VDD and 0.35% on VSS at the workload). xcheck passed on its
 netlist; its other own scripts had not ended when this status was written.
 
 signoff/pending lists every open item with its figure and cause. `.ci/run`
-passed on a fresh clone of 867b919 with an empty HOME (13.5 minutes); the commits
-after it change documents and the pending list only.
+passed on a fresh clone of 867b919 with an empty HOME (13.5 minutes), and again on
+a clone with the ECO procedure merge of the next commit in place.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
