@@ -161,10 +161,11 @@ proc clock_slew_round {limit cell} {
 # leaf net, placed among the registers that it serves. The launch and capture of a
 # register's own feedback move together. Registers on a port path keep their clock,
 # since port budgets count from the mean arrival. Hold on the scan input is repaired
-# afterwards, which adds no delay to the functional path. One buf_1 moves a clock by
-# about 0.15 to 0.2 ns at the slow corner, which keeps the 0.6 ns skew target of the
-# domain in reach, and D needs 0.15 ns of hold for its fast-corner delay and the
-# hold margin.
+# afterwards, which adds no delay to the functional path. One buffer moves a clock
+# by about 0.15 to 0.2 ns at the slow corner, which keeps the 0.6 ns skew target of
+# the domain in reach, and D needs 0.15 ns of hold for its fast-corner delay and the
+# hold margin. Run 23's buf_1 cells left the clock pins behind them at up to 162 ps
+# at typical, against 150 ps: the round uses buf_2.
 proc on_port_path {d cell} {
     if {[llength [find_timing_paths -from [all_inputs] -to $d -path_delay max]]} { return 1 }
     if {[llength [find_timing_paths -from $cell -to [all_outputs] -path_delay max]]} { return 1 }
@@ -206,6 +207,183 @@ proc skew_round {margin cell} {
     return $index
 }
 
+# MACRO PINS
+# Run 23's sign-off read 17 SRAM input pins over the macro's 0.595 ns slew limit
+# after the round: the south stack's A_BIST_REN at 1.31 ns, where one 670 um net
+# serves five macros and its own resistance holds the edge whatever drives it, and
+# address and enable pins whose nets the reroute made longer. Each SRAM input pin
+# whose slow-corner edge is over LIMIT after sizing gets a buffer of its own beside
+# the pin, on the side of the macro that the pin faces. LIMIT lies below the macro's
+# 0.595 ns by the slew that the reroute added on run 23's pins. An SRAM output over
+# its capacitance limit gets one buffer beside it that takes over the whole net.
+proc macro_pin_round {limit cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    with_output_to_variable capacitance { report_check_types -max_capacitance -violators -digits 3 }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![llength $pin]} { continue }
+            set direction [get_property $pin direction]
+            set over 0
+            if {$direction eq "input"} {
+                set slew [get_property $pin slew_max]
+                set over [expr {$slew ne "INF" && $slew > $limit}]
+            } elseif {$direction eq "output"} {
+                set over [expr {[string first "[get_full_name $pin] " $capacitance] >= 0}]
+            }
+            if {!$over} { continue }
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+            set y [expr {[$pin_box yMin] < $middle ? $y - 5.0 : $y + 5.0}]
+            if {$direction eq "input"} {
+                insert_buffer -net [$net getName] -load_pins $pin -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
+            } else {
+                insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
+            }
+            puts [format "macro_pin_round: %s %s" [get_full_name $pin] $direction]
+            incr inserted
+        }
+    }
+    puts "macro_pin_round: $inserted buffers at SRAM pins"
+}
+
+# HOLD BESIDE THE ENDPOINT
+# Run 23's worst setup path ran through a 0.91 ns hold delay cell that the round's
+# hold repair had put on the lookup's sweep register output, ahead of a gate that
+# fans out to both a short hold path and the compare SRAM enable: -1.006 ns where the
+# path without it stood near -0.1 ns. A hold buffer that the repair puts in front of
+# logic, not directly in front of register or macro pins, where the setup slack
+# through it is under MARGIN, is taken out again. The hold misses left then get a
+# delay cell directly in front of the endpoint pin, the smallest of the kit's delay
+# cells that meets hold where the endpoint's own setup keeps MARGIN. (Trial on run
+# 21's routed database: the repair put a 0.9 ns delay cell where setup then read
+# -0.206 ns, and the SRAM write data pin that it served kept -0.182 ns of hold with
+# the largest cell that left it 0.3 ns of setup.)
+proc hold_cells {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} { lappend names [$inst getName] }
+    }
+    return [lsort $names]
+}
+
+proc drives_only_endpoints {cell} {
+    set net [get_nets -of_objects [get_pins $cell/X]]
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} { continue }
+        set master [get_property $cell ref_name]
+        if {[regexp {^sg13g2_(s?df|dl[hl]|antennanp)} $master]} { continue }
+        # A chain of buffers and delay cells in front of the endpoint counts as the
+        # endpoint's.
+        if {[regexp {^sg13g2_(buf|dlygate)} $master] && [drives_only_endpoints [get_full_name $cell]]} { continue }
+        return 0
+    }
+    return 1
+}
+
+proc endpoint_driver {name} {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+    return [get_full_name [get_cells -of_objects $driver]]
+}
+
+proc guarded_hold_repair {hold_margin setup_margin} {
+    set before [hold_cells]
+    repair_timing -hold -hold_margin $hold_margin
+    set new {}
+    foreach name [hold_cells] {
+        if {[lsearch -sorted $before $name] < 0} { lappend new $name }
+    }
+    set costly {}
+    foreach name $new {
+        set out [get_pins -quiet $name/X]
+        if {![llength $out]} { continue }
+        set slack [get_property $out slack_max]
+        if {$slack ne "INF" && $slack < $setup_margin && ![drives_only_endpoints $name]} {
+            puts [format "guarded hold: %s (%s) in front of logic with setup slack %.3f: taken out" \
+                $name [get_property [get_cells $name] ref_name] $slack]
+            lappend costly $name
+        }
+    }
+    # remove_buffers with no name strips every buffer of the chip.
+    if {[llength $costly]} { remove_buffers {*}$costly }
+    puts "guarded hold: [llength $new] hold buffers, [llength $costly] taken out"
+
+    # Path objects do not survive a netlist change, so the endpoints are named first.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} { continue }
+        dict set endpoints [get_full_name $pin] $hold_margin
+    }
+    # The clock nets that this round added have no extracted wires, so the clock of
+    # the registers behind them reads early and their hold optimistic: run 23 missed
+    # hold by 0.013 ns on such scan inputs after a 0.05 ns margin. Their data and scan
+    # inputs are held to twice the margin.
+    set late_margin [expr {2 * $hold_margin}]
+    foreach net [get_nets -quiet {clock_slew_net_* skew_net_*}] {
+        foreach clk [get_pins -of_objects $net -filter "direction==input"] {
+            set cell [get_full_name [get_cells -of_objects $clk]]
+            foreach pin [get_pins -quiet [list $cell/D $cell/SCD]] {
+                set hold [get_property $pin slack_min]
+                if {$hold ne "INF" && $hold < $late_margin} { dict set endpoints [get_full_name $pin] $late_margin }
+            }
+        }
+    }
+    set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set index 0
+    set left 0
+    # A cell on an endpoint whose hold is short of zero may take its setup down to
+    # 0.1 ns, since either miss fails the sign-off alike.
+    dict for {name target} $endpoints {
+        set floor [expr {[get_property [get_pins $name] slack_min] < 0 ? 0.1 : $setup_margin}]
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup ne "INF" && $setup < $floor} {
+            puts [format "guarded hold: %s hold %.3f setup %.3f: left" $name [get_property [get_pins $name] slack_min] $setup]
+            incr left
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        buffer_beside_loads $net [list $name] [lindex $delay_cells 0] hold_end_$index hold_end_net_$index
+        incr index
+        # The resizer may number the new cell's name, so it is found as the pin's driver.
+        set buffer [endpoint_driver $name]
+        if {$buffer eq ""} { error "no driver found for $name after its hold cell" }
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup ne "INF" && $setup < $floor} {
+            remove_buffers $buffer
+            puts [format "guarded hold: %s setup %.3f with a buffer: left" $name $setup]
+            incr left
+            continue
+        }
+        foreach next [lrange $delay_cells 1 end] {
+            set hold [get_property [get_pins $name] slack_min]
+            if {$hold eq "INF" || $hold >= $target} { break }
+            set floor [expr {$hold < 0 ? 0.1 : $setup_margin}]
+            set previous [get_property [get_cells $buffer] ref_name]
+            replace_cell [get_cells $buffer] $next
+            set setup [get_property [get_pins $name] slack_max]
+            if {$setup ne "INF" && $setup < $floor} {
+                replace_cell [get_cells $buffer] $previous
+                break
+            }
+        }
+        puts [format "guarded hold: %s hold %.3f setup %.3f with %s" $name [get_property [get_pins $name] slack_min] \
+            [get_property [get_pins $name] slack_max] [get_property [get_cells $buffer] ref_name]]
+    }
+    puts "guarded hold: $index delay cells beside endpoints, $left endpoints left for their setup"
+}
+
 # REPAIR
 # A net that the resizer creates or joins has no extracted wires, and the resizer
 # then sees it without any (EST-0027; estimating first and reading the extraction
@@ -213,17 +391,24 @@ proc skew_round {margin cell} {
 # single buf_1 and left a 3.2 ns edge. Setup is therefore repaired by sizing and pin
 # swaps alone, which keep every net's extracted wires, and hold by buffers beside
 # their loads. Drivers of nets over a slew or capacitance limit are sized up first,
-# and registers still short of setup get their clock later where that has room.
-# Hold keeps a margin of 50 ps for the difference between this extraction and the
-# sign-off's own.
+# SRAM pins still over the macro's limit get a buffer each, and registers still
+# short of setup get their clock later where that has room. Hold keeps a margin of
+# 50 ps for the difference between this extraction and the sign-off's own, and
+# 100 ps behind the round's new clock buffers, without taking setup paths below
+# 0.3 ns.
 timed "repair" {
     remove_fillers
     global_route -start_incremental
+    # Run 23's reroute took four nets over the 500 fF limit by up to 15%, so sizing
+    # aims 10% below it.
+    set_max_capacitance 0.45 [current_design]
     size_for_limits 4
+    set_max_capacitance 0.5 [current_design]
+    macro_pin_round 0.45 sg13g2_buf_4
     clock_slew_round 0.16 sg13g2_buf_4
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    skew_round 0.2 sg13g2_buf_1
-    repair_timing -hold -hold_margin 0.05
+    skew_round 0.2 sg13g2_buf_2
+    guarded_hold_repair 0.05 0.3
 
     # On the routed chip the resizer can find no place for a buffer at a scan-in
     # pad, whose loads sit behind the don't-touch chain-head delay (RSZ-3009). The
