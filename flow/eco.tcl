@@ -467,6 +467,52 @@ while {$antenna_nets && $antenna_round < 3} {
     }
 }
 
+# MARKERS
+# The router can end its rounds on a short that it does not undo: the release run's
+# ECO round ended its antenna rounds on one short between two nets laid on the same
+# TopMetal1 track for 259 um (two markers), and its first route on another. The
+# signal nets that the markers name lose their wires and are routed again on their
+# global routes, up to three times, each time with the antenna check and a repair
+# where it fails.
+proc marker_nets {report} {
+    set names {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} { continue }
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
+        }
+    }
+    close $handle
+    return [lsort -unique $names]
+}
+
+set marker_round 0
+while {[drt::detailed_route_num_drvs] && $marker_round < 3} {
+    incr marker_round
+    timed "marker reroute $marker_round" {
+        set rerouted 0
+        foreach name [marker_nets $build/eco_drc.rpt] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+        puts "marker reroute $marker_round: [drt::detailed_route_num_drvs] markers, $rerouted nets rerouted"
+        if {!$rerouted} { break }
+        detailed_route {*}$route_args
+        set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+        if {$antenna_nets} {
+            remove_fillers
+            repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+            global_connect
+            detailed_route {*}$route_args
+            set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+        }
+    }
+}
+
 # RESULT
 # A round that leaves more router markers than the first route is not taken. The
 # routed database from before the round goes on to the GDS instead, and this one is
