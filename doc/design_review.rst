@@ -429,9 +429,12 @@ that run 21 showed (runs/10).
        two nets over capacitance.
      - serious
      - The ECO round sizes up the driver of every net over a slew or
-       capacitance limit on the extracted wires, a step at a time.
+       capacitance limit on the extracted wires, a step at a time, aiming at
+       450 fF, and then gives each SRAM input pin still over 0.45 ns a buffer
+       of its own beside the pin (57 in trial 26).
      - run 21 electrical (fail, 3.70 ns); run 23 electrical (fail, 1.308 ns:
-       sizing alone leaves the wire's own delay)
+       sizing alone leaves the wire's own delay); release run 27 (fail,
+       3.433 ns: its ECO round was not taken, finding 56)
    * - 49
      - The ECO round read the extraction nominal at both corners, where the
        sign-off reads 1.12 times the capacitance at the slow corner and 0.88
@@ -456,9 +459,10 @@ that run 21 showed (runs/10).
        670 um branch net of the tree and behind the BIST clock gate.
      - serious
      - The ECO round buffers register clock pins over 160 ps at the slow
-       corner beside the registers.
+       corner beside the registers, and its useful-skew buffers are buf_2.
      - run 21 clocks (17 pins, 402 ps); run 23 clocks (8 pins, 161.7 ps, on
-       the useful-skew buf_1 cells)
+       the useful-skew buf_1 cells); release run 27 (17 pins, 342.7 ps, no
+       ECO round)
    * - 52
      - One antenna round in the ECO stage left 5 nets over the ratio.
      - serious
@@ -475,13 +479,41 @@ that run 21 showed (runs/10).
        and the hold repair that followed saw the new clock nets without wires
        (EST-0027): -0.013 ns on 3 to 4 scan inputs.
      - serious
-     - Open. A trial repairs hold with 0.1 ns of margin (runs/10).
-     - run 23 slack (fail)
+     - The data and scan inputs of registers behind the round's own clock
+       buffers are held to 0.1 ns of hold, with a delay cell in front of the
+       endpoint.
+     - run 23 slack (fail); not yet through a sign-off with the ECO round
+       taken (runs/11)
    * - 55
      - The ECO round's hold repair put a 0.91 ns delay cell on the sweep
        register's fan-out, on a setup path to a compare SRAM enable that then
        misses by 1.006 ns.
      - serious
-     - Open.
-     - run 23 setup (func)
+     - Guarded hold repair: a delay cell in front of logic with under 0.3 ns
+       of setup through it is taken out, and the hold miss gets a delay cell
+       in front of its endpoint instead.
+     - trial 26 and run 27's ECO log (a dlygate4sd3_1 with -0.206 ns of setup
+       through it taken out); not yet through a sign-off with the ECO round
+       taken (runs/11)
+   * - 56
+     - The release run's ECO round ended its second route on one TopMetal1
+       short (two markers) against the first route's one, and by its own rule
+       was not taken: the GDS was made from the first route, without the
+       round's repairs and with the first route's short (routing and LVS
+       fail).
+     - critical
+     - The ECO round takes out the wires of the signal nets that router
+       markers name and routes them again, up to three times, with an
+       antenna check each time. The route stage itself does not yet do so.
+     - run 27 routing and lvs (fail); trial on run 27's rejected database
+       (0 markers, 0 antenna nets)
+   * - 57
+     - The compare state SRAM's write data pin A_DIN[55] has setup and hold
+       windows that overlap by about 0.15 ns: with a dlygate4sd2_1 in front
+       of it, -0.144 ns of hold at the fast corner and 0.290 ns of setup at
+       the slow one. No delay cell closes it.
+     - serious
+     - Open: the launching register's or the macro's clock would have to
+       move, or the path be placed anew.
+     - trial 26 and run 27's ECO log
 

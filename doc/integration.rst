@@ -94,8 +94,8 @@ KLayout read-back stop with ``Unexpected end of file (inside MACRO/PIN/PORT)``,
 and an SDC that does not exist or names a pin the netlist lacks made the
 OpenSTA read-back exit with an error. On run 18's database the supply netlist
 failed its read-back, because 15 hold cells there were on no supply net (the
-fault that the sign-off's grid check also reported). On run 21's database every
-view reads back (``HANDOFF PASS``).
+fault that the sign-off's grid check also reported). On release run 27's database
+every view reads back (``HANDOFF PASS``).
 
 Pinout
 ======
@@ -793,11 +793,12 @@ and hold each count internal and output paths, and a miss is an endpoint with
 negative slack. The tables of this section and of the next are filled from a
 sign-off folder by ``make integration-tables TABLE_RUN=<run>
 TABLE_COMMIT=<commit>``, which the release run repeats. The figures below are
-run 21's, and its timing was read with the constraints of that commit.
+those of release run 27, whose ECO round was not taken (runs/11), so they are
+the first route's; its timing was read with the constraints of that commit.
 
 .. begin timing, written by flow/handoff/integration_tables.py
 
-Figures of run 21 at commit 8962fcb, sign-off folder signoff_full, verdict FAIL.
+Figures of run 27 at commit 8dcc820, sign-off folder signoff_full, verdict FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -811,109 +812,109 @@ Figures of run 21 at commit 8962fcb, sign-off folder signoff_full, verdict FAIL.
      - Hold misses
    * - ``func``
      - ``slow_1p08V_125C``
-     - -2.578
-     - -71.538
-     - 151
-     - 0.133
+     - -2.576
+     - -78.306
+     - 159
+     - 0.094
      - 0
    * - ``func``
      - ``typ_1p20V_25C``
-     - -0.476
+     - -0.475
      - -0.475
      - 1
-     - 0.074
+     - 0.062
      - 0
    * - ``func``
      - ``fast_1p32V_m40C``
-     - 0.451
+     - 0.439
      - 0.000
      - 0
-     - 0.018
-     - 0
+     - -0.020
+     - 2
    * - ``shift``
      - ``slow_1p08V_125C``
-     - -2.578
-     - -2.578
+     - -2.576
+     - -2.576
      - 1
-     - 0.087
+     - 0.084
      - 0
    * - ``shift``
      - ``typ_1p20V_25C``
-     - -0.476
+     - -0.475
      - -0.475
      - 1
-     - 0.029
+     - 0.027
      - 0
    * - ``shift``
      - ``fast_1p32V_m40C``
      - 0.571
      - 0.000
      - 0
-     - -0.003
+     - -0.004
      - 1
    * - ``capture``
      - ``slow_1p08V_125C``
-     - -2.578
-     - -69.458
-     - 146
-     - 0.205
+     - -2.576
+     - -76.056
+     - 153
+     - 0.206
      - 0
    * - ``capture``
      - ``typ_1p20V_25C``
-     - -0.476
+     - -0.475
      - -0.475
      - 1
-     - 0.111
+     - 0.112
      - 0
    * - ``capture``
      - ``fast_1p32V_m40C``
      - 0.571
      - 0.000
      - 0
-     - 0.043
+     - 0.038
      - 0
    * - ``bist``
      - ``slow_1p08V_125C``
-     - -2.578
-     - -71.538
-     - 151
-     - 0.133
+     - -2.576
+     - -78.306
+     - 159
+     - 0.094
      - 0
    * - ``bist``
      - ``typ_1p20V_25C``
-     - -0.476
+     - -0.475
      - -0.475
      - 1
-     - 0.074
+     - 0.062
      - 0
    * - ``bist``
      - ``fast_1p32V_m40C``
-     - 0.451
+     - 0.439
      - 0.000
      - 0
-     - 0.018
-     - 0
+     - -0.020
+     - 2
    * - ``tap``
      - ``slow_1p08V_125C``
-     - -2.578
-     - -71.538
-     - 151
-     - 0.133
+     - -2.576
+     - -78.306
+     - 159
+     - 0.094
      - 0
    * - ``tap``
      - ``typ_1p20V_25C``
-     - -0.476
+     - -0.475
      - -0.475
      - 1
-     - 0.074
+     - 0.062
      - 0
    * - ``tap``
      - ``fast_1p32V_m40C``
-     - 0.451
+     - 0.439
      - 0.000
      - 0
-     - 0.018
-     - 0
+     - -0.020
+     - 2
 
 .. end timing
 
@@ -928,9 +929,9 @@ Worst setup path of each mode at the slow corner:
    Endpoint: tdo (output port clocked by clk_tck)
    Path Group: clk_tck
    Path Type: max
-                                          26.2777   data arrival time
+                                          26.2764   data arrival time
                                           23.7000   data required time
-                                          -2.5777   slack (VIOLATED)
+                                          -2.5764   slack (VIOLATED)
 
 ``shift``, slow_1p08V_125C::
 
@@ -939,9 +940,9 @@ Worst setup path of each mode at the slow corner:
    Endpoint: tdo (output port clocked by clk_tck)
    Path Group: clk_tck
    Path Type: max
-                                          26.2777   data arrival time
+                                          26.2764   data arrival time
                                           23.7000   data required time
-                                          -2.5777   slack (VIOLATED)
+                                          -2.5764   slack (VIOLATED)
 
 ``capture``, slow_1p08V_125C::
 
@@ -950,9 +951,9 @@ Worst setup path of each mode at the slow corner:
    Endpoint: tdo (output port clocked by clk_tck)
    Path Group: clk_tck
    Path Type: max
-                                          26.2777   data arrival time
+                                          26.2764   data arrival time
                                           23.7000   data required time
-                                          -2.5777   slack (VIOLATED)
+                                          -2.5764   slack (VIOLATED)
 
 ``bist``, slow_1p08V_125C::
 
@@ -961,9 +962,9 @@ Worst setup path of each mode at the slow corner:
    Endpoint: tdo (output port clocked by clk_tck)
    Path Group: clk_tck
    Path Type: max
-                                          26.2777   data arrival time
+                                          26.2764   data arrival time
                                           23.7000   data required time
-                                          -2.5777   slack (VIOLATED)
+                                          -2.5764   slack (VIOLATED)
 
 ``tap``, slow_1p08V_125C::
 
@@ -972,9 +973,9 @@ Worst setup path of each mode at the slow corner:
    Endpoint: tdo (output port clocked by clk_tck)
    Path Group: clk_tck
    Path Type: max
-                                          26.2777   data arrival time
+                                          26.2764   data arrival time
                                           23.7000   data required time
-                                          -2.5777   slack (VIOLATED)
+                                          -2.5764   slack (VIOLATED)
 
 
 .. end paths
@@ -990,7 +991,7 @@ drawing 1.25 times its power. The limit is 2% of 1.2 V per rail.
 
 .. begin power, written by flow/handoff/integration_tables.py
 
-Figures of run 21 at commit 8962fcb, sign-off folder signoff_full, and of the
+Figures of run 27 at commit 8dcc820, sign-off folder signoff_full, and of the
 BIST and shift sessions of the layout targets on the same database.
 
 .. list-table::
@@ -1002,7 +1003,7 @@ BIST and shift sessions of the layout targets on the same database.
      - Static drop VSS at 1.25 x
    * - workload (bench test=workload), typical
      - 138.9 mW, 90.1 mW without pads
-     - sign-off ir (fail): drop/VSS: 0.35692 % (at most 1.6), 4.28 mV at clkbuf_8_181_0_clk_core_regs (1188.72, 1610.67); drop/VDD: 0.39492 % (at most 1.6), 4.74 mV at clkbuf_8_69_0_clk_core_regs (1211.28, 1243.11); pending/*: nothing fails under the pending row casarca:ir: remove the row
+     - sign-off ir (pass): drop/VSS: 0.352 % (at most 1.6), 4.22 mV at clkload67 (1192.08, 1609.89); drop/VDD: 0.39883 % (at most 1.6), 4.79 mV at clkbuf_8_69_0_clk_core_regs (1211.28, 1243.11)
      -
    * - BIST on all ten macros, set activities
      - 186.5 mW without pads
@@ -1057,7 +1058,7 @@ Eight chains run from ``sw_rxd[3:0]`` (chains 0 to 3) and ``rd_rxd[3:0]``
 ``sw_rx_dv`` is the scan enable, ``sw_tx_en`` and ``rd_tx_en`` are held low,
 and every SRAM keeps both ports idle, so shift and capture leave the arrays as
 they were. TAP flops are not on the chains. The lengths below are those of the
-chain definition of run 21's final database, traced through the netlist.
+chain definition of run 27's final database, traced through the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1113,7 +1114,7 @@ bench runs it on the final netlist:
    ``rd_tx_en`` stay low throughout, and the core then runs its clearing
    sweep.
 
-Run 21's final netlist shifted all eight chains clean in simulation (1,854
+Run 27's final netlist shifted all eight chains clean in simulation (1,854
 shifts).
 
 BIST
@@ -1149,7 +1150,7 @@ The fail map has one bit per macro:
    * - 9
      - ``u_rst_state``, the restorer's state bank
 
-On run 21's final netlist the BIST through the TAP read map 0x000 with good
+On run 27's final netlist the BIST through the TAP read map 0x000 with good
 macros, 0x008 with ``u_cmp_tmpl2`` faulted and 0x200 with ``u_rst_state``
 faulted.
 
@@ -1174,45 +1175,54 @@ To run ATPG elsewhere a tester needs:
 Known misses
 ============
 
-The tables above come from run 21, the last sign-off of a whole build. Run 23
-repeated the ECO stage, the GDS and the sign-off on run 21's routed database with
-a changed ECO round (runs/10). The misses of the later run stand in the sign-off
-configuration's pending list, each row named below. The chip is not signed off.
+The tables above come from release run 27, a whole build from a fresh clone of
+8dcc820. Its ECO round was not taken, because its second route ended on a short,
+so its GDS is the first route, without the round's repairs and with the first
+route's own short (runs/11). Run 23 is the last sign-off of a layout with the ECO
+round taken (runs/10). Each miss stands in the sign-off configuration's pending
+list, in the row named below. The chip is not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 23
-     - Run 21
+     - Run 27 (release, no ECO round)
+     - Run 23 (ECO round taken)
      - Pending row
    * - Setup at the slow corner
+     - -1.569 ns, 158 endpoints (the restorer's stored total to its emit
+       data)
      - -1.006 ns, 96 endpoints (sweep register to a compare SRAM enable);
        -0.699 ns in capture (result FIFO path)
-     - -1.144 ns, 150 endpoints (result FIFO path)
      - ``casarca:slack:setup/*``
    * - Recovery at the core reset's registers
+     - -1.089 ns, 53 endpoints
      - met
-     - -0.071 ns, 5 endpoints
-     - none
+     - ``casarca:slack:recovery/*``
    * - ``tdo`` (listed miss of the plan)
+     - -2.576 ns slow, -0.475 ns typical
      - -2.579 ns slow, -0.476 ns typical
-     - -2.578 ns slow, -0.476 ns typical
      - ``casarca:slack:output_setup/*``
    * - Hold at the fast corner
+     - -0.020 ns on 2 endpoints (the state SRAM's write data); -0.004 ns in
+       shift on one chain-head scan input
      - -0.013 ns on 3 to 4 scan inputs of BIST registers
-     - -0.003 ns in shift, one chain-head scan input
      - ``casarca:slack:hold/*``
    * - Slew and capacitance
+     - 23 pins over slew (3.433 ns at the south stack's BIST enable), 1 to 2
+       nets over capacitance
      - 17 pins over slew (1.308 ns against 0.595 ns at the south stack's BIST
        read enable), 4 nets over capacitance
-     - 33 pins over slew (3.70 ns), 4 nets over capacitance
      - ``casarca:electrical``
    * - Register clock-pin slew at typical
+     - 17 pins, up to 342.7 ps
      - 8 pins, up to 161.7 ps
-     - 17 pins, up to 402 ps
      - ``casarca:clocks``
+   * - Routing and LVS
+     - one short on TopMetal1 between two nets, left by the first route
+     - clean
+     - ``casarca:routing``, ``casarca:lvs``
    * - Antenna ratio
      - pass
-     - 5 nets, 210 to 589 against 200
+     - pass
      - none

@@ -106,3 +106,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 21: 0 router markers, every kit deck clean
      - 973,094 um2 of standard cells (run 21, routed)
+   * - `11 <11-release-1.0.rst>`_ release 1.0 (trials 25, 26, run 27, run 28)
+     - run 27: 8dcc820, fresh clone (the release); run 28: d168383, ECO onward on run 27's routed database
+     - run 27: sealed, filled GDS, ``signoff run`` and ``make handoff``
+     - run 27: -1.569 ns (func, slow, extracted; its ECO round not taken)
+     - run 27: 158 endpoints
+     - run 27: -0.020 ns (func), -0.004 ns (shift)
+     - 0
+     - run 27: one TopMetal1 short from the first route
+     - 972,041 um2 of standard cells (run 27, routed)

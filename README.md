@@ -12,44 +12,50 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 21 (commit 8962fcb), Metal2 to Metal5: the
+The picture is the routed chip of release run 27 (commit 8dcc820, the first route,
+since its ECO round was not taken), Metal2 to Metal5: the
 pad ring, the compressor's five macros in the north half, the restorer's five in
 the south half, each stack with two 120 um pin channels, and the logic between and
 beside the stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made: the release needs
-`make signoff` and `make handoff` from a fresh clone of the release commit to end
-in a recorded run, and the flow changed after the last such run.
+**Release 1.0 is commit 8dcc820, and it is not signed off.** Its release run,
+**run 27**, is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make handoff`
+from a fresh clone of 8dcc820 with an empty build folder (runs/11). It ended
+SIGNOFF FAIL with 24 checks passed; routing, lvs and slack failed and clocks and
+electrical stayed open (`SIGNOFF FAIL casarca (not signed off): 24 passed; failed:
+routing, lvs, slack; open: clocks, electrical`). DRC passed on every deck, and the
+bench, gate-level simulation, equivalence, mutants, coverage, crossings, grid, IR,
+antennas and goals passed.
 
-The last complete sign-off is **run 21**, `make signoff` from a fresh clone of
-8962fcb with an empty build folder (runs/10). It ended SIGNOFF FAIL with 22 checks
-passed: setup (-1.144 ns on 150 endpoints), recovery (-0.071 ns on 5), one shift
-hold pin (-0.003 ns), `tdo` (the plan's listed miss), electrical (the south
-stack's BIST enable and read nets), clock-pin slew (17 pins) and 5 antenna nets
-stayed open, and the grid, ir and drc checks failed only because their pending
-rows, which run 21 showed to pass, were still listed. DRC, LVS, the grid, IR at
-the workload and every own script passed.
+Run 27's ECO round repaired the design as trial 26 had (setup -0.573 ns in its own
+view, 57 buffers at SRAM pins, guarded hold repair), but its second route ended on
+one TopMetal1 short (two router markers against the first route's one), and by the
+round's own rule the first route went to GDS instead, with none of the repairs and
+with the first route's own short. Run 27's figures are those of that database:
+setup -1.569 ns on 158 endpoints, recovery -1.089 ns, hold -0.020 ns (2 endpoints)
+and -0.004 ns in shift, `tdo` -2.576 ns (the plan's listed miss), 23 pins over
+slew (3.433 ns at a south-stack BIST enable), 17 register clock pins over 150 ps,
+and the short in routing and LVS. Antennas, the grid, IR at the workload,
+parasitics, corners, power and macros passed.
 
-**Run 23** repeats the ECO stage, the GDS and the sign-off on run 21's routed
-database (the stages before it unchanged in content) at 61401e7, whose ECO round
-reads the extraction at the sign-off's capacitance spread, sizes up the drivers of
-nets over a limit, buffers register clock pins over 160 ps, moves the clock of
-registers short of setup by one buffer where that has room, and runs up to three
-antenna rounds. Against run 21 it meets recovery and the antenna rule, cuts the setup
-miss to -1.006 ns on 96 endpoints (TNS -22.4 ns against -69.0 ns), the slew
-misses to 17 pins and the clock-pin slew misses to 8, and adds hold misses of
--0.013 ns on 3 to 4 scan inputs behind the new clock buffers (runs/10).
-Run 23's sign-off ended SIGNOFF FAIL with 22 checks passed, DRC and LVS clean:
-slack failed (setup, hold, `tdo`), electrical and clocks stayed open, and grid, ir,
-antenna and drc failed only on pending rows of its commit that have nothing under
-them (IR 0.40% on VDD and 0.35% on VSS at the workload). xcheck passed on its
-netlist; its other own scripts had not ended when this status was written.
+Since the release, the ECO round reroutes the nets that router markers name (commit
+d168383); a trial of that reroute on run 27's rejected database ended with 0
+markers and 0 antenna nets. Run 28 put that reroute into the ECO stage at 8
+threads on run 27's routed database and made the same short again in two
+reroutes, so it was stopped without a GDS (runs/11): the short is open, and the
+ECO round's new repairs (SRAM pin buffers, buf_2 useful skew, guarded hold) have
+not been through a sign-off.
 
-signoff/pending lists every open item with its figure and cause. `.ci/run`
-passed on a fresh clone of 867b919 with an empty HOME (13.5 minutes), and again on
-a clone with the ECO procedure merge of the next commit in place.
+The best layout figures so far are run 23's (runs/10), the ECO stage at 61401e7 on
+run 21's routed database: setup -1.006 ns on 96 endpoints, recovery met, hold
+-0.013 ns, 17 slew pins, 8 clock pins up to 161.7 ps, antennas, DRC and LVS clean.
+
+`make handoff` on run 27's database wrote every hand-off view and read each back
+(HANDOFF PASS), and doc/integration.rst carries run 27's tables. signoff/pending
+lists every open item with its figure and cause. `.ci/run` passed on a fresh clone
+of 8dcc820 with an empty HOME (13 minutes).
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
@@ -59,41 +65,41 @@ and the reviewed plan centres it, and the parser marks a compressible frame whos
 FCS overlaps its header as bad (rtl/hce_parser.sv, 8e668ed), because the model and
 the RTL disagreed on it.
 
-The measured area on run 21's routed database is 1.840 mm2 of cells and macros
-(973,094 um2 of standard cells with the tree, repair buffers and antenna diodes, and
-866,750 um2 of SRAM) in a 1650.24 x 2143.26 um core, 52.02%, in a 2360.64 x
+The measured area on run 27's routed database is 1.839 mm2 of cells and macros
+(972,041 um2 of standard cells with the tree, repair buffers and antenna diodes, and
+866,750 um2 of SRAM) in a 1650.24 x 2143.26 um core, 51.99%, in a 2360.64 x
 2853.90 um die (6.737 mm2).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 21, 8962fcb |
-| compressor latency | 170 ns | 163 ns | bench, run 21 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 21 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim passes every run on both netlists, test=tap_spi included | `signoff run`, run 21 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed below) | `signoff run`, run 21 |
-| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 21 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 27, 8dcc820 |
+| compressor latency | 170 ns | 163 ns | bench, run 27 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 27 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 27 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 27 |
+| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 27 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 52.02% | `scripts/check_targets.tcl`, run 21 |
-| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 21 |
-| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 21 |
-| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist | `scripts/scan_shift.sh`, run 21 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.143 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 21 |
-| clock skew, each domain | 0.6 ns | clk_core 0.237 ns, clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 21 |
-| clock-pin slew at typical | 150 ps | run 21: 17 pins over, up to 402 ps. Run 23: 8 pins, up to 161.7 ps, on the useful-skew buf_1 cells | `signoff run` |
-| global route overflow | none before detailed routing | 0 | run 21 |
-| detailed route, DRC, LVS | clean | run 21: 1 marker after the first route, 0 after the ECO's second route; routing, DRC (every deck) and LVS pass | `signoff run`, run 21 |
-| antennas | no net over the ratio | run 21: 5 nets (210 to 589 against 200). Run 23: pass | `signoff run` |
-| slew and capacitance | Liberty and SDC limits | run 21: 33 pins over slew (worst 3.70 ns at an SRAM BIST enable against 0.595 ns), 4 nets over capacitance. Run 23: 17 pins over slew (1.308 ns on the same nets), 4 nets over capacitance (576 fF against 500) | `signoff run` |
-| hold buffers | under 8% of cell area | 2.16% (1,278 cells) | `scripts/layout_targets.tcl`, run 21 |
-| scan nets | under 5% of routed wirelength | 4.58% | `scripts/layout_targets.tcl`, run 21 |
-| setup after routing, slow corner | 0 ns | run 18: -2.611 ns on 198 endpoints. Run 21: -1.144 ns on 150 endpoints (func), the lookup's result FIFO path. Run 23: -1.006 ns on 96 endpoints (func; the sweep register to a compare SRAM enable through a hold delay cell), -0.699 ns in capture on the result FIFO path | `signoff run` |
-| reset recovery | 0 ns | run 21: -0.071 ns on 5 endpoints (core reset fan-out). Run 23: met | `signoff run` |
-| `tdo`, all modes | 40% of TCK | -2.578 ns slow, -0.476 ns typical (listed miss of the plan) | `signoff run`, run 21 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 21 |
-| hold after routing | 0 ns | run 21: every mode and corner met but shift at the fast corner, -0.003 ns on one chain-head SCD pin. Run 23: -0.013 ns on 3 to 4 scan inputs of BIST registers (func, shift, capture), behind the clock-pin slew buffers | `signoff run` |
-| static IR drop at the workload | 1.6% per rail | 0.39% on VDD, 0.36% on VSS (138.9 mW at typical) | `signoff run`, run 21 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 21 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 21 |
+| core utilization, routed | 52% | 51.99% | `scripts/check_targets.tcl`, run 27 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 27 |
+| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 27 |
+| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 27 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.143 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 27 |
+| clock skew, each domain | 0.6 ns | clk_core 0.237 ns, clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 27 |
+| clock-pin slew at typical | 150 ps | **miss**: 17 pins over, up to 342.7 ps (run 27, no ECO round); run 23: 8 pins up to 161.7 ps | `signoff run` |
+| global route overflow | none before detailed routing | 0 | run 27 |
+| detailed route, DRC, LVS | clean | **miss**: one TopMetal1 short from the first route (routing and LVS fail); DRC passes every deck | `signoff run`, run 27 |
+| antennas | no net over the ratio | pass | `signoff run`, run 27 |
+| slew and capacitance | Liberty and SDC limits | **miss**: 23 pins over slew (3.433 ns at a south-stack BIST enable), 1 to 2 nets over capacitance (run 27, no ECO round); run 23: 17 pins, 1.308 ns | `signoff run` |
+| hold buffers | under 8% of cell area | 2.14% (1,262 cells) | `scripts/layout_targets.tcl`, run 27 |
+| scan nets | under 5% of routed wirelength | 4.77% | `scripts/layout_targets.tcl`, run 27 |
+| setup after routing, slow corner | 0 ns | **miss**: -1.569 ns on 158 endpoints, TNS -75.73 ns (run 27, no ECO round); run 23, with the ECO round: -1.006 ns on 96 endpoints | `signoff run` |
+| reset recovery | 0 ns | **miss**: -1.089 ns on 53 endpoints (run 27, no ECO round); run 23: met | `signoff run` |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.576 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 27 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 27 |
+| hold after routing | 0 ns | **miss**: -0.020 ns on 2 endpoints (func, bist: the sweep register to the state SRAM's write data), -0.004 ns in shift on one chain-head scan input | `signoff run`, run 27 |
+| static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.35% on VSS (138.9 mW at typical) | `signoff run`, run 27 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 27 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 27 |
 
 The cell count after synthesis is 48,651 against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
@@ -105,11 +111,20 @@ flop-based FIFOs (doc/spec.rst, Design).
   therefore repairs setup, slew and capacitance by sizing and pin swaps, and adds
   buffers only for hold, clock-pin slew and useful skew, each beside its loads.
   A gate that has no stronger size on a long net stays as it is.
+- The detailed router leaves a short on TopMetal1 between two nets laid on the
+  same track: one after the first route, and one after the ECO round's second
+  route, which is then not taken. Rerouting the two nets on their own global
+  routes cleared it once at 4 threads and not at 8 (runs/11). The release's GDS
+  holds the first route's short.
 - The ECO round's hold repair sees the clock nets that the round itself adds
-  without wires, and in run 23 left -0.013 ns behind them; it also put a 0.91 ns
-  delay cell on a setup path to a compare SRAM enable (-1.006 ns).
+  without wires; it now holds the registers behind them to 0.1 ns and takes out
+  delay cells that it put in front of logic on setup paths, but that has not been
+  through a sign-off with the round taken. The compare state SRAM's write data pin
+  A_DIN[55] has setup and hold windows that overlap by about 0.15 ns, which no
+  delay cell closes.
 - Sizing cannot hold the south stack's 670 um BIST enable and read nets to the
-  macro's 0.595 ns: they need a buffer per macro in the channel.
+  macro's 0.595 ns: the ECO round now gives each SRAM pin still over 0.45 ns its
+  own buffer, not yet through a sign-off with the round taken.
 - The ECO round routes the whole chip a second time (about 40 minutes with the
   antenna round), because an incremental route of the changed nets left the router
   about 200,000 markers, or 286 with every net rerouted on the old global routes.
@@ -167,7 +182,7 @@ with its slang frontend, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
 | `make ci` | The test command (what `.ci/run` calls): the lock, design, bench, mutant and coverage checks of `signoff`, the flow through global placement with its own checks, `signoff run --early` and the floorplan and scan target check |
 | `make cts` | Synthesis, floorplan with pad ring and power grid, scan insertion, placement and clock tree into `build/casarca/` |
 | `make route` | Global route (with SRAM antenna diodes and fill cells) and detailed route, signals on Metal2 to TopMetal1 |
-| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, clock-pin slew buffers, setup by sizing and pin swaps, useful skew, hold), then a second route of the whole chip with up to three antenna rounds, taken only if it routes no worse than the first |
+| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, a buffer at each SRAM pin still over 0.45 ns, clock-pin slew buffers, setup by sizing and pin swaps, useful skew, hold repair that keeps delay cells off setup paths), then a second route of the whole chip with up to three antenna rounds and up to three reroutes of the nets that router markers name, taken only if it routes no worse than the first |
 | `make finish` | Final database, DEF and netlist, GDS with seal ring and metal and active fill |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks below |
 | `make handoff` | The hand-off views from the final database and sign-off folder, each read back by another tool (doc/integration.rst) |
