@@ -142,16 +142,17 @@ run beside it on the same database, passed every target: clk_core insertion
 2.143 ns and skew 0.237 ns, hold buffers 2.14% of cell area (1,262 cells), scan
 wire 4.77%, static drop at 1.25 times the BIST power 1.28% on VDD and 1.10% on VSS
 (estimates), in shift 0.29% and 0.31%.
-``make signoff`` runs the same layout_targets script last; it had not ended when
-this record was written, and its result is not recorded here.
+``make signoff`` ran the same layout_targets script last, and it passed every
+target as well (``layout_targets: every target passes``). ``make signoff``
+exited with status 2, for the sign-off's FAIL.
 
 ``.ci/run`` passed on a fresh clone of 8dcc820 with an empty HOME in 13 minutes,
 beside the release run. ``make handoff`` on run 27's database, started by hand
 once the sign-off had ended, wrote every view and read each back (``HANDOFF
 PASS: every view in build/casarca/handoff reads back``), and ``make
 integration-tables TABLE_RUN=27 TABLE_COMMIT=8dcc820`` filled the tables of
-doc/integration.rst from the run. The release script's own ``make handoff``
-follows ``make signoff`` and had not started when this record was written.
+doc/integration.rst from the run. The release script's own ``make handoff``,
+after ``make signoff``, ended the same way (``HANDOFF PASS``, status 0).
 
 Verdict
 -------
