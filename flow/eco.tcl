@@ -453,17 +453,22 @@ timed "antenna check" {
     set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
 }
 # Each repair moves wires, and rerouted long nets can break the rule again: run 21's
-# round went from 79 nets to 5 in one repair. Up to three rounds are run.
+# round went from 79 nets to 5 in one repair. Up to three rounds are run. A round
+# returns the number of nets still over the ratio.
+proc antenna_repair_round {} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$::route_args
+    return [check_antennas -report_file $::build/eco_antennas.rpt]
+}
+
 set antenna_round 0
 while {$antenna_nets && $antenna_round < 3} {
     incr antenna_round
     timed "antenna repair and reroute $antenna_round" {
-        remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-        global_connect
-        detailed_route {*}$route_args
-        set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+        set antenna_nets [antenna_repair_round]
     }
 }
 
@@ -502,14 +507,7 @@ while {[drt::detailed_route_num_drvs] && $marker_round < 3} {
         if {!$rerouted} { break }
         detailed_route {*}$route_args
         set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
-        if {$antenna_nets} {
-            remove_fillers
-            repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-            global_connect
-            detailed_route {*}$route_args
-            set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
-        }
+        if {$antenna_nets} { set antenna_nets [antenna_repair_round] }
     }
 }
 
