@@ -441,7 +441,8 @@ foreach net [$block getNets] {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
-set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 10]
+# The route runs up to 30 rounds, as the first route does (flow/route.tcl).
+set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 30]
 timed "route" {
     pin_access
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/eco_congestion.rpt

@@ -7,10 +7,12 @@ if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 
 # DETAILED ROUTE
 # The router takes its layers from the session, not from the database. Four rounds
-# took 20 minutes and left 33 markers, and after the antenna round 14 of them stood,
-# so the route runs up to ten rounds.
+# took 20 minutes and left 33 markers, and after the antenna round 14 of them stood.
+# Ten rounds then left one TopMetal1 short in the release run (run 27), with the
+# count falling from 96 to 7 to 1 over its last two rounds, each a few seconds long.
+# The router stops by itself once no marker is left, so the limit is 30 rounds.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
-set route_args [list -verbose 1 -droute_end_iter 10]
+set route_args [list -verbose 1 -droute_end_iter 30]
 timed "detailed route" {
     detailed_route -output_drc $build/route_drc.rpt {*}$route_args
 }
