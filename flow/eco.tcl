@@ -107,12 +107,27 @@ proc size_for_limits {rounds} {
     puts "size_for_limits: [llength [limit_violators]] pins over a limit after $total sizings"
 }
 
-# A buffer on NET that takes over PINS, placed at the centre of their cells.
+# A buffer on NET that takes over PINS, placed at the centre of their cells, or for
+# a macro pin 5 um beyond the pin on the side of the macro that the pin faces. (At
+# the macro's centre, run 32's delay cells for the compare state macro's write data
+# were legalized below the macro's middle, 280 to 320 um from their pins, and the
+# one at A_DIN[55] drove 0.067 pF of wire back to its pin: a 0.715 ns edge against
+# the macro's 0.595 ns.)
 proc buffer_beside_loads {net pins cell name new_net} {
     set block [ord::get_db_block]
     set x 0; set y 0
     foreach pin $pins {
-        set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
+            set pin_box [$iterm getBBox]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            set offset [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+            incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 + ([$pin_box yMin] < $middle ? -$offset : $offset)}]
+            continue
+        }
         incr x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
@@ -340,6 +355,8 @@ proc guarded_hold_repair {hold_margin setup_margin} {
             }
         }
     }
+    # The targets stay for the check after the shift-mode round.
+    set ::endpoint_targets $endpoints
     set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set index 0
     set left 0
@@ -384,6 +401,47 @@ proc guarded_hold_repair {hold_margin setup_margin} {
     puts "guarded hold: $index delay cells beside endpoints, $left endpoints left for their setup"
 }
 
+# ENDPOINT CELLS, CHECKED AGAIN
+# The shift-mode hold round after the guarded repair can fix a path that an endpoint
+# cell was put in for. In trial 36 (runs/12) its one new delay cell left the compare
+# state macro's A_DIN[54] and A_DIN[60] 0.13 and 0.20 ns of hold without their
+# endpoint cells, and after run 32's second route the three cells on that macro's
+# write data cost 0.65 to 1.12 ns of setup. Once the round's hold repairs are done,
+# each endpoint cell is taken out, and put back where its endpoint then falls short
+# of the target that the guarded repair gave it.
+proc recheck_endpoint_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold_end_* [$inst getName]]} { lappend cells [$inst getName] }
+    }
+    set removed 0
+    foreach name $cells {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"]
+        set master [get_property [get_cells $name] ref_name]
+        if {[llength $loads] != 1} {
+            puts "endpoint cells: $name ($master) drives [llength $loads] pins and stays"
+            continue
+        }
+        set end [get_full_name $loads]
+        if {![dict exists $::endpoint_targets $end]} {
+            puts "endpoint cells: $end has no target from the guarded repair, its $master stays"
+            continue
+        }
+        set target [dict get $::endpoint_targets $end]
+        remove_buffers $name
+        set hold [get_property [get_pins $end] slack_min]
+        if {$hold ne "INF" && $hold < $target} {
+            set net [get_full_name [get_nets -of_objects [get_pins $end]]]
+            buffer_beside_loads $net [list $end] $master ${name}_again ${name}_again_net
+            puts [format "endpoint cells: %s keeps its %s (hold %.3f without it)" $end $master $hold]
+        } else {
+            puts [format "endpoint cells: %s loses its %s (hold %s without it)" $end $master $hold]
+            incr removed
+        }
+    }
+    puts "endpoint cells: [llength $cells] checked, $removed taken out"
+}
+
 # REPAIR
 # A net that the resizer creates or joins has no extracted wires, and the resizer
 # then sees it without any (EST-0027; estimating first and reading the extraction
@@ -421,6 +479,7 @@ timed "repair" {
         unset_case_analysis [get_ports rst_n]
         set_case_analysis 0 $test_mode_pin
     }
+    recheck_endpoint_cells
     join_fences
     detailed_placement
     check_placement
