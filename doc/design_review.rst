@@ -434,7 +434,10 @@ that run 21 showed (runs/10).
        of its own beside the pin (57 in trial 26).
      - run 21 electrical (fail, 3.70 ns); run 23 electrical (fail, 1.308 ns:
        sizing alone leaves the wire's own delay); release run 27 (fail,
-       3.433 ns: its ECO round was not taken, finding 56)
+       3.433 ns: its ECO round was not taken, finding 56); release run 32
+       (fail, 5 pins of the compare state macro, up to 0.715 ns, three of
+       them behind the round's own endpoint delay cells, finding 59; no
+       south-stack BIST pin over the limit)
    * - 49
      - The ECO round read the extraction nominal at both corners, where the
        sign-off reads 1.12 times the capacitance at the slow corner and 0.88
@@ -462,7 +465,7 @@ that run 21 showed (runs/10).
        corner beside the registers, and its useful-skew buffers are buf_2.
      - run 21 clocks (17 pins, 402 ps); run 23 clocks (8 pins, 161.7 ps, on
        the useful-skew buf_1 cells); release run 27 (17 pins, 342.7 ps, no
-       ECO round)
+       ECO round); release run 32 (pass, with the ECO round taken)
    * - 52
      - One antenna round in the ECO stage left 5 nets over the ratio.
      - serious
@@ -473,7 +476,8 @@ that run 21 showed (runs/10).
        0.071 ns: the reset fans out through a chain of buf_1 cells.
      - serious
      - The ECO round's timing repair sizes up the reset fan-out buffers.
-     - run 21 slack (fail); run 23 slack (met, +0.295 ns, after sizing)
+     - run 21 slack (fail); run 23 slack (met, +0.295 ns, after sizing);
+       release run 27 (fail, -1.089 ns, no ECO round); release run 32 (met)
    * - 54
      - The ECO round's clock-pin slew buffers moved the BIST registers' clock,
        and the hold repair that followed saw the new clock nets without wires
@@ -482,8 +486,10 @@ that run 21 showed (runs/10).
      - The data and scan inputs of registers behind the round's own clock
        buffers are held to 0.1 ns of hold, with a delay cell in front of the
        endpoint.
-     - run 23 slack (fail); not yet through a sign-off with the ECO round
-       taken (runs/11)
+     - run 23 slack (fail); release run 32 slack (fail, -0.019 ns on 5 scan
+       inputs: a restorer template 1 read register and the BIST read-stage
+       registers, held to 0.05 ns in the round's view before its second
+       route) (runs/12)
    * - 55
      - The ECO round's hold repair put a 0.91 ns delay cell on the sweep
        register's fan-out, on a setup path to a compare SRAM enable that then
@@ -493,8 +499,9 @@ that run 21 showed (runs/10).
        of setup through it is taken out, and the hold miss gets a delay cell
        in front of its endpoint instead.
      - trial 26 and run 27's ECO log (a dlygate4sd3_1 with -0.206 ns of setup
-       through it taken out); not yet through a sign-off with the ECO round
-       taken (runs/11)
+       through it taken out); release run 32 (the enable path is no longer
+       among the worst; the guarded repair's endpoint cells cost the state
+       SRAM's write data pins their setup instead, finding 59)
    * - 56
      - The release run's ECO round ended its second route on one TopMetal1
        short (two markers) against the first route's one, and by its own rule
@@ -502,18 +509,60 @@ that run 21 showed (runs/10).
        round's repairs and with the first route's short (routing and LVS
        fail).
      - critical
-     - The ECO round takes out the wires of the signal nets that router
-       markers name and routes them again, up to three times, with an
-       antenna check each time. The route stage itself does not yet do so.
+     - The router runs up to 30 rounds instead of 10 in both stages
+       (finding 58). The ECO round also takes out the wires of the signal
+       nets that router markers name and routes them again, up to three
+       times, with an antenna check each time.
      - run 27 routing and lvs (fail); trial on run 27's rejected database
-       (0 markers, 0 antenna nets)
+       (0 markers, 0 antenna nets); release run 32 routing and lvs (pass,
+       0 markers in both routes, the ECO round taken)
    * - 57
      - The compare state SRAM's write data pin A_DIN[55] has setup and hold
        windows that overlap by about 0.15 ns: with a dlygate4sd2_1 in front
        of it, -0.144 ns of hold at the fast corner and 0.290 ns of setup at
        the slow one. No delay cell closes it.
      - serious
-     - Open: the launching register's or the macro's clock would have to
-       move, or the path be placed anew.
-     - trial 26 and run 27's ECO log
+     - Withdrawn as stated: a fresh session of the repaired database on the
+       same extraction reads +0.140 ns of hold at A_DIN[55] with the delay
+       cell and +0.057 ns without it, so no overlap stands in the final
+       netlist; the round's view is finding 59.
+     - trial 26 and run 27's ECO log; trial 31 and a fresh session of its
+       database (runs/12)
+   * - 58
+     - The kit's TopMetal1 track pitch, 2.28 um, is below the layer's width
+       plus spacing (1.64 + 1.64 um), so neighbouring tracks cannot both
+       carry wires, and the router was stopped after 10 rounds while still
+       converging: release run 27's routes ended on TopMetal1 shorts.
+     - serious
+     - The router runs up to 30 rounds. Tracks at 3.28 um were tried and not
+       taken: global routing then put 754 gcell crossings on TopMetal1
+       instead of 4,790 and read -0.296 ns of setup instead of -0.004 ns.
+     - trial 30; release run 32 routing and lvs (pass: 0 markers after 9, 13,
+       8, 18 and 6 rounds); trial 35's ECO route still ended on 3 TopMetal1
+       spacing markers after three marker reroutes (runs/12)
+   * - 59
+     - The ECO round's guarded hold repair put a dlygate4sd2_1 in front of
+       the compare state SRAM's A_DIN[54], A_DIN[55] and A_DIN[60] on a hold
+       view (-0.144 ns at A_DIN[55], from the sweep register) that a fresh
+       session of the saved database on the same extraction does not show
+       (+0.140 ns with the cell, +0.057 ns without). After the second route
+       those pins have 0.50 to 0.64 ns of hold, miss setup by 0.65 to
+       1.12 ns, and are over the macro's slew limit.
+     - critical
+     - Open. The first suspect is the shift-mode hold repair that follows
+       the guarded repair (it frees test mode, sees the same pins, and stops
+       at a scan-in pad on RSZ-3009); each endpoint cell is to be checked
+       again once the round's hold repairs are done.
+     - trial 31 (slack at the three pins after each repair step); release
+       run 32 slack and electrical (fail) (runs/12)
+   * - 60
+     - The ECO round's second route is made from a new global route, so nets
+       the repair did not touch come out other than on the extraction it
+       repaired on: run 32 read -1.124 ns after routing where the round's
+       own view read -0.467 ns after repair (0.290 ns at the worst pin).
+     - serious
+     - Open. Routing the repaired netlist on the first route's global routes
+       left 742 markers after 10 rounds (trial 33), and a 0.3 ns sizing
+       margin read -2.138 ns after routing (trial 35); neither is taken.
+     - release run 32 slack (fail); trials 33 and 35 (runs/12)
 

@@ -94,8 +94,8 @@ KLayout read-back stop with ``Unexpected end of file (inside MACRO/PIN/PORT)``,
 and an SDC that does not exist or names a pin the netlist lacks made the
 OpenSTA read-back exit with an error. On run 18's database the supply netlist
 failed its read-back, because 15 hold cells there were on no supply net (the
-fault that the sign-off's grid check also reported). On release run 27's database
-every view reads back (``HANDOFF PASS``).
+fault that the sign-off's grid check also reported). On release runs 27 and 32's
+databases every view reads back (``HANDOFF PASS``).
 
 Pinout
 ======
@@ -793,12 +793,12 @@ and hold each count internal and output paths, and a miss is an endpoint with
 negative slack. The tables of this section and of the next are filled from a
 sign-off folder by ``make integration-tables TABLE_RUN=<run>
 TABLE_COMMIT=<commit>``, which the release run repeats. The figures below are
-those of release run 27, whose ECO round was not taken (runs/11), so they are
-the first route's; its timing was read with the constraints of that commit.
+those of release run 32 (runs/12), after its ECO round; its timing was read with
+the constraints of that commit.
 
 .. begin timing, written by flow/handoff/integration_tables.py
 
-Figures of run 27 at commit 8dcc820, sign-off folder signoff_full, verdict FAIL.
+Figures of run 32 at commit f4ff4eb, sign-off folder signoff_full, verdict FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -813,108 +813,108 @@ Figures of run 27 at commit 8dcc820, sign-off folder signoff_full, verdict FAIL.
    * - ``func``
      - ``slow_1p08V_125C``
      - -2.576
-     - -78.306
-     - 159
-     - 0.094
+     - -24.966
+     - 62
+     - 0.107
      - 0
    * - ``func``
      - ``typ_1p20V_25C``
      - -0.475
      - -0.475
      - 1
-     - 0.062
+     - 0.016
      - 0
    * - ``func``
      - ``fast_1p32V_m40C``
-     - 0.439
+     - 0.444
      - 0.000
      - 0
-     - -0.020
-     - 2
+     - -0.019
+     - 5
    * - ``shift``
      - ``slow_1p08V_125C``
      - -2.576
      - -2.576
      - 1
-     - 0.084
+     - 0.094
      - 0
    * - ``shift``
      - ``typ_1p20V_25C``
      - -0.475
      - -0.475
      - 1
-     - 0.027
+     - 0.016
      - 0
    * - ``shift``
      - ``fast_1p32V_m40C``
      - 0.571
      - 0.000
      - 0
-     - -0.004
-     - 1
+     - -0.019
+     - 5
    * - ``capture``
      - ``slow_1p08V_125C``
      - -2.576
-     - -76.056
-     - 153
-     - 0.206
+     - -21.756
+     - 55
+     - 0.107
      - 0
    * - ``capture``
      - ``typ_1p20V_25C``
      - -0.475
      - -0.475
      - 1
-     - 0.112
+     - 0.016
      - 0
    * - ``capture``
      - ``fast_1p32V_m40C``
      - 0.571
      - 0.000
      - 0
-     - 0.038
-     - 0
+     - -0.019
+     - 5
    * - ``bist``
      - ``slow_1p08V_125C``
      - -2.576
-     - -78.306
-     - 159
-     - 0.094
+     - -24.966
+     - 62
+     - 0.107
      - 0
    * - ``bist``
      - ``typ_1p20V_25C``
      - -0.475
      - -0.475
      - 1
-     - 0.062
+     - 0.016
      - 0
    * - ``bist``
      - ``fast_1p32V_m40C``
-     - 0.439
+     - 0.444
      - 0.000
      - 0
-     - -0.020
-     - 2
+     - -0.019
+     - 5
    * - ``tap``
      - ``slow_1p08V_125C``
      - -2.576
-     - -78.306
-     - 159
-     - 0.094
+     - -24.966
+     - 62
+     - 0.107
      - 0
    * - ``tap``
      - ``typ_1p20V_25C``
      - -0.475
      - -0.475
      - 1
-     - 0.062
+     - 0.016
      - 0
    * - ``tap``
      - ``fast_1p32V_m40C``
-     - 0.439
+     - 0.444
      - 0.000
      - 0
-     - -0.020
-     - 2
+     - -0.019
+     - 5
 
 .. end timing
 
@@ -991,7 +991,7 @@ drawing 1.25 times its power. The limit is 2% of 1.2 V per rail.
 
 .. begin power, written by flow/handoff/integration_tables.py
 
-Figures of run 27 at commit 8dcc820, sign-off folder signoff_full, and of the
+Figures of run 32 at commit f4ff4eb, sign-off folder signoff_full, and of the
 BIST and shift sessions of the layout targets on the same database.
 
 .. list-table::
@@ -1002,15 +1002,15 @@ BIST and shift sessions of the layout targets on the same database.
      - Static drop VDD at 1.25 x
      - Static drop VSS at 1.25 x
    * - workload (bench test=workload), typical
-     - 138.9 mW, 90.1 mW without pads
-     - sign-off ir (pass): drop/VSS: 0.352 % (at most 1.6), 4.22 mV at clkload67 (1192.08, 1609.89); drop/VDD: 0.39883 % (at most 1.6), 4.79 mV at clkbuf_8_69_0_clk_core_regs (1211.28, 1243.11)
+     - 139.1 mW, 90.3 mW without pads
+     - sign-off ir (pass): drop/VSS: 0.355 % (at most 1.6), 4.26 mV at clkload67 (1192.08, 1609.89); drop/VDD: 0.39758 % (at most 1.6), 4.77 mV at clkbuf_8_69_0_clk_core_regs (1211.28, 1243.11)
      -
    * - BIST on all ten macros, set activities
-     - 186.5 mW without pads
+     - 186.7 mW without pads
      - 1.28% (15.4 mV)
-     - 1.10% (13.2 mV)
+     - 1.10% (13.1 mV)
    * - scan shift, set activities
-     - 40.2 mW without pads
+     - 40.3 mW without pads
      - 0.29% (3.5 mV)
      - 0.31% (3.7 mV)
 
@@ -1058,7 +1058,7 @@ Eight chains run from ``sw_rxd[3:0]`` (chains 0 to 3) and ``rd_rxd[3:0]``
 ``sw_rx_dv`` is the scan enable, ``sw_tx_en`` and ``rd_tx_en`` are held low,
 and every SRAM keeps both ports idle, so shift and capture leave the arrays as
 they were. TAP flops are not on the chains. The lengths below are those of the
-chain definition of run 27's final database, traced through the netlist.
+chain definition of run 32's final database, traced through the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1150,7 +1150,7 @@ The fail map has one bit per macro:
    * - 9
      - ``u_rst_state``, the restorer's state bank
 
-On run 27's final netlist the BIST through the TAP read map 0x000 with good
+On run 32's final netlist the BIST through the TAP read map 0x000 with good
 macros, 0x008 with ``u_cmp_tmpl2`` faulted and 0x200 with ``u_rst_state``
 faulted.
 
@@ -1175,53 +1175,53 @@ To run ATPG elsewhere a tester needs:
 Known misses
 ============
 
-The tables above come from release run 27, a whole build from a fresh clone of
-8dcc820. Its ECO round was not taken, because its second route ended on a short,
-so its GDS is the first route, without the round's repairs and with the first
-route's own short (runs/11). Run 23 is the last sign-off of a layout with the ECO
-round taken (runs/10). Each miss stands in the sign-off configuration's pending
-list, in the row named below. The chip is not signed off.
+The tables above come from release run 32, a whole build from a fresh clone of
+f4ff4eb, with its ECO round taken (runs/12). Release run 27 (runs/11) is the one
+before it, whose ECO round was not taken. Each miss stands in the sign-off
+configuration's pending list, in the row named below. The chip is not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 27 (release, no ECO round)
-     - Run 23 (ECO round taken)
+     - Run 32 (release 1.1, ECO round taken)
+     - Run 27 (release 1.0, no ECO round)
      - Pending row
    * - Setup at the slow corner
+     - -1.124 ns, 61 endpoints (a compare template read register through a
+       match bit to the state SRAM's write data); -0.725 ns in capture
+       (result FIFO path)
      - -1.569 ns, 158 endpoints (the restorer's stored total to its emit
        data)
-     - -1.006 ns, 96 endpoints (sweep register to a compare SRAM enable);
-       -0.699 ns in capture (result FIFO path)
      - ``casarca:slack:setup/*``
    * - Recovery at the core reset's registers
-     - -1.089 ns, 53 endpoints
      - met
-     - ``casarca:slack:recovery/*``
+     - -1.089 ns, 53 endpoints
+     - none (closed in run 32)
    * - ``tdo`` (listed miss of the plan)
      - -2.576 ns slow, -0.475 ns typical
-     - -2.579 ns slow, -0.476 ns typical
+     - -2.576 ns slow, -0.475 ns typical
      - ``casarca:slack:output_setup/*``
    * - Hold at the fast corner
+     - -0.019 ns on 5 scan inputs (a restorer read register and the BIST
+       read-stage registers), in func, shift, capture and bist
      - -0.020 ns on 2 endpoints (the state SRAM's write data); -0.004 ns in
        shift on one chain-head scan input
-     - -0.013 ns on 3 to 4 scan inputs of BIST registers
      - ``casarca:slack:hold/*``
    * - Slew and capacitance
+     - 5 state SRAM pins over 0.595 ns (0.715 ns at A_DIN[55]), 2 nets over
+       capacitance (525.3 fF)
      - 23 pins over slew (3.433 ns at the south stack's BIST enable), 1 to 2
        nets over capacitance
-     - 17 pins over slew (1.308 ns against 0.595 ns at the south stack's BIST
-       read enable), 4 nets over capacitance
      - ``casarca:electrical``
    * - Register clock-pin slew at typical
+     - pass
      - 17 pins, up to 342.7 ps
-     - 8 pins, up to 161.7 ps
-     - ``casarca:clocks``
+     - none (closed in run 32)
    * - Routing and LVS
-     - one short on TopMetal1 between two nets, left by the first route
      - clean
-     - ``casarca:routing``, ``casarca:lvs``
+     - one short on TopMetal1 between two nets, left by the first route
+     - none (closed in run 32)
    * - Antenna ratio
      - pass
      - pass

@@ -115,3 +115,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 27: one TopMetal1 short from the first route
      - 972,041 um2 of standard cells (run 27, routed)
+   * - `12 <12-release-1.1.rst>`_ release 1.1 (trials 29 to 31 and 33 to 37, run 32)
+     - run 32: f4ff4eb, fresh clone (the release); trials on copies of run 27's and run 32's databases
+     - run 32: sealed, filled GDS, ``signoff run`` and ``make handoff``
+     - run 32: -1.124 ns (func, slow, extracted; ECO round taken)
+     - run 32: 61 endpoints
+     - run 32: -0.019 ns (5 scan inputs)
+     - 0
+     - run 32: 0 router markers, LVS match, every kit deck clean
+     - 975,545 um2 of standard cells (run 32, routed)

@@ -12,50 +12,51 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of release run 27 (commit 8dcc820, the first route,
-since its ECO round was not taken), Metal2 to Metal5: the
+The picture is the routed chip of release run 32 (commit f4ff4eb, after its ECO
+round), Metal2 to Metal5: the
 pad ring, the compressor's five macros in the north half, the restorer's five in
 the south half, each stack with two 120 um pin channels, and the logic between and
 beside the stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**Release 1.0 is commit 8dcc820, and it is not signed off.** Its release run,
-**run 27**, is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make handoff`
-from a fresh clone of 8dcc820 with an empty build folder (runs/11). It ended
-SIGNOFF FAIL with 24 checks passed; routing, lvs and slack failed and clocks and
-electrical stayed open (`SIGNOFF FAIL casarca (not signed off): 24 passed; failed:
-routing, lvs, slack; open: clocks, electrical`). DRC passed on every deck, and the
-bench, gate-level simulation, equivalence, mutants, coverage, crossings, grid, IR,
-antennas and goals passed.
+**Release 1.1 is commit f4ff4eb, and it is not signed off.** Its release run,
+**run 32**, is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make handoff`
+from a fresh clone of f4ff4eb with an empty build folder (runs/12). It ended
+`SIGNOFF FAIL casarca (not signed off): 24 passed; failed: routing, lvs, slack,
+clocks; open: electrical`. Routing, LVS and clocks failed only on their pending
+rows, which nothing under them failed any more ("remove the row"): every route
+of the run ended at 0 router markers, LVS matched, and no register clock pin is
+over 150 ps. Recovery met the same way. Those four rows are now gone from
+signoff/pending. DRC passed on every deck, and the bench, gate-level simulation,
+equivalence, mutants, coverage, crossings, grid, IR, antennas and goals passed.
 
-Run 27's ECO round repaired the design as trial 26 had (setup -0.573 ns in its own
-view, 57 buffers at SRAM pins, guarded hold repair), but its second route ended on
-one TopMetal1 short (two router markers against the first route's one), and by the
-round's own rule the first route went to GDS instead, with none of the repairs and
-with the first route's own short. Run 27's figures are those of that database:
-setup -1.569 ns on 158 endpoints, recovery -1.089 ns, hold -0.020 ns (2 endpoints)
-and -0.004 ns in shift, `tdo` -2.576 ns (the plan's listed miss), 23 pins over
-slew (3.433 ns at a south-stack BIST enable), 17 register clock pins over 150 ps,
-and the short in routing and LVS. Antennas, the grid, IR at the workload,
-parasitics, corners, power and macros passed.
+What changed from release 1.0 is the router's round limit (30 instead of 10):
+run 27's routes had stopped at the limit on TopMetal1 shorts while still
+converging, so its ECO round was not taken. In run 32 the ECO round was taken
+(0 markers after its route and two antenna rounds), with its SRAM pin buffers,
+drive sizing, useful skew and guarded hold repair. What stays open:
 
-Since the release, the ECO round reroutes the nets that router markers name (commit
-d168383); a trial of that reroute on run 27's rejected database ended with 0
-markers and 0 antenna nets. Run 28 put that reroute into the ECO stage at 8
-threads on run 27's routed database and made the same short again in two
-reroutes, so it was stopped without a GDS (runs/11): the short is open, and the
-ECO round's new repairs (SRAM pin buffers, buf_2 useful skew, guarded hold) have
-not been through a sign-off.
+- setup, -1.124 ns on 61 endpoints at the slow corner (TNS -22.39 ns), the
+  compare template 3 read register through a match bit to the compare state
+  SRAM's A_DIN[55]; capture -0.725 ns on the lookup's result FIFO;
+- hold, -0.019 ns on 5 scan inputs at the fast corner (func, shift, capture,
+  bist);
+- electrical, 5 compare state SRAM pins over the macro's 0.595 ns slew (up to
+  0.715 ns at A_DIN[55]) and 2 nets over 500 fF (525.3 and 512.8 fF);
+- `tdo`, -2.576 ns slow and -0.475 ns typical, the plan's listed miss.
 
-The best layout figures so far are run 23's (runs/10), the ECO stage at 61401e7 on
-run 21's routed database: setup -1.006 ns on 96 endpoints, recovery met, hold
--0.013 ns, 17 slew pins, 8 clock pins up to 161.7 ps, antennas, DRC and LVS clean.
+The three worst SRAM pins carry delay cells from the ECO round's hold repair that
+were placed at the macro's centre, 280 to 320 um from their pins, on a hold view
+that the round's shift-mode hold round then changed (runs/12, design review 59).
+Since the release, flow/eco.tcl places a macro pin's cell beside the pin and takes
+each endpoint cell out again where its endpoint keeps its hold target without it
+(trial 37, on run 32's routed database); that has not been through a sign-off.
 
-`make handoff` on run 27's database wrote every hand-off view and read each back
-(HANDOFF PASS), and doc/integration.rst carries run 27's tables. signoff/pending
+`make handoff` on run 32's database wrote every hand-off view and read each back
+(HANDOFF PASS), and doc/integration.rst carries run 32's tables. signoff/pending
 lists every open item with its figure and cause. `.ci/run` passed on a fresh clone
-of 8dcc820 with an empty HOME (13 minutes).
+of f4ff4eb with an empty HOME (13 minutes).
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
@@ -65,41 +66,41 @@ and the reviewed plan centres it, and the parser marks a compressible frame whos
 FCS overlaps its header as bad (rtl/hce_parser.sv, 8e668ed), because the model and
 the RTL disagreed on it.
 
-The measured area on run 27's routed database is 1.839 mm2 of cells and macros
-(972,041 um2 of standard cells with the tree, repair buffers and antenna diodes, and
-866,750 um2 of SRAM) in a 1650.24 x 2143.26 um core, 51.99%, in a 2360.64 x
+The measured area on run 32's routed database is 1.842 mm2 of cells and macros
+(975,545 um2 of standard cells with the tree, repair buffers and antenna diodes, and
+866,752 um2 of SRAM) in a 1650.24 x 2143.26 um core, 52.09%, in a 2360.64 x
 2853.90 um die (6.737 mm2).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 27, 8dcc820 |
-| compressor latency | 170 ns | 163 ns | bench, run 27 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 27 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 27 |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 27 |
-| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 27 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 32, f4ff4eb |
+| compressor latency | 170 ns | 163 ns | bench, run 32 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 32 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 32 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 32 |
+| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 32 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 51.99% | `scripts/check_targets.tcl`, run 27 |
-| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 27 |
-| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 27 |
-| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 27 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.143 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 27 |
-| clock skew, each domain | 0.6 ns | clk_core 0.237 ns, clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 27 |
-| clock-pin slew at typical | 150 ps | **miss**: 17 pins over, up to 342.7 ps (run 27, no ECO round); run 23: 8 pins up to 161.7 ps | `signoff run` |
-| global route overflow | none before detailed routing | 0 | run 27 |
-| detailed route, DRC, LVS | clean | **miss**: one TopMetal1 short from the first route (routing and LVS fail); DRC passes every deck | `signoff run`, run 27 |
-| antennas | no net over the ratio | pass | `signoff run`, run 27 |
-| slew and capacitance | Liberty and SDC limits | **miss**: 23 pins over slew (3.433 ns at a south-stack BIST enable), 1 to 2 nets over capacitance (run 27, no ECO round); run 23: 17 pins, 1.308 ns | `signoff run` |
-| hold buffers | under 8% of cell area | 2.14% (1,262 cells) | `scripts/layout_targets.tcl`, run 27 |
-| scan nets | under 5% of routed wirelength | 4.77% | `scripts/layout_targets.tcl`, run 27 |
-| setup after routing, slow corner | 0 ns | **miss**: -1.569 ns on 158 endpoints, TNS -75.73 ns (run 27, no ECO round); run 23, with the ECO round: -1.006 ns on 96 endpoints | `signoff run` |
-| reset recovery | 0 ns | **miss**: -1.089 ns on 53 endpoints (run 27, no ECO round); run 23: met | `signoff run` |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.576 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 27 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 27 |
-| hold after routing | 0 ns | **miss**: -0.020 ns on 2 endpoints (func, bist: the sweep register to the state SRAM's write data), -0.004 ns in shift on one chain-head scan input | `signoff run`, run 27 |
-| static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.35% on VSS (138.9 mW at typical) | `signoff run`, run 27 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 27 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 27 |
+| core utilization, routed | 52% | 52.09% | `scripts/check_targets.tcl`, run 32 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 32 |
+| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 32 |
+| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 32 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.362 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 32 |
+| clock skew, each domain | 0.6 ns | clk_core 0.456 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 32 |
+| clock-pin slew at typical | 150 ps | pass | `signoff run`, run 32 |
+| global route overflow | none before detailed routing | 0 | run 32 |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 32 |
+| antennas | no net over the ratio | pass | `signoff run`, run 32 |
+| slew and capacitance | Liberty and SDC limits | **miss**: 5 compare state SRAM pins over 0.595 ns (0.715 ns at A_DIN[55]), 2 nets over 500 fF (525.3 fF) | `signoff run`, run 32 |
+| hold buffers | under 8% of cell area | 2.18% (1,295 cells) | `scripts/layout_targets.tcl`, run 32 |
+| scan nets | under 5% of routed wirelength | 4.63% | `scripts/layout_targets.tcl`, run 32 |
+| setup after routing, slow corner | 0 ns | **miss**: -1.124 ns on 61 endpoints, TNS -22.39 ns (run 32, ECO round taken); run 23: -1.006 ns on 96 endpoints | `signoff run` |
+| reset recovery | 0 ns | met | `signoff run`, run 32 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.576 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 32 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 32 |
+| hold after routing | 0 ns | **miss**: -0.019 ns on 5 scan inputs (func, shift, capture, bist), a restorer read register and the BIST read-stage registers | `signoff run`, run 32 |
+| static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 32 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 32 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 32 |
 
 The cell count after synthesis is 48,651 against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
@@ -111,30 +112,35 @@ flop-based FIFOs (doc/spec.rst, Design).
   therefore repairs setup, slew and capacitance by sizing and pin swaps, and adds
   buffers only for hold, clock-pin slew and useful skew, each beside its loads.
   A gate that has no stronger size on a long net stays as it is.
-- The detailed router leaves a short on TopMetal1 between two nets laid on the
-  same track: one after the first route, and one after the ECO round's second
-  route, which is then not taken. Rerouting the two nets on their own global
-  routes cleared it once at 4 threads and not at 8 (runs/11). The release's GDS
-  holds the first route's short.
-- The ECO round's hold repair sees the clock nets that the round itself adds
-  without wires; it now holds the registers behind them to 0.1 ns and takes out
-  delay cells that it put in front of logic on setup paths, but that has not been
-  through a sign-off with the round taken. The compare state SRAM's write data pin
-  A_DIN[55] has setup and hold windows that overlap by about 0.15 ns, which no
-  delay cell closes.
-- Sizing cannot hold the south stack's 670 um BIST enable and read nets to the
-  macro's 0.595 ns: the ECO round now gives each SRAM pin still over 0.45 ns its
-  own buffer, not yet through a sign-off with the round taken.
-- The ECO round routes the whole chip a second time (about 40 minutes with the
-  antenna round), because an incremental route of the changed nets left the router
-  about 200,000 markers, or 286 with every net rerouted on the old global routes.
+- The kit's TopMetal1 track pitch (2.28 um) is below the layer's width plus
+  spacing (3.28 um), so neighbouring TopMetal1 tracks cannot both carry wires. With
+  up to 30 router rounds every route of run 32 ended at 0 markers, but trial 35's
+  ECO route still ended on 3 TopMetal1 spacing markers, and tracks at 3.28 um cost
+  0.3 ns of setup at global route (runs/12).
+- The ECO round's guarded hold repair put delay cells in front of three compare
+  state SRAM write data pins at the macro's centre, 280 to 320 um from the pins, on
+  a hold view that the shift-mode hold round after it then changed; in run 32
+  they cost 0.65 to 1.12 ns of setup and three of the five slew misses. The
+  round's hold repair also sees the clock nets that it adds without wires, and the
+  run 32 hold misses (-0.019 ns) are scan inputs held to 0.05 ns in its view.
+  flow/eco.tcl now places a macro pin's cell beside the pin and checks each
+  endpoint cell again after the shift-mode round (trial 37), not yet through a
+  sign-off.
+- The ECO round routes the whole chip a second time (about 70 minutes with its
+  antenna rounds), because an incremental route of the changed nets left the
+  router about 200,000 markers, and routing every net on the old global routes
+  left 742 (trial 33). Its new global route makes the nets it did not repair come
+  out other than on the extraction it repaired on: run 32 read -1.124 ns after
+  routing where the round's own view read -0.467 ns.
 - The global-route estimate gives long nets about 0.74 of their extracted
   capacitance and short nets up to twice theirs; no uniform scale fits, so repair
   before routing misses about 0.9 ns that the ECO round has to find.
-- The lookup's result FIFO path (match bits into the decision logic) is the worst
-  setup path: -1.144 ns in run 21. The ECO's second route, from scratch, made it
-  0.41 ns slower than its repaired form on the first route's wires, so a repair
-  that meets timing on one route does not carry over to the next. The decision
+- The match bits into the lookup's decision logic make the worst setup paths:
+  -1.144 ns in run 21, and in run 32 -1.124 ns to the state SRAM's write data and
+  -0.725 ns to the result FIFO (capture). The ECO's second route, from scratch,
+  made the result FIFO path 0.41 ns slower in run 23 than its repaired form on the
+  first route's wires, so a repair that meets timing on one route does not carry
+  over to the next. The decision
   logic is not placed where the match bits meet, and the weak gates on the stack
   crossings are not buffered before routing.
 - Placement and global-route repair read the kit's nominal wire model, while the
