@@ -549,12 +549,16 @@ that run 21 showed (runs/10).
        those pins have 0.50 to 0.64 ns of hold, miss setup by 0.65 to
        1.12 ns, and are over the macro's slew limit.
      - critical
-     - Open. The first suspect is the shift-mode hold repair that follows
-       the guarded repair (it frees test mode, sees the same pins, and stops
-       at a scan-in pad on RSZ-3009); each endpoint cell is to be checked
-       again once the round's hold repairs are done.
+     - The shift-mode hold repair that follows the guarded repair added one
+       delay cell that fixed the sweep register's path for all three pins
+       (trial 36). The ECO round now takes each endpoint cell out again after
+       that round and puts it back only where its endpoint falls short of its
+       target, and places a macro pin's cell beside the pin instead of at the
+       macro's centre, where run 32's cells sat 280 to 320 um from their pins.
      - trial 31 (slack at the three pins after each repair step); release
-       run 32 slack and electrical (fail) (runs/12)
+       run 32 slack and electrical (fail); trial 36 (two of the three cells
+       taken out); trial 37 (the changed round on run 32's database) stopped
+       in its antenna reroute with no figure (runs/12)
    * - 60
      - The ECO round's second route is made from a new global route, so nets
        the repair did not touch come out other than on the extraction it

@@ -193,7 +193,22 @@ check then took out the cells of A_DIN[54] and A_DIN[60] (hold 0.126 and 0.196 n
 without them) and kept those of A_DIN[55] (0.035 ns without, under 0.05 ns),
 A_DIN[16] (0.041 ns) and the parser scan input (0.079 ns, under its 0.1 ns).
 
-RESULTS_TRIAL37
+Its second route took 25.2 minutes and ended at 0 markers after 12 rounds, with
+94 antenna nets. The reroute of its first antenna round went from 1,775 markers
+to 428 and then down to 114, where it stood after 16 rounds, at 06:59, about 45
+minutes into the round (run 32's own first antenna reroute had reached 0 after 18
+rounds in 34.9 minutes). The trial was stopped at the end of the session with no
+routed database and no timing figure, so the two changes are in flow/eco.tcl but
+have not been judged on a routed result.
+
+Sign-off rows after the run
+---------------------------
+
+With the routing, LVS, clocks and recovery rows removed from signoff/pending,
+``signoff run --only routing,lvs,clocks,slack -j 4`` on run 32's build folder
+(its own ``--out``) read routing PASS, clocks PASS (70 of 70), lvs PASS (26 of
+26) and slack OPEN (86 of 105 items passed, every miss under the setup, hold and
+``tdo`` rows), ``SIGNOFF PARTIAL``, as it should for a run of four checks.
 
 Run 32, the release run
 -----------------------

@@ -51,7 +51,14 @@ were placed at the macro's centre, 280 to 320 um from their pins, on a hold view
 that the round's shift-mode hold round then changed (runs/12, design review 59).
 Since the release, flow/eco.tcl places a macro pin's cell beside the pin and takes
 each endpoint cell out again where its endpoint keeps its hold target without it
-(trial 37, on run 32's routed database); that has not been through a sign-off.
+(commit 7be66d2, from trial 36). Trial 37 ran that ECO round on run 32's routed
+database; its repair took out two of the three cells, and it was stopped in its
+first antenna reroute (114 markers after 16 rounds) at the end of the session, so
+the change has no routed figure and has not been through a sign-off.
+
+After the run the routing, LVS, clocks and recovery rows were removed from
+signoff/pending, and `signoff run --only routing,lvs,clocks,slack` on run 32's
+database then read routing, LVS and clocks PASS and slack OPEN (runs/12).
 
 `make handoff` on run 32's database wrote every hand-off view and read each back
 (HANDOFF PASS), and doc/integration.rst carries run 32's tables. signoff/pending
@@ -124,8 +131,8 @@ flop-based FIFOs (doc/spec.rst, Design).
   round's hold repair also sees the clock nets that it adds without wires, and the
   run 32 hold misses (-0.019 ns) are scan inputs held to 0.05 ns in its view.
   flow/eco.tcl now places a macro pin's cell beside the pin and checks each
-  endpoint cell again after the shift-mode round (trial 37), not yet through a
-  sign-off.
+  endpoint cell again after the shift-mode round (trial 36), with no routed
+  figure yet.
 - The ECO round routes the whole chip a second time (about 70 minutes with its
   antenna rounds), because an incremental route of the changed nets left the
   router about 200,000 markers, and routing every net on the old global routes
