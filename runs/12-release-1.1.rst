@@ -3,7 +3,7 @@ Release 1.1
 
 Run 32 is the release run: ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``
 and then ``make handoff NUM_CORES=8`` on a fresh clone of f4ff4eb with ``build/``
-an empty cache folder. Trials 29 to 31 and 33 to 35 ran beside it on copies of run
+an empty cache folder. Trials 29 to 31 and 33 to 37 ran beside it on copies of run
 27's and run 32's databases; each is named with what it decided.
 
 What changed since release 1.0
@@ -55,9 +55,9 @@ constraints, read setup -1.124 ns (TNS -22.385 ns) and hold -0.019 ns, against
 worst endpoints were the compare state macro's write data pins A_DIN[55],
 A_DIN[60] and A_DIN[54] (-1.124, -0.694 and -0.653 ns), then the lookup's
 result FIFO registers (about -0.7 ns). Run 32's ECO database, timed by the same
-script, read the same figures to the picosecond (-1.124 ns, TNS -22.386 ns, hold
--0.019 ns), so the router, given the same netlist, made the same wires; run 27's
-rejection was the round limit alone.
+script, read the same figures (-1.124 ns, TNS -22.386 against -22.385 ns, hold
+-0.019 ns), so the two second routes came out alike in timing, and run 27's
+rejection came from the round limit.
 
 Trial 31 repeated the ECO repair steps on run 27's routed database (4 threads) and
 printed the three pins' slack after each step (ns, slow setup and fast hold, in
@@ -99,12 +99,12 @@ hold14597 and the new cell, -0.144 ns. A fresh session that read trial 31's save
 database (after the whole repair) with the same extraction read +0.140 ns at
 A_DIN[55] with the cell, on a path from an aging-limit register, and +0.057,
 +0.155 and +0.270 ns at A_DIN[55], A_DIN[54] and A_DIN[60] with the three cells
-taken out: none of the three was needed in the final netlist. The cause of the
-difference is not found yet; the first suspect is the shift-mode hold round that
-follows the guarded repair, frees test mode, sees the same pins (-0.144 ns on 5
-endpoints at its start) and stops at a scan-in pad on RSZ-3009. A second probe
+taken out: none of the three was needed in the final netlist. A second probe
 that forced a full timing update after each step read the same figures as the
-incremental ones, so the round's timing was not stale.
+incremental ones, so the round's timing was not stale; the difference came from
+the shift-mode hold round that follows the guarded repair, frees test mode, sees
+the same pins (-0.144 ns on 5 endpoints at its start) and stops at a scan-in pad
+on RSZ-3009 after one delay cell (trial 36, below).
 
 After the second route those pins have 0.5 to 0.64 ns of hold to spare and miss
 setup by 0.65 to 1.12 ns, and the worst path to A_DIN[55] starts at another
