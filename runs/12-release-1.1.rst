@@ -195,9 +195,10 @@ A_DIN[16] (0.041 ns) and the parser scan input (0.079 ns, under its 0.1 ns).
 
 Its second route took 25.2 minutes and ended at 0 markers after 12 rounds, with
 94 antenna nets. The reroute of its first antenna round went from 1,775 markers
-to 428 and then down to 114, where it stood after 16 rounds, at 06:59, about 45
-minutes into the round (run 32's own first antenna reroute had reached 0 after 18
-rounds in 34.9 minutes). The trial was stopped at the end of the session with no
+to 428 and then down to 114 after 16 rounds (06:59, about 45 minutes into the
+round), then rose to 331 and stood at 222 after 19 rounds (run 32's own first
+antenna reroute had reached 0 after 18 rounds in 34.9 minutes). The trial was
+stopped at 07:16, at the end of the session, with no
 routed database and no timing figure, so the two changes are in flow/eco.tcl but
 have not been judged on a routed result.
 

@@ -53,7 +53,7 @@ Since the release, flow/eco.tcl places a macro pin's cell beside the pin and tak
 each endpoint cell out again where its endpoint keeps its hold target without it
 (commit 7be66d2, from trial 36). Trial 37 ran that ECO round on run 32's routed
 database; its repair took out two of the three cells, and it was stopped in its
-first antenna reroute (114 markers after 16 rounds) at the end of the session, so
+first antenna reroute (222 markers after 19 rounds, not converging) at the end of the session, so
 the change has no routed figure and has not been through a sign-off.
 
 After the run the routing, LVS, clocks and recovery rows were removed from
@@ -63,7 +63,8 @@ database then read routing, LVS and clocks PASS and slack OPEN (runs/12).
 `make handoff` on run 32's database wrote every hand-off view and read each back
 (HANDOFF PASS), and doc/integration.rst carries run 32's tables. signoff/pending
 lists every open item with its figure and cause. `.ci/run` passed on a fresh clone
-of f4ff4eb with an empty HOME (13 minutes).
+of f4ff4eb with an empty HOME (13 minutes), and again on 6f49074, which adds the
+ECO change and these records.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
