@@ -107,33 +107,41 @@ proc size_for_limits {rounds} {
     puts "size_for_limits: [llength [limit_violators]] pins over a limit after $total sizings"
 }
 
+# The place for a buffer that serves a macro pin, in microns: 5 um beyond the pin, on
+# the side of the macro that the pin faces.
+proc beside_macro_pin {inst iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set y [expr {[$pin_box yMin] < ([$box yMin] + [$box yMax]) / 2 ? $y - 5.0 : $y + 5.0}]
+    return [list $x $y]
+}
+
 # A buffer on NET that takes over PINS, placed at the centre of their cells, or for
-# a macro pin 5 um beyond the pin on the side of the macro that the pin faces. (At
+# a macro pin beside the pin (beside_macro_pin). (At
 # the macro's centre, run 32's delay cells for the compare state macro's write data
 # were legalized below the macro's middle, 280 to 320 um from their pins, and the
 # one at A_DIN[55] drove 0.067 pF of wire back to its pin: a 0.715 ns edge against
 # the macro's 0.595 ns.)
 proc buffer_beside_loads {net pins cell name new_net} {
-    set block [ord::get_db_block]
-    set x 0; set y 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0; set y 0.0
     foreach pin $pins {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-        set box [$inst getBBox]
         if {[[$inst getMaster] getType] eq "BLOCK"} {
-            set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
-            set pin_box [$iterm getBBox]
-            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-            set offset [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-            incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-            incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 + ([$pin_box yMin] < $middle ? -$offset : $offset)}]
-            continue
+            lassign [beside_macro_pin $inst [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]] pin_x pin_y
+        } else {
+            set box [$inst getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]
         }
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
     }
     set n [llength $pins]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]]
+    set location [list [expr {$x / $n}] [expr {$y / $n}]]
     insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell \
         -location $location -buffer_name $name -net_name $new_net
 }
@@ -233,13 +241,10 @@ proc skew_round {margin cell} {
 # its capacitance limit gets one buffer beside it that takes over the whole net.
 proc macro_pin_round {limit cell} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set inserted 0
     with_output_to_variable capacitance { report_check_types -max_capacitance -violators -digits 3 }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
-        set box [$inst getBBox]
-        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
@@ -254,10 +259,7 @@ proc macro_pin_round {limit cell} {
                 set over [expr {[string first "[get_full_name $pin] " $capacitance] >= 0}]
             }
             if {!$over} { continue }
-            set pin_box [$iterm getBBox]
-            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-            set y [expr {[$pin_box yMin] < $middle ? $y - 5.0 : $y + 5.0}]
+            lassign [beside_macro_pin $inst $iterm] x y
             if {$direction eq "input"} {
                 insert_buffer -net [$net getName] -load_pins $pin -buffer_cell $cell -location [list $x $y] \
                     -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
