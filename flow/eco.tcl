@@ -51,8 +51,10 @@ set_global_routing_layer_adjustment TopMetal1 0.5
 # Extracted, long nets that global routing underestimated break the slew and
 # capacitance limits. Their drivers are sized up, which keeps every extracted wire,
 # a step at a time until the limits hold or the cell has no stronger size.
-proc limit_violators {} {
-    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+proc limit_violators {{checks {-max_slew -max_capacitance}}} {
+    # with_output_to_variable runs its body in a scope of its own and hides errors,
+    # so the body is a complete command.
+    with_output_to_variable text [list report_check_types {*}$checks -violators -digits 3]
     set pins {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
@@ -146,6 +148,46 @@ proc buffer_beside_loads {net pins cell name new_net} {
         -location $location -buffer_name $name -net_name $new_net
 }
 
+# HEAVY NETS
+# Sizing leaves a net over the capacitance limit where its driver has no stronger
+# size: run 32's sign-off read 525 fF on a buf_16 fanout net that reaches from the
+# compare stack's north end (loads 0 to 210 um from the driver) to three groups
+# 950 to 1,310 um south of it, and 513 fF on another. Such a net's loads that lie
+# beyond half the farthest load's distance from the driver are handed to one buffer
+# at their centre, which takes their pins and the long wire to them off the net.
+# Antenna diodes stay on the driver's net, and clock nets are left to the clock rounds.
+proc split_heavy_nets {cell} {
+    set index 0
+    foreach name [limit_violators -max_capacitance] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "output"} { continue }
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$driver getMaster] getType] eq "BLOCK" || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} { continue }
+        if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} { continue }
+        lassign [$driver getLocation] driver_x driver_y
+        set far 0
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { continue }
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            lappend loads [list [get_full_name $load] $distance]
+            if {$distance > $far} { set far $distance }
+        }
+        set moved {}
+        foreach entry $loads {
+            if {[lindex $entry 1] > $far / 2} { lappend moved [lindex $entry 0] }
+        }
+        if {![llength $moved] || [llength $moved] == [llength $loads]} { continue }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        buffer_beside_loads $net $moved $cell heavy_net_$index heavy_net_net_$index
+        puts [format "heavy nets: %s gives %d of its %d loads to a %s" $net [llength $moved] [llength $loads] $cell]
+        incr index
+    }
+    puts "heavy nets: $index nets split"
+}
+
 # CLOCK PIN SLEW
 # The sign-off holds register clock pins to 150 ps at the typical corner. Run 21 had
 # 17 over, up to 402 ps: registers hung on a 670 um branch net of the tree, and BIST
@@ -237,11 +279,14 @@ proc skew_round {margin cell} {
 # address and enable pins whose nets the reroute made longer. Each SRAM input pin
 # whose slow-corner edge is over LIMIT after sizing gets a buffer of its own beside
 # the pin, on the side of the macro that the pin faces. LIMIT lies below the macro's
-# 0.595 ns by the slew that the reroute added on run 23's pins. An SRAM output over
+# 0.595 ns by the slew that the reroute adds: 0.22 ns in run 32, where the compare
+# state macro's A_BIST_ADDR[1] and A_BIST_WEN read 0.41 and 0.42 ns here, under the
+# 0.45 ns LIMIT of that run, and 0.63 ns after the route. An SRAM output over
 # its capacitance limit gets one buffer beside it that takes over the whole net.
 proc macro_pin_round {limit cell} {
     set block [ord::get_db_block]
     set inserted 0
+    set chosen {}
     with_output_to_variable capacitance { report_check_types -max_capacitance -violators -digits 3 }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
@@ -258,18 +303,24 @@ proc macro_pin_round {limit cell} {
             } elseif {$direction eq "output"} {
                 set over [expr {[string first "[get_full_name $pin] " $capacitance] >= 0}]
             }
-            if {!$over} { continue }
-            lassign [beside_macro_pin $inst $iterm] x y
-            if {$direction eq "input"} {
-                insert_buffer -net [$net getName] -load_pins $pin -buffer_cell $cell -location [list $x $y] \
-                    -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
-            } else {
-                insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
-                    -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
-            }
-            puts [format "macro_pin_round: %s %s" [get_full_name $pin] $direction]
-            incr inserted
+            if {$over} { lappend chosen [list $inst $iterm [get_full_name $pin] $direction] }
         }
+    }
+    # A net that gets a buffer loses its extracted wires, and its other macro pins
+    # would then read a clean edge: every pin is chosen before the first buffer.
+    foreach entry $chosen {
+        lassign $entry inst iterm pin direction
+        lassign [beside_macro_pin $inst $iterm] x y
+        set net [[$iterm getNet] getName]
+        if {$direction eq "input"} {
+            insert_buffer -net $net -load_pins [get_pins $pin] -buffer_cell $cell -location [list $x $y] \
+                -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
+        } else {
+            insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
+                -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
+        }
+        puts "macro_pin_round: $pin $direction"
+        incr inserted
     }
     puts "macro_pin_round: $inserted buffers at SRAM pins"
 }
@@ -343,18 +394,37 @@ proc guarded_hold_repair {hold_margin setup_margin} {
         if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} { continue }
         dict set endpoints [get_full_name $pin] $hold_margin
     }
-    # The clock nets that this round added have no extracted wires, so the clock of
-    # the registers behind them reads early and their hold optimistic: run 23 missed
-    # hold by 0.013 ns on such scan inputs after a 0.05 ns margin. Their data and scan
-    # inputs are held to twice the margin.
-    set late_margin [expr {2 * $hold_margin}]
-    foreach net [get_nets -quiet {clock_slew_net_* skew_net_*}] {
-        foreach clk [get_pins -of_objects $net -filter "direction==input"] {
-            set cell [get_full_name [get_cells -of_objects $clk]]
-            foreach pin [get_pins -quiet [list $cell/D $cell/SCD]] {
-                set hold [get_property $pin slack_min]
-                if {$hold ne "INF" && $hold < $late_margin} { dict set endpoints [get_full_name $pin] $late_margin }
+    # The clock nets that this round added, and the tree nets that it split for them,
+    # have no extracted wires, so the clock of the registers behind the new buffers
+    # reads early and their hold optimistic. Run 23 missed hold by 0.013 ns on such
+    # scan inputs after a 0.05 ns margin. Behind the useful-skew buffers, on leaf
+    # nets, run 32's route read hold within 0.07 ns of this view, and their data and
+    # scan inputs are held to twice the margin. Behind the clock-slew buffers, which
+    # take registers off branch nets of the tree, it read up to 0.30 ns less than this
+    # view, and four scan inputs that this view put at 0.22 to 0.28 ns missed hold by
+    # up to 0.019 ns: their inputs are held to the margin plus 0.30 ns.
+    foreach {nets late_margin} [list skew_net_* [expr {2 * $hold_margin}] clock_slew_net_* [expr {$hold_margin + 0.3}]] {
+        foreach net [get_nets -quiet $nets] {
+            foreach clk [get_pins -of_objects $net -filter "direction==input"] {
+                set cell [get_full_name [get_cells -of_objects $clk]]
+                foreach pin [get_pins -quiet [list $cell/D $cell/SCD]] {
+                    set hold [get_property $pin slack_min]
+                    if {$hold ne "INF" && $hold < $late_margin} { dict set endpoints [get_full_name $pin] $late_margin }
+                }
             }
+        }
+    }
+    # A scan input takes its data from the chain's previous register, with no
+    # functional setup at stake, and its hold rests on the clock skew between the
+    # two, which the second route changes: behind the useful-skew buffers run 32's
+    # route read up to 0.07 ns less than this view. Scan inputs are held to twice
+    # the margin.
+    foreach pin [get_pins -hierarchical */SCD] {
+        set hold [get_property $pin slack_min]
+        set name [get_full_name $pin]
+        if {$hold eq "INF" || $hold >= 2 * $hold_margin} { continue }
+        if {![dict exists $endpoints $name] || [dict get $endpoints $name] < 2 * $hold_margin} {
+            dict set endpoints $name [expr {2 * $hold_margin}]
         }
     }
     # The targets stay for the check after the shift-mode round.
@@ -463,8 +533,9 @@ timed "repair" {
     # aims 10% below it.
     set_max_capacitance 0.45 [current_design]
     size_for_limits 4
+    split_heavy_nets sg13g2_buf_8
     set_max_capacitance 0.5 [current_design]
-    macro_pin_round 0.45 sg13g2_buf_4
+    macro_pin_round 0.37 sg13g2_buf_4
     clock_slew_round 0.16 sg13g2_buf_4
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     skew_round 0.2 sg13g2_buf_2
@@ -499,14 +570,21 @@ timed "repair" {
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 # The route runs up to 30 rounds, as the first route does (flow/route.tcl).
 set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 30]
+# Diodes go in on the global routes, before fill and the detailed route, as at the
+# first global route (flow/global_route.tcl). Run 32's round had left them to the
+# routed wires: 84 nets over the ratio after its route against the first route's 25,
+# and trial 37's first repair of 94 such nets reran the router from 1,775 markers and
+# stood at 114 to 331, TopMetal1 spacing and Metal4 shorts, after 19 rounds.
 timed "route" {
     pin_access
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/eco_congestion.rpt
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
+    check_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
     detailed_route {*}$route_args
 }
 
