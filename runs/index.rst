@@ -124,3 +124,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 32: 0 router markers, LVS match, every kit deck clean
      - 975,545 um2 of standard cells (run 32, routed)
+   * - `13 <13-eco-view.rst>`_ the ECO round's view against its route (probes on run 32, trial 38)
+     - probes on copies of run 32's databases (f4ff4eb); trial 38: cb311a2, ECO round on run 32's routed database
+     - probes: the round's repair and extraction; trial 38: ECO round (not finished when recorded)
+     - no new figure
+     - no new figure
+     - run 32: 5 scan inputs, 4 of them behind clock-slew buffers (view up to 0.30 ns optimistic)
+     - no new figure
+     - no new figure
+     - no new figure

@@ -1,0 +1,95 @@
+ECO round: its view against its own route (probes on run 32, trial 38)
+======================================================================
+
+Release run 32 (runs/12) left hold, slew and capacitance misses that the ECO
+round's own view had not seen. This record compares that view with the routed
+result on run 32's databases, gives the causes found, the flow change made from
+them (commit cb311a2) and trial 38, which runs that change on run 32's routed
+database. Every probe here ran OpenROAD on copies of run 32's ``route.odb`` and
+``eco.odb`` with the round's extraction (the kit's rules, capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one). On run 32's ``eco.odb`` that
+extraction reads the sign-off's hold figure exactly (-0.0185 ns at
+``u_rst_tmpl1.read_data[33]``/SCD).
+
+The round's view and the route
+------------------------------
+
+The view is the round's repair repeated on run 32's ``route.odb`` (8 threads, the
+same cells and names as run 32), read after the repair; the route is run 32's
+``eco.odb``.
+
+Hold behind the new clock buffers. Of the 170 data and scan inputs of registers
+behind the round's new clock nets:
+
+- behind the 29 useful-skew buffers (on leaf nets) the route read hold within
+  0.068 ns of the view, median about 0;
+- behind the 13 clock-slew buffers the route read up to 0.298 ns less. These
+  buffers take registers off branch nets of the tree (``clknet_8_*``,
+  ``clknet_3_*``), and a net that the resizer splits loses its extracted wires, so
+  the view reads the branch and the registers behind it early. Four of the five
+  sign-off misses are there: ``u_rst_tmpl1.read_data[33]``/SCD 0.280 ns in the
+  view, -0.019 ns routed; ``u_bist`` ``read_stage1``, ``read_stage2`` and
+  ``wait_count[1]``/SCD 0.216 to 0.223 ns in the view, -0.011 to -0.014 ns routed.
+  None of them was under the round's targets (0.05 ns, 0.1 ns behind new clock
+  buffers), so none got a delay cell.
+- The fifth, ``u_bist.bist_running``/SCD at -0.008 ns, is on a gated-clock net that
+  the round did not split; its view figure was not read.
+
+Scan inputs over all (fast corner): the view before the repair had 0 below zero,
+3 under 0.05 ns and 42 from 0.05 to 0.1 ns; the route had 5, 4 and 51.
+
+Slew at the SRAM pins. The compare state macro's ``A_BIST_ADDR[1]`` and
+``A_BIST_WEN`` read 0.412 and 0.421 ns in the view, under the 0.45 ns limit of the
+round's macro pin buffers, and 0.631 and 0.629 ns routed (0.595 ns allowed): the
+second route added 0.22 ns. In the view before any sizing, 78 SRAM input pins were
+over 0.45 ns, 122 over 0.40 ns, 190 over 0.37 ns and 246 over 0.35 ns. The round
+also chose its macro pins one by one while it inserted buffers, so a pin read after
+a buffer on its own net read that net without wires.
+
+Capacitance. ``fanout85`` (a ``buf_16``, the strongest size) drives 8 loads: four
+within 210 um of it at the compare stack's north end, and three groups 950 to
+1,310 um south; 525.3 fF at the sign-off. ``fanout2003`` (``buf_16``) 512.8 fF. Sizing
+cannot lower a net's own load.
+
+Antennas. Run 32's first global route found 96 antenna nets, its repair on the
+global routes left 25, and its detailed route 25. The ECO round's own route has no
+repair on the global routes: 84 nets in run 32 and 94 in trial 37, whose first
+antenna reroute did not converge (runs/12).
+
+A fault in the round found by these probes: ``limit_violators`` ran its report
+inside ``with_output_to_variable``, which evaluates the body in a scope of its own
+and swallows its errors. With a check list passed in a variable the report failed
+silently and the procedure read no violators (``size_for_limits round 1: 0 pins``
+on a probe that passed one). The body is now a complete command.
+
+The change (commit cb311a2, flow/eco.tcl)
+-----------------------------------------
+
+- Diodes on the global routes, before fill and the detailed route, as at the first
+  global route (``repair_antennas -iterations 1 -ratio_margin 20``).
+- Macro pins: every pin is chosen before the first buffer, and the limit is
+  0.37 ns (the macro's 0.595 ns less run 32's 0.22 ns).
+- Heavy nets: a net still over the capacitance limit after sizing, whose driver is
+  a standard cell and not a clock buffer, hands its loads beyond half the farthest
+  load's distance to one ``buf_8`` at their centre.
+- Hold targets: 0.35 ns (the margin plus run 32's 0.30 ns) on the data and scan
+  inputs behind the clock-slew buffers, 0.1 ns behind the useful-skew buffers as
+  before, and 0.1 ns on every scan input.
+
+These targets rest on one run's scatter between the view and the route, and the
+fifth hold miss's cause is not read.
+
+Trial 38
+--------
+
+The whole ECO round of cb311a2 on a copy of run 32's ``route.odb``, 8 threads (the
+release's thread count, so it stands for the ECO stage of a fresh-clone release of
+cb311a2, whose earlier stages are unchanged since run 32). Its repair (6.8
+minutes): 88 drivers sized, 4 heavy nets split (``net85`` 3 of 8 loads, ``net2003``
+4 of 6, ``net1081`` and ``net2183``), 189 macro pin buffers (run 32: 57), 13
+clock-slew and 29 useful-skew buffers, 34 hold buffers of which 2 were taken out,
+70 endpoint delay cells (run 32: 5), of which the check after the shift-mode round
+took 2 out again.
+
+Its route and timing are not recorded here: the trial was still routing when this
+record was written, and cb311a2 has not been through a sign-off.

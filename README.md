@@ -56,6 +56,21 @@ database; its repair took out two of the three cells, and it was stopped in its
 first antenna reroute (222 markers after 19 rounds, not converging) at the end of the session, so
 the change has no routed figure and has not been through a sign-off.
 
+Commit cb311a2 then changed the ECO round at the causes that probes on run 32's
+databases found (runs/13): four of the five hold misses sit behind the round's
+clock-slew buffers, where the round's view read hold up to 0.30 ns more than the
+route did, because a net that the resizer splits loses its extracted wires; two
+SRAM pins read 0.41 and 0.42 ns in the view and 0.63 ns routed; the two heavy
+nets are `buf_16` nets reaching 1,300 um, which sizing cannot help; and the
+round's own route had no antenna repair on its global routes (84 nets after its
+route against the first route's 25). The round now puts diodes in on its global
+routes, chooses all macro pins before buffering and holds them to 0.37 ns, splits
+heavy nets, and holds scan inputs to 0.1 ns and the inputs behind clock-slew
+buffers to 0.35 ns. Trial 38 runs it on run 32's routed database; its repair ran
+(189 macro pin buffers, 4 nets split, 70 endpoint cells), and it has no routed
+figure yet. cb311a2 has not been through a sign-off; every figure above is run
+32's, from f4ff4eb.
+
 After the run the routing, LVS, clocks and recovery rows were removed from
 signoff/pending, and `signoff run --only routing,lvs,clocks,slack` on run 32's
 database then read routing, LVS and clocks PASS and slack OPEN (runs/12).
