@@ -148,46 +148,6 @@ proc buffer_beside_loads {net pins cell name new_net} {
         -location $location -buffer_name $name -net_name $new_net
 }
 
-# HEAVY NETS
-# Sizing leaves a net over the capacitance limit where its driver has no stronger
-# size: run 32's sign-off read 525 fF on a buf_16 fanout net that reaches from the
-# compare stack's north end (loads 0 to 210 um from the driver) to three groups
-# 950 to 1,310 um south of it, and 513 fF on another. Such a net's loads that lie
-# beyond half the farthest load's distance from the driver are handed to one buffer
-# at their centre, which takes their pins and the long wire to them off the net.
-# Antenna diodes stay on the driver's net, and clock nets are left to the clock rounds.
-proc split_heavy_nets {cell} {
-    set index 0
-    foreach name [limit_violators -max_capacitance] {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin] || [get_property $pin direction] ne "output"} { continue }
-        set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$driver getMaster] getType] eq "BLOCK" || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} { continue }
-        if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} { continue }
-        lassign [$driver getLocation] driver_x driver_y
-        set far 0
-        set loads {}
-        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
-            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { continue }
-            lassign [$inst getLocation] x y
-            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            lappend loads [list [get_full_name $load] $distance]
-            if {$distance > $far} { set far $distance }
-        }
-        set moved {}
-        foreach entry $loads {
-            if {[lindex $entry 1] > $far / 2} { lappend moved [lindex $entry 0] }
-        }
-        if {![llength $moved] || [llength $moved] == [llength $loads]} { continue }
-        set net [get_full_name [get_nets -of_objects $pin]]
-        buffer_beside_loads $net $moved $cell heavy_net_$index heavy_net_net_$index
-        puts [format "heavy nets: %s gives %d of its %d loads to a %s" $net [llength $moved] [llength $loads] $cell]
-        incr index
-    }
-    puts "heavy nets: $index nets split"
-}
-
 # CLOCK PIN SLEW
 # The sign-off holds register clock pins to 150 ps at the typical corner. Run 21 had
 # 17 over, up to 402 ps: registers hung on a 670 um branch net of the tree, and BIST
@@ -279,9 +239,10 @@ proc skew_round {margin cell} {
 # address and enable pins whose nets the reroute made longer. Each SRAM input pin
 # whose slow-corner edge is over LIMIT after sizing gets a buffer of its own beside
 # the pin, on the side of the macro that the pin faces. LIMIT lies below the macro's
-# 0.595 ns by the slew that the reroute adds: 0.22 ns in run 32, where the compare
-# state macro's A_BIST_ADDR[1] and A_BIST_WEN read 0.41 and 0.42 ns here, under the
-# 0.45 ns LIMIT of that run, and 0.63 ns after the route. An SRAM output over
+# 0.595 ns by the slew that the reroute added on run 23's pins. Run 32's reroute
+# added 0.22 ns on two pins, but trial 38's LIMIT of 0.37 ns put 189 buffers in
+# (run 32: 57) and its route left 11 pins over and hold misses at one macro's write
+# data (runs/13), so LIMIT stays 0.45 ns. An SRAM output over
 # its capacitance limit gets one buffer beside it that takes over the whole net.
 proc macro_pin_round {limit cell} {
     set block [ord::get_db_block]
@@ -533,9 +494,8 @@ timed "repair" {
     # aims 10% below it.
     set_max_capacitance 0.45 [current_design]
     size_for_limits 4
-    split_heavy_nets sg13g2_buf_8
     set_max_capacitance 0.5 [current_design]
-    macro_pin_round 0.37 sg13g2_buf_4
+    macro_pin_round 0.45 sg13g2_buf_4
     clock_slew_round 0.16 sg13g2_buf_4
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     skew_round 0.2 sg13g2_buf_2
