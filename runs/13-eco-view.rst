@@ -91,5 +91,36 @@ clock-slew and 29 useful-skew buffers, 34 hold buffers of which 2 were taken out
 70 endpoint delay cells (run 32: 5), of which the check after the shift-mode round
 took 2 out again.
 
-Its route and timing are not recorded here: the trial was still routing when this
-record was written, and cb311a2 has not been through a sign-off.
+Its route: pin access and global route, diodes on the global routes (109 antenna
+nets found, 36 left), detailed route to 0 markers in 7 rounds (20.1 minutes), 38
+antenna nets, then two antenna rounds (38 to 3 in 8.1 minutes, 3 to 0 in 6.4
+minutes), each ending at 0 markers: ``eco route: 0 violations (first route 0), 0
+antenna nets, every net routed``, so the round was taken. The antenna reroute
+converged, where trial 37's had not.
+
+Its timing, read on its routed database with the round's own extraction and spread
+(func mode, the reading that gives run 32's sign-off figures on run 32's database;
+the sign-off itself was not run):
+
+- setup -1.644 ns at the slow corner, TNS -79.33 ns, on the lookup's result FIFO
+  (run 32: -1.124 ns, TNS -22.39 ns); the compare state macro's A_DIN[55] -0.981 ns;
+- recovery -0.047 ns on ``core_ready`` and four lookup registers (run 32: met);
+- hold -0.070 ns at the fast corner on 11 write data pins of the restorer template
+  1 macro, TNS -0.634 ns (run 32: -0.019 ns on 5 scan inputs); no scan input misses;
+- 11 SRAM input pins over 0.595 ns, worst the compare template 3 macro's A_MEN at
+  0.806 ns (run 32: 5 pins, 0.715 ns); no register clock pin over 0.15 ns;
+- capacitance: the split nets read 606 fF (``fanout85``) and 589 fF
+  (``fanout1081``), worse than run 32's 525 and 513 fF, since the driver still
+  drives the long wire to the new buffer beside the far loads.
+
+Trial 38 is worse than run 32 on setup, hold, recovery, slew and capacitance. The
+heavy-net split does not remove the long wire and is taken out again; the 189
+macro pin buffers are the largest change in the netlist and sit on the pins that
+now miss slew and hold, so the limit goes back to 0.45 ns (commit 8339c60). The
+diodes on the global routes, the choice of all macro pins before buffering and the
+hold targets stay.
+
+Trial 39 runs the ECO round of 8339c60 on run 32's routed database in the same
+way; it was still running when this record was written and has no figure here.
+Neither cb311a2 nor 8339c60 has been through a sign-off; release 1.1 (f4ff4eb,
+run 32) stays the best routed result.

@@ -66,10 +66,14 @@ round's own route had no antenna repair on its global routes (84 nets after its
 route against the first route's 25). The round now puts diodes in on its global
 routes, chooses all macro pins before buffering and holds them to 0.37 ns, splits
 heavy nets, and holds scan inputs to 0.1 ns and the inputs behind clock-slew
-buffers to 0.35 ns. Trial 38 runs it on run 32's routed database; its repair ran
-(189 macro pin buffers, 4 nets split, 70 endpoint cells), and it has no routed
-figure yet. cb311a2 has not been through a sign-off; every figure above is run
-32's, from f4ff4eb.
+buffers to 0.35 ns. Trial 38 ran it on run 32's routed database: its route and
+antenna rounds converged to 0 markers and 0 antenna nets (trial 37's had not), but
+its timing read worse than run 32 on every open class (setup -1.644 ns, hold
+-0.070 ns on 11 SRAM write data pins, recovery -0.047 ns, 11 SRAM pins over slew,
+the split nets at 606 and 589 fF; runs/13). Commit 8339c60 takes the heavy-net
+split out and puts the macro pin limit back to 0.45 ns; trial 39 runs it and has
+no figure yet. Neither commit has been through a sign-off; every figure above is
+run 32's, from f4ff4eb, which stays the best routed result.
 
 After the run the routing, LVS, clocks and recovery rows were removed from
 signoff/pending, and `signoff run --only routing,lvs,clocks,slack` on run 32's
