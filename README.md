@@ -83,7 +83,7 @@ database then read routing, LVS and clocks PASS and slack OPEN (runs/12).
 (HANDOFF PASS), and doc/integration.rst carries run 32's tables. signoff/pending
 lists every open item with its figure and cause. `.ci/run` passed on a fresh clone
 of f4ff4eb with an empty HOME (13 minutes), and again on 6f49074, which adds the
-ECO change and these records, on 8f631db, and on cb311a2 (11.5 minutes).
+ECO change and these records, on 8f631db, on cb311a2 (11.5 minutes) and on 4b697d5.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
