@@ -120,7 +120,15 @@ now miss slew and hold, so the limit goes back to 0.45 ns (commit 8339c60). The
 diodes on the global routes, the choice of all macro pins before buffering and the
 hold targets stay.
 
-Trial 39 runs the ECO round of 8339c60 on run 32's routed database in the same
-way; it was still running when this record was written and has no figure here.
+Trial 39 ran the ECO round of 8339c60 on run 32's routed database in the same
+way: 69 endpoint delay cells, route to 0 markers (23.8 minutes), antenna nets 22 to
+4 to 0 in two rounds, round taken. Read as trial 38: setup -1.652 ns, TNS -71.54 ns;
+A_DIN[55] setup -1.043 ns; hold -0.129 ns, TNS -1.352 ns; 25 SRAM input pins over
+0.595 ns; capacitance 570 and 559 fF (``fanout1081``, ``fanout85``); no register
+clock pin over 0.15 ns. It is worse than run 32 too. The paths behind these
+figures were not read. What the two trials share and run 32 lacks is the diodes on
+the global routes, the 0.1 and 0.35 ns hold targets (69 and 70 endpoint cells
+against run 32's 5) and the endpoint cell check of 7be66d2, so the next step is to
+read trial 39's worst paths for those cells.
 Neither cb311a2 nor 8339c60 has been through a sign-off; release 1.1 (f4ff4eb,
 run 32) stays the best routed result.

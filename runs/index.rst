@@ -126,7 +126,7 @@ setup and the fast corner for hold, in func unless noted.
      - 975,545 um2 of standard cells (run 32, routed)
    * - `13 <13-eco-view.rst>`_ the ECO round's view against its route (probes on run 32, trials 38 and 39)
      - probes on copies of run 32's databases (f4ff4eb); trial 38: cb311a2 and trial 39: 8339c60, ECO round on run 32's routed database
-     - trial 38: ECO round, 0 markers, 0 antenna nets (no sign-off); trial 39: not finished when recorded
+     - trial 38: ECO round, 0 markers, 0 antenna nets (no sign-off); trial 39: ECO round, 0 markers, 0 antenna nets, -1.652 ns, hold -0.129 ns (no sign-off)
      - trial 38: -1.644 ns (func, slow, round's extraction)
      - trial 38: TNS -79.33 ns
      - run 32: 5 scan inputs, 4 of them behind clock-slew buffers (view up to 0.30 ns optimistic); trial 38: -0.070 ns

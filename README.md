@@ -71,8 +71,9 @@ antenna rounds converged to 0 markers and 0 antenna nets (trial 37's had not), b
 its timing read worse than run 32 on every open class (setup -1.644 ns, hold
 -0.070 ns on 11 SRAM write data pins, recovery -0.047 ns, 11 SRAM pins over slew,
 the split nets at 606 and 589 fF; runs/13). Commit 8339c60 takes the heavy-net
-split out and puts the macro pin limit back to 0.45 ns; trial 39 runs it and has
-no figure yet. Neither commit has been through a sign-off; every figure above is
+split out and puts the macro pin limit back to 0.45 ns; trial 39 ran it and read
+worse again (setup -1.652 ns, hold -0.129 ns, 25 SRAM pins over slew; runs/13), so
+the ECO round on main is not yet better than release 1.1's. Neither commit has been through a sign-off; every figure above is
 run 32's, from f4ff4eb, which stays the best routed result.
 
 After the run the routing, LVS, clocks and recovery rows were removed from
