@@ -51,10 +51,8 @@ set_global_routing_layer_adjustment TopMetal1 0.5
 # Extracted, long nets that global routing underestimated break the slew and
 # capacitance limits. Their drivers are sized up, which keeps every extracted wire,
 # a step at a time until the limits hold or the cell has no stronger size.
-proc limit_violators {{checks {-max_slew -max_capacitance}}} {
-    # with_output_to_variable runs its body in a scope of its own and hides errors,
-    # so the body is a complete command.
-    with_output_to_variable text [list report_check_types {*}$checks -violators -digits 3]
+proc limit_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
     set pins {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {

@@ -60,7 +60,7 @@ A fault in the round found by these probes: ``limit_violators`` ran its report
 inside ``with_output_to_variable``, which evaluates the body in a scope of its own
 and swallows its errors. With a check list passed in a variable the report failed
 silently and the procedure read no violators (``size_for_limits round 1: 0 pins``
-on a probe that passed one). The body is now a complete command.
+on a probe that passed one). Once the heavy-net split, its only caller with a list, was taken out again (8339c60), the procedure went back to its fixed body, which names no variable and was not affected.
 
 The change (commit cb311a2, flow/eco.tcl)
 -----------------------------------------
