@@ -107,41 +107,18 @@ proc size_for_limits {rounds} {
     puts "size_for_limits: [llength [limit_violators]] pins over a limit after $total sizings"
 }
 
-# The place for a buffer that serves a macro pin, in microns: 5 um beyond the pin, on
-# the side of the macro that the pin faces.
-proc beside_macro_pin {inst iterm} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [$inst getBBox]
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-    set y [expr {[$pin_box yMin] < ([$box yMin] + [$box yMax]) / 2 ? $y - 5.0 : $y + 5.0}]
-    return [list $x $y]
-}
-
-# A buffer on NET that takes over PINS, placed at the centre of their cells, or for
-# a macro pin beside the pin (beside_macro_pin). (At
-# the macro's centre, run 32's delay cells for the compare state macro's write data
-# were legalized below the macro's middle, 280 to 320 um from their pins, and the
-# one at A_DIN[55] drove 0.067 pF of wire back to its pin: a 0.715 ns edge against
-# the macro's 0.595 ns.)
+# A buffer on NET that takes over PINS, placed at the centre of their cells.
 proc buffer_beside_loads {net pins cell name new_net} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set x 0.0; set y 0.0
+    set block [ord::get_db_block]
+    set x 0; set y 0
     foreach pin $pins {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            lassign [beside_macro_pin $inst [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]] pin_x pin_y
-        } else {
-            set box [$inst getBBox]
-            set pin_x [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}]
-            set pin_y [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]
-        }
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
+        set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set n [llength $pins]
-    set location [list [expr {$x / $n}] [expr {$y / $n}]]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]]
     insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell \
         -location $location -buffer_name $name -net_name $new_net
 }
@@ -237,18 +214,17 @@ proc skew_round {margin cell} {
 # address and enable pins whose nets the reroute made longer. Each SRAM input pin
 # whose slow-corner edge is over LIMIT after sizing gets a buffer of its own beside
 # the pin, on the side of the macro that the pin faces. LIMIT lies below the macro's
-# 0.595 ns by the slew that the reroute added on run 23's pins. Run 32's reroute
-# added 0.22 ns on two pins, but trial 38's LIMIT of 0.37 ns put 189 buffers in
-# (run 32: 57) and its route left 11 pins over and hold misses at one macro's write
-# data (runs/13), so LIMIT stays 0.45 ns. An SRAM output over
+# 0.595 ns by the slew that the reroute added on run 23's pins. An SRAM output over
 # its capacitance limit gets one buffer beside it that takes over the whole net.
 proc macro_pin_round {limit cell} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set inserted 0
-    set chosen {}
     with_output_to_variable capacitance { report_check_types -max_capacitance -violators -digits 3 }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
@@ -262,24 +238,21 @@ proc macro_pin_round {limit cell} {
             } elseif {$direction eq "output"} {
                 set over [expr {[string first "[get_full_name $pin] " $capacitance] >= 0}]
             }
-            if {$over} { lappend chosen [list $inst $iterm [get_full_name $pin] $direction] }
+            if {!$over} { continue }
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+            set y [expr {[$pin_box yMin] < $middle ? $y - 5.0 : $y + 5.0}]
+            if {$direction eq "input"} {
+                insert_buffer -net [$net getName] -load_pins $pin -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
+            } else {
+                insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
+            }
+            puts [format "macro_pin_round: %s %s" [get_full_name $pin] $direction]
+            incr inserted
         }
-    }
-    # A net that gets a buffer loses its extracted wires, and its other macro pins
-    # would then read a clean edge: every pin is chosen before the first buffer.
-    foreach entry $chosen {
-        lassign $entry inst iterm pin direction
-        lassign [beside_macro_pin $inst $iterm] x y
-        set net [[$iterm getNet] getName]
-        if {$direction eq "input"} {
-            insert_buffer -net $net -load_pins [get_pins $pin] -buffer_cell $cell -location [list $x $y] \
-                -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
-        } else {
-            insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
-                -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
-        }
-        puts "macro_pin_round: $pin $direction"
-        incr inserted
     }
     puts "macro_pin_round: $inserted buffers at SRAM pins"
 }
@@ -353,41 +326,20 @@ proc guarded_hold_repair {hold_margin setup_margin} {
         if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} { continue }
         dict set endpoints [get_full_name $pin] $hold_margin
     }
-    # The clock nets that this round added, and the tree nets that it split for them,
-    # have no extracted wires, so the clock of the registers behind the new buffers
-    # reads early and their hold optimistic. Run 23 missed hold by 0.013 ns on such
-    # scan inputs after a 0.05 ns margin. Behind the useful-skew buffers, on leaf
-    # nets, run 32's route read hold within 0.07 ns of this view, and their data and
-    # scan inputs are held to twice the margin. Behind the clock-slew buffers, which
-    # take registers off branch nets of the tree, it read up to 0.30 ns less than this
-    # view, and four scan inputs that this view put at 0.22 to 0.28 ns missed hold by
-    # up to 0.019 ns: their inputs are held to the margin plus 0.30 ns.
-    foreach {nets late_margin} [list skew_net_* [expr {2 * $hold_margin}] clock_slew_net_* [expr {$hold_margin + 0.3}]] {
-        foreach net [get_nets -quiet $nets] {
-            foreach clk [get_pins -of_objects $net -filter "direction==input"] {
-                set cell [get_full_name [get_cells -of_objects $clk]]
-                foreach pin [get_pins -quiet [list $cell/D $cell/SCD]] {
-                    set hold [get_property $pin slack_min]
-                    if {$hold ne "INF" && $hold < $late_margin} { dict set endpoints [get_full_name $pin] $late_margin }
-                }
+    # The clock nets that this round added have no extracted wires, so the clock of
+    # the registers behind them reads early and their hold optimistic: run 23 missed
+    # hold by 0.013 ns on such scan inputs after a 0.05 ns margin. Their data and scan
+    # inputs are held to twice the margin.
+    set late_margin [expr {2 * $hold_margin}]
+    foreach net [get_nets -quiet {clock_slew_net_* skew_net_*}] {
+        foreach clk [get_pins -of_objects $net -filter "direction==input"] {
+            set cell [get_full_name [get_cells -of_objects $clk]]
+            foreach pin [get_pins -quiet [list $cell/D $cell/SCD]] {
+                set hold [get_property $pin slack_min]
+                if {$hold ne "INF" && $hold < $late_margin} { dict set endpoints [get_full_name $pin] $late_margin }
             }
         }
     }
-    # A scan input takes its data from the chain's previous register, with no
-    # functional setup at stake, and its hold rests on the clock skew between the
-    # two, which the second route changes: behind the useful-skew buffers run 32's
-    # route read up to 0.07 ns less than this view. Scan inputs are held to twice
-    # the margin.
-    foreach pin [get_pins -hierarchical */SCD] {
-        set hold [get_property $pin slack_min]
-        set name [get_full_name $pin]
-        if {$hold eq "INF" || $hold >= 2 * $hold_margin} { continue }
-        if {![dict exists $endpoints $name] || [dict get $endpoints $name] < 2 * $hold_margin} {
-            dict set endpoints $name [expr {2 * $hold_margin}]
-        }
-    }
-    # The targets stay for the check after the shift-mode round.
-    set ::endpoint_targets $endpoints
     set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set index 0
     set left 0
@@ -432,47 +384,6 @@ proc guarded_hold_repair {hold_margin setup_margin} {
     puts "guarded hold: $index delay cells beside endpoints, $left endpoints left for their setup"
 }
 
-# ENDPOINT CELLS, CHECKED AGAIN
-# The shift-mode hold round after the guarded repair can fix a path that an endpoint
-# cell was put in for. In trial 36 (runs/12) its one new delay cell left the compare
-# state macro's A_DIN[54] and A_DIN[60] 0.13 and 0.20 ns of hold without their
-# endpoint cells, and after run 32's second route the three cells on that macro's
-# write data cost 0.65 to 1.12 ns of setup. Once the round's hold repairs are done,
-# each endpoint cell is taken out, and put back where its endpoint then falls short
-# of the target that the guarded repair gave it.
-proc recheck_endpoint_cells {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match hold_end_* [$inst getName]]} { lappend cells [$inst getName] }
-    }
-    set removed 0
-    foreach name $cells {
-        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"]
-        set master [get_property [get_cells $name] ref_name]
-        if {[llength $loads] != 1} {
-            puts "endpoint cells: $name ($master) drives [llength $loads] pins and stays"
-            continue
-        }
-        set end [get_full_name $loads]
-        if {![dict exists $::endpoint_targets $end]} {
-            puts "endpoint cells: $end has no target from the guarded repair, its $master stays"
-            continue
-        }
-        set target [dict get $::endpoint_targets $end]
-        remove_buffers $name
-        set hold [get_property [get_pins $end] slack_min]
-        if {$hold ne "INF" && $hold < $target} {
-            set net [get_full_name [get_nets -of_objects [get_pins $end]]]
-            buffer_beside_loads $net [list $end] $master ${name}_again ${name}_again_net
-            puts [format "endpoint cells: %s keeps its %s (hold %.3f without it)" $end $master $hold]
-        } else {
-            puts [format "endpoint cells: %s loses its %s (hold %s without it)" $end $master $hold]
-            incr removed
-        }
-    }
-    puts "endpoint cells: [llength $cells] checked, $removed taken out"
-}
-
 # REPAIR
 # A net that the resizer creates or joins has no extracted wires, and the resizer
 # then sees it without any (EST-0027; estimating first and reading the extraction
@@ -510,7 +421,6 @@ timed "repair" {
         unset_case_analysis [get_ports rst_n]
         set_case_analysis 0 $test_mode_pin
     }
-    recheck_endpoint_cells
     join_fences
     detailed_placement
     check_placement
@@ -528,21 +438,14 @@ timed "repair" {
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 # The route runs up to 30 rounds, as the first route does (flow/route.tcl).
 set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 30]
-# Diodes go in on the global routes, before fill and the detailed route, as at the
-# first global route (flow/global_route.tcl). Run 32's round had left them to the
-# routed wires: 84 nets over the ratio after its route against the first route's 25,
-# and trial 37's first repair of 94 such nets reran the router from 1,775 markers and
-# stood at 114 to 331, TopMetal1 spacing and Metal4 shorts, after 19 rounds.
 timed "route" {
     pin_access
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/eco_congestion.rpt
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
-    check_placement
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
     detailed_route {*}$route_args
 }
 
