@@ -549,16 +549,18 @@ that run 21 showed (runs/10).
        those pins have 0.50 to 0.64 ns of hold, miss setup by 0.65 to
        1.12 ns, and are over the macro's slew limit.
      - critical
-     - The shift-mode hold repair that follows the guarded repair added one
-       delay cell that fixed the sweep register's path for all three pins
-       (trial 36). The ECO round now takes each endpoint cell out again after
-       that round and puts it back only where its endpoint falls short of its
-       target, and places a macro pin's cell beside the pin instead of at the
-       macro's centre, where run 32's cells sat 280 to 320 um from their pins.
+     - Open. The shift-mode hold repair that follows the guarded repair added
+       one delay cell that fixed the sweep register's path for all three pins
+       (trial 36). Commits 7be66d2 to 699b118 took each endpoint cell out again
+       after that round where its endpoint kept its target, and placed a macro
+       pin's cell beside the pin; at A_DIN[55] that took the cell's stage from
+       0.840 to 0.403 ns (trial 42), but trials 38, 39 and 42 of that round read
+       worse over all (finding 61), and f358858 puts the round back to
+       release 1.1's.
      - trial 31 (slack at the three pins after each repair step); release
-       run 32 slack and electrical (fail); trial 36 (two of the three cells
-       taken out); trial 37 (the changed round on run 32's database) stopped
-       in its antenna reroute with no figure (runs/12)
+       run 32 and run 40 slack and electrical (fail); trial 36 (two of the
+       three cells taken out); trial 37 stopped in its antenna reroute
+       (runs/12); trials 38 and 39 (runs/13); trial 42 (runs/14)
    * - 60
      - The ECO round's second route is made from a new global route, so nets
        the repair did not touch come out other than on the extraction it
@@ -567,6 +569,34 @@ that run 21 showed (runs/10).
      - serious
      - Open. Routing the repaired netlist on the first route's global routes
        left 742 markers after 10 rounds (trial 33), and a 0.3 ns sizing
-       margin read -2.138 ns after routing (trial 35); neither is taken.
-     - release run 32 slack (fail); trials 33 and 35 (runs/12)
-
+       margin read -2.138 ns after routing (trial 35); neither is taken. A fix
+       round that reroutes only the nets it changed stops on the off-grid jogs
+       at macro and pad pins (DRT-1010), and with those nets rerouted as well
+       the router routes every net again against the old wires (390,853
+       markers after its first round, trial 41). Critical nets first in the
+       round's global route (-critical_nets_percentage 10) left the detailed
+       router's TopMetal1 wire where it was (trial 43: 31,066 um against run
+       40's 31,055 um; trial 44: 13,716 um as in trial 42).
+     - release run 32 and run 40 slack (fail); trials 33 and 35 (runs/12);
+       trials 41, 43 and 44 (runs/14)
+   * - 61
+     - The nets that cross a macro stack on TopMetal1 in one route go round the
+       stack end in the next. In trial 42 the match bit ``template_match[3]``
+       lost its 288 um TopMetal1 crossing and grew from 483 to 1,070 um, and
+       two SRAM address nets lost theirs (1.18 and 1.14 ns of slew): 0.94 ns
+       of setup at the result FIFO. The detailed router's TopMetal1 wire was
+       48,644 um in the first route, 31,055 um in run 40's ECO route and
+       13,716 um in trial 42's. The kit's TopMetal1 tracks are 2.28 um apart,
+       under the layer's width plus spacing (3.28 um), and the flow's 0.5
+       adjustment leaves the global router half of them.
+     - critical
+     - Open. With TopMetal1 tracks at 3.28 um and no adjustment, global
+       routing of the first route's netlist used the layer on 11,190 gcell
+       edges instead of 4,569, without overflow, and read -0.059 ns of setup
+       at global route instead of -0.479 ns (trial 45).
+       Routed in detail, that netlist reached 0 markers with 79,857 um of
+       TopMetal1 instead of 48,644 um and read -1.353 ns instead of -1.569 ns
+       (trial 45). Commit 3596d32 lays the tracks so and opens the layer in the
+       first route and the ECO round; no full run has been made of it yet.
+     - trial 42 (path and net reads), trial 45 and the global-route probes
+       (runs/14)

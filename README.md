@@ -12,30 +12,25 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of release run 32 (commit f4ff4eb, after its ECO
-round), Metal2 to Metal5: the
-pad ring, the compressor's five macros in the north half, the restorer's five in
-the south half, each stack with two 120 um pin channels, and the logic between and
-beside the stacks. doc/casarca_units.png shows the placed cells by unit.
+The picture is the routed chip of run 40 (commit f358858, after its ECO round),
+Metal2 to Metal5: the pad ring, the compressor's five macros in the north half,
+the restorer's five in the south half, each stack with two 120 um pin channels,
+and the logic between and beside the stacks. doc/casarca_units.png shows the
+placed cells by unit.
 
 ## Status
 
-**Release 1.1 is commit f4ff4eb, and it is not signed off.** Its release run,
-**run 32**, is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make handoff`
-from a fresh clone of f4ff4eb with an empty build folder (runs/12). It ended
-`SIGNOFF FAIL casarca (not signed off): 24 passed; failed: routing, lvs, slack,
-clocks; open: electrical`. Routing, LVS and clocks failed only on their pending
-rows, which nothing under them failed any more ("remove the row"): every route
-of the run ended at 0 router markers, LVS matched, and no register clock pin is
-over 150 ps. Recovery met the same way. Those four rows are now gone from
-signoff/pending. DRC passed on every deck, and the bench, gate-level simulation,
-equivalence, mutants, coverage, crossings, grid, IR, antennas and goals passed.
-
-What changed from release 1.0 is the router's round limit (30 instead of 10):
-run 27's routes had stopped at the limit on TopMetal1 shorts while still
-converging, so its ECO round was not taken. In run 32 the ECO round was taken
-(0 markers after its route and two antenna rounds), with its SRAM pin buffers,
-drive sizing, useful skew and guarded hold repair. What stays open:
+**The chip is not signed off.** The latest full run, **run 40**, is commit f358858
+built from an empty build folder on a new machine: `make route`, then
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make handoff` in a fresh
+clone of f358858 that went on from that build (runs/14). It ended
+`SIGNOFF OPEN casarca (not signed off): 27 passed; open: slack, electrical`, with
+every miss under its row in signoff/pending, and it read release run 32's
+figures (f4ff4eb, runs/12) to the last digit: the flow rebuilds its result
+exactly from committed files. Release 1.1 stays commit f4ff4eb; f358858 differs
+from it only in records, documents and signoff/pending, since it puts the ECO round back to
+release 1.1's after trials 38 and 39 of the later round read worse (runs/13).
+What stays open:
 
 - setup, -1.124 ns on 61 endpoints at the slow corner (TNS -22.39 ns), the
   compare template 3 read register through a match bit to the compare state
@@ -46,45 +41,44 @@ drive sizing, useful skew and guarded hold repair. What stays open:
   0.715 ns at A_DIN[55]) and 2 nets over 500 fF (525.3 and 512.8 fF);
 - `tdo`, -2.576 ns slow and -0.475 ns typical, the plan's listed miss.
 
-The three worst SRAM pins carry delay cells from the ECO round's hold repair that
-were placed at the macro's centre, 280 to 320 um from their pins, on a hold view
-that the round's shift-mode hold round then changed (runs/12, design review 59).
-Since the release, flow/eco.tcl places a macro pin's cell beside the pin and takes
-each endpoint cell out again where its endpoint keeps its hold target without it
-(commit 7be66d2, from trial 36). Trial 37 ran that ECO round on run 32's routed
-database; its repair took out two of the three cells, and it was stopped in its
-first antenna reroute (222 markers after 19 rounds, not converging) at the end of the session, so
-the change has no routed figure and has not been through a sign-off.
+DRC passed on every deck, LVS matched, every route ended at 0 router markers and
+0 antenna nets, and the bench, gate-level simulation, equivalence, mutants,
+coverage, crossings, clocks, grid, IR and goals passed.
 
-Commit cb311a2 then changed the ECO round at the causes that probes on run 32's
-databases found (runs/13): four of the five hold misses sit behind the round's
-clock-slew buffers, where the round's view read hold up to 0.30 ns more than the
-route did, because a net that the resizer splits loses its extracted wires; two
-SRAM pins read 0.41 and 0.42 ns in the view and 0.63 ns routed; the two heavy
-nets are `buf_16` nets reaching 1,300 um, which sizing cannot help; and the
-round's own route had no antenna repair on its global routes (84 nets after its
-route against the first route's 25). The round now puts diodes in on its global
-routes, chooses all macro pins before buffering and holds them to 0.37 ns, splits
-heavy nets, and holds scan inputs to 0.1 ns and the inputs behind clock-slew
-buffers to 0.35 ns. Trial 38 ran it on run 32's routed database: its route and
-antenna rounds converged to 0 markers and 0 antenna nets (trial 37's had not), but
-its timing read worse than run 32 on every open class (setup -1.644 ns, hold
--0.070 ns on 11 SRAM write data pins, recovery -0.047 ns, 11 SRAM pins over slew,
-the split nets at 606 and 589 fF; runs/13). Commit 8339c60 takes the heavy-net
-split out and puts the macro pin limit back to 0.45 ns; trial 39 ran it and read
-worse again (setup -1.652 ns, hold -0.129 ns, 25 SRAM pins over slew; runs/13), so
-the ECO round on main is not yet better than release 1.1's. Neither commit has been through a sign-off; every figure above is
-run 32's, from f4ff4eb, which stays the best routed result.
+What run 40's trials found (runs/14):
 
-After the run the routing, LVS, clocks and recovery rows were removed from
-signoff/pending, and `signoff run --only routing,lvs,clocks,slack` on run 32's
-database then read routing, LVS and clocks PASS and slack OPEN (runs/12).
+- The setup misses follow the TopMetal1 crossings of the macro stacks. The ECO
+  round's second route is made from a new global route, and the nets that cross
+  a stack on TopMetal1 in one route go round the stack end in another: in trial
+  42 (the later round of 699b118) the match bit `template_match[3]` lost its
+  288 um TopMetal1 crossing and grew from 483 to 1,070 um, which with the next
+  net cost 0.94 ns at the result FIFO, and two SRAM address nets lost theirs and
+  broke the slew limit. The detailed router's TopMetal1 wire was 48,644 um in the
+  first route, 31,055 um in run 40's ECO route and 13,716 um in trial 42's.
+- The kit's TopMetal1 tracks (2.28 um) are closer than the layer's width plus
+  spacing (3.28 um), and the flow gives the global router half of them. With
+  tracks at 3.28 um and no adjustment, global routing of the first route's
+  netlist used TopMetal1 on 11,190 gcell edges instead of 4,569, without
+  overflow, and read -0.059 ns of setup at global route instead of -0.479 ns
+  (trial 45). Trial 45 routed the
+  first route's netlist that way to 0 markers with 79,857 um of TopMetal1
+  instead of 48,644 um, at -1.353 ns instead of -1.569 ns. Commit 3596d32 puts
+  this into the flow; it has not been through a full run.
+- A fix round that keeps the routed wires and reroutes only what it changed is
+  not possible with this router (trial 41): it stops on the off-grid jogs at
+  macro and pad pins (DRT-1010), and with those nets taken off as well it reroutes
+  every net against the old wires (390,853 markers after its first round).
+- The later ECO round's endpoint cell beside the SRAM pin works where it acts
+  (A_DIN[55]'s last stage 0.403 ns instead of 0.840 ns); trial 42's worse figures
+  come from the lost TopMetal1 crossings and a restorer macro clock 0.20 ns later.
+- Critical nets first in the ECO round's global route changed nothing (trial 43
+  read run 40's figures).
 
-`make handoff` on run 32's database wrote every hand-off view and read each back
-(HANDOFF PASS), and doc/integration.rst carries run 32's tables. signoff/pending
-lists every open item with its figure and cause. `.ci/run` passed on a fresh clone
-of f4ff4eb with an empty HOME (13 minutes), and again on 6f49074, which adds the
-ECO change and these records, on 8f631db, on cb311a2 (11.5 minutes) and on 4b697d5.
+`make handoff` on run 40's database wrote every hand-off view and read each back
+(`HANDOFF PASS`), and doc/integration.rst carries run 32's tables, which run
+40 repeats. signoff/pending lists every open item with its figure, cause and
+attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
+minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
@@ -94,41 +88,41 @@ and the reviewed plan centres it, and the parser marks a compressible frame whos
 FCS overlaps its header as bad (rtl/hce_parser.sv, 8e668ed), because the model and
 the RTL disagreed on it.
 
-The measured area on run 32's routed database is 1.842 mm2 of cells and macros
+The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 of cells and macros
 (975,545 um2 of standard cells with the tree, repair buffers and antenna diodes, and
 866,752 um2 of SRAM) in a 1650.24 x 2143.26 um core, 52.09%, in a 2360.64 x
 2853.90 um die (6.737 mm2).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 32, f4ff4eb |
-| compressor latency | 170 ns | 163 ns | bench, run 32 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 32 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 32 |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 32 |
-| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 32 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 40, f358858 |
+| compressor latency | 170 ns | 163 ns | bench, run 40 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 40 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 40 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 40 |
+| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 40 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 52.09% | `scripts/check_targets.tcl`, run 32 |
-| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 32 |
-| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 32 |
-| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 32 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.362 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 32 |
-| clock skew, each domain | 0.6 ns | clk_core 0.456 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 32 |
-| clock-pin slew at typical | 150 ps | pass | `signoff run`, run 32 |
-| global route overflow | none before detailed routing | 0 | run 32 |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 32 |
-| antennas | no net over the ratio | pass | `signoff run`, run 32 |
-| slew and capacitance | Liberty and SDC limits | **miss**: 5 compare state SRAM pins over 0.595 ns (0.715 ns at A_DIN[55]), 2 nets over 500 fF (525.3 fF) | `signoff run`, run 32 |
-| hold buffers | under 8% of cell area | 2.18% (1,295 cells) | `scripts/layout_targets.tcl`, run 32 |
-| scan nets | under 5% of routed wirelength | 4.63% | `scripts/layout_targets.tcl`, run 32 |
-| setup after routing, slow corner | 0 ns | **miss**: -1.124 ns on 61 endpoints, TNS -22.39 ns (run 32, ECO round taken); run 23: -1.006 ns on 96 endpoints | `signoff run` |
-| reset recovery | 0 ns | met | `signoff run`, run 32 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.576 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 32 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 32 |
-| hold after routing | 0 ns | **miss**: -0.019 ns on 5 scan inputs (func, shift, capture, bist), a restorer read register and the BIST read-stage registers | `signoff run`, run 32 |
-| static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 32 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 32 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 32 |
+| core utilization, routed | 52% | 52.09% | `scripts/check_targets.tcl`, run 40 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 40 |
+| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 40 |
+| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 40 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.362 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 40 |
+| clock skew, each domain | 0.6 ns | clk_core 0.456 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 40 |
+| clock-pin slew at typical | 150 ps | pass | `signoff run`, run 40 |
+| global route overflow | none before detailed routing | 0 | run 40 |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 40 |
+| antennas | no net over the ratio | pass | `signoff run`, run 40 |
+| slew and capacitance | Liberty and SDC limits | **miss**: 5 compare state SRAM pins over 0.595 ns (0.715 ns at A_DIN[55]), 2 nets over 500 fF (525.3 fF) | `signoff run`, run 40 |
+| hold buffers | under 8% of cell area | 2.18% (1,295 cells) | `scripts/layout_targets.tcl`, run 40 |
+| scan nets | under 5% of routed wirelength | 4.63% | `scripts/layout_targets.tcl`, run 40 |
+| setup after routing, slow corner | 0 ns | **miss**: -1.124 ns on 61 endpoints, TNS -22.39 ns (run 40, ECO round taken); run 23: -1.006 ns on 96 endpoints | `signoff run` |
+| reset recovery | 0 ns | met | `signoff run`, run 40 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.576 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 40 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
+| hold after routing | 0 ns | **miss**: -0.019 ns on 5 scan inputs (func, shift, capture, bist), a restorer read register and the BIST read-stage registers | `signoff run`, run 40 |
+| static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 40 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 40 |
 
 The cell count after synthesis is 48,651 against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
@@ -141,25 +135,30 @@ flop-based FIFOs (doc/spec.rst, Design).
   buffers only for hold, clock-pin slew and useful skew, each beside its loads.
   A gate that has no stronger size on a long net stays as it is.
 - The kit's TopMetal1 track pitch (2.28 um) is below the layer's width plus
-  spacing (3.28 um), so neighbouring TopMetal1 tracks cannot both carry wires. With
-  up to 30 router rounds every route of run 32 ended at 0 markers, but trial 35's
-  ECO route still ended on 3 TopMetal1 spacing markers, and tracks at 3.28 um cost
-  0.3 ns of setup at global route (runs/12).
+  spacing (3.28 um), so neighbouring TopMetal1 tracks cannot both carry wires.
+  Since commit 3596d32 the flow lays TopMetal1 tracks at 3.28 um and opens the
+  whole layer to the global router (trial 45: a clean route of the first route's
+  netlist at -1.353 ns instead of -1.569 ns); tracks at 3.28 um with the old 0.5
+  adjustment had cost 0.3 ns at global route (trial 30, runs/12). This change has
+  not been through a full run, and run 40's figures are from the 2.28 um tracks.
 - The ECO round's guarded hold repair put delay cells in front of three compare
   state SRAM write data pins at the macro's centre, 280 to 320 um from the pins, on
-  a hold view that the shift-mode hold round after it then changed; in run 32
-  they cost 0.65 to 1.12 ns of setup and three of the five slew misses. The
+  a hold view that the shift-mode hold round after it then changed; in runs 32 and
+  40 they cost 0.65 to 1.12 ns of setup and three of the five slew misses. The
   round's hold repair also sees the clock nets that it adds without wires, and the
-  run 32 hold misses (-0.019 ns) are scan inputs held to 0.05 ns in its view.
-  flow/eco.tcl now places a macro pin's cell beside the pin and checks each
-  endpoint cell again after the shift-mode round (trial 36), with no routed
-  figure yet.
+  hold misses (-0.019 ns) are scan inputs held to 0.05 ns in its view. The later
+  round that placed these cells beside their pins and checked them again (7be66d2
+  to 699b118) fixed the cell's own stage but read worse over all in trials 38, 39
+  and 42, and is not in the flow (runs/13, runs/14).
 - The ECO round routes the whole chip a second time (about 70 minutes with its
   antenna rounds), because an incremental route of the changed nets left the
   router about 200,000 markers, and routing every net on the old global routes
-  left 742 (trial 33). Its new global route makes the nets it did not repair come
-  out other than on the extraction it repaired on: run 32 read -1.124 ns after
-  routing where the round's own view read -0.467 ns.
+  left 742 (trial 33); a round that reroutes only the nets it changed stops on
+  the off-grid jogs at macro and pad pins, or reroutes every net against the old
+  wires (trial 41). Its new global route makes the nets it did not repair come
+  out other than on the extraction it repaired on: runs 32 and 40 read -1.124 ns
+  after routing where the round's own view read -0.467 ns, and the nets that
+  cross a stack on TopMetal1 can lose their crossings (trial 42, runs/14).
 - The global-route estimate gives long nets about 0.74 of their extracted
   capacitance and short nets up to twice theirs; no uniform scale fits, so repair
   before routing misses about 0.9 ns that the ECO round has to find.
