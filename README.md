@@ -78,7 +78,11 @@ What run 40's trials found (runs/14):
 (`HANDOFF PASS`), and doc/integration.rst carries run 32's tables, which run
 40 repeats. signoff/pending lists every open item with its figure, cause and
 attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
-minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5.
+minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94, which adds
+the TopMetal1 tracks to the floorplan, `make ci-layout` (the flow through global
+placement, its checks and `signoff run --early`) passed on a fresh clone with an
+empty HOME; the function half of `make ci` was not rerun there, since nothing it
+reads changed after 4b697d5 but signoff/pending.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
