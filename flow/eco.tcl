@@ -45,9 +45,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
-# TopMetal1's tracks already keep its spacing (flow/floorplan.tcl), so the whole
-# layer is open to the global router.
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # DRIVE STRENGTH
 # Extracted, long nets that global routing underestimated break the slew and

@@ -37,17 +37,14 @@ puts "port pins removed: $removed_pins"
 # Signals use Metal2 to TopMetal1, so that a net can cross a macro stack on
 # TopMetal1 instead of going round its end. The lower layers are derated most,
 # because crowding Metal2 slows detailed routing far more than it helps. Metal5 keeps
-# its full capacity, since it is the only horizontal layer across the stacks. The
-# global router counts the tracks that TopMetal1's 10 um straps block by itself.
-# Clocks stay below TopMetal1.
+# its full capacity, since it is the only horizontal layer across the stacks, and
+# TopMetal1 gives half its tracks to the 10 um straps. Clocks stay below TopMetal1.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
-# TopMetal1's tracks already keep its spacing (flow/floorplan.tcl), so the whole
-# layer is open to the global router.
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # MACRO BLOCKAGES
 # The SRAM abstract leaves gaps on Metal4 between its supply pins, and a net that
