@@ -596,7 +596,9 @@ that run 21 showed (runs/10).
        at global route instead of -0.479 ns (trial 45).
        Routed in detail, that netlist reached 0 markers with 79,857 um of
        TopMetal1 instead of 48,644 um and read -1.353 ns instead of -1.569 ns
-       (trial 45). Commit 3596d32 lays the tracks so and opens the layer in the
-       first route and the ECO round; no full run has been made of it yet.
-     - trial 42 (path and net reads), trial 45 and the global-route probes
+       (trial 45). The flow's own first route with those tracks (commit
+       3596d32) stood at 133 markers after eight rounds, TopMetal1 shorts and
+       spacing most of them (trial 46), and commit 7ed2b4d took the tracks out
+       again until those markers are cleared at their cause.
+     - trial 42 (path and net reads), trials 45 and 46 and the global-route probes
        (runs/14)

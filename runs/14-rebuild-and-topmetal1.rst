@@ -1,11 +1,12 @@
-Rebuild on a new machine, the ECO round's route, and TopMetal1 (run 40, trials 41 to 45)
+Rebuild on a new machine, the ECO round's route, and TopMetal1 (run 40, trials 41 to 46)
 =========================================================================================
 
 The build folder was empty at the start of this pass (the machine had been
 replaced). Commit f358858 puts the ECO round back to release 1.1's (f4ff4eb),
 since trials 38 and 39 of the later round read worse than run 32 (runs/13). Run
 40 is that commit built from nothing; trials 41 to 45 ran beside it on copies of
-its routed database (``route.odb``), each named with what it decided.
+its routed database (``route.odb``), and trial 46 made a first route of its own;
+each is named with what it decided.
 
 Run 40: f358858 from an empty build folder
 ------------------------------------------
@@ -174,9 +175,9 @@ adjustment of 0.5:
      - -0.059 ns, TNS -0.117 ns
 
 Trial 30 (runs/12) had laid 3.28 um tracks but kept the 0.5 adjustment, which
-halved the layer a second time (754 crossings, -0.296 ns). Trial 45 then routed it in detail
-in the same session (3 threads, 30 rounds allowed): 12,527 markers after the first
-round, 1,977, 1,359, 26, 11, 4 and 0, with 79,857 um of TopMetal1 (the first
+halved the layer a second time (754 crossings, -0.296 ns). Trial 45 then routed
+that global route in detail in the same session (3 threads, 30 rounds allowed):
+12,527, 1,977, 1,359, 26, 11, 11, 4, 4 and 0 markers after its nine rounds, with 79,857 um of TopMetal1 (the first
 route: 48,644 um) and 3,058,197 um of wire in all (3,104,056 um). No antenna
 check was run on it. Read with the ECO round's extraction and spread (func, the
 same script as above), against run 40's first route read the same way:
@@ -197,6 +198,29 @@ same script as above), against run 40's first route read the same way:
      - -0.023 ns (scan inputs)
      - 65
 
-Commit 3596d32 puts the 3.28 um tracks into the floorplan and opens the whole
-layer in the first route and the ECO round. It has no routed figure through the
-whole flow yet, and every figure of the README is still run 40's.
+Commit 3596d32 put the 3.28 um tracks into the floorplan and opened the whole
+layer in the first route and the ECO round; trial 46 ran that first route.
+
+Trial 46: the whole first route with 3.28 um TopMetal1 tracks
+--------------------------------------------------------------
+
+``make route NUM_CORES=8`` of 3596d32 in a build folder of its own (22:51 on). Its
+global route used TopMetal1 on 9,596 gcell edges of 144,540 (the flow's 2.28 um
+tracks: 4,790 of 86,138), without overflow, and read -0.045 ns of setup after the
+repair at global route (-0.004 ns with 2.28 um tracks, both estimates); the diodes
+on the global routes left 44 antenna nets instead of 25. Its detailed route laid
+about 78,000 um on TopMetal1, but did not converge as the first route does: 13,371,
+2,033, 1,470, 186, 158, 137, 135 and 133 markers after eight rounds (about 55
+minutes), where the flow's route had reached 0 after 9 rounds. The markers left
+after round six were TopMetal1 shorts (70) and spacing (20), Metal4 shorts (23)
+and spacing (8), Metal5 shorts (8) and spacing (5), and one on Metal2. Trial 45,
+with the same tracks on the first route's netlist and its own global route of
+that netlist, had ended at 0. The trial was left routing at 23:45, at 133
+markers after eight rounds, and ended with the session; it has no routed
+database and no timing figure.
+
+So the wider tracks gain about 0.2 ns where they route clean, but the flow's own
+first route with them leaves TopMetal1 shorts that its rounds clear only slowly;
+their place against the 10 um straps and the pad pins was not read. Commit
+7ed2b4d takes 3596d32 back out, so that main rebuilds run 40's result, until
+those markers are cleared at their cause.

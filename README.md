@@ -62,8 +62,10 @@ What run 40's trials found (runs/14):
   overflow, and read -0.059 ns of setup at global route instead of -0.479 ns
   (trial 45). Trial 45 routed the
   first route's netlist that way to 0 markers with 79,857 um of TopMetal1
-  instead of 48,644 um, at -1.353 ns instead of -1.569 ns. Commit 3596d32 puts
-  this into the flow; it has not been through a full run.
+  instead of 48,644 um, at -1.353 ns instead of -1.569 ns. In the flow's own
+  first route (commit 3596d32, trial 46) the same tracks left 133 markers after
+  eight rounds, mostly TopMetal1 shorts and spacing, so commit 7ed2b4d took them
+  out again until those markers are cleared at their cause.
 - A fix round that keeps the routed wires and reroutes only what it changed is
   not possible with this router (trial 41): it stops on the off-grid jogs at
   macro and pad pins (DRT-1010), and with those nets taken off as well it reroutes
@@ -78,8 +80,8 @@ What run 40's trials found (runs/14):
 (`HANDOFF PASS`), and doc/integration.rst carries run 32's tables, which run
 40 repeats. signoff/pending lists every open item with its figure, cause and
 attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
-minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94, which adds
-the TopMetal1 tracks to the floorplan, `make ci-layout` (the flow through global
+minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94, which had
+the 3.28 um TopMetal1 tracks in the floorplan, `make ci-layout` (the flow through global
 placement, its checks and `signoff run --early`) passed on a fresh clone with an
 empty HOME; the function half of `make ci` was not rerun there, since nothing it
 reads changed after 4b697d5 but signoff/pending.
@@ -140,11 +142,12 @@ flop-based FIFOs (doc/spec.rst, Design).
   A gate that has no stronger size on a long net stays as it is.
 - The kit's TopMetal1 track pitch (2.28 um) is below the layer's width plus
   spacing (3.28 um), so neighbouring TopMetal1 tracks cannot both carry wires.
-  Since commit 3596d32 the flow lays TopMetal1 tracks at 3.28 um and opens the
-  whole layer to the global router (trial 45: a clean route of the first route's
-  netlist at -1.353 ns instead of -1.569 ns); tracks at 3.28 um with the old 0.5
-  adjustment had cost 0.3 ns at global route (trial 30, runs/12). This change has
-  not been through a full run, and run 40's figures are from the 2.28 um tracks.
+  Tracks at 3.28 um with the whole layer open to the global router routed the
+  first route's netlist clean at -1.353 ns instead of -1.569 ns (trial 45), but
+  the flow's own first route with them stood at 133 markers after eight rounds
+  (trial 46, runs/14), so the flow keeps the 2.28 um tracks for now; tracks at
+  3.28 um with the old 0.5 adjustment had cost 0.3 ns at global route (trial 30,
+  runs/12).
 - The ECO round's guarded hold repair put delay cells in front of three compare
   state SRAM write data pins at the macro's centre, 280 to 320 um from the pins, on
   a hold view that the shift-mode hold round after it then changed; in runs 32 and
