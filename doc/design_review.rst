@@ -558,7 +558,8 @@ that run 21 showed (runs/10).
        worse over all (finding 61), and f358858 puts the round back to
        release 1.1's.
      - trial 31 (slack at the three pins after each repair step); release
-       run 32 and run 40 slack and electrical (fail); trial 36 (two of the
+       run 32 slack and electrical (fail), run 40 (open, every miss under its
+       pending row); trial 36 (two of the
        three cells taken out); trial 37 stopped in its antenna reroute
        (runs/12); trials 38 and 39 (runs/13); trial 42 (runs/14)
    * - 60
@@ -577,7 +578,7 @@ that run 21 showed (runs/10).
        round's global route (-critical_nets_percentage 10) left the detailed
        router's TopMetal1 wire where it was (trial 43: 31,066 um against run
        40's 31,055 um; trial 44: 13,716 um as in trial 42).
-     - release run 32 and run 40 slack (fail); trials 33 and 35 (runs/12);
+     - release run 32 slack (fail), run 40 slack (open); trials 33 and 35 (runs/12);
        trials 41, 43 and 44 (runs/14)
    * - 61
      - The nets that cross a macro stack on TopMetal1 in one route go round the
@@ -593,10 +594,9 @@ that run 21 showed (runs/10).
      - Open. With TopMetal1 tracks at 3.28 um and no adjustment, global
        routing of the first route's netlist used the layer on 11,190 gcell
        edges instead of 4,569, without overflow, and read -0.059 ns of setup
-       at global route instead of -0.479 ns (trial 45).
-       Routed in detail, that netlist reached 0 markers with 79,857 um of
-       TopMetal1 instead of 48,644 um and read -1.353 ns instead of -1.569 ns
-       (trial 45). The flow's own first route with those tracks (commit
+       at global route instead of -0.479 ns; routed in detail, that netlist
+       reached 0 markers with 79,857 um of TopMetal1 instead of 48,644 um and
+       read -1.353 ns instead of -1.569 ns (trial 45). The flow's own first route with those tracks (commit
        3596d32) stood at 133 markers after eight rounds, TopMetal1 shorts and
        spacing most of them (trial 46), and commit 7ed2b4d took the tracks out
        again until those markers are cleared at their cause.

@@ -135,7 +135,7 @@ setup and the fast corner for hold, in func unless noted.
      - no new figure
    * - `14 <14-rebuild-and-topmetal1.rst>`_ rebuild on a new machine, the ECO round's route, TopMetal1 (run 40, trials 41 to 46)
      - run 40: f358858 from an empty build folder (make route in the checkout, make signoff and make handoff in a fresh clone over that build); trials on copies of run 40's routed database
-     - run 40: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``; trial 41 stopped (router); trials 42 and 43: ECO round, 0 markers; trial 45: TopMetal1 at 3.28 um, 0 markers (no antenna check); trial 46: the first route with those tracks, 133 markers after eight rounds (stopped)
+     - run 40: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``; trial 41 stopped (router); trials 42 and 43: ECO round, 0 markers; trial 44 stopped after its first detailed round; trial 45: TopMetal1 at 3.28 um, 0 markers (no antenna check); trial 46: the first route with those tracks, 133 markers after eight rounds (stopped)
      - run 40: -1.124 ns (func, slow, extracted; run 32's figure); trial 45: -1.353 ns on the first route's netlist (-1.569 ns at 2.28 um)
      - run 40: -22.39 ns (61 endpoints)
      - run 40: -0.019 ns (5 scan inputs)

@@ -47,8 +47,8 @@ coverage, crossings, clocks, grid, IR and goals passed.
 
 What run 40's trials found (runs/14):
 
-- The setup misses follow the TopMetal1 crossings of the macro stacks. The ECO
-  round's second route is made from a new global route, and the nets that cross
+- Trial 42's setup losses against run 40 follow the TopMetal1 crossings of the
+  macro stacks. The ECO round's second route is made from a new global route, and the nets that cross
   a stack on TopMetal1 in one route go round the stack end in another: in trial
   42 (the later round of 699b118) the match bit `template_match[3]` lost its
   288 um TopMetal1 crossing and grew from 483 to 1,070 um, which with the next
