@@ -45,7 +45,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.5
+# TopMetal1's tracks lie at its width plus spacing (flow/floorplan.tcl), and the
+# tracks beside its straps are blocked for the global route, so it needs no
+# adjustment.
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 # DRIVE STRENGTH
 # Extracted, long nets that global routing underestimated break the slew and
@@ -396,6 +399,10 @@ proc guarded_hold_repair {hold_margin setup_margin} {
 # 50 ps for the difference between this extraction and the sign-off's own, and
 # 100 ps behind the round's new clock buffers, without taking setup paths below
 # 0.3 ns.
+# TopMetal1 loses the tracks beside its straps during the global routes of this
+# round, as at global route (flow/setup.tcl); the blockages are removed before the
+# detailed route.
+set strap_blockages [strap_spacing_blockages]
 timed "repair" {
     remove_fillers
     global_route -start_incremental
@@ -446,6 +453,7 @@ set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 
 timed "route" {
     pin_access
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/eco_congestion.rpt
+    remove_blockages $strap_blockages
     detailed_route {*}$route_args
 }
 

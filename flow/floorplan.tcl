@@ -42,7 +42,14 @@ puts "die $die_width x $die_height um, core $core_width x $core_height um at ($c
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 tracks lie at the layer's width plus spacing (1.64 + 1.64 um). At the
+# kit's 2.28 um pitch, wires on neighbouring tracks break the spacing rule, and the
+# global router was held to half the tracks; the nets that cross a macro stack then
+# lost their TopMetal1 crossings from one route to the next and went round the
+# stack ends (trial 42). On 3.28 um tracks with the whole layer open to the global
+# router, the first route's netlist routed to 0 markers with 79,857 um of TopMetal1
+# instead of 48,644 um, and read -1.353 ns of setup instead of -1.569 ns (trial 45).
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 source $::env(FLOW_DIR)/pads.tcl

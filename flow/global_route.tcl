@@ -37,14 +37,19 @@ puts "port pins removed: $removed_pins"
 # Signals use Metal2 to TopMetal1, so that a net can cross a macro stack on
 # TopMetal1 instead of going round its end. The lower layers are derated most,
 # because crowding Metal2 slows detailed routing far more than it helps. Metal5 keeps
-# its full capacity, since it is the only horizontal layer across the stacks, and
-# TopMetal1 gives half its tracks to the 10 um straps. Clocks stay below TopMetal1.
+# its full capacity, since it is the only horizontal layer across the stacks.
+# TopMetal1 loses the tracks beside its straps to blockages during the global route
+# (strap_spacing_blockages in flow/setup.tcl), not to an adjustment. Clocks stay
+# below TopMetal1.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.5
+# TopMetal1's tracks lie at its width plus spacing (flow/floorplan.tcl), and the
+# tracks beside its straps are blocked for the global route, so it needs no
+# adjustment.
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 # MACRO BLOCKAGES
 # The SRAM abstract leaves gaps on Metal4 between its supply pins, and a net that
@@ -119,6 +124,7 @@ timed "SRAM antenna cells" {
 timed "pin access" {
     pin_access
 }
+set strap_blockages [strap_spacing_blockages]
 timed "global route" {
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/congestion.rpt -verbose
 }
@@ -161,6 +167,8 @@ timed "parasitics and timing" {
     puts [format "global route hold (fast): WNS %.3f ns, TNS %.3f ns" \
         [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 }
+
+remove_blockages $strap_blockages
 
 # FILL
 # Fill goes in ahead of the router, which then keeps Metal1 clean around it. The

@@ -114,6 +114,54 @@ proc join_fences {} {
     puts "fence members added: $joined"
 }
 
+# TOPMETAL1 STRAP SPACING
+# The global router takes from a layer's capacity only the tracks that a supply
+# wire covers. On TopMetal1 a signal wire also needs the layer's spacing to the
+# 10 um straps and the ring, so a track whose centre lies within spacing plus half
+# a width (2.46 um) of a strap edge cannot be used either, and the router counted
+# about 8.5 usable tracks between two straps where the detailed router finds 7. In
+# the first route with 3.28 um tracks (trial 46), the BIST and control nets that
+# cross the compare stacks near x = 1,160 um were packed into one strap gap and left
+# 133 markers, most of them signal wires on the same TopMetal1 track. For the global
+# route only, each TopMetal1 supply shape in the core gets a blockage that widens it
+# by that distance; the blockages are removed before detailed routing, which keeps
+# the spacing by itself.
+proc strap_spacing_blockages {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer TopMetal1]
+    set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+    set core [$block getCoreArea]
+    set blockages {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                if {[$box getDX] >= [$box getDY]} {
+                    set rect [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMax] + $reach}]]
+                } else {
+                    set rect [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+                }
+                lassign $rect x0 y0 x1 y1
+                set x0 [expr {max($x0, [$core xMin])}]
+                set y0 [expr {max($y0, [$core yMin])}]
+                set x1 [expr {min($x1, [$core xMax])}]
+                set y1 [expr {min($y1, [$core yMax])}]
+                if {$x0 >= $x1 || $y0 >= $y1} continue
+                lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    puts "TopMetal1 strap spacing blockages: [llength $blockages]"
+    if {![llength $blockages]} { error "no TopMetal1 supply shape in the core" }
+    return $blockages
+}
+
+proc remove_blockages {blockages} {
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    puts "blockages removed: [llength $blockages]"
+}
+
 # SHIFT HOLD
 # A second hold round frees test mode, so that the scan shift paths get their delay.
 # The tester holds rst_n high in test mode, which keeps its bypass to every register's
