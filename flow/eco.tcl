@@ -487,18 +487,58 @@ while {$antenna_nets && $antenna_round < 3} {
 # TopMetal1 track for 259 um (two markers), and its first route on another. The
 # signal nets that the markers name lose their wires and are routed again on their
 # global routes, up to three times, each time with the antenna check and a repair
-# where it fails.
-proc marker_nets {report} {
-    set names {}
+# where it fails. Rerouting those nets alone puts them back where they were: run
+# 48's round kept two TopMetal1 shorts at the compare template 1 macro's top edge
+# through three such reroutes and was not taken. Every signal net with a wire
+# within MARKER_REACH of a marker is therefore rerouted with them, so that the router
+# can move the neighbours too; on run 48's rejected database that rerouted 82 nets
+# and ended at 0 markers and no antenna net (trial 51b).
+set marker_reach 15.0
+proc marker_boxes {report} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {round($::marker_reach * $dbu)}]
+    set boxes {}
     set handle [open $report]
     foreach line [split [read $handle] \n] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} { continue }
-        foreach source [regexp -all -inline {\S+} $sources] {
-            if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
         }
     }
     close $handle
-    return [lsort -unique $names]
+    return $boxes
+}
+
+# Signal nets with a wire segment that meets one of BOXES.
+proc nets_near {boxes} {
+    set decoder [odb::dbWireDecoder]
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+        $decoder begin [$net getWire]
+        set last {}
+        set hit 0
+        while {!$hit && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set last {}
+                continue
+            }
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} { continue }
+            lassign [$decoder getPoint] x y
+            if {![llength $last]} { set last [list $x $y] }
+            lassign $last lx ly
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {max($x, $lx) >= $x0 && min($x, $lx) <= $x1 && max($y, $ly) >= $y0 && min($y, $ly) <= $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            set last [list $x $y]
+        }
+        if {$hit} { lappend names [$net getName] }
+    }
+    return $names
 }
 
 set marker_round 0
@@ -506,7 +546,7 @@ while {[drt::detailed_route_num_drvs] && $marker_round < 3} {
     incr marker_round
     timed "marker reroute $marker_round" {
         set rerouted 0
-        foreach name [marker_nets $build/eco_drc.rpt] {
+        foreach name [nets_near [marker_boxes $build/eco_drc.rpt]] {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
             odb::dbWire_destroy [$net getWire]
