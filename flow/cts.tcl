@@ -82,7 +82,7 @@ dict for {name pins} $sram_clock_pins {
 # early at the slow corner. Each gate moves to the register tree net whose arrival,
 # plus the delay through the gate and its own subtree, meets the mean arrival at the
 # ungated registers.
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
 source $flow_sdc
 estimate_parasitics -placement

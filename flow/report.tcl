@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
 read_db $build/$stage.odb
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 if {$stage ni {floorplan global_place place}} { set ::clock_tree_built 1 }
 source $::env(FLOW_DIR)/sdc/$mode.sdc
 estimate_parasitics -placement

@@ -69,7 +69,7 @@ set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 proc load_stage {name} {
     read_db $::build/$name.odb
     uplevel #0 [list source $::flow_sdc]
-    source $::platform/setRC.tcl
+    source $::env(FLOW_DIR)/rc.tcl
     set_dont_use $::dont_use
 }
 
