@@ -5,25 +5,32 @@
 # The platform's wire model (set_wire_rc) stays for placement and the tree; the layer
 # values below replace the platform's for estimates from global routes, at each
 # corner with the capacitance spread that the sign-off applies (slow 1.12, fast 0.88).
-# Units: kohm/um and pF/um for layers, kohm for vias.
+# Units: kohm/um and pF/um (nominal) for layers, kohm for vias.
 source $::platform/setRC.tcl
-set_layer_rc -corner slow -layer Metal2 -resistance 4.3810e-04 -capacitance 1.5022e-04
-set_layer_rc -corner slow -layer Metal3 -resistance 4.4175e-04 -capacitance 1.7401e-04
-set_layer_rc -corner slow -layer Metal4 -resistance 4.3464e-04 -capacitance 1.6078e-04
-set_layer_rc -corner slow -layer Metal5 -resistance 4.4023e-04 -capacitance 2.1994e-04
-set_layer_rc -corner slow -layer TopMetal1 -resistance 1.1468e-05 -capacitance 1.6943e-04
-set_layer_rc -corner slow -via Via1 -resistance 2.0082e-02
-set_layer_rc -corner slow -via Via2 -resistance 2.0064e-02
-set_layer_rc -corner slow -via Via3 -resistance 2.0041e-02
-set_layer_rc -corner slow -via Via4 -resistance 2.0147e-02
-set_layer_rc -corner slow -via TopVia1 -resistance 3.7845e-03
-set_layer_rc -corner fast -layer Metal2 -resistance 4.3810e-04 -capacitance 1.1803e-04
-set_layer_rc -corner fast -layer Metal3 -resistance 4.4175e-04 -capacitance 1.3672e-04
-set_layer_rc -corner fast -layer Metal4 -resistance 4.3464e-04 -capacitance 1.2633e-04
-set_layer_rc -corner fast -layer Metal5 -resistance 4.4023e-04 -capacitance 1.7281e-04
-set_layer_rc -corner fast -layer TopMetal1 -resistance 1.1468e-05 -capacitance 1.3312e-04
-set_layer_rc -corner fast -via Via1 -resistance 2.0082e-02
-set_layer_rc -corner fast -via Via2 -resistance 2.0064e-02
-set_layer_rc -corner fast -via Via3 -resistance 2.0041e-02
-set_layer_rc -corner fast -via Via4 -resistance 2.0147e-02
-set_layer_rc -corner fast -via TopVia1 -resistance 3.7845e-03
+# Sessions that load one corner only set that corner's values.
+set rc_spread {slow 1.12 fast 0.88}
+set rc_layers {
+    Metal2 {4.3810e-04 1.3412e-04}
+    Metal3 {4.4175e-04 1.5537e-04}
+    Metal4 {4.3464e-04 1.4356e-04}
+    Metal5 {4.4023e-04 1.9637e-04}
+    TopMetal1 {1.1468e-05 1.5128e-04}
+}
+set rc_vias {
+    Via1 2.0082e-02
+    Via2 2.0064e-02
+    Via3 2.0041e-02
+    Via4 2.0147e-02
+    TopVia1 3.7845e-03
+}
+foreach corner $::corners {
+    set spread [dict get $rc_spread $corner]
+    dict for {layer values} $rc_layers {
+        lassign $values resistance capacitance
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+            -capacitance [format %.4e [expr {$capacitance * $spread}]]
+    }
+    dict for {via resistance} $rc_vias {
+        set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+}

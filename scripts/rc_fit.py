@@ -129,15 +129,32 @@ def main():
         "# The platform's wire model (set_wire_rc) stays for placement and the tree; the layer",
         "# values below replace the platform's for estimates from global routes, at each",
         "# corner with the capacitance spread that the sign-off applies (slow 1.12, fast 0.88).",
-        "# Units: kohm/um and pF/um for layers, kohm for vias.",
+        "# Units: kohm/um and pF/um (nominal) for layers, kohm for vias.",
         "source $::platform/setRC.tcl",
     ]
-    for corner, spread in SPREAD.items():
-        for i, layer in enumerate(LAYERS):
-            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {r_fit[i] / 1000:.4e} "
-                         f"-capacitance {c_fit[i] * spread:.4e}")
-        for j, (_, via) in enumerate(CUTS):
-            lines.append(f"set_layer_rc -corner {corner} -via {via} -resistance {r_fit[len(LAYERS) + j] / 1000:.4e}")
+    lines.append("# Sessions that load one corner only set that corner's values.")
+    lines.append("set rc_spread {" + " ".join(f"{c} {v}" for c, v in SPREAD.items()) + "}")
+    lines.append("set rc_layers {")
+    for i, layer in enumerate(LAYERS):
+        lines.append(f"    {layer} {{{r_fit[i] / 1000:.4e} {c_fit[i]:.4e}}}")
+    lines.append("}")
+    lines.append("set rc_vias {")
+    for j, (_, via) in enumerate(CUTS):
+        lines.append(f"    {via} {r_fit[len(LAYERS) + j] / 1000:.4e}")
+    lines.append("}")
+    lines += [
+        "foreach corner $::corners {",
+        "    set spread [dict get $rc_spread $corner]",
+        "    dict for {layer values} $rc_layers {",
+        "        lassign $values resistance capacitance",
+        "        set_layer_rc -corner $corner -layer $layer -resistance $resistance \\",
+        "            -capacitance [format %.4e [expr {$capacitance * $spread}]]",
+        "    }",
+        "    dict for {via resistance} $rc_vias {",
+        "        set_layer_rc -corner $corner -via $via -resistance $resistance",
+        "    }",
+        "}",
+    ]
     with open(target, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"rc_fit: {len(nets)} nets; C pF/um " + ", ".join(f"{l} {c:.4e}" for l, c in zip(LAYERS, c_fit))
