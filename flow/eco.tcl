@@ -575,5 +575,9 @@ if {$violations <= $route_violations && $routed} {
 } else {
     write_db $build/eco_rejected.odb
     file copy -force $build/route.odb $build/eco.odb
+    # The copy keeps route.odb's date, and make would then take a GDS left in the
+    # build folder by an earlier run as newer than it (run 49 went on to the
+    # sign-off with run 48's GDS that way).
+    file mtime $build/eco.odb [clock seconds]
     puts "eco: round not taken, the routed database goes on unchanged"
 }

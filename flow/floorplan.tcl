@@ -49,6 +49,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # stack ends (trial 42). On 3.28 um tracks with the whole layer open to the global
 # router, the first route's netlist routed to 0 markers with 79,857 um of TopMetal1
 # instead of 48,644 um, and read -1.353 ns of setup instead of -1.569 ns (trial 45).
+# With the strap spacing blockages of the global routes (flow/setup.tcl), the flow's
+# own first route reached 0 markers with 63,583 um of TopMetal1 (run 48).
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
