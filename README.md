@@ -20,7 +20,7 @@ placed cells by unit.
 
 ## Status
 
-**The chip is not signed off.** The latest full run, **run 40**, is commit f358858
+**The chip is not signed off.** The latest run with a sign-off, **run 40**, is commit f358858
 built from an empty build folder on a new machine: `make route`, then
 `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make handoff` in a fresh
 clone of f358858 that went on from that build (runs/14). It ended
@@ -45,46 +45,50 @@ DRC passed on every deck, LVS matched, every route ended at 0 router markers and
 0 antenna nets, and the bench, gate-level simulation, equivalence, mutants,
 coverage, crossings, clocks, grid, IR and goals passed.
 
-What run 40's trials found (runs/14):
+Since run 40 (runs/15), main's flow has changed in three places, none of them yet
+through a sign-off run:
 
-- Trial 42's setup losses against run 40 follow the TopMetal1 crossings of the
-  macro stacks. The ECO round's second route is made from a new global route, and the nets that cross
-  a stack on TopMetal1 in one route go round the stack end in another: in trial
-  42 (the later round of 699b118) the match bit `template_match[3]` lost its
-  288 um TopMetal1 crossing and grew from 483 to 1,070 um, which with the next
-  net cost 0.94 ns at the result FIFO, and two SRAM address nets lost theirs and
-  broke the slew limit. The detailed router's TopMetal1 wire was 48,644 um in the
-  first route, 31,055 um in run 40's ECO route and 13,716 um in trial 42's.
-- The kit's TopMetal1 tracks (2.28 um) are closer than the layer's width plus
-  spacing (3.28 um), and the flow gives the global router half of them. With
-  tracks at 3.28 um and no adjustment, global routing of the first route's
-  netlist used TopMetal1 on 11,190 gcell edges instead of 4,569, without
-  overflow, and read -0.059 ns of setup at global route instead of -0.479 ns
-  (trial 45). Trial 45 routed the
-  first route's netlist that way to 0 markers with 79,857 um of TopMetal1
-  instead of 48,644 um, at -1.353 ns instead of -1.569 ns. In the flow's own
-  first route (commit 3596d32, trial 46) the same tracks left 133 markers after
-  eight rounds, mostly TopMetal1 shorts and spacing, so commit 7ed2b4d took them
-  out again until those markers are cleared at their cause.
-- A fix round that keeps the routed wires and reroutes only what it changed is
-  not possible with this router (trial 41): it stops on the off-grid jogs at
-  macro and pad pins (DRT-1010), and with those nets taken off as well it reroutes
-  every net against the old wires (390,853 markers after its first round).
-- The later ECO round's endpoint cell beside the SRAM pin works where it acts
-  (A_DIN[55]'s last stage 0.403 ns instead of 0.840 ns); trial 42's worse figures
-  come from the lost TopMetal1 crossings and a restorer macro clock 0.20 ns later.
-- Critical nets first in the ECO round's global route changed nothing (trial 43
-  read run 40's figures).
+- **TopMetal1 tracks at 3.28 um with the strap spacing blocked for the global
+  router** (a9e97bc). Trial 46's 133 markers (runs/14) all lay in one strap gap
+  at x = 1,160 um: the global router took from TopMetal1's capacity only the
+  tracks a strap covers, about 8.5 in each 27.8 um gap where the detailed router
+  can use 7 (trial 47). For the global routes every TopMetal1 supply shape now
+  gets a blockage that widens it by spacing plus half a width (resources 144,540
+  to 120,700, probe 48). Run 48, a9e97bc from an empty build folder, routed to 0
+  markers in seven rounds with 63,583 um of TopMetal1 (run 40's first route
+  48,644 um) and read -1.426 ns extracted at the first route (run 40's: -1.569 ns).
+- **A wire model fitted to extraction for the global routes** (e9cf242, f91c890).
+  The platform's values put Metal5, the one horizontal layer across the stacks,
+  at 0.086 fF/um where the kit's extraction of run 48's route gives 0.196 fF/um,
+  so the global-route estimate read -0.066 ns where extraction read -1.426 ns.
+  `scripts/rc_fit.py` fits every layer's capacitance and resistance to the
+  extraction and writes `flow/rc.tcl`, used per corner with the sign-off's
+  spread: the estimate of the same netlist reads -1.292 ns. Trial 50 (the global
+  route and first route of that flow from run 48's tree) read -0.653 ns at the
+  first route, and -1.085 ns after its ECO round (the project's own read, func
+  mode; hold +0.005 ns; 12 SRAM pins over the slew limit).
+- **A wider marker reroute in the ECO round** (2e61876) and a dated copy when the
+  round is not taken (700f55c). Run 48's ECO round ended on 2 TopMetal1 shorts
+  at the compare template 1 macro's top edge and was not taken; rerouting the 82
+  nets near them cleared them from the saved database (trial 51b), but not inside
+  run 49's round (2e61876 on run 48's route), which was again not taken. Neither
+  run went to a sign-off of its own.
+
+So the flow on main reaches a clean first route that is 0.77 ns better than run
+40's with the fitted model, but its ECO round was not taken in runs 48 and 49, and
+where it was taken (trial 50) its second route gave most of the gain back. The
+figures below stay run 40's. Run 40's own trials (41 to 46) are in runs/14, and
+the scripts of the trials and probes of runs/14 and runs/15 are in runs/probes.
 
 `make handoff` on run 40's database wrote every hand-off view and read each back
 (`HANDOFF PASS`), and doc/integration.rst carries run 32's tables, which run
 40 repeats. signoff/pending lists every open item with its figure, cause and
 attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
-minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94, which had
-the 3.28 um TopMetal1 tracks in the floorplan, `make ci-layout` (the flow through global
+minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94 and on
+f91c890 (the fitted wire model), `make ci-layout` (the flow through global
 placement, its checks and `signoff run --early`) passed on a fresh clone with an
-empty HOME; the function half of `make ci` was not rerun there, since nothing it
-reads changed after 4b697d5 but signoff/pending.
+empty HOME (f91c890 at NUM_CORES=1); the function half of `make ci` was not rerun
+there, since nothing it reads changed after 4b697d5 but signoff/pending.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test.
@@ -140,14 +144,11 @@ flop-based FIFOs (doc/spec.rst, Design).
   therefore repairs setup, slew and capacitance by sizing and pin swaps, and adds
   buffers only for hold, clock-pin slew and useful skew, each beside its loads.
   A gate that has no stronger size on a long net stays as it is.
-- The kit's TopMetal1 track pitch (2.28 um) is below the layer's width plus
-  spacing (3.28 um), so neighbouring TopMetal1 tracks cannot both carry wires.
-  Tracks at 3.28 um with the whole layer open to the global router routed the
-  first route's netlist clean at -1.353 ns instead of -1.569 ns (trial 45), but
-  the flow's own first route with them stood at 133 markers after eight rounds
-  (trial 46, runs/14), so the flow keeps the 2.28 um tracks for now; tracks at
-  3.28 um with the old 0.5 adjustment had cost 0.3 ns at global route (trial 30,
-  runs/12).
+- TopMetal1 runs on 3.28 um tracks (the layer's width plus spacing) with its
+  straps widened by blockages for the global routes (a9e97bc). The first route
+  converges (run 48), but the ECO round's route ended on two TopMetal1 shorts at
+  the compare template 1 macro's top edge in runs 48 and 49, so its round was not
+  taken there; no sign-off run has read these tracks yet (runs/15).
 - The ECO round's guarded hold repair put delay cells in front of three compare
   state SRAM write data pins at the macro's centre, 280 to 320 um from the pins, on
   a hold view that the shift-mode hold round after it then changed; in runs 32 and
@@ -156,7 +157,11 @@ flop-based FIFOs (doc/spec.rst, Design).
   hold misses (-0.019 ns) are scan inputs held to 0.05 ns in its view. The later
   round that placed these cells beside their pins and checked them again (7be66d2
   to 699b118) fixed the cell's own stage but read worse over all in trials 38, 39
-  and 42, and is not in the flow (runs/13, runs/14).
+  and 42, and is not in the flow (runs/13, runs/14). A pi model per corner from
+  each changed net's spanning tree brings the round's view of A_DIN[55] to 0.497
+  ns of slew (sign-off 0.715 ns), but the scan inputs only to +0.05 to +0.19 ns of
+  hold (sign-off -0.019 ns), since the split clock nets route round the macros at
+  two to three times that length (design review 65); it is not in the flow.
 - The ECO round routes the whole chip a second time (about 70 minutes with its
   antenna rounds), because an incremental route of the changed nets left the
   router about 200,000 markers, and routing every net on the old global routes
@@ -166,9 +171,11 @@ flop-based FIFOs (doc/spec.rst, Design).
   out other than on the extraction it repaired on: runs 32 and 40 read -1.124 ns
   after routing where the round's own view read -0.467 ns, and the nets that
   cross a stack on TopMetal1 can lose their crossings (trial 42, runs/14).
-- The global-route estimate gives long nets about 0.74 of their extracted
-  capacitance and short nets up to twice theirs; no uniform scale fits, so repair
-  before routing misses about 0.9 ns that the ECO round has to find.
+- The global routes now use layer values fitted to the kit's extraction of run
+  48's route (`flow/rc.tcl`, from `scripts/rc_fit.py`): long nets get 1.05 times
+  and short nets 0.72 times their extracted capacitance (with the platform's
+  values 1.45 and 0.59). The fit rests on one route of this design, and placement
+  and the tree keep the platform's wire model. Not yet through a sign-off run.
 - The match bits into the lookup's decision logic make the worst setup paths:
   -1.144 ns in run 21, and in run 32 -1.124 ns to the state SRAM's write data and
   -0.725 ns to the result FIFO (capture). The ECO's second route, from scratch,
@@ -177,9 +184,9 @@ flop-based FIFOs (doc/spec.rst, Design).
   over to the next. The decision
   logic is not placed where the match bits meet, and the weak gates on the stack
   crossings are not buffered before routing.
-- Placement and global-route repair read the kit's nominal wire model, while the
-  sign-off reads the slow corner at 1.12 times the extracted capacitance; only
-  the ECO round reads that spread.
+- Placement and the tree read the platform's wire model, while the sign-off reads
+  the slow corner at 1.12 times the extracted capacitance; the global routes (since
+  e9cf242) and the ECO round read that spread.
 - The transmit window now depends on the port clocks: their high time must stay
   within 0.3 ns of half the period and their edges within 0.8 to 1.2 ns
   (doc/interface.rst). Bits 0 to 3 pass the test-mode mux after their register and
