@@ -49,8 +49,8 @@ Since run 40 (runs/15), main's flow has changed in three places, none of them ye
 through a sign-off run:
 
 - **TopMetal1 tracks at 3.28 um with the strap spacing blocked for the global
-  router** (a9e97bc). Trial 46's 133 markers (runs/14) all lay in one strap gap
-  at x = 1,160 um: the global router took from TopMetal1's capacity only the
+  router** (a9e97bc). Trial 46's 133 markers (runs/14) all lay in one column
+  around x = 1,160 um: the global router took from TopMetal1's capacity only the
   tracks a strap covers, about 8.5 in each 27.8 um gap where the detailed router
   can use 7 (trial 47). For the global routes every TopMetal1 supply shape now
   gets a blockage that widens it by spacing plus half a width (resources 144,540
@@ -65,7 +65,7 @@ through a sign-off run:
   extraction and writes `flow/rc.tcl`, used per corner with the sign-off's
   spread: the estimate of the same netlist reads -1.292 ns. Trial 50 (the global
   route and first route of that flow from run 48's tree) read -0.653 ns at the
-  first route, and -1.085 ns after its ECO round (the project's own read, func
+  first route (extracted), and -1.085 ns after its ECO round (the project's own read, func
   mode; hold +0.005 ns; 12 SRAM pins over the slew limit).
 - **A wider marker reroute in the ECO round** (2e61876) and a dated copy when the
   round is not taken (700f55c). Run 48's ECO round ended on 2 TopMetal1 shorts
@@ -75,7 +75,7 @@ through a sign-off run:
   run went to a sign-off of its own.
 
 So the flow on main reaches a clean first route that is 0.77 ns better than run
-40's with the fitted model, but its ECO round was not taken in runs 48 and 49, and
+48's (0.92 ns better than run 40's) with the fitted model (trial 50), but its ECO round was not taken in runs 48 and 49, and
 where it was taken (trial 50) its second route gave most of the gain back. The
 figures below stay run 40's. Run 40's own trials (41 to 46) are in runs/14, and
 the scripts of the trials and probes of runs/14 and runs/15 are in runs/probes.
