@@ -450,8 +450,15 @@ global_connect
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 # The route runs up to 30 rounds, as the first route does (flow/route.tcl).
 set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 30]
+# The detailed router keeps the design that pin access read, so the strap spacing
+# blockages come off before pin access and go back for the global route alone. With
+# them in place at pin access, runs 48 and 49 routed against them (a marker of
+# net4166 named an obstruction at 2.46 um from a TopMetal1 strap edge, where the
+# database held none), and their rounds ended on TopMetal1 shorts beside straps.
 timed "route" {
+    remove_blockages $strap_blockages
     pin_access
+    set strap_blockages [strap_spacing_blockages]
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/eco_congestion.rpt
     remove_blockages $strap_blockages
     detailed_route {*}$route_args
