@@ -647,7 +647,11 @@ that run 21 showed (runs/10).
        marker is rerouted too. That reached 0 markers from run 48's rejected
        database (82 nets, trial 51b), but inside run 49's round the same nets
        came back to 2 and then 3 markers in three reroutes, and the round was
-       again not taken.
+       again not taken. Cause: the round's detailed route ran against the
+       TopMetal1 strap spacing blockages, which were still in place at its pin
+       access (a marker named an obstruction at a blockage edge that the
+       database no longer held); 123db13 takes them off before pin access.
+       Trial 52 runs the round with it.
      - run 48's ECO log, trials 51 and 51b, run 49 (runs/15)
    * - 65
      - A net that the ECO round creates, or whose pins it changes, loses its

@@ -268,10 +268,30 @@ gained 0.77 ns at the first route, and the ECO round's second route, built from 
 new global route, gave most of it back (-0.653 to -1.085 ns), as in runs 32 and 40
 (design review 60).
 
+The ECO round routed against the strap blockages
+------------------------------------------------
+
+Run 49's third marker was a TopMetal1 spacing marker between ``net4166`` and an
+obstruction whose edge lies at x = 1,286.54 um, 2.46 um (spacing plus half a
+width) from the VSS strap edge at 1,289.00 um: the edge of a strap spacing
+blockage. Run 49's rejected database, run 48's route and trial 50's ECO database
+hold no TopMetal1 obstruction (read with OpenROAD), and the round's log shows the
+47 blockages removed before its detailed route. In the ECO round, though, the
+blockages were made before the repair and were still in place when the route step
+ran ``pin_access``, and the detailed router routes against the design that pin
+access read. So the round's routes kept off the 2.46 um beside every strap, about
+a fifth of TopMetal1, and its last markers were TopMetal1 shorts beside straps.
+The first route is not affected: its pin access runs before the blockages, and its
+detailed route is a session of its own on the saved database.
+
+Commit 123db13 takes the blockages off before pin access and puts them back for the
+global route alone. Trial 52 runs that ECO round on run 48's first route at the
+flow's 8 threads.
+
 What this pass leaves
 ---------------------
 
-- Main's flow (a9e97bc to 700f55c) has not been through a sign-off run. Its first
+- Main's flow (a9e97bc to 123db13) has not been through a sign-off run. Its first
   route converges with the 3.28 um TopMetal1 tracks (run 48, trial 50), but the
   ECO round was not taken in runs 48 and 49 (two TopMetal1 shorts at the compare
   template 1 macro's top edge) and was taken in trial 50 on the calibrated
