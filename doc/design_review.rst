@@ -650,8 +650,8 @@ that run 21 showed (runs/10).
        again not taken. Cause: the round's detailed route ran against the
        TopMetal1 strap spacing blockages, which were still in place at its pin
        access (a marker named an obstruction at a blockage edge that the
-       database no longer held); 123db13 takes them off before pin access.
-       Trial 52 runs the round with it.
+       database no longer held); 123db13 takes them off before pin access,
+       not yet through a routed result (trial 52 did not finish).
      - run 48's ECO log, trials 51 and 51b, run 49 (runs/15)
    * - 65
      - A net that the ECO round creates, or whose pins it changes, loses its

@@ -280,13 +280,17 @@ hold no TopMetal1 obstruction (read with OpenROAD), and the round's log shows th
 blockages were made before the repair and were still in place when the route step
 ran ``pin_access``, and the detailed router routes against the design that pin
 access read. So the round's routes kept off the 2.46 um beside every strap, about
-a fifth of TopMetal1, and its last markers were TopMetal1 shorts beside straps.
+a sixth of TopMetal1's tracks, and its last markers were TopMetal1 shorts beside straps.
 The first route is not affected: its pin access runs before the blockages, and its
 detailed route is a session of its own on the saved database.
 
 Commit 123db13 takes the blockages off before pin access and puts them back for the
-global route alone. Trial 52 runs that ECO round on run 48's first route at the
-flow's 8 threads.
+global route alone. Trial 52 ran that ECO round on run 48's first route at the
+flow's 8 threads: its first start ended in a segmentation fault 3.5 minutes in,
+during the repair's useful-skew round (runs 48 and 49 passed that step with the
+same code, so the crash is not repeatable from the inputs alone), and its second
+start passed that point but had not finished its route when this pass ended. The
+fix has no routed result yet.
 
 What this pass leaves
 ---------------------

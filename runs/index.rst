@@ -142,9 +142,9 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 40: 0 router markers, LVS match, every kit deck clean
      - 975,545 um2 of standard cells (run 40, routed)
-   * - `15 <15-topmetal1-strap-spacing.rst>`_ TopMetal1 strap spacing, the fitted wire model, the ECO round's markers (trials 47 to 51b, runs 48 and 49)
+   * - `15 <15-topmetal1-strap-spacing.rst>`_ TopMetal1 strap spacing, the fitted wire model, the ECO round's markers (trials 47 to 52, runs 48 and 49)
      - run 48: a9e97bc from an empty build folder (fresh clone); run 49: 2e61876 in a fresh clone over run 48's build; trials on copies of run 48's databases; trial 50: a9e97bc's global route and first route with e9cf242's wire model, 2e61876's ECO round, at 4 and 6 threads
-     - run 48: first route and ECO round (not taken), stopped in the fill step; run 49: ECO round (not taken), its sign-off stopped at once; trial 49 stopped in its route; trial 50: global route, first route and ECO round (taken), own timing read
+     - run 48: first route and ECO round (not taken), stopped in the fill step; run 49: ECO round (not taken), its sign-off stopped at once; trial 49 stopped in its route; trial 50: global route, first route and ECO round (taken), own timing read; trial 52 (123db13's ECO round): a segmentation fault in its first start, its second unfinished
      - run 48: -1.426 ns at the first route (own read); trial 50: -0.653 ns at the first route, -1.085 ns after its ECO round (own read, func)
      - run 48: -100.27 ns (ECO round's extraction); trial 50: -17.41 ns
      - trial 50: +0.005 ns (func, own read)

@@ -75,7 +75,7 @@ through a sign-off run:
   run went to a sign-off of its own. The cause: the round's detailed route ran
   against the strap spacing blockages, which were still in place at its pin
   access (a marker named one that the database no longer held); 123db13 takes them
-  off before pin access (trial 52).
+  off before pin access, with no routed result yet (trial 52 did not finish).
 
 So the flow on main reaches a clean first route that is 0.77 ns better than run
 48's (0.92 ns better than run 40's) with the fitted model (trial 50), but its ECO round was not taken in runs 48 and 49, and
