@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # nominal at both corners, read 0.671 ns. Each corner reads a copy of the extraction
 # with its capacitance unit scaled so.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set capacitance_spread {slow 1.12 fast 0.88}
+# The spread is the one that flow/rc.tcl gives the global routes.
+set capacitance_spread $::rc_spread
 proc read_spread_spef {} {
     set handle [open $::build/eco.spef]
     set text [read $handle]

@@ -8,7 +8,8 @@
 # Units: kohm/um and pF/um (nominal) for layers, kohm for vias.
 source $::platform/setRC.tcl
 # Sessions that load one corner only set that corner's values.
-set rc_spread {slow 1.12 fast 0.88}
+# flow/eco.tcl reads its extraction at the same spread.
+set ::rc_spread {slow 1.12 fast 0.88}
 set rc_layers {
     Metal2 {4.3810e-04 1.3412e-04}
     Metal3 {4.4175e-04 1.5537e-04}
@@ -24,7 +25,7 @@ set rc_vias {
     TopVia1 3.7845e-03
 }
 foreach corner $::corners {
-    set spread [dict get $rc_spread $corner]
+    set spread [dict get $::rc_spread $corner]
     dict for {layer values} $rc_layers {
         lassign $values resistance capacitance
         set_layer_rc -corner $corner -layer $layer -resistance $resistance \

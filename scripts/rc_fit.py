@@ -16,7 +16,7 @@ CUTS = [("via:Metal1", "Via1"), ("via:Metal2", "Via2"), ("via:Metal3", "Via3"),
         ("via:Metal4", "Via4"), ("via:Metal5", "TopVia1")]
 # The sign-off times the slow corner at the extraction rules' maximum capacitance
 # and the fast corner at their minimum, 1.12 and 0.88 times the nominal extraction
-# (flow/eco.tcl, PARASITICS).
+# (flow/eco.tcl, PARASITICS, which reads these values from flow/rc.tcl).
 SPREAD = {"slow": 1.12, "fast": 0.88}
 MIN_NETS = 1000
 
@@ -133,7 +133,8 @@ def main():
         "source $::platform/setRC.tcl",
     ]
     lines.append("# Sessions that load one corner only set that corner's values.")
-    lines.append("set rc_spread {" + " ".join(f"{c} {v}" for c, v in SPREAD.items()) + "}")
+    lines.append("# flow/eco.tcl reads its extraction at the same spread.")
+    lines.append("set ::rc_spread {" + " ".join(f"{c} {v}" for c, v in SPREAD.items()) + "}")
     lines.append("set rc_layers {")
     for i, layer in enumerate(LAYERS):
         lines.append(f"    {layer} {{{r_fit[i] / 1000:.4e} {c_fit[i]:.4e}}}")
@@ -144,7 +145,7 @@ def main():
     lines.append("}")
     lines += [
         "foreach corner $::corners {",
-        "    set spread [dict get $rc_spread $corner]",
+        "    set spread [dict get $::rc_spread $corner]",
         "    dict for {layer values} $rc_layers {",
         "        lassign $values resistance capacitance",
         "        set_layer_rc -corner $corner -layer $layer -resistance $resistance \\",
