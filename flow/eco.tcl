@@ -500,7 +500,9 @@ while {$antenna_nets && $antenna_round < 3} {
 # through three such reroutes and was not taken. Every signal net with a wire
 # within MARKER_REACH of a marker is therefore rerouted with them, so that the router
 # can move the neighbours too; on run 48's rejected database that rerouted 82 nets
-# and ended at 0 markers and no antenna net (trial 51b).
+# and ended at 0 markers and no antenna net (trial 51b), but inside run 49's round
+# the same nets came back to 2, 2 and 3 markers, whose cause was the strap spacing
+# blockages left in place at pin access (ROUTE above).
 set marker_reach 15.0
 proc marker_boxes {report} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
