@@ -40,8 +40,16 @@ timed "extraction" {
 
 # LAYERS
 # Layer limits and adjustments live in the session only, so they are set again
-# as at global route.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+# as at global route, but for the clock nets. The first route's clock range ends at
+# Metal5, yet trial 50's route put 8 clock-tree nets on TopMetal1 where they cross a
+# macro stack (2,804 um). The round's incremental global route held the nets that
+# it changed to that range: it sent clknet_8_68_0_clk_core_regs, split by a
+# clock-slew buffer, round the restorer stack on Metal2 to Metal4 (1,658 um where
+# the first route had 1,360 um with 658 um of TopMetal1), which put the restorer
+# template 1 macro's clock 0.15 ns later and missed hold on its write data by
+# 0.097 ns (trial 54, runs/16). Clock nets that the round reroutes may use
+# TopMetal1 as the first route's do.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
@@ -436,32 +444,35 @@ timed "repair" {
 }
 
 # ROUTE
-# Routing only the changed nets, with every other wire read back, left the router
-# about 200,000 markers after a repair of this size, and it stops on the off-grid
-# jogs that it wrote at the SRAM and pad pins (DRT-1010). An incremental global route
-# of the changed nets followed by a detailed route of the whole chip still left 286
-# markers after ten rounds, most of them on TopMetal1. Every signal wire is therefore
-# taken out, and the chip is routed again from pin access and global routing, as the
-# first route was.
+# The repair's incremental global route gave each new and changed net a global
+# route and kept every other net's from the first route. Routing only the changed
+# nets, with every other wire read back, left the router about 200,000 markers
+# after a repair of this size, and it stops on the off-grid jogs that it wrote at
+# the SRAM and pad pins (DRT-1010; trial 41). Every signal wire is therefore taken
+# out and the chip is routed again in detail along those global routes. The round
+# used to route the chip again from a new global route, which moved nets that it
+# had not repaired: trial 50's round read -0.109 ns of setup in its own view and
+# -1.085 ns extracted after that route, against -0.653 ns before the round. Along
+# the kept global routes (trial 54, the same round on the same route) the router
+# reached 0 markers in 14 rounds and setup read -0.405 ns extracted. (Trial 33 had
+# left 742 markers that way, before the TopMetal1 tracks and strap spacing
+# blockages of flow/floorplan.tcl and flow/setup.tcl.)
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # The route runs up to 30 rounds, as the first route does (flow/route.tcl).
 set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 30]
 # The detailed router keeps the design that pin access read, so the strap spacing
-# blockages come off before pin access and go back for the global route alone. With
-# them in place at pin access, runs 48 and 49 routed against them (a marker of
-# net4166 named an obstruction at 2.46 um from a TopMetal1 strap edge, where the
-# database held none), and their rounds ended on TopMetal1 shorts beside straps.
+# blockages come off before pin access. With them in place at pin access, runs 48
+# and 49 routed against them (a marker of net4166 named an obstruction at 2.46 um
+# from a TopMetal1 strap edge, where the database held none), and their rounds
+# ended on TopMetal1 shorts beside straps.
 timed "route" {
     remove_blockages $strap_blockages
     pin_access
-    set strap_blockages [strap_spacing_blockages]
-    global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/eco_congestion.rpt
-    remove_blockages $strap_blockages
     detailed_route {*}$route_args
 }
 
