@@ -1,7 +1,9 @@
 include flow/config.mk
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
-STAGE_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_DIR)/sdc/common.sdc $(FLOW_DIR)/sdc/mode_pins.sdc
+# Every stage that loads a database sources flow/rc.tcl (the fitted wire model)
+# through flow/setup.tcl, so it counts among every stage's inputs.
+STAGE_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/rc.tcl $(FLOW_SDC) $(FLOW_DIR)/sdc/common.sdc $(FLOW_DIR)/sdc/mode_pins.sdc
 STAMP = $(FLOW_DIR)/stamp.sh
 
 .PHONY: synth floorplan global_place place cts route eco finish ci ci-function ci-flow ci-early ci-targets \

@@ -39,8 +39,10 @@ puts "port pins removed: $removed_pins"
 # because crowding Metal2 slows detailed routing far more than it helps. Metal5 keeps
 # its full capacity, since it is the only horizontal layer across the stacks.
 # TopMetal1 loses the tracks beside its straps to blockages during the global route
-# (strap_spacing_blockages in flow/setup.tcl), not to an adjustment. Clocks stay
-# below TopMetal1.
+# (strap_spacing_blockages in flow/setup.tcl), not to an adjustment. The clock
+# range ends at Metal5, but the router does not hold every clock net to it: trial
+# 50's route carried 8 clock-tree nets across macro stacks on TopMetal1 (2,804 um,
+# runs/16), and the ECO round lets the clock nets that it reroutes do the same.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
