@@ -42,13 +42,14 @@ timed "extraction" {
 # Layer limits and adjustments live in the session only, so they are set again
 # as at global route, but for the clock nets. The first route's clock range ends at
 # Metal5, yet trial 50's route put 8 clock-tree nets on TopMetal1 where they cross a
-# macro stack (2,804 um). The round's incremental global route held the nets that
-# it changed to that range: it sent clknet_8_68_0_clk_core_regs, split by a
-# clock-slew buffer, round the restorer stack on Metal2 to Metal4 (1,658 um where
-# the first route had 1,360 um with 658 um of TopMetal1), which put the restorer
-# template 1 macro's clock 0.15 ns later and missed hold on its write data by
-# 0.097 ns (trial 54, runs/16). Clock nets that the round reroutes may use
-# TopMetal1 as the first route's do.
+# macro stack (2,804 um). The round's incremental global route sent one of them,
+# clknet_8_68_0_clk_core_regs, split by a clock-slew buffer, round the restorer
+# stack on Metal2 to Metal4 (1,658 um where the first route had 1,360 um with 658 um
+# of TopMetal1), which put the restorer template 1 macro's clock 0.15 ns later and
+# missed hold on its write data by 0.097 ns (trial 54, runs/16). Clock nets that the
+# round reroutes may use TopMetal1 as the first route's do, but that did not bring
+# this net back onto it: trial 59 (this range) routed it the same way and missed the
+# same hold by 0.096 ns (design review 66).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
