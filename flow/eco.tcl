@@ -1,5 +1,19 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage route
+
+# PASSES
+# The round runs twice, each time as a make stage of its own. The first starts from
+# the routed database and writes eco.odb; the second starts from that and writes
+# eco2.odb. The second pass repairs on an extraction of the first pass's own wires:
+# nets that the first pass created or changed, and the clock nets that its
+# incremental global route sent another way, are judged there on their routed
+# wires. Trial 60 (a second pass on trial 59's round) took hold from -0.096 ns to
+# +0.038 ns and left no SRAM pin over its slew limit (own read, runs/16). The second
+# pass changes no clock net, since no later pass would judge it.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass ni {1 2}} { error "ECO_PASS must be 1 or 2, not $eco_pass" }
+set eco_from [expr {$eco_pass == 1 ? "route" : "eco"}]
+set eco_name [expr {$eco_pass == 1 ? "eco" : "eco2"}]
+load_stage $eco_from
 set ::clock_tree_built 1
 source $flow_sdc
 set block [ord::get_db_block]
@@ -16,22 +30,22 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 # The spread is the one that flow/rc.tcl gives the global routes.
 set capacitance_spread $::rc_spread
 proc read_spread_spef {} {
-    set handle [open $::build/eco.spef]
+    set handle [open $::build/$::eco_name.spef]
     set text [read $handle]
     close $handle
     foreach corner $::corners {
         set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_spread $corner] PF"]
-        if {$scaled eq $text} { error "eco.spef has no capacitance unit of 1 PF to scale" }
-        set handle [open $::build/eco_$corner.spef w]
+        if {$scaled eq $text} { error "$::eco_name.spef has no capacitance unit of 1 PF to scale" }
+        set handle [open $::build/${::eco_name}_$corner.spef w]
         puts -nonewline $handle $scaled
         close $handle
-        read_spef -corner $corner $::build/eco_$corner.spef
+        read_spef -corner $corner $::build/${::eco_name}_$corner.spef
     }
 }
 timed "extraction" {
     define_process_corner -ext_model_index 0 routed
     extract_parasitics -ext_model_file $rules
-    write_spef $build/eco.spef
+    write_spef $build/$eco_name.spef
     read_spread_spef
     report_worst_slack -max -digits 3
     report_tns -digits 3
@@ -397,6 +411,62 @@ proc guarded_hold_repair {hold_margin setup_margin} {
     puts "guarded hold: $index delay cells beside endpoints, $left endpoints left for their setup"
 }
 
+# CHAIN HEADS IN SHIFT
+# The shift round's hold repair cannot buffer at a scan-in pad (RSZ-3009, below),
+# and run 53's sign-off read shift hold at -0.0098 ns on the scan input of chain 0's
+# head behind sw_rxd[0], whose last delay cell is a buf_16 left there by repair at
+# global route. The cells in front of each chain head are don't-touch
+# (flow/cts.tcl). Where a chain head's scan input still misses hold with the shift
+# constraints in place, the don't-touch cell that drives it steps through the
+# delay cells, a size at a time, as long as every load of that cell keeps SETUP
+# of setup slack and no pin on its net goes over the 1 ns slew limit.
+proc chain_head_hold {margin setup} {
+    set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set names {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port] || ![string match */SCD [get_full_name $pin]]} { continue }
+        lappend names [get_full_name $pin]
+    }
+    set stepped 0
+    foreach name [lsort -unique $names] {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+        if {[llength $driver] != 1} { continue }
+        set cell [get_cells -of_objects $driver]
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {![$db_inst isDoNotTouch]} { continue }
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+        set master [get_property $cell ref_name]
+        set next [expr {[string match sg13g2_buf_* $master] ? 0 : [lsearch $delay_cells $master] + 1}]
+        if {$next < 1 && ![string match sg13g2_buf_* $master]} { continue }
+        foreach target [lrange $delay_cells $next end] {
+            set hold [get_property [get_pins $name] slack_min]
+            if {$hold ne "INF" && $hold >= $margin} { break }
+            set previous [get_property $cell ref_name]
+            $db_inst setDoNotTouch 0
+            replace_cell $cell $target
+            set worst_setup 1e9
+            set worst_slew 0
+            foreach load $loads {
+                set slack [get_property $load slack_max]
+                if {$slack ne "INF" && $slack < $worst_setup} { set worst_setup $slack }
+                set slew [get_property $load slew_max]
+                if {$slew ne "INF" && $slew > $worst_slew} { set worst_slew $slew }
+            }
+            if {$worst_setup < $setup || $worst_slew > 1.0} {
+                replace_cell $cell $previous
+                $db_inst setDoNotTouch 1
+                break
+            }
+            $db_inst setDoNotTouch 1
+            incr stepped
+        }
+        puts [format "chain head: %s hold %.3f with %s %s" $name [get_property [get_pins $name] slack_min] \
+            [get_full_name $cell] [get_property $cell ref_name]]
+    }
+    puts "chain head: [llength [lsort -unique $names]] scan inputs short of hold in shift, $stepped steps"
+}
+
 # REPAIR
 # A net that the resizer creates or joins has no extracted wires, and the resizer
 # then sees it without any (EST-0027; estimating first and reading the extraction
@@ -422,16 +492,25 @@ timed "repair" {
     size_for_limits 4
     set_max_capacitance 0.5 [current_design]
     macro_pin_round 0.45 sg13g2_buf_4
-    clock_slew_round 0.16 sg13g2_buf_4
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    skew_round 0.2 sg13g2_buf_2
+    if {$eco_pass == 1} { clock_slew_round 0.16 sg13g2_buf_4 }
+    # A pin swap leaves the swapped pins off their nets' extracted wires, and the
+    # resizer then reads them as if they had none: on trial 59's round, sizing with
+    # pin swaps read -0.384 to -0.000 ns (15 swaps, 2 resizes) where sizing alone
+    # read -0.305 ns, and the routed result came out at -0.399 ns (probe 61,
+    # runs/16). Setup is repaired by sizing alone.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -skip_pin_swap
+    if {$eco_pass == 1} { skew_round 0.2 sg13g2_buf_2 }
     guarded_hold_repair 0.05 0.3
 
     # On the routed chip the resizer can find no place for a buffer at a scan-in
     # pad, whose loads sit behind the don't-touch chain-head delay (RSZ-3009). The
-    # shift round then ends there, and its constraints are set back here.
+    # shift round then ends there; the chain heads get their delay cells stepped
+    # with the shift constraints still in place, and the constraints are set back
+    # here.
     if {[catch {shift_hold_round 0.05} message]} {
         puts "eco: shift hold round stopped: $message"
+        chain_head_hold 0.05 0.3
         unset_input_delay -clock clk_core -min [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
         set_input_delay -clock clk_sw -min 1.0 [get_ports {sw_rxd[*] sw_rx_dv}]
         set_input_delay -clock clk_rd -min 1.0 [get_ports {rd_rxd[*] rd_rx_dv}]
@@ -465,7 +544,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # The route runs up to 30 rounds, as the first route does (flow/route.tcl).
-set route_args [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 30]
+set route_args [list -output_drc $build/${eco_name}_drc.rpt -verbose 1 -droute_end_iter 30]
 # The detailed router keeps the design that pin access read, so the strap spacing
 # blockages come off before pin access. With them in place at pin access, runs 48
 # and 49 routed against them (a marker of net4166 named an obstruction at 2.46 um
@@ -479,7 +558,7 @@ timed "route" {
 
 # ANTENNAS
 timed "antenna check" {
-    set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+    set antenna_nets [check_antennas -report_file $build/${eco_name}_antennas.rpt]
 }
 # Each repair moves wires, and rerouted long nets can break the rule again: run 21's
 # round went from 79 nets to 5 in one repair. Up to three rounds are run. A round
@@ -490,7 +569,7 @@ proc antenna_repair_round {} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route {*}$::route_args
-    return [check_antennas -report_file $::build/eco_antennas.rpt]
+    return [check_antennas -report_file $::build/${::eco_name}_antennas.rpt]
 }
 
 set antenna_round 0
@@ -568,7 +647,7 @@ while {[drt::detailed_route_num_drvs] && $marker_round < 3} {
     incr marker_round
     timed "marker reroute $marker_round" {
         set rerouted 0
-        foreach name [nets_near [marker_boxes $build/eco_drc.rpt]] {
+        foreach name [nets_near [marker_boxes $build/${eco_name}_drc.rpt]] {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
             odb::dbWire_destroy [$net getWire]
@@ -577,29 +656,31 @@ while {[drt::detailed_route_num_drvs] && $marker_round < 3} {
         puts "marker reroute $marker_round: [drt::detailed_route_num_drvs] markers, $rerouted nets rerouted"
         if {!$rerouted} { break }
         detailed_route {*}$route_args
-        set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+        set antenna_nets [check_antennas -report_file $build/${eco_name}_antennas.rpt]
         if {$antenna_nets} { set antenna_nets [antenna_repair_round] }
     }
 }
 
 # RESULT
-# A round that leaves more router markers than the first route is not taken. The
-# routed database from before the round goes on to the GDS instead, and this one is
-# kept for a look.
-set handle [open $build/route_drc.rpt]
+# A pass that leaves more router markers than the database it started from is not
+# taken. That database goes on instead, with its marker report, and this one is kept
+# for a look.
+set handle [open $build/${eco_from}_drc.rpt]
 set route_violations [regexp -all {violation type} [read $handle]]
 close $handle
 set violations [drt::detailed_route_num_drvs]
 set routed [design_is_routed]
-puts "eco route: $violations violations (first route $route_violations), $antenna_nets antenna nets, [expr {$routed ? "every net routed" : "nets left open"}]"
+puts "eco pass $eco_pass route: $violations violations ($eco_from $route_violations), $antenna_nets antenna nets, [expr {$routed ? "every net routed" : "nets left open"}]"
 if {$violations <= $route_violations && $routed} {
-    write_db $build/eco.odb
+    write_db $build/$eco_name.odb
 } else {
-    write_db $build/eco_rejected.odb
-    file copy -force $build/route.odb $build/eco.odb
-    # The copy keeps route.odb's date, and make would then take a GDS left in the
-    # build folder by an earlier run as newer than it (run 49 went on to the
-    # sign-off with run 48's GDS that way).
-    file mtime $build/eco.odb [clock seconds]
-    puts "eco: round not taken, the routed database goes on unchanged"
+    write_db $build/${eco_name}_rejected.odb
+    file copy -force $build/${eco_name}_drc.rpt $build/${eco_name}_rejected_drc.rpt
+    file copy -force $build/${eco_from}_drc.rpt $build/${eco_name}_drc.rpt
+    file copy -force $build/$eco_from.odb $build/$eco_name.odb
+    # The copy keeps the earlier database's date, and make would then take a GDS
+    # left in the build folder by an earlier run as newer than it (run 49 went on to
+    # the sign-off with run 48's GDS that way).
+    file mtime $build/$eco_name.odb [clock seconds]
+    puts "eco pass $eco_pass: not taken, the $eco_from database goes on unchanged"
 }
