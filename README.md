@@ -12,7 +12,7 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 40 (commit f358858, after its ECO round),
+The picture is the routed chip of run 53 (commit 757d42b, after its ECO round),
 Metal2 to Metal5: the pad ring, the compressor's five macros in the north half,
 the restorer's five in the south half, each stack with two 120 um pin channels,
 and the logic between and beside the stacks. doc/casarca_units.png shows the
@@ -20,72 +20,49 @@ placed cells by unit.
 
 ## Status
 
-**The chip is not signed off.** The latest run with a sign-off, **run 40**, is commit f358858
-built from an empty build folder on a new machine: `make route`, then
-`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make handoff` in a fresh
-clone of f358858 that went on from that build (runs/14). It ended
-`SIGNOFF OPEN casarca (not signed off): 27 passed; open: slack, electrical`, with
-every miss under its row in signoff/pending, and it read release run 32's
-figures (f4ff4eb, runs/12) to the last digit: the flow rebuilds its result
-exactly from committed files. Release 1.1 stays commit f4ff4eb; f358858 differs
-from it only in records, documents and signoff/pending, since it puts the ECO round back to
-release 1.1's after trials 38 and 39 of the later round read worse (runs/13).
-What stays open:
+**The chip is not signed off.** The latest run with a sign-off, **run 53**, is commit
+757d42b built from an empty build folder in a fresh clone (`make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make handoff`; the make started at
+1d5fcbb and went on at 757d42b from the ECO round, the only stage that differs,
+runs/16). It ended `SIGNOFF OPEN casarca (not signed off): 27 passed; open: slack,
+electrical`, every miss under its row in signoff/pending. What stays open:
 
-- setup, -1.124 ns on 61 endpoints at the slow corner (TNS -22.39 ns), the
-  compare template 3 read register through a match bit to the compare state
-  SRAM's A_DIN[55]; capture -0.725 ns on the lookup's result FIFO;
-- hold, -0.019 ns on 5 scan inputs at the fast corner (func, shift, capture,
-  bist);
-- electrical, 5 compare state SRAM pins over the macro's 0.595 ns slew (up to
-  0.715 ns at A_DIN[55]) and 2 nets over 500 fF (525.3 and 512.8 fF);
-- `tdo`, -2.576 ns slow and -0.475 ns typical, the plan's listed miss.
+- setup, -0.453 ns on 40 endpoints at the slow corner (TNS -9.761 ns), a compare
+  slice's template register through the match logic to the lookup's result FIFO
+  (run 40: -1.124 ns);
+- hold, -0.0017 ns on one parser scan input (func, capture, bist, tap) and
+  -0.0098 ns on two chain-head scan inputs in shift (run 40: -0.019 ns);
+- electrical, one net over 500 fF (514.4 fF, a buf_16 fan-out net); no SRAM pin
+  over its slew limit (run 40: 5 pins and 2 nets);
+- `tdo`, -2.569 ns slow and -0.475 ns typical, the plan's listed miss.
 
 DRC passed on every deck, LVS matched, every route ended at 0 router markers and
 0 antenna nets, and the bench, gate-level simulation, equivalence, mutants,
-coverage, crossings, clocks, grid, IR and goals passed.
+coverage, crossings, clocks, grid, IR and goals passed; xcheck, scan shift, BIST
+on the netlist, check_targets and layout_targets passed, and `make handoff`
+passed.
 
-Since run 40 (runs/15), main's flow has changed in three places, none of them yet
-through a sign-off run:
+What run 53 gained (runs/16): the ECO round now routes the chip again along the
+global routes that its repair leaves, not from a new global route, which had given
+back the first route's gain (trial 50: -1.085 ns; the same repair routed this way
+in trial 54: -0.405 ns). With the TopMetal1 strap spacing blockages and the fitted
+global-route wire model of runs/15, this is the first sign-off of main's flow
+since run 40.
 
-- **TopMetal1 tracks at 3.28 um with the strap spacing blocked for the global
-  router** (a9e97bc). Trial 46's 133 markers (runs/14) all lay in one column
-  around x = 1,160 um: the global router took from TopMetal1's capacity only the
-  tracks a strap covers, about 8.5 in each 27.8 um gap where the detailed router
-  can use 7 (trial 47). For the global routes every TopMetal1 supply shape now
-  gets a blockage that widens it by spacing plus half a width (resources 144,540
-  to 120,700, probe 48). Run 48, a9e97bc from an empty build folder, routed to 0
-  markers in seven rounds with 63,583 um of TopMetal1 (run 40's first route
-  48,644 um) and read -1.426 ns extracted at the first route (run 40's: -1.569 ns).
-- **A wire model fitted to extraction for the global routes** (e9cf242, f91c890).
-  The platform's values put Metal5, the one horizontal layer across the stacks,
-  at 0.086 fF/um where the kit's extraction of run 48's route gives 0.196 fF/um,
-  so the global-route estimate read -0.066 ns where extraction read -1.426 ns.
-  `scripts/rc_fit.py` fits every layer's capacitance and resistance to the
-  extraction and writes `flow/rc.tcl`, used per corner with the sign-off's
-  spread: the estimate of the same netlist reads -1.292 ns. Trial 50 (the global
-  route and first route of that flow from run 48's tree) read -0.653 ns at the
-  first route (extracted), and -1.085 ns after its ECO round (the project's own read, func
-  mode; hold +0.005 ns; 12 SRAM pins over the slew limit).
-- **A wider marker reroute in the ECO round** (2e61876) and a dated copy when the
-  round is not taken (700f55c). Run 48's ECO round ended on 2 TopMetal1 shorts
-  at the compare template 1 macro's top edge and was not taken; rerouting the 82
-  nets near them cleared them from the saved database (trial 51b), but not inside
-  run 49's round (2e61876 on run 48's route), which was again not taken. Neither
-  run went to a sign-off of its own. The cause: the round's detailed route ran
-  against the strap spacing blockages, which were still in place at its pin
-  access (a marker named one that the database no longer held); 123db13 takes them
-  off before pin access, with no routed result yet (trial 52 did not finish).
+Since run 53, main has changed the ECO round again, **not yet through a sign-off**
+(bd23ae2): it runs in two make stages, the second repairing on the first pass's
+own wires without touching clock nets; setup is repaired by sizing alone, since
+pin swaps left the swapped pins without wires in the round's view (probe 61); and
+the chain-head delay cells are stepped where shift hold misses (probe 63). Own
+reads of trials 62 and 63 give setup -0.371 and -0.394 ns, hold +0.048 and
++0.050 ns, and trial 63 three restorer template 3 BIST write data pins at 0.678 ns
+over the SRAM's 0.595 ns. 5bfa26d adds flow/rc.tcl to every stage's stamp, so the
+next build of main starts from synthesis.
 
-So the flow on main reaches a clean first route that is 0.77 ns better than run
-48's (0.92 ns better than run 40's) with the fitted model (trial 50), but its ECO round was not taken in runs 48 and 49, and
-where it was taken (trial 50) its second route gave most of the gain back. The
-figures below stay run 40's. Run 40's own trials (41 to 46) are in runs/14, and
-the scripts of the trials and probes of runs/14 and runs/15 are in runs/probes.
-
-`make handoff` on run 40's database wrote every hand-off view and read each back
-(`HANDOFF PASS`), and doc/integration.rst carries run 32's tables, which run
-40 repeats. signoff/pending lists every open item with its figure, cause and
+`make handoff` on run 53's database wrote every hand-off view and read each back
+(`HANDOFF PASS`); doc/integration.rst carries run 32's tables (run 40 repeats
+them; not renewed from run 53). The table below gives run 40's figures except
+where a row names run 53. signoff/pending lists every open item with its figure, cause and
 attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
 minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94 and on
 f91c890 (the fitted wire model), `make ci-layout` (the flow through global
@@ -125,14 +102,14 @@ The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 o
 | global route overflow | none before detailed routing | 0 | run 40 |
 | detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 40 |
 | antennas | no net over the ratio | pass | `signoff run`, run 40 |
-| slew and capacitance | Liberty and SDC limits | **miss**: 5 compare state SRAM pins over 0.595 ns (0.715 ns at A_DIN[55]), 2 nets over 500 fF (525.3 fF) | `signoff run`, run 40 |
+| slew and capacitance | Liberty and SDC limits | **miss**: 1 net over 500 fF (514.4 fF), no SRAM pin over 0.595 ns | `signoff run`, run 53, 757d42b |
 | hold buffers | under 8% of cell area | 2.18% (1,295 cells) | `scripts/layout_targets.tcl`, run 40 |
 | scan nets | under 5% of routed wirelength | 4.63% | `scripts/layout_targets.tcl`, run 40 |
-| setup after routing, slow corner | 0 ns | **miss**: -1.124 ns on 61 endpoints, TNS -22.39 ns (run 40, ECO round taken); run 23: -1.006 ns on 96 endpoints | `signoff run` |
+| setup after routing, slow corner | 0 ns | **miss**: -0.453 ns on 40 endpoints, TNS -9.761 ns (run 53); run 40: -1.124 ns | `signoff run`, run 53, 757d42b |
 | reset recovery | 0 ns | met | `signoff run`, run 40 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.576 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 40 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.569 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 53 |
 | transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
-| hold after routing | 0 ns | **miss**: -0.019 ns on 5 scan inputs (func, shift, capture, bist), a restorer read register and the BIST read-stage registers | `signoff run`, run 40 |
+| hold after routing | 0 ns | **miss**: -0.0017 ns on 1 scan input (func, capture, bist, tap), -0.0098 ns on 2 chain-head scan inputs (shift) | `signoff run`, run 53, 757d42b |
 | static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
 | static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 40 |
 | four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 40 |
@@ -147,11 +124,8 @@ flop-based FIFOs (doc/spec.rst, Design).
   therefore repairs setup, slew and capacitance by sizing and pin swaps, and adds
   buffers only for hold, clock-pin slew and useful skew, each beside its loads.
   A gate that has no stronger size on a long net stays as it is.
-- TopMetal1 runs on 3.28 um tracks (the layer's width plus spacing) with its
-  straps widened by blockages for the global routes (a9e97bc). The first route
-  converges (run 48), but the ECO round's route ended on two TopMetal1 shorts at
-  the compare template 1 macro's top edge in runs 48 and 49, so its round was not
-  taken there; no sign-off run has read these tracks yet (runs/15).
+- TopMetal1 runs on 3.28 um tracks with its straps widened by blockages for the
+  global routes (a9e97bc); run 53's first route and ECO round routed clean.
 - The ECO round's guarded hold repair put delay cells in front of three compare
   state SRAM write data pins at the macro's centre, 280 to 320 um from the pins, on
   a hold view that the shift-mode hold round after it then changed; in runs 32 and
@@ -165,15 +139,16 @@ flop-based FIFOs (doc/spec.rst, Design).
   ns of slew (sign-off 0.715 ns), but the scan inputs only to +0.05 to +0.19 ns of
   hold (sign-off -0.019 ns), since the split clock nets route round the macros at
   two to three times that length (design review 65); it is not in the flow.
-- The ECO round routes the whole chip a second time (about 70 minutes with its
-  antenna rounds), because an incremental route of the changed nets left the
-  router about 200,000 markers, and routing every net on the old global routes
-  left 742 (trial 33); a round that reroutes only the nets it changed stops on
-  the off-grid jogs at macro and pad pins, or reroutes every net against the old
-  wires (trial 41). Its new global route makes the nets it did not repair come
-  out other than on the extraction it repaired on: runs 32 and 40 read -1.124 ns
-  after routing where the round's own view read -0.467 ns, and the nets that
-  cross a stack on TopMetal1 can lose their crossings (trial 42, runs/14).
+- The ECO round routes the whole chip in detail again (about 50 minutes a pass),
+  along the global routes that its repair leaves; a reroute of the changed nets
+  alone stops on off-grid jogs at macro and pad pins (trial 41). Its incremental
+  global route can still send a changed clock net round a macro stack that the
+  first route crossed on TopMetal1 (trials 54 and 59, design review 66); the
+  cause is not found. The round adds no buffer for setup, so weak gates on long
+  nets of the match path stay (run 53's worst path), and one buf_16 fan-out net
+  of 2,360 um stays over 500 fF.
+- The probes in runs/probes repeat a few lines of the flow (shift constraints,
+  session set-up) as records of what was run.
 - The global routes now use layer values fitted to the kit's extraction of run
   48's route (`flow/rc.tcl`, from `scripts/rc_fit.py`): long nets get 1.05 times
   and short nets 0.72 times their extracted capacitance (with the platform's
