@@ -568,8 +568,12 @@ that run 21 showed (runs/10).
        repaired on: run 32 read -1.124 ns after routing where the round's
        own view read -0.467 ns after repair (0.290 ns at the worst pin).
      - serious
-     - Open. Routing the repaired netlist on the first route's global routes
-       left 742 markers after 10 rounds (trial 33), and a 0.3 ns sizing
+     - Fixed in 757d42b: the round routes the chip again in detail along the
+       global routes that its repair's incremental global route leaves. The same
+       repair read -0.405 ns routed that way against -1.085 ns after a new global
+       route (trial 54); run 53's sign-off read -0.453 ns (run 40: -1.124 ns).
+       Before the TopMetal1 fixes of findings 61 and 62, routing on the first
+       route's global routes had left 742 markers after 10 rounds (trial 33), and a 0.3 ns sizing
        margin read -2.138 ns after routing (trial 35); neither is taken. A fix
        round that reroutes only the nets it changed stops on the off-grid jogs
        at macro and pad pins (DRT-1010), and with those nets rerouted as well
@@ -579,7 +583,7 @@ that run 21 showed (runs/10).
        router's TopMetal1 wire where it was (trial 43: 31,066 um against run
        40's 31,055 um; trial 44: 13,716 um as in trial 42).
      - release run 32 slack (fail), run 40 slack (open); trials 33 and 35 (runs/12);
-       trials 41, 43 and 44 (runs/14)
+       trials 41, 43 and 44 (runs/14); trial 54 and run 53 (runs/16)
    * - 61
      - The nets that cross a macro stack on TopMetal1 in one route go round the
        stack end in the next. In trial 42 the match bit ``template_match[3]``
@@ -651,8 +655,10 @@ that run 21 showed (runs/10).
        TopMetal1 strap spacing blockages, which were still in place at its pin
        access (a marker named an obstruction at a blockage edge that the
        database no longer held); 123db13 takes them off before pin access,
-       not yet through a routed result (trial 52 did not finish).
-     - run 48's ECO log, trials 51 and 51b, run 49 (runs/15)
+       not yet through a routed result (trial 52 did not finish). Since then
+       every round routed to 0 markers: trials 54, 59, 60, 62, 63 and run 53's
+       round (runs/16). Closed by run 53.
+     - run 48's ECO log, trials 51 and 51b, run 49 (runs/15); run 53 (runs/16)
    * - 65
      - A net that the ECO round creates, or whose pins it changes, loses its
        extracted wires, and the round judges it on pin loads alone: run 40's
@@ -664,6 +670,37 @@ that run 21 showed (runs/10).
        A_DIN[55] to 0.497 ns but the scan inputs only to +0.05 to +0.19 ns,
        because the split clock nets route round the macros at two to three
        times the spanning-tree length; trial 49 (that model and a second
-       repair pass after legalization) was stopped before its route. Not in
-       the flow.
-     - probe on run 40's ECO database, trial 49 (runs/15)
+       repair pass after legalization) was stopped before its route. Pin swaps
+       do the same (probe 61, runs/16): sizing with swaps read -0.384 to
+       -0.000 ns in the view, sizing alone -0.305 ns, the route -0.399 ns.
+       bd23ae2, not yet through a sign-off: setup repaired by sizing alone,
+       and a second pass repairs on the first pass's own wires (trials 62 and
+       63: hold +0.048 and +0.050 ns, setup -0.371 and -0.394 ns, own read).
+     - probe on run 40's ECO database, trial 49 (runs/15); probe 61, trials
+       60, 62 and 63 (runs/16)
+   * - 66
+     - A clock net that the ECO round changes is routed again by its
+       incremental global route, which can take it round a macro stack that
+       the first route crossed on TopMetal1: in trial 54,
+       clknet_8_68_0_clk_core_regs went from 1,360 um (658 um of TopMetal1) to
+       1,658 um on Metal2 to Metal4, the restorer template 1 macro's clock came
+       0.15 ns later, and its write data missed hold by 0.097 ns, while the
+       round's hold repair had seen the first route's wire.
+     - serious
+     - Open, cause of the detour not found: opening the clock range to
+       TopMetal1 in the round did not change it (trial 59, -0.096 ns). The
+       second pass of bd23ae2 repairs hold on the rerouted wire (trial 60:
+       +0.038 ns, own read). Run 53 did not show it (hold -0.0017 ns).
+     - probes 56 to 58, trials 54, 59 and 60 (runs/16)
+   * - 67
+     - The shift round's hold repair stops at the scan-in pads (RSZ-3009), so
+       a chain head's scan input that misses hold in shift is left: run 53
+       read -0.0098 ns on two chain heads behind sw_rxd[0], driven by buf_16
+       cells in the don't-touch chain-head delay.
+     - serious
+     - bd23ae2, not yet through a sign-off: where the round's shift repair
+       stops, each don't-touch cell that drives a chain head's scan input short
+       of hold steps through the delay cells while its loads keep 0.3 ns of
+       setup and 1 ns of slew (probe 63: -0.0063 to +0.149 ns and +0.0064 to
+       +0.172 ns; trial 63 in its route).
+     - run 53 hold (open), probe 63, trial 63 (runs/16)

@@ -151,3 +151,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0 (runs 48 and 49, trial 50)
      - run 48: 0 router markers at the first route, 2 TopMetal1 shorts after the ECO round; run 49: 3; trial 50: 0 after the ECO round
      - no sign-off figure
+   * - `16 <16-eco-along-global-routes.rst>`_ the ECO round along the kept global routes, its second pass (run 53, trials 54 to 63)
+     - run 53: 1d5fcbb from an empty build folder (fresh clone) to the route, 757d42b from the ECO round in the same clone; trials on copies of trial 50's and run 53's databases at 6 and 8 threads
+     - run 53: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``; trials 54, 59, 60, 62, 63: ECO rounds or passes, 0 markers, 0 antenna nets (own reads)
+     - run 53: -0.453 ns (sign-off); trials 62 and 63: -0.371 and -0.394 ns (own read)
+     - run 53: -9.761 ns (40 endpoints)
+     - run 53: -0.0017 ns (func), -0.0098 ns (shift); trials 62 and 63: +0.048 and +0.050 ns (func, own read)
+     - 0
+     - run 53: 0 router markers, LVS match, every kit deck clean
+     - 977,499 um2 of standard cells (run 53, routed)
