@@ -437,8 +437,14 @@ proc chain_head_hold {margin setup} {
         if {![$db_inst isDoNotTouch]} { continue }
         set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
         set master [get_property $cell ref_name]
-        set next [expr {[string match sg13g2_buf_* $master] ? 0 : [lsearch $delay_cells $master] + 1}]
-        if {$next < 1 && ![string match sg13g2_buf_* $master]} { continue }
+        # A buffer starts at the shortest delay cell, a delay cell at the next one.
+        if {[string match sg13g2_buf_* $master]} {
+            set next 0
+        } elseif {[set next [lsearch $delay_cells $master]] < 0} {
+            continue
+        } else {
+            incr next
+        }
         foreach target [lrange $delay_cells $next end] {
             set hold [get_property [get_pins $name] slack_min]
             if {$hold ne "INF" && $hold >= $margin} { break }
@@ -471,9 +477,9 @@ proc chain_head_hold {margin setup} {
 # A net that the resizer creates or joins has no extracted wires, and the resizer
 # then sees it without any (EST-0027; estimating first and reading the extraction
 # over it stops on EST-0104). Design repair so drove a 600 um SRAM address net from a
-# single buf_1 and left a 3.2 ns edge. Setup is therefore repaired by sizing and pin
-# swaps alone, which keep every net's extracted wires, and hold by buffers beside
-# their loads. Drivers of nets over a slew or capacitance limit are sized up first,
+# single buf_1 and left a 3.2 ns edge. Setup is therefore repaired by sizing alone
+# (pin swaps, below, lose wires too), which keeps every net's extracted wires, and
+# hold by buffers beside their loads. Drivers of nets over a slew or capacitance limit are sized up first,
 # SRAM pins still over the macro's limit get a buffer each, and registers still
 # short of setup get their clock later where that has room. Hold keeps a margin of
 # 50 ps for the difference between this extraction and the sign-off's own, and
@@ -505,18 +511,9 @@ timed "repair" {
 
     # On the routed chip the resizer can find no place for a buffer at a scan-in
     # pad, whose loads sit behind the don't-touch chain-head delay (RSZ-3009). The
-    # shift round then ends there; the chain heads get their delay cells stepped
-    # with the shift constraints still in place, and the constraints are set back
-    # here.
-    if {[catch {shift_hold_round 0.05} message]} {
-        puts "eco: shift hold round stopped: $message"
-        chain_head_hold 0.05 0.3
-        unset_input_delay -clock clk_core -min [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
-        set_input_delay -clock clk_sw -min 1.0 [get_ports {sw_rxd[*] sw_rx_dv}]
-        set_input_delay -clock clk_rd -min 1.0 [get_ports {rd_rxd[*] rd_rx_dv}]
-        unset_case_analysis [get_ports rst_n]
-        set_case_analysis 0 $test_mode_pin
-    }
+    # shift round then ends there, and the chain heads get their delay cells
+    # stepped with the shift constraints still in place.
+    shift_hold_round 0.05 {chain_head_hold 0.05 0.3}
     join_fences
     detailed_placement
     check_placement

@@ -169,19 +169,38 @@ proc remove_blockages {blockages} {
 # minimum of 1 ns against their port clock, and the crossing exceptions leave the
 # scan-in pins untimed for hold into the other domains. Shift holds every port input
 # at 0 ns from its own clock and the scan-in pins at 0 ns from the core clock too.
-proc shift_hold_round {margin} {
-    set switch_inputs [get_ports {sw_rxd[*] sw_rx_dv}]
-    set radio_inputs [get_ports {rd_rxd[*] rd_rx_dv}]
-    set scan_inputs [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
+proc shift_hold_constraints {} {
     unset_case_analysis $::test_mode_pin
     set_case_analysis 1 [get_ports rst_n]
-    set_input_delay -clock clk_sw -min 0.0 $switch_inputs
-    set_input_delay -clock clk_rd -min 0.0 $radio_inputs
-    set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
-    repair_timing -hold -hold_margin $margin
-    unset_input_delay -clock clk_core -min $scan_inputs
-    set_input_delay -clock clk_sw -min 1.0 $switch_inputs
-    set_input_delay -clock clk_rd -min 1.0 $radio_inputs
+    set_input_delay -clock clk_sw -min 0.0 [get_ports {sw_rxd[*] sw_rx_dv}]
+    set_input_delay -clock clk_rd -min 0.0 [get_ports {rd_rxd[*] rd_rx_dv}]
+    set_input_delay -clock clk_core -min 0.0 -add_delay [shift_scan_inputs]
+}
+
+proc functional_hold_constraints {} {
+    unset_input_delay -clock clk_core -min [shift_scan_inputs]
+    set_input_delay -clock clk_sw -min 1.0 [get_ports {sw_rxd[*] sw_rx_dv}]
+    set_input_delay -clock clk_rd -min 1.0 [get_ports {rd_rxd[*] rd_rx_dv}]
     unset_case_analysis [get_ports rst_n]
     set_case_analysis 0 $::test_mode_pin
+}
+
+proc shift_scan_inputs {} {
+    return [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
+}
+
+# Where the repair stops, FALLBACK (if given) runs with the shift constraints still
+# in place; without one the error goes on to the caller. The functional constraints
+# are set back either way.
+proc shift_hold_round {margin {fallback {}}} {
+    shift_hold_constraints
+    if {[catch {repair_timing -hold -hold_margin $margin} message]} {
+        if {$fallback eq ""} {
+            functional_hold_constraints
+            error $message
+        }
+        puts "shift hold round stopped: $message"
+        uplevel 1 $fallback
+    }
+    functional_hold_constraints
 }

@@ -268,6 +268,5 @@ What this pass leaves
   slews. No sign-off has read bd23ae2.
 - The detour of a split clock net in the incremental global route (design review
   66) has no cause found; the second pass repairs hold behind it.
-- The probes repeat a few flow lines (the shift constraints of flow/setup.tcl in
-  probe 63; the session set-up shared by probes 55 and 61), as records of what
-  was run.
+- Probes 55 and 61 repeat the same few lines of session set-up, as records of
+  what was run.

@@ -15,14 +15,7 @@ set first [string first "# CHAIN HEADS IN SHIFT" $text]
 set last [string first "# REPAIR\n" $text $first]
 if {$first < 0 || $last < $first} { error "no chain_head_hold section in flow/eco.tcl" }
 eval [string range $text $first [expr {$last - 1}]]
-set switch_inputs [get_ports {sw_rxd[*] sw_rx_dv}]
-set radio_inputs [get_ports {rd_rxd[*] rd_rx_dv}]
-set scan_inputs [get_ports {sw_rxd[0] sw_rxd[1] sw_rxd[2] sw_rxd[3] rd_rxd[0] rd_rxd[1] rd_rxd[2] rd_rxd[3]}]
-unset_case_analysis $::test_mode_pin
-set_case_analysis 1 [get_ports rst_n]
-set_input_delay -clock clk_sw -min 0.0 $switch_inputs
-set_input_delay -clock clk_rd -min 0.0 $radio_inputs
-set_input_delay -clock clk_core -min 0.0 -add_delay $scan_inputs
+shift_hold_constraints
 report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -format end -digits 4
 chain_head_hold 0.05 0.3
 report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -format end -digits 4

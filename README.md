@@ -147,8 +147,8 @@ flop-based FIFOs (doc/spec.rst, Design).
   cause is not found. The round adds no buffer for setup, so weak gates on long
   nets of the match path stay (run 53's worst path), and one buf_16 fan-out net
   of 2,360 um stays over 500 fF.
-- The probes in runs/probes repeat a few lines of the flow (shift constraints,
-  session set-up) as records of what was run.
+- Probes 55 and 61 in runs/probes repeat the same few lines of session set-up, as
+  records of what was run.
 - The global routes now use layer values fitted to the kit's extraction of run
   48's route (`flow/rc.tcl`, from `scripts/rc_fit.py`): long nets get 1.05 times
   and short nets 0.72 times their extracted capacitance (with the platform's
