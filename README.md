@@ -56,7 +56,8 @@ pin swaps left the swapped pins without wires in the round's view (probe 61); an
 the chain-head delay cells are stepped where shift hold misses (probe 63). Own
 reads of trials 62 and 63 give setup -0.371 and -0.394 ns, hold +0.048 and
 +0.050 ns, and trial 63 three restorer template 3 BIST write data pins at 0.678 ns
-over the SRAM's 0.595 ns. 5bfa26d adds flow/rc.tcl to every stage's stamp, so the
+over the SRAM's 0.595 ns. 51c779d puts the shift hold constraints in one place
+(flow/setup.tcl) with the same behaviour (checked on run 53's database). 5bfa26d adds flow/rc.tcl to every stage's stamp, so the
 next build of main starts from synthesis.
 
 `make handoff` on run 53's database wrote every hand-off view and read each back
