@@ -284,6 +284,98 @@ proc macro_pin_round {limit cell} {
     puts "macro_pin_round: $inserted buffers at SRAM pins"
 }
 
+# WEAK DRIVERS ON SETUP PATHS
+# Run 53's sign-off missed setup by 0.453 ns on the decide paths, where an xnor2_1
+# drove 84 fF in 0.94 ns, an and3_2 183 fF in 0.79 ns and a nand4_1 35 fF in 0.68 ns.
+# The kit has no stronger size of these cells, so sizing leaves them. A gate on a
+# path short of MARGIN that takes at least 0.4 ns, drives at least 20 fF and has no
+# stronger size gets a buffer beside its output pin that takes over the whole net.
+# Only the first pass inserts these buffers, so that the second pass judges them
+# on their own extracted wires.
+proc setup_buffer_round {margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set corner [sta::find_scene slow]
+    set chosen [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set delay [expr {$arrival - $previous}]
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                set net [get_nets -of_objects $pin]
+                set load [expr {[$net capacitance $corner max] * 1e12}]
+                if {$delay >= 0.4 && $load >= 0.02 && [string match sg13g2_* $master]
+                    && ![string match sg13g2_buf_* $master] && ![string match sg13g2_IOPad* $master]
+                    && ![llength [get_pins -quiet [get_full_name $cell]/CLK]] && [stronger_cell $master] eq ""
+                    && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                    dict set chosen [get_full_name $pin] [list [get_full_name $net] $load $delay $master]
+                }
+            }
+            set previous $arrival
+        }
+    }
+    set inserted 0
+    dict for {name entry} $chosen {
+        lassign $entry net load delay master
+        set cell [expr {$load < 0.05 ? "sg13g2_buf_2" : $load < 0.12 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -net $net -buffer_cell $cell -location $location \
+            -buffer_name setup_buffer_$inserted -net_name setup_buffer_net_$inserted
+        puts [format "setup buffer: %s %s %.3f ns into %.1f fF, %s" $name $master $delay [expr {$load * 1000}] $cell]
+        incr inserted
+    }
+    puts "setup buffer: $inserted buffers"
+}
+
+# HEAVY NETS
+# Run 53's sign-off read 514 fF on a 2,360 um net that a buf_16 drove, against
+# 500 fF, and the kit has no stronger buffer. Splitting its loads (trial 38) left
+# the wire to the far group as heavy as before. A net still over LIMIT after sizing
+# whose driver has no stronger size gets a repeater halfway between the driver and
+# the centre of its loads, which halves the wire on each side.
+proc heavy_net_round {limit cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set corner [sta::find_scene slow]
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
+    set inserted 0
+    foreach net [get_nets -hierarchical *] {
+        if {[dict exists $clock_nets [get_full_name $net]]} { continue }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} { continue }
+        set load [$net capacitance $corner max]
+        if {![string is double -strict $load] || $load * 1e12 <= $limit} { continue }
+        set load [expr {$load * 1e12}]
+        set driver_cell [get_cells -of_objects $drivers]
+        set master [get_property $driver_cell ref_name]
+        if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]} { continue }
+        if {[stronger_cell $master] ne "" || [[sta::sta_to_db_inst $driver_cell] isDoNotTouch]} { continue }
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        if {![llength $loads]} { continue }
+        set x 0.0; set y 0.0
+        foreach pin $loads {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set box [[sta::sta_to_db_inst $driver_cell] getBBox]
+        set x [expr {($x / [llength $loads] + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / $dbu}]
+        set y [expr {($y / [llength $loads] + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $dbu}]
+        set name [get_full_name $net]
+        puts [format "heavy net: %s %.1f fF from %s" $name [expr {$load * 1000}] $master]
+        insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
+            -buffer_name heavy_net_$inserted -net_name heavy_net_net_$inserted
+        incr inserted
+    }
+    puts "heavy net: $inserted repeaters"
+}
+
 # HOLD BESIDE THE ENDPOINT
 # Run 23's worst setup path ran through a 0.91 ns hold delay cell that the round's
 # hold repair had put on the lookup's sweep register output, ahead of a gate that
@@ -514,6 +606,12 @@ timed "repair" {
     # shift round then ends there, and the chain heads get their delay cells
     # stepped with the shift constraints still in place.
     shift_hold_round 0.05 {chain_head_hold 0.05 0.3}
+
+    # Both rounds below leave the extracted wires on the driver's side of the new
+    # buffer, so the repair above would read their paths as slower than they are.
+    # They run last, and the second pass sizes on the new wires.
+    heavy_net_round 0.45 sg13g2_buf_16
+    if {$eco_pass == 1} { setup_buffer_round 0.05 }
     join_fences
     detailed_placement
     check_placement
