@@ -704,3 +704,30 @@ that run 21 showed (runs/10).
        setup and 1 ns of slew (probe 63: -0.0063 to +0.149 ns and +0.0064 to
        +0.172 ns; trial 63 in its route).
      - run 53 hold (open), probe 63, trial 63 (runs/16)
+   * - 68
+     - The setup miss of run 53 sits on gates with no stronger size in the kit
+       (xnor2_1 into 84 fF, and3_2 into 183 fF, nand4_1 and o21ai_1 into 35
+       fF), and the ECO round repaired setup by sizing alone.
+     - serious
+     - 8192ac4, not yet through a routed read: the first pass buffers such
+       gates beside their outputs where a path is short of 0.05 ns (six gates
+       on run 53's database). Estimated 0.67 ns less arrival on the worst path
+       on a placement wire model (probe 68).
+     - probes 65 and 68, run 66 (runs/17)
+   * - 69
+     - A net over the capacitance limit whose driver is already the strongest
+       buffer is left: net2183, a buf_16 with 2,360 um of wire, 514.4 fF in
+       run 53.
+     - minor
+     - 8192ac4, not yet through a routed read: a repeater halfway between the
+       driver and the centre of the loads, in both passes.
+     - probe 65, run 66 (runs/17)
+   * - 70
+     - The ECO round's detailed route of the whole chip did not converge in
+       runs 64 and 66: run 66's first pass ended 30 rounds at 10 markers, all
+       on TopMetal1 over the compare template 2 macro in the gap between a
+       VDD and a VSS strap, and its antenna round stayed at 14 to 18 markers.
+       Run 53's route of a similar repair converged in 17 rounds.
+     - serious
+     - Open, cause not found. Neither run reached a sign-off.
+     - runs 64 and 66 (runs/17)

@@ -60,6 +60,18 @@ over the SRAM's 0.595 ns. 51c779d puts the shift hold constraints in one place
 (flow/setup.tcl) with the same behaviour (checked on run 53's database). 5bfa26d adds flow/rc.tcl to every stage's stamp, so the
 next build of main starts from synthesis.
 
+8192ac4, also **not through a sign-off**, adds two steps at the end of the ECO
+round's repair (runs/17): the first pass buffers gates on setup paths that have no
+stronger size (run 53's xnor2_1, and3_2, nand4_1 and o21ai_1 on the match path),
+and both passes put a repeater halfway along a net over 450 fF whose driver has no
+stronger size (run 53's net2183). Probe 68 estimates 0.67 ns less arrival on the
+worst path, on a placement wire model only. Run 64 (1a29fac from an empty build
+folder) repeated run 53's first route exactly, and run 66 (8192ac4, from run 64's
+route) took it into the ECO round, but neither ECO route finished in the session:
+run 66's first pass ended its 30 rounds at 10 markers, all on TopMetal1 over the
+compare template 2 macro between two straps, and its antenna round was stopped
+at 14. Neither run has extracted figures or a sign-off.
+
 `make handoff` on run 53's database wrote every hand-off view and read each back
 (`HANDOFF PASS`); doc/integration.rst carries run 32's tables (run 40 repeats
 them; not renewed from run 53). The table below gives run 40's figures except
