@@ -107,11 +107,10 @@ repeater on net2183 and the six setup buffers.
   1,223.4 um), where a signal can cross the stack only on TopMetal1. The markers
   name net15162, net15166, net15177, net15184, net3764, net4164 and net13621.
 - 4 antenna nets. The antenna round's route (another 30 rounds at most) went
-  98, 38, 41, 22 and 18 markers, then stayed between 14 and 18, with late rounds
-  of about 10 minutes on one busy thread. It was at 14 markers
-  in its 24th round when it was stopped at the end of the session, before the
-  marker reroutes, so no ``eco.odb`` was written and run 66 has no extracted
-  figures.
+  98, 38, 41, 22 and 18 markers, then stayed between 14 and 23, with late rounds
+  of about 10 minutes on one busy thread. It was at 20 markers after its 27th
+  round when it was stopped at 18:07 to land the session, before the marker
+  reroutes, so no ``eco.odb`` was written and run 66 has no extracted figures.
 
 What this pass leaves
 ---------------------

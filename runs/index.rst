@@ -162,10 +162,10 @@ setup and the fast corner for hold, in func unless noted.
      - 977,499 um2 of standard cells (run 53, routed)
    * - `17 <17-setup-buffers.rst>`_ buffers for weak gates on setup paths, ECO routes that did not finish (runs 64 and 66, probes 65 and 68)
      - run 64: 1a29fac from an empty build folder (fresh clone); run 66: 8192ac4 from run 64's route (fresh clone)
-     - run 64: first route, ECO pass 1 route stopped at 20 markers; run 66: ECO pass 1 route ended at 10 markers after 30 rounds, antenna round stopped at 14
+     - run 64: first route, ECO pass 1 route stopped at 20 markers; run 66: ECO pass 1 route ended at 10 markers after 30 rounds, antenna round stopped at 20 after 27 rounds
      - run 64 at the ECO extraction: -0.704 ns (as run 53); probe 68: 0.67 ns less arrival with the buffers (placement estimate)
      - run 64 at the ECO extraction: -18.22 ns
      - run 64 at the ECO extraction: -0.018 ns
      - 0
-     - run 64: 0 markers after the first route; run 66: 10 and 14 markers in the ECO round (not taken)
+     - run 64: 0 markers after the first route; run 66: 10 and 20 markers in the ECO round (stopped)
      - -

@@ -70,7 +70,7 @@ folder) repeated run 53's first route exactly, and run 66 (8192ac4, from run 64'
 route) took it into the ECO round, but neither ECO route finished in the session:
 run 66's first pass ended its 30 rounds at 10 markers, all on TopMetal1 over the
 compare template 2 macro between two straps, and its antenna round was stopped
-at 14. Neither run has extracted figures or a sign-off.
+at 20 markers after 27 rounds. Neither run has extracted figures or a sign-off.
 
 `make handoff` on run 53's database wrote every hand-off view and read each back
 (`HANDOFF PASS`); doc/integration.rst carries run 32's tables (run 40 repeats
