@@ -723,10 +723,10 @@ that run 21 showed (runs/10).
        driver and the centre of the loads, in both passes.
      - probe 65, run 66 (runs/17)
    * - 70
-     - The ECO round's detailed route of the whole chip did not converge in
-       runs 64 and 66: run 66's first pass ended 30 rounds at 10 markers, all
-       on TopMetal1 over the compare template 2 macro in the gap between a
-       VDD and a VSS strap, and its antenna round stayed at 14 to 23 markers.
+     - The ECO round's detailed route of the whole chip did not finish in
+       runs 64 and 66: run 66's first pass ended 30 rounds at 10 markers
+       over the compare template 2 macro in the gap between a VDD and a VSS
+       TopMetal1 strap (9 on TopMetal1, one Metal5 short), and its antenna round stayed at 14 to 23 markers.
        Run 53's route of a similar repair converged in 17 rounds.
      - serious
      - Open, cause not found. Neither run reached a sign-off.

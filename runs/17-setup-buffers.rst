@@ -119,12 +119,15 @@ What this pass leaves
 - The gain of the setup buffers is an estimate (probe 68, 0.67 ns on a placement
   wire model); no routed pass has read it.
 - The ECO round's detailed route, which every pass now runs on the whole chip,
-  did not converge on TopMetal1 over the compare template 2 macro in runs 64 and
-  66, though run 53's route of a similar repair converged in 17 rounds.
+  did not finish in runs 64 and 66, though run 53's route of a similar repair
+  converged in 17 rounds. Run 66's markers lay over the compare template 2
+  macro, 9 of 10 on TopMetal1; run 64 wrote no marker report before it was
+  stopped, so its markers were not located.
   The difference between the two repairs is in sizing and pin swaps (bd23ae2)
   and in seven buffers (8192ac4); which of them moves the crossing is not known.
   The gap between two TopMetal1 straps over a stack carries every vertical
   crossing there, and the strap spacing blockages come off before the detailed
   route (runs/15).
 - Running two routes side by side at 8 threads each oversubscribed the machine
-  by one thread for 2.5 hours; the late rounds are single-threaded in any case.
+  by one thread for 2.5 hours; at least one late round of run 66 was seen using
+  a single thread.

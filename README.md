@@ -68,8 +68,8 @@ stronger size (run 53's net2183). Probe 68 estimates 0.67 ns less arrival on the
 worst path, on a placement wire model only. Run 64 (1a29fac from an empty build
 folder) repeated run 53's first route exactly, and run 66 (8192ac4, from run 64's
 route) took it into the ECO round, but neither ECO route finished in the session:
-run 66's first pass ended its 30 rounds at 10 markers, all on TopMetal1 over the
-compare template 2 macro between two straps, and its antenna round was stopped
+run 66's first pass ended its 30 rounds at 10 markers over the compare template 2
+macro between two TopMetal1 straps (9 on TopMetal1, one Metal5 short), and its antenna round was stopped
 at 20 markers after 27 rounds. Neither run has extracted figures or a sign-off.
 
 `make handoff` on run 53's database wrote every hand-off view and read each back
