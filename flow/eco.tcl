@@ -70,8 +70,8 @@ set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 # TopMetal1's tracks lie at its width plus spacing (flow/floorplan.tcl), and the
-# tracks beside its straps are blocked for the global route, so it needs no
-# adjustment.
+# tracks beside its straps are blocked for the global route (REPAIR below), so it
+# takes no adjustment.
 set_global_routing_layer_adjustment TopMetal1 0.0
 
 # DRIVE STRENGTH
@@ -578,9 +578,39 @@ proc chain_head_hold {margin setup} {
 # 100 ps behind the round's new clock buffers, without taking setup paths below
 # 0.3 ns.
 # TopMetal1 loses the tracks beside its straps during the global routes of this
-# round, as at global route (flow/setup.tcl); the blockages are removed before the
-# detailed route.
-set strap_blockages [strap_spacing_blockages]
+# round, as at global route (flow/setup.tcl), and here one track more on each side;
+# the blockages are removed before the detailed route. Over a macro stack
+# TopMetal1 is the only vertical layer, and a 27.8 um gap between two straps has 7
+# tracks that keep the spacing to both. The first route's global routes fill no gap
+# past its 7 tracks, but after run 66's repair the incremental global route had put
+# 8 nets through 5 gaps, among them the gap at x 1,185.6 to 1,213.4 um over the
+# compare template 2 and 3 macros (probe 70, on run 66's route), without an overflow
+# in its view; that is where the round's detailed route stalled on TopMetal1 shorts
+# and spacing markers (runs 64 and 66). With the blockages one track wider the
+# global router sees at most the tracks that the detailed router has.
+proc widen_blockages {blockages extra} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set wider {}
+    foreach blockage $blockages {
+        set box [$blockage getBBox]
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        odb::dbObstruction_destroy $blockage
+        if {$x1 - $x0 <= $y1 - $y0} {
+            set x0 [expr {max($x0 - $extra, [$core xMin])}]
+            set x1 [expr {min($x1 + $extra, [$core xMax])}]
+        } else {
+            set y0 [expr {max($y0 - $extra, [$core yMin])}]
+            set y1 [expr {min($y1 + $extra, [$core yMax])}]
+        }
+        lappend wider [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    }
+    return $wider
+}
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set strap_blockages [widen_blockages [strap_spacing_blockages] \
+    [expr {[$topmetal1 getWidth] + [$topmetal1 getSpacing]}]]
 timed "repair" {
     remove_fillers
     global_route -start_incremental
