@@ -586,8 +586,12 @@ proc chain_head_hold {margin setup} {
 # 8 nets through 5 gaps, among them the gap at x 1,185.6 to 1,213.4 um over the
 # compare template 2 and 3 macros (probe 70, on run 66's route), without an overflow
 # in its view; that is where the round's detailed route stalled on TopMetal1 shorts
-# and spacing markers (runs 64 and 66). With the blockages one track wider the
-# global router sees at most the tracks that the detailed router has.
+# and spacing markers (runs 64 and 66). The blockages one track wider did not
+# change that: the same 5 gaps held 8 guides with them (probe 70 again). Run 67's
+# first pass kept those 8 guides over the compare template 2 macro, and its
+# detailed route ended clean by laying one of the 8 nets outside the gap (runs/18).
+# The wider blockages stay, as run 67 ran them, but they are not what keeps a gap
+# within its tracks.
 proc widen_blockages {blockages extra} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
