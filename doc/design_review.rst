@@ -698,30 +698,31 @@ that run 21 showed (runs/10).
        read -0.0098 ns on two chain heads behind sw_rxd[0], driven by buf_16
        cells in the don't-touch chain-head delay.
      - serious
-     - bd23ae2, not yet through a sign-off: where the round's shift repair
-       stops, each don't-touch cell that drives a chain head's scan input short
-       of hold steps through the delay cells while its loads keep 0.3 ns of
-       setup and 1 ns of slew (probe 63: -0.0063 to +0.149 ns and +0.0064 to
-       +0.172 ns; trial 63 in its route).
-     - run 53 hold (open), probe 63, trial 63 (runs/16)
+     - Closed, bd23ae2: where the round's shift repair stops, each
+       don't-touch cell that drives a chain head's scan input short of hold
+       steps through the delay cells while its loads keep 0.3 ns of setup and
+       1 ns of slew (probe 63: -0.0063 to +0.149 ns and +0.0064 to +0.172 ns).
+       Run 67's sign-off: hold met in every mode, +0.0497 ns worst in shift at
+       the fast corner.
+     - run 53 hold (open), probe 63, trial 63 (runs/16), run 67 (runs/18)
    * - 68
      - The setup miss of run 53 sits on gates with no stronger size in the kit
        (xnor2_1 into 84 fF, and3_2 into 183 fF, nand4_1 and o21ai_1 into 35
        fF), and the ECO round repaired setup by sizing alone.
      - serious
-     - 8192ac4, not yet through a routed read: the first pass buffers such
-       gates beside their outputs where a path is short of 0.05 ns (six gates
-       on run 53's database). Estimated 0.67 ns less arrival on the worst path
-       on a placement wire model (probe 68).
-     - probes 65 and 68, run 66 (runs/17)
+     - Closed, 8192ac4: the first pass buffers such gates beside their outputs
+       where a path is short of 0.05 ns (six gates on run 53's database).
+       Run 67's sign-off: setup met in every mode at both corners but the
+       plan's listed tdo miss.
+     - probes 65 and 68, run 66 (runs/17), run 67 (runs/18)
    * - 69
      - A net over the capacitance limit whose driver is already the strongest
        buffer is left: net2183, a buf_16 with 2,360 um of wire, 514.4 fF in
        run 53.
      - minor
-     - 8192ac4, not yet through a routed read: a repeater halfway between the
-       driver and the centre of the loads, in both passes.
-     - probe 65, run 66 (runs/17)
+     - Closed, 8192ac4: a repeater halfway between the driver and the centre
+       of the loads, in both passes. Run 67's sign-off: no net over 500 fF.
+     - probe 65, run 66 (runs/17), run 67 (runs/18)
    * - 70
      - The ECO round's detailed route of the whole chip did not finish in
        runs 64 and 66: run 66's first pass ended 30 rounds at 10 markers
@@ -729,5 +730,25 @@ that run 21 showed (runs/10).
        TopMetal1 strap (9 on TopMetal1, one Metal5 short), and its antenna round stayed at 14 to 23 markers.
        Run 53's route of a similar repair converged in 17 rounds.
      - serious
-     - Open, cause not found. Neither run reached a sign-off.
-     - runs 64 and 66 (runs/17)
+     - Cause found in part (finding 71): after the repair the incremental
+       global route had 8 guides through that gap, which holds 7 TopMetal1
+       tracks (probe 70). Run 67 (a08797e) routed both passes clean (8 and 28
+       rounds) with the same 8 guides there, its detailed route laying one net
+       outside the gap; that the router gets out of this each time is not
+       shown.
+     - runs 64 and 66 (runs/17), probe 70 and run 67 (runs/18)
+   * - 71
+     - The ECO round's incremental global route puts more nets through a gap
+       between two TopMetal1 straps than the gap has tracks, and writes no
+       congestion report: 5 gaps over the macro stacks held 8 guides for 7 tracks after
+       run 66's repair, none in the first route (probe 70). Blockages one
+       track wider beside the straps (a08797e) left the same 5 gaps.
+     - serious
+     - Open. Trial 69 (runs/probes/trial69_strap_gap_guides.patch, not in the
+       flow) moves a guide that the repair brought into a full gap to the
+       nearest gap with a free track; on run 66's route it moved 3 guides and
+       left no gap over its tracks.
+       Its route at 6 threads still ended at 1 TopMetal1 spacing marker in
+       the same gap (30 rounds, 62.8 min), 2 after its antenna round; stopped
+       in its marker reroute.
+     - probe 70, trial 69 (runs/18)

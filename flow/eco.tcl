@@ -584,8 +584,8 @@ proc chain_head_hold {margin setup} {
 # tracks that keep the spacing to both. The first route's global routes fill no gap
 # past its 7 tracks, but after run 66's repair the incremental global route had put
 # 8 nets through 5 gaps, among them the gap at x 1,185.6 to 1,213.4 um over the
-# compare template 2 and 3 macros (probe 70, on run 66's route), without an overflow
-# in its view; that is where the round's detailed route stalled on TopMetal1 shorts
+# compare template 2 and 3 macros (probe 70, on run 66's route), and wrote no
+# congestion report; that is where the round's detailed route stalled on TopMetal1 shorts
 # and spacing markers (runs 64 and 66). The blockages one track wider did not
 # change that: the same 5 gaps held 8 guides with them (probe 70 again). Run 67's
 # first pass kept those 8 guides over the compare template 2 macro, and its

@@ -169,3 +169,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 64: 0 markers after the first route; run 66: 10 and 20 markers in the ECO round (stopped)
      - -
+   * - `18 <18-strap-gaps.rst>`_ TopMetal1 strap gaps in the ECO round, run 67 (probe 70, trial 69)
+     - run 67: a08797e from run 66's route (fresh clone; run 64's stages from an empty build folder at 1a29fac); trial 69: a08797e with a guide-move patch on run 66's route at 6 threads
+     - run 67: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``; trial 69: ECO pass 1 route at 1 marker, stopped in its marker reroute
+     - run 67: +0.0737 ns (sign-off; tdo, the listed miss, -2.569 ns)
+     - run 67: 0 (tdo aside)
+     - run 67: +0.0462 ns (func), +0.0497 ns (shift)
+     - 0
+     - run 67: 0 router markers in both ECO passes, LVS match, every kit deck clean
+     - 978,018 um2 of standard cells (run 67, routed)

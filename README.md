@@ -12,7 +12,7 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 53 (commit 757d42b, after its ECO round),
+The picture is the routed chip of run 67 (commit a08797e, after its ECO round),
 Metal2 to Metal5: the pad ring, the compressor's five macros in the north half,
 the restorer's five in the south half, each stack with two 120 um pin channels,
 and the logic between and beside the stacks. doc/casarca_units.png shows the
@@ -20,62 +20,47 @@ placed cells by unit.
 
 ## Status
 
-**The chip is not signed off.** The latest run with a sign-off, **run 53**, is commit
-757d42b built from an empty build folder in a fresh clone (`make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make handoff`; the make started at
-1d5fcbb and went on at 757d42b from the ECO round, the only stage that differs,
-runs/16). It ended `SIGNOFF OPEN casarca (not signed off): 27 passed; open: slack,
-electrical`, every miss under its row in signoff/pending. What stays open:
+**The chip is not signed off.** The latest run with a sign-off, **run 67**, is commit
+a08797e in a fresh clone (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then
+`make handoff`). Its build folder took run 66's stages up to the route, which are
+run 64's, built from an empty build folder at 1a29fac; every stamp up to the route
+held, since only `flow/eco.tcl` differs, so the make started at the ECO round
+(runs/18). Setup and hold now pass at every corner in every mode; what stays open:
 
-- setup, -0.453 ns on 40 endpoints at the slow corner (TNS -9.761 ns), a compare
-  slice's template register through the match logic to the lookup's result FIFO
-  (run 40: -1.124 ns);
-- hold, -0.0017 ns on one parser scan input (func, capture, bist, tap) and
-  -0.0098 ns on two chain-head scan inputs in shift (run 40: -0.019 ns);
-- electrical, one net over 500 fF (514.4 fF, a buf_16 fan-out net); no SRAM pin
-  over its slew limit (run 40: 5 pins and 2 nets);
+- electrical, one SRAM input pin over the macro's 0.595 ns slew limit:
+  the restorer template 3 macro's A_BIST_DIN[18] at 0.672 ns (slow corner, every
+  mode), left by the second ECO pass's route; no net over 500 fF;
 - `tdo`, -2.569 ns slow and -0.475 ns typical, the plan's listed miss.
 
-DRC passed on every deck, LVS matched, every route ended at 0 router markers and
-0 antenna nets, and the bench, gate-level simulation, equivalence, mutants,
+Worst setup +0.0737 ns at the slow corner (a parser register, func, capture,
+bist and tap); worst hold +0.0462 ns (func) and +0.0497 ns (shift) at the fast
+corner. The make's own sign-off line reads `SIGNOFF FAIL casarca (not signed off):
+27 passed; failed: slack; open: electrical`: the slack check failed only because
+signoff/pending still held the setup and hold rows, with nothing failing under
+them ("remove the row"). Those rows are now gone, and the slack and electrical
+checks run again on run 67's build with this pending file read OPEN (runs/18).
+DRC passed on every deck, LVS matched, both ECO passes routed to 0 router markers
+and 0 antenna nets, and the bench, gate-level simulation, equivalence, mutants,
 coverage, crossings, clocks, grid, IR and goals passed; xcheck, scan shift, BIST
-on the netlist, check_targets and layout_targets passed, and `make handoff`
-passed.
+on the netlist, check_targets and layout_targets passed. `make handoff` then wrote every hand-off view and read each back (`HANDOFF PASS`).
 
-What run 53 gained (runs/16): the ECO round now routes the chip again along the
-global routes that its repair leaves, not from a new global route, which had given
-back the first route's gain (trial 50: -1.085 ns; the same repair routed this way
-in trial 54: -0.405 ns). With the TopMetal1 strap spacing blockages and the fitted
-global-route wire model of runs/15, this is the first sign-off of main's flow
-since run 40.
+What run 67 gained over run 53 (-0.453 ns setup, -0.0017/-0.0098 ns hold, one net
+at 514.4 fF): the ECO round in two passes with sizing alone for setup (bd23ae2),
+the stepped chain-head delay cells (bd23ae2, 51c779d), and the buffers beside weak
+gates on setup paths and the repeater on heavy nets (8192ac4), all now through a
+sign-off. Runs 64 and 66 had not finished the ECO round's route: after the repair
+the incremental global route had 8 guides through a 7-track gap between two
+TopMetal1 straps over the compare template 2 macro, where their routes stalled
+(probe 70, runs/18). a08797e widened the straps' blockages for the round's global
+routes, which probe 70 shows did not change those guides; run 67's route ended
+clean in 8 rounds by laying one of the 8 nets outside the gap. A guide move out
+of full gaps (trial 69, not in the flow) still ended at one marker there. HEAD
+differs from a08797e in `flow/eco.tcl` only by the comment that says this, so a
+build of HEAD redoes the ECO round with the same steps.
 
-Since run 53, main has changed the ECO round again, **not yet through a sign-off**
-(bd23ae2): it runs in two make stages, the second repairing on the first pass's
-own wires without touching clock nets; setup is repaired by sizing alone, since
-pin swaps left the swapped pins without wires in the round's view (probe 61); and
-the chain-head delay cells are stepped where shift hold misses (probe 63). Own
-reads of trials 62 and 63 give setup -0.371 and -0.394 ns, hold +0.048 and
-+0.050 ns, and trial 63 three restorer template 3 BIST write data pins at 0.678 ns
-over the SRAM's 0.595 ns. 51c779d puts the shift hold constraints in one place
-(flow/setup.tcl) with the same behaviour (checked on run 53's database). 5bfa26d adds flow/rc.tcl to every stage's stamp, so the
-next build of main starts from synthesis.
-
-8192ac4, also **not through a sign-off**, adds two steps at the end of the ECO
-round's repair (runs/17): the first pass buffers gates on setup paths that have no
-stronger size (run 53's xnor2_1, and3_2, nand4_1 and o21ai_1 on the match path),
-and both passes put a repeater halfway along a net over 450 fF whose driver has no
-stronger size (run 53's net2183). Probe 68 estimates 0.67 ns less arrival on the
-worst path, on a placement wire model only. Run 64 (1a29fac from an empty build
-folder) repeated run 53's first route exactly, and run 66 (8192ac4, from run 64's
-route) took it into the ECO round, but neither ECO route finished in the session:
-run 66's first pass ended its 30 rounds at 10 markers over the compare template 2
-macro between two TopMetal1 straps (9 on TopMetal1, one Metal5 short), and its antenna round was stopped
-at 20 markers after 27 rounds. Neither run has extracted figures or a sign-off.
-
-`make handoff` on run 53's database wrote every hand-off view and read each back
-(`HANDOFF PASS`); doc/integration.rst carries run 32's tables (run 40 repeats
-them; not renewed from run 53). The table below gives run 40's figures except
-where a row names run 53. signoff/pending lists every open item with its figure, cause and
+doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
+from runs 53 or 67). The table below gives run 40's figures except where a row
+names run 67. signoff/pending lists every open item with its figure, cause and
 attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
 minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94 and on
 f91c890 (the fitted wire model), `make ci-layout` (the flow through global
@@ -105,27 +90,27 @@ The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 o
 | mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 40 |
 | line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 40 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 52.09% | `scripts/check_targets.tcl`, run 40 |
+| core utilization, routed | 52% | 52.16% | `scripts/check_targets.tcl`, run 67 |
 | core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 40 |
 | die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 40 |
-| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 40 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.362 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 40 |
-| clock skew, each domain | 0.6 ns | clk_core 0.456 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 40 |
+| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 67 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.297 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 67 |
+| clock skew, each domain | 0.6 ns | clk_core 0.391 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 67 |
 | clock-pin slew at typical | 150 ps | pass | `signoff run`, run 40 |
 | global route overflow | none before detailed routing | 0 | run 40 |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 40 |
-| antennas | no net over the ratio | pass | `signoff run`, run 40 |
-| slew and capacitance | Liberty and SDC limits | **miss**: 1 net over 500 fF (514.4 fF), no SRAM pin over 0.595 ns | `signoff run`, run 53, 757d42b |
-| hold buffers | under 8% of cell area | 2.18% (1,295 cells) | `scripts/layout_targets.tcl`, run 40 |
-| scan nets | under 5% of routed wirelength | 4.63% | `scripts/layout_targets.tcl`, run 40 |
-| setup after routing, slow corner | 0 ns | **miss**: -0.453 ns on 40 endpoints, TNS -9.761 ns (run 53); run 40: -1.124 ns | `signoff run`, run 53, 757d42b |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 67 |
+| antennas | no net over the ratio | pass | `signoff run`, run 67 |
+| slew and capacitance | Liberty and SDC limits | **miss**: 1 SRAM pin over 0.595 ns (restorer template 3 A_BIST_DIN[18], 0.672 ns), no net over 500 fF | `signoff run`, run 67, a08797e |
+| hold buffers | under 8% of cell area | 2.16% (1,292 cells) | `scripts/layout_targets.tcl`, run 67 |
+| scan nets | under 5% of routed wirelength | 4.78% | `scripts/layout_targets.tcl`, run 67 |
+| setup after routing, slow corner | 0 ns | +0.0737 ns (run 53: -0.453 ns, run 40: -1.124 ns) | `signoff run`, run 67, a08797e |
 | reset recovery | 0 ns | met | `signoff run`, run 40 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.569 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 53 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.569 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 67 |
 | transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
-| hold after routing | 0 ns | **miss**: -0.0017 ns on 1 scan input (func, capture, bist, tap), -0.0098 ns on 2 chain-head scan inputs (shift) | `signoff run`, run 53, 757d42b |
+| hold after routing | 0 ns | +0.0462 ns (func, bist, tap), +0.0497 ns (shift, capture), fast corner (run 53: -0.0017 and -0.0098 ns) | `signoff run`, run 67, a08797e |
 | static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 1.10% on VSS, shift 0.29% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 40 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 40 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 0.84% on VSS, shift 0.29% and 0.22% (estimates from set activities) | `scripts/layout_targets.tcl`, run 67 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 67 |
 
 The cell count after synthesis is 48,651 against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
@@ -134,11 +119,14 @@ flop-based FIFOs (doc/spec.rst, Design).
 
 - The ECO round repairs on extracted parasitics, but a net that the resizer creates
   or joins has no extracted wires and is seen without any (EST-0027). The round
-  therefore repairs setup, slew and capacitance by sizing and pin swaps, and adds
-  buffers only for hold, clock-pin slew and useful skew, each beside its loads.
-  A gate that has no stronger size on a long net stays as it is.
+  therefore repairs setup, slew and capacitance by sizing, and adds buffers for
+  hold, clock-pin slew and useful skew beside their loads; a gate with no stronger
+  size on a setup path, and a heavy net whose driver has none, get a buffer beside
+  the driver (8192ac4), whose wires only the second pass reads.
 - TopMetal1 runs on 3.28 um tracks with its straps widened by blockages for the
-  global routes (a9e97bc); run 53's first route and ECO round routed clean.
+  global routes (a9e97bc); runs 53 and 67 routed clean, while runs 64 and 66
+  stalled in the ECO round in one strap gap over the compare stack (design review
+  71).
 - The ECO round's guarded hold repair put delay cells in front of three compare
   state SRAM write data pins at the macro's centre, 280 to 320 um from the pins, on
   a hold view that the shift-mode hold round after it then changed; in runs 32 and
@@ -152,14 +140,17 @@ flop-based FIFOs (doc/spec.rst, Design).
   ns of slew (sign-off 0.715 ns), but the scan inputs only to +0.05 to +0.19 ns of
   hold (sign-off -0.019 ns), since the split clock nets route round the macros at
   two to three times that length (design review 65); it is not in the flow.
-- The ECO round routes the whole chip in detail again (about 50 minutes a pass),
+- The ECO round routes the whole chip in detail again (its route took 23 to 26 minutes a pass in run 67, 134.5 minutes in run 66),
   along the global routes that its repair leaves; a reroute of the changed nets
   alone stops on off-grid jogs at macro and pad pins (trial 41). Its incremental
   global route can still send a changed clock net round a macro stack that the
   first route crossed on TopMetal1 (trials 54 and 59, design review 66); the
-  cause is not found. The round adds no buffer for setup, so weak gates on long
-  nets of the match path stay (run 53's worst path), and one buf_16 fan-out net
-  of 2,360 um stays over 500 fF.
+  cause is not found. Its incremental global route can put more nets through a
+  gap between two TopMetal1 straps than the gap has tracks, and writes no
+  congestion report (probe 70, design review 71); runs 64 and 66 stalled there, run 67
+  routed clean, and nothing in the flow prevents it. The second pass's route is
+  read by no pass: run 67's one slew miss is an SRAM pin beside pins that pass
+  buffered.
 - Probes 55 and 61 in runs/probes repeat the same few lines of session set-up, as
   records of what was run.
 - The global routes now use layer values fitted to the kit's extraction of run
@@ -174,7 +165,8 @@ flop-based FIFOs (doc/spec.rst, Design).
   first route's wires, so a repair that meets timing on one route does not carry
   over to the next. The decision
   logic is not placed where the match bits meet, and the weak gates on the stack
-  crossings are not buffered before routing.
+  crossings are buffered only in the ECO round (8192ac4); run 67's sign-off met
+  setup with +0.0737 ns worst, on a parser register.
 - Placement and the tree read the platform's wire model, while the sign-off reads
   the slow corner at 1.12 times the extracted capacitance; the global routes (since
   e9cf242) and the ECO round read that spread.
