@@ -197,7 +197,13 @@ What this leaves
 ----------------
 
 - Electrical: one SRAM input pin over slew after the second pass's route, which
-  no pass reads again (signoff/pending).
+  no pass reads again. A read of ``eco.odb`` and ``eco2.odb``: A_BIST_DIN[18] of
+  the restorer template 3 macro is on net15148, driven by a buf_1
+  (``fanout15149``) to six of that macro's BIST data pins. The second pass put a
+  buf_4 beside five of them ([19], [20], [21], [23], [24]) and left [18], under
+  its 0.45 ns aim in its view; its sizing ran before those buffers, so the buf_1
+  now drives six buf_4 inputs (one from the first pass) and the pin. A fix would
+  size or buffer a macro pin net's driver after the pin buffers; not tried.
 - tdo: the plan's listed miss, -2.569 ns slow and -0.475 ns typical.
 - The over-full strap gaps of the incremental global route (design review 71):
   run 67 routed clean with them, runs 64 and 66 did not, and neither the wider

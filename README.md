@@ -29,7 +29,8 @@ held, since only `flow/eco.tcl` differs, so the make started at the ECO round
 
 - electrical, one SRAM input pin over the macro's 0.595 ns slew limit:
   the restorer template 3 macro's A_BIST_DIN[18] at 0.672 ns (slow corner, every
-  mode), left by the second ECO pass's route; no net over 500 fF;
+  mode), left on a buf_1 whose five other SRAM pins the second ECO pass moved
+  behind buffers of their own (signoff/pending); no net over 500 fF;
 - `tdo`, -2.569 ns slow and -0.475 ns typical, the plan's listed miss.
 
 Worst setup +0.0737 ns at the slow corner (a parser register, func, capture,
