@@ -202,8 +202,18 @@ What this leaves
   (``fanout15149``) to six of that macro's BIST data pins. The second pass put a
   buf_4 beside five of them ([19], [20], [21], [23], [24]) and left [18], under
   its 0.45 ns aim in its view; its sizing ran before those buffers, so the buf_1
-  now drives six buf_4 inputs (one from the first pass) and the pin. A fix would
-  size or buffer a macro pin net's driver after the pin buffers; not tried.
+  now drives six buf_4 inputs (one from the first pass) and the pin.
+- Trial 71 (``runs/probes/trial71_macro_pin_nets.patch``, against 56202bd's flow,
+  not in the flow): the macro pin round buffers every SRAM input pin of a net
+  that has one over its aim. Run as pass 2 on run 67's ``eco.odb`` at 8 threads:
+  37 pin buffers (23 in run 67), route 28.0 min, then one antenna net and four
+  TopMetal1 short markers between the VDD strap edge (x = 1,185.6 um) and
+  net13614 at y = 2,043 to 2,079 um, in the same strap gap over the compare
+  stack, which three marker reroutes kept; the pass was not taken. Own read of
+  its rejected database (``runs/probes/timing_read.tcl``, which reads run 67's
+  ``eco2.odb`` at 0.672 ns on A_BIST_DIN[18], as the sign-off does): no SRAM
+  input pin over its slew limit, clk_core setup +0.077 ns. So the rule clears
+  the pin, but its route met the strap gap stall of design review 71.
 - tdo: the plan's listed miss, -2.569 ns slow and -0.475 ns typical.
 - The over-full strap gaps of the incremental global route (design review 71):
   run 67 routed clean with them, runs 64 and 66 did not, and neither the wider
