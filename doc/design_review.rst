@@ -751,4 +751,16 @@ that run 21 showed (runs/10).
        Its route at 6 threads still ended at 1 TopMetal1 spacing marker in
        the same gap (30 rounds, 62.8 min), 2 after its antenna round; stopped
        in its marker reroute.
-     - probe 70, trial 69 (runs/18)
+     - probe 70, trial 69, trial 71 (runs/18)
+   * - 72
+     - The ECO round's macro pin round buffers only the SRAM pins over its
+       aim and sizes drivers before it, so a pin left on the net keeps a
+       driver that now also drives the new buffers: run 67's sign-off read
+       A_BIST_DIN[18] of the restorer template 3 macro at 0.672 ns on a buf_1
+       whose five other SRAM pins the second pass had buffered.
+     - minor
+     - Open. Trial 71 (runs/probes/trial71_macro_pin_nets.patch, not in the
+       flow) buffers every SRAM input pin of such a net: no SRAM pin over in
+       an own read of its second pass, whose route was not taken (4
+       TopMetal1 shorts at a strap edge, finding 71).
+     - run 67, trial 71 (runs/18)
