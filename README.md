@@ -55,7 +55,10 @@ TopMetal1 straps over the compare template 2 macro, where their routes stalled
 (probe 70, runs/18). a08797e widened the straps' blockages for the round's global
 routes, which probe 70 shows did not change those guides; run 67's route ended
 clean in 8 rounds by laying one of the 8 nets outside the gap. A guide move out
-of full gaps (trial 69, not in the flow) still ended at one marker there. HEAD
+of full gaps (trial 69, not in the flow) still ended at one marker there, and
+trial 71 (not in the flow), which buffers every SRAM pin of a net with one over
+its aim, cleared the slew miss in an own read but its second-pass route kept 4
+TopMetal1 shorts at a strap edge and was not taken (design review 72). HEAD
 differs from a08797e in `flow/eco.tcl` only by the comment that says this, so a
 build of HEAD redoes the ECO round with the same steps.
 
