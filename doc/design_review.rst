@@ -750,7 +750,9 @@ that run 21 showed (runs/10).
        left no gap over its tracks.
        Its route at 6 threads still ended at 1 TopMetal1 spacing marker in
        the same gap (30 rounds, 62.8 min), 2 after its antenna round; stopped
-       in its marker reroute.
+       in its marker reroute. Trial 71's second pass (finding 72) ended at 4
+       TopMetal1 shorts at the VDD strap edge of the same gap over the compare
+       stack.
      - probe 70, trial 69, trial 71 (runs/18)
    * - 72
      - The ECO round's macro pin round buffers only the SRAM pins over its

@@ -169,9 +169,9 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 64: 0 markers after the first route; run 66: 10 and 20 markers in the ECO round (stopped)
      - -
-   * - `18 <18-strap-gaps.rst>`_ TopMetal1 strap gaps in the ECO round, run 67 (probe 70, trial 69)
-     - run 67: a08797e from run 66's route (fresh clone; run 64's stages from an empty build folder at 1a29fac); trial 69: a08797e with a guide-move patch on run 66's route at 6 threads
-     - run 67: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``; trial 69: ECO pass 1 route at 1 marker, stopped in its marker reroute
+   * - `18 <18-strap-gaps.rst>`_ TopMetal1 strap gaps in the ECO round, run 67 (probe 70, trials 69 and 71)
+     - run 67: a08797e from run 66's route (fresh clone; run 64's stages from an empty build folder at 1a29fac); trial 69: a08797e with a guide-move patch on run 66's route at 6 threads; trial 71: a macro pin patch, second pass on run 67's eco.odb at 8 threads
+     - run 67: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``; trial 69: ECO pass 1 route at 1 marker, stopped in its marker reroute; trial 71: pass 2 not taken (4 markers), no SRAM pin over slew in an own read
      - run 67: +0.0737 ns (sign-off; tdo, the listed miss, -2.569 ns)
      - run 67: 0 (tdo aside)
      - run 67: +0.0462 ns (func), +0.0497 ns (shift)
