@@ -245,6 +245,7 @@ proc skew_round {margin cell} {
 # its capacitance limit gets one buffer beside it that takes over the whole net.
 proc macro_pin_round {limit cell} {
     set block [ord::get_db_block]
+    set buffered [dict create]
     set dbu [$block getDbUnitsPerMicron]
     set inserted 0
     with_output_to_variable capacitance { report_check_types -max_capacitance -violators -digits 3 }
@@ -278,10 +279,39 @@ proc macro_pin_round {limit cell} {
                     -buffer_name macro_pin_$inserted -net_name macro_pin_net_$inserted
             }
             puts [format "macro_pin_round: %s %s" [get_full_name $pin] $direction]
+            if {$direction eq "input"} { dict set buffered [$net getName] 1 }
             incr inserted
         }
     }
     puts "macro_pin_round: $inserted buffers at SRAM pins"
+    # A net whose SRAM pins got buffers keeps its other SRAM pins, which were under
+    # LIMIT on the old wires, and its driver now also drives the buffers' inputs.
+    # Run 67's one slew miss was such a pin (A_BIST_DIN[18] at 0.672 ns, on a buf_1
+    # that the second pass had left driving five new buf_4 and that pin). Each such
+    # net's driver is sized up to at least the strength of CELL: trial 74 (runs/19),
+    # the second pass so on run 73's first, sized 12 drivers and left no SRAM pin
+    # over the limit in an own read of its routed result.
+    set strength [regexp -inline {[0-9]+$} $cell]
+    set sized 0
+    foreach name [dict keys $buffered] {
+        foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] {
+            set inst [get_cells -of_objects $driver]
+            if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} { continue }
+            set master [get_property $inst ref_name]
+            set target $master
+            while {[regexp {_([0-9]+)$} $target -> size] && $size < $strength} {
+                set stronger [stronger_cell $target]
+                if {$stronger eq ""} { break }
+                set target $stronger
+            }
+            if {$target ne $master} {
+                replace_cell $inst $target
+                puts "macro_pin_round: [get_full_name $inst] $master -> $target"
+                incr sized
+            }
+        }
+    }
+    puts "macro_pin_round: $sized drivers of buffered nets sized up"
 }
 
 # WEAK DRIVERS ON SETUP PATHS
@@ -578,43 +608,88 @@ proc chain_head_hold {margin setup} {
 # 100 ps behind the round's new clock buffers, without taking setup paths below
 # 0.3 ns.
 # TopMetal1 loses the tracks beside its straps during the global routes of this
-# round, as at global route (flow/setup.tcl), and here one track more on each side;
-# the blockages are removed before the detailed route. Over a macro stack
-# TopMetal1 is the only vertical layer, and a 27.8 um gap between two straps has 7
-# tracks that keep the spacing to both. The first route's global routes fill no gap
-# past its 7 tracks, but after run 66's repair the incremental global route had put
-# 8 nets through 5 gaps, among them the gap at x 1,185.6 to 1,213.4 um over the
-# compare template 2 and 3 macros (probe 70, on run 66's route), and wrote no
-# congestion report; that is where the round's detailed route stalled on TopMetal1 shorts
-# and spacing markers (runs 64 and 66). The blockages one track wider did not
-# change that: the same 5 gaps held 8 guides with them (probe 70 again). Run 67's
-# first pass kept those 8 guides over the compare template 2 macro, and its
-# detailed route ended clean by laying one of the 8 nets outside the gap (runs/18).
-# The wider blockages stay, as run 67 ran them, but they are not what keeps a gap
-# within its tracks.
-proc widen_blockages {blockages extra} {
+# round, as at global route (flow/setup.tcl); the blockages are removed before the
+# detailed route. Over a macro stack TopMetal1 is the only vertical layer, and a
+# 27.8 um gap between two straps has 7 tracks that keep the spacing to both. The
+# first route's global routes fill no gap past its 7 tracks, but after the repair
+# the incremental global route put 8 or 9 nets through 5 or 6 gaps (probe 70 on
+# run 66's route, probe 78 on run 73's), where runs 64 and 66 stalled on TopMetal1
+# shorts and spacing markers. Started on a database read from disk, that route
+# counts no usage of the routes it loads: after one register moved, its usage
+# table read 44 gcell edges over the whole chip, where the same move after a route
+# in the same session read 443,829 (probe 75). The nets that the repair changes
+# are thus routed as if every other net's wires were gone. Each gap over a macro
+# therefore gets a further blockage, for this round's global route only, over as
+# many of its free tracks (from its west side) as the first route's guides cross
+# it at the macro's mid-height. a08797e's blockages one track wider than the
+# spacing did not change the gaps (probe 70) and would count twice against these,
+# so they are gone. Trial 77 (runs/19) on run 73's route: 128 blockages over 341
+# tracks; over-full gaps after the repair 6 -> 2, and its first pass routed clean.
+proc gap_reservations {blockages} {
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set wider {}
+    set layer [[ord::get_db_tech] findLayer TopMetal1]
+    set dbu [$block getDbUnitsPerMicron]
+    set straps {}
+    foreach box [topmetal1_supply_boxes] {
+        if {[$box getDY] > 500 * $dbu} { lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set blocked {}
     foreach blockage $blockages {
         set box [$blockage getBBox]
-        set layer [$box getTechLayer]
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        odb::dbObstruction_destroy $blockage
-        if {$x1 - $x0 <= $y1 - $y0} {
-            set x0 [expr {max($x0 - $extra, [$core xMin])}]
-            set x1 [expr {min($x1 + $extra, [$core xMax])}]
-        } else {
-            set y0 [expr {max($y0 - $extra, [$core yMin])}]
-            set y1 [expr {min($y1 + $extra, [$core yMax])}]
-        }
-        lappend wider [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        if {[$box getTechLayer] eq $layer} { lappend blocked [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
     }
-    return $wider
+    set xs [[$block findTrackGrid $layer] getGridX]
+    set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set guides {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ne $layer} continue
+            set box [$guide getBox]
+            lappend guides [list [$net getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    set reservations {}
+    set reserved_tracks 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getBBox]
+        set y [expr {([$macro yMin] + [$macro yMax]) / 2}]
+        for {set i 0} {$i < [llength $straps] - 1} {incr i} {
+            lassign [lindex $straps $i] ax0 ax1 ay0 ay1
+            lassign [lindex $straps [expr {$i + 1}]] bx0 bx1 by0 by1
+            if {$ax1 < [$macro xMin] || $bx0 > [$macro xMax] || $ay0 > $y || $ay1 < $y || $by0 > $y || $by1 < $y} continue
+            # The gap's tracks that no blockage covers at the macro's mid-height.
+            set free {}
+            foreach x $xs {
+                if {$x <= $ax1 || $x >= $bx0} continue
+                set covered 0
+                foreach b $blocked {
+                    lassign $b x0 x1 y0 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set covered 1; break }
+                }
+                if {!$covered} { lappend free $x }
+            }
+            set nets {}
+            foreach g $guides {
+                lassign $g name x0 x1 y0 y1
+                if {$y0 <= $y && $y1 >= $y && $x1 > $ax1 && $x0 < $bx0} { lappend nets $name }
+            }
+            set used [llength [lsort -unique $nets]]
+            set take [expr {min($used, [llength $free])}]
+            if {!$take} continue
+            set x0 [expr {[lindex $free 0] - $pitch / 2}]
+            set x1 [expr {[lindex $free [expr {$take - 1}]] + $pitch / 2}]
+            lappend reservations [odb::dbObstruction_create $block $layer $x0 [$macro yMin] $x1 [$macro yMax]]
+            incr reserved_tracks $take
+        }
+    }
+    puts "gap_reservations: [llength $reservations] blockages over $reserved_tracks TopMetal1 tracks"
+    return $reservations
 }
-set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
-set strap_blockages [widen_blockages [strap_spacing_blockages] \
-    [expr {[$topmetal1 getWidth] + [$topmetal1 getSpacing]}]]
+set strap_blockages [strap_spacing_blockages]
+lappend strap_blockages {*}[gap_reservations $strap_blockages]
 timed "repair" {
     remove_fillers
     global_route -start_incremental

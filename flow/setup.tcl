@@ -126,31 +126,41 @@ proc join_fences {} {
 # route only, each TopMetal1 supply shape in the core gets a blockage that widens it
 # by that distance; the blockages are removed before detailed routing, which keeps
 # the spacing by itself.
+# The TopMetal1 wires of the supply nets (straps, ring and stripes), in the order
+# of the nets and their special wires.
+proc topmetal1_supply_boxes {} {
+    set layer [[ord::get_db_tech] findLayer TopMetal1]
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend boxes $box }
+            }
+        }
+    }
+    return $boxes
+}
+
 proc strap_spacing_blockages {} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer TopMetal1]
     set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
     set core [$block getCoreArea]
     set blockages {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-                if {[$box getDX] >= [$box getDY]} {
-                    set rect [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMax] + $reach}]]
-                } else {
-                    set rect [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-                }
-                lassign $rect x0 y0 x1 y1
-                set x0 [expr {max($x0, [$core xMin])}]
-                set y0 [expr {max($y0, [$core yMin])}]
-                set x1 [expr {min($x1, [$core xMax])}]
-                set y1 [expr {min($y1, [$core yMax])}]
-                if {$x0 >= $x1 || $y0 >= $y1} continue
-                lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-            }
+    foreach box [topmetal1_supply_boxes] {
+        if {[$box getDX] >= [$box getDY]} {
+            set rect [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMax] + $reach}]]
+        } else {
+            set rect [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
         }
+        lassign $rect x0 y0 x1 y1
+        set x0 [expr {max($x0, [$core xMin])}]
+        set y0 [expr {max($y0, [$core yMin])}]
+        set x1 [expr {min($x1, [$core xMax])}]
+        set y1 [expr {min($y1, [$core yMax])}]
+        if {$x0 >= $x1 || $y0 >= $y1} continue
+        lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
     }
     puts "TopMetal1 strap spacing blockages: [llength $blockages]"
     if {![llength $blockages]} { error "no TopMetal1 supply shape in the core" }
