@@ -735,8 +735,10 @@ that run 21 showed (runs/10).
        tracks (probe 70). Run 67 (a08797e) routed both passes clean (8 and 28
        rounds) with the same 8 guides there, its detailed route laying one net
        outside the gap; that the router gets out of this each time is not
-       shown.
-     - runs 64 and 66 (runs/17), probe 70 and run 67 (runs/18)
+       shown. Runs 73 and 80 (runs/19) routed both passes clean too, run 80
+       with the gap reservations of finding 71 (one gap still over by one).
+     - runs 64 and 66 (runs/17), probe 70 and run 67 (runs/18), runs 73 and
+       80 (runs/19)
    * - 71
      - The ECO round's incremental global route puts more nets through a gap
        between two TopMetal1 straps than the gap has tracks, and writes no
@@ -744,16 +746,21 @@ that run 21 showed (runs/10).
        run 66's repair, none in the first route (probe 70). Blockages one
        track wider beside the straps (a08797e) left the same 5 gaps.
      - serious
-     - Open. Trial 69 (runs/probes/trial69_strap_gap_guides.patch, not in the
-       flow) moves a guide that the repair brought into a full gap to the
-       nearest gap with a free track; on run 66's route it moved 3 guides and
-       left no gap over its tracks.
-       Its route at 6 threads still ended at 1 TopMetal1 spacing marker in
-       the same gap (30 rounds, 62.8 min), 2 after its antenna round; stopped
-       in its marker reroute. Trial 71's second pass (finding 72) ended at 4
-       TopMetal1 shorts at the VDD strap edge of the same gap over the compare
-       stack.
-     - probe 70, trial 69, trial 71 (runs/18)
+     - Open in part. Cause found: started on a database read from disk, the
+       incremental global route counts no usage of the routes it loads (probe
+       75: 44 gcell edges of demand after one register moved, against 443,829
+       after a route in the same session; read_guides does not give it either,
+       probe 76), so the repair's nets see every other net's tracks as free.
+       2324a9a gives each gap over a macro a blockage, for the round's global
+       route only, over as many tracks as the first route's guides use there,
+       and drops a08797e's wider blockages. Trial 77 and run 80: over-full gaps
+       after the repair 6 -> 2 (the compare template 2 and 3 gap, 8 guides in
+       7 tracks, probe 78), both passes routed to 0 markers in 8 to 14 rounds.
+       Earlier: trial 69 (a guide move out of full gaps, not in the flow) ended
+       at 1 marker in that gap; trial 71's second pass at 4 TopMetal1 shorts
+       there.
+     - probe 70, trial 69, trial 71 (runs/18); probes 75, 76 and 78, trial
+       77, runs 80 and 81 (runs/19)
    * - 72
      - The ECO round's macro pin round buffers only the SRAM pins over its
        aim and sizes drivers before it, so a pin left on the net keeps a
@@ -761,8 +768,10 @@ that run 21 showed (runs/10).
        A_BIST_DIN[18] of the restorer template 3 macro at 0.672 ns on a buf_1
        whose five other SRAM pins the second pass had buffered.
      - minor
-     - Open. Trial 71 (runs/probes/trial71_macro_pin_nets.patch, not in the
-       flow) buffers every SRAM input pin of such a net: no SRAM pin over in
-       an own read of its second pass, whose route was not taken (4
-       TopMetal1 shorts at a strap edge, finding 71).
-     - run 67, trial 71 (runs/18)
+     - Closed, 2324a9a: the round sizes the driver of each net whose SRAM
+       pins it buffered up to the buffer's strength (trial 74: 12 drivers, no
+       SRAM pin over in an own read that reads run 73's pin at the sign-off's
+       0.672 ns). Run 80's sign-off: every slew and capacitance item passes.
+       Trial 71 (every SRAM pin of such a net buffered, not in the flow) had
+       cleared it in an own read, but its route was not taken.
+     - run 67, trial 71 (runs/18); trial 74, runs 73, 80 and 81 (runs/19)

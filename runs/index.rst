@@ -178,3 +178,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 67: 0 router markers in both ECO passes, LVS match, every kit deck clean
      - 978,018 um2 of standard cells (run 67, routed)
+   * - `19 <19-empty-folder-run.rst>`_ runs from empty build folders; the ECO round's global route from disk (runs 73, 80 and 81, probes 75, 76 and 78, trials 74, 77 and 79)
+     - run 73: 2679189, run 80: 2324a9a, run 81: 27b7820, each from an empty build folder (fresh clone); trials 74 and 77: patches on 2679189 at 7 threads on run 73's databases
+     - runs 73, 80 and 81: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``; trials 74 and 77: ECO passes, 0 markers (own reads)
+     - runs 80 and 81: +0.0265 ns (sign-off; tdo, the listed miss, -2.569 ns); run 73: +0.0737 ns
+     - runs 73, 80 and 81: 0 (tdo aside)
+     - runs 80 and 81: +0.0395 ns (func), +0.0438 ns (shift); run 73: +0.0462 and +0.0497 ns
+     - 0
+     - runs 73, 80 and 81: 0 router markers in both ECO passes, LVS match, every kit deck clean
+     - 977,996 um2 of standard cells (runs 80 and 81, routed)

@@ -12,61 +12,61 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 67 (commit a08797e, after its ECO round),
-Metal2 to Metal5: the pad ring, the compressor's five macros in the north half,
-the restorer's five in the south half, each stack with two 120 um pin channels,
-and the logic between and beside the stacks. doc/casarca_units.png shows the
-placed cells by unit.
+The picture is the routed chip of run 80 (commit 2324a9a, after its ECO round;
+run 81 repeats its layout round for round), Metal2 to Metal5: the pad ring, the
+compressor's five macros in the north half, the restorer's five in the south half,
+each stack with two 120 um pin channels, and the logic between and beside the
+stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off.** The latest run with a sign-off, **run 67**, is commit
-a08797e in a fresh clone (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then
-`make handoff`). Its build folder took run 66's stages up to the route, which are
-run 64's, built from an empty build folder at 1a29fac; every stamp up to the route
-held, since only `flow/eco.tcl` differs, so the make started at the ECO round
-(runs/18). Setup and hold now pass at every corner in every mode; what stays open:
+**The chip is not signed off: `tdo` stays the plan's listed miss.** The latest
+sign-off, **run 81**, is commit 27b7820 from a fresh clone with an empty build
+folder (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make handoff`;
+runs/19). Its make ended in `SIGNOFF OPEN casarca (not signed off): 28 passed;
+open: slack`, and the one open item is `tdo`, under the one row of
+signoff/pending.
 
-- electrical, one SRAM input pin over the macro's 0.595 ns slew limit:
-  the restorer template 3 macro's A_BIST_DIN[18] at 0.672 ns (slow corner, every
-  mode), left on a buf_1 whose five other SRAM pins the second ECO pass moved
-  behind buffers of their own (signoff/pending); no net over 500 fF;
-- `tdo`, -2.569 ns slow and -0.475 ns typical, the plan's listed miss.
+Setup, hold, slew and capacitance now pass at every corner in every mode: worst
+setup +0.0265 ns at the slow corner (a parser register; func, capture, bist and
+tap), worst hold +0.0395 ns (func) and +0.0438 ns (shift, capture) at the fast
+corner, no SRAM pin over the macro's 0.595 ns slew limit and no net over 500 fF.
+What stays open is `tdo`, -2.569 ns slow and -0.475 ns typical: its 30 mA pad
+alone takes 3.95 to 4.2 ns into 8 pF at the slow corner against the 3.7 ns that a
+falling-edge launch leaves inside 40% of TCK (signoff/pending). DRC passed on
+every deck, LVS matched, both ECO passes routed to 0 router markers and 0 antenna
+nets, and the bench, gate-level simulation, equivalence, mutants, coverage,
+crossings, clocks, grid, IR and goals passed; xcheck, scan shift, BIST on the
+netlist, check_targets and layout_targets passed, and `make handoff` read every
+hand-off view back.
 
-Worst setup +0.0737 ns at the slow corner (a parser register, func, capture,
-bist and tap); worst hold +0.0462 ns (func) and +0.0497 ns (shift) at the fast
-corner. The make's own sign-off line reads `SIGNOFF FAIL casarca (not signed off):
-27 passed; failed: slack; open: electrical`: the slack check failed only because
-signoff/pending still held the setup and hold rows, with nothing failing under
-them ("remove the row"). Those rows are now gone, and the slack and electrical
-checks run again on run 67's build with this pending file read OPEN (runs/18).
-DRC passed on every deck, LVS matched, both ECO passes routed to 0 router markers
-and 0 antenna nets, and the bench, gate-level simulation, equivalence, mutants,
-coverage, crossings, clocks, grid, IR and goals passed; xcheck, scan shift, BIST
-on the netlist, check_targets and layout_targets passed. `make handoff` then wrote every hand-off view and read each back (`HANDOFF PASS`).
+Runs 73, 80 and 81 (runs/19), each from a fresh clone with an empty build folder:
 
-What run 67 gained over run 53 (-0.453 ns setup, -0.0017/-0.0098 ns hold, one net
-at 514.4 fF): the ECO round in two passes with sizing alone for setup (bd23ae2),
-the stepped chain-head delay cells (bd23ae2, 51c779d), and the buffers beside weak
-gates on setup paths and the repeater on heavy nets (8192ac4), all now through a
-sign-off. Runs 64 and 66 had not finished the ECO round's route: after the repair
-the incremental global route had 8 guides through a 7-track gap between two
-TopMetal1 straps over the compare template 2 macro, where their routes stalled
-(probe 70, runs/18). a08797e widened the straps' blockages for the round's global
-routes, which probe 70 shows did not change those guides; run 67's route ended
-clean in 8 rounds by laying one of the 8 nets outside the gap. A guide move out
-of full gaps (trial 69, not in the flow) still ended at one marker there, and
-trial 71 (not in the flow), which buffers every SRAM pin of a net with one over
-its aim, cleared the slew miss in an own read but its second-pass route kept 4
-TopMetal1 shorts at a strap edge and was not taken (design review 72). HEAD
-differs from a08797e in `flow/eco.tcl` only by the comment that says this, so a
-build of HEAD redoes the ECO round with the same steps.
+- Run 73, 2679189 (the flow of run 67): `SIGNOFF OPEN`, open slack (`tdo`) and
+  electrical (one SRAM pin, the restorer template 3 macro's A_BIST_DIN[18] at
+  0.672 ns), each under its pending row; every own script and the hand-off passed.
+  Its sign-off figures are run 67's to the last digit.
+- Run 80, 2324a9a: the ECO round now sizes up the driver of each net whose SRAM
+  pins it buffers (the cause of that one pin, design review 72), and holds, for
+  its incremental global route, the strap-gap tracks that the first route uses:
+  that route, started on a database read from disk, counts no usage of the routes
+  it loads (probe 75), which is how the repair's nets overfilled the 7-track gaps
+  between TopMetal1 straps over the macro stacks (design review 71; gaps over
+  their tracks 6 -> 2). Every slew and capacitance item passed; the make's line
+  was `SIGNOFF FAIL` only because signoff/pending still held the electrical row
+  with nothing under it ("remove the row").
+- Run 81, 27b7820: 2324a9a's flow with that row removed. It repeated run 80
+  round for round and ended `SIGNOFF OPEN` with slack (`tdo`) alone open.
+
+Commits after 27b7820 change records only (runs/, probes, README, the design
+review and the wording of the tdo row in signoff/pending), not the flow, RTL or
+limits.
 
 doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
 from runs 53 or 67). The table below gives run 40's figures except where a row
-names run 67. signoff/pending lists every open item with its figure, cause and
+names another run. signoff/pending lists every open item with its figure, cause and
 attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
-minutes), and since on 6f49074, 8f631db, cb311a2 and 4b697d5. On 6b26c94 and on
+minutes), and since on 6f49074, 8f631db, cb311a2, 4b697d5 and, at its landing, 2679189. On 6b26c94 and on
 f91c890 (the fitted wire model), `make ci-layout` (the flow through global
 placement, its checks and `signoff run --early`) passed on a fresh clone with an
 empty HOME (f91c890 at NUM_CORES=1); the function half of `make ci` was not rerun
@@ -94,27 +94,27 @@ The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 o
 | mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 40 |
 | line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 40 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 52.16% | `scripts/check_targets.tcl`, run 67 |
+| core utilization, routed | 52% | 52.16% | `scripts/check_targets.tcl`, run 81, 27b7820 |
 | core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 40 |
 | die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 40 |
-| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 67 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.297 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 67 |
-| clock skew, each domain | 0.6 ns | clk_core 0.391 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 67 |
+| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 81 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.297 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 81 |
+| clock skew, each domain | 0.6 ns | clk_core 0.391 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 81 |
 | clock-pin slew at typical | 150 ps | pass | `signoff run`, run 40 |
 | global route overflow | none before detailed routing | 0 | run 40 |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 67 |
-| antennas | no net over the ratio | pass | `signoff run`, run 67 |
-| slew and capacitance | Liberty and SDC limits | **miss**: 1 SRAM pin over 0.595 ns (restorer template 3 A_BIST_DIN[18], 0.672 ns), no net over 500 fF | `signoff run`, run 67, a08797e |
-| hold buffers | under 8% of cell area | 2.16% (1,292 cells) | `scripts/layout_targets.tcl`, run 67 |
-| scan nets | under 5% of routed wirelength | 4.78% | `scripts/layout_targets.tcl`, run 67 |
-| setup after routing, slow corner | 0 ns | +0.0737 ns (run 53: -0.453 ns, run 40: -1.124 ns) | `signoff run`, run 67, a08797e |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 81 |
+| antennas | no net over the ratio | pass | `signoff run`, run 81 |
+| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over 0.595 ns, no net over 500 fF (run 73 at 2679189: 1 pin, 0.672 ns) | `signoff run`, run 81, 27b7820 |
+| hold buffers | under 8% of cell area | 2.16% (1,289 cells) | `scripts/layout_targets.tcl`, run 81 |
+| scan nets | under 5% of routed wirelength | 4.77% | `scripts/layout_targets.tcl`, run 81 |
+| setup after routing, slow corner | 0 ns | +0.0265 ns (runs 67 and 73: +0.0737 ns, run 53: -0.453 ns) | `signoff run`, run 81, 27b7820 |
 | reset recovery | 0 ns | met | `signoff run`, run 40 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.569 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 67 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.569 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 81 |
 | transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
-| hold after routing | 0 ns | +0.0462 ns (func, bist, tap), +0.0497 ns (shift, capture), fast corner (run 53: -0.0017 and -0.0098 ns) | `signoff run`, run 67, a08797e |
+| hold after routing | 0 ns | +0.0395 ns (func, bist, tap), +0.0438 ns (shift, capture), fast corner (runs 67 and 73: +0.0462 and +0.0497 ns) | `signoff run`, run 81, 27b7820 |
 | static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 0.84% on VSS, shift 0.29% and 0.22% (estimates from set activities) | `scripts/layout_targets.tcl`, run 67 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 67 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 0.84% on VSS, shift 0.29% and 0.22% (estimates from set activities) | `scripts/layout_targets.tcl`, run 81 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 81 |
 
 The cell count after synthesis is 48,651 against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
@@ -128,9 +128,12 @@ flop-based FIFOs (doc/spec.rst, Design).
   size on a setup path, and a heavy net whose driver has none, get a buffer beside
   the driver (8192ac4), whose wires only the second pass reads.
 - TopMetal1 runs on 3.28 um tracks with its straps widened by blockages for the
-  global routes (a9e97bc); runs 53 and 67 routed clean, while runs 64 and 66
-  stalled in the ECO round in one strap gap over the compare stack (design review
-  71).
+  global routes (a9e97bc). The ECO round's incremental global route counts no usage
+  of the routes it loads from disk (probe 75); the round holds the gaps' used
+  tracks against it (2324a9a), but one gap over the compare template 2 and 3
+  macros still holds 8 guides for 7 tracks after the repair (runs 80 and 81, probe
+  78). Runs 67, 73, 80 and 81 routed clean; runs 64 and 66 stalled there (design
+  review 71).
 - The ECO round's guarded hold repair put delay cells in front of three compare
   state SRAM write data pins at the macro's centre, 280 to 320 um from the pins, on
   a hold view that the shift-mode hold round after it then changed; in runs 32 and
@@ -144,19 +147,17 @@ flop-based FIFOs (doc/spec.rst, Design).
   ns of slew (sign-off 0.715 ns), but the scan inputs only to +0.05 to +0.19 ns of
   hold (sign-off -0.019 ns), since the split clock nets route round the macros at
   two to three times that length (design review 65); it is not in the flow.
-- The ECO round routes the whole chip in detail again (its route took 23 to 26 minutes a pass in run 67, 134.5 minutes in run 66),
+- The ECO round routes the whole chip in detail again (its route took 9 to 12 minutes a pass in runs 80 and 81 on this machine, 134.5 minutes in run 66),
   along the global routes that its repair leaves; a reroute of the changed nets
   alone stops on off-grid jogs at macro and pad pins (trial 41). Its incremental
   global route can still send a changed clock net round a macro stack that the
   first route crossed on TopMetal1 (trials 54 and 59, design review 66); the
-  cause is not found. Its incremental global route can put more nets through a
-  gap between two TopMetal1 straps than the gap has tracks, and writes no
-  congestion report (probe 70, design review 71); runs 64 and 66 stalled there, run 67
-  routed clean, and nothing in the flow prevents it. The second pass's route is
-  read by no pass: run 67's one slew miss is an SRAM pin beside pins that pass
-  buffered.
-- Probes 55 and 61 in runs/probes repeat the same few lines of session set-up, as
-  records of what was run.
+  cause is not found. Its incremental global route counts no usage of the first
+  route's wires (probe 75); the round makes up for that in the strap gaps over
+  the macro stacks (above) and nowhere else. Nothing in the flow bounds the route's time but its 30
+  rounds a pass.
+- Probes 55 and 61, and probes 75 and 76, in runs/probes repeat the same few lines
+  of session set-up, as records of what was run.
 - The global routes now use layer values fitted to the kit's extraction of run
   48's route (`flow/rc.tcl`, from `scripts/rc_fit.py`): long nets get 1.05 times
   and short nets 0.72 times their extracted capacitance (with the platform's
@@ -169,8 +170,8 @@ flop-based FIFOs (doc/spec.rst, Design).
   first route's wires, so a repair that meets timing on one route does not carry
   over to the next. The decision
   logic is not placed where the match bits meet, and the weak gates on the stack
-  crossings are buffered only in the ECO round (8192ac4); run 67's sign-off met
-  setup with +0.0737 ns worst, on a parser register.
+  crossings are buffered only in the ECO round (8192ac4); runs 80 and 81 met
+  setup with +0.0265 ns worst, on a parser register.
 - Placement and the tree read the platform's wire model, while the sign-off reads
   the slow corner at 1.12 times the extracted capacitance; the global routes (since
   e9cf242) and the ECO round read that spread.
