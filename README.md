@@ -66,7 +66,8 @@ doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
 from runs 53 or 67). The table below gives run 40's figures except where a row
 names another run. signoff/pending lists every open item with its figure, cause and
 attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
-minutes), and since on 6f49074, 8f631db, cb311a2, 4b697d5 and, at its landing, 2679189. On 6b26c94 and on
+minutes), and since on 6f49074, 8f631db, cb311a2, 4b697d5, at its landing 2679189, and on a fresh clone of 40c643e with an
+empty HOME (about 9 minutes). On 6b26c94 and on
 f91c890 (the fitted wire model), `make ci-layout` (the flow through global
 placement, its checks and `signoff run --early`) passed on a fresh clone with an
 empty HOME (f91c890 at NUM_CORES=1); the function half of `make ci` was not rerun
