@@ -7,8 +7,8 @@
 # means that the round's incremental route sees the loaded routes' tracks as free.
 # (The routing congestion map was tried first; it holds no data without the GUI.)
 # FLOW_DIR is the flow of 2679189, whose eco.tcl still widens the strap blockages.
-# Run: [STAGE=grt] BUILD_DIR=<folder with route.odb, views> OUT=<folder> FLOW_DIR=flow
-#      FLOW_SDC=flow/sdc/flow.sdc NUM_CORES=4 openroad -exit -no_init -threads 4 \
+# Run: [STAGE=grt] BUILD_DIR=<folder with route.odb, views> OUT=<folder> FLOW_DIR=<2679189>/flow
+#      FLOW_SDC=<2679189>/flow/sdc/flow.sdc NUM_CORES=4 openroad -exit -no_init -threads 4 \
 #      runs/probes/probe75_gap_usage.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set out $::env(OUT)

@@ -5,8 +5,8 @@
 # read_guides before an incremental route after one register moved, whose usage
 # table is then compared with probe 75's.
 # FLOW_DIR is the flow of 2679189, whose eco.tcl still widens the strap blockages.
-# Run: [GUIDES=<file>] STAGE=grt BUILD_DIR=<folder> OUT=<folder> FLOW_DIR=flow
-#      FLOW_SDC=flow/sdc/flow.sdc NUM_CORES=4 openroad -exit -no_init -threads 4 \
+# Run: [GUIDES=<file>] STAGE=grt BUILD_DIR=<folder> OUT=<folder> FLOW_DIR=<2679189>/flow
+#      FLOW_SDC=<2679189>/flow/sdc/flow.sdc NUM_CORES=4 openroad -exit -no_init -threads 4 \
 #      runs/probes/probe76_read_guides.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set out $::env(OUT)
