@@ -141,11 +141,18 @@ Frame gaps
   first 16 bytes or its last byte.
 - ``rd_tx`` keeps at least 8 idle cycles between link frames and starts a link
   frame as soon as its first byte is present.
-- The radio may deliver link frames with 8 idle cycles between them. On
-  average it delivers at most one link frame per 84 cycles. A link frame other
-  than an ack-only frame is dropped whole, and counted as a room drop, unless
-  at its type byte the switch-bound FIFO has at least 80 bytes free and at most
-  16 bytes wait behind it in the radio receive FIFO.
+- The radio may deliver link frames with 8 idle cycles between them. Link
+  frames are carried without loss when each starts at least 168 cycles after
+  the start of the link frame two before it and both carry 64-byte frames, or
+  otherwise at least as long after the previous link frame's start as the
+  previous restored frame takes on ``sw_tx`` (its length plus 20 idle cycles).
+  So two link frames of 64-byte frames may follow each other at the minimum
+  gap once every 168 cycles.
+- A link frame other than an ack-only frame is refused whole, and counted as a
+  room drop, unless at its type byte the switch-bound FIFO has at least 80
+  bytes free and at most 64 bytes wait behind it in the 128-entry radio
+  receive FIFO. A closer burst can lose whole link frames in this way, never
+  part of one.
 - A frame that starts at a receive port while the path is not accepting is
   ignored to its end.
 

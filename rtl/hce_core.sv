@@ -127,7 +127,7 @@ module hce_core
   logic       rd_rx_last;
   logic       rd_rx_error;
   logic       rd_rx_ready;
-  logic [6:0] rd_rx_fill;
+  logic [7:0] rd_rx_fill;
   logic       rd_tx_valid;
   logic [7:0] rd_tx_data;
   logic       rd_tx_last;

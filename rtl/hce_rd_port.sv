@@ -20,7 +20,7 @@ module hce_rd_port (
   output logic       rd_rx_last,
   output logic       rd_rx_error,
   input  logic       rd_rx_ready,
-  output logic [6:0] rd_rx_fill,
+  output logic [7:0] rd_rx_fill,
 
   // FROM BUILDER
   input  logic       rd_tx_valid,
@@ -46,7 +46,7 @@ module hce_rd_port (
 
   // RECEIVE
   hce_port_rx #(
-    .DEPTH_LOG2 (6)
+    .DEPTH_LOG2 (7)
   ) u_rx (
     .test_mode    (test_mode),
     .port_clk     (rd_rx_clk),

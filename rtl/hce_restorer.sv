@@ -12,7 +12,7 @@ module hce_restorer
   input  logic [7:0]  rd_rx_data,
   input  logic        rd_rx_last,
   input  logic        rd_rx_error,
-  input  logic [6:0]  rd_rx_fill,
+  input  logic [7:0]  rd_rx_fill,
 
   // SWITCH TRANSMIT FIFO
   output logic        sw_tx_valid,
@@ -104,13 +104,14 @@ module hce_restorer
   // Admission needs room for the worst header growth, the transmit gap ahead and clock offset.
   localparam logic [7:0] ROOM_THRESHOLD = 8'd80;
 
-  // Frames are also refused while more than 16 entries wait in the 64-entry radio
+  // Frames are also refused while more than 64 entries wait in the 128-entry radio
   // FIFO, so that header expansion cannot overrun it. An admitted frame stops
-  // reading for at most 57 core cycles (two tags with GTP-U: 50 header bytes not
-  // carried, 4 context cycles, 3 for the checksum), in which 43 radio bytes can
-  // arrive. rd_rx_fill lags the writes by two synchronizer flops and its own
-  // register, so 4 more bytes are allowed for. The peak is 16 + 4 + 43 = 63 of 64.
-  localparam logic [6:0] BACKLOG_LIMIT = 7'd16;
+  // reading for at most 64 core cycles (two tags with GTP-U: 4 context cycles, 50
+  // header bytes not carried, 3 for the checksum, then verdict, commit and four
+  // FCS cycles when the frame is short), in which 49 radio bytes can arrive.
+  // rd_rx_fill lags the writes by two synchronizer flops and its own register, so
+  // 4 more bytes are allowed for. The peak is 64 + 4 + 49 = 117 of 128.
+  localparam logic [7:0] BACKLOG_LIMIT = 8'd64;
 
   localparam logic [1:0] FIELD_CHECKSUM = 2'd0;
   localparam logic [1:0] FIELD_UDP_LENGTH = 2'd1;

@@ -21,7 +21,7 @@ module hce_restorer_tb;
   logic [7:0]  rd_rx_data;
   logic        rd_rx_last;
   logic        rd_rx_error;
-  logic [6:0]  rd_rx_fill;
+  logic [7:0]  rd_rx_fill;
   logic        sw_tx_valid;
   logic        sw_tx_ready = 1'b0;
   logic [7:0]  sw_tx_data;
@@ -437,13 +437,13 @@ module hce_restorer_tb;
   logic [9:0] bench_entry = '0;
   logic       fifo_valid;
   logic [9:0] fifo_head = '0;
-  logic [6:0] fifo_fill = '0;
+  logic [7:0] fifo_fill = '0;
 
   assign rd_rx_valid = burst_mode ? fifo_valid : bench_valid;
   assign rd_rx_error = burst_mode ? fifo_head[9] : bench_entry[9];
   assign rd_rx_last = burst_mode ? fifo_head[8] : bench_entry[8];
   assign rd_rx_data = burst_mode ? fifo_head[7:0] : bench_entry[7:0];
-  assign rd_rx_fill = burst_mode ? fifo_fill : 7'd0;
+  assign rd_rx_fill = burst_mode ? fifo_fill : 8'd0;
 
   always @(posedge clk) begin
     if (!burst_mode && rd_rx_valid && rd_rx_ready) begin
@@ -462,10 +462,10 @@ module hce_restorer_tb;
   end
 
   // RADIO RECEIVE FIFO MODEL
-  // The 64-entry FIFO is written at the radio rate. Each side sees the other
+  // The 128-entry FIFO is written at the radio rate. Each side sees the other
   // side's count through three flops, one more than the RTL synchronizers, to
   // cover a first flop that resolves late.
-  localparam int FIFO_DEPTH = 64;
+  localparam int FIFO_DEPTH = 128;
   localparam int SYNC_STAGES = 3;
 
   logic       rd_clk = 1'b0;
@@ -540,7 +540,7 @@ module hce_restorer_tb;
       void'(fifo_storage.pop_front());
       fifo_read++;
     end
-    fifo_fill <= 7'(write_sync[SYNC_STAGES - 1] - fifo_read);
+    fifo_fill <= 8'(write_sync[SYNC_STAGES - 1] - fifo_read);
     for (int i = SYNC_STAGES - 1; i > 0; i--) begin
       write_sync[i] = write_sync[i - 1];
     end
@@ -550,7 +550,7 @@ module hce_restorer_tb;
     end
   end
 
-  assign fifo_valid = (fifo_fill != 7'd0);
+  assign fifo_valid = (fifo_fill != 8'd0);
 
   // Restored bytes are compared one by one against the expected stream.
   int delivered_in_frame = 0;
@@ -770,9 +770,12 @@ module hce_restorer_tb;
     burst_expected.push_back(restored);
   endtask
 
-  // 32 compressed frames at the radio rate, checked for overrun, whole frames and drop counts
+  // 32 compressed frames at the radio rate, checked for overrun, whole frames and drop counts.
+  // In pairs, every second frame follows at 8 idle cycles and the next pair starts 168 radio
+  // cycles after this one, which the restorer must carry without a drop.
   task automatic run_burst(input string name, input int profile_choice, input int payload_limit,
-                           input bit short_frames);
+                           input bit short_frames, input bit pairs = 1'b0);
+    int pair_start;
     int start_link_in;
     int start_room_drop;
     int start_crc_error;
@@ -806,7 +809,13 @@ module hce_restorer_tb;
         payload_length = int'($urandom() % (payload_limit + 1));
       end
       build_variant(tags, l4, originals[p], payload_length, 60);
+      if (pairs && i % 2 == 0) begin
+        pair_start = burst_stream.size();
+      end
       send_burst_link(8'(17 * p + 3), {profiles[p], 1'b0, gens[p]}, header_length, 8);
+      if (pairs && i % 2 == 1) begin
+        repeat (168 - (burst_stream.size() - pair_start)) burst_stream.push_back(10'b10_0000_0000);
+      end
     end
     wait_quiet();
 
@@ -825,6 +834,10 @@ module hce_restorer_tb;
     end
     if (burst_restored == 0) begin
       $display("ERROR %0s burst: no frame restored", name);
+      errors++;
+    end
+    if (pairs && dropped != 0) begin
+      $display("ERROR %0s pairs: %0d frames dropped", name, dropped);
       errors++;
     end
     want_link_in += count_link_in - start_link_in;
@@ -1101,6 +1114,10 @@ module hce_restorer_tb;
     run_burst("64-byte one-tag UDP", 3, 0, 1'b1);
     run_burst("two-tag GTP-U", 8, 300, 1'b0);
     run_burst("mixed", -1, 120, 1'b0);
+    run_burst("64-byte two-tag GTP-U", 8, 0, 1'b1);
+    for (int p = 0; p < 9; p++) begin
+      run_burst($sformatf("profile %0d", p), p, 0, 1'b1, 1'b1);
+    end
     ready_percent = 80;
     $display("radio burst done");
 
