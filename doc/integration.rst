@@ -773,7 +773,8 @@ edge and no driving cell, and every output drives 8 pF.
      - 40% of the core period (3.0 ns) from ``clk``
      - 1 ns input edge
    * - ``spi_miso``
-     - 3.0 ns before ``clk``, as a multicycle path of four core cycles
+     - 3.0 ns before ``clk``, as a multicycle path of two core cycles, so
+       valid within 42 ns after each falling ``spi_sclk`` edge at the pin
      - 8 pF
    * - ``tms``, ``tdi``, ``trst_n``
      - 40% of the TCK period (16 ns)

@@ -207,8 +207,10 @@ a command byte, bit 7 set for a read and clear for a write, with the register
 address in bits [6:0]. Thirty-two data bits follow.
 
 - Read. The register is captured when the eighth command bit is received. Bit
-  31 appears on ``spi_miso`` within 4 core cycles after the eighth falling edge
-  of ``spi_sclk``, and each further bit after the next falling edge.
+  31 is valid on ``spi_miso`` within 42 ns after the eighth falling edge of
+  ``spi_sclk`` at the pin, and each further bit within 42 ns after the next
+  falling edge, which leaves a master at 10 MHz 8 ns for the board and its
+  setup.
 - Write. The write takes effect when the 32nd data bit is received.
 - Unmapped addresses read 0 and ignore writes.
 

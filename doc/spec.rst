@@ -830,7 +830,7 @@ drains nothing for up to 20 cycles, while the radio side keeps delivering, which
 adds 20 bytes. That gives 73 bytes, and the threshold of 80 leaves 7 bytes for
 clock offset and the pointer synchronizer. The free count seen in the core lags
 by the synchronizer and can only be too small, which makes the check safe. A
-100 ppm offset costs 0.15 bytes over a 1518-byte frame.
+200 ppm offset between the port clocks costs 0.3 bytes over a 1518-byte frame.
 
 The switch transmitter shortens its gap from 20 to 16 idle cycles while more
 than 32 bytes wait in its 128-byte FIFO. The watermark must lie below the fill

@@ -127,14 +127,12 @@ module hce_spi_slave (
   assign spi_miso_enable = miso_enable_reg;
 
   // MISO HOLD CHECK
-  // spi_miso is constrained as a multicycle path, which is safe only while
-  // every value stays for at least four core cycles.
+  // spi_miso is constrained as a multicycle path of two, which is safe only
+  // while every value stays for at least two core cycles.
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!reset_n)
-                   $changed(miso_reg) |-> $past(miso_reg, 1) == $past(miso_reg, 2)
-                                       && $past(miso_reg, 2) == $past(miso_reg, 3)
-                                       && $past(miso_reg, 3) == $past(miso_reg, 4));
+                   $changed(miso_reg) |-> $past(miso_reg, 1) == $past(miso_reg, 2));
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

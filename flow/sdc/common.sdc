@@ -87,12 +87,15 @@ set_input_delay -clock clk_core -min 0.0 $core_inputs
 set_output_delay -clock clk_core -max [expr {0.4 * $core_period}] [get_ports spi_miso]
 set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
 
-# The SPI slave holds spi_miso for at least four core cycles after each change (an
-# assertion in the register block checks it), and the master samples it half an SCK
-# period later at 10 MHz at most, so the path is a multicycle of four.
+# spi_miso moves 3 to 4 core cycles (30 ns) after the spi_sclk fall at the pin and
+# the master samples it 50 ns after that fall at 10 MHz. Two core cycles less the
+# output delay (15 - 3.0 = 12 ns) bring the pin within 42 ns of the fall and leave
+# 8 ns for the board and the master's setup. The slave holds every value for at
+# least two core cycles (an assertion in the SPI slave checks it), so the path is
+# a multicycle of two.
 if {!$shift} {
-    set_multicycle_path -setup 4 -to [get_ports spi_miso]
-    set_multicycle_path -hold 3 -to [get_ports spi_miso]
+    set_multicycle_path -setup 2 -to [get_ports spi_miso]
+    set_multicycle_path -hold 1 -to [get_ports spi_miso]
 }
 
 # TAP
