@@ -231,8 +231,8 @@ Registers
      - AGING
      - RW
      - 0x00041000
-     - [15:0] core cycles between slot visits, 0 turns aging off. [19:16]
-       limit in visits. The limit must be at least 2
+     - [15:0] core cycles between slot visits (1 and 2 act as 3), 0 turns
+       aging off. [19:16] limit in visits. The limit must be at least 2
    * - 0x03
      - STATUS
      - RO

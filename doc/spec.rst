@@ -181,7 +181,8 @@ Compress direction. The switch port registers ``sw_rxd`` at the pad and writes
 ``{error, last, byte}`` into a 16-entry async FIFO. The parser classifies each
 header byte as it arrives, writes the frame into a 128-entry frame buffer
 without its FCS, and issues one lookup per frame (at the header end for a
-compressible frame, at byte ``HDR_BYTES`` or the frame end for a raw one). The
+compressible frame, for a raw one as soon as it is found raw, at the latest at
+byte ``HDR_BYTES`` or the frame end). The
 lookup returns raw, setup or compressed through a 4-entry result FIFO. The
 builder turns the result and the buffered bytes into a link frame, inserts a
 waiting acknowledgment, appends the link CRC and writes the 32-entry radio
@@ -663,8 +664,8 @@ the compare, so two flows that differ only in profile never share a context
        AGING.limit
 
 Every frame of a pending flow goes out as a setup frame, which also provides the
-repetition. Aging visits one slot every AGING.interval core cycles, round robin,
-and is off when the interval is 0.
+repetition. Aging visits one slot every AGING.interval (at least 3) core
+cycles, round robin, and is off when the interval is 0.
 
 Restorer contexts
 -----------------
