@@ -188,7 +188,8 @@ The CRC is the Ethernet CRC-32 (reflected, polynomial 0xEDB88320, initial value
 all ones, complement sent least significant byte first) over every byte from
 the type byte to the last payload byte. It is inverted when the input frame had
 a bad FCS. A link frame with any of type bits [7:3] set is dropped and counted
-as a CRC error. Restored frames on ``sw_tx`` end with a fresh FCS, inverted
+as a CRC error. A profile byte with bit 3 set matches no context. Restored
+frames on ``sw_tx`` end with a fresh FCS, inverted
 when the link CRC was bad. Which header bytes are carried is given by the
 profile table in the specification.
 
@@ -204,6 +205,12 @@ address in bits [6:0]. Thirty-two data bits follow.
   of ``spi_sclk``, and each further bit after the next falling edge.
 - Write. The write takes effect when the 32nd data bit is received.
 - Unmapped addresses read 0 and ignore writes.
+
+After ``rst_n`` is released, bits are counted from the next rising ``spi_sclk``
+edge, even if ``spi_cs_n`` stayed low. A ``spi_sclk`` already high at the
+release counts as a rising edge. A write begun before the release therefore
+does not take effect, unless the release falls in the high phase of its first
+``spi_sclk`` cycle, and then the write completes normally.
 
 Registers
 ---------
@@ -238,7 +245,10 @@ Registers
      - RO
      - 
      - [0] core_ready, [1] bist_running, [2] bist_done, [3] bist_fail, [13:4]
-       fail map
+       fail map. The core_ready bit is 1 once the clearing sweep after a core
+       reset has ended, and 0 from the start of a BIST run until the receive
+       paths reopen. A port whose clock is stopped stays in reset until its clock
+       runs
    * - 0x04
      - QUIET
      - RW
@@ -251,13 +261,16 @@ Registers
      - 0
      - 32 bits, wrapping
 
+Bits outside the fields read 0 and ignore writes.
+
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Counter
    * - 0x10
-     - switch frames in
+     - switch frames in, every frame taken from ``sw_rx`` including those of
+       four bytes or fewer
    * - 0x11
      - input FCS errors
    * - 0x12
@@ -269,25 +282,30 @@ Registers
    * - 0x15
      - ack-only frames sent
    * - 0x16
-     - link frames in
+     - link frames in, every link frame taken from ``rd_rx`` including
+       ack-only, refused and malformed ones
    * - 0x17
-     - link CRC errors
+     - link CRC errors. A compressed link frame with a bad CRC counts here
+       and not as a context drop, and no nack is queued for it
    * - 0x18
-     - frames restored
+     - frames restored, every frame written to ``sw_tx`` including those that
+       end with an inverted FCS
    * - 0x19
      - room drops
    * - 0x1A
      - context drops
    * - 0x1B
-     - acks accepted
+     - acks accepted, those that acknowledge a pending context
    * - 0x1C
-     - nacks accepted
+     - nacks accepted, those that find the slot valid with the same
+       generation
    * - 0x1D
      - contexts aged
    * - 0x1E
      - contexts learned
    * - 0x1F
-     - nacks sent
+     - nacks sent, those written into the outgoing queue (a nack dropped by a
+       full queue is not counted)
 
 A core reset (``rst_n`` or CONTROL[0]) clears every counter. Port resets and
 BIST leave them alone.
@@ -313,7 +331,8 @@ changes on the falling TCK edge.
    * - 0011
      - BIST_RUN
      - bypass. The BIST request is 1 while BIST_RUN is current, and a run
-       starts on its synchronized rise
+       starts on its synchronized rise. A core reset while BIST_RUN is current
+       starts a new run when the reset ends
    * - 0100
      - BIST_STATUS
      - 16 bits captured in Capture-DR: [15] done, [14] fail, [13] running,
@@ -395,7 +414,8 @@ Counter read while it increments
 A read returns every increment up to and including the core cycle in which the
 command byte completes. Later increments show in the next read. A write clears
 the counter when the 32nd data bit is received, and an increment in that same
-cycle is lost.
+cycle is lost. Measured from the ``spi_sclk`` edge, an increment in the core
+cycle next to either point may fall on either side.
 
 Soft reset during a transfer
 ----------------------------
