@@ -696,11 +696,11 @@ launches transmit data are given in the interface specification (Ports).
      - parser, lookup, builder, restorer, SPI and registers, BIST
    * - ``clk_sw``
      - ``sw_rx_clk``
-     - 100 MHz
+     - 100 MHz within 100 ppm
      - switch port
    * - ``clk_rd``
      - ``rd_rx_clk``
-     - 100 MHz
+     - 100 MHz within 100 ppm
      - radio port
    * - ``clk_tck``
      - ``tck``

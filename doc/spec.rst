@@ -51,11 +51,11 @@ All four source clocks are asynchronous to each other.
      - parser, lookup, builder, restorer, SPI and registers, BIST
    * - ``clk_sw``
      - ``sw_rx_clk``
-     - 10 ns
+     - 10 ns, within 100 ppm
      - switch port receive and transmit halves
    * - ``clk_rd``
      - ``rd_rx_clk``
-     - 10 ns
+     - 10 ns, within 100 ppm
      - radio port receive and transmit halves
    * - ``clk_tck``
      - ``tck``
@@ -465,9 +465,12 @@ hold:
 
 Payload bytes pass through unchanged whatever the total length says, so
 Ethernet padding after the IPv4 packet is kept, and a frame that ends before
-its IPv4 packet does is restored byte for byte as well. Frames of four bytes or
-fewer are dropped by the parser and make no link frame. Frames shorter than 18 bytes, or that arrive with the port's
-error flag, are raw.
+its IPv4 packet does is restored byte for byte as well. Frames of up to 9,000
+bytes are carried, and over such a frame 200 ppm of clock offset costs 1.8
+bytes, well within the 7 bytes that the room check keeps and the 9-byte head
+start of the radio transmitter. Frames of four bytes or fewer are dropped by
+the parser and make no link frame. Frames shorter than 18 bytes, or that arrive
+with the port's error flag, are raw.
 
 The header itself must end before the FCS. The parser requests the lookup at the
 last header byte, when it cannot yet tell the FCS from the header. Waiting for
@@ -681,7 +684,7 @@ Restorer contexts
   profile are equal. Otherwise the frame is dropped to its end and one nack
   (index, gen) is queued.
 - Acks and nacks carried by a link frame reach the lookup only after that
-  frame's CRC is found good.
+  frame's CRC is found good. This holds for a frame refused for room as well.
 
 Acknowledgment timing
 ---------------------
@@ -744,12 +747,18 @@ behaves as follows.
      - Resets ``clk_sw`` logic and both halves of the two switch FIFOs. A frame
        on ``sw_tx`` is cut (``sw_tx_en`` drops). The restorer discards the rest
        of the frame it was writing and resumes at the next link frame start. A
-       switch frame not yet complete in the core is ended by the parser with a
-       bad FCS, so its link CRC is inverted.
+       setup frame with a good link CRC stores its context and is acknowledged
+       even if its restored output is cut. A switch frame not yet complete in
+       the core is ended by the parser with a bad FCS, so its link CRC is
+       inverted. Frames that start at ``sw_rx`` more than 150 ns after the
+       rising ``spi_sclk`` edge of the CONTROL write's 32nd data bit are
+       received.
    * - radio port (CONTROL[2])
      - Resets ``clk_rd`` logic and both halves of the two radio FIFOs. A link
        frame being restored is ended with an inverted FCS on ``sw_tx``. A link
-       frame on ``rd_tx`` is cut.
+       frame on ``rd_tx`` is cut. Link frames that start at ``rd_rx`` more than
+       150 ns after the rising ``spi_sclk`` edge of the CONTROL write's 32nd
+       data bit are received.
    * - TAP (``trst_n`` or Test-Logic-Reset)
      - IR = IDCODE, ``test_mode`` = 0, BIST request = 0. A BIST run already
        started completes and its result is held.
