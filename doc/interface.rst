@@ -150,8 +150,8 @@ Frame gaps
   gap once every 168 cycles.
 - A link frame other than an ack-only frame is refused whole, and counted as a
   room drop, unless at its type byte the switch-bound FIFO has at least 80
-  bytes free and at most 64 bytes wait behind it in the 128-entry radio
-  receive FIFO. A closer burst can lose whole link frames in this way, never
+  bytes free and at most 36 bytes wait behind it in the 96-entry radio
+  receive path. A closer burst can lose whole link frames in this way, never
   part of one.
 - A frame that starts at a receive port while the path is not accepting is
   ignored to its end.

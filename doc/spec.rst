@@ -193,7 +193,8 @@ frame buffer read is registered: the next address is computed a cycle ahead
 and the builder fetches each byte a cycle before it sends it, which the three
 head bytes from the lookup result hide.
 
-Restore direction. The radio port writes link bytes into a 128-entry async FIFO.
+Restore direction. The radio port writes link bytes into a 64-entry async FIFO,
+which a 32-entry FIFO in the core domain extends to 96 entries.
 The restorer checks the link CRC, decides admission at the type byte, reads the
 context for setup and compressed frames, rebuilds the frame and writes the
 128-entry switch transmit FIFO. Acks and nacks carried by a good link frame go
@@ -849,26 +850,29 @@ far switch running faster than ours fills the FIFO until frames are dropped
 before any short gap is sent. A watermark of 64 did exactly that in the bench's
 offset run (6 room drops in 400 frames and no short gap).
 
-The same decision also looks at the radio receive FIFO. Compressed frames can
+The same decision also looks at the radio receive path. Compressed frames can
 arrive faster than the restorer expands them, because it writes at most one
 byte per core cycle and stops pulling link bytes while it emits implied, stored
-and computed header bytes. A frame is therefore admitted only while at most 64
-bytes wait behind its type byte in the 128-entry FIFO (its own fill count,
-which leaves out the type byte and the restorer's two input registers). An
-admitted two-tag GTP-U frame of 64 bytes stops pulling for up to 64 core cycles
-(4 of context read, 50 header bytes that are not carried, 3 of checksum, then
-verdict, commit and four FCS cycles before the next type byte), in which 49
-radio bytes can arrive. The fill seen in the core lags the writes by up to 4
-bytes, so the worst case is 64 + 4 + 49 = 117 of 128 entries. The unit bench's
-bursts at the minimum gap peak at 97. A refused frame is consumed at one byte
-per core cycle, faster than it arrives, so the backlog falls again. Both
-refusals count as room drops (counter 0x19).
+and computed header bytes. The 64-entry async FIFO is therefore followed by a
+32-entry FIFO in the core domain that keeps pulling while the restorer stalls,
+and a frame is admitted only while at most 36 bytes wait behind its type byte
+in the two (their fill count, which leaves out the type byte and the
+restorer's two input registers). An admitted two-tag GTP-U frame of 64 bytes
+stops pulling for up to 64 core cycles (4 of context read, 50 header bytes that
+are not carried, 3 of checksum, then verdict, commit and four FCS cycles before
+the next type byte), in which 49 radio bytes can arrive. The fill seen by the
+restorer lags the writes by up to 5 bytes, so the worst case is 36 + 5 + 49 =
+90 of 96 entries. The port's write side sees the read pointer up to 3 entries
+late, which still leaves room. The unit bench's bursts at the minimum gap peak
+at 79. A refused frame is consumed at one byte per core cycle, faster than it
+arrives, so the backlog falls again. Both refusals count as room drops
+(counter 0x19).
 
 The second link frame of a pair of 64-byte frames at the minimum gap is
 therefore admitted. The first takes at most about 84 core cycles (63 radio
-cycles) to restore, so the second finds at most about 30 bytes waiting (the
-FIFO peaks at 32 entries in the unit bench), and with the next pair 168 cycles later the restorer is idle
-again before that starts.
+cycles) to restore, so the second finds fewer than 32 bytes waiting (the path
+peaks at 32 entries in the unit bench), and with the next pair 168 cycles later
+the restorer is idle again before that starts.
 
 Memories and the lookup pipeline
 ================================

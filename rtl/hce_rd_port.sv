@@ -45,8 +45,15 @@ module hce_rd_port (
   );
 
   // RECEIVE
+  logic       rx_valid;
+  logic [7:0] rx_data;
+  logic       rx_last;
+  logic       rx_error;
+  logic       rx_ready;
+  logic [6:0] rx_fill;
+
   hce_port_rx #(
-    .DEPTH_LOG2 (7)
+    .DEPTH_LOG2 (6)
   ) u_rx (
     .test_mode    (test_mode),
     .port_clk     (rd_rx_clk),
@@ -56,13 +63,53 @@ module hce_rd_port (
     .clk          (clk),
     .core_reset_n (core_reset_n),
     .core_ready   (core_ready),
-    .out_valid    (rd_rx_valid),
-    .out_data     (rd_rx_data),
-    .out_last     (rd_rx_last),
-    .out_error    (rd_rx_error),
-    .out_ready    (rd_rx_ready),
-    .out_fill     (rd_rx_fill)
+    .out_valid    (rx_valid),
+    .out_data     (rx_data),
+    .out_last     (rx_last),
+    .out_error    (rx_error),
+    .out_ready    (rx_ready),
+    .out_fill     (rx_fill)
   );
+
+  // RECEIVE EXTENSION
+  // A 32-entry FIFO in the core domain takes link bytes while the restorer
+  // expands a header, so 96 entries wait in all before the async FIFO fills.
+  logic [9:0] extension [32];
+  logic [4:0] extension_write;
+  logic [4:0] extension_read;
+  logic [5:0] extension_count;
+  logic       extension_push;
+  logic       extension_pop;
+
+  assign rx_ready = (extension_count != 6'd32);
+  assign extension_push = rx_valid & rx_ready;
+  assign extension_pop = rd_rx_valid & rd_rx_ready;
+  assign rd_rx_valid = (extension_count != 6'd0);
+  assign {rd_rx_error, rd_rx_last, rd_rx_data} = extension[extension_read];
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      extension_write <= '0;
+      extension_read <= '0;
+      extension_count <= '0;
+      rd_rx_fill <= '0;
+    end else begin
+      if (extension_push) begin
+        extension_write <= extension_write + 5'd1;
+      end
+      if (extension_pop) begin
+        extension_read <= extension_read + 5'd1;
+      end
+      extension_count <= extension_count + 6'(extension_push) - 6'(extension_pop);
+      rd_rx_fill <= 8'(rx_fill) + 8'(extension_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (extension_push) begin
+      extension[extension_write] <= {rx_error, rx_last, rx_data};
+    end
+  end
 
   // TRANSMIT
   /* verilator lint_off PINCONNECTEMPTY */

@@ -104,14 +104,16 @@ module hce_restorer
   // Admission needs room for the worst header growth, the transmit gap ahead and clock offset.
   localparam logic [7:0] ROOM_THRESHOLD = 8'd80;
 
-  // Frames are also refused while more than 64 entries wait in the 128-entry radio
-  // FIFO, so that header expansion cannot overrun it. An admitted frame stops
-  // reading for at most 64 core cycles (two tags with GTP-U: 4 context cycles, 50
-  // header bytes not carried, 3 for the checksum, then verdict, commit and four
-  // FCS cycles when the frame is short), in which 49 radio bytes can arrive.
-  // rd_rx_fill lags the writes by two synchronizer flops and its own register, so
-  // 4 more bytes are allowed for. The peak is 64 + 4 + 49 = 117 of 128.
-  localparam logic [7:0] BACKLOG_LIMIT = 8'd64;
+  // Frames are also refused while more than 36 entries wait in the radio receive
+  // path (64 in the async FIFO and 32 in the core), so that header expansion
+  // cannot overrun it. An admitted frame stops reading for at most 64 core cycles
+  // (two tags with GTP-U: 4 context cycles, 50 header bytes not carried, 3 for
+  // the checksum, then verdict, commit and four FCS cycles when the frame is
+  // short), in which 49 radio bytes can arrive. rd_rx_fill lags the writes by two
+  // synchronizer flops and two registers, so 5 more bytes are allowed for. The
+  // peak is 36 + 5 + 49 = 90 of 96, and the write side, which sees the read
+  // pointer up to 3 entries late, still finds room.
+  localparam logic [7:0] BACKLOG_LIMIT = 8'd36;
 
   localparam logic [1:0] FIELD_CHECKSUM = 2'd0;
   localparam logic [1:0] FIELD_UDP_LENGTH = 2'd1;

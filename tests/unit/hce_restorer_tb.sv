@@ -462,11 +462,13 @@ module hce_restorer_tb;
   end
 
   // RADIO RECEIVE FIFO MODEL
-  // The 128-entry FIFO is written at the radio rate. Each side sees the other
-  // side's count through three flops, one more than the RTL synchronizers, to
-  // cover a first flop that resolves late.
-  localparam int FIFO_DEPTH = 128;
+  // The 96 entries (async FIFO and core-side extension) are written at the radio
+  // rate. Each side sees the other side's count through three flops, one more
+  // than the RTL synchronizers, to cover a first flop that resolves late, and
+  // the core's fill count has one register more.
+  localparam int FIFO_DEPTH = 96;
   localparam int SYNC_STAGES = 3;
+  localparam int FILL_STAGES = 4;
 
   logic       rd_clk = 1'b0;
   always #5 rd_clk = ~rd_clk;
@@ -479,13 +481,15 @@ module hce_restorer_tb;
   int         fifo_peak = 0;
   int         fifo_overruns = 0;
   int         read_sync [SYNC_STAGES];
-  int         write_sync [SYNC_STAGES];
+  int         write_sync [FILL_STAGES];
   bit         fifo_discarding = 1'b0;
   bit         fifo_error_pending = 1'b0;
 
   initial begin
     for (int i = 0; i < SYNC_STAGES; i++) begin
       read_sync[i] = 0;
+    end
+    for (int i = 0; i < FILL_STAGES; i++) begin
       write_sync[i] = 0;
     end
   end
@@ -540,8 +544,8 @@ module hce_restorer_tb;
       void'(fifo_storage.pop_front());
       fifo_read++;
     end
-    fifo_fill <= 8'(write_sync[SYNC_STAGES - 1] - fifo_read);
-    for (int i = SYNC_STAGES - 1; i > 0; i--) begin
+    fifo_fill <= 8'(write_sync[FILL_STAGES - 1] - fifo_read);
+    for (int i = FILL_STAGES - 1; i > 0; i--) begin
       write_sync[i] = write_sync[i - 1];
     end
     write_sync[0] = fifo_written;
