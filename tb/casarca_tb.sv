@@ -3686,6 +3686,12 @@ module casarca_tb #(
   endtask
 
   // MAIN
+  // Delays round to whole picoseconds, which would turn a 10.001 ns period into 10.002 ns and 9.999 ns
+  // into 10.000 ns. The first half is therefore rounded down and the second half takes the rest.
+  function automatic real first_half(real period);
+    return $floor(period * 500.0 + 0.001) / 1000.0;
+  endfunction
+
   initial begin
     string text;
     for (int i = 0; i < 256; i++) begin
@@ -3721,11 +3727,17 @@ module casarca_tb #(
       forever #(core_period / 2.0) clk = ~clk;
       begin
         #(1.3);
-        forever #(sw_period / 2.0) sw_rx_clk = ~sw_rx_clk;
+        forever begin
+          #(first_half(sw_period)) sw_rx_clk = ~sw_rx_clk;
+          #(sw_period - first_half(sw_period)) sw_rx_clk = ~sw_rx_clk;
+        end
       end
       begin
         #(3.1);
-        forever #(rd_period / 2.0) rd_rx_clk = ~rd_rx_clk;
+        forever begin
+          #(first_half(rd_period)) rd_rx_clk = ~rd_rx_clk;
+          #(rd_period - first_half(rd_period)) rd_rx_clk = ~rd_rx_clk;
+        end
       end
       begin
         #(0.7);
