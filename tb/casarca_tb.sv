@@ -937,6 +937,9 @@ module casarca_tb #(
   realtime previous_data_last = -1000.0;
   real latency_max = 0.0;
   int latency_frame = -1;
+  real profile_latency_max[16];
+  int profile_latency_frame[16];
+  int profile_latency_count[16];
   int link_frames_seen = 0;
 
   // every frame seen on rd_tx and sw_tx, as length and FCS state
@@ -1175,6 +1178,11 @@ module casarca_tb #(
         latency_max = latency;
         latency_frame = frame.id;
       end
+      if (profile_latency_count[frame.flow.profile] == 0 || latency > profile_latency_max[frame.flow.profile]) begin
+        profile_latency_max[frame.flow.profile] = latency;
+        profile_latency_frame[frame.flow.profile] = frame.id;
+      end
+      profile_latency_count[frame.flow.profile]++;
     end
     previous_data_last = last_time;
     forward_link(link, frame, kind, first_time);
@@ -1426,19 +1434,27 @@ module casarca_tb #(
   end
 
   // SWITCH DRIVER
+  // Each byte is driven at the latest time the input budget allows after the rising edge that launches
+  // it. The frame times are those launch edges, the reference of the compressor latency.
+  localparam real SW_INPUT_DELAY_NS = 4.0;
   bit sw_driver_busy = 1'b0;
   int sw_idle = 1000;
+
+  task automatic switch_launch();
+    @(posedge sw_rx_clk);
+    #(SW_INPUT_DELAY_NS);
+  endtask
 
   task automatic switch_driver();
     switch_frame frame;
     int overlap;
     forever begin
-      @(negedge sw_rx_clk);
+      switch_launch();
       if (sw_pending.size() > 0 && sw_idle >= sw_pending[0].gap) begin
         frame = sw_pending.pop_front();
         sw_driver_busy = 1'b1;
         frame.started = 1'b1;
-        frame.t_first = $realtime + sw_period / 2.0;
+        frame.t_first = $realtime - SW_INPUT_DELAY_NS;
         frame.t_header = frame.t_first + (frame.header_bytes - 1) * sw_period;
         frame.t_end = frame.t_first + (frame.bytes.size() - 1) * sw_period;
         overlap = window_overlap(frame.t_first - 50.0, frame.t_end + 50.0);
@@ -1449,12 +1465,12 @@ module casarca_tb #(
         sw_inflight.push_back(frame);
         for (int i = 0; i < frame.bytes.size(); i++) begin
           if (i > 0)
-            @(negedge sw_rx_clk);
+            switch_launch();
           sw_rx_dv = 1'b1;
           sw_rxd = frame.bytes[i];
         end
         last_activity = $realtime;
-        @(negedge sw_rx_clk);
+        switch_launch();
         sw_rx_dv = 1'b0;
         sw_rxd = 8'h00;
         sw_idle = 1;
@@ -1978,6 +1994,16 @@ module casarca_tb #(
     $finish;
   endfunction
 
+  function automatic void report_latency();
+    for (int profile = 0; profile < 16; profile++)
+      if (profile_latency_count[profile] > 0)
+        note($sformatf("profile 0x%0h: largest compressor latency %0.1f ns over %0d frames (switch frame %0d)",
+                       profile, profile_latency_max[profile], profile_latency_count[profile],
+                       profile_latency_frame[profile]));
+    note($sformatf("largest compressor latency %0.1f ns (switch frame %0d)", latency_max, latency_frame));
+    $display("FIGURE compress_latency_ns %0d", int'($ceil(latency_max)));
+  endfunction
+
   // TRAFFIC
   function automatic void queue_round(flow_spec_t specs[$], int rounds, int frame_length, ref int serial,
                                       input int gap = 20);
@@ -2076,9 +2102,8 @@ module casarca_tb #(
                      input_span));
     note($sformatf("window of %0d frames: %0d on the link (%0.1f Mb/s), %0d restored (%0.1f Mb/s), %0d short sw_tx gaps",
                    window_count, link_count, link_rate, switch_count, switch_rate, sw_tx_short_gaps));
-    note($sformatf("largest compressor latency %0.1f ns (switch frame %0d)", latency_max, latency_frame));
     $display("FIGURE line_rate_mbps %0d", int'($floor(rate + 0.001)));
-    $display("FIGURE compress_latency_ns %0d", int'($ceil(latency_max)));
+    report_latency();
     if (link_count != window_count || switch_count != window_count)
       fail($sformatf("%0d of %0d frames crossed the link and %0d came back", link_count, window_count, switch_count));
     check_counters(tallies_exact);
@@ -2256,7 +2281,7 @@ module casarca_tb #(
     wait_sent();
     #(100.0);
     @(posedge sw_rx_clk);
-    #(sw_period / 2.0 - 1.0);
+    #(SW_INPUT_DELAY_NS - 1.0);
     rst_n = 1'b1;
     window.to_time = $realtime + SWEEP_NS;
     specs = {unique_spec(0, L4_UDP), unique_spec(2, L4_UDP), unique_spec(1, L4_GTPU)};
