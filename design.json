@@ -46,7 +46,7 @@
       "+test=bist",
       "+test=bist +fault_macro=u_rst_tmpl2",
       "+test=resets",
-      "+test=profiles",
+      "+test=profiles,latency",
       "+test=errors",
       "+test=bursts",
       "+test=aging",

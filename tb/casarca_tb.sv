@@ -3330,6 +3330,40 @@ module casarca_tb #(
     check_counters(tallies_exact);
   endtask
 
+  // LATENCY
+  localparam int COMPRESSIBLE_PROFILES[9] = '{1, 2, 3, 5, 6, 7, 9, 10, 11};
+
+  function automatic int shortest_frame(int profile);
+    return (header_length(profile) + 4 > 64) ? header_length(profile) + 4 : 64;
+  endfunction
+
+  // At 100 ppm the radio clock slips one port cycle against the switch clock in 100 us, so each profile
+  // runs that long with compressed frames to meet every phase.
+  task automatic test_latency();
+    flow_spec_t specs[$];
+    int profile;
+    int serial;
+    serial = 0;
+    rd_period = 10.001;
+    foreach (COMPRESSIBLE_PROFILES[p]) begin
+      profile = COMPRESSIBLE_PROFILES[p];
+      specs = {};
+      for (int i = 0; i < 4; i++)
+        specs.push_back(unique_spec(profile_tags(profile), profile_l4(profile)));
+      for (int round = 0; round < 26; round++)
+        foreach (specs[i]) begin
+          void'(queue_frame(make_frame(specs[i], $urandom_range(100, shortest_frame(profile)), serial),
+                            $urandom_range(32, 20)));
+          serial++;
+        end
+      wait_quiet(3000.0);
+      foreach (specs[i])
+        check_flow_compressed(specs[i], $sformatf("of profile 0x%0h", profile));
+    end
+    report_latency();
+    check_counters(tallies_exact);
+  endtask
+
   // CORNER CASES
   function automatic void check_outputs_left(string what);
     for (int i = outputs_expected.size() - 1; i >= 0; i--)
@@ -3746,6 +3780,8 @@ module casarca_tb #(
       sw_period = 9.99;
       far_switch_period = 9.9;
     end
+    if (name_contains(test_name, "latency"))
+      watchdog_ns = 4_000_000.0;
     note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
 
     fork
@@ -3792,6 +3828,12 @@ module casarca_tb #(
       "review": test_review();
       "offset": test_offset();
       "corners": test_corners();
+      "latency": test_latency();
+      // paired with related tests, since the sign-off bench takes twelve runs at most
+      "profiles,latency": begin
+        test_profiles();
+        test_latency();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_leftovers();
