@@ -48,7 +48,7 @@
       "+test=resets",
       "+test=profiles,latency",
       "+test=errors",
-      "+test=bursts",
+      "+test=bursts,admission",
       "+test=aging",
       "+test=tap_spi",
       "+test=review",

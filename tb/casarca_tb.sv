@@ -2713,6 +2713,15 @@ module casarca_tb #(
   endtask
 
   // BURSTS
+  // Expected frames that never left are room drops once traffic has settled
+  function automatic void settle_room_drops();
+    for (int i = outputs_expected.size() - 1; i >= 0; i--)
+      if (outputs_expected[i].room_drop_ok) begin
+        tally_room_missing++;
+        outputs_expected.delete(i);
+      end
+  endfunction
+
   task automatic queue_far_frame(input byte_queue_t frame, output int kind);
     link_item item;
     item = new();
@@ -2756,11 +2765,7 @@ module casarca_tb #(
         complete++;
     end
     allow_room_drops = 1'b0;
-    for (int i = outputs_expected.size() - 1; i >= 0; i--)
-      if (outputs_expected[i].room_drop_ok) begin
-        tally_room_missing++;
-        outputs_expected.delete(i);
-      end
+    settle_room_drops();
     note($sformatf("setup then raw behind a header expansion: %0d of 24 groups restored whole", complete));
     if (complete < 12)
       fail($sformatf("only %0d groups of setup then raw frames were restored whole", complete));
@@ -2795,11 +2800,7 @@ module casarca_tb #(
     end
     wait_quiet(3000.0);
     allow_room_drops = 1'b0;
-    for (int i = outputs_expected.size() - 1; i >= 0; i--)
-      if (outputs_expected[i].room_drop_ok) begin
-        tally_room_missing++;
-        outputs_expected.delete(i);
-      end
+    settle_room_drops();
     received = tally_restored - restored_before;
     spi_read(REG_ROOM_DROPS, drops);
     note($sformatf("burst of 32: %0d restored, %0d missing, room drop counter %0d", received, tally_room_missing, drops));
@@ -2821,6 +2822,195 @@ module casarca_tb #(
     wait_quiet(3000.0);
     foreach (local_specs[i])
       check_flow_compressed(local_specs[i], "after the burst");
+    check_counters(tallies_exact);
+  endtask
+
+  // RADIO ADMISSION
+  // Link frames start at radio cycles counted from a falling rd_rx_clk edge, so that a schedule that
+  // keeps to the delivery rule is met exactly.
+  localparam int PAIR_SPACING = 168;
+  localparam int BURST_REPEATS = 12;
+  flow_spec_t admission_flows[$];
+  realtime schedule_origin;
+
+  task automatic start_schedule();
+    @(negedge rd_rx_clk);
+    schedule_origin = $realtime + 20.0 * rd_period;
+    switch_frames_kept = {};
+  endtask
+
+  task automatic queue_far_at(input byte_queue_t frame, input int cycle, output int link_length);
+    queue_far_frame_as(frame, KIND_COMPRESSED, "admission");
+    link_queue[$].not_before = schedule_origin + cycle * rd_period - 1.0;
+    link_length = link_queue[$].bytes.size();
+  endtask
+
+  function automatic bit left_whole(byte_queue_t frame);
+    foreach (switch_frames_kept[i])
+      if (switch_frames_kept[i].bytes == frame)
+        return 1;
+    return 0;
+  endfunction
+
+  // Four far flows of one profile, set up and acknowledged at our restorer
+  task automatic set_up_far_flows(input int profile, ref int serial);
+    for (int i = 0; i < 4; i++) begin
+      admission_flows.push_back(unique_spec(profile_tags(profile), profile_l4(profile)));
+      queue_far_frame_as(make_frame(admission_flows[$], shortest_frame(profile), serial++), KIND_SETUP, "setup");
+    end
+    wait_quiet(3000.0);
+    for (int i = admission_flows.size() - 4; i < admission_flows.size(); i++)
+      if (!far_acked[spec_index(admission_flows[i])])
+        fail($sformatf("far flow of profile 0x%0h at index %0d was never acknowledged", profile,
+                       spec_index(admission_flows[i])));
+  endtask
+
+  // Pairs at the minimum gap, one pair per two frame slots
+  task automatic admission_pairs(input int profile, input int first_flow, ref int serial, output int refused);
+    byte_queue_t sent[$];
+    int length;
+    int refused_second;
+    start_schedule();
+    for (int pair = 0; pair < 20; pair++) begin
+      sent.push_back(make_frame(admission_flows[first_flow + (2 * pair) % 4], shortest_frame(profile), serial++));
+      queue_far_at(sent[$], PAIR_SPACING * pair, length);
+      sent.push_back(make_frame(admission_flows[first_flow + (2 * pair + 1) % 4], shortest_frame(profile), serial++));
+      queue_far_at(sent[$], PAIR_SPACING * pair + length + 8, length);
+    end
+    wait_quiet(3000.0);
+    settle_room_drops();
+    refused = 0;
+    refused_second = 0;
+    foreach (sent[i])
+      if (!left_whole(sent[i])) begin
+        refused++;
+        if (i % 2 == 1)
+          refused_second++;
+      end
+    note($sformatf("pairs of profile 0x%0h: %0d of 40 link frames refused, %0d of them second in their pair",
+                   profile, refused, refused_second));
+  endtask
+
+  // Link frames 8 idle cycles apart: a 1518-byte frame, four 64-byte frames and one of 200 to 1500 bytes
+  task automatic admission_bursts(input int first_flow, ref int serial);
+    byte_queue_t sent[$];
+    int refused[6];
+    int length;
+    start_schedule();
+    for (int repeat_number = 0; repeat_number < BURST_REPEATS; repeat_number++) begin
+      sent.push_back(make_frame(admission_flows[first_flow], 1518, serial++));
+      queue_far_at(sent[$], 6000 * repeat_number, length);
+      for (int i = 0; i < 5; i++) begin
+        sent.push_back(make_frame(admission_flows[first_flow + (i + 1) % 4], (i < 4) ? 64 : $urandom_range(1500, 200),
+                                  serial++));
+        queue_far_frame_as(sent[$], KIND_COMPRESSED, "burst");
+      end
+    end
+    wait_quiet(3000.0, 1.0e6);
+    settle_room_drops();
+    refused = '{0, 0, 0, 0, 0, 0};
+    foreach (sent[i])
+      if (!left_whole(sent[i]))
+        refused[i % 6]++;
+    note($sformatf("bursts beyond the delivery rule, %0d times: refused %0d of the 1518-byte, %0d %0d %0d %0d of the 64-byte and %0d of the long link frames",
+                   BURST_REPEATS, refused[0], refused[1], refused[2], refused[3], refused[4], refused[5]));
+  endtask
+
+  // Random stream under the rule: any gap of at least 8 idle cycles, and each link frame starts at least
+  // PAIR_SPACING cycles after the start of the one two before it
+  task automatic admission_stream(input int frames, ref int serial, output int refused);
+    byte_queue_t sent[$];
+    int starts[$];
+    int profile_number;
+    int cycle;
+    int finish;
+    int length;
+    start_schedule();
+    finish = -8;
+    for (int i = 0; i < frames; i++) begin
+      profile_number = $urandom_range($size(COMPRESSIBLE_PROFILES) - 1, 0);
+      cycle = finish + 8 + (($urandom_range(1, 0) == 0) ? 0 : $urandom_range(120, 0));
+      if (i >= 2 && cycle < starts[i-2] + PAIR_SPACING)
+        cycle = starts[i-2] + PAIR_SPACING;
+      sent.push_back(make_frame(admission_flows[4 * profile_number + $urandom_range(3, 0)],
+                                shortest_frame(COMPRESSIBLE_PROFILES[profile_number]), serial++));
+      queue_far_at(sent[$], cycle, length);
+      starts.push_back(cycle);
+      finish = cycle + length;
+    end
+    wait_quiet(3000.0);
+    settle_room_drops();
+    refused = 0;
+    foreach (sent[i])
+      if (!left_whole(sent[i]))
+        refused++;
+    note($sformatf("random stream under the delivery rule: %0d of %0d link frames refused", refused, frames));
+  endtask
+
+  task automatic test_admission();
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int missing_before;
+    int refused;
+    int pairs_refused;
+    int serial;
+    serial = 0;
+    far_mode = 1'b1;
+    allow_room_drops = 1'b1;
+    keep_switch_frames = 1'b1;
+
+    // pairs within the stated delivery
+    rd_period = 10.0;
+    spi_read(REG_ROOM_DROPS, drops_before);
+    spi_read(REG_CRC_ERRORS, errors_before);
+    missing_before = tally_room_missing;
+    pairs_refused = 0;
+    foreach (COMPRESSIBLE_PROFILES[p]) begin
+      set_up_far_flows(COMPRESSIBLE_PROFILES[p], serial);
+      admission_pairs(COMPRESSIBLE_PROFILES[p], 4 * p, serial, refused);
+      pairs_refused += refused;
+    end
+    spi_read(REG_ROOM_DROPS, drops_after);
+    spi_read(REG_CRC_ERRORS, errors_after);
+    if (pairs_refused > 0)
+      fail($sformatf("%0d of %0d link frames in pairs at the minimum gap were refused", pairs_refused,
+                     40 * $size(COMPRESSIBLE_PROFILES)));
+    if (drops_after - drops_before != 32'(tally_room_missing - missing_before))
+      fail($sformatf("room drop counter rose by %0d for %0d refused link frames", drops_after - drops_before,
+                     tally_room_missing - missing_before));
+    if (errors_after != errors_before)
+      fail($sformatf("link CRC error counter rose by %0d in pairs with good CRCs", errors_after - errors_before));
+
+    // longer bursts on a slow radio clock
+    rd_period = 10.001;
+    spi_read(REG_ROOM_DROPS, drops_before);
+    spi_read(REG_CRC_ERRORS, errors_before);
+    missing_before = tally_room_missing;
+    set_up_far_flows(11, serial);
+    admission_bursts(admission_flows.size() - 4, serial);
+    spi_read(REG_ROOM_DROPS, drops_after);
+    spi_read(REG_CRC_ERRORS, errors_after);
+    note($sformatf("bursts: %0d link frames refused, room drop counter rose by %0d, link CRC error counter by %0d",
+                   tally_room_missing - missing_before, drops_after - drops_before, errors_after - errors_before));
+    if (drops_after - drops_before != 32'(tally_room_missing - missing_before))
+      fail($sformatf("room drop counter rose by %0d for %0d refused link frames", drops_after - drops_before,
+                     tally_room_missing - missing_before));
+    if (errors_after != errors_before)
+      fail($sformatf("link CRC error counter rose by %0d in bursts with good CRCs", errors_after - errors_before));
+
+    // random stream under the delivery rule
+    spi_read(REG_ROOM_DROPS, drops_before);
+    admission_stream(200, serial, refused);
+    spi_read(REG_ROOM_DROPS, drops_after);
+    if (refused > 0)
+      fail($sformatf("%0d link frames of a random stream under the delivery rule were refused", refused));
+    if (drops_after - drops_before != 32'(refused))
+      fail($sformatf("room drop counter rose by %0d for %0d refused link frames", drops_after - drops_before,
+                     refused));
+    allow_room_drops = 1'b0;
+    keep_switch_frames = 1'b0;
     check_counters(tallies_exact);
   endtask
 
@@ -3780,7 +3970,7 @@ module casarca_tb #(
       sw_period = 9.99;
       far_switch_period = 9.9;
     end
-    if (name_contains(test_name, "latency"))
+    if (name_contains(test_name, "latency") || name_contains(test_name, "admission"))
       watchdog_ns = 4_000_000.0;
     note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
 
@@ -3829,10 +4019,15 @@ module casarca_tb #(
       "offset": test_offset();
       "corners": test_corners();
       "latency": test_latency();
+      "admission": test_admission();
       // paired with related tests, since the sign-off bench takes twelve runs at most
       "profiles,latency": begin
         test_profiles();
         test_latency();
+      end
+      "bursts,admission": begin
+        test_bursts();
+        test_admission();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
