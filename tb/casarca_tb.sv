@@ -1995,7 +1995,7 @@ module casarca_tb #(
   endfunction
 
   function automatic void report_latency();
-    for (int profile = 0; profile < 16; profile++)
+    for (int profile = 1; profile < 16; profile++)
       if (profile_latency_count[profile] > 0)
         note($sformatf("profile 0x%0h: largest compressor latency %0.1f ns over %0d frames (switch frame %0d)",
                        profile, profile_latency_max[profile], profile_latency_count[profile],
