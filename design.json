@@ -46,9 +46,9 @@
       "+test=bist",
       "+test=bist +fault_macro=u_rst_tmpl2",
       "+test=resets",
-      "+test=profiles",
+      "+test=profiles,latency",
       "+test=errors",
-      "+test=bursts",
+      "+test=bursts,admission",
       "+test=aging",
       "+test=tap_spi",
       "+test=review",
