@@ -44,7 +44,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
-      "+test=bist +fault_macro=u_rst_tmpl2",
+      "+test=bist_hazards +fault_macro=u_rst_tmpl2",
       "+test=resets",
       "+test=profiles",
       "+test=errors",

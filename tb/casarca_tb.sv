@@ -3685,6 +3685,257 @@ module casarca_tb #(
     check_outputs_left("after the receive FIFO overrun");
   endtask
 
+  // BIST HAZARDS
+  // Contexts and the quiet time start over after a run
+  function automatic void forget_after_bist();
+    tracker_clear();
+    near_table.clear();
+    near_uncertain = '{default: 1'b0};
+    quiet_sure_until = 0;
+    quiet_maybe_until = $realtime + (400.0 + quiet_cycles) * core_period;
+  endfunction
+
+  // Every capture during a run shows running, and every capture that shows done holds the final result.
+  // TCK runs slightly slow in each run, so that the captures meet the core clock at many phases. All status
+  // bits of one core edge reach the synchronizer together here, so a split by metastability is not seen.
+  task automatic test_bist_capture();
+    logic [63:0] status;
+    logic [9:0] map;
+    realtime start;
+    int captures;
+    int done_captures;
+    map = expected_fail_map();
+    for (int run = 0; run < 4; run++) begin
+      tck_period = 40.0 + 0.26 * run + 0.13;
+      tap_instruction(IR_BIST_RUN);
+      start = tap_update_time;
+      tap_idle(1 + run);
+      tap_instruction(IR_BIST_STATUS);
+      captures = 0;
+      done_captures = 0;
+      while (done_captures < 6) begin
+        tap_idle(captures % 3);
+        tap_data(16, 64'h0, status);
+        captures++;
+        if (status[15]) begin
+          done_captures++;
+          if (status[14] !== (map != 0) || status[13] !== 1'b0 || status[12:10] !== 3'b000 || status[9:0] !== map)
+            fail($sformatf("BIST capture %0d of run %0d reads %04x, done with a result other than fail %0d map %03x",
+                           captures, run, status[15:0], map != 0, map));
+        end else begin
+          if (done_captures > 0 || status[13] !== 1'b1)
+            fail($sformatf("BIST capture %0d of run %0d reads %04x, neither running nor done", captures, run,
+                           status[15:0]));
+          if (status[14] !== 1'b0 || status[12:10] !== 3'b000 || (status[9:0] & ~map) !== 10'h000)
+            fail($sformatf("BIST capture %0d of run %0d reads %04x while running", captures, run, status[15:0]));
+        end
+        if ($realtime - start > 400000.0) begin
+          fail($sformatf("BIST run %0d never showed done", run));
+          break;
+        end
+      end
+      note($sformatf("BIST run %0d with TCK at %0.2f ns: %0d captures, final %04x", run, tck_period, captures,
+                     status[15:0]));
+    end
+    tck_period = 40.0;
+    forget_after_bist();
+  endtask
+
+  // The next Update-IR after BIST_RUN is loaded comes ten TCK cycles later.
+  realtime entry_update_time = 0.0;
+
+  always @(tap_update_time)
+    if (entry_update_time != 0.0 && tap_update_time < entry_update_time + 2.0 * tck_period) begin
+      if (tap_update_time < entry_update_time - 0.01 || tap_update_time > entry_update_time + 0.01)
+        fail($sformatf("Update-IR fell at %0.1f ns, expected %0.1f ns", tap_update_time, entry_update_time));
+      else
+        entry_update_time = 0.0;
+    end
+
+  // One frame per run, with its first byte between 50 ns before and 40 ns after the falling TCK edge in
+  // Update-IR that loads BIST_RUN. The frame leaves byte for byte or is ignored and counted nowhere. Every
+  // other link frame is 17 bytes long, so that it fits behind the restorer's backlog limit.
+  task automatic test_bist_entry();
+    flow_spec_t far_spec;
+    flow_spec_t local_specs[$];
+    logic [31:0] value;
+    int far_slot;
+    int serial;
+    int left_count;
+    serial = 0;
+    left_count = 0;
+    far_mode = 1'b1;
+    far_spec = unique_spec(2, L4_GTPU);
+    far_slot = spec_index(far_spec);
+    local_specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_TCP), unique_spec(0, L4_GTPU)};
+    wait_quiet(2000.0);
+    clear_counters();
+
+    for (int run = 0; run < 20; run++) begin
+      switch_frame frame;
+      link_item item;
+      byte_queue_t far_frame;
+      logic [31:0] in_before;
+      logic [31:0] in_after;
+      logic [31:0] restored_before;
+      logic [31:0] restored_after;
+      realtime update_time;
+      realtime first_time;
+      real offset;
+      real delay;
+      bit radio;
+      bit left;
+      int length;
+      int kind;
+      int cycles;
+      int outputs_before;
+      radio = run % 2;
+      offset = -50.0 + 10.0 * (run / 2);
+      length = 61 + (run * 13) % 40;
+      if (radio && run % 4 == 1)
+        length = 64;
+
+      // context at our restorer
+      if (radio) begin
+        far_valid[far_slot] = 1'b0;
+        queue_far_frame_as(make_frame(far_spec, 80, serial++), KIND_SETUP, "setup");
+        wait_quiet(2500.0);
+        if (!far_acked[far_slot])
+          fail($sformatf("BIST entry run %0d: the far setup frame was never acknowledged", run));
+      end
+      spi_read(radio ? REG_LINK_IN : REG_SW_IN, in_before);
+      spi_read(REG_RESTORED, restored_before);
+      outputs_before = switch_log_length.size();
+
+      // The instruction scan starts at the next falling TCK edge.
+      @(posedge tck);
+      update_time = $realtime + 9.5 * tck_period;
+      if (radio) begin
+        far_frame = make_frame(far_spec, length, serial++);
+        item = new();
+        item.bytes = far_compress(far_frame, kind);
+        item.original = far_frame;
+        item.gap = 8;
+        item.origin = -1;
+        item.not_before = update_time + offset - rd_period;
+        item.spacing = 0.0;
+        if (kind != KIND_COMPRESSED)
+          fail($sformatf("BIST entry run %0d: far frame went out as kind %0d", run, kind));
+        void'(open_window(item.not_before, item.not_before + (item.bytes.size() + 2) * rd_period, 1'b0));
+        link_queue.push_back(item);
+      end else begin
+        frame = new_switch_frame(make_frame(local_specs[run % 3], length, serial++), 0);
+        frame.optional = 1'b1;
+        delay = update_time + offset - sw_period - $realtime;
+        fork
+          begin
+            #(delay);
+            sw_pending.push_back(frame);
+          end
+        join_none
+      end
+      entry_update_time = update_time;
+      run_bist(1'b0, $sformatf("entry run %0d", run), cycles);
+      if (entry_update_time != 0.0)
+        fail($sformatf("BIST entry run %0d: Update-IR did not fall at %0.1f ns", run, update_time));
+      forget_after_bist();
+      wait_quiet(3000.0);
+
+      // left whole, or ignored and counted nowhere
+      first_time = radio ? last_delivery_start : frame.t_first;
+      left = radio ? switch_log_length.size() > outputs_before : frame.kind_seen >= 0;
+      spi_read(radio ? REG_LINK_IN : REG_SW_IN, in_after);
+      spi_read(REG_RESTORED, restored_after);
+      note($sformatf("BIST entry run %0d: %s frame of %0d bytes, first byte %0.1f ns from the update edge, %s", run,
+                     radio ? "link" : "switch", length, first_time - update_time, left ? "left" : "ignored"));
+      if (in_after - in_before != 32'(left))
+        fail($sformatf("BIST entry run %0d: %s frames in went from %0d to %0d for a frame that %s", run,
+                       radio ? "link" : "switch", in_before, in_after, left ? "left" : "was ignored"));
+      if (restored_after - restored_before != 32'(radio && left))
+        fail($sformatf("BIST entry run %0d: frames restored went from %0d to %0d", run, restored_before,
+                       restored_after));
+      if (left)
+        left_count++;
+    end
+
+    // no frame lost on the way
+    note($sformatf("BIST entry: %0d of 20 frames left, the rest were ignored", left_count));
+    for (int address = REG_FCS_ERRORS; address <= REG_NACKS_SENT; address++) begin
+      if (address != REG_FCS_ERRORS && address != REG_CRC_ERRORS && address != REG_ROOM_DROPS
+          && address != REG_CONTEXT_DROPS && address != REG_NACKS_SENT)
+        continue;
+      spi_read(address, value);
+      if (value != 0)
+        fail($sformatf("BIST entry: counter %02x reads %0d, expected 0", address, value));
+    end
+  endtask
+
+  // rst_n for a few core cycles, or a core soft reset, during March C-. The macros' models report any access
+  // next to an A_BIST_EN change as an error, which fails the run.
+  task automatic test_bist_reset();
+    flow_spec_t specs[$];
+    real pin_times[6];
+    real soft_times[2];
+    realtime start;
+    window_t window;
+    logic [63:0] status;
+    int serial;
+    serial = 0;
+    far_mode = 1'b0;
+    specs = {unique_spec(0, L4_UDP), unique_spec(1, L4_UDP), unique_spec(0, L4_TCP)};
+    pin_times = '{520.0, 3330.0, 7145.0, 11262.0, 15377.0, 18994.0};
+    soft_times = '{6000.0, 16000.0};
+
+    for (int trial = 0; trial < 8; trial++) begin
+      bit by_spi;
+      real after;
+      by_spi = trial >= 6;
+      after = by_spi ? soft_times[trial - 6] : pin_times[trial];
+      tap_instruction(IR_BIST_RUN);
+      start = tap_update_time;
+      tap_instruction(IR_BIST_STATUS);
+
+      // The soft reset acts at the end of its SPI write, about 4 us after it starts.
+      if (by_spi) begin
+        #(start + after - 4000.0 - $realtime);
+        soft_reset(32'h1, DISTURB_CORE, SWEEP_NS, window);
+        note($sformatf("core soft reset %0.2f us after the BIST request", ($realtime - start) / 1000.0));
+      end else begin
+        #(start + after - $realtime);
+        note($sformatf("rst_n asserted %0.2f us after the BIST request", after / 1000.0));
+        window = disturb(DISTURB_CORE, 0.0, 1.0e6);
+        rst_n = 1'b0;
+        quiet_cycles = 'h20000;
+        quiet_sure_until = 1.0e12;
+        quiet_maybe_until = 1.0e12;
+        #((2 + trial % 4) * core_period);
+        rst_n = 1'b1;
+        window.to_time = $realtime + SWEEP_NS;
+        wait_core_ready();
+        set_quiet(QUIET_BENCH);
+      end
+
+      // result cleared, chip carries frames
+      wait_quiet(3000.0);
+      tap_data(16, 64'h0, status);
+      if (status[15:0] !== 16'h0000)
+        fail($sformatf("BIST_STATUS after a core reset during BIST reads %04x", status[15:0]));
+      queue_round(specs, 6, 64, serial);
+      wait_quiet(3000.0);
+      foreach (specs[i])
+        check_flow_compressed(specs[i], $sformatf("%0d after a core reset during BIST", i));
+    end
+  endtask
+
+  task automatic test_bist_hazards();
+    // The failing macro's stuck bit is in word 37, so no flow uses that index.
+    index_used[37] = 1'b1;
+    test_bist();
+    test_bist_capture();
+    test_bist_entry();
+    test_bist_reset();
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -3710,6 +3961,11 @@ module casarca_tb #(
     if (test_name == "workload") begin
       sw_period = 9.999;
       rd_period = 10.001;
+    end
+    if (test_name == "bist_hazards") begin
+      sw_period = 9.999;
+      rd_period = 10.001;
+      watchdog_ns = 4_000_000.0;
     end
     if (test_name == "offset") begin
       sw_period = 9.99;
@@ -3755,6 +4011,7 @@ module casarca_tb #(
       "review": test_review();
       "offset": test_offset();
       "corners": test_corners();
+      "bist_hazards": test_bist_hazards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_leftovers();
