@@ -19,7 +19,8 @@ module hce_port_rx #(
   output logic       out_last,
   output logic       out_error,
   input  logic       out_ready,
-  output logic [DEPTH_LOG2:0] out_fill        // stored entries seen in the core
+  output logic [DEPTH_LOG2:0] out_fill,       // stored entries seen in the core
+  output logic       out_idle                 // no admitted frame left to deliver
 );
 
   // INPUT REGISTERS
@@ -145,6 +146,19 @@ module hce_port_rx #(
     end
   end
 
+  // FRAME OPEN FLAG
+  // Registered from the admission state, so it falls one port cycle after the
+  // frame's last FIFO write. The write pointer then reaches the core first.
+  logic frame_open;
+
+  always_ff @(posedge port_clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      frame_open <= 1'b0;
+    end else begin
+      frame_open <= receiving | closing | error_pending;
+    end
+  end
+
   // CORE SIDE
   // When the port is reset in the middle of a frame the FIFO empties, so the
   // core side closes the frame with an entry of its own marked as an error.
@@ -152,6 +166,8 @@ module hce_port_rx #(
   logic abort_pending;
   logic abort_now;
   logic take;
+  logic frame_open_synced;
+  logic frame_open_core;
 
   assign abort_now = abort_pending | (in_frame & ~fifo_rd_side_ready);
   assign out_valid = abort_now | fifo_rd_valid;
@@ -172,5 +188,25 @@ module hce_port_rx #(
       abort_pending <= abort_now & ~take;
     end
   end
+
+  // IDLE
+  // The flag takes one more register after its synchronizer, to match the
+  // stage that rd_fill adds behind the write pointer synchronizer.
+  hce_sync u_frame_open_sync (
+    .clk     (clk),
+    .reset_n (core_reset_n),
+    .d       (frame_open),
+    .q       (frame_open_synced)
+  );
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frame_open_core <= 1'b0;
+    end else begin
+      frame_open_core <= frame_open_synced;
+    end
+  end
+
+  assign out_idle = ~frame_open_core & ~out_valid & ~in_frame;
 
 endmodule

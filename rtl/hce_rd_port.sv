@@ -21,6 +21,7 @@ module hce_rd_port (
   output logic       rd_rx_error,
   input  logic       rd_rx_ready,
   output logic [6:0] rd_rx_fill,
+  output logic       rd_rx_idle,
 
   // FROM BUILDER
   input  logic       rd_tx_valid,
@@ -61,7 +62,8 @@ module hce_rd_port (
     .out_last     (rd_rx_last),
     .out_error    (rd_rx_error),
     .out_ready    (rd_rx_ready),
-    .out_fill     (rd_rx_fill)
+    .out_fill     (rd_rx_fill),
+    .out_idle     (rd_rx_idle)
   );
 
   // TRANSMIT

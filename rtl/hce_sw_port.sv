@@ -20,6 +20,7 @@ module hce_sw_port (
   output logic       sw_rx_last,
   output logic       sw_rx_error,
   input  logic       sw_rx_ready,
+  output logic       sw_rx_idle,
 
   // FROM RESTORER
   input  logic       sw_tx_valid,
@@ -63,7 +64,8 @@ module hce_sw_port (
     .out_last     (sw_rx_last),
     .out_error    (sw_rx_error),
     .out_ready    (sw_rx_ready),
-    .out_fill     ()
+    .out_fill     (),
+    .out_idle     (sw_rx_idle)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -5,9 +5,10 @@ module hce_sw_port_tb;
   // CLOCKS
   logic clk = 1'b0;
   logic sw_rx_clk = 1'b0;
+  bit   sw_clock_on = 1;                     // a tester may stop the port clock
 
   always #3.75 clk = ~clk;
-  always #5.0 sw_rx_clk = ~sw_rx_clk;
+  always #5.0 if (sw_clock_on) sw_rx_clk = ~sw_rx_clk;
 
   // DUT
   logic       core_reset_n = 1'b0;
@@ -23,6 +24,7 @@ module hce_sw_port_tb;
   logic       sw_rx_last;
   logic       sw_rx_error;
   logic       sw_rx_ready = 1'b1;
+  logic       sw_rx_idle;
   logic       sw_tx_valid = 1'b0;
   logic [7:0] sw_tx_data = '0;
   logic       sw_tx_last = 1'b0;
@@ -88,6 +90,26 @@ module hce_sw_port_tb;
   // A core reset drops whatever part of a frame the core had taken.
   always @(negedge core_reset_n) begin
     rx_current.delete();
+  end
+
+  // IDLE CHECKER
+  // Once the port reports idle with admission closed for 15 cycles, which is
+  // what the BIST drain waits, nothing more may come out until it reopens.
+  int closed_cycles = 0;
+  bit closed_idle = 0;
+
+  always @(posedge clk) begin
+    closed_cycles = core_ready ? 0 : closed_cycles + 1;
+    if (core_ready || !core_reset_n) begin
+      closed_idle = 0;
+    end else begin
+      if (closed_idle && sw_rx_valid) begin
+        fail("entry delivered after the closed port reported idle");
+      end
+      if (closed_cycles >= 15 && sw_rx_idle) begin
+        closed_idle = 1;
+      end
+    end
   end
 
   task automatic send_frame(int length, bit expect_delivery, int gap = 20);
@@ -328,6 +350,62 @@ module hce_sw_port_tb;
     join
     send_frame(64, 1);
     send_frame(65, 1);
+    rx_wait_idle();
+
+    $display("receive: admission closes around a frame start");
+    for (int offset = 0; offset < 48; offset++) begin
+      int length;
+      length = $urandom_range(20, 100);
+      fork
+        begin
+          #20.0;
+          send_frame(length, 1);
+        end
+        begin
+          #(1.3 * offset);
+          core_ready = 1'b0;
+        end
+      join
+      repeat (40) @(posedge clk);
+      if (!sw_rx_idle || !closed_idle) begin
+        fail($sformatf("port not idle 40 cycles after a frame of %0d bytes, close at offset %0d", length, offset));
+      end
+      if (rx_expected.size() != 0) begin
+        void'(rx_expected.pop_front());
+      end
+      core_ready = 1'b1;
+      repeat (4) @(posedge sw_rx_clk);
+    end
+    rx_wait_idle();
+
+    $display("receive: port clock stopped between frames, then in mid-frame");
+    sw_clock_on = 0;
+    core_ready = 1'b0;
+    repeat (20) @(posedge clk);
+    if (!sw_rx_idle) begin
+      fail("a stopped port between frames is not idle");
+    end
+    sw_clock_on = 1;
+    core_ready = 1'b1;
+    repeat (4) @(posedge sw_rx_clk);
+    fork
+      send_frame(80, 1);
+      begin
+        repeat (30) @(posedge sw_rx_clk);
+        sw_clock_on = 0;
+        core_ready = 1'b0;
+        repeat (40) @(posedge clk);
+        if (sw_rx_idle) begin
+          fail("a port stopped in mid-frame reports idle");
+        end
+        sw_clock_on = 1;
+      end
+    join
+    repeat (40) @(posedge clk);
+    if (!sw_rx_idle) begin
+      fail("port not idle after the stopped frame ended");
+    end
+    core_ready = 1'b1;
     rx_wait_idle();
 
     $display("transmit: mixed lengths");
