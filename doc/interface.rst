@@ -325,7 +325,11 @@ changes on the falling TCK edge.
 The fail map has one bit per macro: bit 0 ``u_cmp_state``, bits 1 to 4
 ``u_cmp_tmpl0`` to ``u_cmp_tmpl3``, bits 5 to 8 ``u_rst_tmpl0`` to
 ``u_rst_tmpl3``, bit 9 ``u_rst_state``. The status bits cross into TCK through
-two-flop synchronizers. ``trst_n`` or Test-Logic-Reset selects IDCODE and
+two-flop synchronizers. Fail and the fail map are final two core cycles before
+done rises, and running falls two core cycles after done rises and rises two
+before a new run clears the result. A capture that reads done therefore reads
+the final fail bit and map, and no capture reads done and running both 0 once
+a run has started. ``trst_n`` or Test-Logic-Reset selects IDCODE and
 clears ``test_mode`` and the BIST request.
 
 Test mode
@@ -425,8 +429,10 @@ whose lookup has issued keeps its result (setup or compressed).
 BIST_RUN during traffic
 -----------------------
 
-Both receive paths close at frame boundaries. Frames already started complete,
-and frames that start later are ignored to their end. Accepted frames drain,
+Both ports close admission at frame boundaries within 40 ns of the request
+reaching the core. A frame that started at a port before it closed leaves byte
+for byte, and a frame that starts later is ignored to its end and counted
+nowhere. Admitted frames drain,
 both ack queues are emptied and both state banks are swept after the test, so
 every flow learns again after the quiet time. Counters keep their values. The
 receive paths reopen at a frame start. Loading BIST_STATUS or any other

@@ -753,6 +753,13 @@ behaves as follows.
      - IR = IDCODE, ``test_mode`` = 0, BIST request = 0. A BIST run already
        started completes and its result is held.
 
+A core reset during a BIST run clears the BIST port enables of the macros at
+once and ``A_BIST_EN`` two edges later, from a sample of the reset, and the
+clearing sweeps start one edge after ``A_BIST_EN`` is low. Every macro thus
+sees an idle edge on both ports before and after ``A_BIST_EN`` changes, as the
+data sheet requires. The ``A_BIST_EN`` flop has no asynchronous reset, so it is
+unknown in simulation until the first clock edge with the reset asserted.
+
 A FIFO reset from either side is applied to both sides (asynchronous assert,
 synchronous release in each), and each side's ``ready`` rises only when both
 sides are out of reset. While not ready, writes are dropped and reads return
@@ -969,8 +976,12 @@ BIST
 The TAP's BIST_RUN instruction raises the BIST request, which is synchronized
 into ``clk_core``. The engine then works in steps:
 
-1. It closes both receive paths at frame boundaries (``rx_hold``), lets
-   accepted frames drain, stops lookups and aging (``lookup_hold``) and empties
+1. It closes admission at both ports (``rx_close``, which clears
+   ``core_ready``), so each port takes no frame that starts later. It then
+   waits until every admitted frame has left the receive paths: at least 16
+   cycles, both ports idle (no frame open at the port, FIFO read side empty),
+   and the parser and restorer idle. Only then does it hold the parser and
+   restorer (``rx_hold``), stop lookups and aging (``lookup_hold``) and empty
    both ack queues.
 2. It holds MEN and BIST_MEN of every macro low for two cycles, raises
    ``A_BIST_EN`` and waits two more idle cycles.
@@ -981,6 +992,15 @@ into ``clk_core``. The engine then works in steps:
 5. It runs both clearing sweeps.
 6. It reopens the receive paths at a frame start and starts the quiet time.
 
+The 16 cycles cover a frame admitted just before the close reached a port. The
+close takes one core cycle to ``core_ready`` and three port cycles through the
+port's synchronizer, and the port's frame flag takes one port cycle and four
+core cycles back (two synchronizer stages, one register and a cycle of
+metastability), 75 ns or 10 cycles in all. The flag falls one port cycle after
+the frame's last FIFO write, so the write pointer reaches the core first. A
+port whose clock is stopped between frames reads idle and does not hold up the
+run.
+
 A BIST run cuts no frame, and the frames in flight when it starts leave byte for
 byte. Frames that start at ``sw_rx`` or ``rd_rx`` between the closing in step 1
 and the reopening in step 6 are ignored to their end, the acks waiting in both
@@ -988,12 +1008,16 @@ queues are lost, and after the sweeps the compressed link frames of earlier
 contexts are dropped with a nack, as after a core reset. No other frame is lost.
 
 The result (done, fail, fail map) is held until the next run, and any reset
-that resets the engine clears it. Fail map bit 0 is ``u_cmp_state``, bits 1 to
+that resets the engine clears it. Its bits reach TCK through separate
+synchronizers, so the engine changes them in a fixed order, two core cycles
+apart. Running rises two cycles before the old result clears. Fail and the fail
+map are final two cycles before done rises, and running falls two cycles after
+done rises. Fail map bit 0 is ``u_cmp_state``, bits 1 to
 4 ``u_cmp_tmpl0`` to ``u_cmp_tmpl3``, bits 5 to 8 ``u_rst_tmpl0`` to
 ``u_rst_tmpl3`` and bit 9 ``u_rst_state``.
 
 March C- takes 10N operations, 2,560 cycles for N = 256. On an idle chip a run
-takes about 3 (synchronizer) + 4 + 2,561 + 4 + 256 = 2,828 cycles. Under
+takes about 3 (synchronizer) + 17 + 4 + 2,561 + 4 + 256 + 2 = 2,847 cycles. Under
 traffic the drain adds at most one 1518-byte frame received and one link frame
 sent, about 4,100 cycles, for about 6,900 in all. Both are estimates and far
 below the limit of 30,000 cycles.

@@ -6,9 +6,12 @@ module hce_bist (
   input  logic        bist_request,            // tck domain
 
   // DRAIN AND CLOSE
-  output logic        rx_hold,
+  output logic        rx_close,                // ports admit no new frame
+  output logic        rx_hold,                 // consumers start no new frame
   output logic        lookup_hold,
   output logic        ack_flush,
+  input  logic        sw_rx_idle,
+  input  logic        rd_rx_idle,
   input  logic        parser_idle,
   input  logic        restorer_idle,
   input  logic        lookup_idle,
@@ -21,6 +24,7 @@ module hce_bist (
 
   // MACRO BIST PORTS
   output logic        bist_enable,
+  output logic        bist_selected,           // A_BIST_EN high now or on the last edge
   output logic        bist_memory_enable,
   output logic        bist_write,
   output logic        bist_read,
@@ -54,7 +58,8 @@ module hce_bist (
     MARCH,
     LEAVE_IDLE,
     LEAVE_SETTLE,
-    CLEAR_WAIT
+    CLEAR_WAIT,
+    FINISH
   } bist_state_t;
 
   logic        request_sync;
@@ -63,8 +68,15 @@ module hce_bist (
   logic        gate_enable;
   logic        gated_clock;
 
+  // A frame admitted just before the close reaches the ports shows in their
+  // idle flags at most 10 cycles after rx_close rises: one core cycle to
+  // core_ready, three port cycles to the admission, one port cycle to the flag
+  // and four core cycles back (75 ns at 7.5 ns and 10 ns). 16 leaves margin.
+  localparam logic [4:0] DRAIN_CYCLES = 5'd16;
+
   bist_state_t state;
   logic [1:0]  wait_count;
+  logic [4:0]  drain_count;
   logic [2:0]  element;                    // March C- element 0 to 5
   logic [7:0]  count;
   logic        phase;                      // 0 read, 1 write in two-operation elements
@@ -81,6 +93,9 @@ module hce_bist (
   logic        cmp_clear_rise;
   logic        rst_clear_rise;
   logic        clear_finished;
+  logic        reset_seen_n;
+  logic        enable_last;
+  logic        result_clear;
 
   // REQUEST DETECT
   hce_sync #(
@@ -135,14 +150,15 @@ module hce_bist (
     if (!reset_n) begin
       state <= IDLE;
       wait_count <= '0;
+      drain_count <= '0;
       element <= '0;
       count <= '0;
       phase <= 1'b0;
+      rx_close <= 1'b0;
       rx_hold <= 1'b0;
       lookup_hold <= 1'b0;
       ack_flush <= 1'b0;
       clear_start <= 1'b0;
-      bist_enable <= 1'b0;
       bist_memory_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
@@ -159,18 +175,25 @@ module hce_bist (
         IDLE: begin
           if (start) begin
             state <= DRAIN;
-            rx_hold <= 1'b1;
+            drain_count <= '0;
+            rx_close <= 1'b1;
             bist_running <= 1'b1;
-            bist_done <= 1'b0;
-            bist_fail <= 1'b0;
           end
         end
 
-        // Frames already accepted still need lookups, so the lookup is held
+        // Frames already admitted still need lookups, so the lookup is held
         // only after both receive paths have gone quiet.
         DRAIN: begin
-          if (parser_idle && restorer_idle) begin
+          if (result_clear) begin
+            bist_done <= 1'b0;
+            bist_fail <= 1'b0;
+          end
+          if (drain_count != DRAIN_CYCLES) begin
+            drain_count <= drain_count + 5'd1;
+          end
+          else if (sw_rx_idle && rd_rx_idle && parser_idle && restorer_idle) begin
             state <= HOLD;
+            rx_hold <= 1'b1;
             lookup_hold <= 1'b1;
           end
         end
@@ -194,7 +217,6 @@ module hce_bist (
           if (wait_count == 2'd1) begin
             state <= ENTER_SETTLE;
             wait_count <= '0;
-            bist_enable <= 1'b1;
           end
         end
 
@@ -242,11 +264,11 @@ module hce_bist (
           if (wait_count == 2'd2) begin
             state <= LEAVE_SETTLE;
             wait_count <= '0;
-            bist_enable <= 1'b0;
           end
         end
 
         LEAVE_SETTLE: begin
+          bist_fail <= |bist_fail_map;
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd1) begin
             state <= CLEAR_WAIT;
@@ -256,13 +278,21 @@ module hce_bist (
 
         CLEAR_WAIT: begin
           if (clear_finished) begin
-            state <= IDLE;
+            state <= FINISH;
+            wait_count <= '0;
+            rx_close <= 1'b0;
             rx_hold <= 1'b0;
             lookup_hold <= 1'b0;
             ack_flush <= 1'b0;
-            bist_running <= 1'b0;
             bist_done <= 1'b1;
-            bist_fail <= |bist_fail_map;
+          end
+        end
+
+        FINISH: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            state <= IDLE;
+            bist_running <= 1'b0;
           end
         end
 
@@ -274,6 +304,39 @@ module hce_bist (
   end
 
   assign bist_write_data = {64{data_value}};
+
+  // A_BIST_EN
+  // A reset clears the BIST port's enables at once but A_BIST_EN only two edges
+  // later, from a sample of the reset, so no macro sees an access on the edges
+  // around the change. The flop has no asynchronous reset for that reason, and
+  // the sample keeps an asynchronous pin reset from reaching it directly. It
+  // runs on the free clock because the engine clock stops in reset.
+  always_ff @(posedge clk) begin
+    reset_seen_n <= reset_n;
+    if (!reset_seen_n) begin
+      bist_enable <= 1'b0;
+    end
+    else if (state == ENTER_IDLE && wait_count == 2'd1) begin
+      bist_enable <= 1'b1;
+    end
+    else if (state == LEAVE_IDLE && wait_count == 2'd2) begin
+      bist_enable <= 1'b0;
+    end
+  end
+
+  // The functional ports wait for bist_selected, which covers A_BIST_EN and the
+  // edge after it falls. Reset sets it, so the clearing sweeps start only once
+  // A_BIST_EN is known low.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable_last <= 1'b1;
+    end
+    else begin
+      enable_last <= bist_enable;
+    end
+  end
+
+  assign bist_selected = bist_enable | enable_last;
 
   // SWEEP COMPLETION
   // A rising edge of each done is required, so that both a pulse and a level
@@ -338,13 +401,20 @@ module hce_bist (
   assign mismatch[8] = word_fails(read_data_rst_tmpl3, expected_stage2);
   assign mismatch[9] = word_fails({{48{expected_stage2}}, read_data_rst_state}, expected_stage2);
 
+  // RESULT ORDER
+  // The status bits reach TCK through separate synchronizers, so they change a
+  // few cycles apart. Running rises two cycles before the old result clears,
+  // fail and the map are final two cycles before done rises, and running falls
+  // two cycles after it.
+  assign result_clear = state == DRAIN && drain_count == 5'd1;
+
   // FAIL MAP
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_fail_map <= '0;
     end
-    else if (state == IDLE) begin
-      bist_fail_map <= start ? '0 : bist_fail_map;
+    else if (result_clear) begin
+      bist_fail_map <= '0;
     end
     else if (read_stage2) begin
       bist_fail_map <= bist_fail_map | mismatch;

@@ -40,7 +40,9 @@ module hce_core
 
   // RESETS
   logic pin_reset_n;
-  logic core_reset_n;
+  /* verilator lint_off SYNCASYNCNET */
+  logic core_reset_n;                         // also sampled by the BIST enable
+  /* verilator lint_on SYNCASYNCNET */
   logic core_reset_request_n;
   logic soft_reset_core;
   logic soft_reset_switch;
@@ -70,6 +72,7 @@ module hce_core
   // CORE STATUS
   logic cmp_clear_done;
   logic rst_clear_done;
+  logic rx_close;
   logic rx_hold;
   logic core_ready;
 
@@ -79,7 +82,7 @@ module hce_core
     if (!core_reset_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= cmp_clear_done & rst_clear_done & ~rx_hold;
+      core_ready <= cmp_clear_done & rst_clear_done & ~rx_close;
     end
   end
 
@@ -89,6 +92,7 @@ module hce_core
   logic       sw_rx_last;
   logic       sw_rx_error;
   logic       sw_rx_ready;
+  logic       sw_rx_idle;
   logic       sw_tx_valid;
   logic [7:0] sw_tx_data;
   logic       sw_tx_last;
@@ -113,6 +117,7 @@ module hce_core
     .sw_rx_last       (sw_rx_last),
     .sw_rx_error      (sw_rx_error),
     .sw_rx_ready      (sw_rx_ready),
+    .sw_rx_idle       (sw_rx_idle),
     .sw_tx_valid      (sw_tx_valid),
     .sw_tx_data       (sw_tx_data),
     .sw_tx_last       (sw_tx_last),
@@ -128,6 +133,7 @@ module hce_core
   logic       rd_rx_error;
   logic       rd_rx_ready;
   logic [6:0] rd_rx_fill;
+  logic       rd_rx_idle;
   logic       rd_tx_valid;
   logic [7:0] rd_tx_data;
   logic       rd_tx_last;
@@ -151,6 +157,7 @@ module hce_core
     .rd_rx_error  (rd_rx_error),
     .rd_rx_ready  (rd_rx_ready),
     .rd_rx_fill   (rd_rx_fill),
+    .rd_rx_idle   (rd_rx_idle),
     .rd_tx_valid  (rd_tx_valid),
     .rd_tx_data   (rd_tx_data),
     .rd_tx_last   (rd_tx_last),
@@ -241,6 +248,7 @@ module hce_core
 
   // BIST PORTS OF THE TEN MACROS
   logic        bist_enable;
+  logic        bist_selected;
   logic        bist_memory_enable;
   logic        bist_write;
   logic        bist_read;
@@ -305,6 +313,7 @@ module hce_core
     .quiet_restart                (quiet_restart),
     .cmp_clear_start              (clear_start),
     .cmp_clear_done               (cmp_clear_done),
+    .bist_selected                (bist_selected),
     .lookup_hold                  (lookup_hold),
     .lookup_idle                  (lookup_idle),
     .ev_learned                   (ev_learned),
@@ -444,6 +453,7 @@ module hce_core
     .ack_queues_empty             (ack_queues_empty),
     .rst_clear_start              (clear_start),
     .rst_clear_done               (rst_clear_done),
+    .bist_selected                (bist_selected),
     .ev_link_in                   (ev_link_in),
     .ev_crc_error                 (ev_crc_error),
     .ev_restored                  (ev_restored),
@@ -548,9 +558,12 @@ module hce_core
     .reset_n             (core_reset_n),
     .test_enable         (scan_en),
     .bist_request        (bist_request),
+    .rx_close            (rx_close),
     .rx_hold             (rx_hold),
     .lookup_hold         (lookup_hold),
     .ack_flush           (ack_flush),
+    .sw_rx_idle          (sw_rx_idle),
+    .rd_rx_idle          (rd_rx_idle),
     .parser_idle         (parser_idle),
     .restorer_idle       (restorer_idle),
     .lookup_idle         (lookup_idle),
@@ -559,6 +572,7 @@ module hce_core
     .cmp_clear_done      (cmp_clear_done),
     .rst_clear_done      (rst_clear_done),
     .bist_enable         (bist_enable),
+    .bist_selected       (bist_selected),
     .bist_memory_enable  (bist_memory_enable),
     .bist_write          (bist_write),
     .bist_read           (bist_read),

@@ -40,6 +40,7 @@ module hce_lookup
   input  logic         quiet_restart,
   input  logic         cmp_clear_start,
   output logic         cmp_clear_done,
+  input  logic         bist_selected,        // functional ports wait
   input  logic         lookup_hold,
   output logic         lookup_idle,
 
@@ -211,6 +212,7 @@ module hce_lookup
   // CLEARING SWEEP
   logic        sweep_pending;
   logic        sweep_active;
+  logic        sweep_step;
   logic [7:0]  sweep_index;
 
   // ISSUE RULES
@@ -393,7 +395,7 @@ module hce_lookup
   // STATE BANK PORT
   always_comb begin
     if (sweep_active) begin
-      state_enable = 1'b1;
+      state_enable = sweep_step;
       state_write_enable = 1'b1;
       state_address = sweep_index;
       state_write_data = '0;
@@ -618,6 +620,8 @@ module hce_lookup
   // CLEARING SWEEP
   // Reset starts a sweep directly. A later request waits for the pipeline to
   // drain, since the sweep owns the state bank port while it runs.
+  assign sweep_step = sweep_active && !bist_selected;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sweep_pending <= 1'b0;
@@ -630,12 +634,12 @@ module hce_lookup
         sweep_pending <= 1'b0;
       end
 
-      if (sweep_active) begin
+      if (sweep_step) begin
         sweep_index <= sweep_index + 8'd1;
         if (sweep_index == 8'd255) begin
           sweep_active <= 1'b0;
         end
-      end else if (sweep_pending && !cmp_clear_start && !s1_valid && !s2_valid) begin
+      end else if (!sweep_active && sweep_pending && !cmp_clear_start && !s1_valid && !s2_valid) begin
         sweep_active <= 1'b1;
         sweep_index <= '0;
       end
@@ -652,7 +656,7 @@ module hce_lookup
     if (!reset_n) begin
       quiet_remaining <= '0;
       quiet_active <= 1'b0;
-    end else if ((sweep_active && sweep_index == 8'd255) || quiet_restart) begin
+    end else if ((sweep_step && sweep_index == 8'd255) || quiet_restart) begin
       quiet_remaining <= quiet_cycles;
       quiet_active <= quiet_cycles != 24'd0;
     end else if (quiet_active) begin

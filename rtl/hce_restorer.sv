@@ -45,6 +45,7 @@ module hce_restorer
   output logic        ack_queues_empty,
   input  logic        rst_clear_start,
   output logic        rst_clear_done,
+  input  logic        bist_selected,        // functional ports wait
 
   // EVENTS
   output logic        ev_link_in,
@@ -292,6 +293,7 @@ module hce_restorer
   logic         in_queue_empty;
 
   logic         sweep_active;
+  logic         sweep_step;
   logic         hold_registered;
   logic [7:0]   sweep_address;
 
@@ -881,8 +883,9 @@ module hce_restorer
   assign ack_queues_empty = out_queue_empty && in_queue_empty;
   // RECEIVE HOLD
   // The hold is registered to keep the input pin off the consume fan-out. Idle
-  // is withheld for the one cycle in which a new hold is not yet in effect,
-  // because a frame could still start in that cycle.
+  // is withheld while a byte waits in the input buffer with no hold in effect,
+  // and for the one cycle in which a new hold is not yet in effect, because a
+  // frame could still start then.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       hold_registered <= 1'b0;
@@ -892,7 +895,8 @@ module hce_restorer
     end
   end
 
-  assign restorer_idle = (state == STATE_IDLE) && !emit_valid && (out_count == 2'd0) && !(rx_hold && !hold_registered);
+  assign restorer_idle = (state == STATE_IDLE) && !emit_valid && (out_count == 2'd0)
+                      && (hold_registered || (!rx_hold && !head_valid));
 
   // CLEARING SWEEP
   always_ff @(posedge clk or negedge reset_n) begin
@@ -904,7 +908,7 @@ module hce_restorer
       sweep_active <= 1'b1;
       sweep_address <= 8'd0;
     end
-    else if (sweep_active) begin
+    else if (sweep_step) begin
       sweep_address <= sweep_address + 8'd1;
       if (sweep_address == 8'hFF) begin
         sweep_active <= 1'b0;
@@ -912,6 +916,7 @@ module hce_restorer
     end
   end
 
+  assign sweep_step = sweep_active && !bist_selected;
   assign rst_clear_done = !sweep_active;
 
   // EMIT REGISTER
@@ -1003,7 +1008,7 @@ module hce_restorer
   end
 
   // CONTEXT MEMORIES
-  assign state_enable = sweep_active || context_read || store_write;
+  assign state_enable = sweep_step || context_read || store_write;
   assign state_write = sweep_active || store_write;
   assign state_address = sweep_active ? sweep_address : link_index;
   assign state_write_data = sweep_active ? 16'h0000 : {1'b1, link_gen, link_profile, 8'h00};

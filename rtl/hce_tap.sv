@@ -61,7 +61,11 @@ module hce_tap (
   );
 
   // STATUS SYNCHRONIZER
-  // The status bits are quasi-static: the fail map settles long before done rises.
+  // The engine orders the status bits a few core cycles apart: running rises
+  // before the old result clears, fail and the map are final before done rises,
+  // and running falls after it. Each bit is sampled by the same TCK edges, so a
+  // capture that shows done also shows the final result, and none shows done
+  // and running both low once a run has started.
   hce_sync #(
     .WIDTH (13)
   ) u_status_sync (

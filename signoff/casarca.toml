@@ -84,12 +84,17 @@ reason = "each side of a FIFO tells the other that it is out of reset, through a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_tap.bist_request", "u_core.u_bist.bist_done", "u_core.u_bist.bist_fail", "u_core.u_bist.bist_fail_map", "u_core.u_bist.bist_running"]
-reason = "the BIST request enters clk_core, and the BIST status, held until the next run, enters TCK, each bit through its own synchronizer"
+reason = "the BIST request enters clk_core, and the BIST status enters TCK, each bit through its own synchronizer. The engine changes the status bits two core cycles apart (fail and the map before done rises, running after it) and holds them until the next run, so a capture never shows done with a result that is not final"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.core_ready"]
 reason = "the core tells each port's receiver that it is out of reset and swept, through a two-flop synchronizer in the port's domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_*_port.u_rx.frame_open"]
+reason = "each port's receiver tells the BIST drain in clk_core that a frame it admitted is still being written, through a two-flop synchronizer. The flag falls one port cycle after the frame's last FIFO write, so the write pointer's synchronizer has delivered that write by the time the flag reads low"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -10,11 +10,14 @@ module hce_bist_tb;
   logic        reset_n = 1'b0;
   logic        bist_request = 1'b0;
 
+  logic        rx_close;
   logic        rx_hold;
   logic        lookup_hold;
   logic        ack_flush;
-  logic        parser_idle = 1'b0;
-  logic        restorer_idle = 1'b0;
+  logic        sw_rx_idle = 1'b1;
+  logic        rd_rx_idle = 1'b1;
+  logic        parser_idle = 1'b1;
+  logic        restorer_idle = 1'b1;
   logic        lookup_idle = 1'b0;
   logic        ack_queues_empty = 1'b0;
   logic        clear_start;
@@ -22,6 +25,7 @@ module hce_bist_tb;
   logic        rst_clear_done = 1'b0;
 
   logic        bist_enable;
+  logic        bist_selected;
   logic        bist_memory_enable;
   logic        bist_write;
   logic        bist_read;
@@ -65,9 +69,12 @@ module hce_bist_tb;
     .reset_n             (reset_n),
     .test_enable         (1'b0),
     .bist_request        (bist_request),
+    .rx_close            (rx_close),
     .rx_hold             (rx_hold),
     .lookup_hold         (lookup_hold),
     .ack_flush           (ack_flush),
+    .sw_rx_idle          (sw_rx_idle),
+    .rd_rx_idle          (rd_rx_idle),
     .parser_idle         (parser_idle),
     .restorer_idle       (restorer_idle),
     .lookup_idle         (lookup_idle),
@@ -76,6 +83,7 @@ module hce_bist_tb;
     .cmp_clear_done      (cmp_clear_done),
     .rst_clear_done      (rst_clear_done),
     .bist_enable         (bist_enable),
+    .bist_selected       (bist_selected),
     .bist_memory_enable  (bist_memory_enable),
     .bist_write          (bist_write),
     .bist_read           (bist_read),
@@ -164,26 +172,29 @@ module hce_bist_tb;
   endtask
 
   // DRAIN RESPONDERS
-  // Frames are still in flight when the request arrives, so the idles come late.
-  initial begin
-    forever begin
-      do @(negedge clk); while (!rx_hold);
-      cycles(40);
-      parser_idle = 1'b1;
-      do @(negedge clk); while (rx_hold);
-      parser_idle = 1'b0;
-    end
-  end
+  // Each path stays busy for its own number of cycles after the close, as if
+  // frames admitted just before it were still on their way through.
+  int sw_rx_busy = 60;
+  int rd_rx_busy = 5;
+  int parser_busy = 40;
+  int restorer_busy = 25;
 
-  initial begin
+  task automatic respond(ref logic idle, ref int busy);
     forever begin
-      do @(negedge clk); while (!rx_hold);
-      cycles(25);
-      restorer_idle = 1'b1;
-      do @(negedge clk); while (rx_hold);
-      restorer_idle = 1'b0;
+      do @(negedge clk); while (!rx_close);
+      if (busy > 0) begin
+        idle = 1'b0;
+        cycles(busy);
+        idle = 1'b1;
+      end
+      do @(negedge clk); while (rx_close);
     end
-  end
+  endtask
+
+  initial respond(sw_rx_idle, sw_rx_busy);
+  initial respond(rd_rx_idle, rd_rx_busy);
+  initial respond(parser_idle, parser_busy);
+  initial respond(restorer_idle, restorer_busy);
 
   initial begin
     forever begin
@@ -231,13 +242,21 @@ module hce_bist_tb;
   // PROTOCOL MONITOR
   logic lookup_hold_previous = 1'b0;
   logic bist_enable_previous = 1'b0;
+  int   close_cycles = 0;
 
   always @(negedge clk) begin
+    close_cycles = rx_close ? close_cycles + 1 : 0;
+    check(!rx_hold || rx_close, "consumers held with the ports open");
     if (lookup_hold && !lookup_hold_previous) begin
-      check(parser_idle && restorer_idle, "lookup_hold raised before both receive paths were idle");
+      check(sw_rx_idle && rd_rx_idle && parser_idle && restorer_idle, "lookup_hold raised before both receive paths were idle");
+      check(rx_hold, "consumers not held after the drain");
+      check(close_cycles > 10, $sformatf("drain ended %0d cycles after the close, before the ports could answer", close_cycles));
+    end
+    if (rx_close && !lookup_hold) begin
+      check(!rx_hold, "consumers held before the drain completed");
     end
     if (bist_enable && !bist_enable_previous) begin
-      check(rx_hold && lookup_hold && ack_flush && lookup_idle && ack_queues_empty, "A_BIST_EN raised before the drain completed");
+      check(rx_close && rx_hold && lookup_hold && ack_flush && lookup_idle && ack_queues_empty, "A_BIST_EN raised before the drain completed");
     end
     if (bist_memory_enable) begin
       check(bist_enable, "BIST port active while A_BIST_EN is low");
@@ -245,8 +264,8 @@ module hce_bist_tb;
     if (clear_start) begin
       check(!bist_enable, "clearing sweep started with A_BIST_EN high");
     end
-    if (bist_running) begin
-      check(rx_hold, "receive paths open during a run");
+    if (bist_running && !bist_done) begin
+      check(rx_close, "receive paths open during a run");
     end
     lookup_hold_previous <= lookup_hold;
     bist_enable_previous <= bist_enable;
@@ -258,13 +277,82 @@ module hce_bist_tb;
   logic [3:0] access_history = '0;
   logic [3:0] enable_history = '0;
 
+  logic [3:0] reset_history = '0;
+
+  // A reset keeps only the single idle edge that the macro model checks.
   always @(negedge clk) begin
     access_history = {access_history[2:0], (|enable) || bist_memory_enable};
     enable_history = {enable_history[2:0], bist_enable};
-    if (enable_history[2] != enable_history[1]) begin
+    reset_history = {reset_history[2:0], !reset_n};
+    if (enable_history[2] != enable_history[1] && reset_history == 4'b0000) begin
       check(access_history == 4'b0000, $sformatf("access within two edges of an A_BIST_EN change (%b)", access_history));
     end
   end
+
+  // RESULT ORDER MONITOR
+  logic [10:0] result_history [3];
+  logic [2:0]  done_history = '0;
+  logic [2:0]  running_history = '0;
+  bit          run_started = 0;
+
+  always @(negedge clk) begin
+    result_history[2] = result_history[1];
+    result_history[1] = result_history[0];
+    result_history[0] = {bist_fail, bist_fail_map};
+    done_history = {done_history[1:0], bist_done};
+    running_history = {running_history[1:0], bist_running};
+    if (!reset_n) begin
+      run_started = 0;
+    end
+    else begin
+      if (done_history[1:0] == 2'b01) begin
+        check(result_history[0] === result_history[1] && result_history[1] === result_history[2],
+              "fail or fail map changed within two cycles before done rose");
+      end
+      if (running_history[1:0] == 2'b10) begin
+        check(done_history == 3'b111, "running fell less than two cycles after done rose");
+      end
+      if (done_history[1:0] == 2'b10) begin
+        check(running_history == 3'b111, "done fell less than two cycles after running rose");
+      end
+      run_started = run_started || bist_running;
+      check(!run_started || bist_done || bist_running, "done and running both low after a run started");
+    end
+  end
+
+  // RESET DURING MARCH C-
+  // The state bank sweeps want their port from the reset on, as in the lookup
+  // and the restorer, and wait for bist_selected to fall.
+  bit sweep_mimic = 0;
+
+  always @(negedge clk) begin
+    if (sweep_mimic) begin
+      enable = bist_selected ? '0 : 10'b1000000001;
+      write = 1'b1;
+      address = '0;
+      write_data = '0;
+    end
+  end
+
+  task automatic reset_in_march(int delay, real offset, int length);
+    #2.1;
+    bist_request = 1'b1;
+    do @(negedge clk); while (!bist_memory_enable);
+    cycles(delay);
+    #(offset);
+    reset_n = 1'b0;
+    sweep_mimic = 1;
+    #(CLOCK_PERIOD * length);
+    reset_n = 1'b1;
+    cycles(6);
+    sweep_mimic = 0;
+    cycles(1);
+    enable = '0;
+    write = 1'b0;
+    bist_request = 1'b0;
+    cycles(10);
+    check(!bist_enable && !bist_selected, "A_BIST_EN still high after a reset");
+  endtask
 
   // RUN
   task automatic bist_run(int number);
@@ -280,13 +368,14 @@ module hce_bist_tb;
       cycles(1);
       run_cycles++;
       timeout++;
-      if (run_cycles == 1) begin
-        check(bist_running && !bist_done, "result not cleared at run start");
+      if (run_cycles == 3) begin
+        check(bist_running && !bist_done && !bist_fail && bist_fail_map == '0, "result not cleared at run start");
       end
-    end while (!bist_done && timeout < 2 * CYCLE_LIMIT);
+    end while (!(bist_done && run_cycles > 3) && timeout < 2 * CYCLE_LIMIT);
     check(bist_done, $sformatf("run %0d did not finish", number));
-    check(!bist_running, "running still set with done");
-    check(!rx_hold && !lookup_hold && !ack_flush, "receive paths not reopened");
+    cycles(2);
+    check(!bist_running, "running still set two cycles after done");
+    check(!rx_close && !rx_hold && !lookup_hold && !ack_flush, "receive paths not reopened");
     check(run_cycles < CYCLE_LIMIT, $sformatf("run took %0d cycles", run_cycles));
     check(bist_fail_map === expected_map, $sformatf("run %0d fail map %b, expected %b", number, bist_fail_map, expected_map));
     check(bist_fail === (expected_map != 0), $sformatf("run %0d fail flag %b", number, bist_fail));
@@ -331,6 +420,26 @@ module hce_bist_tb;
     end
     cycles(20);
     bist_run(2);
+
+    // Everything idle at the close, then the radio port last
+    sw_rx_busy = 0;
+    rd_rx_busy = 0;
+    parser_busy = 0;
+    restorer_busy = 0;
+    cycles(20);
+    bist_run(3);
+    rd_rx_busy = 90;
+    parser_busy = 10;
+    restorer_busy = 30;
+    cycles(20);
+    bist_run(4);
+
+    // Resets at several points of March C-, with and without a stuck bit read
+    reset_in_march(10, 1.7, 3);
+    reset_in_march(700, 5.2, 1);
+    reset_in_march(1333, 0.4, 2);
+    reset_in_march(2550, 3.9, 8);
+    bist_run(5);
 
     // Reset clears the result
     reset_n = 1'b0;

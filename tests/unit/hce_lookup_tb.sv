@@ -76,6 +76,7 @@ module hce_lookup_tb;
     .aging_limit                  (aging_limit),
     .cmp_clear_start              (cmp_clear_start),
     .cmp_clear_done               (cmp_clear_done),
+    .bist_selected                (1'b0),
     .lookup_hold                  (lookup_hold),
     .lookup_idle                  (lookup_idle),
     .ev_learned                   (ev_learned),

@@ -86,6 +86,7 @@ module hce_restorer_tb;
     .ack_queues_empty             (ack_queues_empty),
     .rst_clear_start              (rst_clear_start),
     .rst_clear_done               (rst_clear_done),
+    .bist_selected                (1'b0),
     .ev_link_in                   (ev_link_in),
     .ev_crc_error                 (ev_crc_error),
     .ev_restored                  (ev_restored),
