@@ -21,6 +21,7 @@ module hce_rd_port (
   output logic       rd_rx_error,
   input  logic       rd_rx_ready,
   output logic [7:0] rd_rx_fill,
+  output logic       rd_rx_idle,
 
   // FROM BUILDER
   input  logic       rd_tx_valid,
@@ -51,6 +52,7 @@ module hce_rd_port (
   logic       rx_error;
   logic       rx_ready;
   logic [6:0] rx_fill;
+  logic       rx_idle;
 
   hce_port_rx #(
     .DEPTH_LOG2 (6)
@@ -68,7 +70,8 @@ module hce_rd_port (
     .out_last     (rx_last),
     .out_error    (rx_error),
     .out_ready    (rx_ready),
-    .out_fill     (rx_fill)
+    .out_fill     (rx_fill),
+    .out_idle     (rx_idle)
   );
 
   // RECEIVE EXTENSION
@@ -86,6 +89,7 @@ module hce_rd_port (
   assign extension_pop = rd_rx_valid & rd_rx_ready;
   assign rd_rx_valid = (extension_count != 6'd0);
   assign {rd_rx_error, rd_rx_last, rd_rx_data} = extension[extension_read];
+  assign rd_rx_idle = rx_idle & (extension_count == 6'd0);
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
