@@ -39,19 +39,19 @@ module hce_parser
   // The template stream is hashed as if the profile byte were zero, because the profile is only
   // final late in the header. The CRC is affine, so the true value differs by a constant that
   // depends only on the profile: the profile byte's own effect shifted through 32 template bytes.
-  function automatic logic [31:0] crc32_zero_run(logic [31:0] state);
+  function automatic logic [31:0] crc32_zero_run(logic [31:0] state, int count);
     logic [31:0] next;
     next = state;
-    for (int count = 0; count < TEMPLATE_BYTES; count++) begin
+    for (int index = 0; index < count; index++) begin
       next = crc32_byte(next, 8'h00);
     end
     return next;
   endfunction
 
-  function automatic logic [15:0] crc16_zero_run(logic [15:0] state);
+  function automatic logic [15:0] crc16_zero_run(logic [15:0] state, int count);
     logic [15:0] next;
     next = state;
-    for (int count = 0; count < TEMPLATE_BYTES; count++) begin
+    for (int index = 0; index < count; index++) begin
       next = crc16_byte(next, 8'h00);
     end
     return next;
@@ -59,14 +59,20 @@ module hce_parser
 
   localparam logic [31:0] CRC32_START = crc32_byte(CRC32_INIT, 8'h00);
   localparam logic [15:0] CRC16_START = crc16_byte(CRC16_INIT, 8'h00);
-  localparam logic [31:0] CRC32_DELTA0 = crc32_zero_run(crc32_byte(32'd0, 8'h01));
-  localparam logic [31:0] CRC32_DELTA1 = crc32_zero_run(crc32_byte(32'd0, 8'h02));
-  localparam logic [31:0] CRC32_DELTA2 = crc32_zero_run(crc32_byte(32'd0, 8'h04));
-  localparam logic [31:0] CRC32_DELTA3 = crc32_zero_run(crc32_byte(32'd0, 8'h08));
-  localparam logic [15:0] CRC16_DELTA0 = crc16_zero_run(crc16_byte(16'd0, 8'h01));
-  localparam logic [15:0] CRC16_DELTA1 = crc16_zero_run(crc16_byte(16'd0, 8'h02));
-  localparam logic [15:0] CRC16_DELTA2 = crc16_zero_run(crc16_byte(16'd0, 8'h04));
-  localparam logic [15:0] CRC16_DELTA3 = crc16_zero_run(crc16_byte(16'd0, 8'h08));
+  localparam logic [31:0] CRC32_DELTA0 = crc32_zero_run(crc32_byte(32'd0, 8'h01), TEMPLATE_BYTES);
+  localparam logic [31:0] CRC32_DELTA1 = crc32_zero_run(crc32_byte(32'd0, 8'h02), TEMPLATE_BYTES);
+  localparam logic [31:0] CRC32_DELTA2 = crc32_zero_run(crc32_byte(32'd0, 8'h04), TEMPLATE_BYTES);
+  localparam logic [31:0] CRC32_DELTA3 = crc32_zero_run(crc32_byte(32'd0, 8'h08), TEMPLATE_BYTES);
+  localparam logic [15:0] CRC16_DELTA0 = crc16_zero_run(crc16_byte(16'd0, 8'h01), TEMPLATE_BYTES);
+  localparam logic [15:0] CRC16_DELTA1 = crc16_zero_run(crc16_byte(16'd0, 8'h02), TEMPLATE_BYTES);
+  localparam logic [15:0] CRC16_DELTA2 = crc16_zero_run(crc16_byte(16'd0, 8'h04), TEMPLATE_BYTES);
+  localparam logic [15:0] CRC16_DELTA3 = crc16_zero_run(crc16_byte(16'd0, 8'h08), TEMPLATE_BYTES);
+
+  // TEMPLATE PADDING
+  localparam int PAD_SLOT_FIRST = 28;            // fewest stored bytes of any profile
+  localparam int PAD_LAST = TEMPLATE_BYTES - 2;  // the ahead CRCs hold the last two pad bytes
+  localparam logic [31:0] AHEAD32_START = crc32_zero_run(CRC32_START, 2);
+  localparam logic [15:0] AHEAD16_START = crc16_zero_run(CRC16_START, 2);
 
   // FRAME CONTROL
   logic        frame_start;
@@ -157,6 +163,13 @@ module hce_parser
   logic [15:0] stream_crc16;
   logic [31:0] stream_crc32_next;
   logic [15:0] stream_crc16_next;
+  logic [31:0] ahead_crc32;                   // stream CRC followed by two zero bytes
+  logic [15:0] ahead_crc16;
+  logic [31:0] ahead_crc32_next;
+  logic [15:0] ahead_crc16_next;
+  logic        template_full;                 // profile stores all 32 template bytes
+  logic [31:0] request_crc32;
+  logic [15:0] request_crc16;
   logic [TEMPLATE_BITS-1:0] template_bytes;
 
   // DELAY LINE
@@ -463,7 +476,9 @@ module hce_parser
   assign checksum_good = (checksum_final == 16'hFFFF);
 
   // TEMPLATE STREAM
-  // The UDP destination port is stored for UDP but implied for GTP-U, so both port bytes are held
+  // Template bytes past the stored count are zero. They are cleared at the frame start, and zero
+  // bytes are appended up to 30, so that no pad byte falls after the header's last byte. The UDP
+  // destination port is stored for UDP but implied for GTP-U, so both port bytes are held
   // until the second one decides. The second byte goes in one cycle late, into the slot of the UDP
   // length byte, which is never stored.
   always_comb begin
@@ -478,7 +493,7 @@ module hce_parser
     end else if (dec_valid && !dec_port_first && (dec_class == CLASS_STORED)) begin
       append_valid = 1'b1;
       append_byte = dec_byte;
-    end else if (profile_final && (stream_count >= stored_count(profile))) begin
+    end else if (profile_final && (stream_count >= stored_count(profile)) && (stream_count < 6'(PAD_LAST))) begin
       append_valid = 1'b1;
     end
     if (stream_count[5]) begin
@@ -490,11 +505,20 @@ module hce_parser
   assign stream_crc32_next = append_valid ? crc32_byte(stream_crc32, append_byte) : stream_crc32;
   assign stream_crc16_next = append_valid ? crc16_byte(stream_crc16, append_byte) : stream_crc16;
 
+  // A zero byte through a CRC is a fixed linear map, so the CRCs two zero bytes ahead take each
+  // appended byte through a fixed map of their own.
+  assign ahead_crc32_next = append_valid ? crc32_byte(ahead_crc32, 8'h00) ^ crc32_zero_run(crc32_byte(32'd0, append_byte), 2)
+                                         : ahead_crc32;
+  assign ahead_crc16_next = append_valid ? crc16_byte(ahead_crc16, 8'h00) ^ crc16_zero_run(crc16_byte(16'd0, append_byte), 2)
+                                         : ahead_crc16;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stream_count <= '0;
       stream_crc32 <= CRC32_START;
       stream_crc16 <= CRC16_START;
+      ahead_crc32 <= AHEAD32_START;
+      ahead_crc16 <= AHEAD16_START;
       port_held <= '0;
       deferred_valid <= 1'b0;
       deferred_byte <= '0;
@@ -502,11 +526,15 @@ module hce_parser
       stream_count <= '0;
       stream_crc32 <= CRC32_START;
       stream_crc16 <= CRC16_START;
+      ahead_crc32 <= AHEAD32_START;
+      ahead_crc16 <= AHEAD16_START;
       deferred_valid <= 1'b0;
     end else begin
       stream_count <= stream_count_next;
       stream_crc32 <= stream_crc32_next;
       stream_crc16 <= stream_crc16_next;
+      ahead_crc32 <= ahead_crc32_next;
+      ahead_crc16 <= ahead_crc16_next;
       if (dec_valid && dec_port_first) begin
         port_held <= dec_byte;
       end
@@ -524,6 +552,9 @@ module hce_parser
           template_bytes[8*slot +: 8] <= append_byte;
         end
       end
+    end
+    if (frame_reset) begin
+      template_bytes[TEMPLATE_BITS-1:8*PAD_SLOT_FIRST] <= '0;
     end
   end
 
@@ -560,7 +591,25 @@ module hce_parser
   end
 
   // LOOKUP REQUEST
-  assign issue_compressed = header_done_next && !raw_next && checksum_done && stream_count_next[5];
+  // No profile stores a byte after its last header byte, and padding to 30 ends at least one cycle
+  // before it, so the template is complete with the header. A profile of fewer than 32 stored bytes
+  // takes the CRCs two zero bytes ahead. The request CRCs take the decoded byte in place of the
+  // appended one, because no port or pad byte can be appended at the header's last byte. This keeps
+  // the append decision alone late in the cycle.
+  assign template_full = (stored_count(profile) == 6'(TEMPLATE_BYTES));
+
+  always_comb begin
+    if (template_full) begin
+      request_crc32 = append_valid ? crc32_byte(stream_crc32, dec_byte) : stream_crc32;
+      request_crc16 = append_valid ? crc16_byte(stream_crc16, dec_byte) : stream_crc16;
+    end else begin
+      request_crc32 = append_valid ? crc32_byte(ahead_crc32, 8'h00) ^ crc32_zero_run(crc32_byte(32'd0, dec_byte), 2)
+                                   : ahead_crc32;
+      request_crc16 = append_valid ? crc16_byte(ahead_crc16, 8'h00) ^ crc16_zero_run(crc16_byte(16'd0, dec_byte), 2)
+                                   : ahead_crc16;
+    end
+  end
+  assign issue_compressed = header_done_next && !raw_next && checksum_done;
   assign issue_raw = raw_next && !(dec_valid && dec_last && (delay_count != 3'd4));
   assign request_done_next = request_sent || (dec_valid && dec_last && (delay_count != 3'd4));
 
@@ -581,12 +630,12 @@ module hce_parser
         if (issue_raw || issue_compressed) begin
           lk_req_valid <= 1'b1;
           lk_req_profile <= issue_raw ? PROFILE_RAW : profile;
-          lk_req_signature <= ~(stream_crc32_next
+          lk_req_signature <= ~(request_crc32
                                 ^ (profile[0] ? CRC32_DELTA0 : 32'd0)
                                 ^ (profile[1] ? CRC32_DELTA1 : 32'd0)
                                 ^ (profile[2] ? CRC32_DELTA2 : 32'd0)
                                 ^ (profile[3] ? CRC32_DELTA3 : 32'd0));
-          lk_req_check <= stream_crc16_next
+          lk_req_check <= request_crc16
                           ^ (profile[0] ? CRC16_DELTA0 : 16'd0)
                           ^ (profile[1] ? CRC16_DELTA1 : 16'd0)
                           ^ (profile[2] ? CRC16_DELTA2 : 16'd0)

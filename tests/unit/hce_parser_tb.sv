@@ -28,6 +28,10 @@ module hce_parser_tb;
   localparam int F_OUTER_TPID = 17;
   localparam int F_FCS_IN_HEADER = 18;
 
+  // The lookup request leaves three cycles after the header's last byte is accepted: input,
+  // decode and request registers.
+  localparam int REQUEST_CYCLES = 3;
+
   logic clk = 1'b0;
   logic reset_n = 1'b0;
   int   cycle = 0;
@@ -377,6 +381,7 @@ module hce_parser_tb;
   int requests_seen = 0;
   int taken_due [$];
   int latency_max = 0;
+  int latency_worst [16];
   int ready_percent = 70;
 
   logic request_seen = 1'b0;
@@ -387,6 +392,9 @@ module hce_parser_tb;
     if (reset_n && lk_req_valid && !request_seen && lk_req_profile != 4'd0 && header_end_cycle.size() > 0) begin
       if (cycle - header_end_cycle[0] > latency_max) begin
         latency_max = cycle - header_end_cycle[0];
+      end
+      if (cycle - header_end_cycle[0] > latency_worst[lk_req_profile]) begin
+        latency_worst[lk_req_profile] = cycle - header_end_cycle[0];
       end
     end
     lk_req_ready <= ($urandom_range(99) < ready_percent);
@@ -500,6 +508,7 @@ module hce_parser_tb;
     int tags;
     int l4;
     int fault;
+    logic [3:0] profile;
 
     repeat (5) @(posedge clk);
     reset_n = 1'b1;
@@ -540,6 +549,31 @@ module hce_parser_tb;
     end
     wait_drained();
     $display("back to back: %0d frames, %0d requests, %0d entries, errors %0d", frames_sent, requests_seen, entries_seen, errors);
+
+    // request latency of every profile, lookup always ready
+    ready_percent = 100;
+    read_percent = 100;
+    foreach (latency_worst[p]) begin
+      latency_worst[p] = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      gap_percent = (round == 0) ? 0 : 30;
+      foreach (profiles[p]) begin
+        for (int k = 0; k < 4; k++) begin
+          make_frame(profiles[p][0], profiles[p][1], $urandom_range(0, 60), F_NONE);
+        end
+      end
+      wait_drained();
+    end
+    foreach (profiles[p]) begin
+      profile = 4'(profiles[p][0] * 4 + profiles[p][1]);
+      $display("request latency: profile %h, %0d cycles after the last header byte", profile, latency_worst[profile]);
+      if (latency_worst[profile] > REQUEST_CYCLES) begin
+        $display("ERROR: profile %h requests %0d cycles after its last header byte, limit %0d",
+                 profile, latency_worst[profile], REQUEST_CYCLES);
+        errors++;
+      end
+    end
 
     // receive hold: the frame in progress finishes, the next waits
     gap_percent = 20;
