@@ -353,8 +353,8 @@ changes on the falling TCK edge.
 The fail map has one bit per macro: bit 0 ``u_cmp_state``, bits 1 to 4
 ``u_cmp_tmpl0`` to ``u_cmp_tmpl3``, bits 5 to 8 ``u_rst_tmpl0`` to
 ``u_rst_tmpl3``, bit 9 ``u_rst_state``. The status bits cross into TCK through
-two-flop synchronizers. Fail and the fail map are final two core cycles before
-done rises, and running falls two core cycles after done rises and rises two
+two-flop synchronizers. Fail and the fail map are final at least two core
+cycles before done rises, so they can already read 1 while running is 1, and running falls two core cycles after done rises and rises two
 before a new run clears the result. A capture that reads done therefore reads
 the final fail bit and map, and no capture reads done and running both 0 once
 a run has started. ``trst_n`` or Test-Logic-Reset selects IDCODE and

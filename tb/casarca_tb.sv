@@ -3945,6 +3945,7 @@ module casarca_tb #(
   endfunction
 
   // Every capture during a run shows running, and every capture that shows done holds the final result.
+  // Fail may show before done, but only with the final map.
   // TCK runs slightly slow in each run, so that the captures meet the core clock at many phases. All status
   // bits of one core edge reach the synchronizer together here, so a split by metastability is not seen.
   task automatic test_bist_capture();
@@ -3975,7 +3976,8 @@ module casarca_tb #(
           if (done_captures > 0 || status[13] !== 1'b1)
             fail($sformatf("BIST capture %0d of run %0d reads %04x, neither running nor done", captures, run,
                            status[15:0]));
-          if (status[14] !== 1'b0 || status[12:10] !== 3'b000 || (status[9:0] & ~map) !== 10'h000)
+          if ((status[14] !== 1'b0 && status[14] !== (map != 0)) || status[12:10] !== 3'b000
+              || (status[9:0] & ~map) !== 10'h000 || (status[14] === 1'b1 && status[9:0] !== map))
             fail($sformatf("BIST capture %0d of run %0d reads %04x while running", captures, run, status[15:0]));
         end
         if ($realtime - start > 400000.0) begin
