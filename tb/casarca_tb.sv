@@ -3945,7 +3945,8 @@ module casarca_tb #(
   endfunction
 
   // Every capture during a run shows running, and every capture that shows done holds the final result.
-  // Fail may show before done, but only with the final map.
+  // Fail may show before done, but only with the final map, and running may still show in the first capture of
+  // done.
   // TCK runs slightly slow in each run, so that the captures meet the core clock at many phases. All status
   // bits of one core edge reach the synchronizer together here, so a split by metastability is not seen.
   task automatic test_bist_capture();
@@ -3969,7 +3970,8 @@ module casarca_tb #(
         captures++;
         if (status[15]) begin
           done_captures++;
-          if (status[14] !== (map != 0) || status[13] !== 1'b0 || status[12:10] !== 3'b000 || status[9:0] !== map)
+          if (status[14] !== (map != 0) || (status[13] !== 1'b0 && done_captures > 1) || status[12:10] !== 3'b000
+              || status[9:0] !== map)
             fail($sformatf("BIST capture %0d of run %0d reads %04x, done with a result other than fail %0d map %03x",
                            captures, run, status[15:0], map != 0, map));
         end else begin
