@@ -775,3 +775,77 @@ that run 21 showed (runs/10).
        Trial 71 (every SRAM pin of such a net buffered, not in the flow) had
        cleared it in an own read, but its route was not taken.
      - run 67, trial 71 (runs/18); trial 74, runs 73, 80 and 81 (runs/19)
+   * - 73
+     - Untagged GTP-U (profile 0x3) stores 30 bytes ending with the TEID, so
+       the two zero pad bytes of its template follow the header's end and
+       hold the lookup request two core cycles: 171.4 to 174.5 ns from the
+       launch of the last header byte to the first link byte in RTL alone,
+       against 170 ns. Untagged UDP (0x1) lost one cycle the same way.
+     - serious
+     - 70c42a8: a second pair of signature and check registers runs two zero
+       bytes ahead of the stream, the pad slots are cleared at frame start,
+       and every profile requests its lookup three cycles after its last
+       header byte. Signatures, checks and templates are unchanged.
+     - parser unit bench (request cycles per profile: 0x1 4 -> 3, 0x3 5 ->
+       3), test=latency (run in profiles,latency)
+   * - 74
+     - The testbench measured compressor latency from the capture edge of
+       the last header byte, 10 ns after the specification's reference (its
+       launch edge), so its figure read 10 ns low.
+     - serious
+     - The bench drives each switch byte 4.0 ns after its launch edge and
+       measures from that edge, reports the worst per profile, and checks
+       every frame against 170 ns plus its wait for the link.
+     - test=latency, test=workload (FIGURE compress_latency_ns)
+   * - 75
+     - Pairs of compressed link frames at the 8-cycle minimum gap: the
+       restorer stops reading while it emits header bytes that are not
+       carried, so the second frame found more than 16 bytes waiting and was
+       refused (160 of 360 frames). The limit also missed the verdict,
+       commit and FCS cycles, so a burst overran the 64-entry FIFO mid-frame
+       and a refused frame was counted as a link CRC error.
+     - serious
+     - A 32-entry FIFO in the core domain extends the radio receive path to
+       96 entries, and a frame is admitted with up to 36 bytes waiting (worst
+       case 90 of 96). The interface states the delivery carried without
+       loss. A 128-entry async FIFO was tried first and left the placed
+       utilization at 50.04%, outside its band.
+     - restorer unit bench (pairs of every profile, bursts), test=admission
+       (run in bursts,admission)
+   * - 76
+     - BIST closed the parser and restorer at once but the ports only after
+       their synchronizer, so a frame admitted just before the close was cut
+       (an 18-byte raw link frame with an inverted CRC) or waited through the
+       run and was dropped with a nack.
+     - serious
+     - The engine closes the ports first and drains until both ports report
+       every admitted frame gone (a flag synchronized back into the core),
+       the core-side FIFOs are empty and the consumers idle.
+     - BIST and port unit benches, test=bist_hazards (entry part)
+   * - 77
+     - A core reset during March C- cleared A_BIST_EN on the edge after an
+       access, and the clearing sweeps drove A_MEN during the reset.
+     - serious
+     - A_BIST_EN clears two edges after the reset from a flop without the
+       asynchronous reset, and the sweeps wait while BIST is selected.
+     - BIST unit bench, test=bist_hazards (reset part, the macro model's
+       assertion)
+   * - 78
+     - BIST_STATUS could capture done with fail not yet set for a failing
+       die, because done and fail changed on the same core edge and cross
+       into TCK through separate synchronizers.
+     - serious
+     - Fail and the map are final at least two core cycles before done, and
+       running falls two cycles after done.
+     - BIST unit bench (order of the status bits); test=bist_hazards
+       (capture part) checks every capture but cannot split the bits in
+       zero-delay simulation
+   * - 79
+     - The spi_miso multicycle of four let sign-off accept 27 ns from the
+       launching edge to the pin, where a master at 10 MHz leaves about 20
+       ns.
+     - serious
+     - A multicycle of two (12 ns) with its arithmetic, hold of one, and a
+       two-cycle hold assertion in the SPI slave. The pin bound (42 ns after
+       the spi_sclk fall) is in the interface.
+     - sign-off timing of spi_miso in every mode (run 82)

@@ -475,7 +475,7 @@ with the port's error flag, are raw.
 
 The header itself must end before the FCS. The parser requests the lookup at the
 last header byte, when it cannot yet tell the FCS from the header. Waiting for
-four more bytes would add 40 ns to the compressor latency, which has 25 ns to
+four more bytes would add 40 ns to the compressor latency, which has 7.5 ns to
 spare. A frame that ends one to three bytes after its header's last byte (its
 FCS overlaps the end of the header) is therefore classified with those FCS bytes
 read as header bytes, and a frame that ends on its last header byte or earlier
@@ -954,9 +954,13 @@ Latency
 
 Compressor latency runs from the later of the last header byte at the pins and
 the end of the previous link frame's minimum gap, to the first link byte at the
-pins. The radio port is no faster than the switch port, so a frame that follows
-a longer link frame waits for the link. The testbench checks every frame against
-170 ns plus its measured wait and reports the largest compressor latency.
+pins. The last header byte counts from the ``sw_rx_clk`` rising edge that
+launches it, one port cycle before the receive register captures it. The radio
+port is no faster than the switch port, so a frame that follows a longer link
+frame waits for the link. The testbench drives each switch byte 4.0 ns after
+its launch edge, checks every frame against 170 ns plus its measured wait, and
+reports the largest compressor latency for each profile, from the launch edge
+to the launch of the first link byte at ``rd_txd`` (no pad delays).
 
 .. list-table::
    :header-rows: 1
@@ -975,16 +979,20 @@ a longer link frame waits for the link. The testbench checks every frame against
      - 7.5 + 4 x 10 = 47.5 ns
    * - arbitration wait, input and output pads
      - 7.5 + 5 = 12.5 ns
+   * - clock phase at the crossings into the core and into ``clk_rd``
+     - up to 7.5 + 10 = 17.5 ns
    * - total
-     - 145 ns, 25 ns spare
+     - 162.5 ns, 7.5 ns spare
 
 The figures are cycle counts with pad delays estimated from typical data. The
+bench measures at most 159.9 ns without pads over every phase of the radio
+clock (``test=latency``, every profile within 1.1 ns of that), so about 165 ns
+at the pins with the pads (estimate). The
 radio transmitter starts a link frame as soon as its first byte is in the FIFO.
 A start threshold of 16 bytes would hold a UDP or GTP-U compressed frame (3
 header-derived bytes plus 6 carried) until its seventh payload byte had arrived
 from the switch, about 178 ns after the last header byte, and a threshold of two
-bytes cost one more core cycle, which the bench measured at 171.8 ns for
-untagged GTP-U. Starting on the first byte cannot underrun, because the builder
+bytes would cost one more core cycle of the 7.5 ns spare. Starting on the first byte cannot underrun, because the builder
 writes every byte of a link frame in consecutive core cycles while the frame
 buffer holds it. Every link frame has at least 9 bytes ready before its first
 payload byte is needed, and that head start is worth at least 125 ns against a
@@ -1196,7 +1204,7 @@ Budgets summary
      - Derived value
      - Limit
    * - compressor latency
-     - 145 ns
+     - 162.5 ns (159.9 ns measured without pads)
      - 170 ns
    * - worst link frame with gap
      - 79 cycles

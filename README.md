@@ -202,8 +202,26 @@ flop-based FIFOs (doc/spec.rst, Design).
 - Only 9 to 10 of the 28 VDD TopMetal2 straps per side reach the west and east ring.
 - The GatPoly fill covers each Activ fill square whole, with 0.01 to 0.02 um of
   margin on the end cap, width and spacing rules.
-- The radio receive backlog limit leaves one FIFO entry of margin in the worst
-  case (63 of 64), as derived in doc/spec.rst.
+- The radio receive path (a 64-entry async FIFO and a 32-entry core-side
+  extension) peaks at 90 of 96 entries in the worst case derived in doc/spec.rst
+  (79 in the unit bench's bursts). The delivery carried without loss
+  (doc/interface.rst, Frame gaps) is tested with pairs of 64-byte frames of every
+  profile and a random stream of 64-byte frames under that rule; the rule for
+  longer frames is derived, not tested.
+- The BIST status order (fail and map final before done, running falling after
+  it) is checked in the BIST unit bench. The top-level bench reads every capture
+  but cannot split the bits in zero-delay simulation, and a metastability model of
+  the TAP's status synchronizer was only run in a copy of the bench outside the
+  repository, since the bench may not reach inside the design.
+- A receive port whose clock stops in the middle of a frame holds BIST_RUN in its
+  drain until the clock runs again.
+- The spi_miso multicycle fault lay in the constraint alone, so no bench test can
+  fail on the RTL for it. The sign-off timing of spi_miso with the multicycle of
+  two is its check, and the SPI slave asserts the two-cycle hold.
+- The sign-off bench takes twelve runs, so the latency, admission and BIST hazard
+  tests share runs with profiles, bursts and the faulted-macro BIST run.
+- The radio driver of the bench drives at the falling edge, which with the 10.001
+  ns period of the latency test is 0.5 ps past the 5.0 ns input budget.
 - The default quiet time (about 1 ms) is an estimate of the link round trip.
 - Unit benches in tests/unit run with `scripts/unit_tests.sh`, outside CI.
 
