@@ -2176,6 +2176,9 @@ module casarca_tb #(
       end
     end
     cycles = int'((tap_capture_time - start) / core_period);
+    // running falls two core cycles after done, so the first capture of done may still show it
+    if (status[13])
+      tap_data(16, 64'h0, status);
     note($sformatf("BIST %s: status %04x after %0d core cycles", when, status[15:0], cycles));
     if (!running_seen)
       fail($sformatf("BIST %s: running was never seen", when));
