@@ -73,7 +73,7 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_*_port.u_*.u_fifo.wr_gray", "u_core.u_*_port.u_*.u_fifo.rd_gray", "u_core.u_*_port.u_*.u_fifo.rd_binary"]
+from = ["u_core.u_*_port.u_*.u_fifo.wr_gray", "u_core.u_*_port.u_*.u_fifo.wr_binary", "u_core.u_*_port.u_*.u_fifo.rd_gray", "u_core.u_*_port.u_*.u_fifo.rd_binary"]
 reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchronizer. The top bit of a Gray count equals the binary count's, so synthesis keeps one register for both."
 
 [[crossing]]
