@@ -187,3 +187,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - runs 73, 80 and 81: 0 router markers in both ECO passes, LVS match, every kit deck clean
      - 977,996 um2 of standard cells (runs 80 and 81, routed)
+   * - `20 <20-design-repairs.rst>`_ the repaired RTL laid out anew (run 82, trials 1 and 2)
+     - run 82: 529ff36 from an empty build folder (fresh clone); trials 1 and 2: 1596006 and ba8f69e to the clock tree at 8 threads
+     - run 82: sealed, filled GDS and ``signoff run``; trials: utilization only (50.04% and 49.04% placed)
+     - run 82: +0.0267 ns (sign-off; tdo, the listed miss, -2.540 ns)
+     - run 82: 0 (tdo aside)
+     - run 82: +0.0477 ns (every mode)
+     - 0
+     - run 82: 0 router markers in both ECO passes, LVS match
+     - 53.59% utilization on the first route (run 82)

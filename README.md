@@ -12,8 +12,7 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 80 (commit 2324a9a, after its ECO round;
-run 81 repeats its layout round for round), Metal2 to Metal5: the pad ring, the
+The picture is the routed chip of run 82 (commit 529ff36, after its ECO round), Metal2 to Metal5: the pad ring, the
 compressor's five macros in the north half, the restorer's five in the south half,
 each stack with two 120 um pin channels, and the logic between and beside the
 stacks. doc/casarca_units.png shows the placed cells by unit.
@@ -21,46 +20,38 @@ stacks. doc/casarca_units.png shows the placed cells by unit.
 ## Status
 
 **The chip is not signed off: `tdo` stays the plan's listed miss.** The latest
-sign-off, **run 81**, is commit 27b7820 from a fresh clone with an empty build
+sign-off, **run 82**, is commit 529ff36 from a fresh clone with an empty build
 folder (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make handoff`;
-runs/19). Its make ended in `SIGNOFF OPEN casarca (not signed off): 28 passed;
-open: slack`, and the one open item is `tdo`, under the one row of
-signoff/pending.
+runs/20). It lays out the repaired RTL: the lookup request of untagged GTP-U no
+longer waits for template pad bytes, the radio receive path holds 96 entries and
+admits pairs of link frames at the minimum gap, BIST closes the receive paths at
+the ports and drains what they admitted, a reset in March C- keeps the macros
+idle around A_BIST_EN, BIST_STATUS orders fail before done, and `spi_miso` is a
+multicycle of two (design review 73 to 79).
 
-Setup, hold, slew and capacitance now pass at every corner in every mode: worst
-setup +0.0265 ns at the slow corner (a parser register; func, capture, bist and
-tap), worst hold +0.0395 ns (func) and +0.0438 ns (shift, capture) at the fast
-corner, no SRAM pin over the macro's 0.595 ns slew limit and no net over 500 fF.
-What stays open is `tdo`, -2.569 ns slow and -0.475 ns typical: its 30 mA pad
-alone takes 3.95 to 4.2 ns into 8 pF at the slow corner against the 3.7 ns that a
-falling-edge launch leaves inside 40% of TCK (signoff/pending). DRC passed on
-every deck, LVS matched, both ECO passes routed to 0 router markers and 0 antenna
-nets, and the bench, gate-level simulation, equivalence, mutants, coverage,
-crossings, clocks, grid, IR and goals passed; xcheck, scan shift, BIST on the
-netlist, check_targets and layout_targets passed, and `make handoff` read every
-hand-off view back.
+Run 82's sign-off (runs/20): the bench (18 of 18), gate-level simulation (24 of
+24 on both netlists), equivalence, mutants, coverage, LVS, antennas, grid, IR,
+routing and the remaining timing groups pass. Setup closes at +0.0267 ns (a
+parser register, slow corner) and hold at +0.0477 ns (fast corner) in every mode,
+with no SRAM pin over slew and no net over 500 fF. Open:
 
-Runs 73, 80 and 81 (runs/19), each from a fresh clone with an empty build folder:
+- `tdo`, -2.540 ns slow and -0.459 ns typical, the plan's listed miss
+  (signoff/pending).
+- Fanout: the TCK tree's root buffer `clkbuf_0_tck_core` drives 16 branch
+  buffers against 8 (signoff/pending, not repaired).
+- Clock-pin slew: the gate of lockup latch `scan_lockup_5_457` reads 201.5 ps at
+  typical against 150 ps, since the latch hangs on a `clk_core` branch net
+  (signoff/pending, not repaired).
+- Crossings failed in run 82 on one unlisted name, the write pointer's top bit of
+  the switch transmit FIFO, which synthesis kept under its binary name; b1e8e18
+  lists it, and the crossing check with that configuration on run 82's netlists
+  passes 19 of 19.
 
-- Run 73, 2679189 (the flow of run 67): `SIGNOFF OPEN`, open slack (`tdo`) and
-  electrical (one SRAM pin, the restorer template 3 macro's A_BIST_DIN[18] at
-  0.672 ns), each under its pending row; every own script and the hand-off passed.
-  Its sign-off figures are run 67's to the last digit.
-- Run 80, 2324a9a: the ECO round now sizes up the driver of each net whose SRAM
-  pins it buffers (the cause of that one pin, design review 72), and holds, for
-  its incremental global route, the strap-gap tracks that the first route uses:
-  that route, started on a database read from disk, counts no usage of the routes
-  it loads (probe 75), which is how the repair's nets overfilled the 7-track gaps
-  between TopMetal1 straps over the macro stacks (design review 71; gaps over
-  their tracks 6 -> 2). Every slew and capacitance item passed; the make's line
-  was `SIGNOFF FAIL` only because signoff/pending still held the electrical row
-  with nothing under it ("remove the row").
-- Run 81, 27b7820: 2324a9a's flow with that row removed. It repeated run 80
-  round for round and ended `SIGNOFF OPEN` with slack (`tdo`) alone open.
+The DRC group, the end of the sign-off, the project's own scripts and `make
+handoff` had not finished when this was written.
 
-Commits after 27b7820 change records only (runs/, probes, README, the design
-review and the wording of the tdo row in signoff/pending), not the flow, RTL or
-limits.
+Commits after 529ff36 change the crossing list (b1e8e18, above) and records
+only, not the flow, RTL or limits.
 
 doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
 from runs 53 or 67). The table below gives run 40's figures except where a row
@@ -89,35 +80,36 @@ The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 o
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 40, f358858 |
-| compressor latency | 170 ns | 163 ns | bench, run 40 |
+| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 82, 529ff36 |
 | BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 40 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 40 |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) (survivors listed below) | `signoff run`, run 40 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 82 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 82 |
 | line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 40 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 52.16% | `scripts/check_targets.tcl`, run 81, 27b7820 |
+| core utilization, routed | 52% | 53.59% on the first route (band 50 to 54%; run 81: 52.16%), the repairs' core-side FIFO and parser registers on the same die | `scripts/check_targets.tcl`, run 82, 529ff36 |
 | core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 40 |
 | die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 40 |
 | scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 81 |
 | clock insertion, each clock pad | 3.5 ns | clk_core 2.297 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 81 |
 | clock skew, each domain | 0.6 ns | clk_core 0.391 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 81 |
-| clock-pin slew at typical | 150 ps | pass | `signoff run`, run 40 |
+| clock-pin slew at typical | 150 ps | **open**: 201.5 ps at one lockup latch's gate (scan_lockup_5_457), every other clock pin within | `signoff run`, run 82 |
 | global route overflow | none before detailed routing | 0 | run 40 |
 | detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 81 |
 | antennas | no net over the ratio | pass | `signoff run`, run 81 |
-| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over 0.595 ns, no net over 500 fF (run 73 at 2679189: 1 pin, 0.672 ns) | `signoff run`, run 81, 27b7820 |
+| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over 0.595 ns, no net over 500 fF | `signoff run`, run 82, 529ff36 |
+| fanout | 8 | **open**: the TCK tree's root buffer drives 16 branch buffers; every other pin within | `signoff run`, run 82 |
 | hold buffers | under 8% of cell area | 2.16% (1,289 cells) | `scripts/layout_targets.tcl`, run 81 |
 | scan nets | under 5% of routed wirelength | 4.77% | `scripts/layout_targets.tcl`, run 81 |
-| setup after routing, slow corner | 0 ns | +0.0265 ns (runs 67 and 73: +0.0737 ns, run 53: -0.453 ns) | `signoff run`, run 81, 27b7820 |
+| setup after routing, slow corner | 0 ns | +0.0267 ns (run 81: +0.0265 ns) | `signoff run`, run 82, 529ff36 |
 | reset recovery | 0 ns | met | `signoff run`, run 40 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.569 ns slow, -0.475 ns typical (listed miss of the plan) | `signoff run`, run 81 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.540 ns slow, -0.459 ns typical (listed miss of the plan) | `signoff run`, run 82 |
 | transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
-| hold after routing | 0 ns | +0.0395 ns (func, bist, tap), +0.0438 ns (shift, capture), fast corner (runs 67 and 73: +0.0462 and +0.0497 ns) | `signoff run`, run 81, 27b7820 |
+| hold after routing | 0 ns | +0.0477 ns in every mode, fast corner (run 81: +0.0395 and +0.0438 ns) | `signoff run`, run 82, 529ff36 |
 | static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
 | static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 0.84% on VSS, shift 0.29% and 0.22% (estimates from set activities) | `scripts/layout_targets.tcl`, run 81 |
 | four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 81 |
 
-The cell count after synthesis is 48,651 against the 30,000 estimate, mostly
+The cell count after synthesis is 51,987 (run 82) against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
 
 ## Known weaknesses
@@ -189,11 +181,14 @@ flop-based FIFOs (doc/spec.rst, Design).
   in test mode. No hold of its [[inserted]] entry can keep test mode off in both
   designs without also keeping the TAP from loading BIST_RUN, so the low nibble of
   each transmit path is compared only by equiv.
-- Two mutants survive, and no bench test can kill them: template bit 37 of slice 3
-  stuck at 0 (the bit feeds both the stored template and the compare, and two
-  templates that differ only there never share a CRC-32 signature), and an
+- Three mutants survive, and no bench test was found to kill them: template bit 37
+  of slice 3 stuck at 0 (the bit feeds both the stored template and the compare,
+  and two templates that differ only there never share a CRC-32 signature), an
   inverted BIST clear condition in the lookup hold (it moves one aging visit by a
-  cycle while the receive paths are closed).
+  cycle while the receive paths are closed), and the same condition stuck at 1 in
+  the logic of rx_close (run 82): the ports' core_ready also waits for both
+  clearing sweeps, so the mutant reopens them at most one core cycle early, which
+  no rule of the interface fixes to the cycle.
 - A short frame of a new GTP-U flow whose FCS lands in the TEID learns an unrelated
   pending context, which only aging frees (doc/spec.rst, Compressible frames).
 - Around resets and BIST, frames that start between the reopening of the receive
