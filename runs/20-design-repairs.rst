@@ -120,6 +120,53 @@ buffers, an inverter and the latch) rather than on a leaf. Neither was repaired:
 a new run could not finish inside the session, so both stand in signoff/pending
 with their figures.
 
-Not run or not finished at the time of writing: the DRC group and the end of the
-sign-off (goals, record), the project's own scripts and ``make handoff``. The
-README gives their state.
+The sign-off ended at 00:46 with ``SIGNOFF FAIL casarca (not signed off): 25
+passed; failed: crossings, clocks, electrical; open: slack``. DRC passed on every
+deck (6,410 s, the last group), and the sign-off wrote its 17 figures to
+runs/signoff.csv. The project's own scripts then passed:
+
+.. list-table:: Run 82's own checks
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/xcheck.sh``
+     - XCHECK PASS
+   * - ``scripts/scan_shift.sh``
+     - 8 chains of 978 flops, 1,956 shifts, no mismatch
+   * - ``scripts/bist_gate.sh``
+     - 2,872 core cycles; good macros, and faults in cmp_tmpl2 (map 008) and
+       rst_state (map 200) named
+   * - ``scripts/check_targets.tcl``
+     - every target passes; utilization 53.64% routed (band 50 to 54%)
+   * - ``scripts/layout_targets.tcl``
+     - every target passes; clk_core insertion 2.162 ns, skew 0.252 ns; hold
+       buffers 2.10%; scan wire 4.64%; IR at 1.25 x BIST 1.21% VDD, 1.11% VSS
+       (estimates)
+   * - ``make handoff``
+     - HANDOFF PASS, every view read back
+
+.. list-table:: Run 81 against run 82
+   :header-rows: 1
+
+   * - Figure
+     - Run 81 (27b7820)
+     - Run 82 (529ff36)
+   * - worst setup, slow
+     - +0.0265 ns
+     - +0.0267 ns
+   * - worst hold, fast
+     - +0.0395 ns
+     - +0.0477 ns
+   * - tdo, slow / typical
+     - -2.569 / -0.475 ns
+     - -2.540 / -0.459 ns
+   * - cells after synthesis
+     - 48,651
+     - 51,987
+   * - routed utilization
+     - 52.16%
+     - 53.64%
+   * - bench compressor latency
+     - 163 ns (capture edge)
+     - 159 ns (launch edge)

@@ -47,8 +47,11 @@ with no SRAM pin over slew and no net over 500 fF. Open:
   lists it, and the crossing check with that configuration on run 82's netlists
   passes 19 of 19.
 
-The DRC group, the end of the sign-off, the project's own scripts and `make
-handoff` had not finished when this was written.
+DRC passed on every deck. The make's line was `SIGNOFF FAIL casarca (not signed
+off): 25 passed; failed: crossings, clocks, electrical; open: slack`. xcheck, scan
+shift (8 chains, 1,956 shifts), BIST on the final netlist, check_targets and
+layout_targets passed, and `make handoff` read every hand-off view back
+(`HANDOFF PASS`). The sign-off wrote its 17 figures to runs/signoff.csv.
 
 Commits after 529ff36 change the crossing list (b1e8e18, above) and records
 only, not the flow, RTL or limits.
@@ -56,7 +59,8 @@ only, not the flow, RTL or limits.
 doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
 from runs 53 or 67). The table below gives run 40's figures except where a row
 names another run. signoff/pending lists every open item with its figure, cause and
-attempts. `.ci/run` passed on a fresh clone of f4ff4eb with an empty HOME (13
+attempts. `.ci/run` passed on a fresh clone of 0247dfc with an empty HOME (about 30
+minutes beside run 82's sign-off). Earlier it passed on a fresh clone of f4ff4eb with an empty HOME (13
 minutes), and since on 6f49074, 8f631db, cb311a2, 4b697d5, at its landing 2679189, and on a fresh clone of 40c643e with an
 empty HOME (about 9 minutes). On 6b26c94 and on
 f91c890 (the fitted wire model), `make ci-layout` (the flow through global
@@ -81,33 +85,33 @@ The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 o
 |---|---|---|---|
 | line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 40, f358858 |
 | compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 82, 529ff36 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 40 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 82 |
 | bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 82 |
 | mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 82 |
 | line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 40 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 53.59% on the first route (band 50 to 54%; run 81: 52.16%), the repairs' core-side FIFO and parser registers on the same die | `scripts/check_targets.tcl`, run 82, 529ff36 |
+| core utilization, routed | 52% | 53.64% on the final database (band 50 to 54%; run 81: 52.16%), the repairs' core-side FIFO and parser registers on the same die | `scripts/check_targets.tcl`, run 82, 529ff36 |
 | core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 40 |
 | die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 40 |
-| scan chains | 8, within 2% | 927 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,854 shifts) | `scripts/scan_shift.sh`, run 81 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.297 ns, clk_sw 0.784 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 81 |
-| clock skew, each domain | 0.6 ns | clk_core 0.391 ns (with the ECO round's useful skew), clk_sw 0.118 ns, clk_rd 0.126 ns, tck 0.019 ns per edge (0.745 ns across both edges) | `scripts/layout_targets.tcl`, run 81 |
+| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 82 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.162 ns, clk_sw 0.977 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 82 |
+| clock skew, each domain | 0.6 ns | clk_core 0.252 ns, clk_sw 0.218 ns, clk_rd 0.120 ns, tck 0.019 ns per edge (0.851 ns across both edges) | `scripts/layout_targets.tcl`, run 82 |
 | clock-pin slew at typical | 150 ps | **open**: 201.5 ps at one lockup latch's gate (scan_lockup_5_457), every other clock pin within | `signoff run`, run 82 |
 | global route overflow | none before detailed routing | 0 | run 40 |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 81 |
-| antennas | no net over the ratio | pass | `signoff run`, run 81 |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 82 |
+| antennas | no net over the ratio | pass | `signoff run`, run 82 |
 | slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over 0.595 ns, no net over 500 fF | `signoff run`, run 82, 529ff36 |
 | fanout | 8 | **open**: the TCK tree's root buffer drives 16 branch buffers; every other pin within | `signoff run`, run 82 |
-| hold buffers | under 8% of cell area | 2.16% (1,289 cells) | `scripts/layout_targets.tcl`, run 81 |
-| scan nets | under 5% of routed wirelength | 4.77% | `scripts/layout_targets.tcl`, run 81 |
+| hold buffers | under 8% of cell area | 2.10% (1,322 cells) | `scripts/layout_targets.tcl`, run 82 |
+| scan nets | under 5% of routed wirelength | 4.64% | `scripts/layout_targets.tcl`, run 82 |
 | setup after routing, slow corner | 0 ns | +0.0267 ns (run 81: +0.0265 ns) | `signoff run`, run 82, 529ff36 |
 | reset recovery | 0 ns | met | `signoff run`, run 40 |
 | `tdo`, all modes | 40% of TCK | **miss**: -2.540 ns slow, -0.459 ns typical (listed miss of the plan) | `signoff run`, run 82 |
 | transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
 | hold after routing | 0 ns | +0.0477 ns in every mode, fast corner (run 81: +0.0395 and +0.0438 ns) | `signoff run`, run 82, 529ff36 |
 | static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.28% on VDD and 0.84% on VSS, shift 0.29% and 0.22% (estimates from set activities) | `scripts/layout_targets.tcl`, run 81 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 81 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.21% on VDD and 1.11% on VSS, shift 0.26% and 0.25% (estimates from set activities) | `scripts/layout_targets.tcl`, run 82 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 82 |
 
 The cell count after synthesis is 51,987 (run 82) against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
