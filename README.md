@@ -19,7 +19,7 @@ stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off: `tdo` stays the plan's listed miss.** The latest
+**The chip is not signed off: `tdo` (the plan's listed miss), the fanout of the TCK tree's root and one lockup latch's clock slew are open.** The latest
 sign-off, **run 82**, is commit 529ff36 from a fresh clone with an empty build
 folder (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make handoff`;
 runs/20). It lays out the repaired RTL: the lookup request of untagged GTP-U no
@@ -53,8 +53,10 @@ shift (8 chains, 1,956 shifts), BIST on the final netlist, check_targets and
 layout_targets passed, and `make handoff` read every hand-off view back
 (`HANDOFF PASS`). The sign-off wrote its 17 figures to runs/signoff.csv.
 
-Commits after 529ff36 change the crossing list (b1e8e18, above) and records
-only, not the flow, RTL or limits.
+Commits after 529ff36 change the crossing list (b1e8e18, above), one bench
+check (51cf8b7: test=bist captures BIST_STATUS again when its first capture of
+done still shows running; the bench passed 18 of 18 on it) and records, not the
+flow, RTL or limits.
 
 doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
 from runs 53 or 67). The table below gives run 40's figures except where a row
