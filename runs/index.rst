@@ -195,4 +195,4 @@ setup and the fast corner for hold, in func unless noted.
      - run 82: +0.0477 ns (every mode)
      - 0
      - run 82: 0 router markers in both ECO passes, LVS match
-     - 53.59% utilization on the first route (run 82)
+     - 53.64% utilization on the final database, 53.59% on the first route (run 82)

@@ -115,7 +115,7 @@ The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 o
 | static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.21% on VDD and 1.11% on VSS, shift 0.26% and 0.25% (estimates from set activities) | `scripts/layout_targets.tcl`, run 82 |
 | four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 82 |
 
-The cell count after synthesis is 51,987 (run 82) against the 30,000 estimate, mostly
+The cell count after synthesis is 51,987 (run 82's synthesis report; the sign-off counts 51,959) against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
 
 ## Known weaknesses
