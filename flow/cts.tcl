@@ -31,6 +31,58 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # buffer the H-tree's own branches and made the latest register later.
 repair_clock_nets
 
+# A group of loads ({iterm x y} each) leaves NET for a new net behind a new buffer
+# of MASTER, placed at the group's middle.
+proc buffer_group {net group master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    set branch [odb::dbNet_create $block clknet_$name]
+    $branch setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+}
+
+# CLOCK FANOUT
+# Where a tree's sinks lie closer together than the distance between buffers, the
+# tree builder puts no buffer on the upper H-tree levels, and the root drives every
+# lower branch itself: the TCK tree's 82 sinks in a 180 um square gave a root with 16
+# branch buffers, twice Liberty's fanout limit. The loads of a tree net over 8 are
+# cut by place into groups of at most 8, west to east, each behind a new buffer like
+# the driver at its group's middle. Every load of that net passes one stage more, so
+# the tree stays balanced.
+set fanout_index 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+    }
+    if {[llength $loads] <= 8} continue
+    set groups [expr {([llength $loads] + 7) / 8}]
+    if {$groups > 8} { error "[$net getName]: [llength $loads] loads need more than one added level" }
+    set loads [lsort -integer -index 1 $loads]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        buffer_group $net $group [[$driver getInst] getMaster] fanout_$fanout_index
+        incr fanout_index
+    }
+    puts "clock fanout: [$net getName] had [llength $loads] loads, now $groups buffers of up to $size"
+}
+
 # SRAM LEAVES
 # Each SRAM gets a leaf buffer of its own, a twin of the leaf that clocks the wrapper's
 # read register nearest its clock pin, driven from the same branch and placed beside
@@ -290,25 +342,42 @@ foreach net [$block getNets] {
     if {[llength $groups] > 8} { error "leaf [$net getName] splits into [llength $groups] groups, over the fanout limit" }
 
     foreach group $groups {
-        set buffer [odb::dbInst_create $block [master_named sg13g2_buf_8] clkbuf_leaf_split_$leaf_index]
-        set branch [odb::dbNet_create $block clknet_leaf_split_$leaf_index]
-        $branch setSigType CLOCK
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-            lassign $sink iterm x y
-            $iterm disconnect
-            $iterm connect $branch
-            incr sum_x $x
-            incr sum_y $y
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
+        buffer_group $net $group [master_named sg13g2_buf_8] leaf_split_$leaf_index
         incr leaf_index
     }
     puts [format "long leaf: %s over %.0f um, %d registers in %d groups" [$net getName] [expr {double($span) / $dbu}] [llength $sinks] [llength $groups]]
+}
+
+# LOCKUP LATCHES
+# The tree builder does not cluster a lockup latch with the registers, so a latch
+# can stay on a branch net above the leaves, up to 880 um from that branch's buffer,
+# where one gate took 202 ps of slew at the typical corner. A latch on a net that
+# also feeds tree buffers gets a leaf buffer of its own beside it, on the same net,
+# so it passes as many stages as the leaves next to it and its gate wire is short.
+# A latch already on a leaf stays.
+set lockup_index 0
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
+    set gate [$latch findITerm GATE_N]
+    set net [$gate getNet]
+    set branch 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { set branch 1 }
+    }
+    if {!$branch} continue
+    set buffer [odb::dbInst_create $block [master_named sg13g2_buf_8] clkbuf_lockup_$lockup_index]
+    set leaf [odb::dbNet_create $block clknet_lockup_$lockup_index]
+    $leaf setSigType CLOCK
+    $gate disconnect
+    $gate connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation {*}[$latch getLocation]
+    $buffer setPlacementStatus PLACED
+    lassign [$latch getLocation] x y
+    set reach [distance [[driver_of $net] getInst] $x $y]
+    puts [format "lockup latch: %s on a leaf buffer of its own, %.0f um from the buffer of %s" [$latch getName] [expr {double($reach) / $dbu}] [$net getName]]
+    incr lockup_index
 }
 
 global_connect
