@@ -1,18 +1,20 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 # PASSES
-# The round runs twice, each time as a make stage of its own. The first starts from
-# the routed database and writes eco.odb; the second starts from that and writes
-# eco2.odb. The second pass repairs on an extraction of the first pass's own wires:
-# nets that the first pass created or changed, and the clock nets that its
-# incremental global route sent another way, are judged there on their routed
-# wires. Trial 60 (a second pass on trial 59's round) took hold from -0.096 ns to
-# +0.038 ns and left no SRAM pin over its slew limit (own read, runs/16). The second
-# pass changes no clock net, since no later pass would judge it.
+# The round runs three times, each time as a make stage of its own. The first starts
+# from the routed database and writes eco.odb; the second starts from that and writes
+# eco2.odb, the third from eco2.odb to eco3.odb. Each later pass repairs on an
+# extraction of the earlier pass's own wires: nets that it created or changed, and
+# the clock nets that its incremental global route sent another way, are judged there
+# on their routed wires. Trial 60 (a second pass on trial 59's round) took hold from
+# -0.096 ns to +0.038 ns and left no SRAM pin over its slew limit (own read, runs/16).
+# The second pass's own route took a parser path that its sizing had left at +0.068
+# ns to -0.020 ns in run 83, which only a third pass on those wires reads. The later
+# passes change no clock net, since the clock round runs in the first pass alone.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-if {$eco_pass ni {1 2}} { error "ECO_PASS must be 1 or 2, not $eco_pass" }
-set eco_from [expr {$eco_pass == 1 ? "route" : "eco"}]
-set eco_name [expr {$eco_pass == 1 ? "eco" : "eco2"}]
+if {$eco_pass ni {1 2 3}} { error "ECO_PASS must be 1, 2 or 3, not $eco_pass" }
+set eco_from [lindex {route eco eco2} [expr {$eco_pass - 1}]]
+set eco_name [lindex {eco eco2 eco3} [expr {$eco_pass - 1}]]
 load_stage $eco_from
 set ::clock_tree_built 1
 source $flow_sdc

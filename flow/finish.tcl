@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage eco2
+load_stage eco3
 
 # VIEWS
 # Layout versus schematic reads the database, so the netlist needs no supply pins.
