@@ -849,3 +849,32 @@ that run 21 showed (runs/10).
        two-cycle hold assertion in the SPI slave. The pin bound (42 ns after
        the spi_sclk fall) is in the interface.
      - sign-off timing of spi_miso in every mode (run 82)
+   * - 80
+     - The TCK tree's root buffer drove 16 level-4 branch buffers against
+       Liberty's fanout limit of 8 (run 82): the tree's 82 sinks lie closer
+       together than the distance between buffers, so the tree builder put no
+       buffer on the upper H-tree levels.
+     - minor
+     - b9fb4d8: after the tree, the loads of any tree net over 8 are cut by
+       place into groups of at most 8, each behind a new buffer like the
+       driver; every load of that net passes one stage more.
+     - trial 83; electrical check, run 83 (runs/21)
+   * - 81
+     - Lockup latches stayed on branch nets of the tree, up to 877 um from
+       the branch buffer, and one gate read 201.5 ps of clock-pin slew at
+       typical against 150 ps (run 82). The tree builder does not cluster
+       them with the registers, and the ECO round's clock-pin slew buffers
+       look at register clock pins only.
+     - minor
+     - b9fb4d8: a latch on a net that also feeds tree buffers gets a leaf
+       buffer of its own beside it on that net.
+     - probe 83, trial 83; clocks check, run 83 (runs/21)
+   * - 82
+     - The second ECO pass sized a parser path to +0.068 ns on the first
+       pass's wires, and its own route took it to -0.020 ns (run 83's
+       sign-off: -0.0196 ns at the slow corner): no pass read the second
+       pass's routed wires.
+     - serious
+     - 52b238f: a third ECO pass runs the same round on the second pass's
+       routed wires.
+     - run 84 (runs/21)
