@@ -196,3 +196,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 82: 0 router markers in both ECO passes, LVS match
      - 53.64% utilization on the final database, 53.59% on the first route (run 82)
+   * - `21 <21-clock-tree-and-third-eco-pass.rst>`_ the TCK root's fanout, lockup latches on leaves, and a third ECO pass (runs 83 and 84, trial 83, probe 83)
+     - run 83: b9fb4d8 from an empty build folder (fresh clone); run 84: 52b238f over run 83's build folder from the third ECO pass; trial 83: b9fb4d8's tree step on run 82's placement at 8 threads
+     - runs 83 and 84: sealed, filled GDS and ``signoff run``; trial 83: to global route
+     - run 84: +0.0676 ns (sign-off; tdo, the listed miss, -2.555 ns); run 83: -0.0196 ns
+     - run 84: 0 (tdo aside); run 83: 1 endpoint
+     - run 84: +0.0535 ns (every mode); run 83: +0.0503 ns
+     - 0
+     - runs 83 and 84: 0 router markers in every ECO pass, LVS match
+     - 53.65% utilization on the final database (run 84)

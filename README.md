@@ -12,56 +12,63 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 82 (commit 529ff36, after its ECO round), Metal2 to Metal5: the pad ring, the
+The picture is the routed chip of run 84 (commit 52b238f, after its third ECO pass), Metal2 to Metal5: the pad ring, the
 compressor's five macros in the north half, the restorer's five in the south half,
 each stack with two 120 um pin channels, and the logic between and beside the
 stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off: `tdo` (the plan's listed miss), the fanout of the TCK tree's root and one lockup latch's clock slew are open.** The latest
-sign-off, **run 82**, is commit 529ff36 from a fresh clone with an empty build
-folder (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make handoff`;
-runs/20). It lays out the repaired RTL: the lookup request of untagged GTP-U no
-longer waits for template pad bytes, the radio receive path holds 96 entries and
-admits pairs of link frames at the minimum gap, BIST closes the receive paths at
-the ports and drains what they admitted, a reset in March C- keeps the macros
-idle around A_BIST_EN, BIST_STATUS orders fail before done, and `spi_miso` is a
-multicycle of two (design review 73 to 79).
+**The chip is not signed off: `tdo`, the plan's listed miss, is open; every other
+check passes on run 84.** Run 84 lays out the repaired RTL (design review 73 to
+79): the lookup request of untagged GTP-U no longer waits for template pad bytes,
+the radio receive path holds 96 entries and admits pairs of link frames at the
+minimum gap, BIST closes the receive paths at the ports and drains what they
+admitted, a reset in March C- keeps the macros idle around A_BIST_EN,
+BIST_STATUS orders fail before done, and `spi_miso` is a multicycle of two.
+Against run 82 it also splits the TCK tree's root over two buffers, gives each
+lockup latch a leaf of its own (b9fb4d8, design review 80 and 81), and runs a
+third ECO pass on the second pass's routed wires (52b238f, design review 82).
 
-Run 82's sign-off (runs/20): the bench (18 of 18), gate-level simulation (24 of
-24 on both netlists), equivalence, mutants, coverage, LVS, antennas, grid, IR,
-routing and the remaining timing groups pass. Setup closes at +0.0267 ns (a
-parser register, slow corner) and hold at +0.0477 ns (fast corner) in every mode,
-with no SRAM pin over slew and no net over 500 fF. Open:
+Run 83 is b9fb4d8 from a fresh clone with an empty build folder (`make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record`; runs/21). Its sign-off closed the fanout and
+the clock-pin slew and read one new setup miss, -0.0196 ns on a parser path that
+the second ECO pass's own route had taken back. **Run 84** is 52b238f in a fresh
+clone over a copy of run 83's build folder: the stamps of ECO passes 1 and 2 were
+renewed by hand for the new eco.tcl (its edit only names the third pass's
+databases), so make ran the third pass, finish, `signoff run --record` and the own
+checks, then `make handoff`. A build of 52b238f from an empty folder has not been
+run; it would repeat passes 1 and 2, expected to equal run 83's at the fixed
+thread count, not shown.
 
-- `tdo`, -2.540 ns slow and -0.459 ns typical, the plan's listed miss
-  (signoff/pending).
-- Fanout: the TCK tree's root buffer `clkbuf_0_tck_core` drives 16 branch
-  buffers against 8 (signoff/pending, not repaired).
-- Clock-pin slew: the gate of lockup latch `scan_lockup_5_457` reads 201.5 ps at
-  typical against 150 ps, since the latch hangs on a `clk_core` branch net
-  (signoff/pending, not repaired).
-- Crossings failed in run 82 on one unlisted name, the write pointer's top bit of
-  the switch transmit FIFO, which synthesis kept under its binary name; b1e8e18
-  lists it, and the crossing check with that configuration on run 82's netlists
-  passes 19 of 19.
+Run 84's sign-off (runs/21): the bench (18 of 18), gate-level simulation (24 of
+24 on both netlists), equivalence, crossings, mutants, coverage, DRC on every deck,
+LVS, antennas, grid, IR, routing and the remaining groups pass. Setup closes at +0.0676 ns (a
+lookup register, slow corner) and hold at +0.0535 ns (fast corner) in every mode,
+with no SRAM pin over slew, no net over 500 fF, no pin over a fanout of 8 and no
+clock pin over 150 ps at typical. Open: `tdo`, -2.555 ns slow and -0.468 ns
+typical, the plan's listed miss (signoff/pending).
 
-DRC passed on every deck. The make's line was `SIGNOFF FAIL casarca (not signed
-off): 25 passed; failed: crossings, clocks, electrical; open: slack`. xcheck, scan
-shift (8 chains, 1,956 shifts), BIST on the final netlist, check_targets and
-layout_targets passed, and `make handoff` read every hand-off view back
-(`HANDOFF PASS`). The sign-off wrote its 17 figures to runs/signoff.csv.
+The make's line was `SIGNOFF FAIL casarca (not signed off): 26 passed; failed:
+clocks, electrical; open: slack`: electrical and clocks failed only on their
+two pending rows, which had nothing left under them ("remove the row"). 0d466a3
+removes the rows, and `signoff run --only slack,clocks,electrical` with its
+configuration on run 84's build reads electrical and clocks passed and slack open
+on `tdo` alone; a whole sign-off with that configuration has not been run.
+xcheck, scan shift (8 chains of 978 flops, 1,956 shifts), BIST on the final
+netlist (2,872 cycles, faulted macros named), check_targets and layout_targets
+passed on run 84's final database, and the sign-off wrote its 17 figures to
+runs/signoff.csv. `make handoff` read every hand-off view back (`HANDOFF PASS`).
+`.ci/run` passed on a fresh clone of 0d466a3
+with an empty HOME (about 20 minutes beside run 84's sign-off).
 
-Commits after 529ff36 change the crossing list (b1e8e18, above), one bench
-check (51cf8b7: test=bist captures BIST_STATUS again when its first capture of
-done still shows running; the bench passed 18 of 18 on it) and records, not the
-flow, RTL or limits.
+Commits after 52b238f change signoff/pending (0d466a3, above) and records, not
+the flow, RTL or limits.
 
 doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
 from runs 53 or 67). The table below gives run 40's figures except where a row
 names another run. signoff/pending lists every open item with its figure, cause and
-attempts. `.ci/run` passed on a fresh clone of 0247dfc with an empty HOME (about 30
+attempts. Before 0d466a3, `.ci/run` passed on a fresh clone of 0247dfc with an empty HOME (about 30
 minutes beside run 82's sign-off). Earlier it passed on a fresh clone of f4ff4eb with an empty HOME (13
 minutes), and since on 6f49074, 8f631db, cb311a2, 4b697d5, at its landing 2679189, and on a fresh clone of 40c643e with an
 empty HOME (about 9 minutes). On 6b26c94 and on
@@ -86,36 +93,36 @@ The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 o
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 40, f358858 |
-| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 82, 529ff36 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 82 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 82 |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 82 |
+| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, runs 82 and 84 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 84 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 84 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 84 |
 | line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 40 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 53.64% on the final database (band 50 to 54%; run 81: 52.16%), the repairs' core-side FIFO and parser registers on the same die | `scripts/check_targets.tcl`, run 82, 529ff36 |
+| core utilization, routed | 52% | 53.65% on the final database (band 50 to 54%; run 81: 52.16%), the repairs' core-side FIFO and parser registers on the same die | `scripts/check_targets.tcl`, run 84, 52b238f |
 | core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 40 |
 | die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 40 |
-| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 82 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.162 ns, clk_sw 0.977 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 82 |
-| clock skew, each domain | 0.6 ns | clk_core 0.252 ns, clk_sw 0.218 ns, clk_rd 0.120 ns, tck 0.019 ns per edge (0.851 ns across both edges) | `scripts/layout_targets.tcl`, run 82 |
-| clock-pin slew at typical | 150 ps | **open**: 201.5 ps at one lockup latch's gate (scan_lockup_5_457), every other clock pin within | `signoff run`, run 82 |
+| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 84 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.160 ns, clk_sw 0.977 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 84 |
+| clock skew, each domain | 0.6 ns | clk_core 0.251 ns, clk_sw 0.215 ns, clk_rd 0.016 ns, tck 0.019 ns per edge (0.812 ns across both edges) | `scripts/layout_targets.tcl`, run 84 |
+| clock-pin slew at typical | 150 ps | pass, every clock pin (run 82: 201.5 ps at one lockup latch's gate) | `signoff run`, run 84, 52b238f |
 | global route overflow | none before detailed routing | 0 | run 40 |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 82 |
-| antennas | no net over the ratio | pass | `signoff run`, run 82 |
-| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over 0.595 ns, no net over 500 fF | `signoff run`, run 82, 529ff36 |
-| fanout | 8 | **open**: the TCK tree's root buffer drives 16 branch buffers; every other pin within | `signoff run`, run 82 |
-| hold buffers | under 8% of cell area | 2.10% (1,322 cells) | `scripts/layout_targets.tcl`, run 82 |
-| scan nets | under 5% of routed wirelength | 4.64% | `scripts/layout_targets.tcl`, run 82 |
-| setup after routing, slow corner | 0 ns | +0.0267 ns (run 81: +0.0265 ns) | `signoff run`, run 82, 529ff36 |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 84 |
+| antennas | no net over the ratio | pass | `signoff run`, run 84 |
+| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over 0.595 ns, no net over 500 fF | `signoff run`, run 84, 52b238f |
+| fanout | 8 | pass, every pin (run 82: the TCK tree's root buffer drove 16) | `signoff run`, run 84, 52b238f |
+| hold buffers | under 8% of cell area | 2.09% (1,318 cells) | `scripts/layout_targets.tcl`, run 84 |
+| scan nets | under 5% of routed wirelength | 4.65% | `scripts/layout_targets.tcl`, run 84 |
+| setup after routing, slow corner | 0 ns | +0.0676 ns (run 83, without the third ECO pass: -0.0196 ns; run 82: +0.0267 ns) | `signoff run`, run 84, 52b238f |
 | reset recovery | 0 ns | met | `signoff run`, run 40 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.540 ns slow, -0.459 ns typical (listed miss of the plan) | `signoff run`, run 82 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.555 ns slow, -0.468 ns typical (listed miss of the plan) | `signoff run`, run 84 |
 | transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
-| hold after routing | 0 ns | +0.0477 ns in every mode, fast corner (run 81: +0.0395 and +0.0438 ns) | `signoff run`, run 82, 529ff36 |
+| hold after routing | 0 ns | +0.0535 ns in every mode, fast corner (run 82: +0.0477 ns) | `signoff run`, run 84, 52b238f |
 | static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.21% on VDD and 1.11% on VSS, shift 0.26% and 0.25% (estimates from set activities) | `scripts/layout_targets.tcl`, run 82 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 82 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.21% on VDD and 1.11% on VSS, shift 0.26% and 0.25% (estimates from set activities) | `scripts/layout_targets.tcl`, run 84 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 84 |
 
-The cell count after synthesis is 51,987 (run 82's synthesis report; the sign-off counts 51,959) against the 30,000 estimate, mostly
+The cell count after synthesis is 51,987 (the synthesis report of runs 82 and 83; the sign-off counts 51,959) against the 30,000 estimate, mostly
 flop-based FIFOs (doc/spec.rst, Design).
 
 ## Known weaknesses
@@ -125,7 +132,7 @@ flop-based FIFOs (doc/spec.rst, Design).
   therefore repairs setup, slew and capacitance by sizing, and adds buffers for
   hold, clock-pin slew and useful skew beside their loads; a gate with no stronger
   size on a setup path, and a heavy net whose driver has none, get a buffer beside
-  the driver (8192ac4), whose wires only the second pass reads.
+  the driver (8192ac4), whose wires only the later passes read.
 - TopMetal1 runs on 3.28 um tracks with its straps widened by blockages for the
   global routes (a9e97bc). The ECO round's incremental global route counts no usage
   of the routes it loads from disk (probe 75); the round holds the gaps' used
@@ -225,6 +232,16 @@ flop-based FIFOs (doc/spec.rst, Design).
   ns period of the latency test is 0.5 ps past the 5.0 ns input budget.
 - The default quiet time (about 1 ms) is an estimate of the link round trip.
 - Unit benches in tests/unit run with `scripts/unit_tests.sh`, outside CI.
+- Run 84 is not a build from an empty folder: it took run 83's build folder
+  through the second ECO pass, with those stamps renewed by hand for the eco.tcl
+  edit that names the third pass's databases. Its whole sign-off ran with run
+  83's pending rows; with 0d466a3's, only slack, clocks and electrical were run.
+- Each ECO pass can lose on its own route what its repair gained: the second
+  pass's sizing read +0.068 ns and its route left -0.020 ns (run 83). The third
+  pass reads the second pass's wires, but nothing reads the third pass's own
+  route but the sign-off (run 84: +0.0676 ns after a sizing read +0.067 ns).
+- The ECO round's clock-pin slew buffers look at register clock pins only; the
+  lockup latches' gates are kept short by the tree step alone (b9fb4d8).
 
 ## Using it
 
@@ -237,7 +254,7 @@ with its slang frontend, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
 | `make ci` | The test command (what `.ci/run` calls): the lock, design, bench, mutant and coverage checks of `signoff`, the flow through global placement with its own checks, `signoff run --early` and the floorplan and scan target check |
 | `make cts` | Synthesis, floorplan with pad ring and power grid, scan insertion, placement and clock tree into `build/casarca/` |
 | `make route` | Global route (with SRAM antenna diodes and fill cells) and detailed route, signals on Metal2 to TopMetal1 |
-| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, a buffer at each SRAM pin still over 0.45 ns, clock-pin slew buffers, setup by sizing and pin swaps, useful skew, hold repair that keeps delay cells off setup paths), then a second route of the whole chip with up to three antenna rounds and up to three reroutes of the nets that router markers name, taken only if it routes no worse than the first |
+| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, a buffer at each SRAM pin still over 0.45 ns, clock-pin slew buffers, setup by sizing and pin swaps, useful skew, hold repair that keeps delay cells off setup paths), then a second route of the whole chip with up to three antenna rounds and up to three reroutes of the nets that router markers name, taken only if it routes no worse than the first; `make eco2` and `make eco3` run the same round again, each on the wires of the pass before |
 | `make finish` | Final database, DEF and netlist, GDS with seal ring and metal and active fill |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks below |
 | `make handoff` | The hand-off views from the final database and sign-off folder, each read back by another tool (doc/integration.rst) |
