@@ -19,8 +19,9 @@ stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off: `tdo`, the plan's listed miss, is open; every other
-check passes on run 84.** Run 84 lays out the repaired RTL (design review 73 to
+**The chip is not signed off: `tdo`, the plan's listed miss, is open; run 84's
+layout passes every other check, electrical and clocks read with 0d466a3's
+pending list (below).** Run 84 lays out the repaired RTL (design review 73 to
 79): the lookup request of untagged GTP-U no longer waits for template pad bytes,
 the radio receive path holds 96 entries and admits pairs of link frames at the
 minimum gap, BIST closes the receive paths at the ports and drains what they
