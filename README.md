@@ -235,8 +235,9 @@ flop-based FIFOs (doc/spec.rst, Design).
 - Unit benches in tests/unit run with `scripts/unit_tests.sh`, outside CI.
 - Run 84 is not a build from an empty folder: it took run 83's build folder
   through the second ECO pass, with those stamps renewed by hand for the eco.tcl
-  edit that names the third pass's databases. Its whole sign-off ran with run
-  83's pending rows; with 0d466a3's, only slack, clocks and electrical were run.
+  edit that names the third pass's databases. Its whole sign-off ran with
+  52b238f's pending list (run 82's three rows); with 0d466a3's, only slack, clocks
+  and electrical were run.
 - Each ECO pass can lose on its own route what its repair gained: the second
   pass's sizing read +0.068 ns and its route left -0.020 ns (run 83). The third
   pass reads the second pass's wires, but nothing reads the third pass's own
@@ -255,7 +256,7 @@ with its slang frontend, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
 | `make ci` | The test command (what `.ci/run` calls): the lock, design, bench, mutant and coverage checks of `signoff`, the flow through global placement with its own checks, `signoff run --early` and the floorplan and scan target check |
 | `make cts` | Synthesis, floorplan with pad ring and power grid, scan insertion, placement and clock tree into `build/casarca/` |
 | `make route` | Global route (with SRAM antenna diodes and fill cells) and detailed route, signals on Metal2 to TopMetal1 |
-| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, a buffer at each SRAM pin still over 0.45 ns, clock-pin slew buffers, setup by sizing and pin swaps, useful skew, hold repair that keeps delay cells off setup paths), then a second route of the whole chip with up to three antenna rounds and up to three reroutes of the nets that router markers name, taken only if it routes no worse than the first; `make eco2` and `make eco3` run the same round again, each on the wires of the pass before |
+| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, a buffer at each SRAM pin still over 0.45 ns, clock-pin slew buffers, setup by sizing alone (no pin swaps), useful skew, hold repair that keeps delay cells off setup paths), then a second route of the whole chip with up to three antenna rounds and up to three reroutes of the nets that router markers name, taken only if it routes no worse than the first; `make eco2` and `make eco3` run the same round again, each on the wires of the pass before |
 | `make finish` | Final database, DEF and netlist, GDS with seal ring and metal and active fill |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks below |
 | `make handoff` | The hand-off views from the final database and sign-off folder, each read back by another tool (doc/integration.rst) |
