@@ -103,9 +103,12 @@ module hce_restorer
 
   // TYPES AND CONSTANTS
   // Admission needs room for the worst header growth, the transmit gap ahead and clock offset.
+  // A link frame whose type byte finds less room waits for the switch FIFO to drain, while
+  // the radio receive path keeps its bytes; it is refused only if the switch port is not
+  // accepting, or once the backlog limit below is passed.
   localparam logic [7:0] ROOM_THRESHOLD = 8'd80;
 
-  // Frames are also refused while more than 36 entries wait in the radio receive
+  // Frames are refused while more than 36 entries wait in the radio receive
   // path (64 in the async FIFO and 32 in the core), so that header expansion
   // cannot overrun it. An admitted frame stops reading for at most 64 core cycles
   // (two tags with GTP-U: 4 context cycles, 50 header bytes not carried, 3 for
@@ -209,6 +212,7 @@ module hce_restorer
   logic         type_malformed;
   logic         type_admitted;
   logic         room_ok;
+  logic         room_wait;
   state_t       type_next_state;
   state_t       body_state;
 
@@ -369,6 +373,8 @@ module hce_restorer
   assign type_ack = head.data[TYPE_ACK_BIT];
   assign type_malformed = (head.data[7:3] != 5'd0) || ((type_kind == KIND_ACK_ONLY) && !type_ack);
   assign room_ok = (sw_tx_free >= ROOM_THRESHOLD) && (rd_rx_fill <= BACKLOG_LIMIT);
+  assign room_wait = !type_malformed && (type_kind != KIND_ACK_ONLY) && sw_tx_side_ready
+                  && (sw_tx_free < ROOM_THRESHOLD) && (rd_rx_fill <= BACKLOG_LIMIT);
   assign type_admitted = !type_malformed && (type_kind != KIND_ACK_ONLY) && room_ok;
   assign head_profile_ok = profile_valid(head.data[7:4]) && !head.data[3];
 
@@ -433,7 +439,7 @@ module hce_restorer
     emit_load_fcs = 1'b0;
     case (state)
       STATE_IDLE: begin
-        consume = head_valid && !hold_registered && !sweep_active;
+        consume = head_valid && !hold_registered && !sweep_active && !room_wait;
       end
       STATE_ACK, STATE_INDEX, STATE_PROFILE, STATE_TRAIL: begin
         consume = head_valid;
