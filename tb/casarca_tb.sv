@@ -2840,11 +2840,16 @@ module casarca_tb #(
     @(negedge rd_rx_clk);
     schedule_origin = $realtime + 20.0 * rd_period;
     switch_frames_kept = {};
+    pace_seen.clear();
   endtask
+
+  function automatic realtime cycle_time(int cycle);
+    return schedule_origin + cycle * rd_period - 1.0;
+  endfunction
 
   task automatic queue_far_at(input byte_queue_t frame, input int cycle, output int link_length);
     queue_far_frame_as(frame, KIND_COMPRESSED, "admission");
-    link_queue[$].not_before = schedule_origin + cycle * rd_period - 1.0;
+    link_queue[$].not_before = cycle_time(cycle);
     link_length = link_queue[$].bytes.size();
   endtask
 
@@ -2854,6 +2859,103 @@ module casarca_tb #(
         return 1;
     return 0;
   endfunction
+
+  // DELIVERY PACE
+  localparam int PACE_LEAD = 60;
+  localparam int LINK_GAP = 8;
+
+  // Length of the frame that a link frame restores, or -1 for an ack-only frame
+  function automatic int restored_length(byte_queue_t link);
+    int head;
+    int profile;
+    head = link[0][2] ? 5 : 1;
+    case (link[0] & 3)
+      KIND_RAW: return link.size() - head;
+      KIND_SETUP: return link.size() - head - 2;
+      KIND_COMPRESSED: begin
+        profile = link[head+1] >> 4;
+        return link.size() - head - 2 - carried_count(profile) + header_length(profile);
+      end
+      default: return -1;
+    endcase
+  endfunction
+
+  // Start cycles and lengths of link frames in order, against the delivery rule
+  class pace_tracker;
+    bit started;
+    int pace;                // p of the last frame that restores one
+    int restored;            // its L
+    int next_start;          // earliest start after the minimum gap
+    int frames;
+    int ahead_max;
+    int at_lead;
+    int at_gap;
+    int broken;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      started = 0;
+      next_start = -1000000;
+      frames = 0;
+      ahead_max = 0;
+      at_lead = 0;
+      at_gap = 0;
+      broken = 0;
+    endfunction
+
+    function int on_pace();
+      return started ? pace + restored + 20 : next_start;
+    endfunction
+
+    function int earliest();
+      return (on_pace() - PACE_LEAD > next_start) ? on_pace() - PACE_LEAD : next_start;
+    endfunction
+
+    // Returns the lead over the pace. An ack-only frame has restored_length -1 and only keeps the gap.
+    function int add(int start, int length, int restored_length);
+      int ahead;
+      if (start < next_start)
+        broken++;
+      if (start == next_start)
+        at_gap++;
+      next_start = start + length + LINK_GAP;
+      if (restored_length < 0)
+        return 0;
+      pace = (started && on_pace() > start) ? on_pace() : start;
+      ahead = pace - start;
+      restored = restored_length;
+      started = 1;
+      frames++;
+      if (ahead > PACE_LEAD)
+        broken++;
+      if (ahead == PACE_LEAD)
+        at_lead++;
+      if (ahead > ahead_max)
+        ahead_max = ahead;
+      return ahead;
+    endfunction
+  endclass
+
+  pace_tracker pace_seen = new();
+  bit pace_watch = 1'b0;
+  byte_queue_t rd_rx_bytes;
+  int rd_rx_cycle = 0;
+  int rd_rx_start = 0;
+
+  always @(posedge rd_rx_clk) begin
+    rd_rx_cycle++;
+    if (pace_watch && rd_rx_dv === 1'b1) begin
+      if (rd_rx_bytes.size() == 0)
+        rd_rx_start = rd_rx_cycle;
+      rd_rx_bytes.push_back(rd_rxd);
+    end else if (rd_rx_bytes.size() > 0) begin
+      void'(pace_seen.add(rd_rx_start, rd_rx_bytes.size(), restored_length(rd_rx_bytes)));
+      rd_rx_bytes = {};
+    end
+  end
 
   // Four far flows of one profile, set up and acknowledged at our restorer
   task automatic set_up_far_flows(input int profile, ref int serial);
@@ -2950,6 +3052,54 @@ module casarca_tb #(
     note($sformatf("random stream under the delivery rule: %0d of %0d link frames refused", refused, frames));
   endtask
 
+  // Pair at the minimum gap, then link frames that keep sw_tx's pace
+  task automatic admission_catch_up(input int profile, input int frame_lengths[$], input int starts[$],
+                                    ref int serial);
+    byte_queue_t sent[$];
+    pace_tracker plan;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    string lengths_text;
+    string aheads_text;
+    string refused_text;
+    int first_flow;
+    int length;
+    set_up_far_flows(profile, serial);
+    first_flow = admission_flows.size() - 4;
+    spi_read(REG_ROOM_DROPS, drops_before);
+
+    // schedule, checked against the rule
+    plan = new();
+    lengths_text = "";
+    aheads_text = "";
+    start_schedule();
+    foreach (starts[i]) begin
+      sent.push_back(make_frame(admission_flows[first_flow + i], frame_lengths[i], serial++));
+      queue_far_at(sent[$], starts[i], length);
+      lengths_text = {lengths_text, $sformatf(" %0d", length)};
+      aheads_text = {aheads_text, $sformatf(" %0d", plan.add(starts[i], length, frame_lengths[i]))};
+    end
+    if (plan.broken > 0)
+      fail($sformatf("profile 0x%0h pair and pace schedule breaks the delivery rule", profile));
+
+    wait_quiet(3000.0);
+    settle_room_drops();
+    spi_read(REG_ROOM_DROPS, drops_after);
+    refused_text = "";
+    foreach (sent[i])
+      if (!left_whole(sent[i]))
+        refused_text = {refused_text, $sformatf(" %0d", i + 1)};
+    note($sformatf("pair then pace, profile 0x%0h: link frames of%s bytes, ahead of the pace by%s (on rd_rxd at most %0d), refused:%s, room drop counter rose by %0d",
+                   profile, lengths_text, aheads_text, pace_seen.ahead_max, (refused_text == "") ? " none" : refused_text,
+                   drops_after - drops_before));
+    if (pace_seen.broken > 0)
+      fail($sformatf("profile 0x%0h pair and pace link frames break the delivery rule on rd_rxd", profile));
+    if (refused_text != "")
+      fail($sformatf("profile 0x%0h pair and pace link frames refused:%s", profile, refused_text));
+    if (drops_after != drops_before)
+      fail($sformatf("room drop counter rose by %0d in a pair and pace schedule", drops_after - drops_before));
+  endtask
+
   task automatic test_admission();
     logic [31:0] drops_before;
     logic [31:0] drops_after;
@@ -3012,6 +3162,13 @@ module casarca_tb #(
     if (drops_after - drops_before != 32'(refused))
       fail($sformatf("room drop counter rose by %0d for %0d refused link frames", drops_after - drops_before,
                      refused));
+
+    // pairs then frames at the pace limit
+    rd_period = 10.0;
+    pace_watch = 1'b1;
+    admission_catch_up(11, {64, 64, 200, 81}, {0, 25, 109, 329}, serial);
+    admission_catch_up(7, {64, 64, 200, 318}, {0, 27, 111, 331}, serial);
+    pace_watch = 1'b0;
     allow_room_drops = 1'b0;
     keep_switch_frames = 1'b0;
     check_counters(tallies_exact);
