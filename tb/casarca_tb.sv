@@ -894,6 +894,14 @@ module casarca_tb #(
     int position;
     real spacing;
     bytes = link;
+    if (rd_loop) begin
+      link_item item;
+      item = new();
+      item.bytes = bytes;
+      item.origin = (frame == null) ? -1 : frame.id;
+      link_delivered(item, first_time, $realtime);
+      return;
+    end
     if (far_mode) begin
       far_receive(bytes, frame);
       return;
@@ -1501,6 +1509,9 @@ module casarca_tb #(
 
   bit rd_driver_busy = 1'b0;
   int rd_idle = 1000;
+  // With rd_loop set, each rd_txd byte is driven on rd_rxd at the falling rd_rx_clk edge after its launch, so
+  // the chip samples its own link output one radio cycle late. The link queue must be empty meanwhile.
+  bit rd_loop = 1'b0;
 
   task automatic radio_driver();
     link_item item;
@@ -1531,8 +1542,8 @@ module casarca_tb #(
         delivering = 1'b0;
         rd_driver_busy = 1'b0;
       end else begin
-        rd_rx_dv = 1'b0;
-        rd_rxd = 8'h00;
+        rd_rx_dv = rd_loop && rd_tx_en === 1'b1;
+        rd_rxd = rd_loop ? rd_txd : 8'h00;
         rd_idle++;
       end
     end
@@ -2833,6 +2844,11 @@ module casarca_tb #(
   // keeps to the delivery rule is met exactly.
   localparam int PAIR_SPACING = 168;
   localparam int BURST_REPEATS = 12;
+  localparam int LOOP_FRAMES = 600;
+  localparam int LOOP_SEED = 1;
+  // The switch FIFO has about one entry less free at a looped raw frame's type byte when the radio edges come
+  // 3 ns or more after the switch edges, so the loop runs at a 4.2 ns lag.
+  localparam real LOOP_RADIO_LAG = 4.2;
   flow_spec_t admission_flows[$];
   realtime schedule_origin;
 
@@ -3100,6 +3116,100 @@ module casarca_tb #(
       fail($sformatf("room drop counter rose by %0d in a pair and pace schedule", drops_after - drops_before));
   endtask
 
+  // Radio clock edges moved to a given lag after the switch clock edges, by one longer radio cycle. The clock
+  // generator reads rd_period at each edge, so the period is changed a nanosecond after a rising edge.
+  task automatic set_radio_phase(input real lag);
+    realtime switch_edge;
+    real period;
+    real slip;
+    period = rd_period;
+    @(posedge sw_rx_clk);
+    switch_edge = $realtime;
+    @(posedge rd_rx_clk);
+    slip = lag - ($realtime - switch_edge);
+    while (slip < 0.0)
+      slip += period;
+    #(1.0);
+    rd_period = period + slip;
+    @(posedge rd_rx_clk);
+    #(1.0);
+    rd_period = period;
+  endtask
+
+  // Switch frames at line rate, with the chip's own link output looped to rd_rxd
+  task automatic admission_loop(input int frames, ref int serial);
+    flow_spec_t specs[$];
+    switch_frame sent[$];
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    byte_queue_t frame;
+    realtime last_restored;
+    int missing_before;
+    int length;
+    int raw;
+    int whole;
+    int refused;
+    wait_quiet(3000.0);
+    set_radio_phase(LOOP_RADIO_LAG);
+    far_mode = 1'b0;
+    rd_loop = 1'b1;
+
+    // flows learned and acknowledged through the loop
+    foreach (COMPRESSIBLE_PROFILES[p])
+      if (COMPRESSIBLE_PROFILES[p] != 'hA)
+        for (int i = 0; i < 3; i++)
+          specs.push_back(unique_spec(profile_tags(COMPRESSIBLE_PROFILES[p]), profile_l4(COMPRESSIBLE_PROFILES[p])));
+    repeat (2) begin
+      queue_round(specs, 1, 64, serial);
+      wait_quiet(3000.0);
+    end
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "looped");
+
+    // stream of a fixed mix
+    spi_read(REG_ROOM_DROPS, drops_before);
+    missing_before = tally_room_missing;
+    pace_seen.clear();
+    void'($urandom(LOOP_SEED));
+    raw = 0;
+    for (int i = 0; i < frames; i++) begin
+      length = ($urandom_range(1, 0) == 0) ? 64
+             : ($urandom_range(4, 0) == 0) ? $urandom_range(1518, 364) : $urandom_range(363, 64);
+      if ($urandom_range(2, 0) == 0) begin
+        frame = plain_frame(length, serial, 16'h86DD);
+        raw++;
+      end else begin
+        frame = make_frame(specs[$urandom_range(specs.size() - 1, 0)], length, serial);
+      end
+      serial++;
+      sent.push_back(queue_frame(frame));
+    end
+    wait_quiet(3000.0, 3.0e6);
+    settle_room_drops();
+    spi_read(REG_ROOM_DROPS, drops_after);
+
+    whole = 0;
+    last_restored = 0;
+    foreach (sent[i])
+      if (sent[i].restored && sent[i].t_restored > last_restored) begin
+        whole++;
+        last_restored = sent[i].t_restored;
+      end
+    refused = tally_room_missing - missing_before;
+    note($sformatf("looped stream: %0d of %0d frames (%0d raw) left sw_tx whole and in order, %0d refused, room drop counter rose by %0d",
+                   whole, frames, raw, refused, drops_after - drops_before));
+    note($sformatf("looped link frames: at most %0d cycles ahead of the pace over %0d frames, %0d at the minimum gap",
+                   pace_seen.ahead_max, pace_seen.frames, pace_seen.at_gap));
+    if (whole != frames)
+      fail($sformatf("%0d of %0d looped frames did not leave sw_tx whole and in order", frames - whole, frames));
+    if (drops_after != drops_before)
+      fail($sformatf("room drop counter rose by %0d in the looped stream", drops_after - drops_before));
+    if (pace_seen.ahead_max > PACE_LEAD)
+      fail($sformatf("the chip's own link output ran %0d cycles ahead of the pace", pace_seen.ahead_max));
+    rd_loop = 1'b0;
+    far_mode = 1'b1;
+  endtask
+
   task automatic test_admission();
     logic [31:0] drops_before;
     logic [31:0] drops_after;
@@ -3168,6 +3278,9 @@ module casarca_tb #(
     pace_watch = 1'b1;
     admission_catch_up(11, {64, 64, 200, 81}, {0, 25, 109, 329}, serial);
     admission_catch_up(7, {64, 64, 200, 318}, {0, 27, 111, 331}, serial);
+
+    // own link output looped back
+    admission_loop(LOOP_FRAMES, serial);
     pace_watch = 1'b0;
     allow_room_drops = 1'b0;
     keep_switch_frames = 1'b0;
@@ -3723,12 +3836,12 @@ module casarca_tb #(
       end
   endfunction
 
-  // Long frame that is never compressible (EtherType 0x88B5)
-  function automatic byte_queue_t plain_frame(int length, int serial);
+  // Long frame that is never compressible (EtherType 0x88B5 unless another is given)
+  function automatic byte_queue_t plain_frame(int length, int serial, logic [15:0] ethertype = 16'h88B5);
     byte_queue_t frame;
     frame = make_frame(basic_spec(930 + serial, 0, L4_UDP), length, serial);
-    frame[12] = 8'h88;
-    frame[13] = 8'hB5;
+    frame[12] = ethertype[15:8];
+    frame[13] = ethertype[7:0];
     return refresh_fcs(frame);
   endfunction
 
@@ -4390,8 +4503,10 @@ module casarca_tb #(
       sw_period = 9.99;
       far_switch_period = 9.9;
     end
-    if (name_contains(test_name, "latency") || name_contains(test_name, "admission"))
+    if (name_contains(test_name, "latency"))
       watchdog_ns = 4_000_000.0;
+    if (name_contains(test_name, "admission"))
+      watchdog_ns = 6_000_000.0;
     note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
 
     fork
