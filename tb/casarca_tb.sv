@@ -2849,6 +2849,8 @@ module casarca_tb #(
   // The switch FIFO has about one entry less free at a looped raw frame's type byte when the radio edges come
   // 3 ns or more after the switch edges, so the loop runs at a 4.2 ns lag.
   localparam real LOOP_RADIO_LAG = 4.2;
+  localparam int LIMIT_FRAMES = 160;
+  localparam int LIMIT_SEEDS[2] = '{1, 2};
   flow_spec_t admission_flows[$];
   realtime schedule_origin;
 
@@ -2864,7 +2866,7 @@ module casarca_tb #(
   endfunction
 
   task automatic queue_far_at(input byte_queue_t frame, input int cycle, output int link_length);
-    queue_far_frame_as(frame, KIND_COMPRESSED, "admission");
+    queue_far_frame_as(frame, (classify(frame).profile != 0) ? KIND_COMPRESSED : KIND_RAW, "admission");
     link_queue[$].not_before = cycle_time(cycle);
     link_length = link_queue[$].bytes.size();
   endtask
@@ -3210,6 +3212,75 @@ module casarca_tb #(
     far_mode = 1'b1;
   endtask
 
+  // Random stream at the limits of the rule. Each group is a pair of the shortest frames, the first on the pace
+  // and the second at the minimum gap, then one to three frames of any length, most as far ahead as allowed.
+  task automatic admission_limits(input int seed, input int frames, ref int serial);
+    byte_queue_t sent[$];
+    byte_queue_t frame;
+    pace_tracker plan;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int profile_number;
+    int shortest;
+    int cycle;
+    int length;
+    int raw;
+    int refused;
+    spi_read(REG_ROOM_DROPS, drops_before);
+    void'($urandom(seed));
+    plan = new();
+    raw = 0;
+    start_schedule();
+    while (sent.size() < frames) begin
+      // pair
+      profile_number = $urandom_range($size(COMPRESSIBLE_PROFILES) - 1, 0);
+      for (int i = 0; i < 2; i++) begin
+        sent.push_back(make_frame(admission_flows[4 * profile_number + $urandom_range(3, 0)],
+                                  shortest_frame(COMPRESSIBLE_PROFILES[profile_number]), serial++));
+        cycle = (plan.frames == 0) ? 0 : (i == 0) ? plan.on_pace() : plan.earliest();
+        queue_far_at(sent[$], cycle, length);
+        void'(plan.add(cycle, length, sent[$].size()));
+      end
+
+      // frames of any length, one in four raw
+      repeat ($urandom_range(3, 1)) begin
+        profile_number = $urandom_range($size(COMPRESSIBLE_PROFILES) - 1, 0);
+        shortest = shortest_frame(COMPRESSIBLE_PROFILES[profile_number]);
+        length = ($urandom_range(2, 0) == 0) ? $urandom_range(1518, 364) : $urandom_range(363, shortest);
+        if ($urandom_range(3, 0) == 0) begin
+          frame = plain_frame(length, serial);
+          raw++;
+        end else begin
+          frame = make_frame(admission_flows[4 * profile_number + $urandom_range(3, 0)], length, serial);
+        end
+        serial++;
+        sent.push_back(frame);
+        cycle = plan.earliest() + (($urandom_range(4, 0) == 0) ? $urandom_range(40, 1) : 0);
+        queue_far_at(sent[$], cycle, length);
+        void'(plan.add(cycle, length, sent[$].size()));
+      end
+    end
+    if (plan.broken > 0)
+      fail($sformatf("stream %0d breaks the delivery rule %0d times", seed, plan.broken));
+
+    wait_quiet(3000.0, 2.0e6);
+    settle_room_drops();
+    spi_read(REG_ROOM_DROPS, drops_after);
+    refused = 0;
+    foreach (sent[i])
+      if (!left_whole(sent[i]))
+        refused++;
+    note($sformatf("stream %0d at the rule's limits: %0d link frames (%0d raw), %0d at %0d cycles ahead of the pace and %0d at the minimum gap (on rd_rxd %0d and %0d, at most %0d ahead), %0d refused, room drop counter rose by %0d",
+                   seed, sent.size(), raw, plan.at_lead, PACE_LEAD, plan.at_gap, pace_seen.at_lead, pace_seen.at_gap,
+                   pace_seen.ahead_max, refused, drops_after - drops_before));
+    if (pace_seen.broken > 0)
+      fail($sformatf("stream %0d breaks the delivery rule on rd_rxd %0d times", seed, pace_seen.broken));
+    if (refused > 0)
+      fail($sformatf("%0d link frames of stream %0d at the rule's limits were refused", refused, seed));
+    if (drops_after != drops_before)
+      fail($sformatf("room drop counter rose by %0d in stream %0d", drops_after - drops_before, seed));
+  endtask
+
   task automatic test_admission();
     logic [31:0] drops_before;
     logic [31:0] drops_after;
@@ -3281,6 +3352,10 @@ module casarca_tb #(
 
     // own link output looped back
     admission_loop(LOOP_FRAMES, serial);
+
+    // random streams at the limits of the rule
+    foreach (LIMIT_SEEDS[i])
+      admission_limits(LIMIT_SEEDS[i], LIMIT_FRAMES, serial);
     pace_watch = 1'b0;
     allow_room_drops = 1'b0;
     keep_switch_frames = 1'b0;
