@@ -894,6 +894,14 @@ module casarca_tb #(
     int position;
     real spacing;
     bytes = link;
+    if (rd_loop) begin
+      link_item item;
+      item = new();
+      item.bytes = bytes;
+      item.origin = (frame == null) ? -1 : frame.id;
+      link_delivered(item, first_time, $realtime);
+      return;
+    end
     if (far_mode) begin
       far_receive(bytes, frame);
       return;
@@ -1501,6 +1509,9 @@ module casarca_tb #(
 
   bit rd_driver_busy = 1'b0;
   int rd_idle = 1000;
+  // With rd_loop set, each rd_txd byte is driven on rd_rxd at the falling rd_rx_clk edge after its launch, so
+  // the chip samples its own link output one radio cycle late. The link queue must be empty meanwhile.
+  bit rd_loop = 1'b0;
 
   task automatic radio_driver();
     link_item item;
@@ -1531,8 +1542,8 @@ module casarca_tb #(
         delivering = 1'b0;
         rd_driver_busy = 1'b0;
       end else begin
-        rd_rx_dv = 1'b0;
-        rd_rxd = 8'h00;
+        rd_rx_dv = rd_loop && rd_tx_en === 1'b1;
+        rd_rxd = rd_loop ? rd_txd : 8'h00;
         rd_idle++;
       end
     end
@@ -2833,6 +2844,13 @@ module casarca_tb #(
   // keeps to the delivery rule is met exactly.
   localparam int PAIR_SPACING = 168;
   localparam int BURST_REPEATS = 12;
+  localparam int LOOP_FRAMES = 600;
+  localparam int LOOP_SEED = 1;
+  // The switch FIFO has about one entry less free at a looped raw frame's type byte when the radio edges come
+  // 3 ns or more after the switch edges, so the loop runs at a 4.2 ns lag.
+  localparam real LOOP_RADIO_LAG = 4.2;
+  localparam int LIMIT_FRAMES = 160;
+  localparam int LIMIT_SEEDS[2] = '{1, 2};
   flow_spec_t admission_flows[$];
   realtime schedule_origin;
 
@@ -2840,11 +2858,16 @@ module casarca_tb #(
     @(negedge rd_rx_clk);
     schedule_origin = $realtime + 20.0 * rd_period;
     switch_frames_kept = {};
+    pace_seen.clear();
   endtask
 
+  function automatic realtime cycle_time(int cycle);
+    return schedule_origin + cycle * rd_period - 1.0;
+  endfunction
+
   task automatic queue_far_at(input byte_queue_t frame, input int cycle, output int link_length);
-    queue_far_frame_as(frame, KIND_COMPRESSED, "admission");
-    link_queue[$].not_before = schedule_origin + cycle * rd_period - 1.0;
+    queue_far_frame_as(frame, (classify(frame).profile != 0) ? KIND_COMPRESSED : KIND_RAW, "admission");
+    link_queue[$].not_before = cycle_time(cycle);
     link_length = link_queue[$].bytes.size();
   endtask
 
@@ -2854,6 +2877,103 @@ module casarca_tb #(
         return 1;
     return 0;
   endfunction
+
+  // DELIVERY PACE
+  localparam int PACE_LEAD = 60;
+  localparam int LINK_GAP = 8;
+
+  // Length of the frame that a link frame restores, or -1 for an ack-only frame
+  function automatic int restored_length(byte_queue_t link);
+    int head;
+    int profile;
+    head = link[0][2] ? 5 : 1;
+    case (link[0] & 3)
+      KIND_RAW: return link.size() - head;
+      KIND_SETUP: return link.size() - head - 2;
+      KIND_COMPRESSED: begin
+        profile = link[head+1] >> 4;
+        return link.size() - head - 2 - carried_count(profile) + header_length(profile);
+      end
+      default: return -1;
+    endcase
+  endfunction
+
+  // Start cycles and lengths of link frames in order, against the delivery rule
+  class pace_tracker;
+    bit started;
+    int pace;                // p of the last frame that restores one
+    int restored;            // its L
+    int next_start;          // earliest start after the minimum gap
+    int frames;
+    int ahead_max;
+    int at_lead;
+    int at_gap;
+    int broken;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      started = 0;
+      next_start = -1000000;
+      frames = 0;
+      ahead_max = 0;
+      at_lead = 0;
+      at_gap = 0;
+      broken = 0;
+    endfunction
+
+    function int on_pace();
+      return started ? pace + restored + 20 : next_start;
+    endfunction
+
+    function int earliest();
+      return (on_pace() - PACE_LEAD > next_start) ? on_pace() - PACE_LEAD : next_start;
+    endfunction
+
+    // Returns the lead over the pace. An ack-only frame has restored_length -1 and only keeps the gap.
+    function int add(int start, int length, int restored_length);
+      int ahead;
+      if (start < next_start)
+        broken++;
+      if (start == next_start)
+        at_gap++;
+      next_start = start + length + LINK_GAP;
+      if (restored_length < 0)
+        return 0;
+      pace = (started && on_pace() > start) ? on_pace() : start;
+      ahead = pace - start;
+      restored = restored_length;
+      started = 1;
+      frames++;
+      if (ahead > PACE_LEAD)
+        broken++;
+      if (ahead == PACE_LEAD)
+        at_lead++;
+      if (ahead > ahead_max)
+        ahead_max = ahead;
+      return ahead;
+    endfunction
+  endclass
+
+  pace_tracker pace_seen = new();
+  bit pace_watch = 1'b0;
+  byte_queue_t rd_rx_bytes;
+  int rd_rx_cycle = 0;
+  int rd_rx_start = 0;
+
+  always @(posedge rd_rx_clk) begin
+    rd_rx_cycle++;
+    if (pace_watch && rd_rx_dv === 1'b1) begin
+      if (rd_rx_bytes.size() == 0)
+        rd_rx_start = rd_rx_cycle;
+      rd_rx_bytes.push_back(rd_rxd);
+    end else if (rd_rx_bytes.size() > 0) begin
+      void'(pace_seen.add(rd_rx_start, rd_rx_bytes.size(), restored_length(rd_rx_bytes)));
+      rd_rx_bytes = {};
+    end
+  end
 
   // Four far flows of one profile, set up and acknowledged at our restorer
   task automatic set_up_far_flows(input int profile, ref int serial);
@@ -2950,6 +3070,217 @@ module casarca_tb #(
     note($sformatf("random stream under the delivery rule: %0d of %0d link frames refused", refused, frames));
   endtask
 
+  // Pair at the minimum gap, then link frames that keep sw_tx's pace
+  task automatic admission_catch_up(input int profile, input int frame_lengths[$], input int starts[$],
+                                    ref int serial);
+    byte_queue_t sent[$];
+    pace_tracker plan;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    string lengths_text;
+    string aheads_text;
+    string refused_text;
+    int first_flow;
+    int length;
+    set_up_far_flows(profile, serial);
+    first_flow = admission_flows.size() - 4;
+    spi_read(REG_ROOM_DROPS, drops_before);
+
+    // schedule, checked against the rule
+    plan = new();
+    lengths_text = "";
+    aheads_text = "";
+    start_schedule();
+    foreach (starts[i]) begin
+      sent.push_back(make_frame(admission_flows[first_flow + i], frame_lengths[i], serial++));
+      queue_far_at(sent[$], starts[i], length);
+      lengths_text = {lengths_text, $sformatf(" %0d", length)};
+      aheads_text = {aheads_text, $sformatf(" %0d", plan.add(starts[i], length, frame_lengths[i]))};
+    end
+    if (plan.broken > 0)
+      fail($sformatf("profile 0x%0h pair and pace schedule breaks the delivery rule", profile));
+
+    wait_quiet(3000.0);
+    settle_room_drops();
+    spi_read(REG_ROOM_DROPS, drops_after);
+    refused_text = "";
+    foreach (sent[i])
+      if (!left_whole(sent[i]))
+        refused_text = {refused_text, $sformatf(" %0d", i + 1)};
+    note($sformatf("pair then pace, profile 0x%0h: link frames of%s bytes, ahead of the pace by%s (on rd_rxd at most %0d), refused:%s, room drop counter rose by %0d",
+                   profile, lengths_text, aheads_text, pace_seen.ahead_max, (refused_text == "") ? " none" : refused_text,
+                   drops_after - drops_before));
+    if (pace_seen.broken > 0)
+      fail($sformatf("profile 0x%0h pair and pace link frames break the delivery rule on rd_rxd", profile));
+    if (refused_text != "")
+      fail($sformatf("profile 0x%0h pair and pace link frames refused:%s", profile, refused_text));
+    if (drops_after != drops_before)
+      fail($sformatf("room drop counter rose by %0d in a pair and pace schedule", drops_after - drops_before));
+  endtask
+
+  // Radio clock edges moved to a given lag after the switch clock edges, by one longer radio cycle. The clock
+  // generator reads rd_period at each edge, so the period is changed a nanosecond after a rising edge.
+  task automatic set_radio_phase(input real lag);
+    realtime switch_edge;
+    real period;
+    real slip;
+    period = rd_period;
+    @(posedge sw_rx_clk);
+    switch_edge = $realtime;
+    @(posedge rd_rx_clk);
+    slip = lag - ($realtime - switch_edge);
+    while (slip < 0.0)
+      slip += period;
+    #(1.0);
+    rd_period = period + slip;
+    @(posedge rd_rx_clk);
+    #(1.0);
+    rd_period = period;
+  endtask
+
+  // Switch frames at line rate, with the chip's own link output looped to rd_rxd
+  task automatic admission_loop(input int frames, ref int serial);
+    flow_spec_t specs[$];
+    switch_frame sent[$];
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    byte_queue_t frame;
+    realtime last_restored;
+    int missing_before;
+    int length;
+    int raw;
+    int whole;
+    int refused;
+    wait_quiet(3000.0);
+    set_radio_phase(LOOP_RADIO_LAG);
+    far_mode = 1'b0;
+    rd_loop = 1'b1;
+
+    // flows learned and acknowledged through the loop
+    foreach (COMPRESSIBLE_PROFILES[p])
+      if (COMPRESSIBLE_PROFILES[p] != 'hA)
+        for (int i = 0; i < 3; i++)
+          specs.push_back(unique_spec(profile_tags(COMPRESSIBLE_PROFILES[p]), profile_l4(COMPRESSIBLE_PROFILES[p])));
+    repeat (2) begin
+      queue_round(specs, 1, 64, serial);
+      wait_quiet(3000.0);
+    end
+    foreach (specs[i])
+      check_flow_compressed(specs[i], "looped");
+
+    // stream of a fixed mix
+    spi_read(REG_ROOM_DROPS, drops_before);
+    missing_before = tally_room_missing;
+    pace_seen.clear();
+    void'($urandom(LOOP_SEED));
+    raw = 0;
+    for (int i = 0; i < frames; i++) begin
+      length = ($urandom_range(1, 0) == 0) ? 64
+             : ($urandom_range(4, 0) == 0) ? $urandom_range(1518, 364) : $urandom_range(363, 64);
+      if ($urandom_range(2, 0) == 0) begin
+        frame = plain_frame(length, serial, 16'h86DD);
+        raw++;
+      end else begin
+        frame = make_frame(specs[$urandom_range(specs.size() - 1, 0)], length, serial);
+      end
+      serial++;
+      sent.push_back(queue_frame(frame));
+    end
+    wait_quiet(3000.0, 3.0e6);
+    settle_room_drops();
+    spi_read(REG_ROOM_DROPS, drops_after);
+
+    whole = 0;
+    last_restored = 0;
+    foreach (sent[i])
+      if (sent[i].restored && sent[i].t_restored > last_restored) begin
+        whole++;
+        last_restored = sent[i].t_restored;
+      end
+    refused = tally_room_missing - missing_before;
+    note($sformatf("looped stream: %0d of %0d frames (%0d raw) left sw_tx whole and in order, %0d refused, room drop counter rose by %0d",
+                   whole, frames, raw, refused, drops_after - drops_before));
+    note($sformatf("looped link frames: at most %0d cycles ahead of the pace over %0d frames, %0d at the minimum gap",
+                   pace_seen.ahead_max, pace_seen.frames, pace_seen.at_gap));
+    if (whole != frames)
+      fail($sformatf("%0d of %0d looped frames did not leave sw_tx whole and in order", frames - whole, frames));
+    if (drops_after != drops_before)
+      fail($sformatf("room drop counter rose by %0d in the looped stream", drops_after - drops_before));
+    if (pace_seen.ahead_max > PACE_LEAD)
+      fail($sformatf("the chip's own link output ran %0d cycles ahead of the pace", pace_seen.ahead_max));
+    rd_loop = 1'b0;
+    far_mode = 1'b1;
+  endtask
+
+  // Random stream at the limits of the rule. Each group is a pair of the shortest frames, the first on the pace
+  // and the second at the minimum gap, then one to three frames of any length, most as far ahead as allowed.
+  task automatic admission_limits(input int seed, input int frames, ref int serial);
+    byte_queue_t sent[$];
+    byte_queue_t frame;
+    pace_tracker plan;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int profile_number;
+    int shortest;
+    int cycle;
+    int length;
+    int raw;
+    int refused;
+    spi_read(REG_ROOM_DROPS, drops_before);
+    void'($urandom(seed));
+    plan = new();
+    raw = 0;
+    start_schedule();
+    while (sent.size() < frames) begin
+      // pair
+      profile_number = $urandom_range($size(COMPRESSIBLE_PROFILES) - 1, 0);
+      for (int i = 0; i < 2; i++) begin
+        sent.push_back(make_frame(admission_flows[4 * profile_number + $urandom_range(3, 0)],
+                                  shortest_frame(COMPRESSIBLE_PROFILES[profile_number]), serial++));
+        cycle = (plan.frames == 0) ? 0 : (i == 0) ? plan.on_pace() : plan.earliest();
+        queue_far_at(sent[$], cycle, length);
+        void'(plan.add(cycle, length, sent[$].size()));
+      end
+
+      // frames of any length, one in four raw
+      repeat ($urandom_range(3, 1)) begin
+        profile_number = $urandom_range($size(COMPRESSIBLE_PROFILES) - 1, 0);
+        shortest = shortest_frame(COMPRESSIBLE_PROFILES[profile_number]);
+        length = ($urandom_range(2, 0) == 0) ? $urandom_range(1518, 364) : $urandom_range(363, shortest);
+        if ($urandom_range(3, 0) == 0) begin
+          frame = plain_frame(length, serial);
+          raw++;
+        end else begin
+          frame = make_frame(admission_flows[4 * profile_number + $urandom_range(3, 0)], length, serial);
+        end
+        serial++;
+        sent.push_back(frame);
+        cycle = plan.earliest() + (($urandom_range(4, 0) == 0) ? $urandom_range(40, 1) : 0);
+        queue_far_at(sent[$], cycle, length);
+        void'(plan.add(cycle, length, sent[$].size()));
+      end
+    end
+    if (plan.broken > 0)
+      fail($sformatf("stream %0d breaks the delivery rule %0d times", seed, plan.broken));
+
+    wait_quiet(3000.0, 2.0e6);
+    settle_room_drops();
+    spi_read(REG_ROOM_DROPS, drops_after);
+    refused = 0;
+    foreach (sent[i])
+      if (!left_whole(sent[i]))
+        refused++;
+    note($sformatf("stream %0d at the rule's limits: %0d link frames (%0d raw), %0d at %0d cycles ahead of the pace and %0d at the minimum gap (on rd_rxd %0d and %0d, at most %0d ahead), %0d refused, room drop counter rose by %0d",
+                   seed, sent.size(), raw, plan.at_lead, PACE_LEAD, plan.at_gap, pace_seen.at_lead, pace_seen.at_gap,
+                   pace_seen.ahead_max, refused, drops_after - drops_before));
+    if (pace_seen.broken > 0)
+      fail($sformatf("stream %0d breaks the delivery rule on rd_rxd %0d times", seed, pace_seen.broken));
+    if (refused > 0)
+      fail($sformatf("%0d link frames of stream %0d at the rule's limits were refused", refused, seed));
+    if (drops_after != drops_before)
+      fail($sformatf("room drop counter rose by %0d in stream %0d", drops_after - drops_before, seed));
+  endtask
+
   task automatic test_admission();
     logic [31:0] drops_before;
     logic [31:0] drops_after;
@@ -3012,6 +3343,20 @@ module casarca_tb #(
     if (drops_after - drops_before != 32'(refused))
       fail($sformatf("room drop counter rose by %0d for %0d refused link frames", drops_after - drops_before,
                      refused));
+
+    // pairs then frames at the pace limit
+    rd_period = 10.0;
+    pace_watch = 1'b1;
+    admission_catch_up(11, {64, 64, 200, 81}, {0, 25, 109, 329}, serial);
+    admission_catch_up(7, {64, 64, 200, 318}, {0, 27, 111, 331}, serial);
+
+    // own link output looped back
+    admission_loop(LOOP_FRAMES, serial);
+
+    // random streams at the limits of the rule
+    foreach (LIMIT_SEEDS[i])
+      admission_limits(LIMIT_SEEDS[i], LIMIT_FRAMES, serial);
+    pace_watch = 1'b0;
     allow_room_drops = 1'b0;
     keep_switch_frames = 1'b0;
     check_counters(tallies_exact);
@@ -3566,12 +3911,12 @@ module casarca_tb #(
       end
   endfunction
 
-  // Long frame that is never compressible (EtherType 0x88B5)
-  function automatic byte_queue_t plain_frame(int length, int serial);
+  // Long frame that is never compressible (EtherType 0x88B5 unless another is given)
+  function automatic byte_queue_t plain_frame(int length, int serial, logic [15:0] ethertype = 16'h88B5);
     byte_queue_t frame;
     frame = make_frame(basic_spec(930 + serial, 0, L4_UDP), length, serial);
-    frame[12] = 8'h88;
-    frame[13] = 8'hB5;
+    frame[12] = ethertype[15:8];
+    frame[13] = ethertype[7:0];
     return refresh_fcs(frame);
   endfunction
 
@@ -4233,8 +4578,10 @@ module casarca_tb #(
       sw_period = 9.99;
       far_switch_period = 9.9;
     end
-    if (name_contains(test_name, "latency") || name_contains(test_name, "admission"))
+    if (name_contains(test_name, "latency"))
       watchdog_ns = 4_000_000.0;
+    if (name_contains(test_name, "admission"))
+      watchdog_ns = 6_000_000.0;
     note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
 
     fork
