@@ -363,11 +363,10 @@ module hce_restorer_tb;
   endtask
 
   // LINK FRAME BUILDER
-  task automatic send_link(input logic [7:0] type_byte, input logic [27:0] ack, input int kind, input logic [7:0] index,
-                           input logic [7:0] profile_byte, input byte_queue_t body, input bit corrupt_crc,
-                           input bit error_flag);
+  // link frame without its CRC
+  function automatic byte_queue_t link_bytes(logic [7:0] type_byte, logic [27:0] ack, int kind, logic [7:0] index,
+                                             logic [7:0] profile_byte, byte_queue_t body);
     byte_queue_t link;
-    logic [31:0] crc;
     link.push_back(type_byte);
     if (type_byte[2]) begin
       link.push_back({ack[27], 4'd0, ack[18:16]});
@@ -382,6 +381,15 @@ module hce_restorer_tb;
     foreach (body[i]) begin
       link.push_back(body[i]);
     end
+    return link;
+  endfunction
+
+  task automatic send_link(input logic [7:0] type_byte, input logic [27:0] ack, input int kind, input logic [7:0] index,
+                           input logic [7:0] profile_byte, input byte_queue_t body, input bit corrupt_crc,
+                           input bit error_flag);
+    byte_queue_t link;
+    logic [31:0] crc;
+    link = link_bytes(type_byte, ack, kind, index, profile_byte, body);
     crc = ~crc32_of(link);
     if (corrupt_crc) begin
       crc = crc ^ 32'h00010000;
@@ -542,6 +550,9 @@ module hce_restorer_tb;
 
   always @(posedge clk) begin
     if (burst_mode && rd_rx_valid && rd_rx_ready) begin
+      if (rd_rx_last) begin
+        link_done++;
+      end
       void'(fifo_storage.pop_front());
       fifo_read++;
     end
@@ -654,6 +665,17 @@ module hce_restorer_tb;
     count_nack_sent += int'(ev_nack_sent);
   end
 
+  // radio backlog behind the type byte the restorer took last
+  int         type_fill = 0;
+  logic [7:0] fill_before = '0;
+
+  always @(posedge clk) begin
+    if (ev_link_in) begin
+      type_fill = int'(fill_before);
+    end
+    fill_before = rd_rx_fill;
+  end
+
   // BURST MONITOR
   // Frames may be dropped in a burst, so each restored frame is matched against
   // the offered frames from the last match on. A partial frame matches none.
@@ -748,16 +770,9 @@ module hce_restorer_tb;
     return result;
   endfunction
 
-  // compressed link frame of the frame built last into the radio stream, then the gap
-  task automatic send_burst_link(input logic [7:0] index, input logic [7:0] profile_byte, input int header_length,
-                                 input int gap);
-    byte_queue_t link;
-    byte_queue_t restored;
+  // link frame with its CRC into the radio stream, one byte per radio cycle
+  task automatic radio_link(input byte_queue_t link);
     logic [31:0] crc;
-    link = compressed_body(header_length);
-    link.push_front(profile_byte);
-    link.push_front(index);
-    link.push_front(8'h02);
     crc = ~crc32_of(link);
     for (int i = 0; i < 4; i++) begin
       link.push_back(crc[8 * i +: 8]);
@@ -765,6 +780,15 @@ module hce_restorer_tb;
     foreach (link[i]) begin
       burst_stream.push_back({1'b0, i == link.size() - 1, link[i]});
     end
+    link_sequence++;
+  endtask
+
+  // compressed link frame of the frame built last into the radio stream, then the gap
+  task automatic send_burst_link(input logic [7:0] index, input logic [7:0] profile_byte, input int header_length,
+                                 input int gap);
+    byte_queue_t restored;
+    logic [31:0] crc;
+    radio_link(link_bytes(8'h02, '0, 2, index, profile_byte, compressed_body(header_length)));
     repeat (gap) burst_stream.push_back(10'b10_0000_0000);
 
     restored = frame_bytes;
@@ -858,6 +882,10 @@ module hce_restorer_tb;
     int header_length;
     logic [7:0] index;
     logic [27:0] piggy;
+    int waiting_bytes;
+    int start_link_in;
+    int start_room_drop;
+    int start_restored;
 
     // reset and clearing sweep
     repeat (3) @(posedge clk);
@@ -992,20 +1020,78 @@ module hce_restorer_tb;
     wait_quiet();
     $display("context drops done");
 
-    // admission: whole frame dropped below 80 free entries, its acknowledgment still taken
+    // admission: below 80 free entries the link frame waits at its type byte, then goes whole at 80
     sw_tx_free <= 8'd79;
     build_raw_frame(70);
+    original = frame_bytes;
     piggy = ack_word(1'b0, 8'd9, 3'd3, 16'hBEEF);
+    send_link(8'h04, piggy, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
+    queue_ack_in(piggy);
+    expect_frame(original, 1'b0);
+    waiting_bytes = link_stream.size();
+    start_link_in = count_link_in;
+    start_room_drop = count_room_drop;
+    repeat (300) @(posedge clk);
+    $display("admission at 79 free: %0d link bytes taken, %0d link frames started, %0d room drops",
+             waiting_bytes - link_stream.size(), count_link_in - start_link_in, count_room_drop - start_room_drop);
+    if (waiting_bytes - link_stream.size() > 2 || count_link_in != start_link_in
+        || count_room_drop != start_room_drop) begin
+      $display("ERROR link frame not held at its type byte");
+      errors++;
+    end
+    // A refused frame leaves the expected stream, so that the later steps still line up.
+    if (count_room_drop != start_room_drop) begin
+      expected_out.delete();
+      want_restored--;
+      want_room_drop++;
+    end
+    sw_tx_free <= 8'd80;
+    wait_quiet();
+    sw_tx_free <= 8'd128;
+
+    // switch port in reset, so the free count reads 0: refused whole, acknowledgment still taken
+    sw_tx_side_ready <= 1'b0;
+    sw_tx_free <= 8'd0;
+    build_raw_frame(70);
+    piggy = ack_word(1'b0, 8'd10, 3'd4, 16'hCAFE);
     send_link(8'h04, piggy, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
     queue_ack_in(piggy);
     want_room_drop++;
     wait_quiet();
-    sw_tx_free <= 8'd80;
-    build_raw_frame(61);
-    original = frame_bytes;
-    send_link(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
-    expect_frame(original, 1'b0);
-    wait_quiet();
+    sw_tx_side_ready <= 1'b1;
+
+    // radio backlog over 36 at 79 free: refused whole, whether the backlog builds while
+    // the frame waits at its type byte or is already there when the hold drops
+    sw_tx_free <= 8'd79;
+    burst_mode = 1'b1;
+    burst_expected.delete();
+    burst_next = 0;
+    for (int backlog_first = 0; backlog_first < 2; backlog_first++) begin
+      start_room_drop = count_room_drop;
+      start_restored = count_restored;
+      rx_hold <= backlog_first[0];
+      @(posedge clk);
+      build_raw_frame(70);
+      piggy = ack_word(1'b1, 8'(11 + backlog_first), 3'd5, 16'hF00D);
+      radio_link(link_bytes(8'h04, piggy, 0, 8'd0, 8'd0, frame_bytes));
+      queue_ack_in(piggy);
+      want_link_in++;
+      want_room_drop++;
+      while (burst_stream.size() != 0) begin
+        @(posedge clk);
+      end
+      repeat (20) @(posedge clk);
+      rx_hold <= 1'b0;
+      wait_quiet();
+      $display("admission at 79 free, %0s: %0d room drops, %0d restored, taken with %0d bytes behind",
+               backlog_first ? "backlog first" : "held first", count_room_drop - start_room_drop,
+               count_restored - start_restored, type_fill);
+      if (count_room_drop != start_room_drop + 1 || count_restored != start_restored || type_fill <= 36) begin
+        $display("ERROR link frame not refused whole for its radio backlog");
+        errors++;
+      end
+    end
+    burst_mode = 1'b0;
     sw_tx_free <= 8'd128;
     $display("admission done");
 
