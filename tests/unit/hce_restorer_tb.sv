@@ -23,10 +23,10 @@ module hce_restorer_tb;
   logic        rd_rx_error;
   logic [7:0]  rd_rx_fill;
   logic        sw_tx_valid;
-  logic        sw_tx_ready = 1'b0;
+  logic        sw_tx_ready;
   logic [7:0]  sw_tx_data;
   logic        sw_tx_last;
-  logic [7:0]  sw_tx_free = 8'd128;
+  logic [7:0]  sw_tx_free;
   logic        sw_tx_side_ready = 1'b1;
   logic        ack_out_valid;
   logic        ack_out_ready = 1'b0;
@@ -429,7 +429,7 @@ module hce_restorer_tb;
     while (quiet < 40) begin
       @(posedge clk);
       if (link_stream.size() == 0 && burst_stream.size() == 0 && fifo_storage.size() == 0 && restorer_idle
-          && !sw_tx_valid && !ack_out_valid && !ack_in_valid) begin
+          && !sw_tx_valid && !ack_out_valid && !ack_in_valid && switch_storage.size() == 0) begin
         quiet++;
       end
       else begin
@@ -568,6 +568,100 @@ module hce_restorer_tb;
 
   assign fifo_valid = (fifo_fill != 8'd0);
 
+  // SWITCH TRANSMIT FIFO MODEL
+  // The 128 entries are written from sw_tx and sent at the switch port rate
+  // under the port's gap and start rules. Each side sees the other side's count
+  // through three flops, as in the radio model. Outside the cases that use it,
+  // sw_tx_ready and sw_tx_free come from the bench.
+  localparam int SWITCH_DEPTH = 128;
+  localparam int SWITCH_GAP = 20;
+  localparam int SWITCH_SHORT_GAP = 16;
+  localparam int SWITCH_WATERMARK = 32;
+  localparam int SWITCH_START_BYTES = 16;
+
+  logic       sw_clk = 1'b0;
+  initial begin
+    #2;                                 // off the radio clock edges
+    forever #5 sw_clk = ~sw_clk;
+  end
+
+  logic       bench_tx_ready = 1'b0;
+  logic [7:0] bench_tx_free = 8'd128;
+  bit         switch_model = 1'b0;
+  logic [8:0] switch_storage [$];       // {last, data}
+  int         switch_written = 0;
+  int         switch_read = 0;
+  int         switch_read_sync [SYNC_STAGES];
+  int         switch_write_sync [SYNC_STAGES];
+  logic [7:0] switch_free = 8'(SWITCH_DEPTH);
+  int         switch_peak = 0;
+  int         switch_underruns = 0;
+  int         switch_idle = SWITCH_GAP; // idle cycles on the wire so far
+  bit         switch_sending = 1'b0;
+  bit         switch_dropping = 1'b0;
+
+  assign sw_tx_ready = switch_model ? (switch_free != 8'd0) : bench_tx_ready;
+  assign sw_tx_free = switch_model ? switch_free : bench_tx_free;
+
+  always @(posedge clk) begin
+    if (switch_model && sw_tx_valid && sw_tx_ready && sw_tx_side_ready) begin
+      switch_storage.push_back({sw_tx_last, sw_tx_data});
+      switch_written++;
+    end
+    if (switch_storage.size() > switch_peak) begin
+      switch_peak = switch_storage.size();
+    end
+    switch_free <= 8'(SWITCH_DEPTH - (switch_written - switch_read_sync[SYNC_STAGES - 1]));
+    for (int i = SYNC_STAGES - 1; i > 0; i--) begin
+      switch_read_sync[i] = switch_read_sync[i - 1];
+    end
+    switch_read_sync[0] = switch_read;
+  end
+
+  function automatic bit switch_frame_ready(int waiting);
+    if (waiting >= SWITCH_START_BYTES) begin
+      return 1'b1;
+    end
+    for (int i = 0; i < waiting; i++) begin
+      if (switch_storage[i][8]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // An underrun cuts the frame on the wire and drops the rest of it, as the port does.
+  always @(posedge sw_clk) begin
+    int         waiting;
+    logic [8:0] entry;
+    bit         sent;
+    waiting = switch_write_sync[SYNC_STAGES - 1] - switch_read;
+    if (!switch_sending && !switch_dropping && waiting != 0 && switch_frame_ready(waiting)
+        && switch_idle >= ((waiting > SWITCH_WATERMARK) ? SWITCH_SHORT_GAP : SWITCH_GAP)) begin
+      switch_sending = 1'b1;
+    end
+    if (switch_sending && waiting == 0) begin
+      $display("ERROR switch transmit FIFO underrun at %0t", $time);
+      errors++;
+      switch_underruns++;
+      switch_sending = 1'b0;
+      switch_dropping = 1'b1;
+    end
+    sent = 1'b0;
+    if ((switch_sending || switch_dropping) && waiting != 0) begin
+      entry = switch_storage.pop_front();
+      switch_read++;
+      sent = switch_sending;
+      switch_sending = switch_sending && !entry[8];
+      switch_dropping = switch_dropping && !entry[8];
+    end
+    switch_idle = sent ? 0 : switch_idle + 1;
+    for (int i = SYNC_STAGES - 1; i > 0; i--) begin
+      switch_write_sync[i] = switch_write_sync[i - 1];
+    end
+    switch_write_sync[0] = switch_written;
+  end
+
   // Restored bytes are compared one by one against the expected stream.
   int delivered_in_frame = 0;
   logic cut_seen = 1'b0;
@@ -599,7 +693,7 @@ module hce_restorer_tb;
         void'(expected_out.pop_front());
       end
     end
-    sw_tx_ready <= ($urandom() % 100) < ready_percent;
+    bench_tx_ready <= ($urandom() % 100) < ready_percent;
   end
 
   always @(posedge clk) begin
@@ -683,6 +777,7 @@ module hce_restorer_tb;
   byte_queue_t burst_collected;
   int          burst_next = 0;
   int          burst_restored = 0;
+  bit          burst_lost [$];          // one per offered frame, cleared as it is matched
 
   function automatic bit same_bytes(byte_queue_t left, byte_queue_t right);
     if (left.size() != right.size()) begin
@@ -715,6 +810,7 @@ module hce_restorer_tb;
         else begin
           burst_next = found + 1;
           burst_restored++;
+          burst_lost[found] = 1'b0;
         end
         burst_collected.delete();
       end
@@ -759,6 +855,21 @@ module hce_restorer_tb;
     frame_bytes[ip_start + 11] = ~sum[7:0];
   endtask
 
+  // setup frame of a new flow, restored as it is, and its acknowledgment to the builder
+  task automatic learn_flow(input logic [3:0] profile, input logic [7:0] index, input logic [2:0] gen,
+                            output byte_queue_t base, output logic [15:0] check);
+    int tags;
+    int l4;
+    tags = int'(profile[3:2]);
+    l4 = int'(profile[1:0]);
+    build_frame(tags, l4, 30, 0);
+    frame_context(profile, header_bytes(tags, l4), check);
+    base = frame_bytes;
+    send_link(8'h01, '0, 1, index, {profile, 1'b0, gen}, frame_bytes, 1'b0, 1'b0);
+    expect_frame(base, 1'b0);
+    expected_ack_out.push_back(ack_word(1'b0, index, gen, check));
+  endtask
+
   // compressed body of the frame built last: carried header bytes, then the rest
   function automatic byte_queue_t compressed_body(int header_length);
     byte_queue_t result;
@@ -797,6 +908,75 @@ module hce_restorer_tb;
       restored.push_back(crc[8 * i +: 8]);
     end
     burst_expected.push_back(restored);
+    burst_lost.push_back(1'b1);
+  endtask
+
+  // BURST BOOKKEEPING
+  int burst_start_link_in;
+  int burst_start_room_drop;
+  int burst_start_crc_error;
+  int burst_start_restored;
+
+  task automatic start_burst();
+    burst_expected.delete();
+    burst_lost.delete();
+    burst_next = 0;
+    burst_restored = 0;
+    fifo_peak = 0;
+    fifo_overruns = 0;
+    switch_peak = 0;
+    switch_underruns = 0;
+    burst_start_link_in = count_link_in;
+    burst_start_room_drop = count_room_drop;
+    burst_start_crc_error = count_crc_error;
+    burst_start_restored = count_restored;
+    burst_mode = 1'b1;
+  endtask
+
+  // waits for the radio stream to drain, then checks whole frames and drop counts
+  task automatic finish_burst(input string name, input bit lossless);
+    int    offered;
+    int    dropped;
+    string lost;
+    offered = burst_expected.size();
+    wait_quiet();
+
+    dropped = count_room_drop - burst_start_room_drop;
+    $display("%0s: %0d restored, %0d room drops, FIFO peak %0d of %0d, %0d overruns", name, burst_restored,
+             dropped, fifo_peak, FIFO_DEPTH, fifo_overruns);
+    if (switch_model) begin
+      $display("%0s: switch FIFO peak %0d of %0d, %0d underruns", name, switch_peak, SWITCH_DEPTH,
+               switch_underruns);
+    end
+    if (count_link_in - burst_start_link_in != offered || burst_restored + dropped != offered
+        || count_restored - burst_start_restored != burst_restored) begin
+      $display("ERROR %0s: %0d link frames, %0d restored, %0d room drops, %0d restore events", name,
+               count_link_in - burst_start_link_in, burst_restored, dropped, count_restored - burst_start_restored);
+      errors++;
+    end
+    if (count_crc_error != burst_start_crc_error) begin
+      $display("ERROR %0s: %0d CRC errors", name, count_crc_error - burst_start_crc_error);
+      errors++;
+    end
+    if (burst_restored == 0) begin
+      $display("ERROR %0s: no frame restored", name);
+      errors++;
+    end
+    if (lossless && dropped != 0) begin
+      lost = "";
+      foreach (burst_lost[i]) begin
+        if (burst_lost[i]) begin
+          lost = {lost, $sformatf(" %0d", i + 1)};
+        end
+      end
+      $display("ERROR %0s: %0d frames dropped, link frames%0s", name, dropped, lost);
+      errors++;
+    end
+    want_link_in += count_link_in - burst_start_link_in;
+    want_room_drop += dropped;
+    want_restored += burst_restored;
+    want_crc_error += count_crc_error - burst_start_crc_error;
+    burst_mode = 1'b0;
   endtask
 
   // 32 compressed frames at the radio rate, checked for overrun, whole frames and drop counts.
@@ -805,26 +985,12 @@ module hce_restorer_tb;
   task automatic run_burst(input string name, input int profile_choice, input int payload_limit,
                            input bit short_frames, input bit pairs = 1'b0);
     int pair_start;
-    int start_link_in;
-    int start_room_drop;
-    int start_crc_error;
-    int start_restored;
-    int dropped;
     int p;
     int tags;
     int l4;
     int header_length;
     int payload_length;
-    burst_expected.delete();
-    burst_next = 0;
-    burst_restored = 0;
-    fifo_peak = 0;
-    fifo_overruns = 0;
-    start_link_in = count_link_in;
-    start_room_drop = count_room_drop;
-    start_crc_error = count_crc_error;
-    start_restored = count_restored;
-    burst_mode = 1'b1;
+    start_burst();
 
     for (int i = 0; i < 32; i++) begin
       p = (profile_choice < 0) ? int'($urandom() % 9) : profile_choice;
@@ -846,34 +1012,85 @@ module hce_restorer_tb;
         repeat (168 - (burst_stream.size() - pair_start)) burst_stream.push_back(10'b10_0000_0000);
       end
     end
+    finish_burst({name, " burst"}, pairs);
+  endtask
+
+  // DELIVERY RULE
+  // Each link frame of the radio stream, before it is sent, against the minimum
+  // gap of 8 idle cycles and the limit of 60 cycles ahead of the pace.
+  task automatic check_pace(input string name);
+    int    start;
+    int    frame;
+    int    pace;
+    int    previous_end;
+    int    previous_length;
+    int    most_ahead;
+    int    at_limit;
+    int    at_gap;
+    string layout;
+    start = -1;
+    frame = 0;
+    most_ahead = 0;
+    at_limit = 0;
+    at_gap = 0;
+    layout = "";
+    foreach (burst_stream[i]) begin
+      if (!burst_stream[i][9] && start < 0) begin
+        start = i;
+      end
+      if (!burst_stream[i][9] && burst_stream[i][8]) begin
+        if (frame == 0) begin
+          pace = start;
+        end
+        else begin
+          pace = (start > pace + previous_length + 20) ? start : pace + previous_length + 20;
+          if (start < previous_end + 8 || start < pace - 60) begin
+            $display("ERROR %0s: link frame %0d at radio cycle %0d breaks the delivery rule (pace %0d)", name,
+                     frame, start, pace);
+            errors++;
+          end
+          most_ahead = (pace - start > most_ahead) ? pace - start : most_ahead;
+          at_limit += int'(pace - start == 60);
+          at_gap += int'(start == previous_end + 8);
+        end
+        layout = {layout, $sformatf(" %0d:%0d", start, i + 1 - start)};
+        previous_end = i + 1;
+        previous_length = burst_expected[frame].size();
+        start = -1;
+        frame++;
+      end
+    end
+    $display("%0s: %0d link frames, %0d at the minimum gap, %0d at 60 cycles ahead, at most %0d ahead", name,
+             frame, at_gap, at_limit, most_ahead);
+    $display("%0s: radio cycle:link bytes%0s", name, layout);
+  endtask
+
+  // four learned flows of one profile, one frame each at the given radio cycles
+  task automatic run_pace_case(input string name, input logic [3:0] profile, input logic [7:0] first_index,
+                               input int lengths [4], input int starts [4]);
+    byte_queue_t bases [4];
+    logic [15:0] check;
+    int          tags;
+    int          l4;
+    int          header_length;
+    tags = int'(profile[3:2]);
+    l4 = int'(profile[1:0]);
+    header_length = header_bytes(tags, l4);
+    for (int i = 0; i < 4; i++) begin
+      learn_flow(profile, first_index + 8'(i), 3'd6, bases[i], check);
+    end
     wait_quiet();
 
-    dropped = count_room_drop - start_room_drop;
-    $display("%0s burst: %0d restored, %0d room drops, FIFO peak %0d of %0d, %0d overruns", name, burst_restored,
-             dropped, fifo_peak, FIFO_DEPTH, fifo_overruns);
-    if (count_link_in - start_link_in != 32 || burst_restored + dropped != 32
-        || count_restored - start_restored != burst_restored) begin
-      $display("ERROR %0s burst: %0d link frames, %0d restored, %0d room drops, %0d restore events", name,
-               count_link_in - start_link_in, burst_restored, dropped, count_restored - start_restored);
-      errors++;
+    start_burst();
+    switch_model = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      build_variant(tags, l4, bases[i], lengths[i] - 4 - header_length, 0);
+      repeat (starts[i] - burst_stream.size()) burst_stream.push_back(10'b10_0000_0000);
+      send_burst_link(first_index + 8'(i), {profile, 1'b0, 3'd6}, header_length, 0);
     end
-    if (count_crc_error != start_crc_error) begin
-      $display("ERROR %0s burst: %0d CRC errors", name, count_crc_error - start_crc_error);
-      errors++;
-    end
-    if (burst_restored == 0) begin
-      $display("ERROR %0s burst: no frame restored", name);
-      errors++;
-    end
-    if (pairs && dropped != 0) begin
-      $display("ERROR %0s pairs: %0d frames dropped", name, dropped);
-      errors++;
-    end
-    want_link_in += count_link_in - start_link_in;
-    want_room_drop += dropped;
-    want_restored += burst_restored;
-    want_crc_error += count_crc_error - start_crc_error;
-    burst_mode = 1'b0;
+    check_pace(name);
+    finish_burst(name, 1'b1);
+    switch_model = 1'b0;
   endtask
 
   initial begin
@@ -918,14 +1135,8 @@ module hce_restorer_tb;
       index = 8'(17 * p + 3);
       gens[p] = 3'(p + 1);
 
-      build_frame(tags, l4, 30, 0);
-      frame_context(profiles[p], header_length, context_check);
-      original = frame_bytes;
-      originals[p] = frame_bytes;
-      checks[p] = context_check;
-      send_link(8'h01, '0, 1, index, {profiles[p], 1'b0, gens[p]}, frame_bytes, 1'b0, 1'b0);
-      expect_frame(original, 1'b0);
-      expected_ack_out.push_back(ack_word(1'b0, index, gens[p], context_check));
+      learn_flow(profiles[p], index, gens[p], original, checks[p]);
+      originals[p] = original;
 
       // same flow, new dynamic fields, with an acknowledgment riding along
       for (int variant = 0; variant < 3; variant++) begin
@@ -1021,7 +1232,7 @@ module hce_restorer_tb;
     $display("context drops done");
 
     // admission: below 80 free entries the link frame waits at its type byte, then goes whole at 80
-    sw_tx_free <= 8'd79;
+    bench_tx_free <= 8'd79;
     build_raw_frame(70);
     original = frame_bytes;
     piggy = ack_word(1'b0, 8'd9, 3'd3, 16'hBEEF);
@@ -1045,13 +1256,13 @@ module hce_restorer_tb;
       want_restored--;
       want_room_drop++;
     end
-    sw_tx_free <= 8'd80;
+    bench_tx_free <= 8'd80;
     wait_quiet();
-    sw_tx_free <= 8'd128;
+    bench_tx_free <= 8'd128;
 
     // switch port in reset, so the free count reads 0: refused whole, acknowledgment still taken
     sw_tx_side_ready <= 1'b0;
-    sw_tx_free <= 8'd0;
+    bench_tx_free <= 8'd0;
     build_raw_frame(70);
     piggy = ack_word(1'b0, 8'd10, 3'd4, 16'hCAFE);
     send_link(8'h04, piggy, 0, 8'd0, 8'd0, frame_bytes, 1'b0, 1'b0);
@@ -1062,10 +1273,8 @@ module hce_restorer_tb;
 
     // radio backlog over 36 at 79 free: refused whole, whether the backlog builds while
     // the frame waits at its type byte or is already there when the hold drops
-    sw_tx_free <= 8'd79;
-    burst_mode = 1'b1;
-    burst_expected.delete();
-    burst_next = 0;
+    bench_tx_free <= 8'd79;
+    start_burst();
     for (int backlog_first = 0; backlog_first < 2; backlog_first++) begin
       start_room_drop = count_room_drop;
       start_restored = count_restored;
@@ -1092,7 +1301,7 @@ module hce_restorer_tb;
       end
     end
     burst_mode = 1'b0;
-    sw_tx_free <= 8'd128;
+    bench_tx_free <= 8'd128;
     $display("admission done");
 
     // acknowledgment-only frames, good and bad
@@ -1211,6 +1420,11 @@ module hce_restorer_tb;
     end
     ready_percent = 80;
     $display("radio burst done");
+
+    // link frames on the delivery rule, through the switch transmit FIFO model
+    run_pace_case("two-tag GTP-U pace", 4'hB, 8'd200, '{64, 64, 200, 81}, '{0, 25, 109, 329});
+    run_pace_case("one-tag GTP-U pace", 4'h7, 8'd204, '{64, 64, 200, 318}, '{0, 27, 111, 331});
+    $display("switch pace done");
 
     // receive hold: no new frame is accepted until it drops
     rx_hold <= 1'b1;
