@@ -897,11 +897,15 @@ module hce_restorer_tb;
   // compressed link frame of the frame built last into the radio stream, then the gap
   task automatic send_burst_link(input logic [7:0] index, input logic [7:0] profile_byte, input int header_length,
                                  input int gap);
-    byte_queue_t restored;
-    logic [31:0] crc;
     radio_link(link_bytes(8'h02, '0, 2, index, profile_byte, compressed_body(header_length)));
     repeat (gap) burst_stream.push_back(10'b10_0000_0000);
+    expect_burst_frame();
+  endtask
 
+  // frame built last, with its FCS, as the next frame a burst may restore
+  task automatic expect_burst_frame();
+    byte_queue_t restored;
+    logic [31:0] crc;
     restored = frame_bytes;
     crc = ~crc32_of(frame_bytes);
     for (int i = 0; i < 4; i++) begin
@@ -1087,6 +1091,72 @@ module hce_restorer_tb;
       build_variant(tags, l4, bases[i], lengths[i] - 4 - header_length, 0);
       repeat (starts[i] - burst_stream.size()) burst_stream.push_back(10'b10_0000_0000);
       send_burst_link(first_index + 8'(i), {profile, 1'b0, 3'd6}, header_length, 0);
+    end
+    check_pace(name);
+    finish_burst(name, 1'b1);
+    switch_model = 1'b0;
+  endtask
+
+  // The stream's lengths, flows and waits come from their own generator, so that the
+  // schedule does not depend on how many cycles the steps before it took.
+  int unsigned stream_state = 32'h2545F491;
+
+  function automatic int stream_draw(int unsigned range);
+    stream_state ^= stream_state << 13;
+    stream_state ^= stream_state >> 17;
+    stream_state ^= stream_state << 5;
+    return int'(stream_state % range);
+  endfunction
+
+  // Random frames of 64 to 1518 bytes, raw or of a learned flow. Each link frame is
+  // placed at the earliest radio cycle the delivery rule allows, or a third of them on
+  // or behind the pace, so that the next one falls at the minimum gap.
+  task automatic run_pace_stream(input string name, input int count);
+    int due;
+    int previous_end;
+    int earliest;
+    int start;
+    int length;
+    int p;
+    int tags;
+    int l4;
+    int header_length;
+    start_burst();
+    switch_model = 1'b1;
+    due = 0;
+    previous_end = 0;
+
+    for (int k = 0; k < count; k++) begin
+      case (stream_draw(3))
+        0: length = 64;
+        1: length = 65 + stream_draw(236);
+        default: length = 301 + stream_draw(1218);
+      endcase
+
+      earliest = (k == 0) ? 0 : ((previous_end + 8 > due - 60) ? previous_end + 8 : due - 60);
+      start = earliest;
+      if (k != 0 && stream_draw(3) == 0) begin
+        start = due + stream_draw(40);
+        start = (start > earliest) ? start : earliest;
+      end
+      repeat (start - burst_stream.size()) burst_stream.push_back(10'b10_0000_0000);
+
+      p = stream_draw(10);
+      if (p == 9) begin
+        build_raw_frame(length - 4);
+        radio_link(link_bytes(8'h00, '0, 0, 8'd0, 8'd0, frame_bytes));
+        expect_burst_frame();
+      end
+      else begin
+        tags = int'(profiles[p][3:2]);
+        l4 = int'(profiles[p][1:0]);
+        header_length = header_bytes(tags, l4);
+        build_variant(tags, l4, originals[p], (length - 4 > header_length) ? length - 4 - header_length : 0,
+                      length - 4);
+        send_burst_link(8'(17 * p + 3), {profiles[p], 1'b0, gens[p]}, header_length, 0);
+      end
+      previous_end = burst_stream.size();
+      due = ((start > due) ? start : due) + frame_bytes.size() + 4 + 20;
     end
     check_pace(name);
     finish_burst(name, 1'b1);
@@ -1424,6 +1494,7 @@ module hce_restorer_tb;
     // link frames on the delivery rule, through the switch transmit FIFO model
     run_pace_case("two-tag GTP-U pace", 4'hB, 8'd200, '{64, 64, 200, 81}, '{0, 25, 109, 329});
     run_pace_case("one-tag GTP-U pace", 4'h7, 8'd204, '{64, 64, 200, 318}, '{0, 27, 111, 331});
+    run_pace_stream("random pace", 100);
     $display("switch pace done");
 
     // receive hold: no new frame is accepted until it drops
