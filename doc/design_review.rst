@@ -878,3 +878,22 @@ that run 21 showed (runs/10).
      - 52b238f: a third ECO pass runs the same round on the second pass's
        routed wires.
      - run 84 (runs/21)
+   * - 83
+     - A link frame that found fewer than 80 bytes free in the switch
+       transmit FIFO at its type byte was refused whole, though the FIFO
+       would have drained in time. Two 0xB frames at the minimum gap and
+       then frames at the pace of ``sw_tx`` (64, 64, 200 and 81 bytes at
+       radio cycles 0, 25, 109 and 329) lost the fourth. A Casarca-HCE's own
+       link output with mixed frame lengths, looped back, lost 1 to 7 of 600
+       frames, because a raw link frame starts at its EtherType and reaches
+       the far end early against a compressed one. The stated delivery rule
+       did not count the backlog that such frames leave on ``sw_tx``.
+     - serious
+     - db29e88: the frame waits at its type byte while the switch port
+       accepts and at most 36 bytes wait behind it in the radio path, which
+       keeps its bytes meanwhile. The interface states the delivery carried
+       without loss as a pace rule (60 cycles ahead of ``sw_tx`` at most)
+       that a Casarca-HCE's own link output keeps.
+     - test=admission (pace cases of 0xB and 0x7, looped-back line-rate
+       output, random streams under the rule; run in bursts,admission),
+       restorer unit bench; run 85

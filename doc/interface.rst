@@ -141,18 +141,26 @@ Frame gaps
   first 16 bytes or its last byte.
 - ``rd_tx`` keeps at least 8 idle cycles between link frames and starts a link
   frame as soon as its first byte is present.
-- The radio may deliver link frames with 8 idle cycles between them. Link
-  frames are carried without loss when each starts at least 168 cycles after
-  the start of the link frame two before it and both carry 64-byte frames, or
-  otherwise at least as long after the previous link frame's start as the
-  previous restored frame takes on ``sw_tx`` (its length plus 20 idle cycles).
-  So two link frames of 64-byte frames may follow each other at the minimum
-  gap once every 168 cycles.
-- A link frame other than an ack-only frame is refused whole, and counted as a
-  room drop, unless at its type byte the switch-bound FIFO has at least 80
-  bytes free and at most 36 bytes wait behind it in the 96-entry radio
-  receive path. A closer burst can lose whole link frames in this way, never
-  part of one.
+- The radio may deliver link frames with 8 idle cycles between them.
+- Link frames are carried without loss when each starts at least 8 idle cycles
+  after the one before and at most 60 cycles ahead of the pace of ``sw_tx``.
+  Starts are counted in ``rd_rx_clk`` cycles at the type byte on ``rd_rxd``.
+  The pace of the first link frame after reset is its own start. The pace of
+  each later one is the later of its own start and the pace of the link frame
+  before it plus that frame's restored length (FCS included) and 20 idle
+  cycles. Ack-only link frames are left out of the count.
+- A link frame at the minimum gap after one on pace is ahead by the growth of
+  the frame before it plus 12 cycles, at most 59 (two-tag GTP-U), and the next
+  link frame must then keep the pace. Two pairs of 64-byte frames at the
+  minimum gap every 168 cycles keep the rule. The link output of a
+  Casarca-HCE whose switch port runs at line rate keeps it with any frame
+  lengths.
+- A link frame other than an ack-only frame waits at its type byte until the
+  switch-bound FIFO has at least 80 bytes free, while the radio receive path
+  keeps its bytes. It is refused whole, and counted as a room drop, if the
+  switch port is not accepting or more than 36 bytes wait behind its type byte
+  in the 96-entry radio receive path. A delivery outside the rule can lose
+  whole link frames in this way, never part of one.
 - A frame that starts at a receive port while the path is not accepting is
   ignored to its end.
 

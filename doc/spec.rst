@@ -818,7 +818,8 @@ Drops and errors
    * - radio receive error flag (overrun or port reset)
      - treated as a bad link CRC
      - link CRC errors
-   * - switch transmit FIFO free below 80 at the type byte
+   * - switch port not accepting, or more than 36 bytes behind the type byte
+       while it waits for 80 free
      - whole link frame dropped
      - room drops
    * - compressed frame without a matching context
@@ -831,10 +832,10 @@ Drops and errors
 Room check
 ----------
 
-The restorer decides at each link frame's type byte (ack-only frames excepted)
-whether the whole restored frame will fit, so a partial frame never reaches
+The restorer admits each link frame (ack-only frames excepted) at its type byte
+only when the whole restored frame will fit, so a partial frame never reaches
 ``sw_tx``. It does not compare against the frame length, which is not known at
-the type byte and would refuse every long frame. It uses the worst growth
+the type byte and would hold back every long frame. It uses the worst growth
 instead. Payload passes one for one, so a restored frame outgrows its link
 frame only by its header:
 
@@ -850,36 +851,62 @@ clock offset and the pointer synchronizer. The free count seen in the core lags
 by the synchronizer and can only be too small, which makes the check safe. A
 200 ppm offset between the port clocks costs 0.3 bytes over a 1518-byte frame.
 
+A link frame that finds fewer than 80 bytes free waits at its type byte until
+``sw_tx`` has drained that far, and the radio receive path keeps its bytes
+meanwhile. It is refused instead when the switch port is not accepting (its
+free count then reads 0), so a switch side held in reset never stalls the radio
+path, or when the radio path backlog passes its limit (below).
+
 The switch transmitter shortens its gap from 20 to 16 idle cycles while more
 than 32 bytes wait in its 128-byte FIFO. The watermark must lie below the fill
-at which the room check starts refusing frames (48 bytes, 80 free), otherwise a
-far switch running faster than ours fills the FIFO until frames are dropped
-before any short gap is sent. A watermark of 64 did exactly that in the bench's
-offset run (6 room drops in 400 frames and no short gap).
+at which link frames start to wait (48 bytes, 80 free). Otherwise a far switch
+running faster than ours would fill the FIFO until frames wait, and the radio
+path until they are refused, before any short gap is sent. A watermark of 64 did
+exactly that in the bench's offset run (6 room drops in 400 frames and no short
+gap).
 
-The same decision also looks at the radio receive path. Compressed frames can
-arrive faster than the restorer expands them, because it writes at most one
-byte per core cycle and stops pulling link bytes while it emits implied, stored
-and computed header bytes. The 64-entry async FIFO is therefore followed by a
+The radio receive path has a limit of its own. Compressed frames can arrive
+faster than the restorer expands them, because it writes at most one byte per
+core cycle and stops pulling link bytes while it emits implied, stored and
+computed header bytes. The 64-entry async FIFO is therefore followed by a
 32-entry FIFO in the core domain that keeps pulling while the restorer stalls,
-and a frame is admitted only while at most 36 bytes wait behind its type byte
-in the two (their fill count, which leaves out the type byte and the
-restorer's two input registers). An admitted two-tag GTP-U frame of 64 bytes
-stops pulling for up to 64 core cycles (4 of context read, 50 header bytes that
-are not carried, 3 of checksum, then verdict, commit and four FCS cycles before
-the next type byte), in which 49 radio bytes can arrive. The fill seen by the
-restorer lags the writes by up to 5 bytes, so the worst case is 36 + 5 + 49 =
-90 of 96 entries. The port's write side sees the read pointer up to 3 entries
-late, which still leaves room. The unit bench's bursts at the minimum gap peak
-at 79. A refused frame is consumed at one byte per core cycle, faster than it
-arrives, so the backlog falls again. Both refusals count as room drops
-(counter 0x19).
+and a frame is admitted, or kept waiting, only while at most 36 bytes wait
+behind its type byte in the two (their fill count, which leaves out the type
+byte and the restorer's two input registers). An admitted two-tag GTP-U frame of
+64 bytes stops pulling for up to 64 core cycles (4 of context read, 50 header
+bytes that are not carried, 3 of checksum, then verdict, commit and four FCS
+cycles before the next type byte), in which 49 radio bytes can arrive. The fill
+seen by the restorer lags the writes by up to 5 bytes, so the worst case is 36
++ 5 + 49 = 90 of 96 entries. The port's write side sees the read pointer up to
+3 entries late, which still leaves room. A refused frame is consumed at one
+byte per core cycle, faster than it arrives, so the backlog falls again. Both
+refusals count as room drops (counter 0x19).
 
-The second link frame of a pair of 64-byte frames at the minimum gap is
-therefore admitted. The first takes at most about 84 core cycles (63 radio
-cycles) to restore, so the second finds fewer than 32 bytes waiting (the path
-peaks at 32 entries in the unit bench), and with the next pair 168 cycles later
-the restorer is idle again before that starts.
+Delivery carried without loss
+-----------------------------
+
+At a link frame's type byte, the bytes still waiting in ``sw_tx`` and those
+waiting behind the type byte in the radio path add up to the time by which the
+restored frame before it ends after the link frame starts, whatever the
+restorer did in between. A restored frame starts on ``sw_tx`` about 30 cycles
+after its type byte (29 for a 64-byte two-tag GTP-U frame on an idle link). A
+link frame 60 cycles ahead of the pace of ``sw_tx`` (interface specification,
+Frame gaps) therefore finds the previous restored frame ending at most 60 + 30 - 20 =
+70 cycles later. It waits until 48 bytes are left in ``sw_tx``, so at most 22
+bytes wait behind its type byte when it is admitted, 27 as the restorer sees
+them, within the limit of 36. The header expansion that follows still
+peaks within the 90 entries derived above. The restorer's unit bench peaks at 55
+of 96 entries in the pace case of two-tag GTP-U and at 69 in its random stream
+under the rule, with the switch FIFO at 117 of 128.
+
+A Casarca-HCE starts a raw link frame as soon as it finds the frame raw (at the
+EtherType) and a setup or compressed one after the header and the lookup. At
+its radio output a raw link frame starts 28 cycles after its switch frame, and
+a compressed one with a 58-byte header 72 cycles after it (bench, looped-back
+test). With its switch port at line rate, its link frames
+are therefore ahead of the pace by at most the spread of that delay, 44 cycles,
+or 48 with the 62-byte header of two-tag TCP, and less when a raw link frame
+has to wait behind the one before.
 
 Memories and the lookup pipeline
 ================================
@@ -1405,7 +1432,7 @@ Cases for the six rules
   for byte (``test=profiles``).
 - Room check: a burst of 32 compressed frames at 8 idle cycles, whole-frame
   drops only and counted, and 1518-byte frames through an acknowledged context
-  admitted whenever the FIFO has 80 free (``test=bursts``).
+  admitted once the FIFO has 80 free (``test=bursts``).
 - Profile in signature, check and compare: cases 4 and 5 above.
 - Each reset alone in mid-traffic, and a frame in the first cycle after each
   reset ends (``test=resets``).
