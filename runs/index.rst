@@ -205,3 +205,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - runs 83 and 84: 0 router markers in every ECO pass, LVS match
      - 53.65% utilization on the final database (run 84)
+   * - `22 <22-admission-wait.rst>`_ a link frame short of switch room waits at its type byte (run 85)
+     - run 85: db29e88 from an empty build folder (fresh clone); sign-off at eec26b8 on the same build folder, no stage rebuilt
+     - run 85: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``
+     - run 85: +0.0568 ns (sign-off; tdo, the listed miss, -2.572 ns)
+     - run 85: 0 (tdo aside)
+     - run 85: +0.0482 ns (every mode)
+     - 0
+     - run 85: 0 router markers in every ECO pass, LVS match, every kit deck clean
+     - 53.79% utilization on the final database (run 85)

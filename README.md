@@ -12,119 +12,87 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 84 (commit 52b238f, after its third ECO pass), Metal2 to Metal5: the pad ring, the
-compressor's five macros in the north half, the restorer's five in the south half,
+The picture is the routed chip of run 85 (layout at commit db29e88), Metal2 to
+Metal5: the pad ring, the compressor's five macros in the north half, the restorer's five in the south half,
 each stack with two 120 um pin channels, and the logic between and beside the
 stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off: `tdo`, the plan's listed miss, is open; run 84's
-layout passes every other check, electrical and clocks read with 0d466a3's
-pending list (below).** Run 84 lays out the repaired RTL (design review 73 to
-79): the lookup request of untagged GTP-U no longer waits for template pad bytes,
-the radio receive path holds 96 entries and admits pairs of link frames at the
-minimum gap, BIST closes the receive paths at the ports and drains what they
-admitted, a reset in March C- keeps the macros idle around A_BIST_EN,
-BIST_STATUS orders fail before done, and `spi_miso` is a multicycle of two.
-Against run 82 it also splits the TCK tree's root over two buffers, gives each
-lockup latch a leaf of its own (b9fb4d8, design review 80 and 81), and runs a
-third ECO pass on the second pass's routed wires (52b238f, design review 82).
+**The chip is not signed off: `tdo`, the plan's listed miss, is open; run 85's
+layout passes every other check.** Run 85 lays out the RTL in which the restorer
+holds a link frame at its type byte until the switch transmit FIFO has room,
+instead of refusing it (db29e88, design review 83). The layout was built from a
+fresh clone of db29e88 with an empty build folder (`make finish NUM_CORES=8`).
+The whole sign-off, with the pending list in the tree, and the own checks ran on
+that build folder at eec26b8 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`,
+then `make handoff`). eec26b8 changes benches and documents only, so make
+rebuilt no stage (runs/22).
 
-Run 83 is b9fb4d8 from a fresh clone with an empty build folder (`make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--record`; runs/21). Its sign-off closed the fanout and
-the clock-pin slew and read one new setup miss, -0.0196 ns on a parser path that
-the second ECO pass's own route had taken back. **Run 84** is 52b238f in a fresh
-clone over a copy of run 83's build folder: the stamps of ECO passes 1 and 2 were
-renewed by hand for the new eco.tcl (its edit only names the third pass's
-databases), so make ran the third pass, finish, `signoff run --record` and the own
-checks, then `make handoff`. A build of 52b238f from an empty folder has not been
-run; it would repeat passes 1 and 2, expected to equal run 83's at the fixed
-thread count, not shown.
+The sign-off's line was `SIGNOFF OPEN casarca (not signed off): 28 passed;
+open: slack`. The bench (18 of 18), gate-level simulation (24 of 24 on both
+netlists), equivalence, crossings (19 of 19), mutants, coverage, DRC on every
+deck, LVS, antennas, grid, IR, routing and the remaining groups pass. Setup
+closes at +0.0568 ns (an SRAM pin of the compressor state macro, slow corner)
+and hold at +0.0482 ns (fast corner) in every mode, with no SRAM pin over slew, no net over 500 fF, no pin over a fanout of 8 and no clock
+pin over 150 ps at typical. Open: `tdo`, -2.572 ns slow and -0.478 ns typical,
+the plan's listed miss (signoff/pending). xcheck, scan shift, BIST on the final
+netlist, check_targets and layout_targets passed on run 85's final database,
+the sign-off wrote its figures to runs/signoff.csv, and `make handoff` read
+every hand-off view back (`HANDOFF PASS`). `.ci/run` passed on a fresh clone of
+eec26b8 with an empty HOME (30 minutes beside run 85's sign-off).
 
-Run 84's sign-off (runs/21): the bench (18 of 18), gate-level simulation (24 of
-24 on both netlists), equivalence, crossings, mutants, coverage, DRC on every deck,
-LVS, antennas, grid, IR, routing and the remaining groups pass. Setup closes at +0.0676 ns (a
-lookup register, slow corner) and hold at +0.0535 ns (fast corner) in every mode,
-with no SRAM pin over slew, no net over 500 fF, no pin over a fanout of 8 and no
-clock pin over 150 ps at typical. Open: `tdo`, -2.555 ns slow and -0.468 ns
-typical, the plan's listed miss (signoff/pending).
-
-The make's line was `SIGNOFF FAIL casarca (not signed off): 26 passed; failed:
-clocks, electrical; open: slack`: electrical and clocks failed only on their
-two pending rows, which had nothing left under them ("remove the row"). 0d466a3
-removes the rows, and `signoff run --only slack,clocks,electrical` with its
-configuration on run 84's build reads electrical and clocks passed and slack open
-on `tdo` alone; a whole sign-off with that configuration has not been run.
-xcheck, scan shift (8 chains of 978 flops, 1,956 shifts), BIST on the final
-netlist (2,872 cycles, faulted macros named), check_targets and layout_targets
-passed on run 84's final database, and the sign-off wrote its 17 figures to
-runs/signoff.csv. `make handoff` read every hand-off view back (`HANDOFF PASS`).
-`.ci/run` passed on a fresh clone of 0d466a3
-with an empty HOME (about 20 minutes beside run 84's sign-off).
-
-Commits after 52b238f change signoff/pending (0d466a3, above) and records, not
-the flow, RTL or limits.
-
-doc/integration.rst carries run 32's tables (run 40 repeats them; not renewed
-from runs 53 or 67). The table below gives run 40's figures except where a row
-names another run. signoff/pending lists every open item with its figure, cause and
-attempts. Before 0d466a3, `.ci/run` passed on a fresh clone of 0247dfc with an empty HOME (about 30
-minutes beside run 82's sign-off). Earlier it passed on a fresh clone of f4ff4eb with an empty HOME (13
-minutes), and since on 6f49074, 8f631db, cb311a2, 4b697d5, at its landing 2679189, and on a fresh clone of 40c643e with an
-empty HOME (about 9 minutes). On 6b26c94 and on
-f91c890 (the fitted wire model), `make ci-layout` (the flow through global
-placement, its checks and `signoff run --early`) passed on a fresh clone with an
-empty HOME (f91c890 at NUM_CORES=1); the function half of `make ci` was not rerun
-there, since nothing it reads changed after 4b697d5 but signoff/pending.
+The table gives run 85's figures except where a row names another run. Commits
+after eec26b8 change the README and run records only. signoff/pending lists
+every open item with its figure, cause and attempts. doc/integration.rst
+carries run 32's tables (run 40 repeats them), not renewed since.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
-mode. Later RTL changes need a reason from a report, a review or a failing test.
-Two have been made since: the forwarded clocks leave inverted (rtl/casarca.sv,
-7a4e5d8), because run 18 kept only about 0.2 ns each side of the transmit window
-and the reviewed plan centres it, and the parser marks a compressible frame whose
-FCS overlaps its header as bad (rtl/hce_parser.sv, 8e668ed), because the model and
-the RTL disagreed on it.
+mode. Later RTL changes need a reason from a report, a review or a failing test,
+and each has its case and test in doc/design_review.rst: the inverted forwarded
+clocks (7a4e5d8), the parser's FCS overlap (8e668ed), the repairs of review
+items 73 to 79 (9659e6a to 70c42a8) and the restorer's wait for room (db29e88,
+item 83).
 
-The measured area on run 40's routed database (run 32's the same) is 1.842 mm2 of cells and macros
-(975,545 um2 of standard cells with the tree, repair buffers and antenna diodes, and
-866,752 um2 of SRAM) in a 1650.24 x 2143.26 um core, 52.09%, in a 2360.64 x
-2853.90 um die (6.737 mm2).
+The measured area on run 85's final database is 1.903 mm2 of cells and macros
+(1,035,854 um2 of standard cells with the tree, repair buffers and antenna
+diodes, and 866,752 um2 of SRAM) in a 1650.24 x 2143.26 um core, 53.79%, in a
+2360.64 x 2853.90 um die (6.737 mm2). The cell count after synthesis is 51,943
+in the sign-off (51,971 in the synthesis report) against the 30,000 estimate,
+mostly flop-based FIFOs (doc/spec.rst, Design).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 40, f358858 |
-| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, runs 82 and 84 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 84 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 84 |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 84 |
-| line and branch coverage | 90% | 99.27% of lines, 98.87% of branches | `signoff run`, run 40 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 85 |
+| delivery from the radio without loss | the interface's pace rule | pairs of every profile, pace cases of 0xB and 0x7 (59 and 57 cycles ahead), two random streams at the rule's limits (129 link frames at 60 cycles ahead), and 600 switch frames at line rate looped back (at most 44 cycles ahead): nothing refused | bench test=admission, run 85 |
+| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 85 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 85 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 85 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 85 |
+| line and branch coverage | 90% | 99.31% of lines, 98.92% of branches | `signoff run`, run 85 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 53.65% on the final database (band 50 to 54%; run 81: 52.16%), the repairs' core-side FIFO and parser registers on the same die | `scripts/check_targets.tcl`, run 84, 52b238f |
-| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | run 40 |
-| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 40 |
-| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 84 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.160 ns, clk_sw 0.977 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 84 |
-| clock skew, each domain | 0.6 ns | clk_core 0.251 ns, clk_sw 0.215 ns, clk_rd 0.016 ns, tck 0.019 ns per edge (0.812 ns across both edges) | `scripts/layout_targets.tcl`, run 84 |
-| clock-pin slew at typical | 150 ps | pass, every clock pin (run 82: 201.5 ps at one lockup latch's gate) | `signoff run`, run 84, 52b238f |
-| global route overflow | none before detailed routing | 0 | run 40 |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 84 |
-| antennas | no net over the ratio | pass | `signoff run`, run 84 |
-| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over 0.595 ns, no net over 500 fF | `signoff run`, run 84, 52b238f |
-| fanout | 8 | pass, every pin (run 82: the TCK tree's root buffer drove 16) | `signoff run`, run 84, 52b238f |
-| hold buffers | under 8% of cell area | 2.09% (1,318 cells) | `scripts/layout_targets.tcl`, run 84 |
-| scan nets | under 5% of routed wirelength | 4.65% | `scripts/layout_targets.tcl`, run 84 |
-| setup after routing, slow corner | 0 ns | +0.0676 ns (run 83, without the third ECO pass: -0.0196 ns; run 82: +0.0267 ns) | `signoff run`, run 84, 52b238f |
-| reset recovery | 0 ns | met | `signoff run`, run 40 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.555 ns slow, -0.468 ns typical (listed miss of the plan) | `signoff run`, run 84 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 40 |
-| hold after routing | 0 ns | +0.0535 ns in every mode, fast corner (run 82: +0.0477 ns) | `signoff run`, run 84, 52b238f |
-| static IR drop at the workload | 1.6% per rail | 0.40% on VDD, 0.36% on VSS (139.1 mW at typical) | `signoff run`, run 40 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.21% on VDD and 1.11% on VSS, shift 0.26% and 0.25% (estimates from set activities) | `scripts/layout_targets.tcl`, run 84 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 84 |
-
-The cell count after synthesis is 51,987 (the synthesis report of runs 82 and 83; the sign-off counts 51,959) against the 30,000 estimate, mostly
-flop-based FIFOs (doc/spec.rst, Design).
+| core utilization, routed | 52% | 53.79% on the final database (band 50 to 54%) | `scripts/check_targets.tcl`, run 85 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | `scripts/check_targets.tcl`, run 85 |
+| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 85 |
+| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 85 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.127 ns, clk_sw 0.877 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 85 |
+| clock skew, each domain | 0.6 ns | clk_core 0.221 ns, clk_sw 0.117 ns, clk_rd 0.118 ns, tck 0.019 ns per edge (0.830 ns across both edges) | `scripts/layout_targets.tcl`, run 85 |
+| clock-pin slew at typical | 150 ps | pass, every clock pin | `signoff run`, run 85 |
+| global route overflow | none before detailed routing | 0 | run 85 |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 85 |
+| antennas | no net over the ratio | pass | `signoff run`, run 85 |
+| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over slew, no net over 500 fF | `signoff run`, run 85 |
+| fanout | 8 | pass, every pin | `signoff run`, run 85 |
+| hold buffers | under 8% of cell area | 2.26% (1,428 cells) | `scripts/layout_targets.tcl`, run 85 |
+| scan nets | under 5% of routed wirelength | 4.68% | `scripts/layout_targets.tcl`, run 85 |
+| setup after routing, slow corner | 0 ns | +0.0568 ns (`u_lookup.s2_lookup` to the compressor state macro's A_WEN) | `signoff run`, run 85 |
+| reset recovery | 0 ns | met, +0.300 ns at the slow corner | `signoff run`, run 85 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.572 ns slow, -0.478 ns typical (listed miss of the plan) | `signoff run`, run 85 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 85 |
+| hold after routing | 0 ns | +0.0482 ns in every mode, fast corner | `signoff run`, run 85 |
+| static IR drop at the workload | 1.6% per rail | 0.30% on VDD, 0.28% on VSS (142.3 mW at typical) | `signoff run`, run 85 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.25% on VDD and 1.47% on VSS, shift 0.31% and 0.33% (estimates from set activities) | `scripts/layout_targets.tcl`, run 85 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 85 |
 
 ## Known weaknesses
 
@@ -154,7 +122,7 @@ flop-based FIFOs (doc/spec.rst, Design).
   ns of slew (sign-off 0.715 ns), but the scan inputs only to +0.05 to +0.19 ns of
   hold (sign-off -0.019 ns), since the split clock nets route round the macros at
   two to three times that length (design review 65); it is not in the flow.
-- The ECO round routes the whole chip in detail again (its route took 9 to 12 minutes a pass in runs 80 and 81 on this machine, 134.5 minutes in run 66),
+- The ECO round routes the whole chip in detail again (its route took 18 to 21 minutes a pass in run 85 on this machine, 134.5 minutes in run 66),
   along the global routes that its repair leaves; a reroute of the changed nets
   alone stops on off-grid jogs at macro and pad pins (trial 41). Its incremental
   global route can still send a changed clock net round a macro stack that the
@@ -177,8 +145,10 @@ flop-based FIFOs (doc/spec.rst, Design).
   first route's wires, so a repair that meets timing on one route does not carry
   over to the next. The decision
   logic is not placed where the match bits meet, and the weak gates on the stack
-  crossings are buffered only in the ECO round (8192ac4); runs 80 and 81 met
-  setup with +0.0265 ns worst, on a parser register.
+  crossings are buffered only in the ECO round (8192ac4). In run 85 the first
+  route read -2.485 ns on SRAM input pins of the compressor state and template
+  3 macros, which the first ECO pass repaired; the sign-off's worst setup path
+  (+0.0568 ns) ends at the state macro's A_WEN.
 - Placement and the tree read the platform's wire model, while the sign-off reads
   the slow corner at 1.12 times the extracted capacitance; the global routes (since
   e9cf242) and the ECO round read that spread.
@@ -200,7 +170,7 @@ flop-based FIFOs (doc/spec.rst, Design).
   and two templates that differ only there never share a CRC-32 signature), an
   inverted BIST clear condition in the lookup hold (it moves one aging visit by a
   cycle while the receive paths are closed), and the same condition stuck at 1 in
-  the logic of rx_close (run 82): the ports' core_ready also waits for both
+  the logic of rx_close: the ports' core_ready also waits for both
   clearing sweeps, so the mutant reopens them at most one core cycle early, which
   no rule of the interface fixes to the cycle.
 - A short frame of a new GTP-U flow whose FCS lands in the TEID learns an unrelated
@@ -211,12 +181,24 @@ flop-based FIFOs (doc/spec.rst, Design).
 - Only 9 to 10 of the 28 VDD TopMetal2 straps per side reach the west and east ring.
 - The GatPoly fill covers each Activ fill square whole, with 0.01 to 0.02 um of
   margin on the end cap, width and spacing rules.
-- The radio receive path (a 64-entry async FIFO and a 32-entry core-side
-  extension) peaks at 90 of 96 entries in the worst case derived in doc/spec.rst
-  (79 in the unit bench's bursts). The delivery carried without loss
-  (doc/interface.rst, Frame gaps) is tested with pairs of 64-byte frames of every
-  profile and a random stream of 64-byte frames under that rule; the rule for
-  longer frames is derived, not tested.
+- A link frame that finds fewer than 80 bytes free in the switch transmit FIFO
+  waits at its type byte while the radio receive path (a 64-entry async FIFO
+  and a 32-entry core-side extension) keeps its bytes, and is refused only when
+  the switch port is not accepting or more than 36 bytes wait behind it. The
+  delivery carried without loss is a pace rule (doc/interface.rst, Frame gaps:
+  at most 60 cycles ahead of the pace of `sw_tx`), derived in doc/spec.rst
+  (Delivery carried without loss) with 9 bytes to spare against the limit of 36
+  and a worst case of 90 of 96 entries. The top bench tests it with pairs of
+  every profile, the pace cases of 0xB and 0x7, two random streams of 64 to
+  1518-byte frames with about 40% of the link frames at the rule's 60 cycles,
+  and the chip's own line-rate output looped back (600 frames, at most 44
+  cycles ahead). The looped-back test leaves out two-tag TCP (0xA, derived at
+  48 cycles) and runs the radio clock 4.2 ns behind the switch clock, the phase
+  at which the old restorer lost frames; at the bench's usual 1.8 ns it lost
+  none. No test runs the rule with the port clocks offset.
+- A held link frame waits as long as the switch port accepts. If the switch
+  clock stops with the port out of reset, the frame stays held until the radio
+  path passes 36 bytes, or for good if the radio is quiet too.
 - The BIST status order (fail and map final before done, running falling after
   it) is checked in the BIST unit bench. The top-level bench reads every capture
   but cannot split the bits in zero-delay simulation, and a metastability model of
@@ -228,20 +210,15 @@ flop-based FIFOs (doc/spec.rst, Design).
   fail on the RTL for it. The sign-off timing of spi_miso with the multicycle of
   two is its check, and the SPI slave asserts the two-cycle hold.
 - The sign-off bench takes twelve runs, so the latency, admission and BIST hazard
-  tests share runs with profiles, bursts and the faulted-macro BIST run.
+  tests share runs with profiles, bursts and the faulted-macro BIST run. The
+  twelve took 22.8 s of the 40 s allowed in run 85's sign-off, 7.5 s of it in
+  bursts,admission (32.6 s on a more loaded machine).
 - The radio driver of the bench drives at the falling edge, which with the 10.001
   ns period of the latency test is 0.5 ps past the 5.0 ns input budget.
 - The default quiet time (about 1 ms) is an estimate of the link round trip.
 - Unit benches in tests/unit run with `scripts/unit_tests.sh`, outside CI.
-- Run 84 is not a build from an empty folder: it took run 83's build folder
-  through the second ECO pass, with those stamps renewed by hand for the eco.tcl
-  edit that names the third pass's databases. Its whole sign-off ran with
-  52b238f's pending list (run 82's three rows); with 0d466a3's, only slack, clocks
-  and electrical were run.
-- Each ECO pass can lose on its own route what its repair gained: the second
-  pass's sizing read +0.068 ns and its route left -0.020 ns (run 83). The third
-  pass reads the second pass's wires, but nothing reads the third pass's own
-  route but the sign-off (run 84: +0.0676 ns after a sizing read +0.067 ns).
+- Each ECO pass can lose on its own route what its repair gained, and nothing
+  reads the third pass's own route but the sign-off (runs/21).
 - The ECO round's clock-pin slew buffers look at register clock pins only; the
   lockup latches' gates are kept short by the tree step alone (b9fb4d8).
 
