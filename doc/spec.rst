@@ -887,17 +887,18 @@ Delivery carried without loss
 
 At a link frame's type byte, the bytes still waiting in ``sw_tx`` and those
 waiting behind the type byte in the radio path add up to the time by which the
-restored frame before it ends after the link frame starts, whatever the
-restorer did in between. A restored frame starts on ``sw_tx`` about 30 cycles
-after its type byte (29 for a 64-byte two-tag GTP-U frame on an idle link). A
-link frame 60 cycles ahead of the pace of ``sw_tx`` (interface specification,
-Frame gaps) therefore finds the previous restored frame ending at most 60 + 30 - 20 =
-70 cycles later. It waits until 48 bytes are left in ``sw_tx``, so at most 22
-bytes wait behind its type byte when it is admitted, 27 as the restorer sees
-them, within the limit of 36. The header expansion that follows still
-peaks within the 90 entries derived above. The restorer's unit bench peaks at 55
-of 96 entries in the pace case of two-tag GTP-U and at 69 in its random stream
-under the rule, with the switch FIFO at 117 of 128.
+restored frame before it ends after the link frame starts, whatever the restorer
+did in between. A restored frame starts on ``sw_tx`` about 30 cycles after its
+type byte (29 for a 64-byte two-tag GTP-U frame on an idle link). A link frame
+60 cycles ahead of the pace of ``sw_tx`` (interface specification, Frame gaps)
+therefore finds the previous restored frame ending at most 60 + 30 - 20 = 70
+cycles later. It waits until 48 bytes are left in ``sw_tx``, so at most 22 bytes
+wait behind its type byte when it is admitted, 27 as the restorer sees them,
+within the limit of 36. A restored frame whose link frame carries an ack starts
+about 4 cycles later, which still leaves 5 bytes. The header expansion that
+follows still peaks within the 90 entries derived above. The restorer's unit
+bench peaks at 55 of 96 entries in the pace case of two-tag GTP-U and at 69 in
+its random stream under the rule, with the switch FIFO at 117 of 128.
 
 A Casarca-HCE starts a raw link frame as soon as it finds the frame raw (at the
 EtherType) and a setup or compressed one after the header and the lookup. At

@@ -208,7 +208,8 @@ read:
 11:55, beside the sign-off at a lower priority).
 
 Not done: the sign-off was not repeated at the commits after eec26b8, which
-change the README and run records only. The rule was not run with the port
+change the README, run records and one paragraph of the specification (the
+allowance for a link frame that carries an ack). The rule was not run with the port
 clocks offset, and two-tag TCP is not in the looped-back stream.
 
 Continuous integration before run 85

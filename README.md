@@ -43,7 +43,8 @@ every hand-off view back (`HANDOFF PASS`). `.ci/run` passed on a fresh clone of
 eec26b8 with an empty HOME (30 minutes beside run 85's sign-off).
 
 The table gives run 85's figures except where a row names another run. Commits
-after eec26b8 change the README and run records only. signoff/pending lists
+after eec26b8 change the README, run records and the wording of one paragraph
+of doc/spec.rst. signoff/pending lists
 every open item with its figure, cause and attempts. doc/integration.rst
 carries run 32's tables (run 40 repeats them), not renewed since.
 
