@@ -151,10 +151,10 @@ Frame gaps
   cycles. Ack-only link frames are left out of the count.
 - A link frame at the minimum gap after one on pace is ahead by the growth of
   the frame before it plus 12 cycles, at most 59 (two-tag GTP-U), and the next
-  link frame must then keep the pace. Two pairs of 64-byte frames at the
-  minimum gap every 168 cycles keep the rule. The link output of a
-  Casarca-HCE whose switch port runs at line rate keeps it with any frame
-  lengths.
+  link frame must then keep the pace. A pair of link frames of 64-byte
+  frames at the minimum gap, once every 168 cycles, keeps the rule. The link
+  output of a Casarca-HCE whose switch port runs at line rate keeps it with
+  any frame lengths.
 - A link frame other than an ack-only frame waits at its type byte until the
   switch-bound FIFO has at least 80 bytes free, while the radio receive path
   keeps its bytes. It is refused whole, and counted as a room drop, if the

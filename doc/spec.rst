@@ -819,7 +819,7 @@ Drops and errors
      - treated as a bad link CRC
      - link CRC errors
    * - switch port not accepting, or more than 36 bytes behind the type byte
-       while it waits for 80 free
+       (at once or while it waits for 80 free)
      - whole link frame dropped
      - room drops
    * - compressed frame without a matching context
