@@ -208,8 +208,11 @@ read:
 11:55, beside the sign-off at a lower priority).
 
 Not done: the sign-off was not repeated at the commits after eec26b8, which
-change the README, run records and one paragraph of the specification (the
-allowance for a link frame that carries an ack). The rule was not run with the port
+change the README, run records and wording in the documents: one paragraph of
+the specification (3ef6277, the allowance for a link frame that carries an
+ack), and the interface's example of pairs under the pace rule with the
+specification's room-drop row (e09684d). ``.ci/run`` passed on a fresh clone of
+e09684d with an empty HOME (13:51 to 14:20). The rule was not run with the port
 clocks offset, and two-tag TCP is not in the looped-back stream.
 
 Continuous integration before run 85

@@ -43,8 +43,10 @@ every hand-off view back (`HANDOFF PASS`). `.ci/run` passed on a fresh clone of
 eec26b8 with an empty HOME (30 minutes beside run 85's sign-off).
 
 The table gives run 85's figures except where a row names another run. Commits
-after eec26b8 change the README, run records and the wording of one paragraph
-of doc/spec.rst. signoff/pending lists
+after eec26b8 change the README, run records and wording in the documents: one
+paragraph of doc/spec.rst (3ef6277), and the example of pairs in
+doc/interface.rst (Frame gaps) with the room-drop row of doc/spec.rst
+(e09684d). `.ci/run` passed on a fresh clone of e09684d with an empty HOME. signoff/pending lists
 every open item with its figure, cause and attempts. doc/integration.rst
 carries run 32's tables (run 40 repeats them), not renewed since.
 
