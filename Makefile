@@ -6,7 +6,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE_TCL = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/rc.tcl $(FLOW_SDC) $(FLOW_DIR)/sdc/common.sdc $(FLOW_DIR)/sdc/mode_pins.sdc
 STAMP = $(FLOW_DIR)/stamp.sh
 
-.PHONY: synth floorplan global_place place cts route eco eco2 eco3 finish ci ci-function ci-flow ci-early ci-targets \
+.PHONY: synth floorplan global_place place cts route eco eco2 eco3 eco4 eco5 finish ci ci-function ci-flow ci-early ci-targets \
 	signoff report snapshot drop-maps early clean-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
@@ -18,6 +18,8 @@ route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco2: $(BUILD_DIR)/eco2.odb
 eco3: $(BUILD_DIR)/eco3.odb
+eco4: $(BUILD_DIR)/eco4.odb
+eco5: $(BUILD_DIR)/eco5.odb
 finish: $(BUILD_DIR)/final.gds
 
 # STAGE STAMPS
@@ -55,6 +57,12 @@ $(BUILD_DIR)/eco2.stamp: FORCE
 $(BUILD_DIR)/eco3.stamp: FORCE
 	@$(STAMP) $@ "3" $(FLOW_DIR)/eco.tcl $(STAGE_TCL)
 
+$(BUILD_DIR)/eco4.stamp: FORCE
+	@$(STAMP) $@ "4" $(FLOW_DIR)/eco.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/eco5.stamp: FORCE
+	@$(STAMP) $@ "5" $(FLOW_DIR)/eco.tcl $(STAGE_TCL)
+
 $(BUILD_DIR)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(LEF_FILES) $(GDS_FILES)" $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py $(STAGE_TCL)
 
@@ -86,8 +94,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/route.log $(FLOW_DIR)/route.tcl
 
 # The ECO round repairs on parasitics extracted from the routed wires and routes
-# again what it changed; its second and third passes do the same on the wires of the
-# pass before.
+# again what it changed; each later pass does the same on the wires of the pass
+# before. The fourth and fifth repair only what the third left short.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.stamp
 	ECO_PASS=1 $(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl
 
@@ -96,6 +104,12 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco2.stamp
 
 $(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/eco3.stamp
 	ECO_PASS=3 $(OPENROAD) -log $(BUILD_DIR)/eco3.log $(FLOW_DIR)/eco.tcl
+
+$(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(BUILD_DIR)/eco4.stamp
+	ECO_PASS=4 $(OPENROAD) -log $(BUILD_DIR)/eco4.log $(FLOW_DIR)/eco.tcl
+
+$(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(BUILD_DIR)/eco5.stamp
+	ECO_PASS=5 $(OPENROAD) -log $(BUILD_DIR)/eco5.log $(FLOW_DIR)/eco.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -111,7 +125,7 @@ GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io
 # die height goes in as its width.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco3.odb $(BUILD_DIR)/finish.stamp
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco5.odb $(BUILD_DIR)/finish.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/finish.log $(FLOW_DIR)/finish.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR) \

@@ -1,20 +1,25 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 # PASSES
-# The round runs three times, each time as a make stage of its own. The first starts
-# from the routed database and writes eco.odb; the second starts from that and writes
-# eco2.odb, the third from eco2.odb to eco3.odb. Each later pass repairs on an
-# extraction of the earlier pass's own wires: nets that it created or changed, and
-# the clock nets that its incremental global route sent another way, are judged there
-# on their routed wires. Trial 60 (a second pass on trial 59's round) took hold from
-# -0.096 ns to +0.038 ns and left no SRAM pin over its slew limit (own read, runs/16).
-# The second pass's own route took a parser path that its sizing had left at +0.068
-# ns to -0.020 ns in run 83, which only a third pass on those wires reads. The later
+# The round runs up to five times, each time as a make stage of its own. The first
+# starts from the routed database and writes eco.odb, the second starts from that and
+# writes eco2.odb, and so on to eco5.odb. Each later pass repairs on an extraction of
+# the earlier pass's own wires: nets that it created or changed, and the clock nets
+# that its incremental global route sent another way, are judged there on their
+# routed wires. Trial 60 (a second pass on trial 59's round) took hold from -0.096 ns
+# to +0.038 ns and left no SRAM pin over its slew limit (own read, runs/16). The later
 # passes change no clock net, since the clock round runs in the first pass alone.
+# Each pass routes the whole chip again, and that route can take back what its sizing
+# gained: run 83's second pass left a parser path at +0.068 ns and its route took it
+# to -0.020 ns. Every pass therefore reads its own routed wires at the end (RESULT).
+# The fourth and fifth passes repair only where the pass before left a setup or hold
+# miss, and aim their setup repair 0.1 and 0.15 ns ahead, so that a pass after one
+# that was not taken does not repeat it.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-if {$eco_pass ni {1 2 3}} { error "ECO_PASS must be 1, 2 or 3, not $eco_pass" }
-set eco_from [lindex {route eco eco2} [expr {$eco_pass - 1}]]
-set eco_name [lindex {eco eco2 eco3} [expr {$eco_pass - 1}]]
+if {$eco_pass ni {1 2 3 4 5}} { error "ECO_PASS must be 1 to 5, not $eco_pass" }
+set eco_from [lindex {route eco eco2 eco3 eco4} [expr {$eco_pass - 1}]]
+set eco_name [lindex {eco eco2 eco3 eco4 eco5} [expr {$eco_pass - 1}]]
+set setup_margin [lindex {0.05 0.05 0.05 0.1 0.15} [expr {$eco_pass - 1}]]
 load_stage $eco_from
 set ::clock_tree_built 1
 source $flow_sdc
@@ -31,27 +36,34 @@ set block [ord::get_db_block]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # The spread is the one that flow/rc.tcl gives the global routes.
 set capacitance_spread $::rc_spread
-proc read_spread_spef {} {
-    set handle [open $::build/$::eco_name.spef]
+proc read_spread_spef {name} {
+    set handle [open $::build/$name.spef]
     set text [read $handle]
     close $handle
     foreach corner $::corners {
         set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_spread $corner] PF"]
-        if {$scaled eq $text} { error "$::eco_name.spef has no capacitance unit of 1 PF to scale" }
-        set handle [open $::build/${::eco_name}_$corner.spef w]
+        if {$scaled eq $text} { error "$name.spef has no capacitance unit of 1 PF to scale" }
+        set handle [open $::build/${name}_$corner.spef w]
         puts -nonewline $handle $scaled
         close $handle
-        read_spef -corner $corner $::build/${::eco_name}_$corner.spef
+        read_spef -corner $corner $::build/${name}_$corner.spef
     }
 }
-timed "extraction" {
-    define_process_corner -ext_model_index 0 routed
-    extract_parasitics -ext_model_file $rules
-    write_spef $build/$eco_name.spef
-    read_spread_spef
+
+# The worst setup and hold slack on the wires extracted into NAME.spef.
+proc read_routed_slack {name} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::build/$name.spef
+    read_spread_spef $name
     report_worst_slack -max -digits 3
     report_tns -digits 3
     report_worst_slack -min -digits 3
+    return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+timed "extraction" {
+    define_process_corner -ext_model_index 0 routed
+    lassign [read_routed_slack $eco_name] start_setup start_hold
 }
 
 # LAYERS
@@ -322,8 +334,9 @@ proc macro_pin_round {limit cell} {
 # The kit has no stronger size of these cells, so sizing leaves them. A gate on a
 # path short of MARGIN that takes at least 0.4 ns, drives at least 20 fF and has no
 # stronger size gets a buffer beside its output pin that takes over the whole net.
-# Only the first pass inserts these buffers, so that the second pass judges them
-# on their own extracted wires.
+# The first pass inserts these buffers, so that the second pass judges them on their
+# own extracted wires. The fourth and fifth passes insert them too, on paths that the
+# third left short, and their own routed read judges them.
 proc setup_buffer_round {margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -597,6 +610,15 @@ proc chain_head_hold {margin setup} {
     puts "chain head: [llength [lsort -unique $names]] scan inputs short of hold in shift, $stepped steps"
 }
 
+# NOTHING TO REPAIR
+if {$eco_pass >= 4 && $start_setup >= 0 && $start_hold >= 0} {
+    file copy -force $build/${eco_from}_drc.rpt $build/${eco_name}_drc.rpt
+    file copy -force $build/$eco_from.odb $build/$eco_name.odb
+    file mtime $build/$eco_name.odb [clock seconds]
+    puts "eco pass $eco_pass: no setup or hold miss, the $eco_from database goes on unchanged"
+    exit
+}
+
 # REPAIR
 # A net that the resizer creates or joins has no extracted wires, and the resizer
 # then sees it without any (EST-0027; estimating first and reading the extraction
@@ -707,8 +729,8 @@ timed "repair" {
     # pin swaps read -0.384 to -0.000 ns (15 swaps, 2 resizes) where sizing alone
     # read -0.305 ns, and the routed result came out at -0.399 ns (probe 61,
     # runs/16). Setup is repaired by sizing alone.
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-        -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap
     if {$eco_pass == 1} { skew_round 0.2 sg13g2_buf_2 }
     guarded_hold_repair 0.05 0.3
 
@@ -722,7 +744,7 @@ timed "repair" {
     # buffer, so the repair above would read their paths as slower than they are.
     # They run last, and the second pass sizes on the new wires.
     heavy_net_round 0.45 sg13g2_buf_16
-    if {$eco_pass == 1} { setup_buffer_round 0.05 }
+    if {$eco_pass == 1 || $eco_pass >= 4} { setup_buffer_round $setup_margin }
     join_fences
     detailed_placement
     check_placement
@@ -869,15 +891,24 @@ while {[drt::detailed_route_num_drvs] && $marker_round < 3} {
 
 # RESULT
 # A pass that leaves more router markers than the database it started from is not
-# taken. That database goes on instead, with its marker report, and this one is kept
-# for a look.
+# taken, nor one whose own routed wires miss setup or hold by more than the database
+# it started from. That database goes on instead, with its marker report, and this one
+# is kept for a look.
+timed "routed read" {
+    lassign [read_routed_slack ${eco_name}_routed] routed_setup routed_hold
+}
+set start_worst [expr {min($start_setup, $start_hold)}]
+set routed_worst [expr {min($routed_setup, $routed_hold)}]
+set timing_kept [expr {$routed_worst >= 0 || $routed_worst >= $start_worst}]
 set handle [open $build/${eco_from}_drc.rpt]
 set route_violations [regexp -all {violation type} [read $handle]]
 close $handle
 set violations [drt::detailed_route_num_drvs]
 set routed [design_is_routed]
 puts "eco pass $eco_pass route: $violations violations ($eco_from $route_violations), $antenna_nets antenna nets, [expr {$routed ? "every net routed" : "nets left open"}]"
-if {$violations <= $route_violations && $routed} {
+puts [format "eco pass %d timing: setup %.3f ns, hold %.3f ns on its own wires (%s: %.3f ns, %.3f ns)" \
+    $eco_pass $routed_setup $routed_hold $eco_from $start_setup $start_hold]
+if {$violations <= $route_violations && $routed && $timing_kept} {
     write_db $build/$eco_name.odb
 } else {
     write_db $build/${eco_name}_rejected.odb

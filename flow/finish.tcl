@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage eco3
+load_stage eco5
 
 # VIEWS
 # Layout versus schematic reads the database, so the netlist needs no supply pins.
