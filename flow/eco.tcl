@@ -893,7 +893,10 @@ while {[drt::detailed_route_num_drvs] && $marker_round < 3} {
 # A pass that leaves more router markers than the database it started from is not
 # taken, nor one whose own routed wires miss setup or hold by more than the database
 # it started from. That database goes on instead, with its marker report, and this one
-# is kept for a look.
+# is kept for a look. The database is written before its wires are read, because the
+# extraction drops the router's minimum-area patches from the wires that it reads
+# (run 91 wrote its passes after the read and left 48,407 Metal2 area markers).
+write_db $build/${eco_name}_routed.odb
 timed "routed read" {
     lassign [read_routed_slack ${eco_name}_routed] routed_setup routed_hold
 }
@@ -909,9 +912,9 @@ puts "eco pass $eco_pass route: $violations violations ($eco_from $route_violati
 puts [format "eco pass %d timing: setup %.3f ns, hold %.3f ns on its own wires (%s: %.3f ns, %.3f ns)" \
     $eco_pass $routed_setup $routed_hold $eco_from $start_setup $start_hold]
 if {$violations <= $route_violations && $routed && $timing_kept} {
-    write_db $build/$eco_name.odb
+    file rename -force $build/${eco_name}_routed.odb $build/$eco_name.odb
 } else {
-    write_db $build/${eco_name}_rejected.odb
+    file rename -force $build/${eco_name}_routed.odb $build/${eco_name}_rejected.odb
     file copy -force $build/${eco_name}_drc.rpt $build/${eco_name}_rejected_drc.rpt
     file copy -force $build/${eco_from}_drc.rpt $build/${eco_name}_drc.rpt
     file copy -force $build/$eco_from.odb $build/$eco_name.odb
