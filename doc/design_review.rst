@@ -897,3 +897,18 @@ that run 21 showed (runs/10).
      - test=admission (pace cases of 0xB and 0x7, looped-back line-rate
        output, random streams under the rule; run in bursts,admission),
        restorer unit bench; run 85
+   * - 84
+     - A clean build of c2baad3 on two other hosts missed setup by 0.076 ns
+       at the compressor state macro's A_DIN[61] (from ``s2_same_index``) in
+       func, bist and tap, where this host's builds passed. The layout does
+       not repeat exactly from build to build, each ECO pass's route moves
+       near-critical paths by up to about 0.1 ns, and no pass read the third
+       pass's route.
+     - serious
+     - 5197f4c and 4b74155: every ECO pass writes its database, then reads
+       setup and hold on its own routed wires, and is not taken if it misses
+       by more than its start. Passes 4 and 5 repair a miss that the third
+       pass's route left, with setup aimed 0.1 and 0.15 ns ahead and buffers
+       for weak gates.
+     - trials 88 to 90, run 93 (runs/23); the other hosts' layouts were not
+       built here

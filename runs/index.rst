@@ -214,3 +214,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 85: 0 router markers in every ECO pass, LVS match, every kit deck clean
      - 53.79% utilization on the final database (run 85)
+   * - `23 <23-eco-routed-read.rst>`_ the ECO round reads its own route; passes 4 and 5 (runs 86, 91 and 93, trials 87 to 90, probe 92)
+     - run 86: c2baad3, run 91: 5197f4c, both from empty build folders (fresh clones); run 93: 4b74155 over run 91's build folder from the first ECO pass; trial 87: c2baad3 at 4 threads
+     - run 86 and trial 87: GDS and the sign-off's slack item; run 91: GDS and ``signoff run`` (routing and DRC failed); run 93: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``
+     - run 93: +0.0536 ns (sign-off; tdo, the listed miss, -2.571 ns); run 86: +0.0568 ns; run 91: +0.0536 ns
+     - run 93: 0 (tdo aside)
+     - run 93: +0.0565 ns (every mode)
+     - 0
+     - run 93: 0 router markers in every ECO pass, LVS match, every kit deck clean; run 91: 48,407 Metal2 minimum-area markers
+     - 53.79% utilization on the final database (run 93)

@@ -2,17 +2,17 @@ name,figure,value
 casarca,bench_bist_cycles,2872
 casarca,bench_compress_latency_ns,159
 casarca,bench_line_rate_mbps,800
-casarca,cell_area_um2,1.03585e+06
+casarca,cell_area_um2,1.03571e+06
 casarca,core_area_um2,3.53689e+06
 casarca,die_area_um2,6.73703e+06
 casarca,excepted_endpoints,11468
 casarca,exceptions,19
-casarca,hold_slack_ns,0.048151
+casarca,hold_slack_ns,0.056465
 casarca,max_delays_ns,57.5
 casarca,multicycles,3
 casarca,period_ns,7.5
-casarca,power_mw,142.255
-casarca,setup_slack_ns,-2.57215
+casarca,power_mw,142.232
+casarca,setup_slack_ns,-2.57091
 casarca,synth_cells,51943
 casarca,timed_endpoints,89500
-casarca,wire_length_um,3.36295e+06
+casarca,wire_length_um,3.36322e+06

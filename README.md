@@ -12,41 +12,45 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 85 (layout at commit db29e88), Metal2 to
+The picture is the routed chip of run 93 (layout at commit 4b74155), Metal2 to
 Metal5: the pad ring, the compressor's five macros in the north half, the restorer's five in the south half,
 each stack with two 120 um pin channels, and the logic between and beside the
 stacks. doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off: `tdo`, the plan's listed miss, is open; run 85's
-layout passes every other check.** Run 85 lays out the RTL in which the restorer
-holds a link frame at its type byte until the switch transmit FIFO has room,
-instead of refusing it (db29e88, design review 83). The layout was built from a
-fresh clone of db29e88 with an empty build folder (`make finish NUM_CORES=8`).
-The whole sign-off, with the pending list in the tree, and the own checks ran on
-that build folder at eec26b8 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`,
-then `make handoff`). eec26b8 changes benches and documents only, so make
-rebuilt no stage (runs/22).
+**The chip is not signed off: `tdo`, the plan's listed miss, is open; run 93's
+layout passes every other check.** Run 93 lays out the RTL of run 85 with the
+ECO round of 4b74155. Every ECO pass now reads setup and hold on its own routed
+wires, a pass that misses them by more than its start is not taken, and passes
+4 and 5 repair what the third pass's route left (runs/23, design review 84). A
+clean build of c2baad3 on two other hosts had ended at -0.076 ns on the
+compressor state macro's A_DIN[61]. On this host the layout differs from build
+to build, and every build of that commit passed. Run 91 built 5197f4c from a
+fresh clone with an empty build folder, and its sign-off failed on minimum-area
+markers that its own routed read had caused, which 4b74155 repairs. Run 93 ran
+`make signoff SIGNOFF_FLAGS=--record` and then `make handoff` in a fresh clone
+of 4b74155 over run 91's build folder, so make rebuilt every stage from the
+first ECO pass on.
 
 The sign-off's line was `SIGNOFF OPEN casarca (not signed off): 28 passed;
 open: slack`. The bench (18 of 18), gate-level simulation (24 of 24 on both
 netlists), equivalence, crossings (19 of 19), mutants, coverage, DRC on every
 deck, LVS, antennas, grid, IR, routing and the remaining groups pass. Setup
-closes at +0.0568 ns (an SRAM pin of the compressor state macro, slow corner)
-and hold at +0.0482 ns (fast corner) in every mode, with no SRAM pin over slew, no net over 500 fF, no pin over a fanout of 8 and no clock
-pin over 150 ps at typical. Open: `tdo`, -2.572 ns slow and -0.478 ns typical,
-the plan's listed miss (signoff/pending). xcheck, scan shift, BIST on the final
-netlist, check_targets and layout_targets passed on run 85's final database,
-the sign-off wrote its figures to runs/signoff.csv, and `make handoff` read
-every hand-off view back (`HANDOFF PASS`). `.ci/run` passed on a fresh clone of
-eec26b8 with an empty HOME (30 minutes beside run 85's sign-off).
+closes at +0.0536 ns (the compressor state macro's A_WEN, slow corner) and hold
+at +0.0565 ns (fast corner) in every mode, with no SRAM pin over slew, no net
+over 500 fF, no pin over a fanout of 8 and no clock pin over 150 ps at typical.
+Open: `tdo`, -2.571 ns slow and -0.476 ns typical, the plan's listed miss
+(signoff/pending). xcheck, scan shift, BIST on the final netlist, check_targets
+and layout_targets passed on run 93's final database, the sign-off wrote its
+figures to runs/signoff.csv, and `make handoff` read
+every hand-off view back (`HANDOFF PASS`). `.ci/run` passed
+on a fresh clone of 5197f4c with an empty HOME. 4b74155 changes only the ECO
+round after it, which `.ci/run` does not reach.
 
-The table gives run 85's figures except where a row names another run. Commits
-after eec26b8 change the README, run records and wording in the documents: one
-paragraph of doc/spec.rst (3ef6277), and the example of pairs in
-doc/interface.rst (Frame gaps) with the room-drop row of doc/spec.rst
-(e09684d). `.ci/run` passed on a fresh clone of e09684d with an empty HOME. signoff/pending lists
+The table gives run 93's figures except where a row names another run. Commits
+after 4b74155 change the README, the run records, probe 92 and design review
+84 only. signoff/pending lists
 every open item with its figure, cause and attempts. doc/integration.rst
 carries run 32's tables (run 40 repeats them), not renewed since.
 
@@ -57,8 +61,8 @@ clocks (7a4e5d8), the parser's FCS overlap (8e668ed), the repairs of review
 items 73 to 79 (9659e6a to 70c42a8) and the restorer's wait for room (db29e88,
 item 83).
 
-The measured area on run 85's final database is 1.903 mm2 of cells and macros
-(1,035,854 um2 of standard cells with the tree, repair buffers and antenna
+The measured area on run 93's final database is 1.902 mm2 of cells and macros
+(1,035,707 um2 of standard cells with the tree, repair buffers and antenna
 diodes, and 866,752 um2 of SRAM) in a 1650.24 x 2143.26 um core, 53.79%, in a
 2360.64 x 2853.90 um die (6.737 mm2). The cell count after synthesis is 51,943
 in the sign-off (51,971 in the synthesis report) against the 30,000 estimate,
@@ -66,36 +70,36 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 85 |
-| delivery from the radio without loss | the interface's pace rule | pairs of every profile, pace cases of 0xB and 0x7 (59 and 57 cycles ahead), two random streams at the rule's limits (129 link frames at 60 cycles ahead), and 600 switch frames at line rate looped back (at most 44 cycles ahead): nothing refused | bench test=admission, run 85 |
-| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 85 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 85 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 85 |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 85 |
-| line and branch coverage | 90% | 99.31% of lines, 98.92% of branches | `signoff run`, run 85 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 93 |
+| delivery from the radio without loss | the interface's pace rule | pairs of every profile, pace cases of 0xB and 0x7 (59 and 57 cycles ahead), two random streams at the rule's limits (129 link frames at 60 cycles ahead), and 600 switch frames at line rate looped back (at most 44 cycles ahead): nothing refused | bench test=admission, run 93 |
+| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 93 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 93 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 93 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 93 |
+| line and branch coverage | 90% | 99.31% of lines, 98.92% of branches | `signoff run`, run 93 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 53.79% on the final database (band 50 to 54%) | `scripts/check_targets.tcl`, run 85 |
-| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | `scripts/check_targets.tcl`, run 85 |
-| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 85 |
-| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 85 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.127 ns, clk_sw 0.877 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 85 |
-| clock skew, each domain | 0.6 ns | clk_core 0.221 ns, clk_sw 0.117 ns, clk_rd 0.118 ns, tck 0.019 ns per edge (0.830 ns across both edges) | `scripts/layout_targets.tcl`, run 85 |
-| clock-pin slew at typical | 150 ps | pass, every clock pin | `signoff run`, run 85 |
-| global route overflow | none before detailed routing | 0 | run 85 |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 85 |
-| antennas | no net over the ratio | pass | `signoff run`, run 85 |
-| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over slew, no net over 500 fF | `signoff run`, run 85 |
-| fanout | 8 | pass, every pin | `signoff run`, run 85 |
-| hold buffers | under 8% of cell area | 2.26% (1,428 cells) | `scripts/layout_targets.tcl`, run 85 |
-| scan nets | under 5% of routed wirelength | 4.68% | `scripts/layout_targets.tcl`, run 85 |
-| setup after routing, slow corner | 0 ns | +0.0568 ns (`u_lookup.s2_lookup` to the compressor state macro's A_WEN) | `signoff run`, run 85 |
-| reset recovery | 0 ns | met, +0.300 ns at the slow corner | `signoff run`, run 85 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.572 ns slow, -0.478 ns typical (listed miss of the plan) | `signoff run`, run 85 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 85 |
-| hold after routing | 0 ns | +0.0482 ns in every mode, fast corner | `signoff run`, run 85 |
-| static IR drop at the workload | 1.6% per rail | 0.30% on VDD, 0.28% on VSS (142.3 mW at typical) | `signoff run`, run 85 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.25% on VDD and 1.47% on VSS, shift 0.31% and 0.33% (estimates from set activities) | `scripts/layout_targets.tcl`, run 85 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 85 |
+| core utilization, routed | 52% | 53.79% on the final database (band 50 to 54%) | `scripts/check_targets.tcl`, run 93 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | `scripts/check_targets.tcl`, run 93 |
+| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 93 |
+| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 93 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.123 ns, clk_sw 0.877 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 93 |
+| clock skew, each domain | 0.6 ns | clk_core 0.217 ns, clk_sw 0.117 ns, clk_rd 0.118 ns, tck 0.019 ns per edge (0.830 ns across both edges) | `scripts/layout_targets.tcl`, run 93 |
+| clock-pin slew at typical | 150 ps | pass, every clock pin | `signoff run`, run 93 |
+| global route overflow | none before detailed routing | 0 | run 91 (run 93 keeps its route) |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 93 |
+| antennas | no net over the ratio | pass | `signoff run`, run 93 |
+| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over slew, no net over 500 fF | `signoff run`, run 93 |
+| fanout | 8 | pass, every pin | `signoff run`, run 93 |
+| hold buffers | under 8% of cell area | 2.26% (1,429 cells) | `scripts/layout_targets.tcl`, run 93 |
+| scan nets | under 5% of routed wirelength | 4.68% | `scripts/layout_targets.tcl`, run 93 |
+| setup after routing, slow corner | 0 ns | +0.0536 ns (`u_lookup.s2_lookup` to the compressor state macro's A_WEN) | `signoff run`, run 93 |
+| reset recovery | 0 ns | met, +0.293 ns at the slow corner | `signoff run`, run 93 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.571 ns slow, -0.476 ns typical (listed miss of the plan) | `signoff run`, run 93 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 93 |
+| hold after routing | 0 ns | +0.0565 ns in every mode, fast corner | `signoff run`, run 93 |
+| static IR drop at the workload | 1.6% per rail | 0.30% on VDD, 0.28% on VSS (142.2 mW at typical) | `signoff run`, run 93 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.25% on VDD and 1.47% on VSS, shift 0.31% and 0.33% (estimates from set activities) | `scripts/layout_targets.tcl`, run 93 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 93 |
 
 ## Known weaknesses
 
@@ -125,7 +129,7 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   ns of slew (sign-off 0.715 ns), but the scan inputs only to +0.05 to +0.19 ns of
   hold (sign-off -0.019 ns), since the split clock nets route round the macros at
   two to three times that length (design review 65); it is not in the flow.
-- The ECO round routes the whole chip in detail again (its route took 18 to 21 minutes a pass in run 85 on this machine, 134.5 minutes in run 66),
+- The ECO round routes the whole chip in detail again (its detailed route took 8.6 to 10.1 minutes a pass in run 93, 134.5 minutes in run 66),
   along the global routes that its repair leaves; a reroute of the changed nets
   alone stops on off-grid jogs at macro and pad pins (trial 41). Its incremental
   global route can still send a changed clock net round a macro stack that the
@@ -148,10 +152,10 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   first route's wires, so a repair that meets timing on one route does not carry
   over to the next. The decision
   logic is not placed where the match bits meet, and the weak gates on the stack
-  crossings are buffered only in the ECO round (8192ac4). In run 85 the first
-  route read -2.485 ns on SRAM input pins of the compressor state and template
-  3 macros, which the first ECO pass repaired; the sign-off's worst setup path
-  (+0.0568 ns) ends at the state macro's A_WEN.
+  crossings are buffered only in the ECO round (8192ac4). In run 91 the first
+  route read -2.461 ns on SRAM input pins of the compressor state and template
+  3 macros, which the first ECO pass repaired; run 93's worst setup path
+  (+0.0536 ns) ends at the state macro's A_WEN.
 - Placement and the tree read the platform's wire model, while the sign-off reads
   the slow corner at 1.12 times the extracted capacitance; the global routes (since
   e9cf242) and the ECO round read that spread.
@@ -220,8 +224,15 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   ns period of the latency test is 0.5 ps past the 5.0 ns input budget.
 - The default quiet time (about 1 ms) is an estimate of the link round trip.
 - Unit benches in tests/unit run with `scripts/unit_tests.sh`, outside CI.
-- Each ECO pass can lose on its own route what its repair gained, and nothing
-  reads the third pass's own route but the sign-off (runs/21).
+- The layout does not repeat exactly from one build to the next, even on one
+  host at one thread count, and each ECO pass's route moves near-critical paths
+  by up to about 0.1 ns. A clean build of c2baad3 on two other hosts ended at
+  -0.076 ns (the compressor state macro's A_DIN[61]), where this host's builds
+  passed. Every ECO pass now reads its own route, and passes 4 and 5 repair
+  what the third pass's route lost. On this host no build from an empty folder
+  has left a miss for them, so their repair is shown only on a first-pass
+  database (trial 89, runs/23), and the other hosts' layouts were not built
+  again here. A miss that passes 4 and 5 do not close goes to the sign-off.
 - The ECO round's clock-pin slew buffers look at register clock pins only; the
   lockup latches' gates are kept short by the tree step alone (b9fb4d8).
 
@@ -236,7 +247,7 @@ with its slang frontend, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
 | `make ci` | The test command (what `.ci/run` calls): the lock, design, bench, mutant and coverage checks of `signoff`, the flow through global placement with its own checks, `signoff run --early` and the floorplan and scan target check |
 | `make cts` | Synthesis, floorplan with pad ring and power grid, scan insertion, placement and clock tree into `build/casarca/` |
 | `make route` | Global route (with SRAM antenna diodes and fill cells) and detailed route, signals on Metal2 to TopMetal1 |
-| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, a buffer at each SRAM pin still over 0.45 ns, clock-pin slew buffers, setup by sizing alone (no pin swaps), useful skew, hold repair that keeps delay cells off setup paths), then a second route of the whole chip with up to three antenna rounds and up to three reroutes of the nets that router markers name, taken only if it routes no worse than the first; `make eco2` and `make eco3` run the same round again, each on the wires of the pass before |
+| `make eco` | Repair on extracted parasitics at the sign-off's capacitance spread (drivers sized for slew and capacitance, a buffer at each SRAM pin still over 0.45 ns, clock-pin slew buffers, setup by sizing alone (no pin swaps), useful skew, hold repair that keeps delay cells off setup paths), then a second route of the whole chip with up to three antenna rounds and up to three reroutes of the nets that router markers name, and a read of setup and hold on its own extracted wires; a pass is taken only if it routes no worse than the database it started from and closes setup and hold or misses them by no more than that database. `make eco2` and `make eco3` run the same round again, each on the wires of the pass before; `make eco4` and `make eco5` run it only where the pass before left a setup or hold miss, with setup aimed 0.1 and 0.15 ns ahead and buffers for weak gates |
 | `make finish` | Final database, DEF and netlist, GDS with seal ring and metal and active fill |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks below |
 | `make handoff` | The hand-off views from the final database and sign-off folder, each read back by another tool (doc/integration.rst) |
