@@ -157,9 +157,11 @@ marked planned have not been run yet.
      - An ack-only frame started during a switch frame delays its compressed
        frame past 170 ns.
      - serious
-     - No ack-only frame starts while a switch frame is being received. Any
-       remaining wait counts inside 170 ns.
-     - test=workload (pass)
+     - No ack-only frame starts while a switch frame is being received, or
+       while a link byte waits in the builder's output register or the radio
+       transmit FIFO. Any remaining wait counts inside 170 ns.
+     - test=latency (ack due behind a long link frame's tail, radio clock
+       100 ppm slow), test=workload (pass)
    * - 19
      - BIST_RUN during traffic cuts frames and leaves stale acks.
      - serious

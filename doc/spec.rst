@@ -691,19 +691,29 @@ Acknowledgment timing
 ---------------------
 
 One waiting ack rides in the next link frame. An ack that has waited 112 core
-cycles goes out in an ack-only frame, but only while no link frame is being
-built and no switch frame is being received (``sw_frame_active``, high from a
-frame's first byte at the parser until its lookup result is taken). An ack-only
-frame therefore never starts under a frame whose header is still arriving.
+cycles goes out in an ack-only frame, but only while the builder is idle, no
+lookup result waits, no link byte is left to send and no switch frame is being
+received. No link byte is left when the builder's output register is empty and
+the radio transmit FIFO is empty as seen from the core (free count 32, taken
+from the synchronized read pointer, so it never runs ahead of the port side). A
+switch frame is being received while ``sw_frame_active`` is high, from the
+frame's first byte at the parser until its lookup result is taken. An ack-only
+frame therefore never starts under a frame whose header is still arriving, and
+never queues behind the tail of the link frame before it.
 
 The ack-only frame costs a following compressed frame nothing. The latest start
-is just before a frame's first byte reaches the parser, 32.5 ns after it was at
-the pins. The ack-only frame and its gap hold the radio pins for 17 cycles
-(170 ns), and its first byte is at the pins 52.5 ns after the builder starts
-it, so the link is free again at most 255 ns after the frame's first byte was at
-the pins. The shortest compressible header ends 410 ns after its first byte, so
-155 ns are left over. Any wait that remains behind an ack-only frame still
-counts inside the 170 ns latency and is not excused.
+is just before a frame's first byte reaches the parser, at most 40 ns after it
+was at the pins (32.5 ns and up to 7.5 ns of clock phase at the crossing into
+the core). The last byte of the link frame before has then left the FIFO, so
+that frame's minimum gap (last byte and 8 idle cycles) ends at most 9 radio
+cycles (90 ns) after the start. The ack-only frame's own path to the pins is
+52.5 ns and up to 10 ns of phase, so its first byte is at the pins at most 90
+ns after the builder starts it, or 130 ns after the following frame's first
+byte. The frame and its gap then hold the radio pins for 17 cycles (170 ns),
+and the link is free again at most 300 ns after the following frame's first
+byte was at the pins. The shortest compressible header ends 410 ns after its
+first byte, so 110 ns are left over. Any wait that remains behind an ack-only
+frame still counts inside the 170 ns latency and is not excused.
 
 Generation reuse
 ----------------
@@ -1440,5 +1450,10 @@ Cases for the six rules
 - An ack waiting while switch frames arrive back to back rides in traffic, no
   ack-only frame starts while ``sw_frame_active`` is high, and latency stays
   within 170 ns (``test=workload``).
+- An ack that comes due while the builder finishes a 1,400 to 1,518-byte setup
+  frame, with a short frame of a new flow 23 to 28 or 50 to 64 idle cycles
+  behind it and the radio clock 100 ppm slow. The ack rides in the short
+  frame's link frame or leaves alone right after the long one, and the short
+  frame's latency stays within 170 ns (``test=latency``).
 - BIST_RUN during traffic: both receive paths close at frame boundaries, drain,
   ack queues empty, and the paths reopen after both sweeps (``test=bist``).

@@ -43,6 +43,7 @@ module hce_builder
   output logic [7:0]                         rd_tx_data,
   output logic                               rd_tx_last,
   input  logic                               rd_tx_ready,
+  input  logic                               rd_tx_empty,
 
   // EVENTS
   output logic                               ev_raw_sent,
@@ -145,7 +146,8 @@ module hce_builder
   // FRAME START
   assign start_frame = (state == IDLE) && lk_res_valid;
   assign start_ack_only = (state == IDLE) && !lk_res_valid && ack_out_valid
-                       && (ack_wait == 7'(ACK_WAIT_LIMIT)) && !sw_frame_active;
+                       && (ack_wait == 7'(ACK_WAIT_LIMIT)) && !sw_frame_active
+                       && !rd_tx_valid && rd_tx_empty;
   assign start_compressed = (lk_res_kind == KIND_COMPRESSED) && profile_valid(lk_res_profile);
   assign start_offset = first_carried(lk_res_profile);
 
@@ -153,7 +155,8 @@ module hce_builder
   assign ack_out_ready = start_frame || start_ack_only;
 
   // An acknowledgment that finds no carrier within the limit leaves in its own frame. A switch
-  // frame on its way holds it back, because that frame will carry it sooner.
+  // frame on its way holds it back, because that frame will carry it sooner. So do link bytes
+  // not yet sent, because an ack-only frame queued behind them would delay the next frame.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ack_wait <= '0;

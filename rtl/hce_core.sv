@@ -138,6 +138,7 @@ module hce_core
   logic [7:0] rd_tx_data;
   logic       rd_tx_last;
   logic       rd_tx_ready;
+  logic       rd_tx_empty;
 
   hce_rd_port u_rd_port (
     .clk          (clk),
@@ -161,7 +162,8 @@ module hce_core
     .rd_tx_valid  (rd_tx_valid),
     .rd_tx_data   (rd_tx_data),
     .rd_tx_last   (rd_tx_last),
-    .rd_tx_ready  (rd_tx_ready)
+    .rd_tx_ready  (rd_tx_ready),
+    .rd_tx_empty  (rd_tx_empty)
   );
 
   // PARSER AND FRAME BUFFER
@@ -402,6 +404,7 @@ module hce_core
     .rd_tx_data          (rd_tx_data),
     .rd_tx_last          (rd_tx_last),
     .rd_tx_ready         (rd_tx_ready),
+    .rd_tx_empty         (rd_tx_empty),
     .ev_raw_sent         (ev_raw_sent),
     .ev_setup_sent       (ev_setup_sent),
     .ev_compressed_sent  (ev_compressed_sent),

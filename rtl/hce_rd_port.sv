@@ -27,7 +27,8 @@ module hce_rd_port (
   input  logic       rd_tx_valid,
   input  logic [7:0] rd_tx_data,
   input  logic       rd_tx_last,
-  output logic       rd_tx_ready
+  output logic       rd_tx_ready,
+  output logic       rd_tx_empty
 );
 
   // PORT RESET
@@ -116,6 +117,11 @@ module hce_rd_port (
   end
 
   // TRANSMIT
+  // The free count only lags the port side, so a full count means every byte has left the FIFO.
+  logic [5:0] tx_free;
+
+  assign rd_tx_empty = (tx_free == 6'd32);
+
   /* verilator lint_off PINCONNECTEMPTY */
   hce_port_tx #(
     .DEPTH_LOG2 (5),
@@ -131,7 +137,7 @@ module hce_rd_port (
     .in_data       (rd_tx_data),
     .in_last       (rd_tx_last),
     .in_ready      (rd_tx_ready),
-    .in_free       (),
+    .in_free       (tx_free),
     .in_side_ready (),
     .port_clk      (rd_rx_clk),
     .port_reset_n  (port_reset_n),
