@@ -351,6 +351,8 @@ module casarca_tb #(
     bit must_vanish;
     int kind_seen;
     realtime t_link;
+    realtime t_link_end;
+    int link_number;
     realtime t_restored;
     bit restored;
   endclass
@@ -949,6 +951,10 @@ module casarca_tb #(
   int profile_latency_frame[16];
   int profile_latency_count[16];
   int link_frames_seen = 0;
+  int ack_watch_index = -1;              // far flow whose ack is followed
+  int ack_watch_frame = -1;
+  int ack_watch_kind = -1;
+  realtime ack_watch_time = 0;
 
   // every frame seen on rd_tx and sw_tx, as length and FCS state
   int link_log_length[$];
@@ -1094,6 +1100,11 @@ module casarca_tb #(
         fail($sformatf("ack field byte 0 has reserved bits set: %02x", link[1]));
       position = 5;
       check_ack_field(ack, tolerant);
+      if (!ack.nack && ack.index == ack_watch_index) begin
+        ack_watch_frame = link_frames_seen;
+        ack_watch_kind = kind;
+        ack_watch_time = first_time;
+      end
     end
 
     // ack-only
@@ -1160,6 +1171,8 @@ module casarca_tb #(
       fail($sformatf("switch frame %0d started before the receive path was ready but reached the link", frame.id));
     frame.kind_seen = kind;
     frame.t_link = first_time;
+    frame.t_link_end = last_time;
+    frame.link_number = link_frames_seen;
 
     // tallies and decision
     tally_kind[kind]++;
@@ -1180,7 +1193,7 @@ module casarca_tb #(
     latency = first_time - reference;
     if (!frame.optional && !tolerant) begin
       if (latency > LATENCY_LIMIT_NS)
-        fail($sformatf("switch frame %0d (kind %0d, profile %0d, %0d bytes) latency %0.1f ns exceeds %0.0f ns",
+        fail($sformatf("switch frame %0d (kind %0d, profile %0d, %0d bytes) latency %0.3f ns exceeds %0.0f ns",
                        frame.id, kind, frame.flow.profile, frame.bytes.size(), latency, LATENCY_LIMIT_NS));
       if (latency > latency_max) begin
         latency_max = latency;
@@ -3875,6 +3888,138 @@ module casarca_tb #(
     return (header_length(profile) + 4 > 64) ? header_length(profile) + 4 : 64;
   endfunction
 
+  // ACK BEHIND A LONG FRAME
+  // A far setup frame arrives while the builder writes a long setup frame, so its ack reaches the wait
+  // limit there. The builder finishes the long frame about 32 radio cycles before its tail leaves rd_txd,
+  // and a short setup frame follows on sw_rx close behind. The ack must leave in the link frame right
+  // after the long one, in an ack-only frame or in the short frame, and cost the short frame nothing.
+  localparam int ACK_WAIT_CYCLES = 112;
+  localparam int TAIL_CYCLES = 50;          // radio FIFO and port registers, with margin
+
+  int ack_behind_cases = 0;
+  int ack_behind_alone = 0;
+  int ack_behind_carried = 0;
+  real ack_behind_latency = 0.0;
+  real ack_behind_lead_min = 1.0e6;
+  real ack_behind_lead_max = -1.0e6;
+  real ack_behind_alone_after = -1.0e6;     // ack-only start after the short frame's first byte
+
+  task automatic ack_behind_case(input int long_length, input int short_length, input int gap, input real far_delay,
+                                 input int far_length, ref int serial);
+    switch_frame long_frame;
+    switch_frame short_frame;
+    flow_spec_t far_spec;
+    realtime far_start;
+    realtime far_end;
+    realtime reference;
+    real latency;
+    real lead;
+    int count;
+
+    long_frame = queue_frame(make_frame(unique_spec(0, L4_UDP), long_length, serial++));
+    short_frame = queue_frame(make_frame(unique_spec(0, L4_UDP), short_length, serial++), gap);
+    far_spec = unique_spec(0, L4_UDP);
+    ack_watch_index = spec_index(far_spec);
+    ack_watch_frame = -1;
+    while (!long_frame.started)
+      @(negedge sw_rx_clk);
+
+    // far setup frame while the long frame is on its way
+    count = deliveries;
+    queue_far_frame_as(make_frame(far_spec, far_length, serial++), KIND_SETUP, "setup");
+    link_queue[$].not_before = long_frame.t_first + far_delay;
+    while (deliveries == count)
+      @(negedge rd_rx_clk);
+    far_start = last_delivery_start;
+    far_end = $realtime;
+    if (acks_expected.size() != 1 || acks_expected[0].optional)
+      fail("ack behind a long frame: the far setup frame left no owed ack");
+    wait_quiet(3000.0);
+
+    ack_behind_cases++;
+    if (long_frame.optional || short_frame.optional)
+      fail($sformatf("ack behind a long frame: switch frame %0d or %0d was excused", long_frame.id, short_frame.id));
+    if (long_frame.kind_seen != KIND_SETUP || short_frame.kind_seen != KIND_SETUP) begin
+      fail($sformatf("ack behind a long frame: switch frames %0d and %0d went out as kinds %0d and %0d, not setup",
+                     long_frame.id, short_frame.id, long_frame.kind_seen, short_frame.kind_seen));
+      return;
+    end
+    if (long_frame.t_link > far_start)
+      fail($sformatf("ack behind a long frame: link frame of switch frame %0d started after the far frame", long_frame.id));
+    if (far_end + ACK_WAIT_CYCLES * core_period > long_frame.t_link_end - TAIL_CYCLES * rd_period)
+      fail($sformatf("ack behind a long frame: the far ack may not have reached its wait limit %0.1f ns before switch frame %0d left the builder",
+                     long_frame.t_link_end - TAIL_CYCLES * rd_period - far_end - ACK_WAIT_CYCLES * core_period, long_frame.id));
+    if (ack_watch_frame != long_frame.link_number + 1)
+      fail($sformatf("ack behind a long frame: ack index %0d left in link frame %0d, not in the one after frame %0d (switch frame %0d)",
+                     ack_watch_index, ack_watch_frame, long_frame.link_number, long_frame.id));
+    else if (ack_watch_kind == KIND_ACK_ONLY) begin
+      ack_behind_alone++;
+      if (ack_watch_time - short_frame.t_first > ack_behind_alone_after)
+        ack_behind_alone_after = ack_watch_time - short_frame.t_first;
+    end else if (ack_watch_frame == short_frame.link_number)
+      ack_behind_carried++;
+    ack_watch_index = -1;
+
+    // the bench reference, without the limit
+    reference = short_frame.t_header;
+    if (long_frame.t_link_end + 9.0 * rd_period > reference)
+      reference = long_frame.t_link_end + 9.0 * rd_period;
+    latency = short_frame.t_link - reference;
+    lead = long_frame.t_link_end - short_frame.t_first;
+    if (latency > ack_behind_latency)
+      ack_behind_latency = latency;
+    if (lead < ack_behind_lead_min)
+      ack_behind_lead_min = lead;
+    if (lead > ack_behind_lead_max)
+      ack_behind_lead_max = lead;
+  endtask
+
+  function automatic void clear_ack_behind();
+    ack_behind_cases = 0;
+    ack_behind_alone = 0;
+    ack_behind_carried = 0;
+    ack_behind_latency = 0.0;
+    ack_behind_lead_min = 1.0e6;
+    ack_behind_lead_max = -1.0e6;
+    ack_behind_alone_after = -1.0e6;
+  endfunction
+
+  function automatic void report_ack_behind(string group);
+    note($sformatf("ack behind a long frame, %s: %0d cases, short frame %0.1f to %0.1f ns ahead of the long frame's tail, largest short frame latency %0.3f ns",
+                   group, ack_behind_cases, ack_behind_lead_min, ack_behind_lead_max, ack_behind_latency));
+    note($sformatf("ack behind a long frame, %s: ack in the short setup frame %0d times, alone %0d times%s", group,
+                   ack_behind_carried, ack_behind_alone,
+                   (ack_behind_alone > 0) ? $sformatf(" (at most %0.1f ns after the short frame's first byte)",
+                                                      ack_behind_alone_after) : ""));
+  endfunction
+
+  task automatic latency_ack_behind(ref int serial);
+    int long_lengths[3] = '{1400, 1459, 1518};
+    int variant;
+    far_mode = 1'b1;
+    variant = 0;
+
+    // short frame right behind
+    clear_ack_behind();
+    foreach (long_lengths[l])
+      for (int gap = 23; gap <= 28; gap++) begin
+        ack_behind_case(long_lengths[l], 64 + 8 * (variant % 6), gap, 2500.0 + 250.0 * (variant % 5),
+                        64 + 4 * (variant % 5), serial);
+        variant++;
+      end
+    report_ack_behind("23 to 28 idle cycles");
+
+    // short frame about when the radio FIFO runs empty
+    clear_ack_behind();
+    for (int gap = 50; gap <= 64; gap++) begin
+      ack_behind_case(1518, 64 + 8 * (variant % 6), gap, 2500.0 + 250.0 * (variant % 5), 64 + 4 * (variant % 5),
+                      serial);
+      variant++;
+    end
+    report_ack_behind("50 to 64 idle cycles");
+    far_mode = 1'b0;
+  endtask
+
   // At 100 ppm the radio clock slips one port cycle against the switch clock in 100 us, so each profile
   // runs that long with compressed frames to meet every phase.
   task automatic test_latency();
@@ -3898,6 +4043,9 @@ module casarca_tb #(
       foreach (specs[i])
         check_flow_compressed(specs[i], $sformatf("of profile 0x%0h", profile));
     end
+
+    // setup frames behind a long frame with an ack waiting
+    latency_ack_behind(serial);
     report_latency();
     check_counters(tallies_exact);
   endtask

@@ -43,7 +43,8 @@ module hce_builder_tb;
   logic                    rd_tx_valid;
   logic [7:0]              rd_tx_data;
   logic                    rd_tx_last;
-  logic                    rd_tx_ready = 1'b0;
+  logic                    rd_tx_ready;
+  logic                    rd_tx_empty;
   logic                    ev_raw_sent;
   logic                    ev_setup_sent;
   logic                    ev_compressed_sent;
@@ -77,7 +78,7 @@ module hce_builder_tb;
     .fb_pop_valid, .fb_pop_count, .fb_pop_frame,
     .ack_out_valid, .ack_out_ready, .ack_out_nack, .ack_out_index, .ack_out_gen, .ack_out_check,
     .sw_frame_active,
-    .rd_tx_valid, .rd_tx_data, .rd_tx_last, .rd_tx_ready,
+    .rd_tx_valid, .rd_tx_data, .rd_tx_last, .rd_tx_ready, .rd_tx_empty,
     .ev_raw_sent, .ev_setup_sent, .ev_compressed_sent, .ev_ack_only_sent
   );
 
@@ -216,6 +217,42 @@ module hce_builder_tb;
     fb_write_valid <= (entry_queue.size() > 0) && (fb_free >= 2) && ($urandom_range(99) >= entry_gap_percent);
     if (entry_queue.size() > 0) begin
       fb_write_data <= entry_queue[0];
+    end
+  end
+
+  // RADIO FIFO MODEL
+  // The port takes one byte in a cycle with tx_drain_percent chance. Every other section runs at 100
+  // percent, where the FIFO holds one byte at most, for a cycle after it was taken.
+  localparam int TX_FIFO_DEPTH = 32;
+
+  int   tx_fifo_count = 0;
+  int   tx_drain_percent = 100;
+  logic tx_ready_draw = 1'b0;
+  logic hold_last = 1'b0;                         // keep the last byte of a frame in the output register
+
+  assign rd_tx_ready = tx_ready_draw && (tx_fifo_count < TX_FIFO_DEPTH) && !(hold_last && rd_tx_valid && rd_tx_last);
+  assign rd_tx_empty = (tx_fifo_count == 0);
+
+  always @(posedge clk) begin
+    int drained;
+    drained = (tx_fifo_count > 0 && (tx_drain_percent >= 100 || $urandom_range(99) < tx_drain_percent)) ? 1 : 0;
+    tx_fifo_count <= tx_fifo_count - drained + ((reset_n && rd_tx_valid && rd_tx_ready) ? 1 : 0);
+  end
+
+  // ACK-ONLY START
+  // An ack taken without a lookup result starts an ack-only frame.
+  int ack_only_starts = 0;
+  int ack_only_start_cycle = -1;
+
+  always @(posedge clk) begin
+    if (reset_n && ack_out_valid && ack_out_ready && !(lk_res_valid && lk_res_ready)) begin
+      ack_only_starts++;
+      ack_only_start_cycle = cycle;
+      if (!rd_tx_empty || rd_tx_valid) begin
+        $display("ERROR: cycle %0d ack-only frame starts with %0d bytes in the radio FIFO and rd_tx_valid %0b",
+                 cycle, tx_fifo_count, rd_tx_valid);
+        errors++;
+      end
     end
   end
 
@@ -369,7 +406,7 @@ module hce_builder_tb;
       written++;
     end
 
-    rd_tx_ready <= ($urandom_range(99) < tx_ready_percent);
+    tx_ready_draw <= ($urandom_range(99) < tx_ready_percent);
     if (reset_n && rd_tx_valid && rd_tx_ready) begin
       if (link.size() == 0) begin
         link_start_cycle = cycle;
@@ -519,6 +556,82 @@ module hce_builder_tb;
     end
     $display("suppression: %0d frames, errors %0d", frames_seen, errors);
 
+    // an ack at its limit waits for the radio FIFO to run empty
+    begin
+      int empty_cycle;
+      int limit;
+      tx_ready_percent = 100;
+      tx_drain_percent = 50;
+      frames_before = ack_only_seen;
+      add_frame(KIND_SETUP, PROFILE_UDP, 200, 1'b0);
+      expected_events[1]++;
+      while (link.size() == 0) begin
+        @(posedge clk);
+      end
+      add_ack(1'b0);
+      while (expect_kind.size() > 0) begin
+        @(posedge clk);
+      end
+      tx_drain_percent = 0;
+      repeat (300) @(posedge clk);
+      if (ack_only_seen != frames_before || expect_ack.size() != 1 || rd_tx_empty
+          || cycle - ack_offered_cycle[0] < 112 + 300) begin
+        $display("ERROR: ack left or lost its wait with %0d bytes in the radio FIFO", tx_fifo_count);
+        errors++;
+      end
+      tx_drain_percent = 100;
+      while (!rd_tx_empty) begin
+        @(posedge clk);
+      end
+      empty_cycle = cycle;
+      limit = 0;
+      while (ack_only_seen == frames_before && limit < 100) begin
+        @(posedge clk);
+        limit++;
+      end
+      if (ack_only_seen != frames_before + 1 || ack_only_start_cycle - empty_cycle > 2) begin
+        $display("ERROR: %0d ack-only frames, the last one %0d cycles after the radio FIFO ran empty",
+                 ack_only_seen - frames_before, ack_only_start_cycle - empty_cycle);
+        errors++;
+      end
+      $display("radio FIFO: ack-only frame starts %0d cycles after the FIFO ran empty, errors %0d",
+               ack_only_start_cycle - empty_cycle, errors);
+
+      // and for the last byte to leave the output register
+      frames_before = ack_only_seen;
+      hold_last = 1'b1;
+      add_frame(KIND_RAW, PROFILE_RAW, 40, 1'b0);
+      expected_events[0]++;
+      while (link.size() == 0) begin
+        @(posedge clk);
+      end
+      add_ack(1'b0);
+      while (!(rd_tx_valid && rd_tx_last)) begin
+        @(posedge clk);
+      end
+      repeat (300) @(posedge clk);
+      if (ack_only_seen != frames_before || expect_ack.size() != 1 || !rd_tx_empty || !rd_tx_valid) begin
+        $display("ERROR: ack left while the last byte of a frame was held");
+        errors++;
+      end
+      hold_last = 1'b0;
+      while (rd_tx_valid) begin
+        @(posedge clk);
+      end
+      while (!rd_tx_empty) begin
+        @(posedge clk);
+      end
+      empty_cycle = cycle;
+      wait_drained();
+      if (ack_only_seen != frames_before + 1 || ack_only_start_cycle - empty_cycle > 2) begin
+        $display("ERROR: %0d ack-only frames, the last one %0d cycles after the last byte left",
+                 ack_only_seen - frames_before, ack_only_start_cycle - empty_cycle);
+        errors++;
+      end
+      $display("output register: ack-only frame starts %0d cycles after the last byte left, errors %0d",
+               ack_only_start_cycle - empty_cycle, errors);
+    end
+
     // every profile at the port rate into an open radio FIFO, result ahead of the entries
     entry_gap_percent = 25;
     tx_ready_percent = 100;
@@ -623,6 +736,10 @@ module hce_builder_tb;
       end
     end
     $display("rate: %0d stalls inside link frames checked, %0d violations", rate_checked, rate_violations);
+    if (ack_only_starts != ack_only_seen) begin
+      $display("ERROR: %0d ack-only starts seen for %0d ack-only frames", ack_only_starts, ack_only_seen);
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS hce_builder_tb");
     end else begin
