@@ -1210,13 +1210,15 @@ module casarca_tb #(
   endfunction
 
   // ack-only frames may not start while a switch frame is arriving
+  localparam real ACK_ONLY_LATEST_NS = 130.0;   // after the switch frame's first byte, at the pins
+
   function automatic void check_ack_only_start(realtime first_time);
     foreach (sw_inflight[i]) begin
       if (!sw_inflight[i].started)
         break;
       if (sw_inflight[i].optional)
         continue;
-      if (first_time > sw_inflight[i].t_first + 250.0 && first_time < sw_inflight[i].t_end + 1000.0)
+      if (first_time > sw_inflight[i].t_first + ACK_ONLY_LATEST_NS && first_time < sw_inflight[i].t_end + 1000.0)
         fail($sformatf("ack-only frame starts %0.1f ns after switch frame %0d began to arrive",
                        first_time - sw_inflight[i].t_first, sw_inflight[i].id));
       break;
