@@ -223,3 +223,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 93: 0 router markers in every ECO pass, LVS match, every kit deck clean; run 91: 48,407 Metal2 minimum-area markers
      - 53.79% utilization on the final database (run 93)
+   * - `24 <24-ack-only-wait.rst>`_ ack-only frames wait for the radio transmit FIFO; the new RTL's layout (trial 95, run 96, probe 97)
+     - trial 95: b81b239 with the RTL of 9385eb9 (c63efed's layout inputs) from an empty build folder; run 96: c63efed from an empty build folder (fresh clone)
+     - trial 95: first ECO pass (still running when recorded); run 96: stopped in its first detailed route
+     - trial 95: -0.395 ns at global route (estimate), -6.947 ns at the first extraction
+     - trial 95: -780.8 ns at the first extraction
+     - trial 95: -0.008 ns at the first extraction
+     - 0
+     - trial 95: 3 router markers and 1 antenna net after the first route
+     - not read

@@ -12,54 +12,49 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 93 (layout at commit 4b74155), Metal2 to
-Metal5: the pad ring, the compressor's five macros in the north half, the restorer's five in the south half,
-each stack with two 120 um pin channels, and the logic between and beside the
-stacks. doc/casarca_units.png shows the placed cells by unit.
+The picture is the routed chip of run 93 (layout at commit 4b74155, with the
+RTL of db29e88), Metal2 to Metal5: the pad ring, the compressor's five macros in
+the north half, the restorer's five in the south half, each stack with two 120 um
+pin channels, and the logic between and beside the stacks.
+doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off: `tdo`, the plan's listed miss, is open; run 93's
-layout passes every other check.** Run 93 lays out the RTL of run 85 with the
-ECO round of 4b74155. Every ECO pass now reads setup and hold on its own routed
-wires, a pass that misses them by more than its start is not taken, and passes
-4 and 5 repair what the third pass's route left (runs/23, design review 84). A
-clean build of c2baad3 on two other hosts had ended at -0.076 ns on the
-compressor state macro's A_DIN[61]. On this host the layout differs from build
-to build, and every build of that commit passed. Run 91 built 5197f4c from a
-fresh clone with an empty build folder, and its sign-off failed on minimum-area
-markers that its own routed read had caused, which 4b74155 repairs. Run 93 ran
-`make signoff SIGNOFF_FLAGS=--record` and then `make handoff` in a fresh clone
-of 4b74155 over run 91's build folder, so make rebuilt every stage from the
-first ECO pass on.
+**The chip is not signed off. The RTL changed after the last sign-off, and the
+new RTL has no routed layout that passes yet. `tdo`, the plan's listed miss, is
+open as well.**
 
-The sign-off's line was `SIGNOFF OPEN casarca (not signed off): 28 passed;
-open: slack`. The bench (18 of 18), gate-level simulation (24 of 24 on both
-netlists), equivalence, crossings (19 of 19), mutants, coverage, DRC on every
-deck, LVS, antennas, grid, IR, routing and the remaining groups pass. Setup
-closes at +0.0536 ns (the compressor state macro's A_WEN, slow corner) and hold
-at +0.0565 ns (fast corner) in every mode, with no SRAM pin over slew, no net
-over 500 fF, no pin over a fanout of 8 and no clock pin over 150 ps at typical.
-Open: `tdo`, -2.571 ns slow and -0.476 ns typical, the plan's listed miss
-(signoff/pending). xcheck, scan shift, BIST on the final netlist, check_targets
-and layout_targets passed on run 93's final database, the sign-off wrote its
-figures to runs/signoff.csv, and `make handoff` read
-every hand-off view back (`HANDOFF PASS`). `.ci/run` passed
-on a fresh clone of 5197f4c with an empty HOME. 4b74155 changes only the ECO
-round after it, which `.ci/run` does not reach.
+9385eb9 holds an ack-only frame back until the builder's output register and the
+radio transmit FIFO are empty. Before it, an ack that came due while the builder
+wrote a long frame could queue behind that frame's tail and delay the next setup
+frame to 170.017 ns with the radio clock 100 ppm slow (design review 18,
+runs/24). The new cases in `test=latency` fail on the old RTL and pass on the
+new one, and `.ci/run` passed on a fresh clone of c63efed with an empty HOME
+(bench 18 of 18, mutants 29 of 30 and 18 of 20, the same three survivors).
 
-The table gives run 93's figures except where a row names another run. Commits
-after 4b74155 change the README, the run records, probe 92 and design review
-84 only. signoff/pending lists
-every open item with its figure, cause and attempts. doc/integration.rst
+The new RTL places differently, and the pin channel between the compressor's
+state bank and template bank 2 runs out of tracks in detailed routing. Trial 95
+(c63efed's layout inputs, from an empty folder) took 53 minutes over its first
+route and left 3 markers, and its first extraction read -6.947 ns of setup
+against -2.461 ns for the old RTL. Run 96, `make signoff` in a fresh clone of
+c63efed with an empty build folder, repeated trial 95's route round for round
+and was stopped in its first route. The
+flow has not been changed for this yet (runs/24).
+
+The table gives run 93's figures for the layout of the RTL before 9385eb9,
+except the bench rows, which come from c63efed. Run 93's sign-off line was
+`SIGNOFF OPEN casarca (not signed off): 28 passed; open: slack`, open on `tdo`
+alone, and its own checks and `make handoff` passed (runs/23). signoff/pending
+lists every open item with its figure, cause and attempts. doc/integration.rst
 carries run 32's tables (run 40 repeats them), not renewed since.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test,
 and each has its case and test in doc/design_review.rst: the inverted forwarded
 clocks (7a4e5d8), the parser's FCS overlap (8e668ed), the repairs of review
-items 73 to 79 (9659e6a to 70c42a8) and the restorer's wait for room (db29e88,
-item 83).
+items 73 to 79 (9659e6a to 70c42a8), the restorer's wait for room (db29e88,
+item 83) and the ack-only frame's wait for the radio transmit FIFO (9385eb9,
+item 18).
 
 The measured area on run 93's final database is 1.902 mm2 of cells and macros
 (1,035,707 um2 of standard cells with the tree, repair buffers and antenna
@@ -70,13 +65,13 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 93 |
-| delivery from the radio without loss | the interface's pace rule | pairs of every profile, pace cases of 0xB and 0x7 (59 and 57 cycles ahead), two random streams at the rule's limits (129 link frames at 60 cycles ahead), and 600 switch frames at line rate looped back (at most 44 cycles ahead): nothing refused | bench test=admission, run 93 |
-| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 93 |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 93 |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 93 |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 93 |
-| line and branch coverage | 90% | 99.31% of lines, 98.92% of branches | `signoff run`, run 93 |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, c63efed |
+| delivery from the radio without loss | the interface's pace rule | pairs of every profile, pace cases of 0xB and 0x7 (59 and 57 cycles ahead), two random streams at the rule's limits (129 link frames at 60 cycles ahead), and 600 switch frames at line rate looped back (at most 44 cycles ahead): nothing refused | bench test=admission, c63efed |
+| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, c63efed |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist (c63efed) and `scripts/bist_gate.sh` (run 93) |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL (c63efed); gatesim 24 of 24 on both netlists (run 93) | `signoff run` |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `.ci/run`, c63efed |
+| line and branch coverage | 90% | 99.31% of lines, 98.92% of branches | `.ci/run`, c63efed |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
 | core utilization, routed | 52% | 53.79% on the final database (band 50 to 54%) | `scripts/check_targets.tcl`, run 93 |
 | core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | `scripts/check_targets.tcl`, run 93 |
@@ -235,6 +230,16 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   again here. A miss that passes 4 and 5 do not close goes to the sign-off.
 - The ECO round's clock-pin slew buffers look at register clock pins only; the
   lockup latches' gates are kept short by the tree step alone (b9fb4d8).
+- The new RTL (9385eb9) has no routed layout that passes. Its placement leaves
+  the pin channel between the compressor's state bank and template bank 2 short
+  of tracks in detailed routing (trial 95: 53 minutes, 3 markers, -6.947 ns at
+  the first extraction), and no change to the floorplan, the fences or the
+  placement density has been tried (runs/24).
+- The ack-only cases of `test=latency` use untagged IPv4/UDP flows and the radio
+  clock at 10.001 ns. Tagged and tunnelled profiles, the radio clock at 10.000
+  ns and a short frame that is already compressed are not swept. The bench's
+  130 ns bound on an ack-only frame's start is 4 ns above the largest seen
+  (126.0 ns), and the builder unit bench's FIFO model has no synchronizer lag.
 
 ## Using it
 
