@@ -914,3 +914,15 @@ that run 21 showed (runs/10).
        for weak gates.
      - trials 88 to 90, run 93 (runs/23); the other hosts' layouts were not
        built here
+   * - 85
+     - The RTL of 9385eb9 placed so that the 120 um pin channel between the
+       compressor's state bank and template bank 2 ran short of tracks. The
+       first global route reported 362 congested gcells there (19 for the
+       RTL before), the detailed route took 53 minutes and left 3 markers,
+       and nets went round the stack ends, so the first extraction read
+       -6.947 ns.
+     - serious
+     - That channel is 140 um. It holds the state bank's pins with their hold
+       chains and ties and the decision logic, besides template bank 2's
+       compare slice.
+     - trial 99 (no congested gcell at global route), runs/24

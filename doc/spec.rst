@@ -1126,7 +1126,9 @@ Placement
   flush with the north core edge. The restorer's five mirror it in the south
   half.
 - Each stack is built from face-to-face pairs sharing one pin channel of
-  120 um, with the state bank in the middle. Back-to-back macros keep a 20 um
+  120 um, with the state bank in the middle. The compressor's channel between
+  the state bank and template bank 2 is 140 um, because it also holds the
+  decision logic and the state bank's pins. Back-to-back macros keep a 20 um
   gap. Macros are placed R0 or MX only.
 - Each template bank's compare slice, read register and template slice sit in
   that bank's channel. Only four match bits travel to the decision logic next

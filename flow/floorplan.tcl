@@ -63,12 +63,17 @@ source $::env(FLOW_DIR)/pads.tcl
 set macro_height 118.78
 set gap 20.0
 
-# Every pin channel is 120 um. The compressor's carry the compare slices, every
+# The pin channels are 120 um, one excepted. The compressor's carry the compare slices, every
 # bank's read data to the BIST engine and, in the second, the lookup's decide logic,
 # and at 80 um their west mouths overflowed in global routing on Metal3 and Metal5.
 # The restorer's first channel overflowed at 80 um once it held the read registers,
 # the write-data hold buffers and the antenna diodes of two banks.
 set channel 120.0
+
+# The compressor's second channel also carries the state bank's pins, with their
+# hold chains and ties, and the decision logic. At 120 um the detailed router took
+# its nets round the stack ends and ran 53 minutes (runs/24), so it is 140 um.
+set decide_channel 140.0
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -99,7 +104,7 @@ proc on_track {bottom orient direction} {
 }
 
 # Compressor stack from the north edge down, restorer stack from the south edge up.
-set north_stack {u_cmp_tmpl0 R0 0 u_cmp_tmpl1 MX channel u_cmp_state R0 gap u_cmp_tmpl2 MX channel u_cmp_tmpl3 R0 gap}
+set north_stack {u_cmp_tmpl0 R0 0 u_cmp_tmpl1 MX channel u_cmp_state R0 gap u_cmp_tmpl2 MX decide_channel u_cmp_tmpl3 R0 gap}
 set south_stack {u_rst_tmpl0 MX 0 u_rst_tmpl1 R0 channel u_rst_state MX gap u_rst_tmpl2 R0 channel u_rst_tmpl3 MX gap}
 
 set edge $core_top
