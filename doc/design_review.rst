@@ -925,4 +925,5 @@ that run 21 showed (runs/10).
      - That channel is 140 um. It holds the state bank's pins with their hold
        chains and ties and the decision logic, besides template bank 2's
        compare slice.
-     - trial 99 (no congested gcell at global route), runs/24
+     - trial 99 (no congested gcell at global route) and run 100 (first
+       route 7.8 minutes, 0 markers), runs/24

@@ -223,12 +223,12 @@ setup and the fast corner for hold, in func unless noted.
      - 0
      - run 93: 0 router markers in every ECO pass, LVS match, every kit deck clean; run 91: 48,407 Metal2 minimum-area markers
      - 53.79% utilization on the final database (run 93)
-   * - `24 <24-ack-only-wait.rst>`_ ack-only frames wait for the radio transmit FIFO; the new RTL's layout (trial 95, run 96, probe 97)
-     - trial 95: b81b239 with the RTL of 9385eb9 (c63efed's layout inputs) from an empty build folder; run 96: c63efed from an empty build folder (fresh clone)
-     - trial 95: first ECO pass (still running when recorded); run 96: stopped in its first detailed route
-     - trial 95: -0.395 ns at global route (estimate), -6.947 ns at the first extraction
-     - trial 95: -780.8 ns at the first extraction
-     - trial 95: -0.008 ns at the first extraction
+   * - `24 <24-ack-only-wait.rst>`_ ack-only frames wait for the radio transmit FIFO; the compressor's decision channel widened to 140 um (trials 95 and 99, runs 96 and 100, probes 97 and 98)
+     - trial 95: b81b239 with the RTL of 9385eb9 (c63efed's layout inputs), empty build folder; run 96: c63efed, empty build folder (fresh clone); trial 99: 3291e1a's floorplan on 2fff921; run 100: 3291e1a, empty build folder (fresh clone)
+     - trial 95: first ECO pass (stopped); run 96: first detailed route (stopped); trial 99: first route; run 100: sealed, filled GDS, ``signoff run``, own checks and ``make handoff``
+     - run 100: +0.1352 ns (sign-off; tdo, the listed miss, -2.557 ns); trial 95: -6.947 ns at the first extraction
+     - run 100: 0 (tdo aside); trial 95: -780.8 ns at the first extraction
+     - run 100: +0.0511 ns (every mode)
      - 0
-     - trial 95: 3 router markers and 1 antenna net after the first route
-     - not read
+     - run 100: 0 router markers in every ECO pass, LVS match, every kit deck clean; trial 95: 3 router markers after a 53-minute first route
+     - 53.73% utilization on the final database (run 100)

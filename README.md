@@ -12,41 +12,47 @@ The core runs at 133.33 MHz with ten SRAM macros, and the chip has scan, an IEEE
 
 ![Routed chip](runs/casarca_route.png)
 
-The picture is the routed chip of run 93 (layout at commit 4b74155, with the
-RTL of db29e88), Metal2 to Metal5: the pad ring, the compressor's five macros in
-the north half, the restorer's five in the south half, each stack with two 120 um
-pin channels, and the logic between and beside the stacks.
+The picture is the routed chip of run 100 (commit 3291e1a), Metal2 to Metal5:
+the pad ring, the compressor's five macros in the north half, the restorer's
+five in the south half, each stack with two pin channels (the compressor's
+second 140 um, the others 120 um), and the logic between and beside the stacks.
 doc/casarca_units.png shows the placed cells by unit.
 
 ## Status
 
-**The chip is not signed off. The RTL changed after the last sign-off, and the
-new RTL has no routed layout that passes yet. `tdo`, the plan's listed miss, is
-open as well.**
+**The chip is not signed off: `tdo`, the plan's listed miss, is open; run 100's
+layout passes every other check.** Run 100 is `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 3291e1a with an empty build folder,
+followed by `make handoff`.
 
 9385eb9 holds an ack-only frame back until the builder's output register and the
 radio transmit FIFO are empty. Before it, an ack that came due while the builder
 wrote a long frame could queue behind that frame's tail and delay the next setup
 frame to 170.017 ns with the radio clock 100 ppm slow (design review 18,
 runs/24). The new cases in `test=latency` fail on the old RTL and pass on the
-new one, and `.ci/run` passed on a fresh clone of c63efed with an empty HOME
-(bench 18 of 18, mutants 29 of 30 and 18 of 20, the same three survivors).
+new one. The new RTL placed so that the compressor's pin channel between the
+state bank and template bank 2 ran short of tracks (53-minute first route,
+-6.947 ns at the first extraction), and 3291e1a widens that channel from 120 to
+140 um (design review 85). Run 100's first route then took 7.8 minutes to 0
+markers, and its first extraction read -1.080 ns, which the ECO round closed.
 
-The new RTL places differently, and the pin channel between the compressor's
-state bank and template bank 2 runs out of tracks in detailed routing. Trial 95
-(c63efed's layout inputs, from an empty folder) took 53 minutes over its first
-route and left 3 markers, and its first extraction read -6.947 ns of setup
-against -2.461 ns for the old RTL. Run 96, `make signoff` in a fresh clone of
-c63efed with an empty build folder, repeated trial 95's route round for round
-and was stopped in its first route. The
-flow has not been changed for this yet (runs/24).
+The sign-off's line was `SIGNOFF OPEN casarca (not signed off): 28 passed;
+open: slack`. The bench (18 of 18), gate-level simulation (24 of 24 on both
+netlists), equivalence, crossings (19 of 19), mutants, coverage, DRC on every
+deck, LVS, antennas, grid, IR, routing and the remaining groups pass. Setup
+closes at +0.1352 ns (the parser's `tags[1]` to `lk_req_signature[12]`, slow
+corner) and hold at +0.0511 ns (fast corner) in every mode. Open: `tdo`,
+-2.557 ns slow and -0.469 ns typical, the plan's listed miss (signoff/pending).
+xcheck, scan shift, BIST on the final netlist, check_targets and layout_targets
+passed on run 100's final database, and the sign-off wrote its figures to
+runs/signoff.csv. `make handoff` read every hand-off view back (`HANDOFF
+PASS`), and `.ci/run` passed on a fresh clone of 3291e1a with an empty HOME.
 
-The table gives run 93's figures for the layout of the RTL before 9385eb9,
-except the bench rows, which come from c63efed. Run 93's sign-off line was
-`SIGNOFF OPEN casarca (not signed off): 28 passed; open: slack`, open on `tdo`
-alone, and its own checks and `make handoff` passed (runs/23). signoff/pending
-lists every open item with its figure, cause and attempts. doc/integration.rst
-carries run 32's tables (run 40 repeats them), not renewed since.
+The table gives run 100's figures except where a row names another run. Commits
+after 3291e1a change the README, the run records, the pending list's `tdo` row,
+the picture and the test column of design review 85 only. signoff/pending lists
+every open item with its figure, cause and attempts. doc/integration.rst carries
+run 32's tables (run 40 repeats them), not renewed since.
 
 **RTL freeze** is declared at commit 3836597, which holds the SRAMs idle in test
 mode. Later RTL changes need a reason from a report, a review or a failing test,
@@ -56,45 +62,45 @@ items 73 to 79 (9659e6a to 70c42a8), the restorer's wait for room (db29e88,
 item 83) and the ack-only frame's wait for the radio transmit FIFO (9385eb9,
 item 18).
 
-The measured area on run 93's final database is 1.902 mm2 of cells and macros
-(1,035,707 um2 of standard cells with the tree, repair buffers and antenna
-diodes, and 866,752 um2 of SRAM) in a 1650.24 x 2143.26 um core, 53.79%, in a
-2360.64 x 2853.90 um die (6.737 mm2). The cell count after synthesis is 51,943
-in the sign-off (51,971 in the synthesis report) against the 30,000 estimate,
+The measured area on run 100's final database is 1.900 mm2 of cells and macros
+(1,033,664 um2 of standard cells with the tree, repair buffers and antenna
+diodes, and 866,752 um2 of SRAM) in a 1650.24 x 2143.26 um core, 53.73%, in a
+2360.64 x 2853.90 um die (6.737 mm2). The cell count after synthesis is 52,025
+in the sign-off (52,053 in the synthesis report) against the 30,000 estimate,
 mostly flop-based FIFOs (doc/spec.rst, Design).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, c63efed |
-| delivery from the radio without loss | the interface's pace rule | pairs of every profile, pace cases of 0xB and 0x7 (59 and 57 cycles ahead), two random streams at the rule's limits (129 link frames at 60 cycles ahead), and 600 switch frames at line rate looped back (at most 44 cycles ahead): nothing refused | bench test=admission, c63efed |
-| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, c63efed |
-| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist (c63efed) and `scripts/bist_gate.sh` (run 93) |
-| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL (c63efed); gatesim 24 of 24 on both netlists (run 93) | `signoff run` |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `.ci/run`, c63efed |
-| line and branch coverage | 90% | 99.31% of lines, 98.92% of branches | `.ci/run`, c63efed |
+| line rate, both directions, 64-byte frames | 800 Mb/s | 800 Mb/s, no loss | bench test=workload, run 100 |
+| delivery from the radio without loss | the interface's pace rule | pairs of every profile, pace cases of 0xB and 0x7 (59 and 57 cycles ahead), two random streams at the rule's limits (129 link frames at 60 cycles ahead), and 600 switch frames at line rate looped back (at most 44 cycles ahead): nothing refused | bench test=admission, run 100 |
+| compressor latency | 170 ns | 159.9 ns from the launch of the last header byte, without pads (about 165 ns with them, estimate) | bench test=latency and test=workload, run 100 |
+| BIST on all ten macros | 30,000 cycles | 2,872 cycles on the RTL and the final netlist, failing macro named through the TAP | bench test=bist and `scripts/bist_gate.sh`, run 100 |
+| bench runs, RTL and both netlists | all pass | 18 of 18 on the RTL; gatesim 24 of 24 on both netlists | `signoff run`, run 100 |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) (survivors listed below) | `signoff run`, run 100 |
+| line and branch coverage | 90% | 99.31% of lines, 98.92% of branches | `signoff run`, run 100 |
 | protocol and pipeline models | no counterexample | pass (13 runs, the 9 with a guard removed fail as they must) | runs/01, 650a8b4; rerun at c06b286 |
-| core utilization, routed | 52% | 53.79% on the final database (band 50 to 54%) | `scripts/check_targets.tcl`, run 93 |
-| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | `scripts/check_targets.tcl`, run 93 |
-| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 93 |
-| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 93 |
-| clock insertion, each clock pad | 3.5 ns | clk_core 2.123 ns, clk_sw 0.877 ns, clk_rd 0.894 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 93 |
-| clock skew, each domain | 0.6 ns | clk_core 0.217 ns, clk_sw 0.117 ns, clk_rd 0.118 ns, tck 0.019 ns per edge (0.830 ns across both edges) | `scripts/layout_targets.tcl`, run 93 |
-| clock-pin slew at typical | 150 ps | pass, every clock pin | `signoff run`, run 93 |
-| global route overflow | none before detailed routing | 0 | run 91 (run 93 keeps its route) |
-| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 93 |
-| antennas | no net over the ratio | pass | `signoff run`, run 93 |
-| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over slew, no net over 500 fF | `signoff run`, run 93 |
-| fanout | 8 | pass, every pin | `signoff run`, run 93 |
-| hold buffers | under 8% of cell area | 2.26% (1,429 cells) | `scripts/layout_targets.tcl`, run 93 |
-| scan nets | under 5% of routed wirelength | 4.68% | `scripts/layout_targets.tcl`, run 93 |
-| setup after routing, slow corner | 0 ns | +0.0536 ns (`u_lookup.s2_lookup` to the compressor state macro's A_WEN) | `signoff run`, run 93 |
-| reset recovery | 0 ns | met, +0.293 ns at the slow corner | `signoff run`, run 93 |
-| `tdo`, all modes | 40% of TCK | **miss**: -2.571 ns slow, -0.476 ns typical (listed miss of the plan) | `signoff run`, run 93 |
-| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 93 |
-| hold after routing | 0 ns | +0.0565 ns in every mode, fast corner | `signoff run`, run 93 |
-| static IR drop at the workload | 1.6% per rail | 0.30% on VDD, 0.28% on VSS (142.2 mW at typical) | `signoff run`, run 93 |
-| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.25% on VDD and 1.47% on VSS, shift 0.31% and 0.33% (estimates from set activities) | `scripts/layout_targets.tcl`, run 93 |
-| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 93 |
+| core utilization, routed | 52% | 53.73% on the final database (band 50 to 54%) | `scripts/check_targets.tcl`, run 100 |
+| core aspect ratio | 1.3:1 | 1650.24 x 2143.26 um, 1.30 | `scripts/check_targets.tcl`, run 100 |
+| die area (goal) | 6,740,000 um2 | 6,737,000 um2 | `signoff run`, run 100 |
+| scan chains | 8, within 2% | 978 flops each, 7 lockup latches, all eight shift clean on the final netlist (1,956 shifts) | `scripts/scan_shift.sh`, run 100 |
+| clock insertion, each clock pad | 3.5 ns | clk_core 2.134 ns, clk_sw 1.072 ns, clk_rd 0.810 ns, tck 1.356 ns (slow, extracted) | `scripts/layout_targets.tcl`, run 100 |
+| clock skew, each domain | 0.6 ns | clk_core 0.229 ns, clk_sw 0.127 ns, clk_rd 0.120 ns, tck 0.019 ns per edge (0.812 ns across both edges) | `scripts/layout_targets.tcl`, run 100 |
+| clock-pin slew at typical | 150 ps | pass, every clock pin | `signoff run`, run 100 |
+| global route overflow | none before detailed routing | 0 | run 100 |
+| detailed route, DRC, LVS | clean | 0 router markers, LVS match, DRC passes every deck | `signoff run`, run 100 |
+| antennas | no net over the ratio | pass | `signoff run`, run 100 |
+| slew and capacitance | Liberty and SDC limits | pass: no SRAM pin over slew, no net over 500 fF | `signoff run`, run 100 |
+| fanout | 8 | pass, every pin | `signoff run`, run 100 |
+| hold buffers | under 8% of cell area | 2.31% (1,458 cells) | `scripts/layout_targets.tcl`, run 100 |
+| scan nets | under 5% of routed wirelength | 4.81% | `scripts/layout_targets.tcl`, run 100 |
+| setup after routing, slow corner | 0 ns | +0.1352 ns (the parser's `tags[1]` to `lk_req_signature[12]`) | `signoff run`, run 100 |
+| reset recovery | 0 ns | met, +0.483 ns at the slow corner | `signoff run`, run 100 |
+| `tdo`, all modes | 40% of TCK | **miss**: -2.557 ns slow, -0.469 ns typical (listed miss of the plan) | `signoff run`, run 100 |
+| transmit pins against the forwarded clocks | 4.5 ns setup, 1.0 ns hold | pass at every corner, inverted forwarded clocks with the 0.3 ns high-time tolerance | `signoff run`, run 100 |
+| hold after routing | 0 ns | +0.0511 ns in every mode, fast corner | `signoff run`, run 100 |
+| static IR drop at the workload | 1.6% per rail | 0.31% on VDD, 0.24% on VSS (142.1 mW at typical) | `signoff run`, run 100 |
+| static IR drop, 1.25 x BIST and shift power | 2% per rail | BIST 1.16% on VDD and 1.24% on VSS, shift 0.30% and 0.31% (estimates from set activities) | `scripts/layout_targets.tcl`, run 100 |
+| four-state reset check, final netlist | no unknown control output | pass | `scripts/xcheck.sh`, run 100 |
 
 ## Known weaknesses
 
@@ -124,7 +130,7 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   ns of slew (sign-off 0.715 ns), but the scan inputs only to +0.05 to +0.19 ns of
   hold (sign-off -0.019 ns), since the split clock nets route round the macros at
   two to three times that length (design review 65); it is not in the flow.
-- The ECO round routes the whole chip in detail again (its detailed route took 8.6 to 10.1 minutes a pass in run 93, 134.5 minutes in run 66),
+- The ECO round routes the whole chip in detail again (its detailed route took 7.9 to 11.0 minutes a pass in run 100, 134.5 minutes in run 66),
   along the global routes that its repair leaves; a reroute of the changed nets
   alone stops on off-grid jogs at macro and pad pins (trial 41). Its incremental
   global route can still send a changed clock net round a macro stack that the
@@ -147,10 +153,9 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   first route's wires, so a repair that meets timing on one route does not carry
   over to the next. The decision
   logic is not placed where the match bits meet, and the weak gates on the stack
-  crossings are buffered only in the ECO round (8192ac4). In run 91 the first
-  route read -2.461 ns on SRAM input pins of the compressor state and template
-  3 macros, which the first ECO pass repaired; run 93's worst setup path
-  (+0.0536 ns) ends at the state macro's A_WEN.
+  crossings are buffered only in the ECO round (8192ac4). In run 100 the first
+  extraction read -1.080 ns, which the ECO round repaired, and its worst setup
+  path (+0.1352 ns) runs inside the parser.
 - Placement and the tree read the platform's wire model, while the sign-off reads
   the slow corner at 1.12 times the extracted capacitance; the global routes (since
   e9cf242) and the ECO round read that spread.
@@ -228,13 +233,15 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   has left a miss for them, so their repair is shown only on a first-pass
   database (trial 89, runs/23), and the other hosts' layouts were not built
   again here. A miss that passes 4 and 5 do not close goes to the sign-off.
+  Run 96 repeated trial 95's first ten router rounds exactly, and run 100
+  repeated trial 99's first route, each at 8 threads from the same inputs.
 - The ECO round's clock-pin slew buffers look at register clock pins only; the
   lockup latches' gates are kept short by the tree step alone (b9fb4d8).
-- The new RTL (9385eb9) has no routed layout that passes. Its placement leaves
-  the pin channel between the compressor's state bank and template bank 2 short
-  of tracks in detailed routing (trial 95: 53 minutes, 3 markers, -6.947 ns at
-  the first extraction), and no change to the floorplan, the fences or the
-  placement density has been tried (runs/24).
+- The compressor's channel between the state bank and template bank 2 was widened
+  to 140 um after one placement of the RTL of 9385eb9 left it short of tracks
+  (trial 95, runs/24). The width was judged on one placement of each floorplan
+  (trial 95 at 120 um, trial 99 and run 100 at 140 um), and no width between
+  them was tried.
 - The ack-only cases of `test=latency` use untagged IPv4/UDP flows and the radio
   clock at 10.001 ns. Tagged and tunnelled profiles, the radio clock at 10.000
   ns and a short frame that is already compressed are not swept. The bench's
