@@ -39,7 +39,7 @@ first byte to 130 ns after a switch frame's first byte (250 ns before).
 
    * - Build
      - ``+test=profiles,latency``
-   * - RTL of b81b239
+   * - RTL of b81b239, bench of f101b62 (250 ns start check)
      - ``BENCH FAIL (29 errors)``: 18 of 18 close cases send the ack alone,
        390.4 to 444.0 ns after the short frame's first byte, and 11 reach
        ``latency 170.017 ns exceeds 170 ns``
@@ -65,9 +65,9 @@ eco``, 8 threads). Its layout inputs are those of c63efed. Run 96 was ``make
 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of c63efed with an empty build
 folder. Its placement read the same legalized HPWL as trial 95 (2,291,654 um),
 and its detailed route repeated trial 95's marker counts round for round (18,659,
-3,472, 2,875, 255, 182, 163, 157, 139, 136, 127, 103). At trial 95's pace it
-could not have reached the sign-off within the session, so it was stopped in
-its eleventh round.
+3,472, 2,875, 255, 182, 163, 157, 139, 136, 127, 103). Trial 95's first ECO
+pass had then routed only two rounds in about 20 minutes, so run 96 was stopped
+in its eleventh round.
 
 The new placement routes badly in the pin channel between the compressor's state
 bank and its template bank 2:
@@ -78,9 +78,9 @@ bank and its template bank 2:
    * - Figure
      - Run 91 (RTL of db29e88)
      - Trial 95 (RTL of 9385eb9)
-   * - cells in the state and template 2 channel, placed
-     - 4,692
-     - 4,541
+   * - placed cells in that channel, within the stack's width
+     - 2,497 (44,945 um2)
+     - 2,515 (45,507 um2)
    * - gcells in the first global route's congestion report
      - 19
      - 362, most of them in that channel
@@ -95,7 +95,7 @@ bank and its template bank 2:
      - -2.461 ns
      - -6.947 ns, TNS -780.8 ns
    * - first ECO pass, first detailed route round
-     - about 1 minute
+     - 15,031 markers in 2.9 minutes (run 93 on run 91's route)
      - 27,367 markers in 8 minutes
 
 The worst path at the first extraction runs from ``u_lookup.s2_lookup`` to
@@ -115,8 +115,8 @@ TopMetal1, where the nets climb out of the channel to cross the banks:
 
 The channel holds template bank 2's compare slice, the decision logic and the
 state bank's pins with their hold chains and ties. Within the stack's width the
-placed cells fill 48% of it in both placements (45,507 and 44,945 um2), so the
-shortage is of tracks, not of sites.
+placed cells fill 48% of it in both placements, so the shortage is of tracks,
+not of sites.
 
 Fix
 ---
