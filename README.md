@@ -233,7 +233,7 @@ mostly flop-based FIFOs (doc/spec.rst, Design).
   has left a miss for them, so their repair is shown only on a first-pass
   database (trial 89, runs/23), and the other hosts' layouts were not built
   again here. A miss that passes 4 and 5 do not close goes to the sign-off.
-  Run 96 repeated trial 95's first ten router rounds exactly, and run 100
+  Run 96 repeated trial 95's first eleven router rounds exactly, and run 100
   repeated trial 99's first route, each at 8 threads from the same inputs.
 - The ECO round's clock-pin slew buffers look at register clock pins only; the
   lockup latches' gates are kept short by the tree step alone (b9fb4d8).
